@@ -1,0 +1,315 @@
+Esterhazy-CMP interface
+=======================
+
+Esterhazy-CMP takes a 512-bit AXI4-Stream of interleaved blocks, compresses each block on one of six engines, and returns LZ4 blocks on a 512-bit AXI4-Stream. The compression rules themselves are in "Compression rules of the engine". All times are in cycles of ``clk`` unless ``hclk`` is named.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 1.25 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - register bus clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - 1
+     - in
+     -
+     - register bus reset, active low, asserted asynchronously
+   * - ``s_axis_tdata``
+     - 512
+     - in
+     - clk
+     - input bytes, byte ``i`` in bits ``8i+7:8i``
+   * - ``s_axis_tkeep``
+     - 64
+     - in
+     - clk
+     - valid bytes, contiguous from bit 0; not all ones only with ``s_axis_tlast``
+   * - ``s_axis_tid``
+     - 3
+     - in
+     - clk
+     - input slot, 0 to 5
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - clk
+     - last beat of the slot's current block
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - clk
+     - beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - clk
+     - beat accepted when high with ``s_axis_tvalid``; from a flop
+   * - ``s_axis_credit``
+     - 6
+     - out
+     - clk
+     - one-cycle pulse: one more beat may be sent on slot ``i``
+   * - ``m_axis_tdata``
+     - 512
+     - out
+     - clk
+     - compressed bytes
+   * - ``m_axis_tkeep``
+     - 64
+     - out
+     - clk
+     - valid bytes, contiguous from bit 0; not all ones only with ``m_axis_tlast``
+   * - ``m_axis_tdest``
+     - 8
+     - out
+     - clk
+     - block tag: input slot in bits 7:5, the slot's block count (mod 32) in bits 4:0
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - clk
+     - last beat of a compressed block
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - clk
+     - beat valid; from a flop
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - clk
+     - beat taken when high with ``m_axis_tvalid``
+   * - ``dma_queue_depth``
+     - 16
+     - in
+     - clk
+     - receive queue depth of the DMA block, in descriptors
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     -
+     - in
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     -
+     - out
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 17
+     - in, out
+     - both
+     - chains 0 to 15 on ``clk``, each passing through one chain of every engine; chain 16 on ``hclk``
+
+Input stream
+------------
+
+The input carries up to six blocks at once, one on each slot (``s_axis_tid``), interleaved at any beat granularity. Within a slot the bytes form one stream that is cut into a block every 4,096 bytes and at every ``s_axis_tlast``. A beat with ``s_axis_tkeep`` all zero is not allowed.
+
+Flow control is by credits, one per beat and slot. After ``rst_n`` is released and ``s_axis_tready`` has risen, the top pulses every ``s_axis_credit[i]`` three times, on three consecutive cycles. Each later pulse on ``s_axis_credit[i]`` gives one more credit, when a beat of slot ``i`` has left its slot buffer. The sender spends one credit for every beat it presents with ``s_axis_tvalid``, and presents a beat of slot ``i`` only while it holds a credit of slot ``i``. The sender must discard all its credits whenever ``s_axis_tready`` is low, since a low ``s_axis_tready`` means the core is in reset or has been sent more than its credits allow.
+
+``s_axis_tready`` does not depend on the beat that is presented. It is low during reset and for the following cycle, and otherwise falls only when the sender breaks the credit rule.
+
+Output stream
+-------------
+
+Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks of one slot leave in their input order only per engine, so a receiver sorts them by ``m_axis_tdest``. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken.
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - clock and synchronous reset (active low, from the top's synchronizer)
+   * - ``in_valid``, ``in_data``, ``in_keep``, ``in_last``, ``in_level``
+     - 1, 64, 8, 1, 8
+     - in
+     - block input link; ``in_level`` is read on a block's first word
+   * - ``in_ready``
+     - 1
+     - out
+     - registered ready of the block input link
+   * - ``out_valid``, ``out_data``, ``out_keep``, ``out_last``
+     - 1, 64, 8, 1
+     - out
+     - compressed output link
+   * - ``out_ready``
+     - 1
+     - in
+     - registered ready of the compressed output link
+   * - ``done_valid``, ``done_size``
+     - 1, 13
+     - out
+     - one-cycle report that a block's last sequence has closed, with its compressed size in bytes
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 16, 16
+     - in, in, out
+     - scan; ``scan_out`` is 0 until chains are stitched
+
+``in_level`` bits 1:0 hold the level (0 fast, 1 normal, 2 deep, 3 deep), bits 3:2 the window (1 to 4 KB), bits 5:4 the lazy margin (driven as 01, unread in the base design), bits 7:6 are reserved and driven as 0. ``in_keep`` is all ones on every word but a block's last, where it is contiguous from bit 0 and not zero. ``out_keep`` follows the same rule. Bytes are little-endian within a word: the first byte of the stream is in bits 7:0.
+
+Links
+-----
+
+Every valid/ready link between the top and an engine is registered at both ends. The receiver has a four-word FIFO at its edge and drives ready high, from a flop, only while at least three entries are free. The sender holds a registered copy of ready and sends a word in every cycle in which that copy is high and it has a word. A word is taken in the cycle in which the receiver sees valid, whatever ready shows then. Ready is 0 in reset and rises only after the receiver's own reset has ended. With this rule at most three words are in flight after ready falls, so none is ever lost.
+
+The engine takes a block's words at one a cycle at the fast and normal levels and one every two cycles at the deep level. It reports ``done_valid`` when the last sequence of a block has closed, which may be before the last literals have left on ``out_*``. It may take the next block while the last one's literals are still leaving.
+
+Register map
+------------
+
+The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, with zero wait states and an OKAY response to every access. Reads of unlisted addresses return 0, and writes to them are ignored. Byte and halfword writes write only their lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C5A_4301
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0000
+     - bit 0 ``force``: use ``forced_level`` for every block; bits 2:1 ``forced_level``
+   * - 0x008
+     - ``DEPTH_FAST``
+     - RW
+     - 0x0000_0800
+     - bits 15:0: a queue depth at or above this gives the fast level
+   * - 0x00C
+     - ``DEPTH_DEEP``
+     - RW
+     - 0x0000_0040
+     - bits 15:0: a queue depth at or below this allows the deep level
+   * - 0x010
+     - ``SIZE_POOR``
+     - RW
+     - 0x0000_0F00
+     - bits 12:0: an engine whose last block compressed to this size or more gets the fast level next
+   * - 0x014
+     - ``SIZE_GOOD``
+     - RW
+     - 0x0000_0800
+     - bits 12:0: an engine whose last block compressed to this size or less may get the deep level next
+   * - 0x018
+     - ``WINDOWS``
+     - RW
+     - 0x0000_003C
+     - window code per level: bits 1:0 fast, 3:2 normal, 5:4 deep (code ``c`` gives ``1024 * (c + 1)`` bytes)
+   * - 0x020
+     - ``BLOCKS_FAST``
+     - RO
+     - 0
+     - blocks started at the fast level
+   * - 0x024
+     - ``BLOCKS_NORMAL``
+     - RO
+     - 0
+     - blocks started at the normal level
+   * - 0x028
+     - ``BLOCKS_DEEP``
+     - RO
+     - 0
+     - blocks started at the deep level
+   * - 0x02C
+     - ``IN_BYTES``
+     - RO
+     - 0
+     - input bytes accepted, modulo 2^32
+   * - 0x030
+     - ``OUT_BYTES``
+     - RO
+     - 0
+     - output bytes taken on ``m_axis``, modulo 2^32
+   * - 0x034
+     - ``STALL_CYCLES``
+     - RO
+     - 0
+     - cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low, modulo 2^32
+
+The counters count in the ``clk`` domain and are copied to ``hclk`` continuously. A read returns a copy that is at most one round trip of the crossing old (about 12 ``hclk`` cycles), and the six counters of one copy are from the same ``clk`` cycle. The RW registers are copied to ``clk`` continuously in the same way. A write takes effect in the core within one round trip, and for blocks bound after that.
+
+Level decision
+--------------
+
+The level controller keeps, for every engine, the decision for that engine's next block. It recomputes it from the current ``dma_queue_depth`` (registered at the pin) and the engine's last ``done_size`` within 8 cycles of the engine's ``done_valid``, and also whenever the thresholds change. Before an engine's first report its last size counts as 0.
+
+1. If ``CONTROL.force`` is set, the level is ``CONTROL.forced_level`` (3 counts as deep).
+2. Else if the depth is at least ``DEPTH_FAST`` or the last size is at least ``SIZE_POOR``, the level is fast.
+3. Else if the depth is at most ``DEPTH_DEEP`` and the last size is at most ``SIZE_GOOD``, the level is deep.
+4. Else the level is normal.
+
+The window is the ``WINDOWS`` field of that level. The dispatcher sends the decision in ``in_level`` with the block's first word, with the margin bits as 01.
+
+Engine binding and ordering
+---------------------------
+
+When a slot's block starts, the dispatcher binds it to the lowest-numbered idle engine. An engine is idle when it is not receiving a block and the sequencer holds fewer than two unfinished blocks for it. A block stays unfinished until the word with its ``out_last`` has been taken from the engine. When no engine is idle the slot waits, and its credits stop once its buffer is full. Two slots that start blocks in the same cycle are bound in slot order, the lower slot first.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are synchronized in their own domains, and every flop has a synchronous reset. After ``rst_n`` is released the engines clear their dictionaries (128 cycles), with ``in_ready`` low until then, and the top raises ``s_axis_tready`` and issues three credits per slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_n`` alone
+     - Every block in flight is lost: slot buffers, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
+   * - ``hresetn`` alone
+     - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy from the new values arrives, within one round trip after the reset ends. Counter reads give the core's counters, which ``hresetn`` does not clear.
+   * - both
+     - Everything returns to its reset state.
+
+While either reset is asserted both halves of each crossing are held in reset, so that the core and the register slave agree within one round trip after the later reset ends.
+
+Where requests meet
+-------------------
+
+- Two positions of one beat that hash to one bank: the lower position wins, as in "Compression rules of the engine".
+- Two slots starting blocks in one cycle: the lower slot is bound first.
+- Two engines with whole output beats in one cycle: the sequencer takes them round-robin, starting after the engine it took last.
+- An AHB write to a threshold while a copy is crossing: the copy in flight carries either the old or the new value. The next copy, which starts within one round trip, carries the new value.
+- An AHB read of a counter while a copy is crossing: it returns the last complete copy.
+- A history write that would pass the oldest literal still to be read out: the engine holds ``in_ready`` low until the readout has moved on.
