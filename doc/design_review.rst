@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). The plan and the specification carry every fix below. The last column names the bench run or layout run that covers the case. Its result is in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Entries of an engine's previous block survive into the next one. At position 100 of block B an entry of block A at position 3000 matches, the offset wraps to 1196 and the block decodes wrongly. Clearing 128 words takes 128 cycles against 16 spare.
+     - 4-bit block tag in each entry, E5 accepts only the current tag, a sweep of 10 indices per bank and way between blocks, full clear after reset.
+     - engine bench ``tags`` (20 blocks, tags wrap)
+   * - R2
+     - high
+     - An incompressible block is one literal run whose length is known only at its end. A small output FIFO deadlocks, and draining after the block halves the rate.
+     - History as a 4 KB ring and literal store, descriptors only in the packer, the next block enters while literals drain, ``done_valid`` at the last sequence's close.
+     - engine bench ``random`` (block cycles at most 528)
+   * - R3
+     - high
+     - A link registered at both ends with no skid loses every word at the deep level, where ready toggles every other cycle.
+     - Four-word receiver FIFO on every registered link, ready only with three entries free, ready resets to 0.
+     - engine bench ``deep``, SVA on every link FIFO
+   * - R4
+     - high
+     - One ``s_axis_tready`` for six slots lets one full slot stop all of them.
+     - Per-slot credits on ``s_axis_credit``.
+     - top bench ``deepslot``
+   * - R5
+     - high
+     - The slot FIFOs alone are 10,386 flops, against 10,000 planned for the whole top, and 1,060 wires cross the dispatcher's east end against about 770 tracks.
+     - Top estimate corrected, die about 532 x 266 um, spine about 30 um.
+     - first synthesis of both levels, placed top with its congestion map
+   * - R6
+     - high
+     - After uncertainty, flop delay, setup and OCV about 590 ps remain for the match-selection loop, not 690, and the margin revision adds gate levels to it after the tree is frozen.
+     - Budget about 590 ps, loop designed to about 470 ps, lazy threshold precomputed in E5.
+     - placed engine timing with the loop paths reported
+   * - R7
+     - high
+     - Per-macro clock gates after the register leaves give 647 to 711 ps of insertion against 650.
+     - No per-macro gates, macro clock pins on register leaves, trunk at most 270 ps, engine at most 380 ps.
+     - flat insertion and skew script on the routed levels
+   * - R8
+     - high
+     - After an even number of threshold writes the toggles are equal, so a reset of one domain alone leaves the two copies disagreeing.
+     - Handshakes restart continuously, each reset synchronized into the other domain, both halves held in reset while either reset is asserted.
+     - top bench ``core_reset`` and ``ahb_reset``
+   * - R9
+     - medium
+     - A clock gate closed through the synchronous reset leaves pipeline valid bits unknown.
+     - Each functional gate's enable ORed with the synchronized reset.
+     - four-state simulation from reset, gate-level runs from random starts
+   * - R10
+     - medium
+     - Selection at byte 8 does not know whether the running match covers the next beat, so it starts matches inside it or splits long matches, and a zero block gives about 1,530 bytes instead of about 30.
+     - Replaced after S5: selection does not wait for extension, and one extension tracker drops or shortens the selections that an extended match covers.
+     - engine bench ``zeros`` (sizes equal to the model's)
+   * - R11
+     - medium
+     - A base dispatcher driving ``in_level[5:4]`` as 00 makes every first word differ from the margin revision at margin 1.
+     - Base drives 01.
+     - port-trace comparison between the frozen RTL and the margin revision
+   * - R12
+     - medium
+     - An IR split of 1% and 2% leaves the top at 2.0% to 4.1% against 2%.
+     - 0.5% per engine, 2.5% at the top, bumps at most 40 um apart, M7 straps over the engines about every 11 um.
+     - sign-off ``ir`` at both levels with the bump sources
+   * - R13
+     - medium
+     - The margin values 0 and 3 have no defined effect.
+     - 0 counts as 1, and 3 never defers because lengths saturate at 6.
+     - engine bench ``margin`` (base ignores the field), margin revision bench at margins 0 to 3
+   * - S1
+     - high
+     - With 9 indices per block the sweep clears 126 of 128 indices before a tag returns, and an old way 0 entry read before the sweep and moved to way 1 afterwards escapes it.
+     - 10 indices per block, the sweep between blocks, and a moved entry written as empty unless it carries the current tag.
+     - engine bench ``tags`` (a string repeated exactly 15 blocks later)
+   * - S2
+     - high
+     - Short blocks after an incompressible one put three blocks into one engine while the sequencer holds two tags, so output leaves with the wrong ``m_axis_tdest``.
+     - An engine is idle only while the sequencer holds fewer than two unfinished blocks for it.
+     - top bench ``short``
+   * - S3
+     - high
+     - The internal link rule on ``m_axis`` loses beats when ``m_axis_tready`` falls, and deadlocks against a receiver that waits for valid.
+     - A standard two-entry output slice under an unregistered ``m_axis_tready``.
+     - top bench ``tready``
+   * - S4
+     - high
+     - A reset of the core alone empties the slot FIFOs, so no credit returns and the sender's slot hangs.
+     - Reset cancels credits and blocks, the sender discards its credits while ``s_axis_tready`` is low, and three credits per slot are issued after reset.
+     - top bench ``core_reset``
+   * - S5
+     - high
+     - The history read for the next beat, launched from the selection, puts a 240 ps macro access into the one-cycle loop, leaving about 467 ps for the compare and the selection together.
+     - Selection from prefix lengths alone, extension and reconciliation after it (compression rules, "Extension and reconciliation").
+     - placed engine timing with the loop paths reported, engine bench ``zeros``
+   * - S6
+     - medium
+     - Literal readout and match extension can need the same history macro's single read port, and an incompressible block followed by a block of 16-byte matches misses 528 cycles.
+     - Words interleaved across the four macros by address, literals prefetched from macros that extension leaves free.
+     - engine bench ``random`` (block cycles at most 528)

@@ -1,0 +1,145 @@
+Esterhazy-CMP implementation plan
+=================================
+
+Esterhazy-CMP compresses the receive stream of a 400 GbE SmartNIC into LZ4 blocks. Six copies of one hardened engine partition, ``lz4_engine``, sit around a top level, ``esterhazy_cmp``, that cuts the input into blocks of up to 4 KB, chooses each block's compression level and merges the compressed blocks onto one output stream. The process is ASAP7. Every timing figure is at the SS corner (0.63 V, 100 C) with 5% OCV unless it says otherwise. The ports, registers and protocols are in "Esterhazy-CMP interface", and the compression rules, bit for bit, in "Compression rules of the engine".
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 1.25 GHz (0.8 ns), setup uncertainty 25 ps, hold 10 ps
+   * - register clock ``hclk``
+     - 400 MHz (2.5 ns), asynchronous, setup uncertainty 75 ps
+   * - scan shift
+     - 100 MHz on both clocks
+   * - port budgets
+     - input 360 ps (west), output 320 ps (east), sideband 400 ps and AHB 1.25 ns (north)
+   * - clock insertion
+     - at most 650 ps to every flop and macro clock pin, skew at most 120 ps, measured flat
+   * - engine throughput
+     - a 4 KB block done within 528 cycles of its first word at the fast and normal levels
+   * - input rate
+     - at least 40,000 bytes per 1000 cycles
+   * - floorplan
+     - die about 2:1, partitions start at 58% utilization, channels at most 10 um
+   * - routing
+     - partitions to M6, top to M7
+   * - static IR drop
+     - 3% per rail in all, 0.5% in each engine and 2.5% at the top
+   * - Vt mix
+     - SLVT on at most 32% of cells
+
+Top level
+---------
+
+The top's units are placed in three regions: a west column, a horizontal spine between the two engine rows, and an east column.
+
+- ``cmp_ingress`` (west column) registers the 512-bit input in a two-entry skid buffer, so ``s_axis_tready`` comes from a flop and never depends on the beat presented.
+- ``cmp_dispatcher`` keeps a three-beat FIFO for each of the six input slots, cuts each slot's stream into blocks, binds each block to the lowest-numbered idle engine and feeds that engine's 64-bit link at a word a cycle. It returns a credit for every beat that leaves a slot FIFO.
+- ``cmp_level_ctrl`` holds each engine's decision for its next block, recomputed within 8 cycles of the engine's ``done_valid``.
+- ``cmp_sequencer`` receives each engine's words in a four-word link FIFO, assembles 512-bit beats and sends whole beats round-robin, tagged with the block's slot and count.
+- ``cmp_output_slice`` (east column) is a two-entry AXI4-Stream register slice under ``m_axis_tready``.
+- ``cmp_regs`` is the AHB-Lite slave on ``hclk``. ``cmp_cdc`` carries the thresholds to ``clk`` and the counter copies to ``hclk`` by toggle handshakes with held registers, restarted continuously.
+
+We interleave the input because one engine link takes 8 bytes a cycle against the 40 the line brings. An in-order stream would need about 8 KB of staging at the top to keep six engines busy, and the top has no memories. With six slots the DMA keeps up to six blocks open, and per-slot credits keep a slow slot from stopping the others.
+
+Engine partition
+----------------
+
+The engine takes a block at 8 bytes a cycle and writes the LZ4 block format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E0
+     - edge FIFO (four words), accept a word, keep the previous word so every position sees its next 6 bytes
+   * - E1
+     - hash each of the 8 positions to a bank (3 bits) and an index (7 bits)
+   * - E2
+     - bank arbitration: the lowest position wins a bank
+   * - E3
+     - dictionary read of both ways, write-back of the new entry, bypass of recent writes
+   * - E4
+     - bank crossbar, 16 read ports to 8 lanes, registered
+   * - E5
+     - prefix compare and window check per lane and way, candidate length and lazy threshold per lane
+   * - E6
+     - match selection, the one-cycle loop
+   * - E7
+     - one extension tracker and reconciliation of later selections against it
+   * - E8
+     - LZ4 sequence packer, literals read back from the history ring, output link
+   * - done
+     - ``done_valid`` with the compressed size when the last sequence closes
+
+Match selection does not wait for extension. It selects from the prefix lengths alone, and E7 drops or shortens selections that an extended match covers. This keeps the history read out of the one-cycle loop, which would otherwise hold a 240 ps macro access, a byte alignment and an eight-byte compare in front of the selection logic.
+
+Dictionary entries carry a 4-bit block tag (1 to 15, 0 for empty) so that no clear is needed between blocks. Between blocks, while no insert uses the write ports, a sweep writes empty words into 10 consecutive indices of every bank and way. A tag comes round again after 15 blocks, and the 14 blocks between sweep 140 indices, more than the 128 of a macro. An entry moved from way 0 to way 1 is written as empty unless it carries the current tag. After reset every word is cleared while ``in_ready`` is low.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macros per engine
+     - ports used
+   * - dictionary, 8 banks x 2 ways
+     - 16
+     - 1 read, 1 write
+   * - history, a 4 KB ring of 512 words
+     - 4
+     - 1 read, 1 write
+
+Six engines hold 120 ``fakeregfile_128x64`` macros, each behind ``cmp_sram_128x64``. The history words are interleaved across the four macros by word address, so the extension tracker and the literal readout use different macros in most cycles. The macros' Liberty view is typical only. Sign-off derates it by 10%, and every figure that depends on it is an estimate.
+
+Sizing
+------
+
+``POSITIONS`` is the number of positions hashed per cycle. The block budget of 528 cycles for 4,096 bytes allows 16 cycles of pipeline fill and sweep over 512 beats, which needs 8 positions a cycle. Any smaller value misses the throughput target, so the engine is built for 8. The cell counts of the first synthesis are in the run records.
+
+Floorplan
+---------
+
+The engine's port edge is its north edge. The south engine row is placed R0 and the north row MX, so every port edge faces the spine. Inside the engine the port edge carries no macros. The 16 dictionary macros stand in facing pairs (a bank's two ways, one MY and one R0, pins facing one channel) around the west, south and east sides, with the crossbar and compare lanes in the middle. The history macros form two pairs near the output pins.
+
+The die is about 2:1. Six engines stand in two rows of three with channels of at most 10 um. A spine between the rows carries the dispatcher, level controller, register slave, crossings and sequencer from west to east, and two columns carry the input and output registers next to their pins. The spine's height comes from its cell area and from about 1,060 west-to-east wires at the dispatcher's east end, which use the horizontal tracks of M2, M4 and M6. ASAP7's M7 is vertical, so top wiring crosses an engine only from north to south.
+
+Clocks
+------
+
+``clk`` enters on the west edge at the spine. The top's trunk runs along the spine to the six engine clock pins and to its own leaves. The 650 ps insertion limit is split into at most 270 ps for the top's trunk and at most 380 ps from an engine's clock pin to any sink. The engine's clock wires are on M5. The macro clock pins hang on register leaves with no gate of their own, because ``ren_in`` and ``wen_in`` already stop the array and a gate per macro would cost 50 to 75 ps of the limit. The top delays its own leaves by the engines' internal latency from their timing views. ``hclk`` has a small tree of its own in the middle of the spine.
+
+One clock gate per engine stops the front pipeline when no block is in flight. Its enable is ORed with the synchronized reset, so every flop behind it sees the reset. The gate's test enable is ``scan_en``, so every gate is open in ``shift``.
+
+Test
+----
+
+Flops are swapped to ``SDFH*`` after the floorplan and the chains are stitched by location after global placement, one clock domain per chain. The engine has 16 chains. At the top each of the 16 ``clk`` chains runs through one chain of each engine in turn and then through the top's own flops, and the ``hclk`` flops form chain 16. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
+
+Power
+-----
+
+Engines carry followpin rails, M5 and M6 straps and M6 supply pins, and the M5 straps cross the macros' M4 supply pins. The top adds M7, M8 and M9 and is fed at bumps on M9, which sign-off takes as power sources. The static IR limit of 3% of 630 mV is 18.9 mV per rail. We give each engine 0.5% (3.2 mV) and the top 2.5% (15.8 mV), because the top's grid carries all six engines' current from the bumps and the drops add. Bumps stand at most 40 um apart on each rail, and M7 straps cross the engines about every 11 um. Each macro is taken at 1.5 mW.
+
+Budgets
+-------
+
+- Ports on ``clk`` are flopped in the west or east column next to their pins. ``s_axis_tready`` and ``m_axis_tvalid`` come straight from flops.
+- Engine links are registered on both sides. Of each 800 ps link path the top gets 550 ps and the engine 250 ps, so the engine's input and output delays are 550 ps. The budget is refined from the placed top.
+- Match selection closes in one cycle. From 800 ps we take 25 ps of uncertainty, 108 ps for an RVT scan flop's clock-to-output with derate and 44 ps of setup, and keep 5% for OCV on the logic, which leaves about 590 ps. The base loop is designed to about 470 ps with SLVT cells, which leaves room for the margin revision.
+- At the fast and normal levels the engine takes a word a cycle, so a 4 KB block takes 512 cycles, and the 16 remaining cycles of the 528 hold the pipeline fill, the 10-cycle sweep between blocks and the done report.
+- The line rate of 400 Gb/s at 1.25 GHz is 40 bytes a cycle. Six engines take 48 bytes a cycle, which leaves 20% for blocks at the deep level and for binding gaps.
+
+Margin revision
+---------------
+
+After the netlist freeze a revision adds a 2-bit register field, reset to 1, that the dispatcher sends in ``in_level[5:4]`` in place of the constant 01. The engine then sets the lazy threshold in E5 to the length plus the margin in place of the length plus one, with 0 taken as 1. Lengths saturate at 6, so a margin of 3 never defers. It is applied as a script on the frozen databases with the RTL change as a patch, and both revisions ship.
