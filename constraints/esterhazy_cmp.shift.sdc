@@ -1,0 +1,4 @@
+set shift_mode 1
+set clk_period 10000
+set hclk_period 10000
+source [file join [file dirname [info script]] esterhazy_cmp.sdc]
