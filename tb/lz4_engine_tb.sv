@@ -1,0 +1,756 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of one compression engine against the generated vector sets.
+module lz4_engine_tb;
+  import lz4_tb_pkg::*;
+
+  localparam int BLOCK_CYCLES_LIMIT = 528;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int LINK_FIFO_WORDS = 4;
+  localparam int STALL_LIMIT = 20000;        // cycles without any progress
+  localparam int MESSAGE_LIMIT = 20;
+
+  // CLOCK
+
+  real  period_ns;
+  logic clk;
+
+  initial begin
+    period_ns = 0.8;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // DEVICE UNDER TEST
+
+  logic        rst_n;
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic [7:0]  in_keep;
+  logic        in_last;
+  logic [7:0]  in_level;
+  logic        in_ready;
+  logic        out_valid;
+  logic [63:0] out_data;
+  logic [7:0]  out_keep;
+  logic        out_last;
+  logic        out_ready;
+  logic        done_valid;
+  logic [12:0] done_size;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  lz4_engine dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_keep    (in_keep),
+    .in_last    (in_last),
+    .in_level   (in_level),
+    .in_ready   (in_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_keep   (out_keep),
+    .out_last   (out_last),
+    .out_ready  (out_ready),
+    .done_valid (done_valid),
+    .done_size  (done_size),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RESULTS
+
+  string test_name;
+  int    errors;
+  longint cycle;                             // the cycle that the current clock edge ends
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MESSAGE_LIMIT) begin
+      $display("ERROR test=%s cycle=%0d: %s", test_name, cycle, message);
+    end
+  endfunction
+
+  // Ends the run; the last line decides the verdict
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // RANDOM NUMBERS
+
+  // A generator of its own keeps every run the same in every simulator
+  logic [31:0] random_state;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (random_next() % 100) < percent;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // BLOCKS OF THE RUN
+
+  // Every block handed to the sender gets the next number; a block that a
+  // reset cuts off is abandoned and expects nothing.
+  typedef struct {
+    int          set_index;                  // -1 for a block without expected output
+    logic [7:0]  level;
+    int          in_size;
+    byte_queue_t data;
+    longint      first_cycle;                // its first word taken
+    longint      last_cycle;                 // its last word taken
+    longint      done_cycle;
+    int          done_size;
+    bit          done_seen;
+    bit          output_seen;
+    int          output_size;
+  } run_block_t;
+
+  vector_set  cases;
+  run_block_t run_blocks[$];
+  int         next_done_block;               // block that the next done_valid reports
+  int         next_output_block;             // block that the next output word belongs to
+  int         first_live_block;              // first block after the last reset
+
+  // SENDER
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+    logic [7:0]  level;
+    int          block;
+    int          word;
+  } send_word_t;
+
+  send_word_t send_queue[$];
+  int         gap_percent;                   // chance of an idle cycle on in_valid
+  int         long_gap_percent;              // chance of a long idle stretch
+  int         gap_remaining;
+  bit         garbage_in_reset;              // present words while rst_n is low
+  int         sent_block;                    // block of the word presented
+  int         sent_word;
+  longint     words_taken;
+
+  function automatic void queue_block(input int set_index, input byte_queue_t data, input logic [7:0] level);
+    run_block_t block;
+    send_word_t word;
+    int         words;
+    block.set_index = set_index;
+    block.level = level;
+    block.in_size = data.size();
+    block.data = data;
+    block.first_cycle = -1;
+    block.last_cycle = -1;
+    block.done_cycle = -1;
+    block.done_size = 0;
+    block.done_seen = 0;
+    block.output_seen = 0;
+    block.output_size = 0;
+    words = (data.size() + 7) / 8;
+    for (int i = 0; i < words; i++) begin
+      word.data = '0;
+      word.keep = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (8 * i + j < data.size()) begin
+          word.data[8 * j +: 8] = data[8 * i + j];
+          word.keep[j] = 1'b1;
+        end
+      end
+      word.last = (i == words - 1);
+      // the engine reads the level on the first word only
+      word.level = (i == 0) ? level : (~level ^ 8'(i));
+      word.block = run_blocks.size();
+      word.word = i;
+      send_queue.push_back(word);
+    end
+    run_blocks.push_back(block);
+  endfunction
+
+  function automatic void queue_case(input int set_index);
+    queue_block(set_index, cases.input_bytes(set_index), cases.blocks[set_index].level);
+  endfunction
+
+  // RECEIVER
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+    longint      arrival;
+  } receive_word_t;
+
+  receive_word_t receive_fifo[$];
+  int            consume_percent;            // chance that the consumer takes a word
+  int            stall_percent;              // chance of a long consumer stall
+  int            stall_length;
+  int            stall_remaining;
+  int            hold_percent;               // chance of keeping out_ready low with room
+  byte_queue_t   output_bytes;
+  longint        output_cycles[$];           // arrival of each output word of the block
+  longint        output_words;
+
+  function automatic string hex_byte(input byte_queue_t bytes, input int index);
+    if (index < bytes.size()) begin
+      return $sformatf("0x%02h", bytes[index]);
+    end
+    return "none";
+  endfunction
+
+  function automatic void check_block_output(input int number);
+    run_block_t  block;
+    byte_queue_t decoded;
+    byte_queue_t expected;
+    string       message;
+    int          difference;
+    int          window;
+    block = run_blocks[number];
+    window = level_window_bytes(block.level);
+
+    // the bench's own decoder against the block's input
+    message = lz4_decode(output_bytes, window, decoded);
+    if (message != "") begin
+      fail($sformatf("block %0d: output is not a valid LZ4 block: %s", number, message));
+    end else begin
+      difference = first_difference(decoded, block.data);
+      if (difference >= 0) begin
+        fail($sformatf("block %0d: decoded output differs from the input at byte %0d (decoded %s, input %s, %0d of %0d bytes)",
+                       number, difference, hex_byte(decoded, difference), hex_byte(block.data, difference),
+                       decoded.size(), block.data.size()));
+      end
+    end
+
+    // byte for byte against the model
+    if (block.set_index >= 0) begin
+      expected = cases.expected_bytes(block.set_index);
+      difference = first_difference(output_bytes, expected);
+      if (difference >= 0) begin
+        fail($sformatf("block %0d (case %0d, %s, window %0d, %0d bytes): output differs from the model at byte %0d, word arriving at cycle %0d (got %s, expected %s; size %0d, expected %0d)",
+                       number, block.set_index, level_name(block.level), window, block.in_size, difference,
+                       (difference / 8 < output_cycles.size()) ? output_cycles[difference / 8] : output_cycles[$],
+                       hex_byte(output_bytes, difference), hex_byte(expected, difference),
+                       output_bytes.size(), expected.size()));
+      end
+    end
+    if (block.done_seen && (block.done_size != output_bytes.size())) begin
+      fail($sformatf("block %0d: done_size %0d but %0d bytes left on out_*", number, block.done_size, output_bytes.size()));
+    end
+    run_blocks[number].output_seen = 1;
+    run_blocks[number].output_size = output_bytes.size();
+  endfunction
+
+  function automatic void take_output_word(input receive_word_t word);
+    int count;
+    if (next_output_block >= run_blocks.size()) begin
+      fail($sformatf("output word 0x%016h with no block outstanding", word.data));
+      return;
+    end
+    if (word.last) begin
+      count = 0;
+      while ((count < 8) && word.keep[count]) begin
+        count++;
+      end
+      if ((count == 0) || (word.keep != 8'((1 << count) - 1))) begin
+        fail($sformatf("block %0d: last output word has out_keep 0x%02h", next_output_block, word.keep));
+      end
+    end else if (word.keep != 8'hff) begin
+      fail($sformatf("block %0d: output word %0d before the last has out_keep 0x%02h",
+                     next_output_block, output_cycles.size(), word.keep));
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (word.keep[j]) begin
+        output_bytes.push_back(word.data[8 * j +: 8]);
+      end
+    end
+    output_cycles.push_back(word.arrival);
+    output_words++;
+    if (output_bytes.size() > 4200) begin
+      fail($sformatf("block %0d: output runs past 4200 bytes without out_last", next_output_block));
+      output_bytes.delete();
+      output_cycles.delete();
+      next_output_block++;
+    end
+    if (word.last) begin
+      check_block_output(next_output_block);
+      output_bytes.delete();
+      output_cycles.delete();
+      next_output_block++;
+    end
+  endfunction
+
+  // LINK MODEL
+
+  // Every TB output changes on the clock edge, as a flop of the top would.
+  logic   in_ready_copy;                     // registered copy of in_ready
+  bit     reset_acted;                       // a clock edge has seen rst_n low
+  logic   rst_n_last;                        // rst_n in the cycle before
+  longint release_cycle;                     // first cycle with rst_n high after a reset
+  longint last_progress;
+
+  function automatic logic [63:0] filler(input longint value);
+    return {32'(value * 32'h9e3779b9), 32'(value ^ 32'h5bd1e995)};
+  endfunction
+
+  always @(posedge clk) begin
+    receive_word_t word;
+    send_word_t    next;
+    int            free;
+    bit            send;
+
+    // reset rules
+    if (reset_acted && (rst_n_last === 1'b0)) begin
+      if (in_ready !== 1'b0) begin
+        fail("in_ready is not low while in reset");
+      end
+      if (out_valid !== 1'b0) begin
+        fail("out_valid is not low while in reset");
+      end
+      if (done_valid !== 1'b0) begin
+        fail("done_valid is not low while in reset");
+      end
+    end
+    if (reset_acted && (rst_n === 1'b1) && (rst_n_last === 1'b0)) begin
+      release_cycle = cycle;
+    end
+    if (reset_acted && (rst_n === 1'b1) && (cycle < release_cycle + CLEAR_CYCLES) && (in_ready !== 1'b0)) begin
+      fail($sformatf("in_ready is high %0d cycles after reset, during the dictionary clear", cycle - release_cycle));
+    end
+    if (reset_acted && (rst_n_last === 1'b1) && ($isunknown(in_ready) || $isunknown(out_valid) || $isunknown(done_valid))) begin
+      fail("in_ready, out_valid or done_valid is unknown after reset");
+    end
+
+    // input words taken in this cycle
+    if ((in_valid === 1'b1) && (rst_n === 1'b1) && (sent_block >= 0)) begin
+      words_taken++;
+      last_progress = cycle;
+      if (sent_word == 0) begin
+        run_blocks[sent_block].first_cycle = cycle;
+      end
+      if (in_last) begin
+        run_blocks[sent_block].last_cycle = cycle;
+      end
+    end
+
+    // completion reports
+    if ((done_valid === 1'b1) && (rst_n_last === 1'b1)) begin
+      last_progress = cycle;
+      if ((next_done_block >= run_blocks.size()) || (run_blocks[next_done_block].last_cycle < 0)) begin
+        fail("done_valid before the last word of its block was taken");
+      end else begin
+        run_blocks[next_done_block].done_seen = 1;
+        run_blocks[next_done_block].done_cycle = cycle;
+        run_blocks[next_done_block].done_size = int'(done_size);
+        if ((run_blocks[next_done_block].set_index >= 0)
+            && (int'(done_size) != cases.blocks[run_blocks[next_done_block].set_index].out_size)) begin
+          fail($sformatf("block %0d: done_size %0d, the model gives %0d", next_done_block, done_size,
+                         cases.blocks[run_blocks[next_done_block].set_index].out_size));
+        end
+        if (run_blocks[next_done_block].output_seen && (run_blocks[next_done_block].output_size != int'(done_size))) begin
+          fail($sformatf("block %0d: done_size %0d but %0d bytes left on out_*", next_done_block, done_size,
+                         run_blocks[next_done_block].output_size));
+        end
+        next_done_block++;
+      end
+    end
+
+    // output words arriving in this cycle
+    if (rst_n !== 1'b1) begin
+      receive_fifo.delete();
+    end else if (out_valid === 1'b1) begin
+      last_progress = cycle;
+      if ($isunknown({out_data, out_keep, out_last})) begin
+        fail("out_data, out_keep or out_last is unknown with out_valid");
+      end
+      if (receive_fifo.size() >= LINK_FIFO_WORDS) begin
+        fail("output word arrived while the receiver FIFO was full");
+      end else begin
+        word.data = out_data;
+        word.keep = out_keep;
+        word.last = out_last;
+        word.arrival = cycle;
+        receive_fifo.push_back(word);
+      end
+    end
+
+    // consumer behind the receiver FIFO
+    if (stall_remaining > 0) begin
+      stall_remaining--;
+    end else if (chance(stall_percent)) begin
+      stall_remaining = random_range(1, stall_length);
+    end else if ((receive_fifo.size() != 0) && chance(consume_percent)) begin
+      take_output_word(receive_fifo.pop_front());
+    end
+
+    // out_ready from a flop, high only with three entries free
+    free = LINK_FIFO_WORDS - receive_fifo.size();
+    out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
+
+    // sender: a word only while the registered copy of in_ready is high
+    in_ready_copy <= (rst_n === 1'b1) && (in_ready === 1'b1);
+    send = 0;
+    if (rst_n !== 1'b1) begin
+      send_queue.delete();
+    end else if (gap_remaining > 0) begin
+      gap_remaining--;
+    end else if (chance(long_gap_percent)) begin
+      gap_remaining = random_range(1, 40);
+    end else if ((in_ready === 1'b1) && (send_queue.size() != 0) && !chance(gap_percent)) begin
+      send = 1;
+    end
+    if (send) begin
+      next = send_queue.pop_front();
+      in_valid <= 1'b1;
+      in_data <= next.data;
+      in_keep <= next.keep;
+      in_last <= next.last;
+      in_level <= next.level;
+      sent_block <= next.block;
+      sent_word <= next.word;
+    end else if (garbage_in_reset && (rst_n !== 1'b1)) begin
+      // words presented during reset must be dropped by the engine
+      in_valid <= 1'b1;
+      in_data <= filler(cycle);
+      in_keep <= 8'h0f;
+      in_last <= cycle[0];
+      in_level <= 8'h15;
+      sent_block <= -1;
+      sent_word <= 0;
+    end else begin
+      in_valid <= 1'b0;
+      in_data <= filler(cycle);
+      in_keep <= 8'(cycle);
+      in_last <= cycle[1];
+      in_level <= 8'(cycle >> 2);
+      sent_block <= -1;
+      sent_word <= 0;
+    end
+
+    if (rst_n === 1'b0) begin
+      reset_acted = 1;
+    end
+    rst_n_last = rst_n;
+    cycle++;
+  end
+
+  // TEST CONTROL
+
+  // The test process acts between clock edges, so the link model never races it
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic reset_engine(input int cycles);
+    send_queue.delete();
+    gap_remaining = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    garbage_in_reset = 1;
+    wait_cycles(cycles - 1);
+    garbage_in_reset = 0;
+    wait_cycles(1);
+    rst_n = 1'b1;
+    // what was in flight is abandoned
+    output_bytes.delete();
+    output_cycles.delete();
+    first_live_block = run_blocks.size();
+    next_done_block = run_blocks.size();
+    next_output_block = run_blocks.size();
+  endtask
+
+  function automatic bit all_blocks_finished();
+    return (next_done_block == run_blocks.size()) && (next_output_block == run_blocks.size())
+           && (send_queue.size() == 0);
+  endfunction
+
+  // Waits for every block to finish, with a watchdog on progress
+  task automatic wait_finished(input longint limit);
+    longint start;
+    start = cycle;
+    last_progress = cycle;
+    while (!all_blocks_finished()) begin
+      @(negedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("watchdog: no progress for %0d cycles (blocks %0d, done reported %0d, output finished %0d, words queued %0d, receiver FIFO %0d)",
+                       STALL_LIMIT, run_blocks.size() - first_live_block, next_done_block - first_live_block,
+                       next_output_block - first_live_block, send_queue.size(), receive_fifo.size()));
+        finish_run();
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("watchdog: blocks not finished within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Idle outputs after the last block
+  task automatic check_quiet(input int cycles);
+    int done_before;
+    longint words_before;
+    done_before = next_done_block;
+    words_before = output_words;
+    wait_cycles(cycles);
+    if ((next_done_block != done_before) || (output_words != words_before)) begin
+      fail("output or done_valid after every block had finished");
+    end
+  endtask
+
+  // Cycles per block: from its first word to its done_valid and to the next block's first word
+  function automatic int block_cycles(input int number);
+    longint span;
+    span = run_blocks[number].done_cycle - run_blocks[number].first_cycle;
+    if ((number + 1 < run_blocks.size()) && (run_blocks[number + 1].first_cycle >= 0)) begin
+      if (run_blocks[number + 1].first_cycle - run_blocks[number].first_cycle > span) begin
+        span = run_blocks[number + 1].first_cycle - run_blocks[number].first_cycle;
+      end
+    end
+    return int'(span);
+  endfunction
+
+  function automatic int check_block_cycles(input bit print);
+    int largest;
+    int span;
+    largest = 0;
+    for (int i = first_live_block; i < run_blocks.size(); i++) begin
+      if (level_is_deep(run_blocks[i].level)) begin
+        continue;
+      end
+      span = block_cycles(i);
+      if (print) begin
+        $display("block %0d %s %0d bytes: done after %0d cycles, next block after %0d, %0d bytes out",
+                 i, level_name(run_blocks[i].level), run_blocks[i].in_size,
+                 run_blocks[i].done_cycle - run_blocks[i].first_cycle,
+                 (i + 1 < run_blocks.size()) ? run_blocks[i + 1].first_cycle - run_blocks[i].first_cycle : 0,
+                 run_blocks[i].output_size);
+      end
+      if (span > BLOCK_CYCLES_LIMIT) begin
+        fail($sformatf("block %0d (%s, %0d bytes) took %0d cycles, the limit is %0d",
+                       i, level_name(run_blocks[i].level), run_blocks[i].in_size, span, BLOCK_CYCLES_LIMIT));
+      end
+      if (span > largest) begin
+        largest = span;
+      end
+    end
+    return largest;
+  endfunction
+
+  function automatic void load_cases(input string set_name);
+    string directory;
+    string message;
+    if (!$value$plusargs("cases=%s", directory)) begin
+      directory = "tests/cases";
+    end
+    cases = new();
+    message = cases.load(directory, set_name);
+    if (message != "") begin
+      fail(message);
+    end
+  endfunction
+
+  // Sends every block of the set back to back and checks it
+  task automatic run_set(input string set_name);
+    longint words;
+    load_cases(set_name);
+    if (errors != 0) begin
+      finish_run();
+    end
+    words = 0;
+    foreach (cases.blocks[i]) begin
+      queue_case(i);
+      words += cases.blocks[i].in_words + (cases.blocks[i].out_size + 7) / 8;
+    end
+    $display("%s: %0d blocks, %0d words in and out", set_name, cases.blocks.size(), words);
+    wait_finished(200 * words + 100000);
+    check_quiet(300);
+  endtask
+
+  // A block of the set chosen by size: the largest compressible fast or
+  // normal block, or the one with the most output bytes
+  function automatic int pick_case(input bit most_output);
+    int best;
+    best = -1;
+    foreach (cases.blocks[i]) begin
+      if (most_output) begin
+        if ((best < 0) || (cases.blocks[i].out_size > cases.blocks[best].out_size)) begin
+          best = i;
+        end
+      end else if (!level_is_deep(cases.blocks[i].level) && (cases.blocks[i].out_size < cases.blocks[i].in_size)) begin
+        if ((best < 0) || (cases.blocks[i].in_size > cases.blocks[best].in_size)) begin
+          best = i;
+        end
+      end
+    end
+    return (best < 0) ? 0 : best;
+  endfunction
+
+  task automatic run_reset_test();
+    int          repeated;
+    int          drained;
+    byte_queue_t rotated;
+    byte_queue_t data;
+    load_cases("smoke");
+    if (errors != 0) begin
+      finish_run();
+    end
+    repeated = pick_case(0);
+    drained = pick_case(1);
+    data = cases.input_bytes(repeated);
+
+    // a block cut off after 300 words; its strings come again at other positions in the next block
+    for (int i = 0; i < data.size(); i++) begin
+      rotated.push_back(data[(i + 1000) % data.size()]);
+    end
+    queue_block(-1, rotated, cases.blocks[repeated].level);
+    while (words_taken < 300) begin
+      @(negedge clk);
+    end
+    $display("reset in the middle of an input block at cycle %0d", cycle);
+    reset_engine(6);
+    queue_case(repeated);
+    wait_finished(100000);
+    check_quiet(50);
+
+    // reset while a block's literals drain slowly
+    consume_percent = 10;
+    queue_case(drained);
+    while (!run_blocks[$].done_seen || (output_cycles.size() < 4)) begin
+      @(negedge clk);
+      if (run_blocks[$].output_seen) begin
+        fail("the slow drain ended before the reset");
+        break;
+      end
+    end
+    $display("reset during an output drain at cycle %0d, %0d words out", cycle, output_cycles.size());
+    reset_engine(5);
+    consume_percent = 100;
+    queue_case(repeated);
+    wait_finished(100000);
+    check_quiet(50);
+
+    // reset again during the dictionary clear
+    queue_case(drained);
+    wait_cycles(20);
+    reset_engine(4);
+    wait_cycles(60);
+    $display("reset during the dictionary clear at cycle %0d", cycle);
+    reset_engine(3);
+    queue_case(repeated);
+    queue_case(drained);
+    queue_case(repeated);
+    wait_finished(100000);
+    check_quiet(100);
+  endtask
+
+  initial begin
+    int seed;
+    errors = 0;
+    cycle = 0;
+    rst_n = 1'b0;
+    rst_n_last = 1'bx;
+    reset_acted = 0;
+    release_cycle = 0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_keep = '0;
+    in_last = 1'b0;
+    in_level = '0;
+    out_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    sent_block = -1;
+    sent_word = 0;
+    words_taken = 0;
+    output_words = 0;
+    next_done_block = 0;
+    next_output_block = 0;
+    first_live_block = 0;
+    gap_percent = 0;
+    long_gap_percent = 0;
+    gap_remaining = 0;
+    garbage_in_reset = 0;
+    consume_percent = 100;
+    stall_percent = 0;
+    stall_length = 1;
+    stall_remaining = 0;
+    hold_percent = 0;
+    last_progress = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h2545f491 ^ 32'(seed);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    reset_engine(8);
+    case (test_name)
+      "workload": begin
+        run_set("workload");
+        $display("FIGURE block_cycles %0d", check_block_cycles(1));
+      end
+      "smoke": begin
+        run_set("smoke");
+      end
+      "tags": begin
+        run_set("tags");
+      end
+      "random": begin
+        run_set("random");
+        $display("random: largest block_cycles %0d", check_block_cycles(1));
+      end
+      "deep": begin
+        stall_percent = 2;
+        stall_length = 300;
+        consume_percent = 70;
+        hold_percent = 5;
+        run_set("deep");
+      end
+      "zeros": begin
+        run_set("zeros");
+      end
+      "margin": begin
+        run_set("margin_base");
+      end
+      "reset": begin
+        run_reset_test();
+      end
+      "stalls": begin
+        gap_percent = 25;
+        long_gap_percent = 2;
+        stall_percent = 1;
+        stall_length = 60;
+        consume_percent = 60;
+        hold_percent = 10;
+        run_set("stalls");
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    $display("%0d blocks, %0d input words, %0d output words, %0d cycles",
+             run_blocks.size(), words_taken, output_words, cycle);
+    finish_run();
+  end
+
+endmodule
