@@ -514,7 +514,8 @@ def main():
             print("ERROR " + error)
         return 1
 
-    directory = tempfile.mkdtemp() if arguments.check else arguments.out
+    scratch = tempfile.TemporaryDirectory() if arguments.check else None
+    directory = scratch.name if arguments.check else arguments.out
     os.makedirs(directory, exist_ok=True)
     for name, cases in sets.items():
         words = write_set(directory, name, cases)
@@ -538,6 +539,7 @@ def main():
             target = os.path.join(arguments.out, file_name)
             if not os.path.exists(target) or open(target).read() != expected:
                 stale.append(file_name)
+        scratch.cleanup()
         if stale:
             print("ERROR out of date: " + " ".join(stale))
             return 1
