@@ -114,10 +114,12 @@ module lz4_engine_tb;
   // Every block handed to the sender gets the next number; a block that a
   // reset cuts off is abandoned and expects nothing.
   typedef struct {
-    int          set_index;                  // -1 for a block without expected output
+    string       label;                      // set and index
     logic [7:0]  level;
     int          in_size;
     byte_queue_t data;
+    bit          has_expected;               // the model's output is known
+    byte_queue_t expected;
     longint      first_cycle;                // its first word taken
     longint      last_cycle;                 // its last word taken
     longint      done_cycle;
@@ -153,14 +155,17 @@ module lz4_engine_tb;
   int         sent_word;
   longint     words_taken;
 
-  function automatic void queue_block(input int set_index, input byte_queue_t data, input logic [7:0] level);
+  function automatic void queue_block(input string label, input byte_queue_t data, input logic [7:0] level,
+                                      input bit has_expected, input byte_queue_t expected);
     run_block_t block;
     send_word_t word;
     int         words;
-    block.set_index = set_index;
+    block.label = label;
     block.level = level;
     block.in_size = data.size();
     block.data = data;
+    block.has_expected = has_expected;
+    block.expected = expected;
     block.first_cycle = -1;
     block.last_cycle = -1;
     block.done_cycle = -1;
@@ -188,8 +193,9 @@ module lz4_engine_tb;
     run_blocks.push_back(block);
   endfunction
 
-  function automatic void queue_case(input int set_index);
-    queue_block(set_index, cases.input_bytes(set_index), cases.blocks[set_index].level);
+  function automatic void queue_case(input int index);
+    queue_block($sformatf("%s %0d", cases.name, index), cases.input_bytes(index), cases.blocks[index].level,
+                1, cases.expected_bytes(index));
   endfunction
 
   // RECEIVER
@@ -231,23 +237,23 @@ module lz4_engine_tb;
     // the bench's own decoder against the block's input
     message = lz4_decode(output_bytes, window, decoded);
     if (message != "") begin
-      fail($sformatf("block %0d: output is not a valid LZ4 block: %s", number, message));
+      fail($sformatf("block %0d (%s): output is not a valid LZ4 block: %s", number, block.label, message));
     end else begin
       difference = first_difference(decoded, block.data);
       if (difference >= 0) begin
-        fail($sformatf("block %0d: decoded output differs from the input at byte %0d (decoded %s, input %s, %0d of %0d bytes)",
-                       number, difference, hex_byte(decoded, difference), hex_byte(block.data, difference),
+        fail($sformatf("block %0d (%s): decoded output differs from the input at byte %0d (decoded %s, input %s, %0d of %0d bytes)",
+                       number, block.label, difference, hex_byte(decoded, difference), hex_byte(block.data, difference),
                        decoded.size(), block.data.size()));
       end
     end
 
     // byte for byte against the model
-    if (block.set_index >= 0) begin
-      expected = cases.expected_bytes(block.set_index);
+    if (block.has_expected) begin
+      expected = block.expected;
       difference = first_difference(output_bytes, expected);
       if (difference >= 0) begin
-        fail($sformatf("block %0d (case %0d, %s, window %0d, %0d bytes): output differs from the model at byte %0d, word arriving at cycle %0d (got %s, expected %s; size %0d, expected %0d)",
-                       number, block.set_index, level_name(block.level), window, block.in_size, difference,
+        fail($sformatf("block %0d (%s, %s, window %0d, %0d bytes): output differs from the model at byte %0d, word arriving at cycle %0d (got %s, expected %s; size %0d, expected %0d)",
+                       number, block.label, level_name(block.level), window, block.in_size, difference,
                        (difference / 8 < output_cycles.size()) ? output_cycles[difference / 8] : output_cycles[$],
                        hex_byte(output_bytes, difference), hex_byte(expected, difference),
                        output_bytes.size(), expected.size()));
@@ -316,6 +322,7 @@ module lz4_engine_tb;
     receive_word_t word;
     send_word_t    next;
     int            free;
+    bit            ready_copy;
     bit            send;
 
     // reset rules
@@ -361,10 +368,10 @@ module lz4_engine_tb;
         run_blocks[next_done_block].done_seen = 1;
         run_blocks[next_done_block].done_cycle = cycle;
         run_blocks[next_done_block].done_size = int'(done_size);
-        if ((run_blocks[next_done_block].set_index >= 0)
-            && (int'(done_size) != cases.blocks[run_blocks[next_done_block].set_index].out_size)) begin
-          fail($sformatf("block %0d: done_size %0d, the model gives %0d", next_done_block, done_size,
-                         cases.blocks[run_blocks[next_done_block].set_index].out_size));
+        if (run_blocks[next_done_block].has_expected
+            && (int'(done_size) != run_blocks[next_done_block].expected.size())) begin
+          fail($sformatf("block %0d (%s): done_size %0d, the model gives %0d", next_done_block,
+                         run_blocks[next_done_block].label, done_size, run_blocks[next_done_block].expected.size()));
         end
         if (run_blocks[next_done_block].output_seen && (run_blocks[next_done_block].output_size != int'(done_size))) begin
           fail($sformatf("block %0d: done_size %0d but %0d bytes left on out_*", next_done_block, done_size,
@@ -406,8 +413,9 @@ module lz4_engine_tb;
     free = LINK_FIFO_WORDS - receive_fifo.size();
     out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
 
-    // sender: a word only while the registered copy of in_ready is high
-    in_ready_copy <= (rst_n === 1'b1) && (in_ready === 1'b1);
+    // sender: a word only in a cycle whose registered copy of in_ready is high
+    ready_copy = (rst_n === 1'b1) && (in_ready === 1'b1);
+    in_ready_copy <= ready_copy;
     send = 0;
     if (rst_n !== 1'b1) begin
       send_queue.delete();
@@ -415,7 +423,7 @@ module lz4_engine_tb;
       gap_remaining--;
     end else if (chance(long_gap_percent)) begin
       gap_remaining = random_range(1, 40);
-    end else if ((in_ready === 1'b1) && (send_queue.size() != 0) && !chance(gap_percent)) begin
+    end else if (ready_copy && (send_queue.size() != 0) && !chance(gap_percent)) begin
       send = 1;
     end
     if (send) begin
@@ -567,25 +575,61 @@ module lz4_engine_tb;
     end
   endfunction
 
-  // Sends every block of the set back to back and checks it
-  task automatic run_set(input string set_name);
-    longint words;
+  // Hands every block of a set to the sender, back to back
+  function automatic void queue_set(input string set_name);
     load_cases(set_name);
+    if (errors == 0) begin
+      foreach (cases.blocks[i]) begin
+        queue_case(i);
+      end
+      $display("%s: %0d blocks", set_name, cases.blocks.size());
+    end
+  endfunction
+
+  // Blocks of every size from 1 to 64 bytes and a few odd sizes, with
+  // repeats short enough to give matches; the model has no output for these,
+  // so they are checked by decoding alone.
+  function automatic void queue_sizes();
+    byte_queue_t data;
+    byte_queue_t none;
+    int          sizes[$];
+    logic [7:0]  level;
+    for (int size = 1; size <= 64; size++) begin
+      sizes.push_back(size);
+    end
+    sizes.push_back(65);
+    sizes.push_back(71);
+    sizes.push_back(127);
+    sizes.push_back(129);
+    sizes.push_back(1023);
+    sizes.push_back(4095);
+    foreach (sizes[i]) begin
+      data.delete();
+      for (int j = 0; j < sizes[i]; j++) begin
+        data.push_back(8'((j % (5 + i % 9) == 0) ? (i * 37 + j) : (97 + (j % (3 + i % 7)))));
+      end
+      level = {4'b0001, 2'(i), 2'(i % 3)};
+      queue_block($sformatf("size %0d", sizes[i]), data, level, 0, none);
+    end
+  endfunction
+
+  // Waits for every queued block and checks that the outputs stay quiet after
+  task automatic finish_blocks();
+    longint words;
     if (errors != 0) begin
       finish_run();
     end
     words = 0;
-    foreach (cases.blocks[i]) begin
-      queue_case(i);
-      words += cases.blocks[i].in_words + (cases.blocks[i].out_size + 7) / 8;
+    for (int i = first_live_block; i < run_blocks.size(); i++) begin
+      words += (run_blocks[i].in_size + 7) / 8 + (run_blocks[i].expected.size() + 7) / 8;
     end
-    $display("%s: %0d blocks, %0d words in and out", set_name, cases.blocks.size(), words);
     wait_finished(200 * words + 100000);
     check_quiet(300);
   endtask
 
-  // A block of the set chosen by size: the largest compressible fast or
-  // normal block, or the one with the most output bytes
+  // A block of the set chosen by size: the largest fast or normal block that
+  // compresses to between a quarter and all of its size, or the one with the
+  // most output bytes
   function automatic int pick_case(input bit most_output);
     int best;
     best = -1;
@@ -594,7 +638,8 @@ module lz4_engine_tb;
         if ((best < 0) || (cases.blocks[i].out_size > cases.blocks[best].out_size)) begin
           best = i;
         end
-      end else if (!level_is_deep(cases.blocks[i].level) && (cases.blocks[i].out_size < cases.blocks[i].in_size)) begin
+      end else if (!level_is_deep(cases.blocks[i].level) && (cases.blocks[i].out_size < cases.blocks[i].in_size)
+                   && (4 * cases.blocks[i].out_size > cases.blocks[i].in_size)) begin
         if ((best < 0) || (cases.blocks[i].in_size > cases.blocks[best].in_size)) begin
           best = i;
         end
@@ -620,7 +665,7 @@ module lz4_engine_tb;
     for (int i = 0; i < data.size(); i++) begin
       rotated.push_back(data[(i + 1000) % data.size()]);
     end
-    queue_block(-1, rotated, cases.blocks[repeated].level);
+    queue_block("cut off by reset", rotated, cases.blocks[repeated].level, 0, rotated);
     while (words_taken < 300) begin
       @(negedge clk);
     end
@@ -706,17 +751,21 @@ module lz4_engine_tb;
     reset_engine(8);
     case (test_name)
       "workload": begin
-        run_set("workload");
+        queue_set("workload");
+        finish_blocks();
         $display("FIGURE block_cycles %0d", check_block_cycles(1));
       end
       "smoke": begin
-        run_set("smoke");
+        queue_set("smoke");
+        finish_blocks();
       end
       "tags": begin
-        run_set("tags");
+        queue_set("tags");
+        finish_blocks();
       end
       "random": begin
-        run_set("random");
+        queue_set("random");
+        finish_blocks();
         $display("random: largest block_cycles %0d", check_block_cycles(1));
       end
       "deep": begin
@@ -724,13 +773,16 @@ module lz4_engine_tb;
         stall_length = 300;
         consume_percent = 70;
         hold_percent = 5;
-        run_set("deep");
+        queue_set("deep");
+        finish_blocks();
       end
       "zeros": begin
-        run_set("zeros");
+        queue_set("zeros");
+        finish_blocks();
       end
       "margin": begin
-        run_set("margin_base");
+        queue_set("margin_base");
+        finish_blocks();
       end
       "reset": begin
         run_reset_test();
@@ -742,7 +794,10 @@ module lz4_engine_tb;
         stall_length = 60;
         consume_percent = 60;
         hold_percent = 10;
-        run_set("stalls");
+        queue_set("smoke");
+        queue_sizes();
+        queue_set("zeros");
+        finish_blocks();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
