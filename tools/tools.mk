@@ -1,0 +1,46 @@
+# Tool commands and the recipes that need their options. The Makefile includes this.
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Every cell the flow may place, for the equivalence proof (function only, so one corner)
+EQ_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+
+# SYNTHESIS
+# tools/synth.tcl takes the level, the output folder, black boxes and the RTL.
+build/%/synth.v: build/%/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis of $*"
+	$(SYNTH) tools/synth.tcl $* $(@D) $(addprefix -blackbox ,$(BOXES_$*)) $(addprefix -lib ,$(BOX_LIBS_$*)) $(RTL_$*) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@python3 scripts/slvt_share.py $@ --limit 100
+
+# EQUIVALENCE
+# eqcheck refuses paths through symbolic links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below. Scan outputs are
+# taken off both sides; scan_en is held low in the job.
+EQ_DIR = $(realpath build)/$*/eqcheck
+build/%/eqcheck.pass: build/%/eqcheck.stamp
+	@rm -rf $(EQ_DIR) $@
+	@mkdir -p $(EQ_DIR)/in
+	@echo "equivalence of $(EQ_NETLIST_$*) with the RTL"
+	$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS) $(BOX_LIBS_$*)) $(addprefix --blackbox ,$(BOXES_$*)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out > $(EQ_DIR)/in/net.v
+	cp -r build/$*/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS) $(BOX_LIBS_$*),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
+	@tail -3 $(EQ_DIR)/eqcheck.out
+	@touch $@
