@@ -1,0 +1,134 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+LEVELS := lz4_engine esterhazy_cmp
+THREADS := 4
+export THREADS
+
+.PHONY: all synth bench early eqcheck slvt signoff ci FORCE
+all: signoff
+
+# SOURCES
+# The file lists come from each level's design description, which sign-off also reads.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+RTL_lz4_engine := $(call design_files,lz4_engine)
+RTL_esterhazy_cmp := $(call design_files,esterhazy_cmp)
+
+
+# TOOLS AND LAYOUT
+include tools/tools.mk
+include flow/flow.mk
+
+# What the layout's include gives for each level: the target of its last stage, the
+# placed DEF, the last netlist and layout, and its floorplan and scan check. Until a
+# stage has run its file is missing, and the steps fall back to the stage before.
+define level_defaults
+LAYOUT_TARGET_$(1) ?=
+PLACED_DEF_$(1) ?= build/$(1)/placed.def
+FINAL_NETLIST_$(1) ?= build/$(1)/final.v
+FINAL_DEF_$(1) ?= build/$(1)/final.def
+FLOORPLAN_CHECK_$(1) ?=
+EQ_NETLIST_$(1) = $$(firstword $$(wildcard $$(FINAL_NETLIST_$(1))) build/$(1)/synth.v)
+EARLY_INPUT_$(1) = $$(firstword $$(wildcard $$(PLACED_DEF_$(1))) build/$(1)/synth.v)
+LAST_LAYOUT_$(1) = $$(firstword $$(wildcard $$(FINAL_DEF_$(1)) $$(PLACED_DEF_$(1))) build/$(1)/synth.v)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
+
+# The top takes the engine as a black box, with its slow timing view once the layout has written one.
+ENGINE_SLOW_LIB ?= build/lz4_engine/lz4_engine_slow.lib
+BOXES_esterhazy_cmp := lz4_engine
+BOX_LIBS_esterhazy_cmp := $(wildcard $(ENGINE_SLOW_LIB))
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: its stamp
+# holds a hash of the inputs and is rewritten only when that hash differs.
+hash_stamp = @mkdir -p $(@D); sum=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
+  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
+FORCE:
+
+build/lz4_engine/synth.stamp: FORCE
+	$(call hash_stamp,$(RTL_lz4_engine) tools/synth.tcl constraints/lz4_engine.sdc constraints/lz4_engine.func.sdc)
+
+build/esterhazy_cmp/synth.stamp: FORCE $(BOX_LIBS_esterhazy_cmp)
+	$(call hash_stamp,$(RTL_esterhazy_cmp) $(BOX_LIBS_esterhazy_cmp) tools/synth.tcl constraints/esterhazy_cmp.sdc constraints/esterhazy_cmp.func.sdc)
+
+build/%/eqcheck.stamp: FORCE build/%/synth.v
+	$(call hash_stamp,$(RTL_$*) $(EQ_NETLIST_$*) tools/eqcheck/$*.yaml tools/eqcheck/drop_ports.py)
+
+# STAGES
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+
+bench:
+	signoff run signoff/lz4_engine.toml -j $(THREADS) --only lock,design,bench
+	signoff run signoff/esterhazy_cmp.toml -j $(THREADS) --only lock,design,bench
+
+early: $(foreach level,$(LEVELS),early-$(level))
+early-%:
+	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*)
+
+eqcheck: $(foreach level,$(LEVELS),build/$(level)/eqcheck.pass)
+
+slvt: $(foreach level,$(LEVELS),slvt-$(level))
+slvt-%:
+	python3 scripts/slvt_share.py $(LAST_LAYOUT_$*)
+
+layout-%:
+	@if [ -z "$(LAYOUT_TARGET_$*)" ]; then echo "no layout flow for $*"; exit 1; fi
+	$(MAKE) $(LAYOUT_TARGET_$*)
+
+floorplan-check-%:
+	@if [ -z "$(FLOORPLAN_CHECK_$*)" ]; then echo "no floorplan and scan check for $*"; exit 1; fi
+	$(MAKE) $(FLOORPLAN_CHECK_$*)
+
+# SIGN-OFF
+# Every level from its sources to GDS, the engine first, since the top reads its views.
+# Then the sign-off command and the project's own checks at each level.
+signoff:
+	@failed=0; \
+	for level in $(LEVELS); do $(MAKE) layout-$$level || failed=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || failed=1; done; \
+	$(MAKE) -k slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level)) || failed=1; \
+	exit $$failed
+
+# CONTINUOUS INTEGRATION
+# Each step runs on its own and is judged alone. A failed step whose name stands
+# as a row in signoff/pending is a known miss: it is reported and does not fail the run.
+CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
+  $(foreach level,$(LEVELS),synth_$(level) layout_$(level) early_$(level) floorplan_$(level) eqcheck_$(level) slvt_$(level))
+
+ci-bench_%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench
+ci-synth_%:
+	$(MAKE) build/$*/synth.v
+ci-layout_%:
+	$(MAKE) layout-$*
+ci-early_%:
+	$(MAKE) early-$*
+ci-floorplan_%:
+	$(MAKE) floorplan-check-$*
+ci-eqcheck_%:
+	$(MAKE) build/$*/eqcheck.pass
+ci-slvt_%:
+	$(MAKE) slvt-$*
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; known=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step ($$((SECONDS - start)) s)"; \
+	  elif row=$$(awk -v key="$$step" '$$1 == key' signoff/pending) && [ -n "$$row" ]; then \
+	    known=$$((known + 1)); echo "KNOWN $$step ($$((SECONDS - start)) s): $$row"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step ($$((SECONDS - start)) s), build/ci/$$step.log ends:"; \
+	    tail -15 build/ci/$$step.log | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	echo "known misses: $$known"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,97 @@
+include = "signoff/esterhazy_cmp.limits.toml"
+design = "designs/esterhazy_cmp.json"
+
+[files]
+synth = "build/esterhazy_cmp/synth.v"
+def = "build/esterhazy_cmp/final.def"
+gds = "build/esterhazy_cmp/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/esterhazy_cmp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/esterhazy_cmp.shift.sdc"]
+
+# PORT BUDGETS
+# The specification gives the functional budgets. Shift keeps the same port delays,
+# and the scan ports take their domain's stream or bus budget in both modes.
+[[timing.port]]
+name = "scan_in[16]"
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_out[16]"
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# MACROS
+[[macro]]
+name = "lz4_engine"
+lef = "build/lz4_engine/lz4_engine.lef"
+gds = "build/lz4_engine/final.gds"
+lib = { slow = "build/lz4_engine/lz4_engine_slow.lib", typical = "build/lz4_engine/lz4_engine_typical.lib", fast = "build/lz4_engine/lz4_engine_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both reset pins are asserted asynchronously and each reaches only two-flop reset synchronizers, one in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.threshold_request*", "u_cdc.threshold_acknowledge*", "u_cdc.counter_request*", "u_cdc.counter_acknowledge*"]
+reason = "request and acknowledge toggles of the two handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.threshold_held*", "u_cdc.counter_held*"]
+reason = "held words, loaded only while no copy is in flight and taken when the synchronized request toggles"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's own flops stitched into the chains after placement"
+
+# POWER
+[power]
+macro_mw = { fakeregfile_128x64 = 1.5 }
