@@ -1,0 +1,246 @@
+// Receiver FIFO of the block input link and the beat hold that issues lookup and sweep rounds.
+module lz4_input (
+  input  logic        clk,
+  input  logic        rst_n,              // engine pin, clears in_ready without delay
+  input  logic        reset_n,            // registered copy of rst_n
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+  input  logic [7:0]  in_keep,
+  input  logic        in_last,
+  input  logic [3:0]  in_level,           // window and level; the margin bits are not read
+  output logic        in_ready,
+  input  logic        tail_ready,
+  input  logic        pipeline_busy,
+  output logic        pipeline_enable,
+  output logic        issue_valid,        // lookup round of a beat
+  output logic        issue_sweep,
+  output logic        issue_second,
+  output logic        issue_final,
+  output logic        issue_first,
+  output logic        issue_last,
+  output logic [3:0]  issue_count,
+  output logic [8:0]  issue_beat,
+  output logic [7:0]  issue_lookup,
+  output logic [63:0] issue_data,
+  output logic [47:0] issue_next,
+  output logic [1:0]  block_level,
+  output logic [1:0]  block_window,
+  output logic [3:0]  block_tag
+);
+
+  localparam int SWEEP_ROUNDS = 10;
+  localparam int CLEAR_ROUNDS = 128;
+  localparam int RESUME_ROUNDS = 4;
+  localparam int BLOCK_WORDS = 512;
+
+  // EDGE FIFO
+  logic [63:0] fifo_data [4];
+  logic [7:0]  fifo_keep [4];
+  logic [3:0]  fifo_level [4];
+  logic [3:0]  fifo_last;
+  logic [3:0]  fifo_valid;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic        pop;
+
+  // The free entry takes the pins in every cycle, so in_valid only moves the pointer. When all
+  // entries are full no word can arrive, and the head must not be overwritten.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!(&fifo_valid) && write_pointer == 2'(i)) begin
+        fifo_data[i] <= in_data;
+        fifo_keep[i] <= in_keep;
+        fifo_level[i] <= in_level;
+        fifo_last[i] <= in_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fifo_valid <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        fifo_valid[i] <= (in_valid && write_pointer == 2'(i)) || (fifo_valid[i] && !(pop && read_pointer == 2'(i)));
+      end
+      if (in_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (!reset_n) in_valid |-> !(&fifo_valid));
+
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic [7:0]  head_keep;
+
+  assign head_valid = fifo_valid[read_pointer];
+  assign head_data = fifo_data[read_pointer];
+  assign head_keep = fifo_keep[read_pointer];
+
+  // BEAT HOLD
+  logic        hold_valid;
+  logic        hold_last;
+  logic [63:0] hold_data;
+  logic [7:0]  hold_keep;
+  logic [3:0]  hold_level;
+  logic        hold_free;
+
+  always_ff @(posedge clk) begin
+    if (hold_free) begin
+      hold_data <= head_data;
+      hold_keep <= head_keep;
+      hold_level <= fifo_level[read_pointer];
+      hold_last <= fifo_last[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_free) begin
+      hold_valid <= head_valid;
+    end
+  end
+
+  // ROUND ISSUE
+  logic       first_pending;
+  logic       second_pending;
+  logic       clearing;
+  logic [7:0] sweep_count;
+  logic [8:0] beat_number;
+  logic       sweeping;
+  logic       hold_ready;
+  logic       deep;
+  logic       issue_round;
+
+  assign sweeping = sweep_count != 8'd0;
+  assign hold_ready = hold_valid && (hold_last || head_valid);
+  assign deep = first_pending ? hold_level[1] : block_level[1];
+  assign issue_round = !sweeping && !second_pending && hold_ready && tail_ready;
+
+  assign issue_sweep = sweeping;
+  assign issue_second = !sweeping && second_pending;
+  assign issue_valid = issue_round || issue_second;
+  assign issue_final = issue_second || (issue_round && !deep);
+  assign hold_free = !hold_valid || issue_final;
+  assign pop = hold_free && head_valid;
+
+  assign issue_first = first_pending;
+  assign issue_last = hold_last;
+  assign issue_beat = first_pending ? 9'd0 : beat_number;
+  assign issue_data = hold_data;
+  assign issue_next = head_data[47:0];
+
+  // Keep is contiguous from byte 0
+  always_comb begin
+    issue_count = 4'd8;
+    if (hold_last) begin
+      for (int i = 7; i >= 0; i--) begin
+        if (!hold_keep[i]) begin
+          issue_count = 4'(i);
+        end
+      end
+    end
+  end
+
+  // A position is looked up only when its six bytes lie inside the block
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (hold_last) begin
+        issue_lookup[i] = (i < 3) ? hold_keep[(i + 5) % 8] : 1'b0;
+      end else begin
+        issue_lookup[i] = (i < 3) ? 1'b1 : head_keep[(i + 5) % 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_pending <= 1'b1;
+      second_pending <= 1'b0;
+      clearing <= 1'b1;
+      sweep_count <= 8'(CLEAR_ROUNDS);
+      beat_number <= '0;
+      block_level <= '0;
+      block_window <= '0;
+      block_tag <= '0;
+    end else begin
+      if (issue_round && first_pending) begin
+        block_level <= hold_level[1:0];
+        block_window <= hold_level[3:2];
+        block_tag <= (block_tag == 4'd15) ? 4'd1 : block_tag + 4'd1;
+      end
+      if (issue_round && deep) begin
+        second_pending <= 1'b1;
+      end else if (issue_second) begin
+        second_pending <= 1'b0;
+      end
+      if (issue_final) begin
+        first_pending <= hold_last;
+        beat_number <= issue_beat + 9'd1;
+      end
+      if (issue_final && hold_last) begin
+        sweep_count <= 8'(SWEEP_ROUNDS);
+      end else if (sweeping) begin
+        sweep_count <= sweep_count - 8'd1;
+      end
+      if (sweep_count == 8'd1) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  // READY
+  // Three words can still come after ready falls, so ready needs three free entries after this
+  // cycle's pop. The word count closes the link behind the 512th word of a block before that word
+  // is seen, and ready opens again with four sweep rounds left, so that the next block's first two
+  // words arrive just as the sweep ends instead of waiting inside the engine.
+  logic [8:0] block_words;
+  logic       ready_previous;
+  logic [2:0] occupancy;
+  logic       fifo_room;
+  logic       words_room;
+  logic       end_waiting;
+  logic       boundary_clear;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      block_words <= '0;
+    end else if (in_valid) begin
+      block_words <= in_last ? 9'd0 : block_words + 9'd1;
+    end
+  end
+
+  assign occupancy = 3'(fifo_valid[0]) + 3'(fifo_valid[1]) + 3'(fifo_valid[2]) + 3'(fifo_valid[3]);
+  assign fifo_room = occupancy <= 3'd1 + 3'(pop);
+  assign words_room = 11'(block_words) + 11'(ready_previous) + 11'(in_ready) < 11'(BLOCK_WORDS);
+  assign end_waiting = (|(fifo_valid & fifo_last)) || (hold_valid && hold_last);
+  assign boundary_clear = !end_waiting && !clearing && sweep_count <= 8'(RESUME_ROUNDS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+      ready_previous <= 1'b0;
+    end else begin
+      in_ready <= reset_n && fifo_room && words_room && boundary_clear;
+      ready_previous <= in_ready;
+    end
+  end
+
+  // CLOCK ENABLE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pipeline_enable <= 1'b1;
+    end else begin
+      pipeline_enable <= in_valid || (|fifo_valid) || (hold_valid && hold_last) || sweeping || second_pending || pipeline_busy;
+    end
+  end
+
+endmodule
