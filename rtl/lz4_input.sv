@@ -199,9 +199,11 @@ module lz4_input (
 
   // READY
   // Three words can still come after ready falls, so ready needs three free entries after this
-  // cycle's pop. The word count closes the link behind the 512th word of a block before that word
-  // is seen, and ready opens again with four sweep rounds left, so that the next block's first two
+  // cycle's pop. The word count, taken from registered arrivals, closes the link behind the 512th
+  // word of a block before that word is seen, and ready opens again with four sweep rounds left, so that the next block's first two
   // words arrive just as the sweep ends instead of waiting inside the engine.
+  logic       arrival;
+  logic       arrival_last;
   logic [8:0] block_words;
   logic       ready_previous;
   logic [2:0] occupancy;
@@ -212,15 +214,27 @@ module lz4_input (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      arrival <= 1'b0;
+    end else begin
+      arrival <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_last <= in_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       block_words <= '0;
-    end else if (in_valid) begin
-      block_words <= in_last ? 9'd0 : block_words + 9'd1;
+    end else if (arrival) begin
+      block_words <= arrival_last ? 9'd0 : block_words + 9'd1;
     end
   end
 
   assign occupancy = 3'(fifo_valid[0]) + 3'(fifo_valid[1]) + 3'(fifo_valid[2]) + 3'(fifo_valid[3]);
   assign fifo_room = occupancy <= 3'd1 + 3'(pop);
-  assign words_room = 11'(block_words) + 11'(ready_previous) + 11'(in_ready) < 11'(BLOCK_WORDS);
+  assign words_room = 11'(block_words) + 11'(arrival) + 11'(ready_previous) + 11'(in_ready) < 11'(BLOCK_WORDS);
   assign end_waiting = (|(fifo_valid & fifo_last)) || (hold_valid && hold_last);
   assign boundary_clear = !end_waiting && !clearing && sweep_count <= 8'(RESUME_ROUNDS);
 
