@@ -83,33 +83,48 @@ module lz4_match_select (
     end
   end
 
+  // FIRST MATCH FROM EACH START
+  // Every start lane the loop can carry (0 to 5) gets its outcome in parallel.
+  logic [7:0] first_hit [6];
+  logic [2:0] skip_next [6];
+
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      for (int p = 0; p < 8; p++) begin
+        first_hit[s][p] = p >= s && selectable[p];
+        for (int r = 0; r < p; r++) begin
+          if (r >= s && selectable[r]) begin
+            first_hit[s][p] = 1'b0;
+          end
+        end
+      end
+      skip_next[s] = '0;
+      for (int p = 0; p < 8; p++) begin
+        if (first_hit[s][p]) begin
+          skip_next[s] = skip_next[s] | skip_after[p];
+        end
+      end
+    end
+  end
+
   // LOOP
-  // The carried skip only masks the lanes before the first match; everything behind the mask is
-  // built from this beat's candidates in parallel.
+  // The carried skip only picks one of the six outcomes.
   logic [2:0] skip;
   logic [2:0] start;
-  logic [7:0] open;
+  logic [5:0] start_select;
   logic [7:0] match0_hit;
   logic [2:0] skip_taken;
 
   assign start = compare_first ? 3'd0 : skip;
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      open[p] = selectable[p] && 3'(p) >= start;
-    end
-    for (int p = 0; p < 8; p++) begin
-      match0_hit[p] = open[p];
-      for (int r = 0; r < p; r++) begin
-        if (open[r]) begin
-          match0_hit[p] = 1'b0;
-        end
-      end
-    end
     skip_taken = '0;
-    for (int p = 0; p < 8; p++) begin
-      if (match0_hit[p]) begin
-        skip_taken = skip_taken | skip_after[p];
+    match0_hit = '0;
+    for (int s = 0; s < 6; s++) begin
+      start_select[s] = start == 3'(s);
+      if (start_select[s]) begin
+        skip_taken = skip_taken | skip_next[s];
+        match0_hit = match0_hit | first_hit[s];
       end
     end
   end
