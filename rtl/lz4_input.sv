@@ -201,7 +201,8 @@ module lz4_input (
   // Three words can still come after ready falls, so ready needs three free entries after this
   // cycle's pop. The word count, taken from registered arrivals, closes the link behind the 512th
   // word of a block before that word is seen, and ready opens again with four sweep rounds left, so that the next block's first two
-  // words arrive just as the sweep ends instead of waiting inside the engine.
+  // words arrive just as the sweep ends instead of waiting inside the engine. A last word at the
+  // pins closes the link at once, so at most one word of the next block waits behind a short block.
   logic       arrival;
   logic       arrival_last;
   logic [8:0] block_words;
@@ -243,7 +244,7 @@ module lz4_input (
       in_ready <= 1'b0;
       ready_previous <= 1'b0;
     end else begin
-      in_ready <= reset_n && fifo_room && words_room && boundary_clear;
+      in_ready <= reset_n && fifo_room && words_room && boundary_clear && !(in_valid && in_last);
       ready_previous <= in_ready;
     end
   end
