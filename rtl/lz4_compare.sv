@@ -28,7 +28,7 @@ module lz4_compare (
 );
 
   localparam logic [2:0] MARGIN = 3'd1;
-  localparam logic [2:0] NEVER = 3'd7;
+  localparam logic [2:0] NEVER = 3'd7;       // no length reaches it, so the fast level never defers
 
   // WINDOW FLOOR
   // The window is a whole number of 128-beat steps, so the lowest position it reaches keeps the
@@ -38,14 +38,16 @@ module lz4_compare (
   assign floor_high = {1'b0, crossbar_beat[8:7]} - {1'b0, block_window} - 3'd1;
 
   // WAY CANDIDATES
-  logic [111:0] window;
+  logic [111:0] beat_bytes;
   logic [63:0]  entry [8][2];
   logic [11:0]  distance [8][2];
   logic [2:0]   way_length [8][2];
   logic [5:0]   equal [8][2];
+  logic [1:0]   current [8];                 // entry of this block
+  logic [1:0]   reachable [8];               // within the window
   logic [1:0]   accept [8];
 
-  assign window = {crossbar_next, crossbar_data};
+  assign beat_bytes = {crossbar_next, crossbar_data};
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -58,10 +60,12 @@ module lz4_compare (
     for (int i = 0; i < 8; i++) begin
       for (int w = 0; w < 2; w++) begin
         for (int j = 0; j < 6; j++) begin
-          equal[i][w][j] = entry[i][w][8 * j +: 8] == window[8 * (i + j) +: 8];
+          equal[i][w][j] = entry[i][w][8 * j +: 8] == beat_bytes[8 * (i + j) +: 8];
         end
         distance[i][w] = {crossbar_beat, 3'(i)} - entry[i][w][59:48];
-        accept[i][w] = crossbar_won[i] && entry[i][w][63:60] == block_tag && &equal[i][w][3:0] && (floor_high[2] || entry[i][w][59:48] >= {floor_high[1:0], crossbar_beat[6:0], 3'(i)});
+        current[i][w] = entry[i][w][63:60] == block_tag;
+        reachable[i][w] = floor_high[2] || entry[i][w][59:48] >= {floor_high[1:0], crossbar_beat[6:0], 3'(i)};
+        accept[i][w] = crossbar_won[i] && current[i][w] && reachable[i][w] && &equal[i][w][3:0];
         if (!accept[i][w]) begin
           way_length[i][w] = 3'd0;
         end else if (!equal[i][w][4]) begin

@@ -50,18 +50,18 @@ module lz4_dictionary (
   // INSERT INTO WAY 0
   // Way 0 is written in the read cycle, so the read returns the old entry and the next round
   // already reads the new one.
-  logic [111:0] window;
+  logic [111:0] beat_bytes;
   logic [7:0]   insert_enable;
   logic [6:0]   insert_index [8];
   logic [63:0]  insert_entry [8];
 
-  assign window = {arbiter_next, arbiter_data};
+  assign beat_bytes = {arbiter_next, arbiter_data};
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       insert_enable[b] = arbiter_bank_read[b] || arbiter_sweep;
       insert_index[b] = arbiter_sweep ? sweep_index : arbiter_bank_index[b];
-      insert_entry[b] = {block_tag, arbiter_beat, arbiter_bank_lane[b], window[8 * arbiter_bank_lane[b] +: 48]};
+      insert_entry[b] = {block_tag, arbiter_beat, arbiter_bank_lane[b], beat_bytes[8 * arbiter_bank_lane[b] +: 48]};
       if (arbiter_sweep) begin
         insert_entry[b][63:60] = 4'd0;
       end

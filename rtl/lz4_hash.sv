@@ -29,15 +29,15 @@ module lz4_hash (
 );
 
   // HASH
-  logic [111:0] window;
+  logic [111:0] beat_bytes;
   logic [31:0]  word [8];
   logic [9:0]   mixed [8];
 
-  assign window = {issue_next, issue_data};
+  assign beat_bytes = {issue_next, issue_data};
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      word[i] = window[8 * i +: 32];
+      word[i] = beat_bytes[8 * i +: 32];
       mixed[i] = word[i][9:0] ^ word[i][19:10] ^ word[i][29:20] ^ {8'd0, word[i][31:30]};
     end
   end
