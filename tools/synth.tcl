@@ -78,6 +78,10 @@ read_rtl {*}$read_options $sources
 
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
+# Port budgets count from the registers' mean clock arrival once the tree is built,
+# so the clocks arrive at the registers with no tree in front of them.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out_dir/stages
 
 # RESULTS
