@@ -381,10 +381,24 @@ module lz4_engine_tb;
       end
     end
 
-    // output words arriving in this cycle
+    // consumer behind the receiver FIFO, oldest word first
     if (rst_n !== 1'b1) begin
       receive_fifo.delete();
-    end else if (out_valid === 1'b1) begin
+    end else if (stall_remaining > 0) begin
+      stall_remaining--;
+    end else if (chance(stall_percent)) begin
+      stall_remaining = random_range(1, stall_length);
+    end else if ((receive_fifo.size() != 0) && chance(consume_percent)) begin
+      take_output_word(receive_fifo.pop_front());
+    end
+
+    // out_ready from a flop, high only with three entries free; the word
+    // arriving in this cycle is one of the three that may still be in flight
+    free = LINK_FIFO_WORDS - receive_fifo.size();
+    out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
+
+    // output word arriving in this cycle
+    if ((rst_n === 1'b1) && (out_valid === 1'b1)) begin
       last_progress = cycle;
       if ($isunknown({out_data, out_keep, out_last})) begin
         fail("out_data, out_keep or out_last is unknown with out_valid");
@@ -399,19 +413,6 @@ module lz4_engine_tb;
         receive_fifo.push_back(word);
       end
     end
-
-    // consumer behind the receiver FIFO
-    if (stall_remaining > 0) begin
-      stall_remaining--;
-    end else if (chance(stall_percent)) begin
-      stall_remaining = random_range(1, stall_length);
-    end else if ((receive_fifo.size() != 0) && chance(consume_percent)) begin
-      take_output_word(receive_fifo.pop_front());
-    end
-
-    // out_ready from a flop, high only with three entries free
-    free = LINK_FIFO_WORDS - receive_fifo.size();
-    out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
 
     // sender: a word only in a cycle whose registered copy of in_ready is high
     ready_copy = (rst_n === 1'b1) && (in_ready === 1'b1);
