@@ -128,16 +128,18 @@ Top-level ports
 Input stream
 ------------
 
-The input carries up to six blocks at once, one on each slot (``s_axis_tid``), interleaved at any beat granularity. Within a slot the bytes form one stream that is cut into a block every 4,096 bytes and at every ``s_axis_tlast``. A beat with ``s_axis_tkeep`` all zero is not allowed.
+The input carries up to six blocks at once, one on each slot (``s_axis_tid``), interleaved at any beat granularity. Within a slot the bytes form one stream that is cut into a block every 4,096 bytes and at every ``s_axis_tlast``. A beat with ``s_axis_tkeep`` all zero is not allowed. A ``s_axis_tlast`` on the beat that completes 4,096 bytes ends that block and makes no empty block.
 
-Flow control is by credits, one per beat and slot. After ``rst_n`` is released and ``s_axis_tready`` has risen, the top pulses every ``s_axis_credit[i]`` three times, on three consecutive cycles. Each later pulse on ``s_axis_credit[i]`` gives one more credit, when a beat of slot ``i`` has left its slot buffer. The sender spends one credit for every beat it presents with ``s_axis_tvalid``, and presents a beat of slot ``i`` only while it holds a credit of slot ``i``. The sender must discard all its credits whenever ``s_axis_tready`` is low, since a low ``s_axis_tready`` means the core is in reset or has been sent more than its credits allow.
+The input rate of 40,000 bytes per 1000 cycles holds for 4 KB blocks at the fast and normal levels with at least five slots active, since a slot feeds one engine at a time.
+
+Flow control is by credits, one per beat and slot. After ``rst_n`` is released, ``s_axis_tready`` has risen and the first copy of the registers has reached the core, the top pulses every ``s_axis_credit[i]`` three times, on three consecutive cycles. Each later pulse on ``s_axis_credit[i]`` gives one more credit, when a beat of slot ``i`` has left its slot buffer. The sender spends one credit for every beat it presents with ``s_axis_tvalid``, and presents a beat of slot ``i`` only while it holds a credit of slot ``i``. The sender must discard all its credits whenever ``s_axis_tready`` is low, since a low ``s_axis_tready`` means the core is in reset or has been sent more than its credits allow. While ``s_axis_tready`` is low the sender also drops ``s_axis_tvalid``, and after a reset it starts every slot at a block boundary. A beat sent without a credit is a protocol error from which only ``rst_n`` recovers.
 
 ``s_axis_tready`` does not depend on the beat that is presented. It is low during reset and for the following cycle, and otherwise falls only when the sender breaks the credit rule.
 
 Output stream
 -------------
 
-Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks of one slot leave in their input order only per engine, so a receiver sorts them by ``m_axis_tdest``. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken.
+Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks of one slot leave in their input order only per engine, so a receiver sorts them by ``m_axis_tdest``. The dispatcher never binds a block whose slot and count equal those of a block whose last beat has not left, so a tag is unique among the blocks in flight. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken.
 
 Engine ports
 ------------
@@ -183,7 +185,7 @@ Engine ports
 Links
 -----
 
-Every valid/ready link between the top and an engine is registered at both ends. The receiver has a four-word FIFO at its edge and drives ready high, from a flop, only while at least three entries are free. The sender holds a registered copy of ready and sends a word in every cycle in which that copy is high and it has a word. A word is taken in the cycle in which the receiver sees valid, whatever ready shows then. Ready is 0 in reset and rises only after the receiver's own reset has ended. With this rule at most three words are in flight after ready falls, so none is ever lost.
+Every valid/ready link between the top and an engine is registered at both ends. The receiver has a four-word FIFO at its edge and drives ready high, from a flop, only while at least three entries are free. The sender holds a registered copy of ready and sends a word in every cycle in which that copy is high and it has a word. A word is taken in the cycle in which the receiver sees valid, whatever ready shows then. The path has exactly three flops: the receiver's ready flop, the sender's copy of ready, and the sender's output register, whose word is written into the receiver's FIFO at the next edge with no register in between. Ready is 0 in reset and rises only after the receiver's own reset has ended. With this rule at most three words are in flight after ready falls, so none is ever lost.
 
 The engine takes a block's words at one a cycle at the fast and normal levels and one every two cycles at the deep level. Between blocks it holds ``in_ready`` low while it sweeps 10 indices of every dictionary macro, and it lowers ``in_ready`` behind a block's last word and ahead of a block's 512th word, so that the next block's words do not wait inside the engine. A sender must therefore expect ``in_ready`` to fall for about 10 cycles at every block boundary.
 
@@ -273,7 +275,7 @@ The counters count in the ``clk`` domain and are copied to ``hclk`` continuously
 Level decision
 --------------
 
-The level controller keeps, for every engine, the decision for that engine's next block. It recomputes it from the current ``dma_queue_depth`` (registered at the pin) and the engine's last ``done_size`` within 8 cycles of the engine's ``done_valid``, and also whenever the thresholds change. Before an engine's first report its last size counts as 0.
+The level controller keeps, for every engine, the decision for that engine's next block. It recomputes it from the current ``dma_queue_depth`` (registered at the pin) and the engine's last ``done_size`` within 8 cycles of the engine's ``done_valid``, and also whenever the thresholds change. Before an engine's first report its last size counts as 0. A block uses the decision held when it is bound. A block bound while its engine's previous block is still in flight therefore uses the size of the block before that one. This keeps the engines busy, at the cost of one block of delay in the level's reaction.
 
 1. If ``CONTROL.force`` is set, the level is ``CONTROL.forced_level`` (3 counts as deep).
 2. Else if the depth is at least ``DEPTH_FAST`` or the last size is at least ``SIZE_POOR``, the level is fast.
@@ -300,7 +302,7 @@ Resets
    * - ``rst_n`` alone
      - Every block in flight is lost: slot buffers, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
    * - ``hresetn`` alone
-     - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy from the new values arrives, within one round trip after the reset ends. Counter reads give the core's counters, which ``hresetn`` does not clear.
+     - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy from the new values arrives, within one round trip after the reset ends. Counter reads give the core's counters, which ``hresetn`` does not clear. Until the first copy after the reset has arrived, within one round trip, counter reads return 0.
    * - both
      - Everything returns to its reset state.
 
