@@ -1,0 +1,85 @@
+# Physical stages of each level: the engine partition first, then the top
+# on the engine's abstract. Each stage reads the database of the one before.
+#   make lz4_engine-place      (floorplan and placement)
+#   make esterhazy_cmp-route
+#   make lz4_engine-views      (abstract LEF and Liberty for the top)
+
+ifndef PNR_OPTIONS
+include tools/pnr.mk
+endif
+
+FLOW_BLOCKS := lz4_engine esterhazy_cmp
+FLOW_STAGES := floorplan place cts route finish
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+VIEW_CORNERS := slow fast typical
+
+PARTITIONS_esterhazy_cmp := lz4_engine
+ENGINE_VIEWS := build/lz4_engine/lz4_engine.lef $(foreach corner,$(VIEW_CORNERS),build/lz4_engine/lz4_engine_$(corner).lib)
+
+flow_env = BLOCK=$(1) BLOCK_BUILD=build/$(1) NETLIST=build/$(1)/synth.v \
+  SDC=constraints/$(1).func.sdc THREADS=$(PNR_THREADS) PARTITIONS="$(PARTITIONS_$(1))"
+
+# flow_run BLOCK, SCRIPT, LOG
+define flow_run
+	@mkdir -p build/$(1)/logs
+	$(call flow_env,$(1)) $(PNR) $(PNR_OPTIONS) $(2) > build/$(1)/logs/$(3).log 2>&1 || \
+	  { tail -30 build/$(1)/logs/$(3).log; exit 1; }
+	@grep '^FIGURES' build/$(1)/logs/$(3).log || true
+endef
+
+build/%/1_floorplan.odb: build/%/synth.v constraints/%.func.sdc flow/stages/floorplan.tcl \
+    flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
+	$(call flow_run,$*,flow/stages/floorplan.tcl,1_floorplan)
+
+build/%/2_place.odb: build/%/1_floorplan.odb flow/stages/place.tcl flow/%/eco.tcl scripts/scan_stitch.tcl
+	$(call flow_run,$*,flow/stages/place.tcl,2_place)
+
+build/%/3_cts.odb: build/%/2_place.odb flow/stages/cts.tcl flow/%/clock.tcl
+	$(call flow_run,$*,flow/stages/cts.tcl,3_cts)
+
+build/%/4_route.odb: build/%/3_cts.odb flow/stages/route.tcl
+	$(call flow_run,$*,flow/stages/route.tcl,4_route)
+
+build/%/5_final.odb: build/%/4_route.odb flow/stages/finish.tcl
+	$(call flow_run,$*,flow/stages/finish.tcl,5_final)
+
+# One corner's view a session
+build/lz4_engine/lz4_engine_%.lib: build/lz4_engine/5_final.odb flow/stages/views.tcl
+	@mkdir -p build/lz4_engine/logs
+	VIEW_CORNER=$* $(call flow_env,lz4_engine) $(PNR) $(PNR_OPTIONS) flow/stages/views.tcl > build/lz4_engine/logs/views_$*.log 2>&1 || \
+	  { tail -30 build/lz4_engine/logs/views_$*.log; exit 1; }
+
+build/lz4_engine/lz4_engine.lef: build/lz4_engine/lz4_engine_slow.lib
+
+build/esterhazy_cmp/1_floorplan.odb: $(ENGINE_VIEWS)
+
+# Sign-off reads the final layout under a plain name
+build/%/final.def: build/%/5_final.odb
+	cp build/$*/5_final.def $@
+
+# What the Makefile takes from the layout flow for each level
+LAYOUT_TARGET_lz4_engine := lz4_engine-views
+LAYOUT_TARGET_esterhazy_cmp := esterhazy_cmp-finish
+$(foreach block,$(FLOW_BLOCKS),$(eval FINAL_NETLIST_$(block) := build/$(block)/5_final.v))
+$(foreach block,$(FLOW_BLOCKS),$(eval LAYOUTS_$(block) := $(foreach stage,5_final 4_route 3_cts 2_place 1_floorplan,build/$(block)/$(stage).def)))
+$(foreach block,$(FLOW_BLOCKS),$(eval FLOORPLAN_CHECK_$(block) := check-floorplan-$(block)))
+
+# Stage targets by level
+$(foreach block,$(FLOW_BLOCKS),$(eval $(block)-floorplan: build/$(block)/1_floorplan.odb))
+$(foreach block,$(FLOW_BLOCKS),$(eval $(block)-place: build/$(block)/2_place.odb))
+$(foreach block,$(FLOW_BLOCKS),$(eval $(block)-cts: build/$(block)/3_cts.odb))
+$(foreach block,$(FLOW_BLOCKS),$(eval $(block)-route: build/$(block)/4_route.odb))
+$(foreach block,$(FLOW_BLOCKS),$(eval $(block)-finish: build/$(block)/5_final.odb build/$(block)/final.def))
+lz4_engine-views: $(ENGINE_VIEWS)
+
+# Floorplan and scan targets held on the placed design
+check-floorplan-%: build/%/2_place.odb scripts/check_floorplan.tcl
+	$(call flow_env,$*) $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl
+
+# Pictures of each level from its last DEF
+build/%/layout.png: build/%/5_final.def scripts/layout_image.tcl
+	@mkdir -p build/$*/logs
+	DEF=$< IMAGE=$@ BLOCK_LEFS="$(if $(PARTITIONS_$*),build/lz4_engine/lz4_engine.lef)" \
+	  $(LAYOUT_VIEWER) scripts/layout_image.tcl > build/$*/logs/layout_image.log 2>&1
+
+.PHONY: $(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(block)-$(stage))) lz4_engine-views

@@ -1,0 +1,68 @@
+# Loading a saved stage and reporting it
+
+# The functional constraints with scan_en left free, so that the shift paths
+# from QN to SI get their hold repair in the same run
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc load_stage {odb {tree_built 0}} {
+  read_kit
+  read_db $odb
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  read_constraints
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_kit_rc
+}
+
+# Slack at both corners, area and the threshold mix, to the log and to reports/NAME.rpt
+proc report_stage {name} {
+  global out
+  file mkdir $out/reports
+  set report $out/reports/$name.rpt
+  set block [ord::get_db_block]
+
+  set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+  set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set cell_area 0.0
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    if {[string match *TAPCELL* [$master getName]]} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      continue
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {![$master isBlock]} {
+      incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  set figures [format "FIGURES %s setup_wns_ps=%.1f setup_tns_ps=%.0f hold_wns_ps=%.1f utilization_pct=%.1f cells=%d slvt_pct=%.1f" \
+    $name $setup_wns $setup_tns $hold_wns $utilization $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+  puts $figures
+
+  set channel [open $report w]
+  puts $channel $figures
+  close $channel
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_tns >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}

@@ -1,0 +1,28 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The top feeds the engine through its M6 straps, which are the block's pins.
+# M5 straps every 5.4 um put a VDD and a VSS strap over every 8.36 um macro,
+# across its M4 supply pins, and keep a rail at most 2.7 um from a strap.
+set strap_m5_pitch 5.4
+set strap_m6_pitch 5.4
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_m6_pitch -offset 0.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRID
+# The core's M5 straps run over the register files; they join the macros'
+# M4 supply pins here.
+define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,32 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/macros.tcl
+source flow/common/clock.tcl
+set block_name $::env(BLOCK)
+set out $::env(BLOCK_BUILD)
+set_thread_count $::env(THREADS)
+
+load_stage $out/2_place.odb
+source flow/$block_name/setup.tcl
+source flow/$block_name/clock.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+clock_tree_synthesis {*}$cts_arguments
+detailed_placement
+
+# Port budgets count from the tree's mean arrival once it is built
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_latency
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_cts
+report_clock_skew >> $out/reports/3_cts.rpt
+write_db $out/3_cts.odb
+write_def $out/3_cts.def

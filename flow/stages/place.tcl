@@ -1,0 +1,30 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/spares.tcl
+set block_name $::env(BLOCK)
+set out $::env(BLOCK_BUILD)
+set_thread_count $::env(THREADS)
+
+load_stage $out/1_floorplan.odb
+source flow/$block_name/setup.tcl
+source flow/$block_name/eco.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# First placement, for the scan order
+global_placement -density $place_density
+source scripts/scan_stitch.tcl
+
+global_placement -timing_driven -incremental -density $place_density
+place_spares $spare_anchor $spare_cells $spare_tie spare
+
+estimate_parasitics -placement
+repair_design
+
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 2_place
+write_db $out/2_place.odb
+write_def $out/2_place.def

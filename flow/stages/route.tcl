@@ -1,0 +1,28 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+set block_name $::env(BLOCK)
+set out $::env(BLOCK_BUILD)
+set_thread_count $::env(THREADS)
+
+load_stage $out/3_cts.odb 1
+source flow/$block_name/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 4_global_route
+
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -congestion_report_file $out/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage 4_global_route_repaired
+write_db $out/4_global_route.odb
+
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+write_db $out/4_route.odb
+write_def $out/4_route.def

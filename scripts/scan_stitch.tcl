@@ -1,0 +1,187 @@
+# Stitches the scan flops into chains by location, after the first global
+# placement. scan_chain_map gives each clock domain its chain indexes, for
+# example {clk {0 15} hclk {16 16}}. A chain whose scan_out port is already
+# driven by a chain below (a block's scan_out) gets the level's flops between
+# that net and the port; any other starts at its scan_in port. SDFH has only
+# QN, so every flop inverts the shifted data.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc scan_net_of {iterm_or_bterm name} {
+  set net [$iterm_or_bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm_or_bterm connect $net
+  }
+  return $net
+}
+
+# Clock port behind a register's clock pin, through gates, buffers and inverters
+proc scan_clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set next ""
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set pin [[$input getMTerm] getName]
+        if {$pin eq "CLK" || $pin eq "A"} {
+          set next $input
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Output of a net's driver, or "" for an undriven net
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Walks back from a scan_out port through buffers and inverters (port
+# buffers of synthesis or repair). Returns the pin to reconnect (the port or
+# the first buffer's input) and the net it hangs on now.
+proc scan_out_source {port} {
+  set load $port
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  return [list $load $net]
+}
+
+proc scan_is_constant {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[$net getSigType] in {GROUND POWER}} {
+    return 1
+  }
+  set driver [scan_driver $net]
+  if {$driver eq ""} {
+    return 1
+  }
+  return [string match TIE* [[[$driver getInst] getMaster] getName]]
+}
+
+# Flops of each clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [scan_clock_port $inst]
+  if {$port eq ""} {
+    error "scan stitch: no clock port found behind [$inst getName]"
+  }
+  dict lappend domains $port $inst
+}
+
+set die [$block getDieArea]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+set die_min_x [$die xMin]
+set die_max_x [$die xMax]
+
+set chain_lengths {}
+foreach {clock range} $scan_chain_map {
+  lassign $range first last
+  set count [expr {$last - $first + 1}]
+  if {![dict exists $domains $clock]} {
+    error "scan stitch: no scan flops on clock $clock"
+  }
+  set flops [dict get $domains $clock]
+
+  # Serpentine order over bands as tall as a chain's share of the die
+  set bands [expr {max($count, 1)}]
+  set band_height [expr {$die_height / double($bands)}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {int(($y - [$die yMin]) / $band_height)}]
+    set along [expr {$band % 2 == 0 ? $x - $die_min_x : $die_max_x - $x}]
+    lappend keyed [list [expr {$band * 1e9 + $along}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+
+  set total [llength $ordered]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set index [expr {$chain - $first}]
+    set from [expr {($total * $index) / $count}]
+    set to [expr {($total * ($index + 1)) / $count - 1}]
+    set segment [lrange $ordered $from $to]
+
+    # A chain never ends on a synchronizer's first stage
+    if {[regexp -- $scan_last_forbidden [[lindex $segment end] getName]] && [llength $segment] > 1} {
+      set segment [concat [lrange $segment 0 end-2] [list [lindex $segment end] [lindex $segment end-1]]]
+    }
+
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    if {$out_port eq "NULL" || $in_port eq "NULL"} {
+      error "scan stitch: no scan_in or scan_out port for chain $chain"
+    }
+    lassign [scan_out_source $out_port] sink source
+    if {[scan_is_constant $source]} {
+      set upstream [scan_net_of $in_port "scan_in_net_$chain"]
+    } else {
+      set upstream $source
+    }
+    if {$source ne "NULL"} {
+      $sink disconnect
+      set tie [scan_driver $source]
+      if {$tie ne "" && [scan_is_constant $source] && [llength [$source getITerms]] == 1 && [llength [$source getBTerms]] == 0} {
+        odb::dbInst_destroy [$tie getInst]
+        odb::dbNet_destroy $source
+      }
+    }
+
+    set previous $upstream
+    foreach inst $segment {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_net_of [$inst findITerm QN] "[$inst getName]_scan_q"]
+    }
+    $sink connect $previous
+    lappend chain_lengths $chain [llength $segment]
+  }
+}
+
+puts "scan stitch: chain lengths $chain_lengths"
