@@ -23,17 +23,18 @@ include tools/tools.mk
 include flow/flow.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
-# placed DEF, the last netlist and layout, and its floorplan and scan check. Until a
-# stage has run its file is missing, and the steps fall back to the stage before.
+# placed DEF, the last netlist, its layouts from last to first, and its floorplan and
+# scan check. Until a stage has run its file is missing, and the steps fall back to
+# the stage before.
 define level_defaults
 LAYOUT_TARGET_$(1) ?=
-PLACED_DEF_$(1) ?= build/$(1)/placed.def
+PLACED_DEF_$(1) ?= build/$(1)/2_place.def
 FINAL_NETLIST_$(1) ?= build/$(1)/final.v
-FINAL_DEF_$(1) ?= build/$(1)/final.def
+LAYOUTS_$(1) ?= build/$(1)/final.def build/$(1)/4_route.def build/$(1)/3_cts.def build/$(1)/2_place.def build/$(1)/1_floorplan.def
 FLOORPLAN_CHECK_$(1) ?=
 EQ_NETLIST_$(1) = $$(firstword $$(wildcard $$(FINAL_NETLIST_$(1))) build/$(1)/synth.v)
 EARLY_INPUT_$(1) = $$(firstword $$(wildcard $$(PLACED_DEF_$(1))) build/$(1)/synth.v)
-LAST_LAYOUT_$(1) = $$(firstword $$(wildcard $$(FINAL_DEF_$(1)) $$(PLACED_DEF_$(1))) build/$(1)/synth.v)
+LAST_LAYOUT_$(1) = $$(firstword $$(wildcard $$(LAYOUTS_$(1))) build/$(1)/synth.v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
 

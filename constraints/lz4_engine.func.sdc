@@ -1,3 +1,7 @@
 set shift_mode 0
 set clk_period 800
-source [file join [file dirname [info script]] lz4_engine.sdc]
+
+# The port driver stands in this file alone, so that a timing view can be written without it.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source constraints/lz4_engine.sdc
