@@ -357,13 +357,15 @@ module lz4_packer #(
                                entry_word[3'(head_word_low[2:0] + 3'd1)], entry_filled[3'(head_word_low[2:0] + 3'd1)],
                                entry_data[3'(head_word_low[2:0] + 3'd1)]);
   assign behind_enable = head_present && head_slot.finish && !head.last && behind_present;
-  assign behind_room = behind_enable ? room - {1'b0, head_slot.count} : 5'd0;
+  assign behind_room = behind_enable ? room - {1'b0, head_count} : 5'd0;
   assign behind_slot = fill_slot(behind, behind_layout, 13'd0, behind_address, behind_room, literal_word,
                                  entry_word[behind_word_low[2:0]], entry_filled[behind_word_low[2:0]],
                                  entry_data[behind_word_low[2:0]],
                                  entry_word[3'(behind_word_low[2:0] + 3'd1)], entry_filled[3'(behind_word_low[2:0] + 3'd1)],
                                  entry_data[3'(behind_word_low[2:0] + 3'd1)]);
 
+  logic [3:0]   head_count;
+  logic [3:0]   behind_count;
   logic         head_done;
   logic         behind_started;
   logic         behind_done;
@@ -372,17 +374,20 @@ module lz4_packer #(
   logic [127:0] placed;
   logic         block_closes;
 
+  // Counts are forced to zero without a sequence, so that no unknown FIFO word reaches the store.
+  assign head_count = head_present ? head_slot.count : 4'd0;
+  assign behind_count = behind_enable ? behind_slot.count : 4'd0;
   assign head_done = head_present && head_slot.finish;
-  assign behind_started = behind_enable && (behind_slot.count != 4'd0);
+  assign behind_started = behind_enable && (behind_count != 4'd0);
   assign behind_done = behind_enable && behind_slot.finish;
   assign pop_count = !head_done ? 2'd0 : behind_done ? 2'd2 : 2'd1;
-  assign chunk_count = {1'b0, head_slot.count} + {1'b0, behind_slot.count};
+  assign chunk_count = {1'b0, head_count} + {1'b0, behind_count};
   assign block_closes = (head_done && head.last) || (behind_done && behind.last);
 
   always_comb begin
     logic [127:0] second;
-    second = {64'd0, behind_slot.bytes} << {head_slot.count, 3'b000};
-    chunk = {64'd0, head_slot.bytes} & ~({128{1'b1}} << {head_slot.count, 3'b000});
+    second = {64'd0, behind_slot.bytes} << {head_count, 3'b000};
+    chunk = {64'd0, head_slot.bytes} & ~({128{1'b1}} << {head_count, 3'b000});
     chunk = chunk | (second & ~({128{1'b1}} << {chunk_count, 3'b000}));
     placed = kept | (chunk << {kept_count[2:0], 3'b000});
   end
@@ -393,6 +398,7 @@ module lz4_packer #(
       fifo_read <= '0;
       literal_address <= '0;
       cursor <= '0;
+      store <= '0;
       store_count <= '0;
       store_end <= 1'b0;
       word_valid <= 1'b0;
@@ -405,22 +411,23 @@ module lz4_packer #(
           cursor <= '0;
         end else if (behind_started) begin
           literal_address <= behind_address;
-          cursor <= {9'd0, behind_slot.count};
+          cursor <= {9'd0, behind_count};
         end else begin
           literal_address <= head_next_address;
           cursor <= '0;
         end
       end else begin
-        cursor <= cursor + {9'd0, head_slot.count};
+        cursor <= cursor + {9'd0, head_count};
       end
+      store <= placed;
       store_count <= kept_count + chunk_count;
       store_end <= kept_end || block_closes;
       word_valid <= emit;
     end
   end
 
+  // The store's bytes above its count stay zero, so a chunk is placed by a plain OR.
   always_ff @(posedge clk) begin
-    store <= placed;
     if (emit) begin
       word_data <= store[63:0];
       word_keep <= (store_count >= 5'd8) ? 8'hFF : 8'((9'd1 << store_count) - 9'd1);
