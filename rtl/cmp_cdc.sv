@@ -1,0 +1,194 @@
+// Crossings between the core and the register bus: thresholds to clk, counter copies to hclk.
+module cmp_cdc #(
+  parameter logic [66:0] THRESHOLD_RESET = '0
+) (
+  input  logic          clk,
+  input  logic          core_reset_n,         // rst_n synchronized to clk
+  input  logic          hclk,
+  input  logic          bus_reset_n,          // hresetn synchronized to hclk
+  input  logic          rst_n,
+  input  logic          hresetn,
+
+  // THRESHOLDS
+  input  logic [66:0]   bus_thresholds,
+  output logic [66:0]   core_thresholds,
+  output logic          core_thresholds_changed,
+  output logic          core_thresholds_valid,  // a copy has arrived since rst_n
+
+  // COUNTERS
+  input  logic [191:0]  core_counters,
+  output logic [191:0]  bus_counters
+);
+
+  // RESETS OF THE HANDSHAKES
+  logic         bus_reset_in_core_n;
+  logic         core_reset_in_bus_n;
+  logic         core_side_reset_n;
+  logic         bus_side_reset_n;
+
+  // THRESHOLD HANDSHAKE
+  logic         threshold_request;
+  logic         threshold_acknowledge_bus;
+  logic         threshold_start;
+  logic         threshold_first;          // the first copy after a reset always counts as a change
+  logic [66:0]  threshold_held;
+  logic         threshold_held_changed;
+  logic         threshold_request_core;
+  logic         threshold_acknowledge;
+  logic         threshold_load;
+  logic         threshold_loaded;
+  logic         core_changed;
+
+  // COUNTER HANDSHAKE
+  logic         counter_request;
+  logic         counter_acknowledge_core;
+  logic         counter_start;
+  logic [191:0] counter_held;
+  logic         counter_request_bus;
+  logic         counter_acknowledge;
+  logic         counter_load;
+
+  // RESETS
+  // Each half of a handshake is held in reset while either reset is asserted, so that the
+  // request and acknowledge toggles always start again from the same state.
+  cmp_reset_sync u_bus_reset_in_core (
+    .clk          (clk),
+    .reset_pin_n  (hresetn),
+    .reset_sync_n (bus_reset_in_core_n)
+  );
+
+  cmp_reset_sync u_core_reset_in_bus (
+    .clk          (hclk),
+    .reset_pin_n  (rst_n),
+    .reset_sync_n (core_reset_in_bus_n)
+  );
+
+  assign core_side_reset_n = core_reset_n && bus_reset_in_core_n;
+  assign bus_side_reset_n  = bus_reset_n && core_reset_in_bus_n;
+
+  // THRESHOLDS, HCLK SIDE
+
+  cmp_sync u_threshold_acknowledge_sync (
+    .clk      (hclk),
+    .reset_n  (bus_side_reset_n),
+    .async_in (threshold_acknowledge),
+    .sync_out (threshold_acknowledge_bus)
+  );
+
+  // A new copy starts as soon as the last one is acknowledged
+  assign threshold_start = bus_side_reset_n && (threshold_acknowledge_bus == threshold_request);
+
+  always_ff @(posedge hclk) begin
+    if (!bus_side_reset_n) begin
+      threshold_request <= 1'b0;
+      threshold_first   <= 1'b1;
+    end else if (threshold_start) begin
+      threshold_request <= !threshold_request;
+      threshold_first   <= 1'b0;
+    end
+  end
+
+  // Held registers have no reset: they change only while no copy is in flight
+  always_ff @(posedge hclk) begin
+    if (threshold_start) begin
+      threshold_held         <= bus_thresholds;
+      threshold_held_changed <= threshold_first || (bus_thresholds != threshold_held);
+    end
+  end
+
+  // THRESHOLDS, CLK SIDE
+
+  cmp_sync u_threshold_request_sync (
+    .clk      (clk),
+    .reset_n  (core_side_reset_n),
+    .async_in (threshold_request),
+    .sync_out (threshold_request_core)
+  );
+
+  assign threshold_load = (threshold_request_core != threshold_acknowledge);
+
+  always_ff @(posedge clk) begin
+    if (!core_side_reset_n) begin
+      threshold_acknowledge <= 1'b0;
+    end else begin
+      threshold_acknowledge <= threshold_request_core;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      core_thresholds <= THRESHOLD_RESET;
+      core_changed    <= 1'b0;
+    end else if (threshold_load) begin
+      core_thresholds <= threshold_held;
+      core_changed    <= threshold_held_changed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      threshold_loaded      <= 1'b0;
+      core_thresholds_valid <= 1'b0;
+    end else begin
+      threshold_loaded <= threshold_load;
+      if (threshold_load) begin
+        core_thresholds_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign core_thresholds_changed = threshold_loaded && core_changed;
+
+  // COUNTERS, CLK SIDE
+
+  cmp_sync u_counter_acknowledge_sync (
+    .clk      (clk),
+    .reset_n  (core_side_reset_n),
+    .async_in (counter_acknowledge),
+    .sync_out (counter_acknowledge_core)
+  );
+
+  assign counter_start = core_side_reset_n && (counter_acknowledge_core == counter_request);
+
+  always_ff @(posedge clk) begin
+    if (!core_side_reset_n) begin
+      counter_request <= 1'b0;
+    end else if (counter_start) begin
+      counter_request <= !counter_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_start) begin
+      counter_held <= core_counters;
+    end
+  end
+
+  // COUNTERS, HCLK SIDE
+
+  cmp_sync u_counter_request_sync (
+    .clk      (hclk),
+    .reset_n  (bus_side_reset_n),
+    .async_in (counter_request),
+    .sync_out (counter_request_bus)
+  );
+
+  assign counter_load = (counter_request_bus != counter_acknowledge);
+
+  always_ff @(posedge hclk) begin
+    if (!bus_side_reset_n) begin
+      counter_acknowledge <= 1'b0;
+    end else begin
+      counter_acknowledge <= counter_request_bus;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!bus_side_reset_n) begin
+      bus_counters <= '0;
+    end else if (counter_load) begin
+      bus_counters <= counter_held;
+    end
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+// Four-word receiver FIFO of a link registered at both ends, ready only while three entries are free.
+module cmp_link_fifo #(
+  parameter int WIDTH = 73
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+
+  // LINK FROM THE SENDER
+  input  logic             link_valid,
+  input  logic [WIDTH-1:0] link_data,
+  output logic             link_ready,
+
+  // HEAD
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             head_take
+);
+
+  logic [3:0][WIDTH-1:0] entry;
+  logic [1:0]            write_pointer;
+  logic [1:0]            read_pointer;
+  logic [2:0]            fill;
+  logic [2:0]            fill_next;
+  logic                  take;
+
+  assign take      = head_take && head_valid;
+  assign fill_next = fill - 3'(take) + 3'(link_valid);
+
+  // A word is written up to three cycles after the ready that allowed it, so ready needs
+  // three entries free after this cycle's word has left and this cycle's word has arrived
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fill          <= '0;
+      link_ready    <= 1'b0;
+    end else begin
+      if (link_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (take) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      fill       <= fill_next;
+      link_ready <= (fill_next <= 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (link_valid && (write_pointer == 2'(i))) begin
+        entry[i] <= link_data;
+      end
+    end
+  end
+
+  assign head_valid = (fill != 3'd0);
+  assign head_data  = entry[read_pointer];
+
+  // CHECKS
+  no_word_into_full_fifo : assert property (@(posedge clk) disable iff (!reset_n)
+    link_valid |-> (fill != 3'd4));
+
+endmodule

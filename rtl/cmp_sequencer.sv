@@ -1,0 +1,208 @@
+// Gathers each engine's output words into 512-bit beats and sends whole beats round-robin, tagged with their block.
+module cmp_sequencer (
+  input  logic               clk,
+  input  logic               reset_n,
+
+  // ENGINE OUTPUT LINKS
+  input  logic [5:0]         out_valid,
+  input  logic [5:0][63:0]   out_data,
+  input  logic [5:0][7:0]    out_keep,
+  input  logic [5:0]         out_last,
+  output logic [5:0]         out_ready,
+
+  // BINDING
+  input  logic [5:0]         bind_engine,    // one-hot, for one cycle
+  input  logic [7:0]         bind_tag,
+  output logic [5:0]         engine_full,    // two unfinished blocks held
+
+  // BEAT TO THE OUTPUT SLICE
+  output logic               beat_valid,
+  output logic [511:0]       beat_data,
+  output logic [63:0]        beat_keep,
+  output logic [7:0]         beat_dest,
+  output logic               beat_last,
+  input  logic               beat_ready
+);
+
+  localparam int ENGINES = 6;
+
+  // LINK FIFOS
+  logic [ENGINES-1:0]         head_valid;
+  logic [ENGINES-1:0][72:0]   head_word;
+  logic [ENGINES-1:0][63:0]   head_data;
+  logic [ENGINES-1:0][7:0]    head_keep;
+  logic [ENGINES-1:0]         head_last;
+  logic [ENGINES-1:0]         move;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_link
+    cmp_link_fifo #(
+      .WIDTH (73)
+    ) u_link_fifo (
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .link_valid (out_valid[e]),
+      .link_data  ({out_last[e], out_keep[e], out_data[e]}),
+      .link_ready (out_ready[e]),
+      .head_valid (head_valid[e]),
+      .head_data  (head_word[e]),
+      .head_take  (move[e])
+    );
+    assign head_data[e] = head_word[e][63:0];
+    assign head_keep[e] = head_word[e][71:64];
+    assign head_last[e] = head_word[e][72];
+  end
+
+  // BEAT ASSEMBLY
+  logic [ENGINES-1:0][511:0]  assembly_data;
+  logic [ENGINES-1:0][63:0]   assembly_keep;
+  logic [ENGINES-1:0]         assembly_last;
+  logic [ENGINES-1:0][7:0]    assembly_dest;
+  logic [ENGINES-1:0][2:0]    position;
+  logic [ENGINES-1:0]         complete;
+  logic [ENGINES-1:0]         finish;
+
+  // BLOCK TAGS
+  logic [ENGINES-1:0][1:0][7:0] tag_entry;
+  logic [ENGINES-1:0]         tag_read;
+  logic [ENGINES-1:0]         tag_write;
+  logic [ENGINES-1:0][1:0]    tag_count;
+  logic [ENGINES-1:0][7:0]    tag_head;
+  logic [ENGINES-1:0]         tag_pop;
+
+  // ARBITER
+  logic [ENGINES-1:0]         after_last;    // engines after the one taken last
+  logic [ENGINES-1:0]         masked;
+  logic [ENGINES-1:0]         pick;
+  logic [ENGINES-1:0]         grant;
+
+  always_comb begin
+    masked = complete & after_last;
+    if (|masked) begin
+      pick = masked & (~masked + 6'd1);
+    end else begin
+      pick = complete & (~complete + 6'd1);
+    end
+    grant = beat_ready ? pick : '0;
+  end
+
+  // A finished beat leaves on its grant while the first word of the next one takes its place
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      move[e]     = head_valid[e] && (!complete[e] || grant[e]);
+      finish[e]   = head_last[e] || (position[e] == 3'd7);
+      tag_head[e] = tag_entry[e][tag_read[e]];
+      tag_pop[e]  = move[e] && head_last[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      position   <= '0;
+      complete   <= '0;
+      after_last <= '1;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (move[e]) begin
+          position[e] <= finish[e] ? 3'd0 : position[e] + 3'd1;
+          complete[e] <= finish[e];
+        end else if (grant[e]) begin
+          complete[e] <= 1'b0;
+        end
+      end
+      if (|grant) begin
+        after_last <= ~((grant << 1) - 6'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (move[e]) begin
+        for (int p = 0; p < 8; p++) begin
+          if (position[e] == 3'(p)) begin
+            assembly_data[e][64*p +: 64] <= head_data[e];
+          end
+        end
+        assembly_last[e] <= head_last[e];
+      end
+      if (move[e] && (position[e] == 3'd0)) begin
+        assembly_dest[e] <= tag_head[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assembly_keep <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (move[e]) begin
+          for (int p = 0; p < 8; p++) begin
+            if (position[e] == 3'(p)) begin
+              assembly_keep[e][8*p +: 8] <= head_keep[e];
+            end else if (position[e] == 3'd0) begin
+              assembly_keep[e][8*p +: 8] <= 8'd0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // TAG FIFOS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_read  <= '0;
+      tag_write <= '0;
+      tag_count <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (bind_engine[e]) begin
+          tag_write[e] <= !tag_write[e];
+        end
+        if (tag_pop[e]) begin
+          tag_read[e] <= !tag_read[e];
+        end
+        tag_count[e] <= tag_count[e] + 2'(bind_engine[e]) - 2'(tag_pop[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (bind_engine[e]) begin
+        tag_entry[e][tag_write[e]] <= bind_tag;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_full[e] = (tag_count[e] == 2'd2);
+    end
+  end
+
+  // BEAT SELECT
+  always_comb begin
+    beat_valid = |grant;
+    beat_data  = '0;
+    beat_keep  = '0;
+    beat_dest  = '0;
+    beat_last  = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      beat_data = beat_data | ({512{grant[e]}} & assembly_data[e]);
+      beat_keep = beat_keep | ({64{grant[e]}} & assembly_keep[e]);
+      beat_dest = beat_dest | ({8{grant[e]}} & assembly_dest[e]);
+      beat_last = beat_last | (grant[e] && assembly_last[e]);
+    end
+  end
+
+  // CHECKS
+  for (genvar e = 0; e < ENGINES; e++) begin : g_check
+    tag_fifo_never_overflows : assert property (@(posedge clk) disable iff (!reset_n)
+      bind_engine[e] |-> (tag_count[e] != 2'd2));
+    word_belongs_to_a_block : assert property (@(posedge clk) disable iff (!reset_n)
+      move[e] |-> (tag_count[e] != 2'd0));
+  end
+
+endmodule
