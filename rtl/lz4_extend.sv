@@ -81,6 +81,10 @@ module lz4_extend (
     if (!rst_n) begin
       newest <= 10'h3FF;
       input_base <= '0;
+      for (int slot = 0; slot < 8; slot++) begin
+        window_last[slot] <= 1'b0;
+        window_start_valid[slot] <= 1'b0;
+      end
       arriving_open <= 1'b0;
       carry_valid <= 1'b0;
       ring_write_valid <= 1'b0;
@@ -89,6 +93,8 @@ module lz4_extend (
       if (beat_valid) begin
         newest <= arriving;
         input_base <= block_base;
+        window_last[arriving[2:0]] <= beat_last;
+        window_start_valid[arriving[2:0]] <= start_valid;
         arriving_open <= !beat_last;
         carry_valid <= (first_next || second_next) && !beat_last;
       end
@@ -103,8 +109,6 @@ module lz4_extend (
       carry_offset <= first_next ? match_offset[11:0] : match_offset[23:12];
       window_data[arriving[2:0]] <= beat_data;
       window_count[arriving[2:0]] <= beat_count;
-      window_last[arriving[2:0]] <= beat_last;
-      window_start_valid[arriving[2:0]] <= start_valid;
       window_start[arriving[2:0]] <= start_position;
       window_offset[arriving[2:0]] <= start_offset;
       window_small[arriving[2:0]] <= (start_offset <= 12'd16);
@@ -167,7 +171,7 @@ module lz4_extend (
       beat_word[index] = low_word + 10'(index);
       beat_slot[index] = beat_word[index][2:0];
       beat_arrived[index] = arrived(newest, beat_word[index]);
-      beat_final[index] = window_last[beat_slot[index]];
+      beat_final[index] = beat_arrived[index] && window_last[beat_slot[index]];
       beat_count_of[index] = window_count[beat_slot[index]];
       beat_start[index] = window_start_valid[beat_slot[index]];
     end

@@ -16,6 +16,7 @@ module lz4_packer #(
   input  logic [3:0]       literal_read_grant,
   input  logic [3:0][63:0] ring_read_data,
   output logic [9:0]       literal_word,
+  output logic [9:0]       literal_free_word,
   output logic             word_valid,
   output logic [63:0]      word_data,
   output logic [7:0]       word_keep,
@@ -440,6 +441,25 @@ module lz4_packer #(
 
   assign oldest_literal = head_present ? head_read : literal_address;
   assign literal_word = oldest_literal[12:3];
+
+  // Words already read into the buffer may be overwritten in the ring.
+  logic [3:0] read_ahead;
+
+  always_comb begin
+    logic run;
+    read_ahead = 4'd0;
+    run = 1'b1;
+    for (int step = 0; step < 8; step++) begin
+      logic [9:0] word;
+      word = literal_word + 10'(step);
+      run = run && (entry_word[word[2:0]] == word) && (entry_issued[word[2:0]] || entry_filled[word[2:0]]);
+      if (run) begin
+        read_ahead = 4'(step + 1);
+      end
+    end
+  end
+
+  assign literal_free_word = literal_word + {6'd0, read_ahead};
 
   // CHECKS
   property fifo_no_overflow;

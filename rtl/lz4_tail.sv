@@ -1,6 +1,8 @@
 // Engine tail: match extension, reconciliation, sequence packing, the history ring and the output link.
 module lz4_tail #(
-  parameter int SEQUENCE_DEPTH = 64
+  parameter int SEQUENCE_DEPTH = 64,
+  // After tail_ready falls the front may still deliver this many beats.
+  parameter int BEATS_IN_FLIGHT = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,8 +25,6 @@ module lz4_tail #(
   output logic [12:0] done_size
 );
 
-  // After tail_ready falls the front may still deliver this many beats.
-  localparam int BEATS_IN_FLIGHT = 24;
   // Beats of our own between the ring count and the front: the one arriving and one of margin.
   localparam int BEAT_MARGIN = 2;
   // A beat adds at most two sequences: two four-byte matches.
@@ -143,6 +143,7 @@ module lz4_tail #(
   logic [3:0]       read_enable;
   logic [3:0][6:0]  read_row;
   logic [9:0]       literal_word;
+  logic [9:0]       literal_free_word;
 
   logic [3:0] extend_granted;
 
@@ -202,6 +203,7 @@ module lz4_tail #(
     .literal_read_grant   (literal_read_grant),
     .ring_read_data       (ring_read_data),
     .literal_word         (literal_word),
+    .literal_free_word    (literal_free_word),
     .word_valid           (word_valid),
     .word_data            (word_data),
     .word_keep            (word_keep),
@@ -225,7 +227,8 @@ module lz4_tail #(
   );
 
   // TAIL READY
-  // A new beat may not overwrite a literal that the readout has still to read. The literals of the
+  // A new beat may not overwrite a literal that the readout has still to read (words already in
+  // the readout buffer are free). The literals of the
   // block that is still arriving are exempt, because its own beats never reach them and the front
   // issues no beat of the next block until it has seen tail_ready after the last beat. The
   // sequence FIFO must take two sequences for every beat in flight.
@@ -237,8 +240,8 @@ module lz4_tail #(
   logic       ring_ok;
   logic       sequence_ok;
 
-  assign literal_use = ring_arrived - literal_word;
-  assign literal_in_block = literal_word - arriving_base;
+  assign literal_use = ring_arrived - literal_free_word;
+  assign literal_in_block = literal_free_word - arriving_base;
   assign arrived_in_block = ring_arrived - arriving_base;
   assign literal_exempt = arriving_open && (literal_in_block <= arrived_in_block);
   assign sequence_use = {1'b0, sequence_count} + {3'd0, reconcile_pending} + 8'(SEQUENCE_MARGIN);
@@ -258,7 +261,7 @@ module lz4_tail #(
   // A ring write never lands on a word that the readout still needs.
   property ring_write_safe;
     @(posedge clk) disable iff (!rst_n)
-      ring_write_valid |-> ((ring_write_word - literal_word) < 10'd512);
+      ring_write_valid |-> ((ring_write_word - literal_free_word) < 10'd512);
   endproperty
   assert property (ring_write_safe);
 
