@@ -5,9 +5,14 @@
     "rtl/lz4_compare.sv",
     "rtl/lz4_crossbar.sv",
     "rtl/lz4_dictionary.sv",
+    "rtl/lz4_extend.sv",
     "rtl/lz4_hash.sv",
+    "rtl/lz4_history.sv",
     "rtl/lz4_input.sv",
     "rtl/lz4_match_select.sv",
+    "rtl/lz4_output.sv",
+    "rtl/lz4_packer.sv",
+    "rtl/lz4_reconcile.sv",
     "rtl/lz4_tail.sv",
     "rtl/lz4_engine.sv",
     "rtl/cmp_cdc.sv",
