@@ -19,4 +19,7 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(DEF)
 
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.15}]
-save_image -resolution $resolution $::env(IMAGE)
+# Supply nets hidden, so that cells and signal wires show
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE)

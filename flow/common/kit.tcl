@@ -37,11 +37,15 @@ proc read_kit {{corners {slow fast}}} {
   if {[info exists ::env(PARTITIONS)]} {
     set partitions $::env(PARTITIONS)
   }
+  set views build
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    set views $::env(PARTITION_VIEWS)
+  }
   foreach lef $kit_lefs {
     read_lef $lef
   }
   foreach partition $partitions {
-    read_lef build/$partition/$partition.lef
+    read_lef $views/$partition/$partition.lef
   }
   define_corners {*}$corners
   foreach corner $corners {
@@ -50,7 +54,7 @@ proc read_kit {{corners {slow fast}}} {
       read_liberty -corner $corner $lib
     }
     foreach partition $partitions {
-      read_liberty -corner $corner build/$partition/${partition}_$corner.lib
+      read_liberty -corner $corner $views/$partition/${partition}_$corner.lib
     }
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DFFASRHQN* DHLx* DLLx*}

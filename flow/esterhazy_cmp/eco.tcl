@@ -1,0 +1,15 @@
+# SPARES
+# The margin change adds a 2-bit register field in the register slave and
+# carries it to the dispatcher; its two new flops join the existing leaves and
+# chains, and these gates stand beside the register slave for its decode.
+set spare_anchor {^u_regs\.}
+set spare_cells {
+  NAND2x1_ASAP7_75t_SL 6
+  NOR2x1_ASAP7_75t_SL 6
+  AOI22x1_ASAP7_75t_SL 4
+  OAI22x1_ASAP7_75t_SL 4
+  AO21x1_ASAP7_75t_SL 4
+  INVx2_ASAP7_75t_SL 4
+  BUFx2_ASAP7_75t_SL 4
+}
+set spare_tie TIELOx1_ASAP7_75t_SL

@@ -1,0 +1,147 @@
+# CELL AREA BY MODULE
+# Registers keep their module's prefix; the logic between them does not, so
+# each module is given a share of all logic in proportion to its registers.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set total_area 0.0
+set register_area {}
+set registers_total 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set total_area [expr {$total_area + $area}]
+  if {[$master isSequential]} {
+    set module [lindex [split [$inst getName] .] 0]
+    if {![dict exists $register_area $module]} {
+      dict set register_area $module 0.0
+    }
+    dict set register_area $module [expr {[dict get $register_area $module] + $area}]
+    set registers_total [expr {$registers_total + $area}]
+  }
+}
+proc module_area {modules} {
+  global register_area registers_total total_area
+  set sum 0.0
+  foreach module $modules {
+    if {[dict exists $register_area $module]} {
+      set sum [expr {$sum + [dict get $register_area $module]}]
+    }
+  }
+  return [expr {$total_area * $sum / $registers_total}]
+}
+
+# DIE
+set engine [$db findMaster $engine_master]
+set engine_width [ord::dbu_to_microns [$engine getWidth]]
+set engine_height [ord::dbu_to_microns [$engine getHeight]]
+set engines_width [expr {3 * $engine_width + 2 * $engine_channel}]
+set west_area [module_area $west_column_modules]
+set east_area [module_area $east_column_modules]
+set spine_area [expr {$total_area - $west_area - $east_area}]
+
+# Spine and columns grow together: the columns run the core's full height
+set spine_height $spine_least_height
+for {set round 0} {$round < 4} {incr round} {
+  set core_height [expr {2 * $engine_height + $spine_height}]
+  set west_width [expr {max($column_least_width, $west_area / ($region_utilization * $core_height))}]
+  set east_width [expr {max($column_least_width, $east_area / ($region_utilization * $core_height))}]
+  set spine_width $engines_width
+  set spine_height [expr {max($spine_least_height, $spine_area / ($region_utilization * $spine_width))}]
+}
+set west_width [snap_up $west_width 0.432]
+set east_width [snap_up $east_width 0.432]
+set spine_height [snap_up $spine_height 2.16]
+set core_width [expr {$west_width + $east_width + $engines_width + 2 * $engine_channel}]
+set core_height [expr {2 * $engine_height + $spine_height}]
+set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.432]
+set die_height [snap_up [expr {$core_height + 2 * $core_margin}] 2.16]
+puts [format "top: die %.1f x %.1f um, columns %.1f and %.1f um, spine %.1f um; cells %.0f um2 (columns %.0f and %.0f, spine %.0f)" \
+  $die_width $die_height $west_width $east_width $spine_height $total_area $west_area $east_area $spine_area]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ENGINES
+set engines_x [expr {$core_margin + $west_width + $engine_channel}]
+set south_y $core_margin
+set north_y [expr {$die_height - $core_margin - $engine_height}]
+set channels {}
+foreach {row orientation names} $engine_rows {
+  set y [expr {$row eq "south" ? $south_y : $north_y}]
+  foreach name $names slot {0 1 2} {
+    set x [expr {$engines_x + $slot * ($engine_width + $engine_channel)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [$block findInst $name] setPlacementStatus FIRM
+    if {$row eq "north" && $slot > 0} {
+      lappend channels [expr {$x - $engine_channel}] $x
+    }
+  }
+}
+set spine_y0 [expr {$south_y + $engine_height}]
+set spine_y1 $north_y
+
+# REGIONS
+# Registers of each module are held to their region; other cells may enter
+proc module_region {name modules x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  $region setRegionType INCLUSIVE
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [lindex [split [$inst getName] .] 0] in $modules} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "region %s: %d registers in (%.1f %.1f) (%.1f %.1f)" $name $members $x0 $y0 $x1 $y1]
+}
+
+module_region west_column $west_column_modules $core_margin $core_margin \
+  [expr {$core_margin + $west_width}] [expr {$die_height - $core_margin}]
+module_region east_column $east_column_modules [expr {$die_width - $core_margin - $east_width}] $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]
+
+# Spine regions from west to east, each as wide as its share of the logic
+set spine_x0 [expr {$core_margin + $west_width}]
+set spine_x1 [expr {$die_width - $core_margin - $east_width}]
+set spine_total 0.0
+foreach modules $spine_modules {
+  set spine_total [expr {$spine_total + [module_area $modules]}]
+}
+set x $spine_x0
+foreach modules $spine_modules {
+  set width [expr {($spine_x1 - $spine_x0) * [module_area $modules] / $spine_total}]
+  module_region spine_[lindex $modules 0] $modules $x [expr {$spine_y0 + $macro_halo}] [expr {$x + $width}] [expr {$spine_y1 - $macro_halo}]
+  set x [expr {$x + $width}]
+}
+
+# Channels between engines carry wires and repeaters, not the top's logic
+foreach {x0 x1} $channels {
+  create_blockage -region [list $x0 $spine_y1 $x1 [expr {$die_height - $core_margin}]] -soft
+  create_blockage -region [list $x0 $core_margin $x1 $spine_y0] -soft
+}
+
+# PINS
+foreach rule $pin_rules {
+  lassign $rule pattern edge from to
+  if {$from eq "channel1" || $from eq "channel2"} {
+    set index [expr {$from eq "channel1" ? 0 : 2}]
+    set x0 [lindex $channels $index]
+    set x1 [lindex $channels [expr {$index + 1}]]
+    set region top:[format %.3f $x0]-[format %.3f $x1]
+  } else {
+    set length [expr {$edge in {left right} ? $die_height : $die_width}]
+    set region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
+  }
+  set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

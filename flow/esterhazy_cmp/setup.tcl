@@ -1,0 +1,99 @@
+# FLOORPLAN
+# Six engines in two rows of three. The south row stands upright and the north
+# row mirrored top to bottom, so every engine's port edge faces the spine.
+set engine_master lz4_engine
+set engine_rows {
+  south R0 {u_engine0 u_engine1 u_engine2}
+  north MX {u_engine3 u_engine4 u_engine5}
+}
+
+# Top logic regions are filled to this share, like a partition's start
+set region_utilization 0.58
+
+# Between neighbouring engines: the sideband and register bus (about 70
+# wires) come down the north row's channels on M5, with their repeaters.
+set engine_channel 5.4
+
+# The spine carries about 1,060 west-to-east wires at the dispatcher's east
+# end on M2, M4 and M6, which needs about 30 um; it grows if its cells need more.
+set spine_least_height 30.0
+
+# Each column holds its pins and its register stage (with its logic, taken as
+# as large again as its registers); never narrower than the pins' repeaters need.
+set column_least_width 8.64
+set core_margin 1.08
+set macro_halo 2.16
+
+# Registers of each module go to their region; the others follow their logic.
+set west_column_modules {u_ingress}
+set east_column_modules {u_output_slice}
+set spine_modules {u_dispatcher {u_level_ctrl u_counters} u_regs u_cdc u_sequencer}
+
+# PINS
+# Rule: port pattern, edge, share of the edge (from the south or west corner).
+# The register bus, its clock and reset (88 pins) take M5 and M7 above one channel.
+set pin_rules {
+  {s_axis_*          left   0.15 0.85}
+  {clk               left   0.49 0.51}
+  {rst_n             left   0.49 0.51}
+  {m_axis_*          right  0.15 0.85}
+  {dma_*             top    channel1}
+  {ahb_*             top    channel2}
+  {hclk              top    channel2}
+  {hresetn           top    channel2}
+  {scan_*            bottom 0.30 0.70}
+}
+set pin_layer_vertical {M5 M7}
+set pin_layer_horizontal M4
+
+# ROUTING
+# The top routes up to M7, which is vertical, so it crosses an engine only
+# north to south; everything west to east runs in the spine and the columns.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# TAPS
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# PLACEMENT
+set place_density 0.65
+
+# SCAN
+# The core chains 0 to 15 already pass through one chain of each engine; the
+# top's own core flops join their ends. The register bus domain has chain 16.
+set scan_chain_map {clk {0 15} hclk {16 16}}
+set scan_last_forbidden {stage1}
+
+# CLOCK
+# 650 ps of insertion to every sink: 270 ps for the trunk to the engines'
+# clock pins, and the engines' own latency from their views below that.
+set clock_insertion_limit 650
+set clock_skew_limit 60
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# FINISH
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# TARGETS HELD BY THE FLOORPLAN CHECK
+set macro_orientations {
+  {u_engine[012]$} R0
+  {u_engine[345]$} MX
+}
+set pin_sides {
+  {s_axis_*  left   0.0 1.0}
+  {m_axis_*  right  0.0 1.0}
+  {dma_*     top    0.0 1.0}
+  {ahb_*     top    0.0 1.0}
+  {clk       left   0.4 0.6}
+  {rst_n     left   0.4 0.6}
+  {hclk      top    0.0 1.0}
+  {hresetn   top    0.0 1.0}
+  {scan_*    bottom 0.0 1.0}
+}
