@@ -123,6 +123,7 @@ module lz4_engine_tb;
     longint      first_cycle;                // its first word taken
     longint      last_cycle;                 // its last word taken
     longint      done_cycle;
+    int          ready_low;                  // cycles with in_ready low while its words are sent
     int          done_size;
     bit          done_seen;
     bit          output_seen;
@@ -152,6 +153,7 @@ module lz4_engine_tb;
   int         gap_remaining;
   bit         garbage_in_reset;              // present words while rst_n is low
   int         sent_block;                    // block of the word presented
+  int         open_block;                    // block whose last word is still to be sent
   int         sent_word;
   longint     words_taken;
 
@@ -169,6 +171,7 @@ module lz4_engine_tb;
     block.first_cycle = -1;
     block.last_cycle = -1;
     block.done_cycle = -1;
+    block.ready_low = 0;
     block.done_size = 0;
     block.done_seen = 0;
     block.output_seen = 0;
@@ -309,9 +312,13 @@ module lz4_engine_tb;
 
   // Every TB output changes on the clock edge, as a flop of the top would.
   logic   in_ready_copy;                     // registered copy of in_ready
+  int     link_flops;                        // flops from in_ready back to in_valid, 3 by the link rule
+  bit     count_arrival;
   bit     reset_acted;                       // a clock edge has seen rst_n low
   logic   rst_n_last;                        // rst_n in the cycle before
   longint release_cycle;                     // first cycle with rst_n high after a reset
+  longint trace_first;                       // cycles whose link signals are printed
+  longint trace_last;
   longint last_progress;
 
   function automatic logic [63:0] filler(input longint value);
@@ -322,8 +329,12 @@ module lz4_engine_tb;
     receive_word_t word;
     send_word_t    next;
     int            free;
-    bit            ready_copy;
     bit            send;
+
+    if ((cycle >= trace_first) && (cycle <= trace_last)) begin
+      $display("cycle %0d: rst_n %b in_ready %b in_valid %b in_last %b out_ready %b out_valid %b out_last %b done_valid %b done_size %0d",
+               cycle, rst_n, in_ready, in_valid, in_last, out_ready, out_valid, out_last, done_valid, done_size);
+    end
 
     // reset rules
     if (reset_acted && (rst_n_last === 1'b0)) begin
@@ -345,6 +356,10 @@ module lz4_engine_tb;
     end
     if (reset_acted && (rst_n_last === 1'b1) && ($isunknown(in_ready) || $isunknown(out_valid) || $isunknown(done_valid))) begin
       fail("in_ready, out_valid or done_valid is unknown after reset");
+    end
+
+    if ((open_block >= 0) && (in_ready !== 1'b1)) begin
+      run_blocks[open_block].ready_low++;
     end
 
     // input words taken in this cycle
@@ -394,7 +409,8 @@ module lz4_engine_tb;
 
     // out_ready from a flop, high only with three entries free; the word
     // arriving in this cycle is one of the three that may still be in flight
-    free = LINK_FIFO_WORDS - receive_fifo.size();
+    // (+count_arrival=1 counts it as taken, for diagnosis)
+    free = LINK_FIFO_WORDS - receive_fifo.size() - ((count_arrival && (out_valid === 1'b1)) ? 1 : 0);
     out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
 
     // output word arriving in this cycle
@@ -414,9 +430,9 @@ module lz4_engine_tb;
       end
     end
 
-    // sender: a word only in a cycle whose registered copy of in_ready is high
-    ready_copy = (rst_n === 1'b1) && (in_ready === 1'b1);
-    in_ready_copy <= ready_copy;
+    // sender: the output register takes a word at an edge where the
+    // registered copy of in_ready is high, so a word follows in_ready by two
+    // cycles; +link_flops=2 takes the copy out of the path for diagnosis
     send = 0;
     if (rst_n !== 1'b1) begin
       send_queue.delete();
@@ -424,9 +440,11 @@ module lz4_engine_tb;
       gap_remaining--;
     end else if (chance(long_gap_percent)) begin
       gap_remaining = random_range(1, 40);
-    end else if (ready_copy && (send_queue.size() != 0) && !chance(gap_percent)) begin
+    end else if ((((link_flops == 2) ? in_ready : in_ready_copy) === 1'b1) && (send_queue.size() != 0)
+                 && !chance(gap_percent)) begin
       send = 1;
     end
+    in_ready_copy <= (rst_n === 1'b1) && (in_ready === 1'b1);
     if (send) begin
       next = send_queue.pop_front();
       in_valid <= 1'b1;
@@ -435,6 +453,7 @@ module lz4_engine_tb;
       in_last <= next.last;
       in_level <= next.level;
       sent_block <= next.block;
+      open_block <= next.last ? -1 : next.block;
       sent_word <= next.word;
     end else if (garbage_in_reset && (rst_n !== 1'b1)) begin
       // words presented during reset must be dropped by the engine
@@ -471,6 +490,7 @@ module lz4_engine_tb;
 
   task automatic reset_engine(input int cycles);
     send_queue.delete();
+    open_block = -1;
     gap_remaining = 0;
     @(negedge clk);
     rst_n = 1'b0;
@@ -546,11 +566,11 @@ module lz4_engine_tb;
       end
       span = block_cycles(i);
       if (print) begin
-        $display("block %0d %s %0d bytes: done after %0d cycles, next block after %0d, %0d bytes out",
+        $display("block %0d %s %0d bytes: done after %0d cycles, next block after %0d, in_ready low for %0d, %0d bytes out",
                  i, level_name(run_blocks[i].level), run_blocks[i].in_size,
                  run_blocks[i].done_cycle - run_blocks[i].first_cycle,
                  (i + 1 < run_blocks.size()) ? run_blocks[i + 1].first_cycle - run_blocks[i].first_cycle : 0,
-                 run_blocks[i].output_size);
+                 run_blocks[i].ready_low, run_blocks[i].output_size);
       end
       if (span > BLOCK_CYCLES_LIMIT) begin
         fail($sformatf("block %0d (%s, %0d bytes) took %0d cycles, the limit is %0d",
@@ -724,6 +744,8 @@ module lz4_engine_tb;
     scan_en = 1'b0;
     scan_in = '0;
     sent_block = -1;
+    open_block = -1;
+    in_ready_copy = 1'b0;
     sent_word = 0;
     words_taken = 0;
     output_words = 0;
@@ -740,6 +762,17 @@ module lz4_engine_tb;
     stall_remaining = 0;
     hold_percent = 0;
     last_progress = 0;
+    if (!$value$plusargs("link_flops=%d", link_flops)) begin
+      link_flops = 3;
+    end
+    if (!$value$plusargs("count_arrival=%d", count_arrival)) begin
+      count_arrival = 0;
+    end
+    trace_first = -1;
+    trace_last = -1;
+    if ($value$plusargs("trace_first=%d", trace_first) && !$value$plusargs("trace_last=%d", trace_last)) begin
+      trace_last = trace_first + 100;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
