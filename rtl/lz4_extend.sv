@@ -188,7 +188,7 @@ module lz4_extend (
   assign step = active && first_half && (stream_small || reference_loaded);
   assign double = second_half && beat_in_block[1];
   assign beat_run = {window_data[beat_slot[2]], window_data[beat_slot[1]], window_data[beat_slot[0]]};
-  assign current_bytes = beat_run[{stream_shift, 3'b000} +: 128];
+  assign current_bytes = beat_run[{2'b00, stream_shift, 3'b000} +: 128];
   assign reference_bytes = stream_small ? {window_data[3'(reference_word[2:0] + 3'd1)], window_data[reference_word[2:0]]}
                                         : {ring_read_data[2'(reference_word[1:0] + 2'd1)], ring_read_data[reference_word[1:0]]};
 

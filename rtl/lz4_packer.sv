@@ -100,8 +100,8 @@ module lz4_packer #(
 
   function automatic logic [12:0] quotient_255(input logic [12:0] value);
     logic [13:0] sum;
-    sum = {1'b0, value} + 14'd1 + {6'd0, value[12:8]};
-    return {5'd0, sum[13:8]};
+    sum = {1'b0, value} + 14'd1 + {9'd0, value[12:8]};
+    return {7'd0, sum[13:8]};
   endfunction
 
   function automatic layout_t layout(input sequence_t item);
@@ -270,7 +270,7 @@ module lz4_packer #(
     slot.count = !ready ? 4'd0 : ({1'b0, most} > room) ? room[3:0] : most;
     slot.finish = ready && ({1'b0, most} <= room) && (remaining <= 13'd8);
     pair = {high_data, low_data};
-    window = pair[{read_address[2:0], 3'b000} +: 64];
+    window = pair[{1'b0, read_address[2:0], 3'b000} +: 64];
     skip = (shape.header > position) ? {1'b0, shape.header - position} : 14'd0;
     shifted = (skip > 14'd7) ? 64'd0 : window << {skip[2:0], 3'b000};
     for (int lane = 0; lane < 8; lane++) begin

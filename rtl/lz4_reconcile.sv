@@ -396,7 +396,7 @@ module lz4_reconcile (
       return 5'd0;
     end
     excess = value - 13'd15;
-    quotient = ({1'b0, excess} + 14'd1 + {6'd0, excess[12:8]}) >> 8;
+    quotient = ({1'b0, excess} + 14'd1 + {9'd0, excess[12:8]}) >> 8;
     return 5'(quotient) + 5'd1;
   endfunction
 
