@@ -21,7 +21,7 @@ EQ_LIBS := $(foreach vt,RVT LVT SLVT, \
 build/%/synth.v: build/%/synth.stamp
 	@mkdir -p $(@D)
 	@echo "synthesis of $*"
-	$(SYNTH) tools/synth.tcl $* $(@D) $(addprefix -blackbox ,$(BOXES_$*)) $(addprefix -lib ,$(BOX_LIBS_$*)) $(RTL_$*) \
+	@$(SYNTH) tools/synth.tcl $* $(@D) $(addprefix -blackbox ,$(BOXES_$*)) $(addprefix -lib ,$(BOX_LIBS_$*)) $(RTL_$*) \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@python3 scripts/slvt_share.py $@ --limit 100
@@ -35,12 +35,12 @@ build/%/eqcheck.pass: build/%/eqcheck.stamp
 	@rm -rf $(EQ_DIR) $@
 	@mkdir -p $(EQ_DIR)/in
 	@echo "equivalence of $(EQ_NETLIST_$*) with the RTL"
-	$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS) $(BOX_LIBS_$*)) $(addprefix --blackbox ,$(BOXES_$*)) \
+	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS) $(BOX_LIBS_$*)) $(addprefix --blackbox ,$(BOXES_$*)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out > $(EQ_DIR)/in/net.v
-	cp -r build/$*/stages $(EQ_DIR)/in/stages
-	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS) $(BOX_LIBS_$*),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
+	@python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out > $(EQ_DIR)/in/net.v
+	@cp -r build/$*/stages $(EQ_DIR)/in/stages
+	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS) $(BOX_LIBS_$*),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
 	@tail -3 $(EQ_DIR)/eqcheck.out
 	@touch $@
