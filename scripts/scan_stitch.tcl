@@ -100,6 +100,29 @@ proc scan_is_constant {net} {
   return [string match TIE* [[[$driver getInst] getMaster] getName]]
 }
 
+proc scan_box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Where a chain's source pin stands: a port, or a partition's scan_out pin
+proc scan_net_location {net} {
+  foreach bterm [$net getBTerms] {
+    return [scan_box_center [$bterm getBBox]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [scan_box_center [$iterm getBBox]]
+    }
+  }
+  return {0 0}
+}
+
+proc scan_distance {point inst} {
+  lassign $point x y
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+}
+
 # Flops of each clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -113,10 +136,29 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
 }
 
+# Position along a Hilbert curve of 2^order cells a side
+proc hilbert_index {order x y} {
+  set index 0
+  for {set side [expr {1 << ($order - 1)}]} {$side > 0} {set side [expr {$side >> 1}]} {
+    set rx [expr {($x & $side) > 0}]
+    set ry [expr {($y & $side) > 0}]
+    incr index [expr {$side * $side * ((3 * $rx) ^ $ry)}]
+    if {$ry == 0} {
+      if {$rx == 1} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
 set die [$block getDieArea]
-set die_height [expr {[$die yMax] - [$die yMin]}]
 set die_min_x [$die xMin]
-set die_max_x [$die xMax]
+set die_span [expr {max([$die dx], [$die dy])}]
+set curve_order 10
+set curve_cell [expr {double($die_span) / (1 << $curve_order) + 1}]
 
 set chain_lengths {}
 foreach {clock range} $scan_chain_map {
@@ -127,18 +169,18 @@ foreach {clock range} $scan_chain_map {
   }
   set flops [dict get $domains $clock]
 
-  # Serpentine order over bands as tall as a chain's share of the die
-  set bands [expr {max($count, 1)}]
-  set band_height [expr {$die_height / double($bands)}]
+  # Order along a Hilbert curve over the die, so that a chain's neighbours
+  # stand close and each chain takes a compact part of the die. Bands swept
+  # west to east made hops of a whole die width across the engines.
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set band [expr {int(($y - [$die yMin]) / $band_height)}]
-    set along [expr {$band % 2 == 0 ? $x - $die_min_x : $die_max_x - $x}]
-    lappend keyed [list [expr {$band * 1e9 + $along}] $inst]
+    set cell_x [expr {int(($x - $die_min_x) / $curve_cell)}]
+    set cell_y [expr {int(($y - [$die yMin]) / $curve_cell)}]
+    lappend keyed [list [hilbert_index $curve_order $cell_x $cell_y] $inst]
   }
   set ordered {}
-  foreach item [lsort -real -index 0 $keyed] {
+  foreach item [lsort -integer -index 0 $keyed] {
     lappend ordered [lindex $item 1]
   }
 
@@ -148,11 +190,6 @@ foreach {clock range} $scan_chain_map {
     set from [expr {($total * $index) / $count}]
     set to [expr {($total * ($index + 1)) / $count - 1}]
     set segment [lrange $ordered $from $to]
-
-    # A chain never ends on a synchronizer's first stage
-    if {[regexp -- $scan_last_forbidden [[lindex $segment end] getName]] && [llength $segment] > 1} {
-      set segment [concat [lrange $segment 0 end-2] [list [lindex $segment end] [lindex $segment end-1]]]
-    }
 
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -172,6 +209,21 @@ foreach {clock range} $scan_chain_map {
         odb::dbInst_destroy [$tie getInst]
         odb::dbNet_destroy $source
       }
+    }
+
+    # Each chain runs from the end of its segment nearer its source to the
+    # end nearer its scan_out port, since both ports carry at-speed budgets
+    set start [scan_net_location $upstream]
+    set finish [scan_box_center [$out_port getBBox]]
+    set forward [expr {[scan_distance $start [lindex $segment 0]] + [scan_distance $finish [lindex $segment end]]}]
+    set backward [expr {[scan_distance $start [lindex $segment end]] + [scan_distance $finish [lindex $segment 0]]}]
+    if {$backward < $forward} {
+      set segment [lreverse $segment]
+    }
+
+    # A chain never ends on a synchronizer's first stage
+    if {[regexp -- $scan_last_forbidden [[lindex $segment end] getName]] && [llength $segment] > 1} {
+      set segment [concat [lrange $segment 0 end-2] [list [lindex $segment end] [lindex $segment end-1]]]
     }
 
     set previous $upstream

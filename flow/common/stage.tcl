@@ -1,10 +1,16 @@
 # Loading a saved stage and reporting it
 
 # The functional constraints with scan_en left free, so that the shift paths
-# from QN to SI get their hold repair in the same run
+# from QN to SI get their hold repair in the same run. Their setup belongs to
+# the 10 ns shift mode, which sign-off times; at the functional period it
+# would only buy buffers on the long hops of the chains.
 proc read_constraints {} {
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports scan_en]
+  set shift_pins [get_pins -quiet */SI]
+  if {[llength $shift_pins] > 0} {
+    set_false_path -setup -to $shift_pins
+  }
 }
 
 proc load_stage {odb {tree_built 0}} {

@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The top's own rows get the engine's grid up to M6. M7 straps every 10.8 um
+# The top's own rows get the engine's grid up to M6, M5 every 2.7 um. M7 straps every 10.8 um
 # cross the engines north to south and land on their M6 pins; M8 and M9 carry
 # the current from the bumps, which stand on the M9 straps 40 um apart per rail.
 set strap_m7_pitch 10.8
@@ -14,7 +14,7 @@ set strap_m9_pitch 40.0
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch $strap_m8_pitch -offset 5.0

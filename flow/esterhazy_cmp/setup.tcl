@@ -14,9 +14,10 @@ set region_utilization 0.58
 # wires) come down the north row's channels on M5, with their repeaters.
 set engine_channel 5.4
 
-# The spine carries about 1,060 west-to-east wires at the dispatcher's east
-# end on M2, M4 and M6, which needs about 30 um; it grows if its cells need more.
-set spine_least_height 30.0
+# The spine carries the west-to-east wires on M2, M4 and M6 only. Sized by
+# its cells alone (37 um) it overflowed by 3,600 tracks in global routing,
+# most in the dispatcher; at 48 um no gcell edge is short of tracks.
+set spine_least_height 48.0
 
 # Each column holds its pins and its register stage (with its logic, taken as
 # as large again as its registers); never narrower than the pins' repeaters need.

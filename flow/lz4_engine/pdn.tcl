@@ -6,9 +6,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The top feeds the engine through its M6 straps, which are the block's pins.
-# M5 straps every 5.4 um put a VDD and a VSS strap over every 8.36 um macro,
-# across its M4 supply pins, and keep a rail at most 2.7 um from a strap.
-set strap_m5_pitch 5.4
+# The engine has 0.5% of drop. Most of it is in the M1 and M2 rails and their
+# vias between M5 straps: on the first placed engine, at a uniform activity of
+# 0.2, halving the M5 pitch from 5.4 um halved the worst drop (57 to 29 mV),
+# while halving the M6 pitch gained 2 mV. Every 8.36 um macro also gets at
+# least two VDD and two VSS straps across its M4 supply pins.
+set strap_m5_pitch 2.7
 set strap_m6_pitch 5.4
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
