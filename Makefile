@@ -50,7 +50,7 @@ hash_stamp = @mkdir -p $(@D); sum=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
   if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 
 FORCE:
-.PRECIOUS: build/%.stamp
+.PRECIOUS: build/%/eqcheck.stamp
 
 build/lz4_engine/synth.stamp: FORCE
 	$(call hash_stamp,$(RTL_lz4_engine) tools/synth.tcl constraints/lz4_engine.sdc constraints/lz4_engine.func.sdc)
