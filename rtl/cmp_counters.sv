@@ -95,22 +95,47 @@ module cmp_counters (
   end
 
   // COUNTERS
+  // Each count is kept as two 16-bit halves with the carry between them registered, so that
+  // no adder is longer than 16 bits. The outputs add the carry still on its way.
+  localparam int COUNTS = 6;
+
+  logic [COUNTS-1:0][6:0]  increment;
+  logic [COUNTS-1:0][15:0] low;
+  logic [COUNTS-1:0][15:0] high;
+  logic [COUNTS-1:0]       carry;
+  logic [COUNTS-1:0][31:0] count;
+
+  assign increment[0] = 7'(fast_increment);
+  assign increment[1] = 7'(normal_increment);
+  assign increment[2] = 7'(deep_increment);
+  assign increment[3] = in_increment;
+  assign increment[4] = out_increment;
+  assign increment[5] = 7'(stall);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      blocks_fast   <= '0;
-      blocks_normal <= '0;
-      blocks_deep   <= '0;
-      in_bytes      <= '0;
-      out_bytes     <= '0;
-      stall_cycles  <= '0;
+      low   <= '0;
+      high  <= '0;
+      carry <= '0;
     end else begin
-      blocks_fast   <= blocks_fast + 32'(fast_increment);
-      blocks_normal <= blocks_normal + 32'(normal_increment);
-      blocks_deep   <= blocks_deep + 32'(deep_increment);
-      in_bytes      <= in_bytes + 32'(in_increment);
-      out_bytes     <= out_bytes + 32'(out_increment);
-      stall_cycles  <= stall_cycles + 32'(stall);
+      for (int c = 0; c < COUNTS; c++) begin
+        {carry[c], low[c]} <= 17'(low[c]) + 17'(increment[c]);
+        high[c]            <= high[c] + 16'(carry[c]);
+      end
     end
   end
+
+  always_comb begin
+    for (int c = 0; c < COUNTS; c++) begin
+      count[c] = {high[c] + 16'(carry[c]), low[c]};
+    end
+  end
+
+  assign blocks_fast   = count[0];
+  assign blocks_normal = count[1];
+  assign blocks_deep   = count[2];
+  assign in_bytes      = count[3];
+  assign out_bytes     = count[4];
+  assign stall_cycles  = count[5];
 
 endmodule

@@ -2,6 +2,7 @@
 module cmp_dispatcher (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                test_enable,
 
   // BEAT FROM THE INGRESS
   input  logic                beat_valid,
@@ -38,14 +39,15 @@ module cmp_dispatcher (
   localparam int DEPTH   = 3;
 
   // SLOT BUFFERS
-  logic [SLOTS-1:0][DEPTH-1:0][511:0] entry_data;
-  logic [SLOTS-1:0][DEPTH-1:0][63:0]  entry_keep;
   logic [SLOTS-1:0][DEPTH-1:0]        entry_last;    // the beat ends its block
+  logic [SLOTS-1:0][DEPTH-1:0]        entry_write;
+  wire  [63:0]                        entry_word [SLOTS][DEPTH];       // selected word, or 0
+  wire  [7:0]                         entry_word_keep [SLOTS][DEPTH];
+  wire                                entry_more [SLOTS][DEPTH];       // a word follows the selected one
 
   logic [SLOTS-1:0][1:0]              write_pointer;
-  logic [SLOTS-1:0][1:0]              read_pointer;
+  logic [SLOTS-1:0][DEPTH*8-1:0]      word_select;   // one-hot: bit 8d+w is word w of entry d
   logic [SLOTS-1:0][1:0]              fill;
-  logic [SLOTS-1:0][2:0]              word_index;
   logic [SLOTS-1:0][5:0]              block_beats;
   logic [SLOTS-1:0][4:0]              block_count;
 
@@ -72,9 +74,9 @@ module cmp_dispatcher (
   logic [SLOTS-1:0][DEPTH-1:0]        head_select;
   logic [SLOTS-1:0][63:0]             word_data;
   logic [SLOTS-1:0][7:0]              word_keep;
-  logic [SLOTS-1:0][7:0]              word_starts;   // bit w: word w of the head beat holds bytes
   logic [SLOTS-1:0]                   head_last;
   logic [SLOTS-1:0]                   beat_end;
+  logic [SLOTS-1:0][DEPTH*8-1:0]      next_select;
 
   // ENGINE SIDE
   logic [ENGINES-1:0]                 engine_send;
@@ -106,27 +108,27 @@ module cmp_dispatcher (
   assign beat_take   = beat_valid && ((beat_slot > 3'd5) || (|beat_write));
 
   // HEAD WORD OF EVERY SLOT
+  // The word select is kept one-hot, so the 72-bit word multiplexer of a slot needs no decoder
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      word_data[s] = '0;
+      word_keep[s] = '0;
+      head_last[s] = 1'b0;
+      beat_end[s]  = 1'b1;
       for (int d = 0; d < DEPTH; d++) begin
-        head_select[s][d] = (read_pointer[s] == 2'(d));
-      end
-      word_data[s]   = '0;
-      word_keep[s]   = '0;
-      word_starts[s] = '0;
-      head_last[s]   = 1'b0;
-      for (int d = 0; d < DEPTH; d++) begin
-        for (int w = 0; w < 8; w++) begin
-          word_data[s] = word_data[s] | ({64{head_select[s][d] && (word_index[s] == 3'(w))}} & entry_data[s][d][64*w +: 64]);
-          word_keep[s] = word_keep[s] | ({8{head_select[s][d] && (word_index[s] == 3'(w))}} & entry_keep[s][d][8*w +: 8]);
-          word_starts[s][w] = word_starts[s][w] | (head_select[s][d] && entry_keep[s][d][8*w]);
+        head_select[s][d] = |word_select[s][8*d +: 8];
+        head_last[s]      = head_last[s] | (head_select[s][d] && entry_last[s][d]);
+        word_data[s]      = word_data[s] | entry_word[s][d];
+        word_keep[s]      = word_keep[s] | entry_word_keep[s][d];
+        if (entry_more[s][d]) begin
+          beat_end[s] = 1'b0;
         end
-        head_last[s] = head_last[s] | (head_select[s][d] && entry_last[s][d]);
       end
-      beat_end[s] = 1'b1;
-      for (int w = 0; w < 7; w++) begin
-        if (word_index[s] == 3'(w)) begin
-          beat_end[s] = !word_starts[s][w+1];
+      // after a beat's last word the select moves to word 0 of the next entry
+      for (int d = 0; d < DEPTH; d++) begin
+        next_select[s][8*d] = beat_end[s] && head_select[s][(d + DEPTH - 1) % DEPTH];
+        for (int w = 1; w < 8; w++) begin
+          next_select[s][8*d+w] = !beat_end[s] && word_select[s][8*d+w-1];
         end
       end
     end
@@ -182,9 +184,8 @@ module cmp_dispatcher (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
       fill          <= '0;
-      word_index    <= '0;
+      word_select   <= {SLOTS{24'd1}};
       block_beats   <= '0;
       block_count   <= '0;
       bound         <= '0;
@@ -199,12 +200,9 @@ module cmp_dispatcher (
           write_pointer[s] <= (write_pointer[s] == 2'd2) ? 2'd0 : write_pointer[s] + 2'd1;
           block_beats[s]   <= (beat_last || (block_beats[s] == 6'd63)) ? 6'd0 : block_beats[s] + 6'd1;
         end
-        if (slot_free[s]) begin
-          read_pointer[s] <= (read_pointer[s] == 2'd2) ? 2'd0 : read_pointer[s] + 2'd1;
-        end
         fill[s] <= fill[s] + 2'(beat_write[s]) - 2'(slot_free[s]);
         if (slot_send[s]) begin
-          word_index[s] <= beat_end[s] ? 3'd0 : word_index[s] + 3'd1;
+          word_select[s] <= next_select[s];
           first_word[s] <= 1'b0;
         end
         if (slot_done[s]) begin
@@ -228,14 +226,52 @@ module cmp_dispatcher (
   end
 
   // SLOT BUFFER ENTRIES
-  always_ff @(posedge clk) begin
+  // Each entry has a clock gate in place of an enable on its 576 data flops
+  always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int d = 0; d < DEPTH; d++) begin
-        if (beat_write[s] && (write_pointer[s] == 2'(d))) begin
-          entry_data[s][d] <= beat_data;
-          entry_keep[s][d] <= beat_keep;
+        entry_write[s][d] = beat_write[s] && (write_pointer[s] == 2'(d));
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    for (genvar d = 0; d < DEPTH; d++) begin : g_entry
+      logic         entry_clk;
+      logic [511:0] data;
+      logic [63:0]  keep;
+      logic [63:0]  selected;
+      logic [7:0]   selected_keep;
+      logic         follows;
+
+      cmp_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_write[s][d]),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= beat_data;
+        keep <= beat_keep;
+      end
+
+      always_comb begin
+        selected      = '0;
+        selected_keep = '0;
+        follows      = 1'b0;
+        for (int w = 0; w < 8; w++) begin
+          selected      = selected | ({64{word_select[s][8*d+w]}} & data[64*w +: 64]);
+          selected_keep = selected_keep | ({8{word_select[s][8*d+w]}} & keep[8*w +: 8]);
+        end
+        for (int w = 0; w < 7; w++) begin
+          follows = follows | (word_select[s][8*d+w] && keep[8*w+8]);
         end
       end
+
+      assign entry_word[s][d]      = selected;
+      assign entry_word_keep[s][d] = selected_keep;
+      assign entry_more[s][d]      = follows;
     end
   end
 
@@ -245,7 +281,7 @@ module cmp_dispatcher (
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         for (int d = 0; d < DEPTH; d++) begin
-          if (beat_write[s] && (write_pointer[s] == 2'(d))) begin
+          if (entry_write[s][d]) begin
             entry_last[s][d] <= beat_last || (block_beats[s] == 6'd63);
           end
         end

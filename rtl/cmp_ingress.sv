@@ -2,6 +2,7 @@
 module cmp_ingress (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         test_enable,
 
   // INPUT PORTS
   input  logic [511:0] s_axis_tdata,
@@ -35,14 +36,14 @@ module cmp_ingress (
   logic         ready;
   logic         accept;
   logic         main_free;
-  logic         main_load;
-  logic         skid_load;
+  logic         skid_open;
   logic         skid_valid_next;
+  logic         main_clk;
+  logic         skid_clk;
 
   assign accept    = s_axis_tvalid && ready;
   assign main_free = !main_valid || beat_take;
-  assign main_load = main_free && (skid_valid || accept);
-  assign skid_load = !main_free && accept;
+  assign skid_open = !main_free && ready;
 
   // The skid entry fills only while the head waits, and empties into the head when it moves
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid || accept);
@@ -62,31 +63,42 @@ module cmp_ingress (
     end
   end
 
-  // HEAD ENTRY
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      if (skid_valid) begin
-        main_data <= skid_data;
-        main_keep <= skid_keep;
-        main_slot <= skid_slot;
-        main_last <= skid_last;
-      end else begin
-        main_data <= s_axis_tdata;
-        main_keep <= s_axis_tkeep;
-        main_slot <= s_axis_tid;
-        main_last <= s_axis_tlast;
-      end
+  // ENTRIES
+  // The entries load whenever they may hold a new beat, whether or not one is presented, so
+  // s_axis_tvalid reaches only the valid flags and not the 577 enables.
+  cmp_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_free),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
+
+  cmp_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_open),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (skid_valid) begin
+      main_data <= skid_data;
+      main_keep <= skid_keep;
+      main_slot <= skid_slot;
+      main_last <= skid_last;
+    end else begin
+      main_data <= s_axis_tdata;
+      main_keep <= s_axis_tkeep;
+      main_slot <= s_axis_tid;
+      main_last <= s_axis_tlast;
     end
   end
 
-  // SKID ENTRY
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= s_axis_tdata;
-      skid_keep <= s_axis_tkeep;
-      skid_slot <= s_axis_tid;
-      skid_last <= s_axis_tlast;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= s_axis_tdata;
+    skid_keep <= s_axis_tkeep;
+    skid_slot <= s_axis_tid;
+    skid_last <= s_axis_tlast;
   end
 
   assign s_axis_tready = ready;

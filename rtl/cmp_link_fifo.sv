@@ -4,6 +4,7 @@ module cmp_link_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             test_enable,
 
   // LINK FROM THE SENDER
   input  logic             link_valid,
@@ -16,7 +17,7 @@ module cmp_link_fifo #(
   input  logic             head_take
 );
 
-  logic [3:0][WIDTH-1:0] entry;
+  wire  [WIDTH-1:0]      entry [4];
   logic [1:0]            write_pointer;
   logic [1:0]            read_pointer;
   logic [2:0]            fill;
@@ -46,12 +47,25 @@ module cmp_link_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (link_valid && (write_pointer == 2'(i))) begin
-        entry[i] <= link_data;
-      end
+  // ENTRIES
+  // The free entry under the write pointer takes the pins in every cycle, so link_valid from
+  // the far end of the link reaches only the pointers and not the entries' clock gates.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    cmp_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((write_pointer == 2'(i)) && (fill != 3'd4)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= link_data;
     end
+
+    assign entry[i] = word;
   end
 
   assign head_valid = (fill != 3'd0);

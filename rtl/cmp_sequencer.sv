@@ -2,6 +2,7 @@
 module cmp_sequencer (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               test_enable,
 
   // ENGINE OUTPUT LINKS
   input  logic [5:0]         out_valid,
@@ -38,14 +39,15 @@ module cmp_sequencer (
     cmp_link_fifo #(
       .WIDTH (73)
     ) u_link_fifo (
-      .clk        (clk),
-      .reset_n    (reset_n),
-      .link_valid (out_valid[e]),
-      .link_data  ({out_last[e], out_keep[e], out_data[e]}),
-      .link_ready (out_ready[e]),
-      .head_valid (head_valid[e]),
-      .head_data  (head_word[e]),
-      .head_take  (move[e])
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .test_enable (test_enable),
+      .link_valid  (out_valid[e]),
+      .link_data   ({out_last[e], out_keep[e], out_data[e]}),
+      .link_ready  (out_ready[e]),
+      .head_valid  (head_valid[e]),
+      .head_data   (head_word[e]),
+      .head_take   (move[e])
     );
     assign head_data[e] = head_word[e][63:0];
     assign head_keep[e] = head_word[e][71:64];
@@ -53,11 +55,13 @@ module cmp_sequencer (
   end
 
   // BEAT ASSEMBLY
-  logic [ENGINES-1:0][511:0]  assembly_data;
-  logic [ENGINES-1:0][63:0]   assembly_keep;
+  logic [ENGINES-1:0][7:0]    word_present;
+  logic [ENGINES-1:0][7:0]    word_write;
+  wire  [63:0]                granted_word [ENGINES][8];       // the word if its engine is granted, else 0
+  wire  [7:0]                 granted_keep [ENGINES][8];
   logic [ENGINES-1:0]         assembly_last;
   logic [ENGINES-1:0][7:0]    assembly_dest;
-  logic [ENGINES-1:0][2:0]    position;
+  logic [ENGINES-1:0][7:0]    position;      // one-hot word position of the next word
   logic [ENGINES-1:0]         complete;
   logic [ENGINES-1:0]         finish;
 
@@ -89,7 +93,7 @@ module cmp_sequencer (
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       move[e]     = head_valid[e] && (!complete[e] || grant[e]);
-      finish[e]   = head_last[e] || (position[e] == 3'd7);
+      finish[e]   = head_last[e] || position[e][7];
       tag_head[e] = tag_entry[e][tag_read[e]];
       tag_pop[e]  = move[e] && head_last[e];
     end
@@ -97,13 +101,13 @@ module cmp_sequencer (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      position   <= '0;
+      position   <= {ENGINES{8'd1}};
       complete   <= '0;
       after_last <= '1;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         if (move[e]) begin
-          position[e] <= finish[e] ? 3'd0 : position[e] + 3'd1;
+          position[e] <= finish[e] ? 8'd1 : {position[e][6:0], 1'b0};
           complete[e] <= finish[e];
         end else if (grant[e]) begin
           complete[e] <= 1'b0;
@@ -115,35 +119,57 @@ module cmp_sequencer (
     end
   end
 
+  // Each word of a beat has a clock gate in place of an enable on its 64 data flops
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int p = 0; p < 8; p++) begin
+        word_write[e][p] = move[e] && position[e][p];
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    for (genvar p = 0; p < 8; p++) begin : g_word
+      logic        word_clk;
+      logic [63:0] data;
+      logic [7:0]  keep;
+
+      cmp_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_write[e][p]),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        data <= head_data[e];
+        keep <= head_keep[e];
+      end
+
+      assign granted_word[e][p] = {64{grant[e]}} & data;
+      assign granted_keep[e][p] = {8{grant[e] && word_present[e][p]}} & keep;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (move[e]) begin
-        for (int p = 0; p < 8; p++) begin
-          if (position[e] == 3'(p)) begin
-            assembly_data[e][64*p +: 64] <= head_data[e];
-          end
-        end
         assembly_last[e] <= head_last[e];
       end
-      if (move[e] && (position[e] == 3'd0)) begin
+      if (move[e] && position[e][0]) begin
         assembly_dest[e] <= tag_head[e];
       end
     end
   end
 
+  // A beat's first word clears the marks of the words after it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      assembly_keep <= '0;
+      word_present <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         if (move[e]) begin
-          for (int p = 0; p < 8; p++) begin
-            if (position[e] == 3'(p)) begin
-              assembly_keep[e][8*p +: 8] <= head_keep[e];
-            end else if (position[e] == 3'd0) begin
-              assembly_keep[e][8*p +: 8] <= 8'd0;
-            end
-          end
+          word_present[e] <= position[e][0] ? 8'd1 : (word_present[e] | position[e]);
         end
       end
     end
@@ -190,8 +216,12 @@ module cmp_sequencer (
     beat_dest  = '0;
     beat_last  = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      beat_data = beat_data | ({512{grant[e]}} & assembly_data[e]);
-      beat_keep = beat_keep | ({64{grant[e]}} & assembly_keep[e]);
+      for (int p = 0; p < 8; p++) begin
+        beat_data[64*p +: 64] = beat_data[64*p +: 64] | granted_word[e][p];
+      end
+      for (int p = 0; p < 8; p++) begin
+        beat_keep[8*p +: 8] = beat_keep[8*p +: 8] | granted_keep[e][p];
+      end
       beat_dest = beat_dest | ({8{grant[e]}} & assembly_dest[e]);
       beat_last = beat_last | (grant[e] && assembly_last[e]);
     end

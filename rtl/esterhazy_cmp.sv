@@ -137,6 +137,7 @@ module esterhazy_cmp (
   cmp_ingress u_ingress (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tid    (s_axis_tid),
@@ -155,6 +156,7 @@ module esterhazy_cmp (
   cmp_dispatcher u_dispatcher (
     .clk              (clk),
     .reset_n          (core_reset_n),
+    .test_enable      (scan_en),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_keep        (beat_keep),
@@ -272,6 +274,7 @@ module esterhazy_cmp (
   cmp_sequencer u_sequencer (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .test_enable (scan_en),
     .out_valid   (out_valid),
     .out_data    (out_data),
     .out_keep    (out_keep),
