@@ -146,7 +146,8 @@ module cmp_sequencer (
         keep <= head_keep[e];
       end
 
-      assign granted_word[e][p] = {64{grant[e]}} & data;
+      // words past a block's last one leave as zeros rather than as a stale beat
+      assign granted_word[e][p] = {64{grant[e] && word_present[e][p]}} & data;
       assign granted_keep[e][p] = {8{grant[e] && word_present[e][p]}} & keep;
     end
   end
