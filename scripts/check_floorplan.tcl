@@ -96,6 +96,30 @@ foreach macro [$block getInsts] {
 }
 verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
 
+# CHANNELS BETWEEN PARTITIONS
+# Neighbours in a row stand at most the limit apart
+if {[info exists channel_limit]} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $engine_master} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  set widest 0.0
+  set count 0
+  dict for {y row} $rows {
+    set row [lsort -real -index 0 $row]
+    for {set i 1} {$i < [llength $row]} {incr i} {
+      set gap [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 1]}]
+      set widest [expr {max($widest, $gap)}]
+      incr count
+    }
+  }
+  verdict channels [expr {$count > 0 && $widest <= $channel_limit}] \
+    [format "%d channels, widest %.2f um, limit %.1f um" $count $widest $channel_limit]
+}
+
 # MACRO ORIENTATIONS
 set wrong {}
 foreach {pattern orientation} $macro_orientations {

@@ -1,39 +1,27 @@
 # CELL AREA BY MODULE
-# Registers keep their module's prefix; the logic between them does not, so
-# each module is given a share of all logic in proportion to its registers.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set total_area 0.0
-set register_area {}
-set registers_total 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  }
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  set total_area [expr {$total_area + $area}]
-  if {[$master isSequential]} {
-    set module [lindex [split [$inst getName] .] 0]
-    if {![dict exists $register_area $module]} {
-      dict set register_area $module 0.0
-    }
-    dict set register_area $module [expr {[dict get $register_area $module] + $area}]
-    set registers_total [expr {$registers_total + $area}]
+set module_regions [dict create]
+foreach module $west_column_modules {
+  dict set module_regions $module west_column
+}
+foreach module $east_column_modules {
+  dict set module_regions $module east_column
+}
+foreach modules $spine_modules {
+  foreach module $modules {
+    dict set module_regions $module spine_[lindex $modules 0]
   }
 }
-proc module_area {modules} {
-  global register_area registers_total total_area
-  set sum 0.0
-  foreach module $modules {
-    if {[dict exists $register_area $module]} {
-      set sum [expr {$sum + [dict get $register_area $module]}]
-    }
-  }
-  return [expr {$total_area * $sum / $registers_total}]
+set region_members [label_cells $module_regions $default_region]
+set areas [region_areas $region_members]
+set total_area 0.0
+dict for {region area} $areas {
+  set total_area [expr {$total_area + $area}]
+}
+proc area_of {region} {
+  global areas
+  return [expr {[dict exists $areas $region] ? [dict get $areas $region] : 0.0}]
 }
 
 # DIE
@@ -41,16 +29,16 @@ set engine [$db findMaster $engine_master]
 set engine_width [ord::dbu_to_microns [$engine getWidth]]
 set engine_height [ord::dbu_to_microns [$engine getHeight]]
 set engines_width [expr {3 * $engine_width + 2 * $engine_channel}]
-set west_area [module_area $west_column_modules]
-set east_area [module_area $east_column_modules]
+set west_area [area_of west_column]
+set east_area [area_of east_column]
 set spine_area [expr {$total_area - $west_area - $east_area}]
 
-# Spine and columns grow together: the columns run the core's full height
+# Spine and columns grow together
 set spine_height $spine_least_height
 for {set round 0} {$round < 4} {incr round} {
   set core_height [expr {2 * $engine_height + $spine_height}]
-  set west_width [expr {max($column_least_width, $west_area / ($region_utilization * $core_height))}]
-  set east_width [expr {max($column_least_width, $east_area / ($region_utilization * $core_height))}]
+  set west_width [expr {max($column_least_width, $west_area / ($region_utilization * $column_span))}]
+  set east_width [expr {max($column_least_width, $east_area / ($region_utilization * $column_span))}]
   set spine_width $engines_width
   set spine_height [expr {max($spine_least_height, $spine_area / ($region_utilization * $spine_width))}]
 }
@@ -89,38 +77,20 @@ set spine_y0 [expr {$south_y + $engine_height}]
 set spine_y1 $north_y
 
 # REGIONS
-# Registers of each module are held to their region; other cells may enter
-proc module_region {name modules x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-  $region setRegionType INCLUSIVE
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && [lindex [split [$inst getName] .] 0] in $modules} {
-      $region addInst $inst
-      incr members
-    }
-  }
-  puts [format "region %s: %d registers in (%.1f %.1f) (%.1f %.1f)" $name $members $x0 $y0 $x1 $y1]
-}
+set column_y0 [expr {($spine_y0 + $spine_y1 - $column_span) / 2}]
+set column_y1 [expr {($spine_y0 + $spine_y1 + $column_span) / 2}]
+make_region west_column $core_margin $column_y0 [expr {$core_margin + $west_width}] $column_y1
+make_region east_column [expr {$die_width - $core_margin - $east_width}] $column_y0 \
+  [expr {$die_width - $core_margin}] $column_y1
 
-module_region west_column $west_column_modules $core_margin $core_margin \
-  [expr {$core_margin + $west_width}] [expr {$die_height - $core_margin}]
-module_region east_column $east_column_modules [expr {$die_width - $core_margin - $east_width}] $core_margin \
-  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]
-
-# Spine regions from west to east, each as wide as its share of the logic
+# Spine regions from west to east, each as wide as its share of the cells
 set spine_x0 [expr {$core_margin + $west_width}]
 set spine_x1 [expr {$die_width - $core_margin - $east_width}]
-set spine_total 0.0
-foreach modules $spine_modules {
-  set spine_total [expr {$spine_total + [module_area $modules]}]
-}
 set x $spine_x0
 foreach modules $spine_modules {
-  set width [expr {($spine_x1 - $spine_x0) * [module_area $modules] / $spine_total}]
-  module_region spine_[lindex $modules 0] $modules $x [expr {$spine_y0 + $macro_halo}] [expr {$x + $width}] [expr {$spine_y1 - $macro_halo}]
+  set region spine_[lindex $modules 0]
+  set width [expr {($spine_x1 - $spine_x0) * [area_of $region] / $spine_area}]
+  make_region $region $x [expr {$spine_y0 + $macro_halo}] [expr {$x + $width}] [expr {$spine_y1 - $macro_halo}]
   set x [expr {$x + $width}]
 }
 
@@ -138,6 +108,8 @@ foreach rule $pin_rules {
     set x0 [lindex $channels $index]
     set x1 [lindex $channels [expr {$index + 1}]]
     set region top:[format %.3f $x0]-[format %.3f $x1]
+  } elseif {$from eq "column"} {
+    set region $edge:[format %.3f $column_y0]-[format %.3f $column_y1]
   } else {
     set length [expr {$edge in {left right} ? $die_height : $die_width}]
     set region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]

@@ -33,3 +33,36 @@ define_pdn_grid -name engines -macro -cells $engine_master -voltage_domains CORE
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# BUMPS
+# A bump stands on every M9 strap each 40 um, VSS bumps half a pitch above the
+# VDD ones. Sign-off feeds each rail at points on the strap under each bump's
+# 16 um pad, 4 um apart; the list goes to the top's sign-off settings.
+set bump_pitch 40.0
+set bump_pad 16.0
+set sources {VDD {} VSS {}}
+set core_box [[ord::get_db_block] getCoreArea]
+foreach net {VDD VSS} {
+  set offset [expr {$net eq "VDD" ? 0.0 : $bump_pitch / 2}]
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
+      set y0 [ord::dbu_to_microns [$box yMin]]
+      set y1 [ord::dbu_to_microns [$box yMax]]
+      for {set y [expr {$y0 + $bump_pitch / 2 + $offset}]} {$y + $bump_pad / 2 <= $y1} {set y [expr {$y + $bump_pitch}]} {
+        for {set point [expr {-$bump_pad / 2}]} {$point <= $bump_pad / 2} {set point [expr {$point + 4.0}]} {
+          dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $point}]]
+        }
+      }
+    }
+  }
+}
+set channel [open $out/power_sources.toml w]
+foreach net {VDD VSS} {
+  puts $channel "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $channel
+puts "bumps: [expr {[llength [dict get $sources VDD]] / 5}] VDD and [expr {[llength [dict get $sources VSS]] / 5}] VSS, sources in $out/power_sources.toml"

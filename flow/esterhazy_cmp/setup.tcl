@@ -22,22 +22,30 @@ set spine_least_height 48.0
 # Each column holds its pins and its register stage (with its logic, taken as
 # as large again as its registers); never narrower than the pins' repeaters need.
 set column_least_width 8.64
+
+# The columns' regions and their pins keep to 120 um of height around the
+# spine, where the input pins, the skid buffer and the dispatcher's west end
+# meet. Spread over the full height (313 um), the ingress's 512-bit selects
+# missed by 471 ps at placement, in wire.
+set column_span 120.0
 set core_margin 1.08
 set macro_halo 2.16
 
-# Registers of each module go to their region; the others follow their logic.
+# Each module's cells go to its region; the resets and anything else to the
+# level controller's part of the spine, in the middle.
 set west_column_modules {u_ingress}
 set east_column_modules {u_output_slice}
 set spine_modules {u_dispatcher {u_level_ctrl u_counters} u_regs u_cdc u_sequencer}
+set default_region spine_u_level_ctrl
 
 # PINS
 # Rule: port pattern, edge, share of the edge (from the south or west corner).
 # The register bus, its clock and reset (88 pins) take M5 and M7 above one channel.
 set pin_rules {
-  {s_axis_*          left   0.15 0.85}
+  {s_axis_*          left   column}
   {clk               left   0.49 0.51}
   {rst_n             left   0.49 0.51}
-  {m_axis_*          right  0.15 0.85}
+  {m_axis_*          right  column}
   {dma_*             top    channel1}
   {ahb_*             top    channel2}
   {hclk              top    channel2}
@@ -45,7 +53,7 @@ set pin_rules {
   {scan_*            bottom 0.30 0.70}
 }
 set pin_layer_vertical {M5 M7}
-set pin_layer_horizontal M4
+set pin_layer_horizontal {M4 M6}
 
 # ROUTING
 # The top routes up to M7, which is vertical, so it crosses an engine only
@@ -83,6 +91,7 @@ foreach vt {R L SL} {
 }
 
 # TARGETS HELD BY THE FLOORPLAN CHECK
+set channel_limit 10.0
 set macro_orientations {
   {u_engine[012]$} R0
   {u_engine[345]$} MX

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/spares.tcl
+source flow/common/regions.tcl
 set block_name $::env(BLOCK)
 set out $::env(BLOCK_BUILD)
 set_thread_count $::env(THREADS)
@@ -15,10 +16,15 @@ global_placement -density $place_density
 source scripts/scan_stitch.tcl
 
 global_placement -timing_driven -incremental -density $place_density
+drop_regions
 place_spares $spare_anchor $spare_cells $spare_tie spare
 
 estimate_parasitics -placement
 repair_design
+
+# Ports and wide selects need buffer trees and sizes for timing, not only for
+# slew and load, before the placement is judged
+repair_timing -setup
 
 
 detailed_placement

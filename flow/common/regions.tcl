@@ -1,0 +1,101 @@
+# Placement regions by module. Only registers keep their module's name after
+# synthesis, so every other cell takes the region of the register nearest to
+# it in the netlist (a breadth-first walk over nets of limited fanout). The
+# router closes a region to all cells outside it, so every cell needs one.
+
+proc cell_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Region of every standard cell, by name: module_regions maps a module's
+# instance name to its region; registers of other modules go to default_region
+proc label_cells {module_regions default_region} {
+  set block [ord::get_db_block]
+  set labels [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set module [lindex [split [$inst getName] .] 0]
+    set region [expr {[dict exists $module_regions $module] ? [dict get $module_regions $module] : $default_region}]
+    dict set labels [$inst getName] $region
+    lappend queue $inst
+  }
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set inst [lindex $queue $head]
+    set region [dict get $labels [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set master [$neighbour getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $labels [$neighbour getName]]} {
+          continue
+        }
+        dict set labels [$neighbour getName] $region
+        lappend queue $neighbour
+      }
+    }
+  }
+  # Cells that reach no register (ties, port-only logic) join the default region
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $labels [$inst getName]]} {
+      dict set labels [$inst getName] $default_region
+    }
+  }
+  return $labels
+}
+
+# Cell area of each region; flops are counted as the scan twins they become
+proc region_areas {labels} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set areas [dict create]
+  dict for {name region} $labels {
+    set master [[$block findInst $name] getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    dict set areas $region [expr {([dict exists $areas $region] ? [dict get $areas $region] : 0.0) + [cell_area $master]}]
+  }
+  return $areas
+}
+
+proc make_region {name x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  $region setRegionType INCLUSIVE
+  puts [format "region %s: (%.1f %.1f) (%.1f %.1f)" $name $x0 $y0 $x1 $y1]
+}
+
+# Members by name, so that cells rebuilt under their own name (the scan swap) keep their region
+proc add_region_members {labels} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name region_name} $labels {
+    set inst [$block findInst $name]
+    set region [$block findRegion $region_name]
+    if {$inst ne "NULL" && $region ne "NULL"} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts "regions: $count cells placed in module regions"
+}
+
+# After global placement the regions go, so that repair and clock-tree cells
+# may stand anywhere; legalization keeps cells near their global places.
+proc drop_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+      $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+  }
+}
