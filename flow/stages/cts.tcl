@@ -1,6 +1,5 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
-source flow/common/macros.tcl
 source flow/common/clock.tcl
 set block_name $::env(BLOCK)
 set out $::env(BLOCK_BUILD)
@@ -28,5 +27,6 @@ check_placement
 estimate_parasitics -placement
 report_stage 3_cts
 report_clock_skew >> $out/reports/3_cts.rpt
+report_clock_arrivals $out/reports/3_cts.rpt
 write_db $out/3_cts.odb
 write_def $out/3_cts.def

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
+source flow/common/clock.tcl
 set block_name $::env(BLOCK)
 set out $::env(BLOCK_BUILD)
 set_thread_count $::env(THREADS)
@@ -21,5 +22,6 @@ extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_stage 5_final
 report_clock_skew >> $out/reports/5_final.rpt
 report_clock_latency >> $out/reports/5_final.rpt
+report_clock_arrivals $out/reports/5_final.rpt
 report_wire_length -summary >> $out/reports/5_final.rpt
 write_spef $out/5_final.spef
