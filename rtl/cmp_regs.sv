@@ -74,10 +74,11 @@ module cmp_regs #(
   logic [31:0] read_value;
 
   // ADDRESS PHASE
+  // A size of a word or more writes the whole word
   always_comb begin
-    case (ahb_hsize[1:0])
-      2'd0:    address_lanes = 4'b0001 << ahb_haddr[1:0];
-      2'd1:    address_lanes = ahb_haddr[1] ? 4'b1100 : 4'b0011;
+    case (ahb_hsize)
+      3'd0:    address_lanes = 4'b0001 << ahb_haddr[1:0];
+      3'd1:    address_lanes = ahb_haddr[1] ? 4'b1100 : 4'b0011;
       default: address_lanes = 4'b1111;
     endcase
   end
