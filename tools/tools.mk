@@ -29,18 +29,19 @@ build/%/synth.v: build/%/synth.stamp
 # EQUIVALENCE
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below. Scan outputs are
-# taken off both sides; scan_en is held low in the job.
+# taken off both sides; scan_en is held low in the job. A hardened block is a box
+# compared at its pins, known by its RTL's ports.
 EQ_DIR = $(realpath build)/$*/eqcheck
 build/%/eqcheck.pass: build/%/eqcheck.stamp
 	@rm -rf $(EQ_DIR) $@
 	@mkdir -p $(EQ_DIR)/in
 	@echo "equivalence of $(EQ_NETLIST_$*) with the RTL"
-	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS) $(BOX_LIBS_$*)) $(addprefix --blackbox ,$(BOXES_$*)) \
+	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BOXES_$*)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out > $(EQ_DIR)/in/net.v
 	@cp -r build/$*/stages $(EQ_DIR)/in/stages
-	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS) $(BOX_LIBS_$*),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
+	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
 	@tail -3 $(EQ_DIR)/eqcheck.out
 	@touch $@
