@@ -98,9 +98,11 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
-# as a row in signoff/pending is a known miss: it is reported and does not fail the run.
+# as a row in signoff/pending is a known miss, and so is a sign-off run that ends
+# OPEN on its pending rows: both are reported and do not fail the run.
 CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
-  $(foreach level,$(LEVELS),synth_$(level) layout_$(level) early_$(level) floorplan_$(level) eqcheck_$(level) slvt_$(level))
+  $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
+    floorplan_$(level) eqcheck_$(level) slvt_$(level))
 
 ci-bench_%:
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench
@@ -108,6 +110,19 @@ ci-synth_%:
 	$(MAKE) build/$*/synth.v
 ci-layout_%:
 	$(MAKE) layout-$*
+# Setup and hold slack of the last stage that the layout reported, and the router's violations
+ci-slack_%:
+	@report=$(firstword $(wildcard $(foreach stage,5_final 4_global_route_repaired 3_cts 2_place,build/$*/reports/$(stage).rpt))); \
+	  [ -n "$$report" ] || { echo "no stage report for $*"; exit 1; }; \
+	  line=$$(grep -m1 '^FIGURES' $$report); echo "$$line"; \
+	  setup=$$(sed -n 's/.* setup_wns_ps=\([-0-9.]*\).*/\1/p' <<< "$$line"); \
+	  hold=$$(sed -n 's/.* hold_wns_ps=\([-0-9.]*\).*/\1/p' <<< "$$line"); \
+	  [ -n "$$setup" ] && [ -n "$$hold" ] || { echo "no slack in $$report"; exit 1; }; \
+	  awk -v setup="$$setup" -v hold="$$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }'
+ci-drc_%:
+	@[ -f build/$*/reports/route_drc.rpt ] || { echo "no router violation report for $*"; exit 1; }
+	@count=$$(grep -c 'violation' build/$*/reports/route_drc.rpt || true); \
+	  echo "router violations of $*: $$count"; [ "$$count" -eq 0 ] && [ ! -s build/$*/reports/route_drc.rpt ]
 ci-early_%:
 	$(MAKE) early-$*
 ci-floorplan_%:
@@ -123,7 +138,11 @@ ci:
 	for step in $(CI_STEPS); do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step ($$((SECONDS - start)) s)"; \
+	    if grep -q '^SIGNOFF OPEN' build/ci/$$step.log; then \
+	      known=$$((known + 1)); echo "KNOWN $$step ($$((SECONDS - start)) s): open items of signoff/pending"; \
+	    else \
+	      passed=$$((passed + 1)); echo "PASS  $$step ($$((SECONDS - start)) s)"; \
+	    fi; \
 	  elif row=$$(awk -v key="$$step" '$$1 == key' signoff/pending) && [ -n "$$row" ]; then \
 	    known=$$((known + 1)); echo "KNOWN $$step ($$((SECONDS - start)) s): $$row"; \
 	  else \
