@@ -1,479 +1,951 @@
 // Reconciliation of the selections against the extended matches, and the compressed size of each block.
-module lz4_reconcile (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        beat_valid,
-  input  logic [3:0]  beat_count,
-  input  logic        beat_last,
-  input  logic [8:0]  beat_index,
-  input  logic [1:0]  match_valid,
-  input  logic [5:0]  match_lane,
-  input  logic [23:0] match_offset,
-  input  logic [5:0]  match_length,
-  input  logic        event_valid,
-  input  logic [12:0] event_end,
-  input  logic [11:0] event_start,
-  input  logic        stream_active,
-  input  logic [11:0] stream_start,
-  input  logic [12:0] stream_frontier,
-  output logic [1:0]  sequence_valid,
+module lz4_reconcile #(
+  parameter int RECORD_DEPTH = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             port_rst_n,
+  input  logic             beat_valid,
+  input  logic [3:0]       beat_count,
+  input  logic             beat_last,
+  input  logic [8:0]       beat_index,
+  input  logic [1:0]       match_valid,
+  input  logic [5:0]       match_lane,
+  input  logic [23:0]      match_offset,
+  input  logic [5:0]       match_length,
+  input  logic             event_valid,
+  input  logic [12:0]      event_end,
+  input  logic [11:0]      event_start,
+  input  logic             stream_active,
+  input  logic [11:0]      stream_start,
+  input  logic [12:0]      stream_frontier,
+  input  logic             hold,
+  output logic [1:0]       sequence_valid,
   output logic [1:0][12:0] sequence_literals,
   output logic [1:0][11:0] sequence_length,
   output logic [1:0][11:0] sequence_offset,
-  output logic [1:0]  sequence_last,
-  output logic [4:0]  pending,
-  output logic        done_valid,
-  output logic [12:0] done_size
+  output logic [1:0]       sequence_last,
+  output logic [4:0]       record_count,
+  output logic [6:0]       pending,
+  output logic             done_valid,
+  output logic [12:0]      done_size
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int RECORD_BITS = $clog2(RECORD_DEPTH);
 
-  // SELECTION QUEUE
-  // One entry per selection in position order; a block's last entry carries end_after. A last beat
-  // without selections adds an entry that only closes the block.
-  logic        queue_select [QUEUE_DEPTH];
-  logic [11:0] queue_start [QUEUE_DEPTH];
-  logic [11:0] queue_offset [QUEUE_DEPTH];
-  logic [2:0]  queue_length [QUEUE_DEPTH];
-  logic        queue_end [QUEUE_DEPTH];
-  logic [4:0]  queue_write;
-  logic [4:0]  queue_read;
-  logic [4:0]  queue_count;
-  logic [1:0]  push_count;
-  logic [1:0]  pop_count;
-  logic        first_present;
-  logic        second_present;
-  logic [3:0]  first_slot;
-  logic [3:0]  second_slot;
+  // RECORD QUEUE
+  // One record per beat that carries a selection or ends a block, in beat order. The two oldest
+  // records wait in registers; a new record passes the array when they have room.
+  typedef struct packed {
+    logic [8:0]  beat;
+    logic        last;
+    logic [1:0]  present;
+    logic [2:0]  lane0;
+    logic [11:0] offset0;
+    logic [2:0]  length0;
+    logic [2:0]  lane1;
+    logic [11:0] offset1;
+    logic [2:0]  length1;
+  } record_t;
 
-  logic has_first;
-  logic has_second;
+  record_t              record_array [RECORD_DEPTH];
+  logic [RECORD_BITS:0] record_write;
+  logic [RECORD_BITS:0] record_read;
+  logic                 record_push;
+  record_t              record_arriving;
+  record_t              record_oldest;
+  record_t              record_second;
+  record_t              head_record;
+  record_t              next_record;
+  logic                 head_record_valid;
+  logic                 next_record_valid;
+  logic                 record_half;
 
-  assign has_first = match_valid[0];
-  assign has_second = match_valid[0] && match_valid[1];
-  assign push_count = !beat_valid ? 2'd0 : has_second ? 2'd2 : (has_first || beat_last) ? 2'd1 : 2'd0;
-  assign queue_count = queue_write - queue_read;
-  assign first_present = (queue_count != 5'd0);
-  assign second_present = (queue_count > 5'd1);
-  assign first_slot = queue_read[3:0];
-  assign second_slot = queue_read[3:0] + 4'd1;
+  assign record_push = beat_valid && (match_valid[0] || beat_last);
+  assign record_arriving = {beat_index, beat_last, match_valid[0] && match_valid[1], match_valid[0],
+                            match_lane[2:0], match_offset[11:0], match_length[2:0],
+                            match_lane[5:3], match_offset[23:12], match_length[5:3]};
+  assign record_count = 5'(record_write - record_read);
+  assign record_oldest = record_array[record_read[RECORD_BITS-1:0]];
+  assign record_second = record_array[RECORD_BITS'(record_read[RECORD_BITS-1:0] + 1'b1)];
 
   always_ff @(posedge clk) begin
-    if (beat_valid && (has_first || beat_last)) begin
-      queue_select[queue_write[3:0]] <= has_first;
-      queue_start[queue_write[3:0]] <= {beat_index, match_lane[2:0]};
-      queue_offset[queue_write[3:0]] <= match_offset[11:0];
-      queue_length[queue_write[3:0]] <= match_length[2:0];
-      queue_end[queue_write[3:0]] <= beat_last && !has_second;
-    end
-    if (beat_valid && has_second) begin
-      queue_select[queue_write[3:0] + 4'd1] <= 1'b1;
-      queue_start[queue_write[3:0] + 4'd1] <= {beat_index, match_lane[5:3]};
-      queue_offset[queue_write[3:0] + 4'd1] <= match_offset[23:12];
-      queue_length[queue_write[3:0] + 4'd1] <= match_length[5:3];
-      queue_end[queue_write[3:0] + 4'd1] <= beat_last;
+    if (record_push) begin
+      record_array[record_write[RECORD_BITS-1:0]] <= record_arriving;
     end
   end
 
   // BLOCK LENGTHS
-  // A block's length is known once its last beat has arrived; until then the newest beat bounds it.
-  logic [12:0] length_fifo [4];
-  logic [2:0]  length_write;
-  logic [2:0]  length_read;
-  logic        length_known;
-  logic [12:0] length;
-  logic [8:0]  newest_index;
-  logic [12:0] length_bound;
-  logic        length_pop;
-
-  assign length_known = (length_write != length_read);
-  assign length = length_fifo[length_read[1:0]];
-  assign length_bound = {newest_index, 3'b000} + 13'd9;
-
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_last) begin
-      length_fifo[length_write[1:0]] <= {beat_index, 3'b000} + {9'd0, beat_count};
-    end
-    if (beat_valid) begin
-      newest_index <= beat_index;
-    end
-  end
-
-  // EXTENSION RESULTS
-  logic [12:0] event_fifo_end [4];
-  logic [11:0] event_fifo_start [4];
-  logic [2:0]  event_write;
-  logic [2:0]  event_read;
-  logic        event_ready;
-  logic        event_pop;
-
-  assign event_ready = (event_write != event_read);
-
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      event_fifo_end[event_write[1:0]] <= event_end;
-      event_fifo_start[event_write[1:0]] <= event_start;
-    end
-  end
-
-  // RECONCILIATION STATE
-  logic [12:0] covered;
-  logic [12:0] anchor;
-  logic [9:0]  extension_beat;
-  logic        extension_none;
-  logic        held_valid;
-  logic [12:0] held_match;
-  logic [11:0] held_start;
-  logic [11:0] held_offset;
-  logic        held_special;
-  logic        end_pending;
-
-  // One selection against a covered. The result is exact only when decidable is set.
+  // The length of each block whose last beat has arrived, with the bounds the end rules compare
+  // against; the oldest stays in the first register.
   typedef struct packed {
-    logic        skip;
-    logic        extend;
-    logic        decidable;
-    logic        emit;
-    logic [12:0] match_start;
-    logic [12:0] match_end;
-  } verdict_t;
+    logic [12:0] total;
+    logic [13:0] less5;
+    logic [13:0] less12;
+  } length_t;
 
-  function automatic verdict_t judge(input logic [11:0] start, input logic [2:0] match_length_in,
-                                     input logic [12:0] covered_in, input logic extension_none_in,
-                                     input logic [9:0] extension_beat_in, input logic known,
-                                     input logic [12:0] block_length, input logic [12:0] bound);
-    verdict_t    verdict;
-    logic [12:0] end_guess;
-    logic [9:0]  first_beat;
-    logic [13:0] clipped;
-    end_guess = {1'b0, start} + {10'd0, match_length_in};
-    first_beat = 10'(({1'b0, start} + 13'd6) >> 3);
-    verdict.skip = (end_guess <= covered_in);
-    verdict.extend = !verdict.skip && (match_length_in == 3'd6) && (extension_none_in || (first_beat > extension_beat_in));
-    verdict.match_start = ({1'b0, start} > covered_in) ? {1'b0, start} : covered_in;
-    verdict.decidable = known || (({1'b0, verdict.match_start} + 14'd12 <= {1'b0, bound})
-                                  && ({1'b0, end_guess} + 14'd5 <= {1'b0, bound}));
-    clipped = (known && ({1'b0, end_guess} + 14'd5 > {1'b0, block_length})) ? {1'b0, block_length} - 14'd5 : {1'b0, end_guess};
-    verdict.match_end = clipped[12:0];
-    verdict.emit = !(known && ({1'b0, verdict.match_start} + 14'd12 > {1'b0, block_length}))
-                   && ({1'b0, verdict.match_end} >= {1'b0, verdict.match_start} + 14'd4);
-    return verdict;
-  endfunction
+  length_t     length_queue [4];
+  logic [2:0]  length_count;
+  logic        known;
+  length_t     length_head;
+  logic        length_pop;
+  logic [12:0] arriving_length;
+  length_t     length_arriving;
+  logic [2:0]  length_kept;
 
-  verdict_t first_verdict;
-  verdict_t second_verdict;
-  logic     first_done;
-  logic     first_emits;
+  assign arriving_length = {beat_index, 3'b000} + {9'd0, beat_count};
+  assign length_arriving = {arriving_length, {1'b0, arriving_length} - 14'd5, {1'b0, arriving_length} - 14'd12};
+  assign known = (length_count != 3'd0);
+  assign length_head = length_queue[0];
+  assign length_kept = length_count - {2'd0, length_pop};
 
-  assign first_verdict = judge(queue_start[first_slot], queue_length[first_slot], covered, extension_none,
-                               extension_beat, length_known, length, length_bound);
-  // A selection that follows an emitted selection of the same cycle starts at or after its end, so
-  // it sees no covered at all.
-  assign first_emits = queue_select[first_slot] && !first_verdict.skip && !first_verdict.extend
-                       && first_verdict.emit;
-  assign second_verdict = judge(queue_start[second_slot], queue_length[second_slot],
-                                first_emits ? 13'd0 : covered, extension_none, extension_beat,
-                                length_known, length, length_bound);
-
-  // HELD EXTENSION
-  logic [12:0] held_end;
-  logic        held_decidable;
-  logic [13:0] held_clipped;
-  logic [12:0] held_match_end;
-  logic        held_emit;
-  logic        held_tracking;
-
-  assign held_end = held_special ? length : event_fifo_end[event_read[1:0]];
-  assign held_decidable = length_known || (({1'b0, held_match} + 14'd12 <= {1'b0, length_bound})
-                                           && ({1'b0, held_end} + 14'd5 <= {1'b0, length_bound}));
-  assign held_clipped = (length_known && ({1'b0, held_end} + 14'd5 > {1'b0, length})) ? {1'b0, length} - 14'd5 : {1'b0, held_end};
-  assign held_match_end = held_clipped[12:0];
-  assign held_emit = !(length_known && ({1'b0, held_match} + 14'd12 > {1'b0, length}))
-                     && ({1'b0, held_match_end} >= {1'b0, held_match} + 14'd4);
-  // While the tracker still follows the held match past its start plus four, every later
-  // selection that ends inside the matched bytes is dropped whatever the match's end.
-  assign held_tracking = stream_active && (stream_start == held_start)
-                         && ({1'b0, stream_frontier} >= {1'b0, held_match} + 14'd4);
-
-  // IMMEDIATE CLOSE
-  // When the tracker has already reported the first selection's extension, it closes at once.
-  logic [12:0] direct_end;
-  logic        direct_decidable;
-  logic [13:0] direct_clipped;
-  logic [12:0] direct_match_end;
-  logic        direct_emit;
-  logic        direct_special;
-  logic        direct_ready;
-
-  assign direct_special = length_known && (({1'b0, queue_start[first_slot]} + 13'd6) == length) && (length[2:0] == 3'd0);
-  assign direct_end = direct_special ? length : event_fifo_end[event_read[1:0]];
-  assign direct_ready = direct_special || event_ready;
-  assign direct_decidable = length_known || (({1'b0, first_verdict.match_start} + 14'd12 <= {1'b0, length_bound})
-                                             && ({1'b0, direct_end} + 14'd5 <= {1'b0, length_bound}));
-  assign direct_clipped = (length_known && ({1'b0, direct_end} + 14'd5 > {1'b0, length})) ? {1'b0, length} - 14'd5 : {1'b0, direct_end};
-  assign direct_match_end = direct_clipped[12:0];
-  assign direct_emit = !(length_known && ({1'b0, first_verdict.match_start} + 14'd12 > {1'b0, length}))
-                       && ({1'b0, direct_match_end} >= {1'b0, first_verdict.match_start} + 14'd4);
-
-  // STEP
-  logic [1:0]        next_valid;
-  logic [1:0][12:0]  next_literals;
-  logic [1:0][11:0]  next_length;
-  logic [1:0][11:0]  next_offset;
-  logic [1:0]        next_last;
-  logic [12:0]       next_covered;
-  logic [12:0]       next_anchor;
-  logic [9:0]        next_extension_beat;
-  logic              next_extension_none;
-  logic              next_held_valid;
-  logic              next_end_pending;
-  logic              take_held;
-
-  always_comb begin
-    next_valid = '0;
-    next_literals = '0;
-    next_length = '0;
-    next_offset = '0;
-    next_last = '0;
-    next_covered = covered;
-    next_anchor = anchor;
-    next_extension_beat = extension_beat;
-    next_extension_none = extension_none;
-    next_held_valid = held_valid;
-    next_end_pending = end_pending;
-    take_held = 1'b0;
-    pop_count = 2'd0;
-    event_pop = 1'b0;
-    length_pop = 1'b0;
-
-    if (end_pending && !held_valid) begin
-      // BLOCK END
-      next_valid[0] = 1'b1;
-      next_literals[0] = length - anchor;
-      next_last[0] = 1'b1;
-      next_covered = '0;
-      next_anchor = '0;
-      next_extension_none = 1'b1;
-      next_end_pending = 1'b0;
-      length_pop = 1'b1;
-    end else if (held_valid) begin
-      if ((held_special || event_ready) && held_decidable) begin
-        // HELD MATCH CLOSES
-        if (held_emit) begin
-          next_valid[0] = 1'b1;
-          next_literals[0] = held_match - anchor;
-          next_length[0] = 12'(held_match_end - held_match);
-          next_offset[0] = held_offset;
-          next_covered = held_match_end;
-          next_anchor = held_match_end;
-        end
-        next_extension_beat = held_end[12:3];
-        next_extension_none = 1'b0;
-        next_held_valid = 1'b0;
-        event_pop = !held_special;
-      end else if (!held_special && !event_ready && held_tracking) begin
-        // DROP SELECTIONS INSIDE THE HELD MATCH
-        if (first_present && queue_select[first_slot]
-            && ({1'b0, queue_start[first_slot]} + {10'd0, queue_length[first_slot]} <= stream_frontier)) begin
-          pop_count = 2'd1;
-          next_end_pending = queue_end[first_slot];
-          if (!queue_end[first_slot] && second_present && queue_select[second_slot]
-              && ({1'b0, queue_start[second_slot]} + {10'd0, queue_length[second_slot]} <= stream_frontier)) begin
-            pop_count = 2'd2;
-            next_end_pending = queue_end[second_slot];
-          end
-        end
-      end
-    end else if (first_present) begin
-      if (!queue_select[first_slot]) begin
-        pop_count = 2'd1;
-        next_end_pending = 1'b1;
-      end else if (first_verdict.skip) begin
-        pop_count = 2'd1;
-        next_end_pending = queue_end[first_slot];
-      end else if (first_verdict.extend && direct_ready && direct_decidable) begin
-        pop_count = 2'd1;
-        next_end_pending = queue_end[first_slot];
-        if (direct_emit) begin
-          next_valid[0] = 1'b1;
-          next_literals[0] = first_verdict.match_start - anchor;
-          next_length[0] = 12'(direct_match_end - first_verdict.match_start);
-          next_offset[0] = queue_offset[first_slot];
-          next_covered = direct_match_end;
-          next_anchor = direct_match_end;
-        end
-        next_extension_beat = direct_end[12:3];
-        next_extension_none = 1'b0;
-        event_pop = !direct_special;
-      end else if (first_verdict.extend) begin
-        take_held = 1'b1;
-        next_held_valid = 1'b1;
-        pop_count = 2'd1;
-        next_end_pending = queue_end[first_slot];
-      end else if (first_verdict.decidable) begin
-        pop_count = 2'd1;
-        next_end_pending = queue_end[first_slot];
-        if (first_verdict.emit) begin
-          next_valid[0] = 1'b1;
-          next_literals[0] = first_verdict.match_start - anchor;
-          next_length[0] = 12'(first_verdict.match_end - first_verdict.match_start);
-          next_offset[0] = queue_offset[first_slot];
-          next_covered = first_verdict.match_end;
-          next_anchor = first_verdict.match_end;
-        end
-      end
-      // SECOND SELECTION OF THE CYCLE
-      if ((pop_count == 2'd1) && !take_held && !first_verdict.extend && queue_select[first_slot] && !queue_end[first_slot]
-          && second_present && queue_select[second_slot] && !second_verdict.extend
-          && (second_verdict.skip || second_verdict.decidable)) begin
-        pop_count = 2'd2;
-        next_end_pending = queue_end[second_slot];
-        if (!second_verdict.skip && second_verdict.emit) begin
-          next_valid[1] = 1'b1;
-          next_literals[1] = second_verdict.match_start - (first_emits ? first_verdict.match_end : anchor);
-          next_length[1] = 12'(second_verdict.match_end - second_verdict.match_start);
-          next_offset[1] = queue_offset[second_slot];
-          next_covered = second_verdict.match_end;
-          next_anchor = second_verdict.match_end;
-        end
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (beat_valid && beat_last && (length_kept == 3'(slot))) begin
+        length_queue[slot] <= length_arriving;
+      end else if (length_pop && (slot < 3)) begin
+        length_queue[slot] <= length_queue[slot + 1];
       end
     end
   end
+
+  // Until a block's length is known its newest beat bounds it: a later beat holds at least one byte.
+  logic [13:0] bound_less12;
+  logic [12:0] bound_less5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      length_write <= '0;
-      length_read <= '0;
-      event_write <= '0;
-      event_read <= '0;
+      bound_less12 <= '0;
+      bound_less5 <= '0;
+    end else if (beat_valid) begin
+      bound_less12 <= {1'b0, beat_index, 3'b000} - 14'd3;
+      bound_less5 <= {beat_index, 3'b000} + 13'd4;
+    end
+  end
+
+  // ENTRIES
+  // The two oldest selections wait in entry registers with their verdicts against the block end
+  // prepared a cycle ahead; only the comparisons with the cover and the extension beat are left
+  // for the step.
+  typedef struct packed {
+    logic        select;
+    logic        final_entry;
+    logic [11:0] start;
+    logic [12:0] guess_end;
+    logic [9:0]  first_beat;
+    logic        six;
+    logic [11:0] offset;
+  } entry_t;
+
+  typedef struct packed {
+    logic        decided;
+    logic        start_bounded;
+    logic        end_bounded;
+    logic        emits;
+    logic        special;
+    logic [12:0] match_end;
+    logic [13:0] match_end4;
+  } verdict_t;
+
+  function automatic entry_t from_record(input record_t source, input logic second);
+    entry_t      entry;
+    logic [2:0]  lane;
+    logic [2:0]  length_in;
+    lane = second ? source.lane1 : source.lane0;
+    length_in = second ? source.length1 : source.length0;
+    entry.select = second || source.present[0];
+    entry.final_entry = source.last && (second || !source.present[1]);
+    entry.start = {source.beat, lane};
+    entry.guess_end = {1'b0, source.beat, lane} + {10'd0, length_in};
+    entry.first_beat = {1'b0, source.beat} + {9'd0, lane >= 3'd2};
+    entry.six = (length_in == 3'd6);
+    entry.offset = second ? source.offset1 : source.offset0;
+    return entry;
+  endfunction
+
+  // A selection that starts where it was selected: the block end may clip or drop it.
+  function automatic verdict_t judge(input entry_t entry, input logic known_in, input length_t bounds,
+                                     input logic [13:0] bound12, input logic [12:0] bound5);
+    verdict_t verdict;
+    verdict.match_end = (known_in && ($signed({1'b0, entry.guess_end}) > $signed(bounds.less5))) ? bounds.less5[12:0]
+                                                                                                : entry.guess_end;
+    verdict.match_end4 = {1'b0, verdict.match_end} + 14'd4;
+    verdict.start_bounded = ($signed({2'b00, entry.start}) <= $signed(bound12));
+    verdict.end_bounded = (entry.guess_end <= bound5);
+    verdict.decided = known_in || (verdict.start_bounded && verdict.end_bounded);
+    verdict.emits = !known_in || ($signed({2'b00, entry.start}) <= $signed(bounds.less12));
+    // the extension would start at the block end, where the tracker has no beat to report it
+    verdict.special = known_in && (({1'b0, entry.start} + 13'd6) == bounds.total) && (bounds.total[2:0] == 3'd0);
+    return verdict;
+  endfunction
+
+  entry_t   entry0;
+  entry_t   entry1;
+  logic     entry0_valid;
+  logic     entry1_valid;
+  logic     entry0_fresh;
+  logic     entry1_fresh;
+  verdict_t verdict0;
+  verdict_t verdict1;
+
+  // STEP STATE
+  logic [12:0] covered;
+  logic [13:0] covered4;
+  logic        extension_valid;
+  logic [9:0]  extension_beat;
+  logic        end_pending;
+
+  // HELD EXTENSION
+  logic        take_held;
+  logic        held_valid;
+  logic [11:0] held_start;
+  logic [12:0] held_match;
+  logic [13:0] held_match4;
+  logic [11:0] held_offset;
+
+  // EXTENSION RESULTS
+  // The oldest result stays in the first register.
+  logic [12:0] event_queue_end [4];
+  logic [11:0] event_queue_start [4];
+  logic [2:0]  event_count;
+  logic [2:0]  event_kept;
+  logic        event_stored;
+  logic        event_here;
+  logic [12:0] event_head;
+  logic        event_pop;
+
+  assign event_stored = (event_count != 3'd0);
+  assign event_here = event_stored || event_valid;
+  assign event_head = event_stored ? event_queue_end[0] : event_end;
+  assign event_kept = event_count - {2'd0, event_pop};
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (event_valid && (event_kept == 3'(slot))) begin
+        event_queue_end[slot] <= event_end;
+        event_queue_start[slot] <= event_start;
+      end else if (event_pop && (slot < 3)) begin
+        event_queue_end[slot] <= event_queue_end[slot + 1];
+        event_queue_start[slot] <= event_queue_start[slot + 1];
+      end
+    end
+  end
+
+  // The head result's bounds are prepared a cycle ahead for the result that will be at the head.
+  typedef struct packed {
+    logic known;
+    logic bounded;
+    logic clipped;
+    logic bound12;
+    logic length12;
+  } head_t;
+
+  function automatic head_t head_bounds(input logic [12:0] extended_end, input logic known_in, input length_t bounds,
+                                        input logic [13:0] bound12, input logic [12:0] bound5);
+    head_t result;
+    result.known = known_in;
+    result.bounded = (extended_end <= bound5);
+    result.clipped = ($signed({1'b0, extended_end}) > $signed(bounds.less5));
+    result.bound12 = ($signed({1'b0, extended_end}) <= $signed(bound12));
+    result.length12 = ($signed({1'b0, extended_end}) <= $signed(bounds.less12));
+    return result;
+  endfunction
+
+  head_t head_flags;
+  head_t head_of_first;
+  head_t head_of_second;
+  head_t head_of_arriving;
+
+  assign head_of_first = head_bounds(event_queue_end[0], known, length_head, bound_less12, bound_less5);
+  assign head_of_second = head_bounds(event_queue_end[1], known, length_head, bound_less12, bound_less5);
+  assign head_of_arriving = head_bounds(event_end, known, length_head, bound_less12, bound_less5);
+
+  always_ff @(posedge clk) begin
+    if (event_pop) begin
+      head_flags <= (event_count > 3'd1) ? head_of_second : head_of_arriving;
+    end else begin
+      head_flags <= event_stored ? head_of_first : head_of_arriving;
+    end
+  end
+
+  // CLOSE VERDICT
+  // A held match closes on a verdict prepared a cycle earlier from the held registers and the head
+  // result.
+  typedef struct packed {
+    logic        known;
+    logic        ready;
+    logic        special;
+    logic        decided;
+    logic        emits;
+    logic [12:0] match_end;
+    logic [13:0] match_end4;
+    logic        end_bound12;
+    logic        end_length12;
+    logic [9:0]  beat;
+  } close_t;
+
+  close_t close_now;
+
+  always_ff @(posedge clk) begin
+    logic [12:0] extended_end;
+    close_now.known <= known;
+    close_now.special <= known && (({1'b0, held_start} + 13'd6) == length_head.total) && (length_head.total[2:0] == 3'd0);
+    extended_end = (known && (({1'b0, held_start} + 13'd6) == length_head.total) && (length_head.total[2:0] == 3'd0))
+                   ? length_head.total : event_head;
+    close_now.ready <= (known && (({1'b0, held_start} + 13'd6) == length_head.total) && (length_head.total[2:0] == 3'd0))
+                       || event_here;
+    // the held registers take a new match at the end of this cycle
+    if (take_held) begin
+      close_now.ready <= 1'b0;
+    end
+    close_now.decided <= known || (($signed({1'b0, held_match}) <= $signed(bound_less12)) && (extended_end <= bound_less5));
+    close_now.emits <= (!known || ($signed({1'b0, held_match}) <= $signed(length_head.less12)))
+                       && ({1'b0, extended_end} >= held_match4);
+    close_now.match_end <= (known && ($signed({1'b0, extended_end}) > $signed(length_head.less5))) ? length_head.less5[12:0]
+                                                                                                 : extended_end;
+    close_now.match_end4 <= ((known && ($signed({1'b0, extended_end}) > $signed(length_head.less5))) ? length_head.less5
+                                                                                                   : {1'b0, extended_end})
+                            + 14'd4;
+    close_now.end_bound12 <= !(known && ($signed({1'b0, extended_end}) > $signed(length_head.less5)))
+                             && ($signed({1'b0, extended_end}) <= $signed(bound_less12));
+    close_now.end_length12 <= !(known && ($signed({1'b0, extended_end}) > $signed(length_head.less5)))
+                              && ($signed({1'b0, extended_end}) <= $signed(length_head.less12));
+    close_now.beat <= extended_end[12:3];
+  end
+
+  // TRACKER VIEW
+  // A registered view of the tracker: its frontier only grows within a stream, so a cycle-old view
+  // never drops a selection that the extension does not cover.
+  logic        track_active;
+  logic [11:0] track_start;
+  logic [12:0] track_frontier;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_active <= 1'b0;
+    end else begin
+      track_active <= stream_active;
+    end
+    track_start <= stream_start;
+    track_frontier <= stream_frontier;
+  end
+
+  // COVER BOUNDS
+  // A selection that starts inside the last extended match is shortened to start at the cover; the
+  // cover's own bounds are kept beside it, from the close verdict or formed again every cycle.
+  logic cover_bounds_valid;
+  logic cover_known;
+  logic cover_bound12;
+  logic cover_length12;
+
+  // COMPARISONS WITH THE COVER
+  logic skip0;
+  logic skip1;
+  logic overlap0;
+  logic overlap1;
+  logic extend0;
+  logic extend1;
+  logic tracking;
+  logic inside0;
+  logic inside1;
+  logic decided0;
+  logic decided1;
+  logic emits0;
+  logic emits1;
+
+  assign skip0 = (entry0.guess_end <= covered);
+  assign skip1 = (entry1.guess_end <= covered);
+  assign overlap0 = ({1'b0, entry0.start} < covered);
+  assign overlap1 = ({1'b0, entry1.start} < covered);
+  assign extend0 = entry0.six && (!extension_valid || (entry0.first_beat > extension_beat));
+  assign extend1 = entry1.six && (!extension_valid || (entry1.first_beat > extension_beat));
+  assign tracking = track_active && (track_start == held_start) && ({1'b0, track_frontier} >= held_match4);
+  assign inside0 = entry0.select && (entry0.guess_end <= track_frontier);
+  assign inside1 = entry1.select && (entry1.guess_end <= track_frontier);
+
+  // The shortened verdict: decided once the cover's bounds are, and written if four bytes remain.
+  assign decided0 = !overlap0 ? verdict0.decided
+                    : cover_bounds_valid && (known ? cover_known : (cover_bound12 && verdict0.end_bounded));
+  assign decided1 = !overlap1 ? verdict1.decided
+                    : cover_bounds_valid && (known ? cover_known : (cover_bound12 && verdict1.end_bounded));
+  assign emits0 = !overlap0 ? verdict0.emits : ((!known || cover_length12) && ({1'b0, entry0.guess_end} >= covered4));
+  assign emits1 = !overlap1 ? verdict1.emits : ((!known || cover_length12) && ({1'b0, entry1.guess_end} >= covered4));
+
+  // DIRECT CLOSE
+  // A selection whose extension is already reported closes at once unless it is shortened.
+  logic        direct_ready;
+  logic        direct_decided;
+  logic        direct_clipped;
+  logic [12:0] direct_match_end;
+  logic [13:0] direct_match_end4;
+  logic [9:0]  direct_beat;
+  logic        second_direct_ready;
+  logic        second_direct_decided;
+  logic        second_direct_clipped;
+  logic [12:0] second_direct_match_end;
+  logic [13:0] second_direct_match_end4;
+  logic [9:0]  second_direct_beat;
+
+  assign direct_ready = verdict0.special || event_stored;
+  assign direct_decided = (known && head_flags.known) || (verdict0.start_bounded && head_flags.bounded);
+  assign direct_clipped = verdict0.special || (known && head_flags.known && head_flags.clipped);
+  assign direct_match_end = direct_clipped ? length_head.less5[12:0] : event_head;
+  assign direct_match_end4 = {1'b0, direct_match_end} + 14'd4;
+  assign direct_beat = verdict0.special ? length_head.total[12:3] : event_head[12:3];
+  assign second_direct_ready = verdict1.special || event_stored;
+  assign second_direct_decided = (known && head_flags.known) || (verdict1.start_bounded && head_flags.bounded);
+  assign second_direct_clipped = verdict1.special || (known && head_flags.known && head_flags.clipped);
+  assign second_direct_match_end = second_direct_clipped ? length_head.less5[12:0] : event_head;
+  assign second_direct_match_end4 = {1'b0, second_direct_match_end} + 14'd4;
+  assign second_direct_beat = verdict1.special ? length_head.total[12:3] : event_head[12:3];
+
+  // SEQUENCE CANDIDATES
+  // Every sequence the step may write is formed in parallel; the step only picks.
+  typedef struct packed {
+    logic [12:0] literals;
+    logic [11:0] length;
+    logic [11:0] offset;
+    logic        last;
+  } sequence_t;
+
+  sequence_t held_sequence;
+  sequence_t first_sequence;
+  sequence_t first_shortened;
+  sequence_t second_after_cover;
+  sequence_t second_shortened;
+  sequence_t second_after_first;
+  sequence_t direct_sequence;
+  sequence_t end_after_cover;
+  sequence_t end_after_direct;
+  sequence_t end_after_held;
+  sequence_t end_after_first;
+  sequence_t end_after_second;
+  sequence_t second_direct_after_cover;
+  sequence_t second_direct_after_first;
+  sequence_t end_after_second_direct;
+
+  assign held_sequence = {held_match - covered, 12'(close_now.match_end - held_match), held_offset, 1'b0};
+  assign first_sequence = {{1'b0, entry0.start} - covered, 12'(verdict0.match_end - {1'b0, entry0.start}), entry0.offset, 1'b0};
+  assign first_shortened = {13'd0, 12'(verdict0.match_end - covered), entry0.offset, 1'b0};
+  assign second_after_cover = {{1'b0, entry1.start} - covered, 12'(verdict1.match_end - {1'b0, entry1.start}),
+                               entry1.offset, 1'b0};
+  assign second_shortened = {13'd0, 12'(verdict1.match_end - covered), entry1.offset, 1'b0};
+  assign second_after_first = {{1'b0, entry1.start} - verdict0.match_end, 12'(verdict1.match_end - {1'b0, entry1.start}),
+                               entry1.offset, 1'b0};
+  assign direct_sequence = {{1'b0, entry0.start} - covered, 12'(direct_match_end - {1'b0, entry0.start}), entry0.offset, 1'b0};
+  assign end_after_cover = {length_head.total - covered, 24'd0, 1'b1};
+  assign end_after_direct = {length_head.total - direct_match_end, 24'd0, 1'b1};
+  assign end_after_held = {length_head.total - close_now.match_end, 24'd0, 1'b1};
+  assign end_after_first = {length_head.total - verdict0.match_end, 24'd0, 1'b1};
+  assign end_after_second = {length_head.total - verdict1.match_end, 24'd0, 1'b1};
+  assign second_direct_after_cover = {{1'b0, entry1.start} - covered, 12'(second_direct_match_end - {1'b0, entry1.start}),
+                                      entry1.offset, 1'b0};
+  assign second_direct_after_first = {{1'b0, entry1.start} - verdict0.match_end,
+                                      12'(second_direct_match_end - {1'b0, entry1.start}), entry1.offset, 1'b0};
+  assign end_after_second_direct = {length_head.total - second_direct_match_end, 24'd0, 1'b1};
+
+  // STEP
+  logic [1:0]       next_valid;
+  sequence_t [1:0]  next_sequence;
+  logic [12:0]      next_covered;
+  logic [13:0]      next_covered4;
+  logic             cover_from_close;
+  logic             cover_from_direct;
+  logic             cover_from_second_direct;
+  logic             next_extension_valid;
+  logic [9:0]       next_extension_beat;
+  logic             next_end_pending;
+  logic [1:0]       pop_count;
+  logic             close_held;
+  logic             block_end;
+
+  always_comb begin
+    logic first_emits;
+    logic first_final;
+    logic second_emits;
+    logic ends;
+    logic closed;
+    logic second_direct;
+    next_valid = '0;
+    next_sequence = '0;
+    next_covered = covered;
+    next_covered4 = covered4;
+    cover_from_close = 1'b0;
+    cover_from_direct = 1'b0;
+    cover_from_second_direct = 1'b0;
+    next_extension_valid = extension_valid;
+    next_extension_beat = extension_beat;
+    next_end_pending = end_pending;
+    pop_count = 2'd0;
+    take_held = 1'b0;
+    close_held = 1'b0;
+    block_end = 1'b0;
+    event_pop = 1'b0;
+    first_emits = 1'b0;
+    first_final = 1'b0;
+    second_emits = 1'b0;
+    ends = 1'b0;
+    closed = 1'b0;
+    second_direct = 1'b0;
+
+    if (hold) begin
+      // the packer's staging is full
+    end else if (end_pending && !held_valid) begin
+      // BLOCK END AFTER A HELD MATCH OR A FULL CYCLE
+      block_end = 1'b1;
+      next_valid[0] = 1'b1;
+      next_sequence[0] = end_after_cover;
+    end else if (held_valid) begin
+      if (close_now.ready && close_now.decided) begin
+        // HELD MATCH CLOSES
+        close_held = 1'b1;
+        event_pop = !close_now.special;
+        next_extension_valid = 1'b1;
+        next_extension_beat = close_now.beat;
+        if (close_now.emits) begin
+          next_valid[0] = 1'b1;
+          next_sequence[0] = held_sequence;
+          next_covered = close_now.match_end;
+          next_covered4 = close_now.match_end4;
+          cover_from_close = 1'b1;
+        end
+        if (end_pending || (entry0_valid && !entry0.select)) begin
+          block_end = 1'b1;
+          pop_count = {1'b0, !end_pending};
+          next_valid[close_now.emits] = 1'b1;
+          next_sequence[close_now.emits] = close_now.emits ? end_after_held : end_after_cover;
+        end
+      end else if (!close_now.ready && tracking) begin
+        // DROP SELECTIONS INSIDE THE HELD MATCH
+        if (entry0_valid && inside0) begin
+          pop_count = 2'd1;
+          next_end_pending = entry0.final_entry;
+          if (!entry0.final_entry && entry1_valid && inside1) begin
+            pop_count = 2'd2;
+            next_end_pending = entry1.final_entry;
+          end
+        end
+      end
+    end else if (entry0_valid && entry0_fresh) begin
+      // FIRST SELECTION
+      if (!entry0.select) begin
+        pop_count = 2'd1;
+        ends = 1'b1;
+      end else if (skip0) begin
+        pop_count = 2'd1;
+        first_final = entry0.final_entry;
+      end else if (extend0 && !overlap0 && direct_ready && direct_decided) begin
+        closed = 1'b1;
+        pop_count = 2'd1;
+        event_pop = !verdict0.special;
+        next_extension_valid = 1'b1;
+        next_extension_beat = direct_beat;
+        if (verdict0.emits) begin
+          next_valid[0] = 1'b1;
+          next_sequence[0] = direct_sequence;
+          next_covered = direct_match_end;
+          next_covered4 = direct_match_end4;
+          cover_from_direct = 1'b1;
+        end
+        if (entry0.final_entry) begin
+          block_end = 1'b1;
+          next_valid[verdict0.emits] = 1'b1;
+          next_sequence[verdict0.emits] = verdict0.emits ? end_after_direct : end_after_cover;
+        end
+      end else if (extend0 && (!overlap0 || cover_bounds_valid)) begin
+        take_held = 1'b1;
+        pop_count = 2'd1;
+        next_end_pending = entry0.final_entry;
+      end else if (!extend0 && decided0) begin
+        pop_count = 2'd1;
+        first_final = entry0.final_entry;
+        first_emits = emits0;
+      end
+
+      // SECOND SELECTION
+      // It starts at or after the end of an emitted first selection, so only an unchanged cover
+      // can skip or shorten it.
+      if ((pop_count == 2'd1) && !take_held && !closed && !ends && !first_final && entry1_valid && entry1_fresh) begin
+        if (!entry1.select) begin
+          pop_count = 2'd2;
+          ends = 1'b1;
+        end else if (!first_emits && skip1) begin
+          pop_count = 2'd2;
+          first_final = entry1.final_entry;
+        end else if (!extend1 && (first_emits ? verdict1.decided : decided1)) begin
+          pop_count = 2'd2;
+          first_final = entry1.final_entry;
+          second_emits = first_emits ? verdict1.emits : emits1;
+        end else if (extend1 && (first_emits || !overlap1) && second_direct_ready && second_direct_decided) begin
+          second_direct = 1'b1;
+          pop_count = 2'd2;
+          first_final = entry1.final_entry;
+          second_emits = verdict1.emits;
+          event_pop = !verdict1.special;
+          next_extension_valid = 1'b1;
+          next_extension_beat = second_direct_beat;
+        end
+      end
+
+      if (first_emits) begin
+        next_valid[0] = 1'b1;
+        next_sequence[0] = overlap0 ? first_shortened : first_sequence;
+        next_covered = verdict0.match_end;
+        next_covered4 = verdict0.match_end4;
+      end
+      if (second_emits && second_direct) begin
+        next_valid[first_emits] = 1'b1;
+        next_sequence[first_emits] = first_emits ? second_direct_after_first : second_direct_after_cover;
+        next_covered = second_direct_match_end;
+        next_covered4 = second_direct_match_end4;
+        cover_from_second_direct = 1'b1;
+      end else if (second_emits) begin
+        next_valid[first_emits] = 1'b1;
+        next_sequence[first_emits] = first_emits ? second_after_first : overlap1 ? second_shortened : second_after_cover;
+        next_covered = verdict1.match_end;
+        next_covered4 = verdict1.match_end4;
+      end
+
+      // BLOCK END IN THE SAME CYCLE
+      if (ends || first_final) begin
+        if (first_emits && second_emits) begin
+          next_end_pending = 1'b1;
+        end else begin
+          block_end = 1'b1;
+          next_valid[first_emits || second_emits] = 1'b1;
+          next_sequence[first_emits || second_emits] = (second_emits && second_direct) ? end_after_second_direct
+                                                       : second_emits ? end_after_second
+                                                       : first_emits ? end_after_first : end_after_cover;
+        end
+      end
+    end
+
+    if (block_end) begin
+      next_covered = '0;
+      next_covered4 = 14'd4;
+      next_extension_valid = 1'b0;
+      next_end_pending = 1'b0;
+    end
+  end
+
+  assign length_pop = block_end;
+
+  // ENTRY REFILL
+  // Entries left after the step move forward, and free registers take the next selections of the
+  // two oldest records.
+  entry_t     record_entry0;
+  entry_t     record_entry1;
+  logic [1:0] head_entries;
+  logic [1:0] next_entries;
+  logic [1:0] record_entries;
+
+  assign head_entries = !head_record_valid ? 2'd0 : (record_half || !head_record.present[1]) ? 2'd1 : 2'd2;
+  assign next_entries = !next_record_valid ? 2'd0 : !next_record.present[1] ? 2'd1 : 2'd2;
+  assign record_entries = (head_entries == 2'd2) || (next_entries != 2'd0) ? 2'd2 : head_entries;
+  assign record_entry0 = from_record(head_record, record_half);
+  assign record_entry1 = (head_entries == 2'd2) ? from_record(head_record, 1'b1) : from_record(next_record, 1'b0);
+
+  logic [1:0] kept;
+  entry_t     next_entry0;
+  entry_t     next_entry1;
+  logic       next_entry0_valid;
+  logic       next_entry1_valid;
+  logic [1:0] taken;
+
+  always_comb begin
+    kept = {1'b0, entry0_valid} + {1'b0, entry1_valid} - pop_count;
+    next_entry0 = entry0;
+    next_entry1 = entry1;
+    next_entry0_valid = entry0_valid;
+    next_entry1_valid = entry1_valid;
+    taken = 2'd0;
+    if (kept == 2'd0) begin
+      next_entry0 = record_entry0;
+      next_entry1 = record_entry1;
+      next_entry0_valid = (record_entries != 2'd0);
+      next_entry1_valid = (record_entries == 2'd2);
+      taken = record_entries;
+    end else if (kept == 2'd1) begin
+      next_entry0 = (pop_count == 2'd1) ? entry1 : entry0;
+      next_entry0_valid = 1'b1;
+      next_entry1 = record_entry0;
+      next_entry1_valid = (record_entries != 2'd0);
+      taken = {1'b0, record_entries != 2'd0};
+    end
+  end
+
+  // A record leaves its register once its last selection is taken.
+  logic [1:0] record_pops;
+  logic       next_half;
+
+  always_comb begin
+    record_pops = 2'd0;
+    next_half = record_half;
+    if (taken != 2'd0) begin
+      if (taken < head_entries) begin
+        next_half = 1'b1;
+      end else begin
+        record_pops = 2'd1;
+        next_half = 1'b0;
+        if (taken > head_entries) begin
+          if (next_entries == 2'd1) begin
+            record_pops = 2'd2;
+          end else begin
+            next_half = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Record registers left after the pops move forward, and free ones take the array's oldest
+  // records or the arriving one.
+  logic [1:0] records_left;
+  logic [1:0] records_free;
+  logic [5:0] records_waiting;
+  logic [1:0] records_moved;
+  record_t    stream_first;
+  record_t    stream_second;
+
+  assign records_left = {1'b0, head_record_valid} + {1'b0, next_record_valid} - record_pops;
+  assign records_free = 2'd2 - records_left;
+  assign records_waiting = {1'b0, record_count} + {5'd0, record_push};
+  assign records_moved = (records_waiting >= 6'(records_free)) ? records_free : records_waiting[1:0];
+  assign stream_first = (record_count != 5'd0) ? record_oldest : record_arriving;
+  assign stream_second = (record_count > 5'd1) ? record_second : record_arriving;
+
+  always_ff @(posedge clk) begin
+    if (records_left == 2'd0) begin
+      head_record <= stream_first;
+      next_record <= stream_second;
+    end else if (records_left == 2'd1) begin
+      head_record <= (record_pops == 2'd1) ? next_record : head_record;
+      next_record <= stream_first;
+    end
+  end
+
+  // Verdicts for the next cycle are formed for every source of an entry register.
+  verdict_t verdict_of_entry0;
+  verdict_t verdict_of_entry1;
+  verdict_t verdict_of_record0;
+  verdict_t verdict_of_record1;
+
+  assign verdict_of_entry0 = judge(entry0, known, length_head, bound_less12, bound_less5);
+  assign verdict_of_entry1 = judge(entry1, known, length_head, bound_less12, bound_less5);
+  assign verdict_of_record0 = judge(record_entry0, known, length_head, bound_less12, bound_less5);
+  assign verdict_of_record1 = judge(record_entry1, known, length_head, bound_less12, bound_less5);
+
+  always_ff @(posedge clk) begin
+    entry0 <= next_entry0;
+    entry1 <= next_entry1;
+    if (kept == 2'd0) begin
+      verdict0 <= verdict_of_record0;
+      verdict1 <= verdict_of_record1;
+    end else if (kept == 2'd1) begin
+      verdict0 <= (pop_count == 2'd1) ? verdict_of_entry1 : verdict_of_entry0;
+      verdict1 <= verdict_of_record0;
+    end else begin
+      verdict0 <= verdict_of_entry0;
+      verdict1 <= verdict_of_entry1;
+    end
+  end
+
+  // Entries behind a block end wait one cycle for verdicts formed with their own block's length.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_write <= '0;
+      record_read <= '0;
+      head_record_valid <= 1'b0;
+      next_record_valid <= 1'b0;
+      record_half <= 1'b0;
+      length_count <= '0;
+      event_count <= '0;
+      entry0_valid <= 1'b0;
+      entry1_valid <= 1'b0;
+      entry0_fresh <= 1'b0;
+      entry1_fresh <= 1'b0;
       covered <= '0;
-      anchor <= '0;
-      extension_none <= 1'b1;
-      held_valid <= 1'b0;
+      covered4 <= 14'd4;
+      cover_bounds_valid <= 1'b0;
+      cover_known <= 1'b0;
+      cover_bound12 <= 1'b0;
+      cover_length12 <= 1'b0;
+      extension_valid <= 1'b0;
+      extension_beat <= '0;
       end_pending <= 1'b0;
+      held_valid <= 1'b0;
       sequence_valid <= '0;
     end else begin
-      queue_write <= queue_write + {3'd0, push_count};
-      queue_read <= queue_read + {3'd0, pop_count};
-      length_write <= length_write + {2'd0, beat_valid && beat_last};
-      length_read <= length_read + {2'd0, length_pop};
-      event_write <= event_write + {2'd0, event_valid};
-      event_read <= event_read + {2'd0, event_pop};
+      record_write <= record_write + (RECORD_BITS+1)'(record_push);
+      record_read <= record_read + (RECORD_BITS+1)'(records_moved);
+      head_record_valid <= (records_left != 2'd0) || (records_moved != 2'd0);
+      next_record_valid <= (records_left == 2'd2) || ((records_left + records_moved) == 2'd2);
+      record_half <= next_half;
+      length_count <= length_count + {2'd0, beat_valid && beat_last} - {2'd0, length_pop};
+      event_count <= event_count + {2'd0, event_valid} - {2'd0, event_pop};
+      entry0_valid <= next_entry0_valid;
+      entry1_valid <= next_entry1_valid;
+      entry0_fresh <= !block_end;
+      entry1_fresh <= !block_end;
       covered <= next_covered;
-      anchor <= next_anchor;
-      extension_none <= next_extension_none;
-      held_valid <= next_held_valid;
+      covered4 <= next_covered4;
+      if (cover_from_close) begin
+        cover_bounds_valid <= 1'b1;
+        cover_known <= close_now.known;
+        cover_bound12 <= close_now.end_bound12;
+        cover_length12 <= close_now.end_length12;
+      end else if (cover_from_direct) begin
+        cover_bounds_valid <= 1'b1;
+        cover_known <= head_flags.known;
+        cover_bound12 <= !direct_clipped && head_flags.bound12;
+        cover_length12 <= !direct_clipped && head_flags.length12;
+      end else if (cover_from_second_direct) begin
+        cover_bounds_valid <= 1'b1;
+        cover_known <= head_flags.known;
+        cover_bound12 <= !second_direct_clipped && head_flags.bound12;
+        cover_length12 <= !second_direct_clipped && head_flags.length12;
+      end else begin
+        cover_bounds_valid <= (next_covered == covered);
+        cover_known <= known;
+        cover_bound12 <= ($signed({1'b0, covered}) <= $signed(bound_less12));
+        cover_length12 <= ($signed({1'b0, covered}) <= $signed(length_head.less12));
+      end
+      extension_valid <= next_extension_valid;
+      extension_beat <= next_extension_beat;
       end_pending <= next_end_pending;
+      held_valid <= (held_valid && !close_held) || take_held;
       sequence_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    extension_beat <= next_extension_beat;
-    sequence_literals <= next_literals;
-    sequence_length <= next_length;
-    sequence_offset <= next_offset;
-    sequence_last <= next_last;
+    sequence_literals[0] <= next_sequence[0].literals;
+    sequence_length[0] <= next_sequence[0].length;
+    sequence_offset[0] <= next_sequence[0].offset;
+    sequence_last[0] <= next_sequence[0].last;
+    sequence_literals[1] <= next_sequence[1].literals;
+    sequence_length[1] <= next_sequence[1].length;
+    sequence_offset[1] <= next_sequence[1].offset;
+    sequence_last[1] <= next_sequence[1].last;
     if (take_held) begin
-      held_match <= first_verdict.match_start;
-      held_start <= queue_start[first_slot];
-      held_offset <= queue_offset[first_slot];
-      held_special <= length_known && (({1'b0, queue_start[first_slot]} + 13'd6) == length) && (length[2:0] == 3'd0);
+      held_start <= entry0.start;
+      held_match <= overlap0 ? covered : {1'b0, entry0.start};
+      held_match4 <= overlap0 ? covered4 : {2'b00, entry0.start} + 14'd4;
+      held_offset <= entry0.offset;
     end
   end
 
-  assign pending = queue_count;
+  // Sequences the entries held here may still write: two per record, one per entry register or
+  // held match, and one block end per known length.
+  assign pending = {1'b0, record_count, 1'b0} + {5'd0, head_record_valid, 1'b0} + {5'd0, next_record_valid, 1'b0}
+                   + {6'd0, entry0_valid} + {6'd0, entry1_valid} + {6'd0, held_valid} + {4'd0, length_count};
 
   // COMPRESSED SIZE
   // A sequence writes its token, the literal length bytes, the literals, the offset and the match
-  // length bytes; the block's last sequence has no offset and no match.
+  // length bytes; the block's last sequence has no offset and no match. The bytes besides the
+  // literals are counted first, the sum a cycle later.
   function automatic logic [4:0] length_bytes(input logic [12:0] value);
-    logic [12:0] excess;
-    logic [13:0] quotient;
-    if (value < 13'd15) begin
-      return 5'd0;
+    logic [4:0] count;
+    count = 5'd0;
+    for (int step = 0; step < 17; step++) begin
+      if (value >= 13'(15 + 255 * step)) begin
+        count = 5'(step + 1);
+      end
     end
-    excess = value - 13'd15;
-    quotient = ({1'b0, excess} + 14'd1 + {9'd0, excess[12:8]}) >> 8;
-    return 5'(quotient) + 5'd1;
+    return count;
   endfunction
 
-  function automatic logic [13:0] sequence_size(input logic [12:0] literals, input logic [11:0] match_length_in,
-                                                input logic last);
-    logic [13:0] size;
-    size = 14'd1 + {9'd0, length_bytes(literals)} + {1'b0, literals};
-    if (!last) begin
-      size = size + 14'd2 + {9'd0, length_bytes({1'b0, match_length_in} - 13'd4)};
-    end
-    return size;
-  endfunction
+  logic [1:0]       size_valid;
+  logic [1:0]       size_last;
+  logic [1:0][12:0] size_literals;
+  logic [1:0][5:0]  size_extra;
+  logic [13:0]      size_total;
+  logic [13:0]      size_sum;
 
-  logic [1:0]  size_valid;
-  logic [13:0] size_first;
-  logic [13:0] size_second;
-  logic        size_last;
-  logic [13:0] size_total;
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      size_last[slot] <= sequence_valid[slot] && sequence_last[slot];
+      size_literals[slot] <= sequence_valid[slot] ? sequence_literals[slot] : 13'd0;
+      size_extra[slot] <= !sequence_valid[slot] ? 6'd0
+                          : sequence_last[slot] ? 6'd1 + {1'b0, length_bytes(sequence_literals[slot])}
+                          : 6'd3 + {1'b0, length_bytes(sequence_literals[slot])}
+                            + {1'b0, length_bytes(13'(sequence_length[slot]) - 13'd4)};
+    end
+  end
+
+  assign size_sum = size_total + {1'b0, size_literals[0]} + {1'b0, size_literals[1]} + {8'd0, size_extra[0]}
+                    + {8'd0, size_extra[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       size_valid <= '0;
       size_total <= '0;
-      done_valid <= 1'b0;
     end else begin
       size_valid <= sequence_valid;
-      done_valid <= size_valid[0] && size_last;
-      if (size_valid[0] && size_last) begin
-        size_total <= '0;
-      end else begin
-        size_total <= size_total + (size_valid[0] ? size_first : 14'd0) + (size_valid[1] ? size_second : 14'd0);
-      end
+      size_total <= (size_last != 2'b00) ? 14'd0 : size_sum;
     end
   end
 
   always_ff @(posedge clk) begin
-    size_first <= sequence_size(sequence_literals[0], sequence_length[0], sequence_last[0]);
-    size_second <= sequence_size(sequence_literals[1], sequence_length[1], 1'b0);
-    size_last <= sequence_last[0];
-    done_size <= 13'(size_total + size_first);
+    if (!port_rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= (size_valid & size_last) != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_size <= 13'(size_sum);
   end
 
   // CHECKS
-  property queue_no_overflow;
+  property record_no_overflow;
     @(posedge clk) disable iff (!rst_n)
-      ({1'b0, queue_count} + {4'd0, push_count}) <= 6'(QUEUE_DEPTH);
+      record_push |-> ({1'b0, record_count} < 6'(RECORD_DEPTH));
   endproperty
-  assert property (queue_no_overflow);
+  assert property (record_no_overflow);
 
-  property queue_no_underflow;
+  property record_no_underflow;
     @(posedge clk) disable iff (!rst_n)
-      {3'd0, pop_count} <= queue_count;
+      {4'd0, records_moved} <= ({1'b0, record_count} + {5'd0, record_push});
   endproperty
-  assert property (queue_no_underflow);
+  assert property (record_no_underflow);
+
+  property record_registers_no_underflow;
+    @(posedge clk) disable iff (!rst_n)
+      record_pops <= ({1'b0, head_record_valid} + {1'b0, next_record_valid});
+  endproperty
+  assert property (record_registers_no_underflow);
 
   property event_matches_held;
     @(posedge clk) disable iff (!rst_n)
-      (event_pop && held_valid) |-> (event_fifo_start[event_read[1:0]] == held_start);
+      event_pop |-> (event_stored && (event_queue_start[0]
+                                      == (held_valid ? held_start : (pop_count == 2'd2) ? entry1.start : entry0.start)));
   endproperty
   assert property (event_matches_held);
 
-  property event_matches_direct;
+  property event_queue_no_overflow;
     @(posedge clk) disable iff (!rst_n)
-      (event_pop && !held_valid) |-> (event_fifo_start[event_read[1:0]] == queue_start[first_slot]);
+      event_valid |-> (event_kept < 3'd4);
   endproperty
-  assert property (event_matches_direct);
+  assert property (event_queue_no_overflow);
 
-  property event_fifo_no_overflow;
+  property length_queue_no_overflow;
     @(posedge clk) disable iff (!rst_n)
-      event_valid |-> ((event_write - event_read) < 3'd4);
+      (beat_valid && beat_last) |-> (length_kept < 3'd4);
   endproperty
-  assert property (event_fifo_no_overflow);
+  assert property (length_queue_no_overflow);
 
-  property length_fifo_no_overflow;
+  property length_known_at_end;
     @(posedge clk) disable iff (!rst_n)
-      (beat_valid && beat_last) |-> ((length_write - length_read) < 3'd4);
+      block_end |-> known;
   endproperty
-  assert property (length_fifo_no_overflow);
+  assert property (length_known_at_end);
+
+  property second_slot_after_first;
+    @(posedge clk) disable iff (!rst_n)
+      next_valid[1] |-> next_valid[0];
+  endproperty
+  assert property (second_slot_after_first);
 
 endmodule

@@ -1,8 +1,9 @@
 // Engine tail: match extension, reconciliation, sequence packing, the history ring and the output link.
 module lz4_tail #(
   parameter int SEQUENCE_DEPTH = 64,
+  parameter int RECORD_DEPTH = 16,
   // After tail_ready falls the front may still deliver this many beats.
-  parameter int BEATS_IN_FLIGHT = 24
+  parameter int BEATS_IN_FLIGHT = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,10 +28,17 @@ module lz4_tail #(
 
   // Beats of our own between the ring count and the front: the one arriving and one of margin.
   localparam int BEAT_MARGIN = 2;
-  // A beat adds at most two sequences: two four-byte matches.
+  // A beat adds at most two sequences: two four-byte matches, or one match and the block end,
+  // because a last beat has no second selection.
   localparam int SEQUENCES_PER_BEAT = 2;
-  // Sequences that the reconciler may still hold beyond its queue: held match, two outputs, block end.
-  localparam int SEQUENCE_MARGIN = 4;
+
+  // RESET
+  // The port flops take rst_n; everything else takes a registered copy, so the pin drives one flop.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // BEAT INDEX
   logic [8:0] beat_index;
@@ -39,7 +47,7 @@ module lz4_tail #(
   assign beat_index = beat_first ? 9'd0 : previous_index + 9'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       previous_index <= '0;
     end else if (beat_valid) begin
       previous_index <= beat_index;
@@ -67,7 +75,7 @@ module lz4_tail #(
 
   lz4_extend u_extend (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_count         (beat_count),
@@ -103,11 +111,18 @@ module lz4_tail #(
   logic [1:0][11:0] sequence_length;
   logic [1:0][11:0] sequence_offset;
   logic [1:0]       sequence_last;
-  logic [4:0]       reconcile_pending;
+  logic [6:0]       reconcile_pending;
+  logic [4:0]       record_count;
+  logic             sequence_hold;
 
-  lz4_reconcile u_reconcile (
+  assign sequence_hold = 1'b0;
+
+  lz4_reconcile #(
+    .RECORD_DEPTH (RECORD_DEPTH)
+  ) u_reconcile (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
+    .port_rst_n        (rst_n),
     .beat_valid        (beat_valid),
     .beat_count        (beat_count),
     .beat_last         (beat_last),
@@ -127,6 +142,8 @@ module lz4_tail #(
     .sequence_length   (sequence_length),
     .sequence_offset   (sequence_offset),
     .sequence_last     (sequence_last),
+    .hold              (sequence_hold),
+    .record_count      (record_count),
     .pending           (reconcile_pending),
     .done_valid        (done_valid),
     .done_size         (done_size)
@@ -159,7 +176,7 @@ module lz4_tail #(
   assign extend_read_done = (extend_granted == extend_read_enable);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ring_written <= '0;
       ring_arrived <= '0;
     end else begin
@@ -190,7 +207,7 @@ module lz4_tail #(
     .SEQUENCE_DEPTH (SEQUENCE_DEPTH)
   ) u_packer (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .sequence_valid       (sequence_valid),
     .sequence_literals    (sequence_literals),
     .sequence_length      (sequence_length),
@@ -239,28 +256,32 @@ module lz4_tail #(
   logic [7:0] sequence_use;
   logic       ring_ok;
   logic       sequence_ok;
+  logic       record_ok;
 
   assign literal_use = ring_arrived - literal_free_word;
   assign literal_in_block = literal_free_word - arriving_base;
   assign arrived_in_block = ring_arrived - arriving_base;
   assign literal_exempt = arriving_open && (literal_in_block <= arrived_in_block);
-  assign sequence_use = {1'b0, sequence_count} + {3'd0, reconcile_pending} + 8'(SEQUENCE_MARGIN);
+  assign sequence_use = {1'b0, sequence_count} + {1'b0, reconcile_pending} + {6'd0, sequence_valid[0]}
+                        + {6'd0, sequence_valid[1]};
   assign ring_ok = literal_exempt || ((literal_use + 10'(BEATS_IN_FLIGHT + BEAT_MARGIN)) <= 10'd512);
   assign sequence_ok = ({1'b0, sequence_use} + 9'(SEQUENCES_PER_BEAT * (BEATS_IN_FLIGHT + BEAT_MARGIN)))
                        <= 9'(SEQUENCE_DEPTH);
+  // A beat adds at most one record.
+  assign record_ok = ({1'b0, record_count} + 6'(BEATS_IN_FLIGHT + BEAT_MARGIN)) <= 6'(RECORD_DEPTH);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tail_ready <= 1'b0;
     end else begin
-      tail_ready <= ring_ok && sequence_ok;
+      tail_ready <= ring_ok && sequence_ok && record_ok;
     end
   end
 
   // CHECKS
   // A ring write never lands on a word that the readout still needs.
   property ring_write_safe;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
       ring_write_valid |-> ((ring_write_word - literal_free_word) < 10'd512);
   endproperty
   assert property (ring_write_safe);
