@@ -55,7 +55,8 @@ FORCE:
 build/lz4_engine/synth.stamp: FORCE
 	$(call hash_stamp,$(RTL_lz4_engine) tools/synth.tcl constraints/lz4_engine.sdc constraints/lz4_engine.func.sdc)
 
-build/esterhazy_cmp/synth.stamp: FORCE $(BOX_LIBS_esterhazy_cmp)
+# The engine's view counts by its content, but synthesis of the top does not rebuild it.
+build/esterhazy_cmp/synth.stamp: FORCE
 	$(call hash_stamp,$(RTL_esterhazy_cmp) $(BOX_LIBS_esterhazy_cmp) tools/synth.tcl constraints/esterhazy_cmp.sdc constraints/esterhazy_cmp.func.sdc)
 
 build/%/eqcheck.stamp: FORCE build/%/synth.v
