@@ -23,13 +23,14 @@ include tools/tools.mk
 include flow/flow.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
-# placed DEF, the last netlist, its layouts from last to first, and its floorplan and
-# scan check. Until a stage has run its file is missing, and the steps fall back to
+# placed DEF, the last netlist, the files that sign-off reads, its layouts from last
+# to first, and its floorplan and scan check. Until a stage has run its file is missing, and the steps fall back to
 # the stage before.
 define level_defaults
 LAYOUT_TARGET_$(1) ?=
 PLACED_DEF_$(1) ?= build/$(1)/2_place.def
 FINAL_NETLIST_$(1) ?= build/$(1)/final.v
+SIGNOFF_FILES_$(1) ?= build/$(1)/final.def build/$(1)/final.gds
 LAYOUTS_$(1) ?= build/$(1)/final.def build/$(1)/4_route.def build/$(1)/3_cts.def build/$(1)/2_place.def build/$(1)/1_floorplan.def
 FLOORPLAN_CHECK_$(1) ?=
 EQ_NETLIST_$(1) = $$(firstword $$(wildcard $$(FINAL_NETLIST_$(1))) build/$(1)/synth.v)
@@ -93,6 +94,7 @@ floorplan-check-%:
 signoff:
 	@failed=0; \
 	for level in $(LEVELS); do $(MAKE) layout-$$level || failed=1; done; \
+	$(MAKE) $(foreach level,$(LEVELS),$(SIGNOFF_FILES_$(level))) || failed=1; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || failed=1; done; \
 	$(MAKE) -k slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level)) || failed=1; \
 	exit $$failed
