@@ -31,7 +31,11 @@ module cmp_dispatcher (
   input  logic [5:0]          engine_full,    // the sequencer holds two unfinished blocks of the engine
   output logic [5:0]          bind_engine,    // one-hot, for one cycle
   output logic [7:0]          bind_tag,
-  output logic [5:0]          block_start     // a block's first word is on in_* this cycle
+  output logic [5:0]          block_start,    // a block's first word is on in_* this cycle
+
+  // Output side
+  input  logic                release_valid,  // a block's last beat has left on m_axis
+  input  logic [7:0]          release_tag
 );
 
   localparam int SLOTS   = 6;
@@ -50,6 +54,7 @@ module cmp_dispatcher (
   logic [SLOTS-1:0][1:0]              fill;
   logic [SLOTS-1:0][5:0]              block_beats;
   logic [SLOTS-1:0][4:0]              block_count;
+  logic [SLOTS-1:0][31:0]             count_busy;    // a block of this slot and count has not left
 
   // BINDING STATE
   logic [SLOTS-1:0]                   bound;
@@ -160,7 +165,7 @@ module cmp_dispatcher (
   // One block is bound a cycle: the lowest waiting slot takes the lowest idle engine
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      request[s] = (fill[s] != 2'd0) && !bound[s];
+      request[s] = (fill[s] != 2'd0) && !bound[s] && !count_busy[s][block_count[s]];
     end
     for (int e = 0; e < ENGINES; e++) begin
       idle[e] = !receiving[e] && !engine_full[e];
@@ -179,6 +184,25 @@ module cmp_dispatcher (
   end
 
   assign initial_credit = credits_open && (initial_left != 2'd0);
+
+  // TAGS IN FLIGHT
+  // A block count wraps after 32 blocks of a slot while an old block may still be leaving, so a
+  // count is reused only after the block that held it has left, to keep m_axis_tdest unique.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_busy <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int c = 0; c < 32; c++) begin
+          if (bind_now && bind_slot[s] && block_count[s] == 5'(c)) begin
+            count_busy[s][c] <= 1'b1;
+          end else if (release_valid && release_tag == {3'(s), 5'(c)}) begin
+            count_busy[s][c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   // SLOT CONTROL
   always_ff @(posedge clk) begin

@@ -91,6 +91,8 @@ module esterhazy_cmp (
   logic [5:0]         block_start;
   logic [5:0][3:0]    decision;
   logic [5:0][1:0]    block_level;
+  logic               release_valid;
+  logic [7:0]         release_tag;
 
   // SEQUENCER TO OUTPUT SLICE
   logic         slice_valid;
@@ -177,7 +179,9 @@ module esterhazy_cmp (
     .engine_full      (engine_full),
     .bind_engine      (bind_engine),
     .bind_tag         (bind_tag),
-    .block_start      (block_start)
+    .block_start      (block_start),
+    .release_valid    (release_valid),
+    .release_tag      (release_tag)
   );
 
   cmp_level_ctrl u_level_ctrl (
@@ -292,6 +296,19 @@ module esterhazy_cmp (
   );
 
   // EAST COLUMN
+  // The last beat of a block leaving frees its tag one cycle later, so m_axis_tready reaches one flop
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_tag <= m_axis_tdest;
+  end
+
   cmp_output_slice u_output_slice (
     .clk           (clk),
     .reset_n       (core_reset_n),
