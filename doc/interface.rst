@@ -189,7 +189,7 @@ Every valid/ready link between the top and an engine is registered at both ends.
 
 The engine takes a block's words at one a cycle at the fast and normal levels and one every two cycles at the deep level. Between blocks it holds ``in_ready`` low while it sweeps 10 indices of every dictionary macro, and it lowers ``in_ready`` behind a block's last word and ahead of a block's 512th word, so that the next block's words do not wait inside the engine. A sender must therefore expect ``in_ready`` to fall for about 10 cycles at every block boundary.
 
-"Three entries free" counts after the word that leaves the FIFO in the same cycle. The word that arrives in that cycle is one of the three that may still be in flight. It reports ``done_valid`` when the last sequence of a block has closed, which may be before the last literals have left on ``out_*``. It may take the next block while the last one's literals are still leaving.
+"Three entries free" counts after the word that leaves the FIFO in the same cycle and the word that arrives in it, so ready is high only while at most one entry stays occupied. It reports ``done_valid`` when the last sequence of a block has closed, which may be before the last literals have left on ``out_*``. It may take the next block while the last one's literals are still leaving.
 
 Register map
 ------------
