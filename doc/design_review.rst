@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). The plan and the specification carry every fix below. The last column names the bench run or layout run that covers the case. Its result is in the run records.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). Its fixes changed the architecture: match selection no longer waits for extension, the sweep runs between blocks, and binding and credits got new rules. The changed plan was then reviewed again in the same way by a reviewer who had no part in it (rows C1 to C10). The plan and the specification carry every fix below, and a row without a fix says why. The last column names the bench run or layout run that covers the case. Its result is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,53 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Literal readout and match extension can need the same history macro's single read port, and an incompressible block followed by a block of 16-byte matches misses 528 cycles.
      - Words interleaved across the four macros by address, literals prefetched from macros that extension leaves free.
      - engine bench ``random`` (block cycles at most 528)
+   * - C1
+     - high
+     - Adding the 10-cycle sweep to the pipeline and the done report gives 19 cycles against the 16 that 528 leaves, if the next block's first word is taken while the sweep runs.
+     - The engine holds ``in_ready`` low through the sweep, so a block's 528 cycles start only when its words can flow. The front takes 8 cycles from the pins to the selection record and the tail at most 9 to the done report.
+     - engine bench ``workload`` and ``random`` (block cycles)
+   * - C2
+     - high
+     - LZ4 writes a literal run's length before its literals, so after a long run (an incompressible block, or 2 KB of random bytes before text) the following sequences wait for up to about 500 cycles while the literals leave at 8 bytes a cycle. Without storage for about 400 sequences the engine stalls and the next block misses 528 cycles.
+     - None in storage: 400 sequences of 36 bits need about 15 kbit, which as flops would exceed the engine's whole logic, and the macro count is fixed. The packer keeps a 64-entry sequence queue and holds ``in_ready`` low when it fills. The specification states the limit.
+     - engine bench ``workload`` and ``random`` (block cycles measured, a listed miss where above 528)
+   * - C3
+     - high
+     - A slot's 5-bit block count wraps while an old block of that slot is still leaving (a 4 KB incompressible block on one engine, 32 short blocks on the others), so two blocks in flight carry one ``m_axis_tdest``.
+     - The dispatcher keeps a busy bit per slot and count, set at binding and cleared when the block's last beat has left, and binds no block whose count is busy.
+     - top bench ``short``
+   * - C4
+     - medium
+     - A clock gate that stops the front when no block is in flight also stops the sweep and the clear after reset, so stale entries survive until their tag returns.
+     - The gate's enable includes the sweep, the clear and the reset.
+     - engine bench ``tags``, four-state simulation from reset
+   * - C5
+     - medium
+     - A block bound while its engine's previous block is in flight cannot use that block's size, and a block bound inside the 8-cycle window gets an undefined decision.
+     - The decision is sampled at binding, and a block bound early uses the size of the block before. The specification states it.
+     - top bench ``levels``
+   * - C6
+     - medium
+     - After ``rst_n`` alone the first blocks are bound on the reset thresholds, because the register copy arrives about 38 cycles later.
+     - The first credits wait for the first register copy.
+     - top bench ``core_reset``
+   * - C7
+     - low
+     - A counter read just after ``hresetn`` returns 0 although the core still holds the counters.
+     - The specification states that reads return 0 until the first copy after the reset arrives.
+     - top bench ``ahb_reset``
+   * - C8
+     - medium
+     - After a credit violation the sender discards every slot's credits, and an empty slot never returns one, so it hangs. An AXI sender that holds ``s_axis_tvalid`` through ``rst_n`` starts a new block with an old block's tail.
+     - The specification makes a credit violation an error that only ``rst_n`` clears, and has the sender drop ``s_axis_tvalid`` and restart every slot at a block boundary after a reset.
+     - top bench ``core_reset``
+   * - C9
+     - high
+     - On the three-flop link path a four-entry FIFO that counts only the leaving word overfills by one word when its consumer stalls while a word arrives every cycle.
+     - Ready also counts the word arriving in the same cycle, and the link path is stated as exactly three flops.
+     - SVA on every link FIFO, engine bench ``deep``, top bench ``tready``
+   * - C10
+     - medium
+     - Extension and literal readout step through the history at one word a cycle each, and when their addresses differ by a multiple of four words they need one macro's single read port in every cycle.
+     - The tracker reads two neighbouring words, which lie in different macros, and the readout uses the other two and yields while the tracker needs its macro.
+     - engine bench ``random``
