@@ -85,6 +85,17 @@ scheme = "qualified"
 from = ["u_cdc.threshold_held*", "u_cdc.counter_held*"]
 reason = "held words, loaded only while no copy is in flight and taken when the synchronized request toggles"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave has no wait states and answers OKAY to every access"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "bit 1 of HTRANS alone tells NONSEQ and SEQ from IDLE and BUSY, and no register has a field above bit 15"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
