@@ -312,8 +312,6 @@ module lz4_engine_tb;
 
   // Every TB output changes on the clock edge, as a flop of the top would.
   logic   in_ready_copy;                     // registered copy of in_ready
-  int     link_flops;                        // flops from in_ready back to in_valid, 3 by the link rule
-  bit     count_arrival;
   bit     reset_acted;                       // a clock edge has seen rst_n low
   logic   rst_n_last;                        // rst_n in the cycle before
   longint release_cycle;                     // first cycle with rst_n high after a reset
@@ -407,10 +405,9 @@ module lz4_engine_tb;
       take_output_word(receive_fifo.pop_front());
     end
 
-    // out_ready from a flop, high only with three entries free; the word
-    // arriving in this cycle is one of the three that may still be in flight
-    // (+count_arrival=1 counts it as taken, for diagnosis)
-    free = LINK_FIFO_WORDS - receive_fifo.size() - ((count_arrival && (out_valid === 1'b1)) ? 1 : 0);
+    // out_ready from a flop, high only with three entries free after the
+    // word that leaves and the word that arrives in this cycle
+    free = LINK_FIFO_WORDS - receive_fifo.size() - ((out_valid === 1'b1) ? 1 : 0);
     out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
 
     // output word arriving in this cycle
@@ -431,8 +428,7 @@ module lz4_engine_tb;
     end
 
     // sender: the output register takes a word at an edge where the
-    // registered copy of in_ready is high, so a word follows in_ready by two
-    // cycles; +link_flops=2 takes the copy out of the path for diagnosis
+    // registered copy of in_ready is high, so a word follows in_ready by two cycles
     send = 0;
     if (rst_n !== 1'b1) begin
       send_queue.delete();
@@ -440,8 +436,7 @@ module lz4_engine_tb;
       gap_remaining--;
     end else if (chance(long_gap_percent)) begin
       gap_remaining = random_range(1, 40);
-    end else if ((((link_flops == 2) ? in_ready : in_ready_copy) === 1'b1) && (send_queue.size() != 0)
-                 && !chance(gap_percent)) begin
+    end else if ((in_ready_copy === 1'b1) && (send_queue.size() != 0) && !chance(gap_percent)) begin
       send = 1;
     end
     in_ready_copy <= (rst_n === 1'b1) && (in_ready === 1'b1);
@@ -762,12 +757,6 @@ module lz4_engine_tb;
     stall_remaining = 0;
     hold_percent = 0;
     last_progress = 0;
-    if (!$value$plusargs("link_flops=%d", link_flops)) begin
-      link_flops = 3;
-    end
-    if (!$value$plusargs("count_arrival=%d", count_arrival)) begin
-      count_arrival = 0;
-    end
     trace_first = -1;
     trace_last = -1;
     if ($value$plusargs("trace_first=%d", trace_first) && !$value$plusargs("trace_last=%d", trace_last)) begin
