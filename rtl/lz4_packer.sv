@@ -1,6 +1,8 @@
-// LZ4 sequence packer: writes up to two sequences a cycle, with the literals read back from the history ring.
+// LZ4 sequence packer: one sequence header a cycle into a byte stream, with the literals read back from the history ring.
 module lz4_packer #(
-  parameter int SEQUENCE_DEPTH = 64
+  parameter int SEQUENCE_DEPTH = 64,
+  // Ring words read ahead of the literal being written, one or two per history macro.
+  parameter int BUFFER_WORDS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,18 +17,16 @@ module lz4_packer #(
   output logic [3:0][6:0]  literal_read_row,
   input  logic [3:0]       literal_read_grant,
   input  logic [3:0][63:0] ring_read_data,
-  output logic [9:0]       literal_word,
   output logic [9:0]       literal_free_word,
-  output logic             word_valid,
+  output logic             word_ready,
   output logic [63:0]      word_data,
   output logic [7:0]       word_keep,
   output logic             word_last,
-  input  logic             word_room
+  input  logic             word_send
 );
 
-  localparam int BANK_DEPTH = SEQUENCE_DEPTH / 2;
-  localparam int BANK_BITS = $clog2(BANK_DEPTH);
-  localparam int POINTER_BITS = BANK_BITS + 2;
+  localparam int POINTER_BITS = $clog2(SEQUENCE_DEPTH) + 1;
+  localparam int BUFFER_BITS = $clog2(BUFFER_WORDS);
 
   typedef struct packed {
     logic [12:0] literals;
@@ -36,155 +36,364 @@ module lz4_packer #(
   } sequence_t;
 
   // SEQUENCE FIFO
-  // Two banks of alternate entries, so that two sequences enter and the head and the one behind it
-  // leave through one read port per bank.
-  sequence_t bank_even [BANK_DEPTH];
-  sequence_t bank_odd [BANK_DEPTH];
+  // Two banks of alternate entries, so that the two sequences the reconciler may close in one cycle
+  // go to different banks and each entry has a single write.
+  localparam int BANK_DEPTH = SEQUENCE_DEPTH / 2;
+  localparam int BANK_BITS = $clog2(BANK_DEPTH);
+
+  sequence_t               bank_even [BANK_DEPTH];
+  sequence_t               bank_odd [BANK_DEPTH];
   logic [POINTER_BITS-1:0] fifo_write;
   logic [POINTER_BITS-1:0] fifo_read;
   logic [POINTER_BITS-1:0] fifo_count;
-  sequence_t incoming_first;
-  sequence_t incoming_second;
-  logic [1:0] incoming_count;
-  logic [1:0] pop_count;
   logic [POINTER_BITS-1:0] write_next;
-  logic [POINTER_BITS-1:0] read_next;
+  logic [1:0]              push_count;
+  logic                    fifo_pop;
+  sequence_t               push_first;
+  sequence_t               push_second;
 
-  assign incoming_first = sequence_valid[0] ? {sequence_literals[0], sequence_length[0], sequence_offset[0], sequence_last[0]}
-                                            : {sequence_literals[1], sequence_length[1], sequence_offset[1], sequence_last[1]};
-  assign incoming_second = {sequence_literals[1], sequence_length[1], sequence_offset[1], sequence_last[1]};
-  assign incoming_count = {1'b0, sequence_valid[0]} + {1'b0, sequence_valid[1]};
+  assign push_first = {sequence_literals[0], sequence_length[0], sequence_offset[0], sequence_last[0]};
+  assign push_second = {sequence_literals[1], sequence_length[1], sequence_offset[1], sequence_last[1]};
+  assign push_count = {1'b0, sequence_valid[0]} + {1'b0, sequence_valid[1]};
   assign write_next = fifo_write + 1'b1;
-  assign read_next = fifo_read + 1'b1;
   assign fifo_count = fifo_write - fifo_read;
   assign sequence_count = 7'(fifo_count);
 
   always_ff @(posedge clk) begin
-    if (incoming_count != 2'd0) begin
+    if (push_count != 2'd0) begin
       if (fifo_write[0]) begin
-        bank_odd[fifo_write[BANK_BITS:1]] <= incoming_first;
+        bank_odd[fifo_write[BANK_BITS:1]] <= push_first;
       end else begin
-        bank_even[fifo_write[BANK_BITS:1]] <= incoming_first;
+        bank_even[fifo_write[BANK_BITS:1]] <= push_first;
       end
     end
-    if (incoming_count == 2'd2) begin
+    if (push_count == 2'd2) begin
       if (write_next[0]) begin
-        bank_odd[write_next[BANK_BITS:1]] <= incoming_second;
+        bank_odd[write_next[BANK_BITS:1]] <= push_second;
       end else begin
-        bank_even[write_next[BANK_BITS:1]] <= incoming_second;
+        bank_even[write_next[BANK_BITS:1]] <= push_second;
       end
     end
   end
 
+  // HEAD
   sequence_t head;
-  sequence_t behind;
-  logic      head_present;
-  logic      behind_present;
+  logic      head_valid;
+  logic      head_take;
 
-  assign head = fifo_read[0] ? bank_odd[fifo_read[BANK_BITS:1]] : bank_even[fifo_read[BANK_BITS:1]];
-  assign behind = read_next[0] ? bank_odd[read_next[BANK_BITS:1]] : bank_even[read_next[BANK_BITS:1]];
-  assign head_present = (fifo_count != '0);
-  assign behind_present = (fifo_count > 1);
+  assign fifo_pop = (fifo_count != '0) && (!head_valid || head_take);
 
-  // SEQUENCE LAYOUT
-  // Byte t of a sequence: the token at 0, literal length bytes up to header, the literals up to
-  // trailer, then the offset and the match length bytes up to total.
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      head <= fifo_read[0] ? bank_odd[fifo_read[BANK_BITS:1]] : bank_even[fifo_read[BANK_BITS:1]];
+    end
+  end
+
+  // DECODE
+  // A unit is the glue before a literal run: the previous sequence's offset and match length
+  // bytes, then this sequence's token and literal length bytes. The bytes of 255 are counted by
+  // comparing with the steps of 255, so no division is built.
   typedef struct packed {
+    logic [12:0] literals;
+    logic [12:0] address;
+    logic        last;
+    logic [4:0]  token_index;
+    logic [5:0]  glue;
+    logic [11:0] offset;
+    logic [7:0]  match_rest;
     logic [7:0]  token;
     logic [7:0]  literal_rest;
-    logic [7:0]  match_rest;
-    logic [12:0] header;
-    logic [12:0] trailer;
-    logic [12:0] total;
-  } layout_t;
+  } unit_t;
 
-  function automatic logic [12:0] quotient_255(input logic [12:0] value);
-    logic [13:0] sum;
-    sum = {1'b0, value} + 14'd1 + {9'd0, value[12:8]};
-    return {7'd0, sum[13:8]};
+  function automatic logic [4:0] steps_of_255(input logic [12:0] value, input logic [12:0] first);
+    logic [4:0] count;
+    count = 5'd0;
+    for (int step = 0; step < 17; step++) begin
+      if ({1'b0, value} >= ({1'b0, first} + 14'(255 * step))) begin
+        count = 5'(step + 1);
+      end
+    end
+    return count;
   endfunction
 
-  function automatic layout_t layout(input sequence_t item);
-    layout_t     result;
-    logic [12:0] literal_excess;
-    logic [12:0] literal_quotient;
-    logic [12:0] match_code;
-    logic [12:0] match_excess;
-    logic [12:0] match_quotient;
-    logic [4:0]  literal_bytes;
-    logic [4:0]  match_bytes;
-    literal_excess = item.literals - 13'd15;
-    literal_quotient = quotient_255(literal_excess);
-    match_code = {1'b0, item.length} - 13'd4;
-    match_excess = match_code - 13'd15;
-    match_quotient = quotient_255(match_excess);
-    literal_bytes = (item.literals >= 13'd15) ? 5'(literal_quotient) + 5'd1 : 5'd0;
-    match_bytes = (!item.last && (match_code >= 13'd15)) ? 5'(match_quotient) + 5'd1 : 5'd0;
-    result.literal_rest = 8'(literal_excess - 13'(literal_quotient * 13'd255));
-    result.match_rest = 8'(match_excess - 13'(match_quotient * 13'd255));
-    result.token[7:4] = (item.literals >= 13'd15) ? 4'hF : item.literals[3:0];
-    result.token[3:0] = item.last ? 4'h0 : (match_code >= 13'd15) ? 4'hF : match_code[3:0];
-    result.header = 13'd1 + {8'd0, literal_bytes};
-    result.trailer = result.header + item.literals;
-    result.total = result.trailer + (item.last ? 13'd0 : 13'd2 + {8'd0, match_bytes});
-    return result;
+  unit_t       decoded;
+  logic        decoded_valid;
+  logic        decoded_take;
+  logic        decode_first;
+  logic [4:0]  decode_match_bytes;
+  logic [11:0] decode_offset;
+  logic [7:0]  decode_match_rest;
+  logic [12:0] decode_address;
+  logic [4:0]  literal_bytes;
+  logic [4:0]  match_bytes;
+  logic [7:0]  literal_rest;
+  logic [7:0]  match_rest;
+  logic [4:0]  token_index;
+  logic [12:0] literal_end;
+  logic [12:0] next_address;
+
+  assign literal_bytes = steps_of_255(head.literals, 13'd15);
+  assign match_bytes = head.last ? 5'd0 : steps_of_255({1'b0, head.length}, 13'd19);
+  assign literal_rest = head.literals[7:0] + {3'd0, literal_bytes} - 8'd16;
+  assign match_rest = head.length[7:0] + {3'd0, match_bytes} - 8'd20;
+  assign token_index = decode_first ? 5'd0 : 5'd2 + decode_match_bytes;
+  assign literal_end = decode_address + head.literals;
+  assign next_address = head.last ? {literal_end[12:3] + {9'd0, literal_end[2:0] != 3'd0}, 3'b000}
+                                  : literal_end + {1'b0, head.length};
+  assign head_take = head_valid && (!decoded_valid || decoded_take);
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      decoded.literals <= head.literals;
+      decoded.address <= decode_address;
+      decoded.last <= head.last;
+      decoded.token_index <= token_index;
+      decoded.glue <= {1'b0, token_index} + 6'd1 + {1'b0, literal_bytes};
+      decoded.offset <= decode_offset;
+      decoded.match_rest <= decode_match_rest;
+      decoded.token <= {(literal_bytes != 5'd0) ? 4'hF : head.literals[3:0],
+                        head.last ? 4'h0 : (match_bytes != 5'd0) ? 4'hF : 4'(head.length - 12'd4)};
+      decoded.literal_rest <= literal_rest;
+      decode_match_bytes <= match_bytes;
+      decode_offset <= head.offset;
+      decode_match_rest <= match_rest;
+    end
+  end
+
+  // GLUE BYTES
+  // Eight bytes of a unit's glue from a multiple of eight on.
+  function automatic logic [63:0] glue_bytes(input unit_t unit, input logic [2:0] eighth);
+    logic [63:0] bytes;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [5:0] index;
+      index = {eighth, 3'(lane)};
+      if (index < {1'b0, unit.token_index}) begin
+        if (index == 6'd0) begin
+          bytes[8 * lane +: 8] = unit.offset[7:0];
+        end else if (index == 6'd1) begin
+          bytes[8 * lane +: 8] = {4'd0, unit.offset[11:8]};
+        end else if (index == {1'b0, unit.token_index} - 6'd1) begin
+          bytes[8 * lane +: 8] = unit.match_rest;
+        end else begin
+          bytes[8 * lane +: 8] = 8'hFF;
+        end
+      end else if (index == {1'b0, unit.token_index}) begin
+        bytes[8 * lane +: 8] = unit.token;
+      end else if (index == unit.glue - 6'd1) begin
+        bytes[8 * lane +: 8] = unit.literal_rest;
+      end else begin
+        bytes[8 * lane +: 8] = 8'hFF;
+      end
+    end
+    return bytes;
   endfunction
 
-  layout_t head_layout;
-  layout_t behind_layout;
+  // CHUNK PLAN
+  // Each cycle places one chunk of up to eight bytes: the rest of a long glue, or a unit's glue and
+  // its first literals, or literals followed by the next unit's glue when it fits. The chunk for
+  // the next cycle is planned from the unit left after this one, at the store position after it.
+  unit_t       current;
+  logic        current_valid;
+  logic [5:0]  current_index;
 
-  assign head_layout = layout(head);
-  assign behind_layout = layout(behind);
+  logic        chunk_valid;
+  logic [2:0]  chunk_glue_eighth;
+  logic [3:0]  chunk_glue_count;
+  logic [3:0]  chunk_literal_count;
+  logic [12:0] chunk_address;
+  logic        chunk_second;
+  logic        chunk_end;
+  logic [3:0]  chunk_glue_turn;
+  logic [3:0]  chunk_literal_turn;
+  logic [15:0] chunk_glue_mask;
+  logic [15:0] chunk_literal_mask;
+  logic [4:0]  chunk_advance;
+  logic        chunk_end_half;
+  logic [2:0]  chunk_end_keep;
+
+  logic [3:0]  store_position;
+  logic [3:0]  plan_position;
+  logic        place;
+
+  assign plan_position = chunk_valid ? store_position + chunk_advance[3:0] : store_position;
+
+  // The plan for the next chunk, with the unit that remains after it.
+  logic        plan_valid;
+  logic [2:0]  plan_glue_eighth;
+  logic [3:0]  plan_glue_count;
+  logic [3:0]  plan_literal_count;
+  logic [12:0] plan_address;
+  logic        plan_glue_first;
+  logic        plan_end;
+  logic        plan_takes_unit;
+  unit_t       plan_unit;
+  logic        plan_unit_valid;
+  logic [5:0]  plan_index;
+
+  always_comb begin
+    logic [5:0]  glue_left;
+    logic [12:0] decoded_room;
+    plan_valid = 1'b0;
+    plan_glue_eighth = 3'd0;
+    plan_glue_count = 4'd0;
+    plan_literal_count = 4'd0;
+    plan_address = current.address;
+    plan_glue_first = 1'b1;
+    plan_end = 1'b0;
+    plan_takes_unit = 1'b0;
+    plan_unit = current;
+    plan_unit_valid = current_valid;
+    plan_index = current_index;
+    glue_left = current.glue - current_index;
+    decoded_room = 13'd8 - {7'd0, decoded.glue};
+
+    if (current_valid && (glue_left != 6'd0)) begin
+      // REST OF A LONG GLUE
+      plan_valid = 1'b1;
+      plan_glue_eighth = current_index[5:3];
+      plan_glue_count = (glue_left > 6'd8) ? 4'd8 : glue_left[3:0];
+      plan_index = (glue_left > 6'd8) ? current_index + 6'd8 : current.glue;
+      plan_unit_valid = (glue_left > 6'd8) || (current.literals != 13'd0);
+      plan_end = current.last && (glue_left <= 6'd8) && (current.literals == 13'd0);
+    end else if (current_valid) begin
+      // LITERALS, AND THE NEXT GLUE IF IT FITS
+      plan_valid = 1'b1;
+      plan_literal_count = (current.literals > 13'd8) ? 4'd8 : current.literals[3:0];
+      plan_glue_first = 1'b0;
+      plan_unit.literals = current.literals - {9'd0, plan_literal_count};
+      plan_unit.address = current.address + {9'd0, plan_literal_count};
+      plan_unit_valid = (current.literals > 13'd8);
+      plan_end = current.last && (current.literals <= 13'd8);
+      if (!current.last && (current.literals <= 13'd8) && decoded_valid && (decoded.glue <= 6'd8)
+          && (current.literals <= decoded_room)) begin
+        plan_glue_count = decoded.glue[3:0];
+        plan_takes_unit = 1'b1;
+        plan_unit = decoded;
+        plan_unit_valid = (decoded.literals != 13'd0);
+        plan_index = decoded.glue;
+        plan_end = decoded.last && (decoded.literals == 13'd0);
+      end
+    end else if (decoded_valid) begin
+      // A NEW UNIT: ITS GLUE AND THE FIRST LITERALS
+      plan_valid = 1'b1;
+      plan_takes_unit = 1'b1;
+      plan_address = decoded.address;
+      plan_glue_count = (decoded.glue > 6'd8) ? 4'd8 : decoded.glue[3:0];
+      plan_literal_count = (decoded.glue >= 6'd8) ? 4'd0
+                           : (decoded.literals > decoded_room) ? 4'(decoded_room) : decoded.literals[3:0];
+      plan_unit = decoded;
+      plan_unit.literals = decoded.literals - {9'd0, plan_literal_count};
+      plan_unit.address = decoded.address + {9'd0, plan_literal_count};
+      plan_index = (decoded.glue > 6'd8) ? 6'd8 : decoded.glue;
+      plan_unit_valid = (decoded.glue > 6'd8) || (decoded.literals != {9'd0, plan_literal_count});
+      plan_end = decoded.last && (decoded.glue <= 6'd8) && (decoded.literals == {9'd0, plan_literal_count});
+    end
+  end
+
+  // Store positions of the planned chunk's glue and literals, and the masks that select them.
+  logic [3:0]  plan_count;
+  logic [3:0]  plan_glue_at;
+  logic [3:0]  plan_literal_at;
+  logic [15:0] plan_glue_mask;
+  logic [15:0] plan_literal_mask;
+  logic [3:0]  plan_after;
+  logic [4:0]  plan_advance;
+
+  function automatic logic [15:0] byte_mask(input logic [3:0] from, input logic [3:0] count);
+    logic [15:0] mask;
+    for (int position = 0; position < 16; position++) begin
+      mask[position] = ((4'(position) - from) < count);
+    end
+    return mask;
+  endfunction
+
+  assign plan_count = plan_glue_count + plan_literal_count;
+  assign plan_glue_at = plan_position + (plan_glue_first ? 4'd0 : plan_literal_count);
+  assign plan_literal_at = plan_position + (plan_glue_first ? plan_glue_count : 4'd0);
+  assign plan_glue_mask = byte_mask(plan_glue_at, plan_glue_count);
+  assign plan_literal_mask = byte_mask(plan_literal_at, plan_literal_count);
+  assign plan_after = plan_position + plan_count;
+  // A block's last chunk completes its word: the next block starts on a new word.
+  assign plan_advance = {1'b0, plan_count} + ((plan_end && (plan_after[2:0] != 3'd0)) ? 5'd8 - {2'd0, plan_after[2:0]}
+                                                                                     : 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (!chunk_valid || place) begin
+      chunk_glue_eighth <= plan_glue_eighth;
+      chunk_glue_count <= plan_glue_count;
+      chunk_literal_count <= plan_literal_count;
+      chunk_address <= plan_address;
+      chunk_second <= ({1'b0, plan_address[2:0]} + plan_literal_count) > 4'd8;
+      chunk_end <= plan_end;
+      chunk_glue_turn <= plan_glue_at;
+      chunk_literal_turn <= plan_literal_at - {1'b0, plan_address[2:0]};
+      chunk_glue_mask <= plan_glue_mask;
+      chunk_literal_mask <= plan_literal_mask;
+      chunk_advance <= plan_advance;
+      chunk_end_half <= 1'(4'(plan_after - 4'd1) >> 3);
+      chunk_end_keep <= plan_after[2:0];
+      current <= plan_unit;
+      current_index <= plan_index;
+    end
+  end
+
+  assign decoded_take = (!chunk_valid || place) && plan_takes_unit;
 
   // LITERAL WORD BUFFER
-  // Eight words of the ring from literal_word on, two per macro, filled in any order.
-  logic [9:0]  entry_word [8];
-  logic        entry_issued [8];
-  logic        entry_filled [8];
-  logic [63:0] entry_data [8];
+  // Ring words from the oldest literal still to be written on, each in the slot of its low address
+  // bits, read in any order. The oldest word is formed from registers a cycle late, which only
+  // delays reading ahead.
+  logic [9:0]  buffer_word [BUFFER_WORDS];
+  logic        buffer_issued [BUFFER_WORDS];
+  logic        buffer_filled [BUFFER_WORDS];
+  logic [63:0] buffer_data [BUFFER_WORDS];
   logic [3:0]  fill_pending;
-  logic [3:0]  fill_high;
+  logic [3:0]  fill_high;           // the third address bit of each macro's word in flight
+  logic [9:0]  oldest_word;
+  logic [12:0] oldest_literal;
 
-  function automatic logic [9:0] expected_word(input logic [9:0] first, input logic [2:0] index);
-    return first + {7'd0, index - first[2:0]};
+  assign oldest_literal = (chunk_valid && (chunk_literal_count != 4'd0)) ? chunk_address
+                          : (current_valid && (current.literals != 13'd0)) ? current.address
+                          : decoded_valid ? decoded.address : decode_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_word <= '0;
+    end else begin
+      oldest_word <= oldest_literal[12:3];
+    end
+  end
+
+  function automatic logic held_word(input logic [9:0] word, input logic [9:0] slot_word, input logic issued,
+                                     input logic filled);
+    return (slot_word == word) && (issued || filled);
   endfunction
 
-  function automatic logic word_ready(input logic [9:0] first, input logic [9:0] word,
-                                      input logic [9:0] held_word, input logic filled);
-    logic [9:0] distance;
-    distance = word - first;
-    return (distance < 10'd8) && (held_word == word) && filled;
-  endfunction
-
-  logic [3:0]       issue_high;
-  logic [3:0][9:0]  issue_word;
+  logic [3:0]      issue_high;
+  logic [3:0][9:0] issue_word;
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      logic [2:0] low_index;
-      logic [2:0] high_index;
       logic [9:0] low_word;
       logic [9:0] high_word;
-      logic       low_needed;
-      logic       high_needed;
       logic [9:0] low_behind;
       logic [9:0] high_behind;
-      low_index = {1'b0, 2'(macro)};
-      high_index = {1'b1, 2'(macro)};
-      low_word = expected_word(literal_word, low_index);
-      high_word = expected_word(literal_word, high_index);
+      logic       low_needed;
+      logic       high_needed;
+      logic [BUFFER_BITS-1:0] low_slot;
+      logic [BUFFER_BITS-1:0] high_slot;
+      low_word = oldest_word + {8'd0, 2'(2'(macro) - oldest_word[1:0])};
+      high_word = low_word + 10'd4;
+      low_slot = low_word[BUFFER_BITS-1:0];
+      high_slot = high_word[BUFFER_BITS-1:0];
       low_behind = ring_written - 10'd1 - low_word;
       high_behind = ring_written - 10'd1 - high_word;
-      low_needed = !((entry_word[low_index] == low_word) && (entry_issued[low_index] || entry_filled[low_index]))
+      low_needed = !held_word(low_word, buffer_word[low_slot], buffer_issued[low_slot], buffer_filled[low_slot])
                    && !low_behind[9];
-      high_needed = !((entry_word[high_index] == high_word) && (entry_issued[high_index] || entry_filled[high_index]))
+      high_needed = (BUFFER_WORDS > 4)
+                    && !held_word(high_word, buffer_word[high_slot], buffer_issued[high_slot], buffer_filled[high_slot])
                     && !high_behind[9];
-      // the word nearer to literal_word goes first
-      if ((low_word - literal_word) < (high_word - literal_word)) begin
-        issue_high[macro] = !low_needed && high_needed;
-      end else begin
-        issue_high[macro] = high_needed;
-      end
+      issue_high[macro] = !low_needed && high_needed;
       literal_read_request[macro] = low_needed || high_needed;
       issue_word[macro] = issue_high[macro] ? high_word : low_word;
       literal_read_row[macro] = issue_word[macro][8:2];
@@ -194,253 +403,37 @@ module lz4_packer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_pending <= '0;
-      for (int index = 0; index < 8; index++) begin
-        entry_issued[index] <= 1'b0;
-        entry_filled[index] <= 1'b0;
-        entry_word[index] <= '0;
+      for (int slot = 0; slot < BUFFER_WORDS; slot++) begin
+        buffer_issued[slot] <= 1'b0;
+        buffer_filled[slot] <= 1'b0;
+        buffer_word[slot] <= '0;
       end
     end else begin
       fill_pending <= literal_read_grant;
       for (int macro = 0; macro < 4; macro++) begin
         if (fill_pending[macro]) begin
-          entry_issued[{fill_high[macro], 2'(macro)}] <= 1'b0;
-          entry_filled[{fill_high[macro], 2'(macro)}] <= 1'b1;
+          buffer_issued[BUFFER_BITS'({fill_high[macro], 2'(macro)})] <= 1'b0;
+          buffer_filled[BUFFER_BITS'({fill_high[macro], 2'(macro)})] <= 1'b1;
         end
         if (literal_read_grant[macro]) begin
-          entry_word[{issue_high[macro], 2'(macro)}] <= issue_word[macro];
-          entry_issued[{issue_high[macro], 2'(macro)}] <= 1'b1;
-          entry_filled[{issue_high[macro], 2'(macro)}] <= 1'b0;
+          buffer_word[BUFFER_BITS'(issue_word[macro])] <= issue_word[macro];
+          buffer_issued[BUFFER_BITS'(issue_word[macro])] <= 1'b1;
+          buffer_filled[BUFFER_BITS'(issue_word[macro])] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_high <= issue_high;
+    for (int macro = 0; macro < 4; macro++) begin
+      fill_high[macro] <= issue_word[macro][2];
+    end
     for (int macro = 0; macro < 4; macro++) begin
       if (fill_pending[macro]) begin
-        entry_data[{fill_high[macro], 2'(macro)}] <= ring_read_data[macro];
+        buffer_data[BUFFER_BITS'({fill_high[macro], 2'(macro)})] <= ring_read_data[macro];
       end
     end
   end
-
-  // SLOT WINDOWS
-  // Each slot writes up to eight bytes of one sequence and reads its literals from two words.
-  logic [12:0] literal_address;
-  logic [12:0] cursor;
-
-  typedef struct packed {
-    logic [3:0]  count;
-    logic        finish;
-    logic [63:0] bytes;
-  } slot_t;
-
-  function automatic slot_t fill_slot(input sequence_t item, input layout_t shape, input logic [12:0] position,
-                                      input logic [12:0] address, input logic [4:0] room,
-                                      input logic [9:0] first, input logic [9:0] held_low, input logic held_low_filled,
-                                      input logic [63:0] low_data, input logic [9:0] held_high,
-                                      input logic held_high_filled, input logic [63:0] high_data);
-    slot_t       slot;
-    logic [12:0] remaining;
-    logic [3:0]  most;
-    logic [12:0] literal_from;
-    logic [12:0] literal_to;
-    logic [12:0] literal_index;
-    logic [12:0] read_address;
-    logic [3:0]  literal_count;
-    logic        need_low;
-    logic        need_high;
-    logic        ready;
-    logic [127:0] pair;
-    logic [63:0] window;
-    logic [63:0] shifted;
-    logic [13:0] skip;
-    logic [12:0] index;
-    remaining = shape.total - position;
-    most = (remaining < 13'd8) ? remaining[3:0] : 4'd8;
-    literal_from = (position > shape.header) ? position : shape.header;
-    literal_to = ((position + {9'd0, most}) < shape.trailer) ? position + {9'd0, most} : shape.trailer;
-    literal_count = (literal_to > literal_from) ? 4'(literal_to - literal_from) : 4'd0;
-    literal_index = (position > shape.header) ? position - shape.header : 13'd0;
-    read_address = address + literal_index;
-    need_low = (literal_count != 4'd0);
-    need_high = ({1'b0, read_address[2:0]} + literal_count) > 4'd8;
-    ready = (!need_low || word_ready(first, read_address[12:3], held_low, held_low_filled))
-            && (!need_high || word_ready(first, read_address[12:3] + 10'd1, held_high, held_high_filled));
-    slot.count = !ready ? 4'd0 : ({1'b0, most} > room) ? room[3:0] : most;
-    slot.finish = ready && ({1'b0, most} <= room) && (remaining <= 13'd8);
-    pair = {high_data, low_data};
-    window = pair[{1'b0, read_address[2:0], 3'b000} +: 64];
-    skip = (shape.header > position) ? {1'b0, shape.header - position} : 14'd0;
-    shifted = (skip > 14'd7) ? 64'd0 : window << {skip[2:0], 3'b000};
-    for (int lane = 0; lane < 8; lane++) begin
-      index = position + 13'(lane);
-      if (index == 13'd0) begin
-        slot.bytes[8 * lane +: 8] = shape.token;
-      end else if (index < shape.header) begin
-        slot.bytes[8 * lane +: 8] = (index == shape.header - 13'd1) ? shape.literal_rest : 8'hFF;
-      end else if (index < shape.trailer) begin
-        slot.bytes[8 * lane +: 8] = shifted[8 * lane +: 8];
-      end else if (index == shape.trailer) begin
-        slot.bytes[8 * lane +: 8] = item.offset[7:0];
-      end else if (index == shape.trailer + 13'd1) begin
-        slot.bytes[8 * lane +: 8] = {4'd0, item.offset[11:8]};
-      end else begin
-        slot.bytes[8 * lane +: 8] = (index == shape.total - 13'd1) ? shape.match_rest : 8'hFF;
-      end
-    end
-    return slot;
-  endfunction
-
-  // ACCUMULATOR
-  logic [127:0] store;
-  logic [4:0]   store_count;
-  logic         store_end;
-  logic         emit;
-  logic         emit_last;
-  logic [4:0]   kept_count;
-  logic [127:0] kept;
-  logic         kept_end;
-  logic [4:0]   room;
-
-  assign emit = word_room && ((store_count >= 5'd8) || (store_end && (store_count != 5'd0)));
-  assign emit_last = store_end && (store_count <= 5'd8);
-  assign kept_count = !emit ? store_count : (store_count >= 5'd8) ? store_count - 5'd8 : 5'd0;
-  assign kept = emit ? {64'd0, store[127:64]} : store;
-  assign kept_end = store_end && !(emit && emit_last);
-  assign room = (kept_end || (kept_count >= 5'd8)) ? 5'd0 : 5'd16 - kept_count;
-
-  logic [12:0] head_address;
-  logic [12:0] behind_address;
-  logic [12:0] head_next_address;
-  logic [12:0] behind_next_address;
-  slot_t       head_slot;
-  slot_t       behind_slot;
-  logic        behind_enable;
-  logic [4:0]  behind_room;
-
-  function automatic logic [12:0] after_sequence(input logic [12:0] address, input sequence_t item);
-    logic [12:0] literal_end;
-    literal_end = address + item.literals;
-    if (item.last) begin
-      return {literal_end[12:3] + {9'd0, literal_end[2:0] != 3'd0}, 3'b000};
-    end
-    return literal_end + {1'b0, item.length};
-  endfunction
-
-  function automatic logic [12:0] literal_start_word(input logic [12:0] address, input logic [12:0] position,
-                                                     input layout_t shape, input sequence_t item);
-    logic [12:0] done;
-    done = (position > shape.header) ? position - shape.header : 13'd0;
-    if (done > item.literals) begin
-      done = item.literals;
-    end
-    return address + done;
-  endfunction
-
-  assign head_address = literal_address;
-  assign head_next_address = after_sequence(literal_address, head);
-  assign behind_address = head_next_address;
-  assign behind_next_address = after_sequence(behind_address, behind);
-
-  logic [12:0] head_read;
-  logic [12:0] behind_read;
-  logic [9:0]  head_word_low;
-  logic [9:0]  behind_word_low;
-
-  assign head_read = literal_start_word(head_address, cursor, head_layout, head);
-  assign behind_read = behind_address;
-  assign head_word_low = head_read[12:3];
-  assign behind_word_low = behind_read[12:3];
-
-  assign head_slot = fill_slot(head, head_layout, cursor, head_address, head_present ? room : 5'd0, literal_word,
-                               entry_word[head_word_low[2:0]], entry_filled[head_word_low[2:0]], entry_data[head_word_low[2:0]],
-                               entry_word[3'(head_word_low[2:0] + 3'd1)], entry_filled[3'(head_word_low[2:0] + 3'd1)],
-                               entry_data[3'(head_word_low[2:0] + 3'd1)]);
-  assign behind_enable = head_present && head_slot.finish && !head.last && behind_present;
-  assign behind_room = behind_enable ? room - {1'b0, head_count} : 5'd0;
-  assign behind_slot = fill_slot(behind, behind_layout, 13'd0, behind_address, behind_room, literal_word,
-                                 entry_word[behind_word_low[2:0]], entry_filled[behind_word_low[2:0]],
-                                 entry_data[behind_word_low[2:0]],
-                                 entry_word[3'(behind_word_low[2:0] + 3'd1)], entry_filled[3'(behind_word_low[2:0] + 3'd1)],
-                                 entry_data[3'(behind_word_low[2:0] + 3'd1)]);
-
-  logic [3:0]   head_count;
-  logic [3:0]   behind_count;
-  logic         head_done;
-  logic         behind_started;
-  logic         behind_done;
-  logic [127:0] chunk;
-  logic [4:0]   chunk_count;
-  logic [127:0] placed;
-  logic         block_closes;
-
-  // Counts are forced to zero without a sequence, so that no unknown FIFO word reaches the store.
-  assign head_count = head_present ? head_slot.count : 4'd0;
-  assign behind_count = behind_enable ? behind_slot.count : 4'd0;
-  assign head_done = head_present && head_slot.finish;
-  assign behind_started = behind_enable && (behind_count != 4'd0);
-  assign behind_done = behind_enable && behind_slot.finish;
-  assign pop_count = !head_done ? 2'd0 : behind_done ? 2'd2 : 2'd1;
-  assign chunk_count = {1'b0, head_count} + {1'b0, behind_count};
-  assign block_closes = (head_done && head.last) || (behind_done && behind.last);
-
-  always_comb begin
-    logic [127:0] second;
-    second = {64'd0, behind_slot.bytes} << {head_count, 3'b000};
-    chunk = {64'd0, head_slot.bytes} & ~({128{1'b1}} << {head_count, 3'b000});
-    chunk = chunk | (second & ~({128{1'b1}} << {chunk_count, 3'b000}));
-    placed = kept | (chunk << {kept_count[2:0], 3'b000});
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_write <= '0;
-      fifo_read <= '0;
-      literal_address <= '0;
-      cursor <= '0;
-      store <= '0;
-      store_count <= '0;
-      store_end <= 1'b0;
-      word_valid <= 1'b0;
-    end else begin
-      fifo_write <= fifo_write + POINTER_BITS'(incoming_count);
-      fifo_read <= fifo_read + POINTER_BITS'(pop_count);
-      if (head_done) begin
-        if (behind_done) begin
-          literal_address <= behind_next_address;
-          cursor <= '0;
-        end else if (behind_started) begin
-          literal_address <= behind_address;
-          cursor <= {9'd0, behind_count};
-        end else begin
-          literal_address <= head_next_address;
-          cursor <= '0;
-        end
-      end else begin
-        cursor <= cursor + {9'd0, head_count};
-      end
-      store <= placed;
-      store_count <= kept_count + chunk_count;
-      store_end <= kept_end || block_closes;
-      word_valid <= emit;
-    end
-  end
-
-  // The store's bytes above its count stay zero, so a chunk is placed by a plain OR.
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      word_data <= store[63:0];
-      word_keep <= (store_count >= 5'd8) ? 8'hFF : 8'((9'd1 << store_count) - 9'd1);
-      word_last <= emit_last;
-    end
-  end
-
-  // The oldest ring word still needed: the literal the head will write next.
-  logic [12:0] oldest_literal;
-
-  assign oldest_literal = head_present ? head_read : literal_address;
-  assign literal_word = oldest_literal[12:3];
 
   // Words already read into the buffer may be overwritten in the ring.
   logic [3:0] read_ahead;
@@ -449,35 +442,144 @@ module lz4_packer #(
     logic run;
     read_ahead = 4'd0;
     run = 1'b1;
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < BUFFER_WORDS; step++) begin
       logic [9:0] word;
-      word = literal_word + 10'(step);
-      run = run && (entry_word[word[2:0]] == word) && (entry_issued[word[2:0]] || entry_filled[word[2:0]]);
+      word = oldest_word + 10'(step);
+      run = run && held_word(word, buffer_word[word[BUFFER_BITS-1:0]], buffer_issued[word[BUFFER_BITS-1:0]],
+                             buffer_filled[word[BUFFER_BITS-1:0]]);
       if (run) begin
         read_ahead = 4'(step + 1);
       end
     end
   end
 
-  assign literal_free_word = literal_word + {6'd0, read_ahead};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      literal_free_word <= '0;
+    end else begin
+      literal_free_word <= oldest_word + {6'd0, read_ahead};
+    end
+  end
+
+  // PLACEMENT
+  // The chunk's glue and its literal window turn into place in a store of two words, which are
+  // sent in turn.
+  logic [9:0]   first_word;
+  logic [9:0]   second_word;
+  logic         literals_ready;
+  logic [127:0] window;
+  logic [127:0] glue_turned;
+  logic [127:0] literals_turned;
+  logic [127:0] store;
+  logic [4:0]   store_fill;
+  logic         send_half;
+  logic [1:0]   half_last;
+  logic [1:0][2:0] half_keep;
+  logic         send;
+
+  function automatic logic [127:0] turn(input logic [127:0] bytes, input logic [3:0] amount);
+    logic [255:0] doubled;
+    doubled = {bytes, bytes} << {amount, 3'b000};
+    return doubled[255:128];
+  endfunction
+
+  assign first_word = chunk_address[12:3];
+  assign second_word = first_word + 10'd1;
+  assign literals_ready = (chunk_literal_count == 4'd0)
+                          || (buffer_filled[first_word[BUFFER_BITS-1:0]] && (buffer_word[first_word[BUFFER_BITS-1:0]] == first_word)
+                              && (!chunk_second || (buffer_filled[second_word[BUFFER_BITS-1:0]]
+                                                    && (buffer_word[second_word[BUFFER_BITS-1:0]] == second_word))));
+  assign window = {buffer_data[second_word[BUFFER_BITS-1:0]], buffer_data[first_word[BUFFER_BITS-1:0]]};
+  // The chunk's glue belongs to the unit registered with it.
+  assign glue_turned = turn({64'd0, glue_bytes(current, chunk_glue_eighth)}, chunk_glue_turn);
+  assign literals_turned = turn(window, chunk_literal_turn);
+  assign word_ready = (store_fill >= 5'd8);
+  assign send = word_send;
+  assign place = chunk_valid && literals_ready && ((store_fill <= 5'd8) || send);
+
+  always_ff @(posedge clk) begin
+    if (place) begin
+      for (int position = 0; position < 16; position++) begin
+        if (chunk_glue_mask[position]) begin
+          store[8 * position +: 8] <= glue_turned[8 * position +: 8];
+        end else if (chunk_literal_mask[position]) begin
+          store[8 * position +: 8] <= literals_turned[8 * position +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      fifo_write <= '0;
+      fifo_read <= '0;
+      decoded_valid <= 1'b0;
+      decode_first <= 1'b1;
+      decode_address <= '0;
+      current_valid <= 1'b0;
+      chunk_valid <= 1'b0;
+      store_position <= '0;
+      store_fill <= '0;
+      send_half <= 1'b0;
+      half_last <= '0;
+      half_keep <= '0;
+    end else begin
+      fifo_write <= fifo_write + POINTER_BITS'(push_count);
+      fifo_read <= fifo_read + POINTER_BITS'(fifo_pop);
+      head_valid <= fifo_pop || (head_valid && !head_take);
+      if (head_take) begin
+        decode_first <= head.last;
+        decode_address <= next_address;
+      end
+      decoded_valid <= head_take || (decoded_valid && !decoded_take);
+      if (!chunk_valid || place) begin
+        chunk_valid <= plan_valid;
+        current_valid <= plan_unit_valid;
+      end
+      if (place) begin
+        store_position <= store_position + chunk_advance[3:0];
+      end
+      store_fill <= store_fill - (send ? 5'd8 : 5'd0) + (place ? chunk_advance : 5'd0);
+      if (send) begin
+        send_half <= !send_half;
+        half_last[send_half] <= 1'b0;
+      end
+      if (place && chunk_end) begin
+        half_last[chunk_end_half] <= 1'b1;
+        half_keep[chunk_end_half] <= chunk_end_keep;
+      end
+    end
+  end
+
+  assign word_data = send_half ? store[127:64] : store[63:0];
+  assign word_last = half_last[send_half];
+  assign word_keep = (!half_last[send_half] || (half_keep[send_half] == 3'd0)) ? 8'hFF
+                     : 8'((9'd1 << half_keep[send_half]) - 9'd1);
 
   // CHECKS
   property fifo_no_overflow;
     @(posedge clk) disable iff (!rst_n)
-      ({1'b0, fifo_count} + {{(POINTER_BITS-1){1'b0}}, incoming_count}) <= (POINTER_BITS+1)'(SEQUENCE_DEPTH);
+      ({1'b0, fifo_count} + {{(POINTER_BITS-1){1'b0}}, push_count}) <= (POINTER_BITS+1)'(SEQUENCE_DEPTH);
   endproperty
   assert property (fifo_no_overflow);
 
   property fifo_no_underflow;
     @(posedge clk) disable iff (!rst_n)
-      POINTER_BITS'(pop_count) <= fifo_count;
+      fifo_pop |-> (fifo_count != '0);
   endproperty
   assert property (fifo_no_underflow);
 
-  property output_no_overflow;
+  property store_no_overflow;
     @(posedge clk) disable iff (!rst_n)
-      emit |-> word_room;
+      store_fill <= 5'd16;
   endproperty
-  assert property (output_no_overflow);
+  assert property (store_no_overflow);
+
+  property send_only_whole_words;
+    @(posedge clk) disable iff (!rst_n)
+      send |-> word_ready;
+  endproperty
+  assert property (send_only_whole_words);
 
 endmodule

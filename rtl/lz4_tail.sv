@@ -113,9 +113,6 @@ module lz4_tail #(
   logic [1:0]       sequence_last;
   logic [6:0]       reconcile_pending;
   logic [4:0]       record_count;
-  logic             sequence_hold;
-
-  assign sequence_hold = 1'b0;
 
   lz4_reconcile #(
     .RECORD_DEPTH (RECORD_DEPTH)
@@ -142,7 +139,7 @@ module lz4_tail #(
     .sequence_length   (sequence_length),
     .sequence_offset   (sequence_offset),
     .sequence_last     (sequence_last),
-    .hold              (sequence_hold),
+    .hold              (1'b0),
     .record_count      (record_count),
     .pending           (reconcile_pending),
     .done_valid        (done_valid),
@@ -159,7 +156,6 @@ module lz4_tail #(
   logic [3:0]       literal_read_grant;
   logic [3:0]       read_enable;
   logic [3:0][6:0]  read_row;
-  logic [9:0]       literal_word;
   logic [9:0]       literal_free_word;
 
   logic [3:0] extend_granted;
@@ -197,11 +193,11 @@ module lz4_tail #(
 
   // E8 PACKER
   logic [6:0]  sequence_count;
-  logic        word_valid;
+  logic        word_ready;
   logic [63:0] word_data;
   logic [7:0]  word_keep;
   logic        word_last;
-  logic        word_room;
+  logic        word_send;
 
   lz4_packer #(
     .SEQUENCE_DEPTH (SEQUENCE_DEPTH)
@@ -219,23 +215,22 @@ module lz4_tail #(
     .literal_read_row     (literal_read_row),
     .literal_read_grant   (literal_read_grant),
     .ring_read_data       (ring_read_data),
-    .literal_word         (literal_word),
     .literal_free_word    (literal_free_word),
-    .word_valid           (word_valid),
+    .word_ready           (word_ready),
     .word_data            (word_data),
     .word_keep            (word_keep),
     .word_last            (word_last),
-    .word_room            (word_room)
+    .word_send            (word_send)
   );
 
   lz4_output u_output (
     .clk        (clk),
     .rst_n      (rst_n),
-    .word_valid (word_valid),
+    .word_ready (word_ready),
     .word_data  (word_data),
     .word_keep  (word_keep),
     .word_last  (word_last),
-    .word_room  (word_room),
+    .word_send  (word_send),
     .out_valid  (out_valid),
     .out_data   (out_data),
     .out_keep   (out_keep),
