@@ -54,6 +54,12 @@ output_ns = [0.0, 0.55]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["in_level[4]", "in_level[5]", "in_level[6]", "in_level[7]"]
+reason = "bits 5:4 carry the lazy margin, which only the margin revision reads, and bits 7:6 are reserved"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
