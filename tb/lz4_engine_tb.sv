@@ -413,8 +413,16 @@ module lz4_engine_tb;
     // output word arriving in this cycle
     if ((rst_n === 1'b1) && (out_valid === 1'b1)) begin
       last_progress = cycle;
-      if ($isunknown({out_data, out_keep, out_last})) begin
-        fail("out_data, out_keep or out_last is unknown with out_valid");
+      // bytes past out_keep carry no data and may be unknown
+      if ($isunknown({out_keep, out_last})) begin
+        fail($sformatf("out_keep %b or out_last %b is unknown with out_valid", out_keep, out_last));
+      end else begin
+        for (int j = 0; j < 8; j++) begin
+          if (out_keep[j] && $isunknown(out_data[8 * j +: 8])) begin
+            fail($sformatf("byte %0d of out_data is unknown with out_keep 0x%02h", j, out_keep));
+            break;
+          end
+        end
       end
       if (receive_fifo.size() >= LINK_FIFO_WORDS) begin
         fail("output word arrived while the receiver FIFO was full");
