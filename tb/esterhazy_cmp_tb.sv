@@ -1,0 +1,1386 @@
+// Self-checking top-level testbench of esterhazy_cmp, one test per run chosen by +test=NAME.
+`timescale 1ns/1ps
+
+module esterhazy_cmp_tb;
+
+  import lz4_tb_pkg::*;
+  import cmp_tb_pkg::*;
+
+  // SETTINGS
+
+  string test_name;
+  real   period_ns;
+  int    seed;
+  string cases_directory;
+  longint max_cycles = 60000;
+
+  // hclk rounds the crossings need: the specification's round trip is about 12
+  localparam int ROUND_TRIP_HCLK = 16;
+
+  // CLOCKS AND RESETS
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n;
+  logic hresetn;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", cases_directory)) begin
+      cases_directory = "tests/cases";
+    end
+  end
+
+  initial begin
+    #(0.001);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // an odd phase, so that the two clocks' edges drift against each other
+  initial begin
+    #(0.37);
+    forever begin
+      hclk = 1'b1;
+      #(1.25);
+      hclk = 1'b0;
+      #(1.25);
+    end
+  end
+
+  // DUT
+
+  logic [511:0] s_axis_tdata;
+  logic [63:0]  s_axis_tkeep;
+  logic [2:0]   s_axis_tid;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [5:0]   s_axis_credit;
+  logic [511:0] m_axis_tdata;
+  logic [63:0]  m_axis_tkeep;
+  logic [7:0]   m_axis_tdest;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [15:0]  dma_queue_depth;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  esterhazy_cmp dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tkeep    (s_axis_tkeep),
+    .s_axis_tid      (s_axis_tid),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .s_axis_credit   (s_axis_credit),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tkeep    (m_axis_tkeep),
+    .m_axis_tdest    (m_axis_tdest),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .dma_queue_depth (dma_queue_depth),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // TRANSACTORS
+
+  cmp_random     random;
+  cmp_reference  reference;
+  cmp_scoreboard board;
+  cmp_sender     sender;
+  cmp_receiver   receiver;
+  cmp_ahb_master master;
+  cmp_settings   settings;
+  vector_set     sets[string];
+
+  bit    other_phase;
+  bit    other_ready;
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
+
+  initial begin
+    random = new(longint'(seed));
+    reference = new();
+    board = new(test_name, reference);
+    sender = new(random);
+    receiver = new(random);
+    master = new(random);
+    settings = new();
+  end
+
+  // CORE SIDE: SAMPLED AT EVERY clk EDGE, DRIVEN AT THE FALLING EDGE
+
+  longint cycle = 0;
+  bit     started = 1'b0;          // the first reset has been applied
+  bit     core_reset_window = 1'b1;  // from rst_n falling until s_axis_tready rises again
+  int     reset_low_edges = 0;
+  bit     rst_n_before = 1'b0;
+  int     monitor_credits[SLOTS];
+  int     first_credits[SLOTS];      // pulses since s_axis_tready rose
+  longint first_credit_cycle[SLOTS];
+  longint tready_rise_cycle = -1;
+  longint first_beat_cycle = -1;
+  bit     beat_after_reset = 1'b0;
+  bit     out_valid_before = 1'b0;
+  bit     out_ready_before = 1'b0;
+  logic [511:0] out_data_before;
+  logic [63:0]  out_keep_before;
+  logic [7:0]   out_dest_before;
+  logic         out_last_before;
+  longint stall_cycles = 0;
+  longint accepted_cycle_first = -1;
+  longint accepted_bytes_slot[SLOTS];
+  logic   m_axis_tready_next = 1'b1;
+
+  function automatic void core_checks();
+    bit in_reset;
+    in_reset = (reset_low_edges >= 3);
+
+    // s_axis_tready
+    if (in_reset && (s_axis_tready !== 1'b0)) begin
+      board.error($sformatf("cycle %0d: s_axis_tready is %b with rst_n low", cycle, s_axis_tready));
+    end
+    if (rst_n && !rst_n_before && started && (s_axis_tready !== 1'b0)) begin
+      board.error($sformatf("cycle %0d: s_axis_tready is %b in the first cycle after rst_n rose", cycle, s_axis_tready));
+    end
+    if (!core_reset_window && (s_axis_tready !== 1'b1)) begin
+      board.error($sformatf("cycle %0d: s_axis_tready is %b outside reset although the sender keeps the credit rule",
+                            cycle, s_axis_tready));
+    end
+    if (core_reset_window && rst_n && (reset_low_edges == 0) && (s_axis_tready === 1'b1)) begin
+      core_reset_window = 1'b0;
+      tready_rise_cycle = cycle;
+      board.reset_counts();
+      stall_cycles = 0;
+      for (int i = 0; i < SLOTS; i++) begin
+        first_credits[i] = 0;
+        first_credit_cycle[i] = -1;
+      end
+      beat_after_reset = 1'b0;
+    end
+
+    // credits: three consecutive pulses after reset, never above three held, none in reset
+    if ($isunknown(s_axis_credit) && started && !in_reset) begin
+      board.error($sformatf("cycle %0d: s_axis_credit is unknown (%b)", cycle, s_axis_credit));
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (s_axis_tvalid && (int'(s_axis_tid) == i)) begin
+        if (monitor_credits[i] <= 0) begin
+          board.error($sformatf("cycle %0d: the sender presents a beat of slot %0d without a credit", cycle, i));
+        end else begin
+          monitor_credits[i]--;
+        end
+      end
+      if (s_axis_tready !== 1'b1) begin
+        monitor_credits[i] = 0;
+        if ((s_axis_credit[i] === 1'b1) && rst_n && started && !in_reset && (reset_low_edges == 0)
+            && rst_n_before) begin
+          board.error($sformatf("cycle %0d: s_axis_credit[%0d] pulses while s_axis_tready is low", cycle, i));
+        end
+      end else if (s_axis_credit[i] === 1'b1) begin
+        monitor_credits[i]++;
+        if (monitor_credits[i] > SLOT_CREDITS) begin
+          board.error($sformatf("cycle %0d: slot %0d has been given %0d credits, more than its three-beat buffer",
+                                cycle, i, monitor_credits[i]));
+        end
+        if (first_credits[i] < SLOT_CREDITS) begin
+          if ((first_credits[i] > 0) && (cycle != first_credit_cycle[i] + first_credits[i])) begin
+            board.error($sformatf("cycle %0d: credit %0d of slot %0d after reset is not on the cycle after the one before",
+                                  cycle, first_credits[i] + 1, i));
+          end
+          if (first_credits[i] == 0) begin
+            first_credit_cycle[i] = cycle;
+          end
+          first_credits[i]++;
+        end
+      end
+      if (in_reset && (s_axis_credit[i] === 1'b1)) begin
+        board.error($sformatf("cycle %0d: s_axis_credit[%0d] pulses with rst_n low", cycle, i));
+      end
+    end
+
+    // m_axis: stable while stalled, quiet in reset
+    if (in_reset && (m_axis_tvalid !== 1'b0)) begin
+      board.error($sformatf("cycle %0d: m_axis_tvalid is %b with rst_n low", cycle, m_axis_tvalid));
+    end
+    if (started && !in_reset && $isunknown(m_axis_tvalid)) begin
+      board.error($sformatf("cycle %0d: m_axis_tvalid is unknown", cycle));
+    end
+    if (m_axis_tvalid === 1'b1) begin
+      if ($isunknown({m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast})) begin
+        board.error($sformatf("cycle %0d: m_axis beat with unknown bits (tdest %h, tkeep %h)", cycle,
+                              m_axis_tdest, m_axis_tkeep));
+      end
+    end
+    if (out_valid_before && !out_ready_before && rst_n && (reset_low_edges == 0) && !core_reset_window) begin
+      if (m_axis_tvalid !== 1'b1) begin
+        board.error($sformatf("cycle %0d: m_axis_tvalid fell before its beat (tdest 0x%02h) was taken",
+                              cycle, out_dest_before));
+      end else if ((m_axis_tdata !== out_data_before) || (m_axis_tkeep !== out_keep_before)
+                   || (m_axis_tdest !== out_dest_before) || (m_axis_tlast !== out_last_before)) begin
+        board.error($sformatf("cycle %0d: m_axis beat changed while stalled (tdest 0x%02h -> 0x%02h, tlast %b -> %b, tkeep %h -> %h)",
+                              cycle, out_dest_before, m_axis_tdest, out_last_before, m_axis_tlast,
+                              out_keep_before, m_axis_tkeep));
+      end
+    end
+    if ((m_axis_tvalid === 1'b1) && !core_reset_window) begin
+      if (m_axis_tready) begin
+        board.output_beat(m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast, cycle);
+      end else begin
+        stall_cycles++;
+      end
+    end
+    out_valid_before = (m_axis_tvalid === 1'b1);
+    out_ready_before = m_axis_tready;
+    out_data_before = m_axis_tdata;
+    out_keep_before = m_axis_tkeep;
+    out_dest_before = m_axis_tdest;
+    out_last_before = m_axis_tlast;
+  endfunction
+
+  always @(posedge clk) begin : core_edge
+    stream_beat_t beat;
+    cycle++;
+    if (!rst_n) begin
+      reset_low_edges++;
+    end
+    core_checks();
+    if (sender.clock(s_axis_tready === 1'b1, s_axis_credit, beat)) begin
+      if (!core_reset_window) begin
+        board.input_beat(beat, cycle);
+        accepted_bytes_slot[beat.slot] += $countones(beat.keep);
+        if (accepted_cycle_first < 0) begin
+          accepted_cycle_first = cycle;
+        end
+        if (!beat_after_reset) begin
+          beat_after_reset = 1'b1;
+          first_beat_cycle = cycle;
+        end
+      end
+    end
+    m_axis_tready_next = receiver.clock(m_axis_tvalid === 1'b1);
+    if (rst_n) begin
+      reset_low_edges = 0;
+    end
+    rst_n_before = rst_n;
+    if (cycle > max_cycles) begin
+      board.error($sformatf("watchdog: %0d cycles of clk without the test ending (%0d blocks waiting, %0d beats unsent)",
+                            cycle, board.outstanding(), sender.total_queued()));
+      end_test();
+    end
+  end
+
+  always @(negedge clk) begin
+    s_axis_tvalid <= sender.presenting;
+    s_axis_tdata  <= sender.presenting ? sender.presented.data : '0;
+    s_axis_tkeep  <= sender.presenting ? sender.presented.keep : '0;
+    s_axis_tid    <= sender.presenting ? sender.presented.slot : 3'd0;
+    s_axis_tlast  <= sender.presenting ? sender.presented.last : 1'b0;
+    m_axis_tready <= m_axis_tready_next;
+  end
+
+  // REGISTER SIDE: SAMPLED AT EVERY hclk EDGE, DRIVEN AT THE FALLING EDGE
+
+  longint hcycle = 0;
+  int     hreset_low_edges = 0;
+  bit     hresetn_before = 1'b0;
+  longint hreset_release_edge = -1;
+
+  always @(posedge hclk) begin : register_edge
+    cmp_ahb_op finishing;
+    hcycle++;
+    if (!hresetn) begin
+      hreset_low_edges++;
+    end else begin
+      if (!hresetn_before) begin
+        hreset_release_edge = hcycle;
+      end
+      hreset_low_edges = 0;
+    end
+    if ((hreset_low_edges >= 3) && ((ahb_hreadyout !== 1'b1) || (ahb_hresp !== 1'b0))) begin
+      board.error($sformatf("hclk edge %0d: hreadyout %b, hresp %b with hresetn low (expected 1 and OKAY)",
+                            hcycle, ahb_hreadyout, ahb_hresp));
+    end
+    finishing = master.data_op;
+    if (finishing == null) begin
+    end else if (hresetn && finishing.select) begin
+      if (ahb_hready !== 1'b1) begin
+        board.error($sformatf("hclk edge %0d: wait state on %s of %s (the slave has none)", hcycle,
+                              finishing.write ? "a write" : "a read", register_name(finishing.address)));
+      end else if (ahb_hresp !== 1'b0) begin
+        board.error($sformatf("hclk edge %0d: hresp %b (not OKAY) on %s of %s", hcycle, ahb_hresp,
+                              finishing.write ? "a write" : "a read", register_name(finishing.address)));
+      end
+    end
+    master.clock(hresetn, ahb_hready === 1'b1, ahb_hrdata, ahb_hresp, hcycle);
+    hresetn_before = hresetn;
+  end
+
+  always @(negedge hclk) begin
+    ahb_hsel    <= master.hsel;
+    ahb_haddr   <= master.haddr;
+    ahb_htrans  <= master.htrans;
+    ahb_hwrite  <= master.hwrite;
+    ahb_hsize   <= master.hsize;
+    ahb_hwdata  <= master.hwdata;
+    other_phase <= master.other_phase;
+    other_ready <= master.other_ready;
+  end
+
+  // TEST STEPS
+
+  task automatic end_test();
+    board.report_outstanding();
+    $display("SUMMARY test=%s cycles=%0d blocks=%0d compared_with_model=%0d (fast %0d normal %0d deep %0d) in_bytes=%0d out_bytes=%0d",
+             test_name, cycle, board.finished.size(), board.blocks_compared, board.blocks_matched[0],
+             board.blocks_matched[1], board.blocks_matched[2], board.in_bytes, board.out_bytes);
+    if (board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s errors=%0d", test_name, board.errors);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_round_trip();
+    wait_hclk(ROUND_TRIP_HCLK);
+  endtask
+
+  task automatic set_depth(input int depth);
+    @(negedge clk);
+    dma_queue_depth = 16'(depth);
+  endtask
+
+  // First reset of both domains
+  task automatic power_on();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    dma_queue_depth = 16'h0100;
+    m_axis_tready = 1'b1;
+    s_axis_tvalid = 1'b0;
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+    for (int i = 0; i < SLOTS; i++) begin
+      monitor_credits[i] = 0;
+      accepted_bytes_slot[i] = 0;
+      first_credits[i] = 0;
+    end
+    wait_cycles(6);
+    started = 1'b1;
+    wait_cycles(6);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    @(posedge hclk);
+    #(0.3);
+    hresetn = 1'b1;
+    wait_for_tready();
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_for_tready();
+    int waited;
+    waited = 0;
+    while (core_reset_window) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 2000) begin
+        board.error("s_axis_tready did not rise within 2000 cycles of rst_n");
+        end_test();
+      end
+    end
+  endtask
+
+  // Waits until every queued beat was accepted and every block has left
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while ((sender.total_queued() != 0) || (board.outstanding() != 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        board.error($sformatf("cycle %0d: traffic not drained after %0d cycles (%0d beats unsent, %0d blocks waiting)",
+                              cycle, limit, sender.total_queued(), board.outstanding()));
+        board.report_outstanding();
+        end_test();
+      end
+    end
+  endtask
+
+  // REGISTER ACCESS
+
+  task automatic ahb_transfer(cmp_ahb_op op);
+    int waited;
+    master.queue.push_back(op);
+    waited = 0;
+    while (!op.done) begin
+      @(posedge hclk);
+      waited++;
+      if (waited == 200) begin
+        board.error($sformatf("AHB %s of %s not finished after 200 hclk cycles", op.write ? "write" : "read",
+                              register_name(op.address)));
+        end_test();
+      end
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value);
+    cmp_ahb_op op;
+    op = new(1'b1, address, 3'd2, value);
+    ahb_transfer(op);
+    settings.write(address, value);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
+    cmp_ahb_op op;
+    op = new(1'b0, address, 3'd2, '0);
+    ahb_transfer(op);
+    value = op.read_data;
+    if ($isunknown(value)) begin
+      board.error($sformatf("read of %s returns unknown bits %h", register_name(address), value));
+    end
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected) begin
+      board.error($sformatf("%s: %s reads 0x%08h, expected 0x%08h", when, register_name(address), value, expected));
+    end
+  endtask
+
+  // Counters are copies at most one round trip old, so read them after a quiet round trip
+  task automatic read_level_counters(output int counts[3]);
+    logic [31:0] value;
+    wait_round_trip();
+    ahb_read(ADDRESS_BLOCKS_FAST, value);
+    counts[0] = int'(value);
+    ahb_read(ADDRESS_BLOCKS_NORMAL, value);
+    counts[1] = int'(value);
+    ahb_read(ADDRESS_BLOCKS_DEEP, value);
+    counts[2] = int'(value);
+  endtask
+
+  task automatic check_traffic_counters(input string when);
+    wait_round_trip();
+    ahb_expect(ADDRESS_IN_BYTES, 32'(board.in_bytes), when);
+    ahb_expect(ADDRESS_OUT_BYTES, 32'(board.out_bytes), when);
+    ahb_expect(ADDRESS_STALL_CYCLES, 32'(stall_cycles), when);
+  endtask
+
+  // VECTORS
+
+  function automatic vector_set load_set(input string name);
+    vector_set set;
+    string message;
+    if (sets.exists(name)) begin
+      return sets[name];
+    end
+    set = new();
+    message = set.load(cases_directory, name);
+    if (message != "") begin
+      board.error($sformatf("vector set %s: %s", name, message));
+      return null;
+    end
+    reference.add_set(set);
+    sets[name] = set;
+    return set;
+  endfunction
+
+  function automatic string level_text(input int level);
+    case (level)
+      LEVEL_FAST:   return "fast";
+      LEVEL_NORMAL: return "normal";
+      default:      return "deep";
+    endcase
+  endfunction
+
+  // Fields the core may use now, for blocks bound from here on
+  function automatic void allow_current();
+    settings.possible_fields(int'(dma_queue_depth), board.allowed_fields);
+  endfunction
+
+  function automatic void allow_levels(input bit fast, input bit normal, input bit deep);
+    board.allowed_fields.delete();
+    if (fast) begin
+      board.allowed_fields.push_back(settings.field(LEVEL_FAST));
+    end
+    if (normal) begin
+      board.allowed_fields.push_back(settings.field(LEVEL_NORMAL));
+    end
+    if (deep) begin
+      board.allowed_fields.push_back(settings.field(LEVEL_DEEP));
+    end
+  endfunction
+
+  // TESTS
+
+  // WORKLOAD: six slots interleaved, fast then normal, input rate measured
+
+  // Phase change of CONTROL in mid-traffic: blocks that started shortly before may still be bound after it
+  task automatic switch_forced_level(input int level);
+    longint since;
+    since = cycle - 600;
+    board.allowed_fields.push_back(settings.field(level));
+    board.widen(settings.field(level), since);
+    ahb_write(ADDRESS_CONTROL, 32'(1 + 2 * level));
+    wait_round_trip();
+    board.allowed_fields.delete();
+    board.allowed_fields.push_back(settings.field(level));
+  endtask
+
+  task automatic test_workload();
+    vector_set set;
+    longint    window_start;
+    longint    window_end;
+    longint    bytes_start;
+    longint    bytes_end;
+    longint    total;
+    longint    rate;
+    int        counts[3];
+    bit        switched;
+    bit        slot_empty;
+    int        order[$];
+    max_cycles = 12000;
+    set = load_set("workload");
+    if (set == null) begin
+      return;
+    end
+
+    // the set alternates fast and normal blocks: fast ones first, forced fast, then normal ones
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b0, 1'b0);
+    total = 0;
+    for (int b = 0; b < set.blocks.size(); b += 2) begin
+      order.push_back(b);
+    end
+    for (int b = 1; b < set.blocks.size(); b += 2) begin
+      order.push_back(b);
+    end
+    foreach (order[k]) begin
+      void'(sender.add_block(k % SLOTS, set.input_bytes(order[k]), ((k / SLOTS) % 2) == 0));
+      total += set.blocks[order[k]].in_size;
+    end
+
+    // steady window: from 256 cycles after the first beat until a slot runs dry
+    while (accepted_cycle_first < 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(256);
+    window_start = cycle;
+    bytes_start = sender.accepted_bytes;
+    switched = 1'b0;
+    slot_empty = 1'b0;
+    while (!slot_empty) begin
+      @(posedge clk);
+      for (int i = 0; i < SLOTS; i++) begin
+        if (sender.queued_beats(i) == 0) begin
+          slot_empty = 1'b1;
+        end
+      end
+      if (!switched && (sender.accepted_bytes >= total / 2)) begin
+        switched = 1'b1;
+        fork
+          switch_forced_level(LEVEL_NORMAL);
+        join_none
+      end
+    end
+    window_end = cycle;
+    bytes_end = sender.accepted_bytes;
+    rate = (bytes_end - bytes_start) * 1000 / (window_end - window_start);
+    $display("FIGURE input_bytes_per_kcycle %0d", rate);
+    $display("NOTE steady window cycles %0d to %0d, %0d bytes accepted", window_start, window_end,
+             bytes_end - bytes_start);
+    if (rate < 40000) begin
+      board.error($sformatf("input rate %0d bytes per 1000 cycles is below 40000", rate));
+    end
+
+    wait_drained(8000);
+    read_level_counters(counts);
+    if ((counts[0] + counts[1] != set.blocks.size()) || (counts[2] != 0) || (counts[0] == 0) || (counts[1] == 0)) begin
+      board.error($sformatf("level counters fast %0d normal %0d deep %0d after %0d blocks forced fast, then normal",
+                            counts[0], counts[1], counts[2], set.blocks.size()));
+    end
+    check_traffic_counters("after the workload");
+  endtask
+
+  // DEEPSLOT: one slot at the deep level must not slow the five fast ones
+
+  task automatic test_deepslot();
+    vector_set zeros;
+    vector_set work;
+    int        deep_slot;
+    int        fast_blocks;
+    longint    window_start;
+    longint    window_end;
+    longint    fast_start;
+    longint    deep_start;
+    longint    fast_bytes;
+    longint    deep_bytes;
+    longint    fast_rate;
+    longint    deep_rate;
+    bit        stop;
+    int        counts[3];
+    max_cycles = 12000;
+    zeros = load_set("zeros");
+    work = load_set("workload");
+    if ((zeros == null) || (work == null)) begin
+      return;
+    end
+    deep_slot = 2;
+
+    // the deep block is bound first, alone, then every later block is forced fast
+    ahb_write(ADDRESS_WINDOWS, 32'h0000_001C);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0005);
+    wait_round_trip();
+    allow_levels(1'b0, 1'b0, 1'b1);
+    for (int i = 0; i < SLOTS; i++) begin
+      sender.slot_enabled[i] = (i == deep_slot);
+    end
+    void'(sender.add_block(deep_slot, zeros.input_bytes(2), 1'b1));
+    while (accepted_bytes_slot[deep_slot] < 4 * BEAT_BYTES) begin
+      @(posedge clk);
+    end
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b0, 1'b0);
+    fast_blocks = 0;
+    for (int b = 0; b < 15; b++) begin
+      void'(sender.add_block((deep_slot + 1 + b % 5) % SLOTS, work.input_bytes(b), 1'b1));
+      fast_blocks++;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      sender.slot_enabled[i] = 1'b1;
+    end
+
+    // window: the deep block still entering, every fast slot still busy
+    wait_cycles(64);
+    window_start = cycle;
+    fast_start = sender.accepted_bytes - accepted_bytes_slot[deep_slot];
+    deep_start = accepted_bytes_slot[deep_slot];
+    stop = 1'b0;
+    while (!stop) begin
+      @(posedge clk);
+      if (sender.queued_beats(deep_slot) == 0) begin
+        stop = 1'b1;
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if ((i != deep_slot) && (sender.queued_beats(i) == 0)) begin
+          stop = 1'b1;
+        end
+      end
+    end
+    window_end = cycle;
+    fast_bytes = sender.accepted_bytes - accepted_bytes_slot[deep_slot] - fast_start;
+    deep_bytes = accepted_bytes_slot[deep_slot] - deep_start;
+    fast_rate = fast_bytes * 1000 / (window_end - window_start);
+    deep_rate = deep_bytes * 1000 / (window_end - window_start);
+    $display("FIGURE fast_slots_bytes_per_kcycle %0d", fast_rate);
+    $display("FIGURE deep_slot_bytes_per_kcycle %0d", deep_rate);
+    $display("NOTE window cycles %0d to %0d", window_start, window_end);
+    if (window_end - window_start < 300) begin
+      board.error($sformatf("measuring window of %0d cycles is too short", window_end - window_start));
+    end
+    // five engines are left to the five fast slots
+    if (fast_rate < 40000 * 5 / 6) begin
+      board.error($sformatf("fast slots take %0d bytes per 1000 cycles beside a deep slot, below %0d",
+                            fast_rate, 40000 * 5 / 6));
+    end
+
+    wait_drained(8000);
+    read_level_counters(counts);
+    if ((counts[0] != fast_blocks) || (counts[1] != 0) || (counts[2] != 1)) begin
+      board.error($sformatf("level counters fast %0d normal %0d deep %0d, expected %0d, 0, 1",
+                            counts[0], counts[1], counts[2], fast_blocks));
+    end
+    check_traffic_counters("after the deep slot");
+  endtask
+
+  // TREADY: m_axis_tready patterns against deep and mixed blocks
+
+  int ready_modes[4] = '{READY_STALLS, READY_DROP_AFTER_VALID, READY_RANDOM, READY_AFTER_VALID};
+
+  bit rotating;
+
+  task automatic rotate_ready_modes(input int period);
+    int index;
+    index = 0;
+    while (rotating) begin
+      receiver.mode = ready_modes[index % 4];
+      wait_cycles(period);
+      index++;
+    end
+    receiver.mode = READY_ALWAYS;
+  endtask
+
+  task automatic test_tready();
+    vector_set deep;
+    vector_set smoke;
+    int        counts[3];
+    int        deep_blocks;
+    int        other_blocks;
+    max_cycles = 30000;
+    deep = load_set("deep");
+    smoke = load_set("smoke");
+    if ((deep == null) || (smoke == null)) begin
+      return;
+    end
+    ahb_write(ADDRESS_WINDOWS, 32'h0000_001C);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0005);
+    wait_round_trip();
+    allow_levels(1'b0, 1'b0, 1'b1);
+    rotating = 1'b1;
+    fork
+      rotate_ready_modes(250);
+    join_none
+
+    // deep blocks: the engines drain slowly while m_axis stalls
+    deep_blocks = 0;
+    for (int b = 0; b < 4; b++) begin
+      void'(sender.add_block(b, deep.input_bytes(b), 1'b1));
+      deep_blocks++;
+    end
+    while (sender.total_queued() != 0) begin
+      @(posedge clk);
+    end
+
+    // then short and long blocks at the levels the thresholds give
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000);
+    wait_round_trip();
+    allow_current();
+    sender.idle_percent = 30;
+    other_blocks = 0;
+    for (int b = 0; b < smoke.blocks.size(); b++) begin
+      if ((b < 6) || (b == 7) || (b == 10)) begin
+        void'(sender.add_block((b + 4) % SLOTS, smoke.input_bytes(b), 1'b1));
+        other_blocks++;
+      end
+    end
+    wait_drained(25000);
+    rotating = 1'b0;
+    wait_cycles(260);
+    read_level_counters(counts);
+    if ((counts[2] < deep_blocks) || (counts[0] + counts[1] + counts[2] != deep_blocks + other_blocks)) begin
+      board.error($sformatf("level counters fast %0d normal %0d deep %0d after %0d deep and %0d other blocks",
+                            counts[0], counts[1], counts[2], deep_blocks, other_blocks));
+    end
+    check_traffic_counters("after the stalls");
+    $display("NOTE %0d stall cycles on m_axis", stall_cycles);
+  endtask
+
+  // CORE_RESET: rst_n alone in mid-traffic, the sender keeps its own queues and sends each
+  // slot's unfinished block again from its start
+
+  task automatic core_reset_pulse(input int length);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    board.flush();
+    $display("NOTE rst_n asserted at cycle %0d", cycle);
+    wait_cycles(length);
+    #(0.6 * period_ns);
+    rst_n = 1'b1;
+    $display("NOTE rst_n released after cycle %0d", cycle);
+  endtask
+
+  task automatic send_text_blocks(input int per_slot, input int size);
+    for (int b = 0; b < per_slot; b++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        void'(sender.add_block(i, text_data(random, size), 1'b1));
+      end
+    end
+  endtask
+
+  // Level counters must have grown by exactly the expected blocks
+  task automatic expect_level_counts(ref int counts[3], input int fast, input int normal, input int deep,
+                                     input string when);
+    int now[3];
+    read_level_counters(now);
+    if ((now[0] - counts[0] != fast) || (now[1] - counts[1] != normal) || (now[2] - counts[2] != deep)) begin
+      board.error($sformatf("%s: level counters grew by fast %0d normal %0d deep %0d, expected %0d %0d %0d",
+                            when, now[0] - counts[0], now[1] - counts[1], now[2] - counts[2], fast, normal, deep));
+    end
+    counts = now;
+  endtask
+
+  task automatic test_core_reset();
+    int     counts[3];
+    int     blocks_after;
+    longint first_credit;
+    max_cycles = 20000;
+
+    // an even number of writes, so that the crossing's toggles are equal before the reset
+    ahb_write(ADDRESS_DEPTH_DEEP, 32'h0000_0300);
+    ahb_write(ADDRESS_DEPTH_DEEP, 32'h0000_0050);
+    set_depth(16'h0100);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b1, 1'b0);
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        void'(sender.add_block(i, text_data(random, 4096), (b + i) % 2 == 0));
+      end
+    end
+    while (sender.accepted_bytes < 4 * 4096) begin
+      @(posedge clk);
+    end
+
+    // a register write while only rst_n is asserted takes effect after it
+    fork
+      core_reset_pulse(40);
+      begin
+        wait_cycles(4);
+        ahb_write(ADDRESS_DEPTH_FAST, 32'h0000_0080);
+      end
+    join
+    wait_for_tready();
+    $display("NOTE s_axis_tready rose at cycle %0d", tready_rise_cycle);
+    while (!beat_after_reset) begin
+      @(posedge clk);
+      if (cycle > tready_rise_cycle + 100) begin
+        board.error("no beat accepted within 100 cycles of s_axis_tready rising after rst_n");
+        end_test();
+      end
+    end
+    first_credit = -1;
+    for (int i = 0; i < SLOTS; i++) begin
+      if ((first_credit_cycle[i] >= 0) && ((first_credit < 0) || (first_credit_cycle[i] < first_credit))) begin
+        first_credit = first_credit_cycle[i];
+      end
+    end
+    $display("NOTE first credits at cycle %0d, first beat accepted at cycle %0d", first_credit, first_beat_cycle);
+    if (first_beat_cycle != first_credit + 1) begin
+      board.error($sformatf("first beat after reset accepted at cycle %0d, not in the cycle after the first credit (%0d)",
+                            first_beat_cycle, first_credit));
+    end
+
+    // the sender's remaining beats form new blocks for the core
+    wait_drained(10000);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (first_credits[i] != SLOT_CREDITS) begin
+        board.error($sformatf("slot %0d had %0d of its three credit pulses after rst_n", i, first_credits[i]));
+      end
+    end
+    blocks_after = board.finished.size();
+    read_level_counters(counts);
+    if ((counts[0] + counts[1] + counts[2] != blocks_after) || (counts[2] != 0)) begin
+      board.error($sformatf("after rst_n: level counters fast %0d normal %0d deep %0d, expected %0d blocks, none deep",
+                            counts[0], counts[1], counts[2], blocks_after));
+    end
+    check_traffic_counters("after rst_n");
+    ahb_expect(ADDRESS_ID, ID_VALUE, "after rst_n");
+    ahb_expect(ADDRESS_CONTROL, 32'h0, "after rst_n");
+    ahb_expect(ADDRESS_DEPTH_FAST, 32'h80, "after rst_n (written during it)");
+    ahb_expect(ADDRESS_DEPTH_DEEP, 32'h50, "after rst_n");
+    ahb_expect(ADDRESS_SIZE_POOR, 32'hF00, "after rst_n");
+    ahb_expect(ADDRESS_SIZE_GOOD, 32'h800, "after rst_n");
+    ahb_expect(ADDRESS_WINDOWS, 32'h3C, "after rst_n");
+
+    // DEPTH_FAST written during the reset: depth 0x100 gives fast
+    allow_levels(1'b1, 1'b0, 1'b0);
+    send_text_blocks(1, 1024);
+    wait_drained(4000);
+    expect_level_counts(counts, SLOTS, 0, 0, "DEPTH_FAST written during rst_n");
+
+    // DEPTH_DEEP written twice before the reset: depth 0x48 gives deep, the default 0x40 would not
+    set_depth(16'h0048);
+    ahb_write(ADDRESS_DEPTH_FAST, 32'h0000_0800);
+    wait_round_trip();
+    allow_levels(1'b0, 1'b0, 1'b1);
+    send_text_blocks(1, 512);
+    wait_drained(4000);
+    expect_level_counts(counts, 0, 0, SLOTS, "DEPTH_DEEP written before rst_n");
+  endtask
+
+  // AHB_RESET: hresetn alone in mid-traffic
+
+  task automatic test_ahb_reset();
+    cmp_ahb_op first;
+    int        counts[3];
+    longint    assert_cycle;
+    longint    release_cycle;
+    longint    defaults_cycle;
+    int        early_blocks;
+    int        late_blocks;
+    int        middle_blocks;
+    max_cycles = 20000;
+
+    ahb_write(ADDRESS_DEPTH_FAST, 32'h0000_0123);
+    ahb_write(ADDRESS_DEPTH_FAST, 32'h0000_0080);
+    set_depth(16'h0100);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b1, 1'b0);
+    send_text_blocks(8, 1024);
+    wait_cycles(400);
+
+    // the first access waits in the master while hresetn is low
+    @(posedge hclk);
+    #(0.4);
+    hresetn = 1'b0;
+    assert_cycle = cycle;
+    $display("NOTE hresetn asserted at cycle %0d", cycle);
+    first = new(1'b0, ADDRESS_DEPTH_FAST, 3'd2, '0);
+    master.queue.push_back(first);
+    wait_hclk(8);
+    #(0.3);
+    hresetn = 1'b1;
+    release_cycle = cycle;
+    $display("NOTE hresetn released after hclk edge %0d (cycle %0d)", hcycle, cycle);
+    while (!first.done) begin
+      @(posedge hclk);
+    end
+    if (first.address_cycle != hreset_release_edge + 1) begin
+      board.error($sformatf("first access after hresetn took its address phase at hclk edge %0d, not %0d",
+                            first.address_cycle, hreset_release_edge + 1));
+    end
+    if (first.read_data !== 32'h800) begin
+      board.error($sformatf("first access after hresetn: DEPTH_FAST reads 0x%08h, expected the reset value 0x00000800",
+                            first.read_data));
+    end
+    ahb_expect(ADDRESS_CONTROL, 32'h0, "after hresetn");
+    ahb_expect(ADDRESS_DEPTH_DEEP, 32'h40, "after hresetn");
+    ahb_expect(ADDRESS_SIZE_POOR, 32'hF00, "after hresetn");
+    ahb_expect(ADDRESS_SIZE_GOOD, 32'h800, "after hresetn");
+    ahb_expect(ADDRESS_WINDOWS, 32'h3C, "after hresetn");
+    settings.defaults();
+
+    // blocks that start a round trip after the release get the defaults: normal at depth 0x100
+    defaults_cycle = release_cycle + longint'(ROUND_TRIP_HCLK * 2.5 / period_ns) + 1;
+    wait_drained(10000);
+    early_blocks = 0;
+    late_blocks = 0;
+    middle_blocks = 0;
+    foreach (board.finished[i]) begin
+      if (board.finished[i].last_cycle < assert_cycle) begin
+        early_blocks++;
+      end else if (board.finished[i].first_cycle > defaults_cycle) begin
+        late_blocks++;
+      end else begin
+        middle_blocks++;
+      end
+    end
+    $display("NOTE blocks bound before hresetn %0d, after the defaults arrived %0d, in between %0d",
+             early_blocks, late_blocks, middle_blocks);
+    if ((early_blocks == 0) || (late_blocks == 0)) begin
+      board.error("the traffic does not straddle the reset");
+    end
+    read_level_counters(counts);
+    if ((counts[2] != 0) || (counts[0] < early_blocks) || (counts[0] > early_blocks + middle_blocks) || (counts[1] < late_blocks)
+        || (counts[1] > late_blocks + middle_blocks) || (counts[0] + counts[1] != early_blocks + late_blocks + middle_blocks)) begin
+      board.error($sformatf("level counters fast %0d normal %0d deep %0d: expected fast for the %0d blocks before hresetn, normal for the %0d after the defaults arrived, either for %0d",
+                            counts[0], counts[1], counts[2], early_blocks, late_blocks, middle_blocks));
+    end
+    // hresetn leaves the core's counters alone
+    check_traffic_counters("after hresetn");
+  endtask
+
+  // SHORT: short blocks behind an incompressible one, tdest on every beat
+
+  task automatic test_short();
+    int sizes[$];
+    max_cycles = 30000;
+    allow_current();
+
+    // three blocks would meet in one engine: a 4 KB literal run, then 64-byte blocks
+    void'(sender.add_block(0, random_data(random, 4096), 1'b0));
+    for (int b = 0; b < 8; b++) begin
+      void'(sender.add_block(0, text_data(random, 64), 1'b1));
+    end
+    wait_drained(6000);
+
+    // the same on every slot at once
+    for (int i = 0; i < SLOTS; i++) begin
+      void'(sender.add_block(i, random_data(random, 4096), 1'b1));
+      for (int b = 0; b < 4; b++) begin
+        void'(sender.add_block(i, text_data(random, 64), 1'b1));
+      end
+    end
+    wait_drained(8000);
+
+    // sizes around the beat, the LZ4 end rules and the 4 KB cut, with m_axis stalls
+    receiver.mode = READY_RANDOM;
+    sender.idle_percent = 20;
+    sizes = '{1, 5, 12, 13, 63, 64, 65, 127, 129, 1000, 4095, 4096, 4097, 8192, 6000};
+    foreach (sizes[k]) begin
+      void'(sender.add_block(k % SLOTS, ((k % 3) == 0) ? random_data(random, sizes[k]) : text_data(random, sizes[k]),
+                             1'b1));
+    end
+    // a 4096-byte block without tlast is cut there, the rest is a new block
+    void'(sender.add_block(1, text_data(random, 4096), 1'b0));
+    void'(sender.add_block(1, text_data(random, 100), 1'b1));
+    wait_drained(10000);
+
+    // slot counts wrap past 32
+    receiver.mode = READY_ALWAYS;
+    sender.idle_percent = 0;
+    for (int b = 0; b < 40; b++) begin
+      void'(sender.add_block(5, text_data(random, 64 + 8 * (b % 17)), 1'b1));
+    end
+    wait_drained(8000);
+    check_traffic_counters("after the short blocks");
+  endtask
+
+  // REGS: register map, byte lanes, bus behaviour and counters
+
+  task automatic test_regs();
+    logic [11:0] rw[$];
+    logic [11:0] all[$];
+    logic [11:0] unmapped[$];
+    logic [31:0] reset_value;
+    logic [31:0] writable;
+    logic [31:0] patterns[$];
+    cmp_ahb_op   ops[$];
+    cmp_ahb_op   op;
+    vector_set   smoke;
+    int          counts[3];
+    int          counted[4] = '{0, 1, 3, 6};
+    max_cycles = 30000;
+    rw = '{ADDRESS_CONTROL, ADDRESS_DEPTH_FAST, ADDRESS_DEPTH_DEEP, ADDRESS_SIZE_POOR, ADDRESS_SIZE_GOOD,
+           ADDRESS_WINDOWS};
+    all = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_DEPTH_FAST, ADDRESS_DEPTH_DEEP, ADDRESS_SIZE_POOR,
+            ADDRESS_SIZE_GOOD, ADDRESS_WINDOWS, ADDRESS_BLOCKS_FAST, ADDRESS_BLOCKS_NORMAL, ADDRESS_BLOCKS_DEEP,
+            ADDRESS_IN_BYTES, ADDRESS_OUT_BYTES, ADDRESS_STALL_CYCLES};
+    unmapped = '{12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h804, 12'hFFC};
+
+    // reset values
+    foreach (all[i]) begin
+      void'(register_info(all[i], reset_value, writable));
+      ahb_expect(all[i], reset_value, "after reset");
+    end
+    foreach (unmapped[i]) begin
+      ahb_expect(unmapped[i], 32'h0, "unmapped, after reset");
+    end
+
+    // every RW field, and nothing beyond it
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_1001};
+    foreach (rw[i]) begin
+      void'(register_info(rw[i], reset_value, writable));
+      foreach (patterns[p]) begin
+        ahb_write(rw[i], patterns[p]);
+        ahb_expect(rw[i], patterns[p] & writable, $sformatf("after writing 0x%08h", patterns[p]));
+      end
+    end
+
+    // byte and halfword writes change only their lanes
+    foreach (rw[i]) begin
+      void'(register_info(rw[i], reset_value, writable));
+      ahb_write(rw[i], 32'h0000_0000);
+      for (int lane = 0; lane < 4; lane++) begin
+        op = new(1'b1, rw[i] + 12'(lane), 3'd0, 32'hFFFF_FFFF);
+        ahb_transfer(op);
+        ahb_expect(rw[i], (32'hFFFF_FFFF >> (24 - 8 * lane)) & writable,
+                   $sformatf("after byte writes of all ones to lanes 0 to %0d", lane));
+      end
+      ahb_write(rw[i], 32'h0000_0000);
+      op = new(1'b1, rw[i] + 12'd1, 3'd0, 32'h1122_3344);
+      ahb_transfer(op);
+      ahb_expect(rw[i], 32'h0000_3300 & writable, "after a byte write of 0x11223344 to lane 1");
+      op = new(1'b1, rw[i] + 12'd2, 3'd1, 32'h5566_7788);
+      ahb_transfer(op);
+      ahb_expect(rw[i], (32'h5566_3300) & writable, "after a halfword write of 0x55667788 to lanes 2 and 3");
+      op = new(1'b1, rw[i], 3'd1, 32'h99AA_BBCC);
+      ahb_transfer(op);
+      ahb_expect(rw[i], (32'h5566_BBCC) & writable, "after a halfword write of 0x99AABBCC to lanes 0 and 1");
+      ahb_write(rw[i], reset_value);
+    end
+
+    // read-only and unmapped writes are ignored
+    ahb_write(ADDRESS_ID, 32'h0);
+    ahb_expect(ADDRESS_ID, ID_VALUE, "after a write to ID");
+    for (int i = 7; i < 13; i++) begin
+      ahb_write(all[i], 32'hFFFF_FFFF);
+      ahb_expect(all[i], 32'h0, $sformatf("after a write to %s", register_name(all[i])));
+    end
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[i], 32'h0, "after a write to an unmapped address");
+    end
+    foreach (all[i]) begin
+      void'(register_info(all[i], reset_value, writable));
+      ahb_expect(all[i], reset_value, "after writes to read-only and unmapped addresses");
+    end
+    settings.defaults();
+
+    // back-to-back transfers: each read sees the write before it
+    ops.delete();
+    foreach (rw[i]) begin
+      void'(register_info(rw[i], reset_value, writable));
+      op = new(1'b1, rw[i], 3'd2, 32'h0000_0006 + 32'(i));
+      ops.push_back(op);
+      op = new(1'b0, rw[i], 3'd2, '0);
+      ops.push_back(op);
+    end
+    // an IDLE cycle with hsel high, and a transfer to another slave with wait states, write nothing
+    op = new(1'b1, ADDRESS_DEPTH_FAST, 3'd2, 32'h0000_ABCD);
+    op.idle_transfer = 1'b1;
+    ops.push_back(op);
+    op = new(1'b1, ADDRESS_DEPTH_DEEP, 3'd2, 32'h0000_DCBA);
+    op.select = 1'b0;
+    op.other_waits = 2;
+    ops.push_back(op);
+    op = new(1'b0, ADDRESS_DEPTH_FAST, 3'd2, '0);
+    ops.push_back(op);
+    op = new(1'b0, ADDRESS_DEPTH_DEEP, 3'd2, '0);
+    ops.push_back(op);
+    foreach (ops[i]) begin
+      master.queue.push_back(ops[i]);
+    end
+    while (!ops[ops.size() - 1].done) begin
+      @(posedge hclk);
+    end
+    foreach (rw[i]) begin
+      void'(register_info(rw[i], reset_value, writable));
+      if (ops[2 * i + 1].read_data !== ((32'h0000_0006 + 32'(i)) & writable)) begin
+        board.error($sformatf("pipelined read of %s after a write reads 0x%08h, expected 0x%08h",
+                              register_name(rw[i]), ops[2 * i + 1].read_data, (32'h6 + 32'(i)) & writable));
+      end
+    end
+    if (ops[ops.size() - 2].read_data !== 32'h0000_0007) begin
+      board.error($sformatf("DEPTH_FAST reads 0x%08h after an IDLE cycle with hsel high, expected 0x00000007",
+                            ops[ops.size() - 2].read_data));
+    end
+    if (ops[ops.size() - 1].read_data !== 32'h0000_0008) begin
+      board.error($sformatf("DEPTH_DEEP reads 0x%08h after a transfer to another slave, expected 0x00000008",
+                            ops[ops.size() - 1].read_data));
+    end
+    foreach (rw[i]) begin
+      void'(register_info(rw[i], reset_value, writable));
+      ahb_write(rw[i], reset_value);
+    end
+    settings.defaults();
+
+    // counters after known traffic, one level forced at a time, with m_axis stalls
+    smoke = load_set("smoke");
+    if (smoke == null) begin
+      return;
+    end
+    read_level_counters(counts);
+    receiver.mode = READY_RANDOM;
+    for (int level = 0; level < 3; level++) begin
+      ahb_write(ADDRESS_CONTROL, 32'(1 + 2 * level));
+      wait_round_trip();
+      allow_levels(level == 0, level == 1, level == 2);
+      foreach (counted[b]) begin
+        void'(sender.add_block((b + level) % SLOTS, smoke.input_bytes(counted[b]), 1'b1));
+      end
+      wait_drained(4000);
+    end
+    receiver.mode = READY_ALWAYS;
+    expect_level_counts(counts, 4, 4, 4, "after four blocks at each forced level");
+    check_traffic_counters("after known traffic");
+    if (stall_cycles == 0) begin
+      board.error("the traffic saw no stall cycle, so STALL_CYCLES was not exercised");
+    end
+  endtask
+
+  task automatic restore_defaults();
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    ahb_write(ADDRESS_DEPTH_FAST, 32'h800);
+    ahb_write(ADDRESS_DEPTH_DEEP, 32'h40);
+    ahb_write(ADDRESS_SIZE_POOR, 32'hF00);
+    ahb_write(ADDRESS_SIZE_GOOD, 32'h800);
+    ahb_write(ADDRESS_WINDOWS, 32'h3C);
+  endtask
+
+  // LEVELS: the decision of every block, one block at a time on the first idle engine
+
+  int level_counts[3];
+
+  // Sends one block alone and checks the level it got; the depth changes to next_depth once
+  // the block is bound, before its engine reports it done. Returns its compressed size.
+  task automatic level_block(input string what, input byte_queue_t data, input int level,
+                             input int next_depth, output int compressed_size);
+    int expected[3];
+    cmp_block block;
+    board.allowed_fields.delete();
+    board.allowed_fields.push_back(settings.field(level));
+    void'(sender.add_block(0, data, 1'b1));
+    while (sender.total_queued() != 0) begin
+      @(posedge clk);
+    end
+    if (next_depth >= 0) begin
+      set_depth(next_depth);
+    end
+    wait_drained(4000);
+    block = board.finished[board.finished.size() - 1];
+    compressed_size = block.compressed_size;
+    expected = '{0, 0, 0};
+    expected[level] = 1;
+    expect_level_counts(level_counts, expected[0], expected[1], expected[2],
+                        $sformatf("%s (%s expected)", what, level_text(level)));
+    $display("NOTE %s: %0d bytes to %0d, level field 0x%02h%s", what, data.size(), compressed_size,
+             settings.field(level), (block.matched_level >= 0) ? ", equal to the model" : "");
+  endtask
+
+  task automatic test_levels();
+    vector_set smoke;
+    int        size;
+    int        smoke_blocks[$];
+    logic [7:0] field;
+    int        level;
+    byte_queue_t far;
+    max_cycles = 40000;
+    smoke = load_set("smoke");
+    if (smoke == null) begin
+      return;
+    end
+    read_level_counters(level_counts);
+
+    // depth against DEPTH_FAST and DEPTH_DEEP, at the defaults
+    level_block("first block, depth 0x100", text_data(random, 512), LEVEL_NORMAL, 16'h0800, size);
+    level_block("depth equal to DEPTH_FAST", text_data(random, 512), LEVEL_FAST, 16'h07FF, size);
+    level_block("depth one below DEPTH_FAST", text_data(random, 512), LEVEL_NORMAL, 16'h0040, size);
+    level_block("depth equal to DEPTH_DEEP", text_data(random, 512), LEVEL_DEEP, 16'h0041, size);
+    level_block("depth one above DEPTH_DEEP", text_data(random, 512), LEVEL_NORMAL, 16'h0010, size);
+
+    // last size against SIZE_GOOD and SIZE_POOR at a low depth
+    ahb_write(ADDRESS_SIZE_GOOD, 32'(size));
+    wait_round_trip();
+    level_block("last size equal to SIZE_GOOD", text_data(random, 512), LEVEL_DEEP, -1, size);
+    ahb_write(ADDRESS_SIZE_GOOD, 32'(size - 1));
+    wait_round_trip();
+    level_block("last size one above SIZE_GOOD", text_data(random, 512), LEVEL_NORMAL, -1, size);
+    ahb_write(ADDRESS_SIZE_POOR, 32'(size));
+    wait_round_trip();
+    level_block("last size equal to SIZE_POOR", text_data(random, 512), LEVEL_FAST, -1, size);
+    ahb_write(ADDRESS_SIZE_POOR, 32'(size + 1));
+    ahb_write(ADDRESS_SIZE_GOOD, 32'h800);
+    wait_round_trip();
+    level_block("last size one below SIZE_POOR", text_data(random, 512), LEVEL_DEEP, 16'h0100, size);
+    ahb_write(ADDRESS_SIZE_POOR, 32'hF00);
+    wait_round_trip();
+    level_block("incompressible block, depth 0x100", random_data(random, 4096), LEVEL_NORMAL, 16'h0010, size);
+    level_block("depth 0x10 after an incompressible block", text_data(random, 512), LEVEL_FAST, -1, size);
+
+    // CONTROL.force overrides everything; forced level 3 is deep
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_round_trip();
+    level_block("forced fast at depth 0x10", text_data(random, 512), LEVEL_FAST, -1, size);
+    ahb_write(ADDRESS_CONTROL, 32'h3);
+    wait_round_trip();
+    level_block("forced normal", text_data(random, 512), LEVEL_NORMAL, -1, size);
+    ahb_write(ADDRESS_CONTROL, 32'h7);
+    wait_round_trip();
+    level_block("forced level 3", text_data(random, 512), LEVEL_DEEP, 16'hFFFF, size);
+    ahb_write(ADDRESS_CONTROL, 32'h5);
+    wait_round_trip();
+    level_block("forced deep at depth 0xFFFF", text_data(random, 512), LEVEL_DEEP, 16'h0010, size);
+
+    // extreme thresholds
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    ahb_write(ADDRESS_DEPTH_FAST, 32'h0);
+    wait_round_trip();
+    level_block("DEPTH_FAST 0", text_data(random, 512), LEVEL_FAST, 16'hFFFE, size);
+    ahb_write(ADDRESS_DEPTH_FAST, 32'hFFFF);
+    ahb_write(ADDRESS_DEPTH_DEEP, 32'hFFFF);
+    ahb_write(ADDRESS_SIZE_GOOD, 32'h1FFF);
+    wait_round_trip();
+    level_block("DEPTH_DEEP 0xFFFF at depth 0xFFFE", text_data(random, 512), LEVEL_DEEP, 16'h0100, size);
+    restore_defaults();
+
+    // window per level: a repeat 1500 bytes back is out of reach at 1 KB, in reach at 2 KB
+    far = far_repeat_data(random, 2048, 400, 1500);
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_round_trip();
+    level_block("fast, 1 KB window, repeat 1500 bytes back", far, LEVEL_FAST, -1, size);
+    if (size < 2048) begin
+      board.error($sformatf("a 1 KB window compressed random data with a repeat 1500 bytes back to %0d bytes", size));
+    end
+    ahb_write(ADDRESS_WINDOWS, 32'h3D);
+    wait_round_trip();
+    level_block("fast, 2 KB window, repeat 1500 bytes back", far, LEVEL_FAST, -1, size);
+    if (lz4_largest_offset(board.finished[board.finished.size() - 1].compressed) <= 1024) begin
+      board.error("a 2 KB window gave no match offset above 1024 on a repeat 1500 bytes back");
+    end
+    if (size > 2048 - 300) begin
+      board.error($sformatf("a 2 KB window left random data with a 400-byte repeat 1500 bytes back at %0d bytes", size));
+    end
+
+    // level and window of every kind, against the model's bytes
+    smoke_blocks = '{0, 1, 2, 3, 6, 7, 8, 11};
+    foreach (smoke_blocks[k]) begin
+      field = smoke.blocks[smoke_blocks[k]].level;
+      level = (field[1:0] == 2'd3) ? LEVEL_DEEP : int'(field[1:0]);
+      ahb_write(ADDRESS_CONTROL, 32'(1 + 2 * int'(field[1:0])));
+      ahb_write(ADDRESS_WINDOWS, (32'h3C & ~(32'h3 << (2 * level))) | (32'(field[3:2]) << (2 * level)));
+      wait_round_trip();
+      level_block($sformatf("smoke block %0d, level field 0x%02h", smoke_blocks[k], field),
+                  smoke.input_bytes(smoke_blocks[k]), level, -1, size);
+      if (board.finished[board.finished.size() - 1].matched_level < 0) begin
+        board.error($sformatf("smoke block %0d at level field 0x%02h was not compared with the model",
+                              smoke_blocks[k], field));
+      end
+    end
+  endtask
+
+  initial begin
+    #(0.01);
+    $display("TEST %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    power_on();
+    case (test_name)
+      "workload":   test_workload();
+      "deepslot":   test_deepslot();
+      "tready":     test_tready();
+      "core_reset": test_core_reset();
+      "ahb_reset":  test_ahb_reset();
+      "short":      test_short();
+      "regs":       test_regs();
+      "levels":     test_levels();
+      default: begin
+        board.error($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    end_test();
+  end
+
+endmodule
