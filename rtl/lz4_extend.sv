@@ -1,4 +1,4 @@
-// Match extension tracker: follows one six-byte selection at a time, one reference word a cycle.
+// Match extension tracker: follows one six-byte selection at a time, one or two reference words a cycle.
 module lz4_extend (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,15 +26,16 @@ module lz4_extend (
   output logic             stream_active,
   output logic [11:0]      stream_start,
   output logic [12:0]      stream_frontier,
-  output logic [9:0]       tracker_base,
   output logic [9:0]       arriving_base,
   output logic             arriving_open
 );
 
   // Ring words are counted modulo 1024 so that arrival order survives the wrap of the 512-word ring.
-  // The window keeps the last eight beats, indexed by the low three bits of their ring word.
+  // The window keeps the last eight beats, in the slot of the low three bits of their ring word.
 
   // WINDOW WRITE
+  // A beat's slot also holds the six-byte selection whose extension starts in it: the selection of
+  // the beat before that reaches past it, or one of this beat at lane 0 or 1.
   logic [9:0]  newest;
   logic [9:0]  arriving;
   logic [9:0]  input_base;
@@ -47,39 +48,49 @@ module lz4_extend (
   logic        window_last [8];
   logic        window_start_valid [8];
   logic [11:0] window_start [8];
-  logic [11:0] window_offset [8];
+  logic [2:0]  window_shift [8];
   logic        window_small [8];
   logic [2:0]  window_start_lane [8];
   logic [12:0] window_position [8];
   logic [9:0]  window_reference_word [8];
   logic [9:0]  window_low_word [8];
+  logic [6:0]  window_reference_next_row [8];   // the row of the reference word four on
+  logic [3:0]  window_low_distance [8];         // newest beat less the slot's low word
+  logic        window_borrow [8];               // the slot's low word is the beat before it
 
   logic        here_valid;
   logic        first_next;
   logic        second_next;
+  logic        carried;
   logic        start_valid;
   logic [11:0] start_position;
   logic [11:0] start_offset;
   logic [12:0] extension_start;
-  logic [12:0] reference_position;
-  logic [12:0] lane_position;
-  logic [9:0]  block_base;
+  logic [2:0]  reference_lane;
+  logic        lane_borrow;
+  logic [9:0]  arriving_less_offset;
+  logic [9:0]  arriving_four_on;
+  logic [9:0]  arriving_plus4;
 
-  assign arriving = newest + 10'd1;
   assign here_valid = match_valid[0] && (match_length[2:0] == 3'd6) && (match_lane[2:0] <= 3'd1);
   assign first_next = match_valid[0] && (match_length[2:0] == 3'd6) && (match_lane[2:0] >= 3'd2);
   assign second_next = match_valid[1] && (match_length[5:3] == 3'd6);
-  assign start_valid = (carry_valid && !beat_first) || here_valid;
-  assign start_position = (carry_valid && !beat_first) ? {beat_index - 9'd1, carry_lane} : {beat_index, match_lane[2:0]};
-  assign start_offset = (carry_valid && !beat_first) ? carry_offset : match_offset[11:0];
+  assign carried = carry_valid && !beat_first;
+  assign start_valid = carried || here_valid;
+  assign start_position = carried ? {beat_index - 9'd1, carry_lane} : {beat_index, match_lane[2:0]};
+  assign start_offset = carried ? carry_offset : match_offset[11:0];
   assign extension_start = {1'b0, start_position} + 13'd6;
-  assign reference_position = extension_start - {1'b0, start_offset};
-  assign lane_position = {reference_position[12:3], 3'b000} + {1'b0, start_offset};
-  assign block_base = beat_first ? arriving : input_base;
+  // The compare lanes line up with whole reference words: the first lane is the reference's lane.
+  assign reference_lane = extension_start[2:0] - start_offset[2:0];
+  assign lane_borrow = (extension_start[2:0] < reference_lane);
+  assign arriving_less_offset = arriving - {1'b0, start_offset[11:3]} - {9'd0, lane_borrow};
+  assign arriving_four_on = arriving_plus4 - {1'b0, start_offset[11:3]} - {9'd0, lane_borrow};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest <= 10'h3FF;
+      arriving <= '0;
+      arriving_plus4 <= 10'd4;
       input_base <= '0;
       for (int slot = 0; slot < 8; slot++) begin
         window_last[slot] <= 1'b0;
@@ -92,7 +103,11 @@ module lz4_extend (
       ring_write_valid <= beat_valid;
       if (beat_valid) begin
         newest <= arriving;
-        input_base <= block_base;
+        arriving <= arriving + 10'd1;
+        arriving_plus4 <= arriving_plus4 + 10'd1;
+        if (beat_first) begin
+          input_base <= arriving;
+        end
         window_last[arriving[2:0]] <= beat_last;
         window_start_valid[arriving[2:0]] <= start_valid;
         arriving_open <= !beat_last;
@@ -110,70 +125,76 @@ module lz4_extend (
       window_data[arriving[2:0]] <= beat_data;
       window_count[arriving[2:0]] <= beat_count;
       window_start[arriving[2:0]] <= start_position;
-      window_offset[arriving[2:0]] <= start_offset;
+      window_shift[arriving[2:0]] <= start_offset[2:0];
       window_small[arriving[2:0]] <= (start_offset <= 12'd16);
-      window_start_lane[arriving[2:0]] <= reference_position[2:0];
-      window_position[arriving[2:0]] <= lane_position;
-      window_reference_word[arriving[2:0]] <= block_base + reference_position[12:3];
-      window_low_word[arriving[2:0]] <= block_base + lane_position[12:3];
+      window_start_lane[arriving[2:0]] <= reference_lane;
+      window_position[arriving[2:0]] <= {extension_start[12:3] - {9'd0, lane_borrow}, extension_start[2:0] - reference_lane};
+      window_reference_word[arriving[2:0]] <= arriving_less_offset;
+      window_low_word[arriving[2:0]] <= arriving - {9'd0, lane_borrow};
+      window_borrow[arriving[2:0]] <= lane_borrow;
+      window_reference_next_row[arriving[2:0]] <= arriving_four_on[8:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (beat_valid && (arriving[2:0] == 3'(slot))) begin
+        window_low_distance[slot] <= {3'd0, lane_borrow};
+      end else if (beat_valid && (window_low_distance[slot] != 4'hF)) begin
+        window_low_distance[slot] <= window_low_distance[slot] + 4'd1;
+      end
     end
   end
 
   // TRACKER STATE
-  // A step compares the current bytes at stream_position onwards with one or two reference words
-  // read in the previous cycle. Its lanes span the low beat and the two after it. Two words a cycle
-  // let the tracker regain what a short first step or a search cycle costs it.
+  // A step compares the current bytes from stream_position on with one or two reference words read
+  // in the previous cycle. Its lanes span the low beat and the two after it. Two words a cycle let
+  // the tracker regain what a short first step or a search cycle costs it.
   logic        active;
-  logic [9:0]  base;
   logic [9:0]  search_word;
+  logic [9:0]  search_distance;    // newest - search_word, kept beside it
   logic        stream_small;
   logic [2:0]  stream_shift;
   logic        stream_first;
   logic [2:0]  stream_lane;
+  logic [9:0]  stream_beat;        // the beat of the first lane; its lane is the stream shift
   logic [12:0] stream_position;
   logic [9:0]  low_word;
   logic [9:0]  reference_word;
   logic        reference_loaded;
+  logic [9:0]  low_distance;       // newest - low_word, kept beside them
 
-  function automatic logic arrived(input logic [9:0] newest_word, input logic [9:0] word);
-    logic [9:0] behind;
-    behind = newest_word - word;
-    return !behind[9];
-  endfunction
+  // STEP CONTEXT
+  // Everything but the compare itself comes from registers: which beats have arrived, where the
+  // block ends, and which lanes count. The last flag, count and start of the step's four beats are
+  // kept in registers, formed a cycle ahead for every outcome of the step.
+  typedef struct packed {
+    logic       last;
+    logic [3:0] count;
+    logic       start;
+  } beat_t;
 
-  // STEP COMPARE
-  logic [9:0]   beat_word [4];
-  logic [2:0]   beat_slot [4];
-  logic [3:0]   beat_arrived;
-  logic [3:0]   beat_final;
-  logic [3:0]   beat_in_block;
-  logic [3:0]   beat_start;
-  logic [3:0]   beat_count_of [4];
-  logic         first_half;
-  logic         second_half;
-  logic         step;
-  logic         double;
-  logic [191:0] beat_run;
-  logic [127:0] current_bytes;
-  logic [127:0] reference_bytes;
-  logic [15:0]  lane_valid;
-  logic [15:0]  differ;
-  logic [1:0]   lane_beat [16];
-  logic [2:0]   mismatch_beat;
-  logic         mismatch;
-  logic         final_step;
-  logic [3:0]   mismatch_lane;
-  logic [12:0]  block_end;
-  logic [1:0]   end_beat;
+  beat_t       step_beat [4];
+  logic [3:0]  beat_arrived;
+  logic [3:0]  beat_final;
+  logic [3:0]  beat_in_block;
+  logic [3:0]  beat_start;
+  logic [3:0]  beat_count_of [4];
+  logic        first_half;
+  logic        second_half;
+  logic        step;
+  logic        double;
+  logic [15:0] lane_count;
+  logic [2:0][15:0] lane_of_beat;
+  logic        final_step;
+  logic [12:0] block_end;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      beat_word[index] = low_word + 10'(index);
-      beat_slot[index] = beat_word[index][2:0];
-      beat_arrived[index] = arrived(newest, beat_word[index]);
-      beat_final[index] = beat_arrived[index] && window_last[beat_slot[index]];
-      beat_count_of[index] = window_count[beat_slot[index]];
-      beat_start[index] = window_start_valid[beat_slot[index]];
+      beat_arrived[index] = !low_distance[9] && (low_distance >= 10'(index));
+      beat_final[index] = beat_arrived[index] && step_beat[index].last;
+      beat_count_of[index] = step_beat[index].count;
+      beat_start[index] = step_beat[index].start;
     end
     beat_in_block[0] = 1'b1;
     beat_in_block[1] = !beat_final[0];
@@ -187,66 +208,99 @@ module lz4_extend (
                        && ((stream_shift == 3'd0) || !beat_in_block[2] || beat_arrived[2]);
   assign step = active && first_half && (stream_small || reference_loaded);
   assign double = second_half && beat_in_block[1];
-  assign beat_run = {window_data[beat_slot[2]], window_data[beat_slot[1]], window_data[beat_slot[0]]};
-  assign current_bytes = beat_run[{2'b00, stream_shift, 3'b000} +: 128];
-  assign reference_bytes = stream_small ? {window_data[3'(reference_word[2:0] + 3'd1)], window_data[reference_word[2:0]]}
-                                        : {ring_read_data[2'(reference_word[1:0] + 2'd1)], ring_read_data[reference_word[1:0]]};
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       logic [4:0] offset_in_run;
+      logic [1:0] beat;
       offset_in_run = {2'b00, stream_shift} + 5'(lane);
-      lane_beat[lane] = offset_in_run[4:3];
-      lane_valid[lane] = beat_in_block[offset_in_run[4:3]]
-                         && (!beat_final[offset_in_run[4:3]] || ({1'b0, offset_in_run[2:0]} < beat_count_of[offset_in_run[4:3]]))
-                         && ((lane < 8) || double);
-      differ[lane] = lane_valid[lane] && (!stream_first || (4'(lane) >= {1'b0, stream_lane}))
-                     && (current_bytes[8 * lane +: 8] != reference_bytes[8 * lane +: 8]);
+      beat = offset_in_run[4:3];
+      for (int index = 0; index < 3; index++) begin
+        lane_of_beat[index][lane] = (beat == 2'(index));
+      end
+      lane_count[lane] = beat_in_block[beat]
+                         && (!beat_final[beat] || ({1'b0, offset_in_run[2:0]} < beat_count_of[beat]))
+                         && ((lane < 8) || double)
+                         && (!stream_first || (4'(lane) >= {1'b0, stream_lane}));
     end
   end
 
-  always_comb begin
-    mismatch_lane = 4'd0;
-    for (int lane = 15; lane >= 0; lane--) begin
-      if (differ[lane]) begin
-        mismatch_lane = 4'(lane);
-      end
-    end
-    for (int index = 0; index < 3; index++) begin
-      mismatch_beat[index] = 1'b0;
-      for (int lane = 0; lane < 16; lane++) begin
-        if (differ[lane] && (lane_beat[lane] == 2'(index))) begin
-          mismatch_beat[index] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign mismatch = |mismatch_beat;
-  assign end_beat = mismatch_beat[0] ? 2'd0 : mismatch_beat[1] ? 2'd1 : 2'd2;
   // The step reaches the block's end when the last beat lies wholly under its lanes.
   assign final_step = beat_final[0]
                       || (beat_in_block[1] && beat_final[1] && (double || (beat_count_of[1] <= {1'b0, stream_shift})))
                       || (double && beat_in_block[2] && beat_final[2] && (beat_count_of[2] <= {1'b0, stream_shift}));
-  assign block_end = {stream_position[12:3], 3'b000}
+  assign stream_position = {stream_beat, stream_shift};
+  assign block_end = {stream_beat, 3'b000}
                      + (beat_final[0] ? {9'd0, beat_count_of[0]}
                         : beat_final[1] ? 13'd8 + {9'd0, beat_count_of[1]} : 13'd16 + {9'd0, beat_count_of[2]});
+
+  // STEP COMPARE
+  logic [191:0] beat_run;
+  logic [127:0] current_bytes;
+  logic [127:0] reference_bytes;
+  logic [15:0]  differ;
+  logic [2:0]   mismatch_beat;
+  logic [2:0]   end_beat_first;
+  logic         mismatch;
+
+  // The slots of the step's beats and reference words are kept decoded beside the words
+  // themselves, so the compare's data selects come straight from registers.
+  logic [2:0][7:0] beat_select;
+  logic [1:0][7:0] near_select;
+  logic [1:0][3:0] macro_select;
+
+  function automatic logic [63:0] window_word(input logic [7:0] select);
+    logic [63:0] word;
+    word = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      word = word | (select[slot] ? window_data[slot] : 64'd0);
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] ring_word(input logic [3:0] select);
+    logic [63:0] word;
+    word = '0;
+    for (int macro = 0; macro < 4; macro++) begin
+      word = word | (select[macro] ? ring_read_data[macro] : 64'd0);
+    end
+    return word;
+  endfunction
+
+  function automatic logic [7:0] slot_decode(input logic [2:0] slot);
+    return 8'(9'd1 << slot);
+  endfunction
+
+  assign beat_run = {window_word(beat_select[2]), window_word(beat_select[1]), window_word(beat_select[0])};
+  assign current_bytes = beat_run[{2'b00, stream_shift, 3'b000} +: 128];
+  assign reference_bytes = {window_word(near_select[1]) | ring_word(macro_select[1]),
+                            window_word(near_select[0]) | ring_word(macro_select[0])};
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      differ[lane] = lane_count[lane] && (current_bytes[8 * lane +: 8] != reference_bytes[8 * lane +: 8]);
+    end
+    for (int index = 0; index < 3; index++) begin
+      mismatch_beat[index] = |(differ & lane_of_beat[index]);
+    end
+  end
+
+  assign mismatch = |mismatch_beat;
+  assign end_beat_first[0] = mismatch_beat[0];
+  assign end_beat_first[1] = !mismatch_beat[0] && mismatch_beat[1];
+  assign end_beat_first[2] = !mismatch_beat[0] && !mismatch_beat[1] && mismatch_beat[2];
 
   // NEXT STREAM CANDIDATES
   // After an end in beat k of the step the next stream is the six-byte selection whose first
   // extension byte lies in beat k + 1, when that beat has arrived.
-  logic        candidate;
-  logic [2:0]  candidate_slot;
-  logic [9:0]  after_end_word;
-  logic        after_end_arrived;
-  logic        after_end_last;
+  logic [2:0] candidate;
+  logic [2:0] candidate_slot [3];
 
   always_comb begin
-    after_end_word = beat_word[end_beat + 2'd1];
-    after_end_arrived = beat_arrived[end_beat + 2'd1];
-    after_end_last = beat_final[end_beat + 2'd1];
-    candidate_slot = beat_slot[end_beat + 2'd1];
-    candidate = after_end_arrived && beat_in_block[end_beat + 2'd1] && beat_start[end_beat + 2'd1];
+    for (int index = 0; index < 3; index++) begin
+      candidate_slot[index] = low_word[2:0] + 3'(index + 1);
+      candidate[index] = beat_arrived[index + 1] && beat_in_block[index + 1] && beat_start[index + 1];
+    end
   end
 
   // SEARCH
@@ -261,8 +315,8 @@ module lz4_extend (
   assign search_next = search_word + 10'd1;
   assign search_slot = search_word[2:0];
   assign search_next_slot = search_next[2:0];
-  assign search_arrived = arrived(newest, search_word);
-  assign search_next_arrived = arrived(newest, search_next);
+  assign search_arrived = !search_distance[9];
+  assign search_next_arrived = !search_distance[9] && (search_distance != 10'd0);
 
   always_comb begin
     search_found = 1'b0;
@@ -276,24 +330,93 @@ module lz4_extend (
     end
   end
 
-  // NEXT STATE
-  logic        start_stream;
-  logic [2:0]  start_slot;
-  logic        continue_stream;
-  logic        end_stream;
-  logic [12:0] end_position;
+  // OUTCOMES
+  // The step's outcome is one of a few whose read addresses are known before the compare; the
+  // compare only picks one, so the reference read data reaches the macro addresses through the
+  // compare and a select alone.
+  logic       continue_stream;
+  logic       end_stream;
+  logic       start_stream;
+  logic [2:0] start_slot;
+  logic [2:0] start_after;
+  logic       start_search;
 
   assign continue_stream = step && !mismatch && !final_step;
   assign end_stream = step && (mismatch || final_step);
-  assign end_position = mismatch ? stream_position + {9'd0, mismatch_lane} : block_end;
-  assign start_stream = active ? (end_stream && mismatch && candidate) : search_found;
-  assign start_slot = active ? candidate_slot : search_found_slot;
+  assign start_after = {3{active && step}} & end_beat_first & candidate;
+  assign start_search = !active && search_found;
+  assign start_stream = (start_after != 3'd0) || start_search;
+
+  always_comb begin
+    start_slot = search_found_slot;
+    for (int index = 0; index < 3; index++) begin
+      if (end_beat_first[index]) begin
+        start_slot = candidate_slot[index];
+      end
+    end
+    if (!active) begin
+      start_slot = search_found_slot;
+    end
+  end
+
+  // NEXT STATE
+  logic [12:0] end_position;
+  logic [9:0]  after_end_word [3];
+  logic [2:0]  after_end_arrived;
+  logic [2:0]  after_end_last;
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      after_end_word[index] = low_word + 10'(index + 1);
+      after_end_arrived[index] = beat_arrived[index + 1];
+      after_end_last[index] = beat_final[index + 1];
+    end
+  end
+
+  // The lane adds to the stream position's low bits; the beat part comes from increments formed
+  // before the compare.
+  logic [9:0]  position_beat [3];
+  logic [15:0] first_differ;
+  logic [12:0] mismatch_position;
+
+  assign position_beat[0] = stream_beat;
+  assign position_beat[1] = stream_beat + 10'd1;
+  assign position_beat[2] = stream_beat + 10'd2;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    mismatch_position = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [4:0] reach;
+      reach = {2'b00, stream_shift} + 5'(lane);
+      first_differ[lane] = differ[lane] && !seen;
+      seen = seen || differ[lane];
+      mismatch_position = mismatch_position | (first_differ[lane] ? {position_beat[reach[4:3]], reach[2:0]} : 13'd0);
+    end
+  end
+
+  assign end_position = mismatch ? mismatch_position : block_end;
+
+  // The search distance follows every move of the search word.
+  logic [9:0] arrival;
+
+  assign arrival = {9'd0, beat_valid};
+
+  // The low distance after this cycle's arrival, less one to four words.
+  logic [9:0] low_distance_less [4];
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      low_distance_less[index] = low_distance + arrival - 10'(index + 1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      base <= '0;
       search_word <= '0;
+      search_distance <= 10'h3FF;
       event_valid <= 1'b0;
     end else begin
       event_valid <= end_stream;
@@ -302,34 +425,78 @@ module lz4_extend (
       end else if (end_stream) begin
         active <= 1'b0;
       end
+      search_distance <= search_distance + arrival;
       if (end_stream && !start_stream) begin
         if (!mismatch) begin
           // the block ends under this step
-          search_word <= beat_final[0] ? beat_word[1] : beat_final[1] ? beat_word[2] : beat_word[3];
-          base <= beat_final[0] ? beat_word[1] : beat_final[1] ? beat_word[2] : beat_word[3];
-        end else if (beat_final[end_beat]) begin
-          search_word <= after_end_word;
-          base <= after_end_word;
-        end else if (after_end_arrived && after_end_last) begin
-          search_word <= after_end_word + 10'd1;
-          base <= after_end_word + 10'd1;
+          search_word <= beat_final[0] ? after_end_word[0] : beat_final[1] ? after_end_word[1] : after_end_word[2];
+          search_distance <= beat_final[0] ? low_distance_less[0] : beat_final[1] ? low_distance_less[1] : low_distance_less[2];
         end else begin
-          search_word <= after_end_arrived ? after_end_word + 10'd1 : after_end_word;
+          for (int index = 0; index < 3; index++) begin
+            if (end_beat_first[index]) begin
+              if (beat_final[index] || !after_end_arrived[index]) begin
+                search_word <= after_end_word[index];
+                search_distance <= low_distance_less[index];
+              end else begin
+                search_word <= after_end_word[index] + 10'd1;
+                search_distance <= low_distance_less[index + 1];
+              end
+            end
+          end
         end
       end
       if (!active && !search_found && search_arrived) begin
-        if (window_last[search_slot]) begin
+        if (window_last[search_slot] || !search_next_arrived) begin
           search_word <= search_next;
-          base <= search_next;
-        end else if (search_next_arrived && window_last[search_next_slot]) begin
-          search_word <= search_next + 10'd1;
-          base <= search_next + 10'd1;
-        end else if (search_next_arrived) begin
-          search_word <= search_next + 10'd1;
+          search_distance <= search_distance + arrival - 10'd1;
         end else begin
-          search_word <= search_next;
+          search_word <= search_next + 10'd1;
+          search_distance <= search_distance + arrival - 10'd2;
         end
       end
+    end
+  end
+
+  // A new stream's registers: from the candidate after the mismatch beat, or from the search.
+  typedef struct packed {
+    logic        near_reference;
+    logic [2:0]  shift;
+    logic [2:0]  lane;
+    logic [12:0] position;
+    logic [11:0] start;
+    logic [9:0]  low_word;
+    logic [9:0]  reference_word;
+    logic [9:0]  distance;
+  } stream_t;
+
+  function automatic stream_t stream_of(input logic [2:0] slot);
+    stream_t stream;
+    stream.near_reference = window_small[slot];
+    stream.shift = window_shift[slot];
+    stream.lane = window_start_lane[slot];
+    stream.position = window_position[slot];
+    stream.start = window_start[slot];
+    stream.low_word = window_low_word[slot];
+    stream.reference_word = window_reference_word[slot];
+    stream.distance = {6'd0, window_low_distance[slot]};
+    return stream;
+  endfunction
+
+  stream_t stream_after [3];
+  stream_t stream_found;
+  stream_t stream_new;
+
+  // The search looks at two beats, and each one's stream is formed before the search decides.
+  logic found_second;
+
+  assign found_second = (search_found_slot != search_slot);
+  assign stream_found = found_second ? stream_of(search_next_slot) : stream_of(search_slot);
+
+  always_comb begin
+    stream_new = start_search ? stream_found : '0;
+    for (int index = 0; index < 3; index++) begin
+      stream_after[index] = stream_of(candidate_slot[index]);
+      stream_new = stream_new | (start_after[index] ? stream_after[index] : '0);
     end
   end
 
@@ -339,69 +506,201 @@ module lz4_extend (
       event_start <= stream_start;
     end
     if (start_stream) begin
-      stream_small <= window_small[start_slot];
-      stream_shift <= window_offset[start_slot][2:0];
+      stream_small <= stream_new.near_reference;
+      stream_shift <= stream_new.shift;
       stream_first <= 1'b1;
-      stream_lane <= window_start_lane[start_slot];
-      stream_position <= window_position[start_slot];
-      stream_start <= window_start[start_slot];
-      low_word <= window_low_word[start_slot];
-      reference_word <= window_reference_word[start_slot];
+      stream_lane <= stream_new.lane;
+      stream_beat <= stream_new.position[12:3];
+      stream_start <= stream_new.start;
+      low_word <= stream_new.low_word;
+      reference_word <= stream_new.reference_word;
+      low_distance <= stream_new.distance + {9'd0, beat_valid};
     end else if (continue_stream) begin
       stream_first <= 1'b0;
-      stream_position <= stream_position + (double ? 13'd16 : 13'd8);
+      stream_beat <= stream_beat + (double ? 10'd2 : 10'd1);
       low_word <= low_word + (double ? 10'd2 : 10'd1);
       reference_word <= reference_word + (double ? 10'd2 : 10'd1);
+      low_distance <= low_distance + {9'd0, beat_valid} - (double ? 10'd2 : 10'd1);
+    end else begin
+      low_distance <= low_distance + {9'd0, beat_valid};
     end
   end
 
-  // REFERENCE READ
-  // The words for the next step are chosen from this step's compare, so the tracker reads two
-  // neighbouring words, which always lie in different macros, and no speculative candidate.
-  logic        read_enable;
-  logic [9:0]  read_word;
+  logic [9:0] next_low_word;
+  logic [9:0] next_reference_word;
+  logic       next_small;
 
-  // While a stream waits for its beats it reads its words again at low priority, so that it does not
-  // lock the literal readout out; a lost read costs one cycle once the beats are there.
   always_comb begin
-    read_enable = 1'b0;
-    read_word = reference_word;
-    extend_read_yield = 1'b0;
+    next_low_word = low_word;
+    next_reference_word = reference_word;
+    next_small = stream_small;
     if (start_stream) begin
-      read_enable = !window_small[start_slot];
-      read_word = window_reference_word[start_slot];
-    end else if (active && !end_stream) begin
-      read_enable = !stream_small;
-      read_word = !continue_stream ? reference_word : double ? reference_word + 10'd2 : reference_word + 10'd1;
-      extend_read_yield = !continue_stream && reference_loaded;
+      next_low_word = stream_new.low_word;
+      next_reference_word = stream_new.reference_word;
+      next_small = stream_new.near_reference;
+    end else if (continue_stream) begin
+      next_low_word = low_word + (double ? 10'd2 : 10'd1);
+      next_reference_word = reference_word + (double ? 10'd2 : 10'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reference_loaded <= 1'b0;
+      beat_select <= '0;
+      near_select <= '0;
+      macro_select <= '0;
     end else begin
-      reference_loaded <= read_enable && extend_read_done;
+      for (int index = 0; index < 3; index++) begin
+        beat_select[index] <= slot_decode(next_low_word[2:0] + 3'(index));
+      end
+      for (int index = 0; index < 2; index++) begin
+        near_select[index] <= next_small ? slot_decode(next_reference_word[2:0] + 3'(index)) : 8'd0;
+        macro_select[index] <= next_small ? 4'd0 : 4'(5'd1 << (next_reference_word[1:0] + 2'(index)));
+      end
     end
   end
 
-  logic [9:0] read_second;
+  // NEXT CONTEXT
+  // The beats ahead of the step and around the search word, each from the window or from the beat
+  // arriving in this cycle; the outcome picks four of them.
+  function automatic beat_t window_beat(input logic [2:0] slot);
+    return {window_last[slot], window_count[slot], window_start_valid[slot]};
+  endfunction
 
-  assign read_second = read_word + 10'd1;
+  beat_t arriving_beat;
+  beat_t ahead [7];
+  beat_t around [6];
+  beat_t next_step_beats [4];
+
+  assign arriving_beat = {beat_last, beat_count, start_valid};
 
   always_comb begin
-    extend_read_enable = '0;
-    extend_read_enable[read_word[1:0]] = read_enable;
-    extend_read_enable[read_second[1:0]] = read_enable;
+    for (int index = 0; index < 7; index++) begin
+      if (index < 4) begin
+        ahead[index] = step_beat[index];
+      end else begin
+        ahead[index] = window_beat(low_word[2:0] + 3'(index));
+      end
+      if (beat_valid && (low_distance == 10'(index - 1))) begin
+        ahead[index] = arriving_beat;
+      end
+    end
+    for (int index = 0; index < 6; index++) begin
+      around[index] = window_beat(search_word[2:0] + 3'(index) - 3'd1);
+      if (beat_valid && (search_distance == 10'(index - 2))) begin
+        around[index] = arriving_beat;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      beat_t found_first_beat;
+      beat_t found_next_beat;
+      found_first_beat = window_borrow[search_slot] ? around[index] : around[index + 1];
+      found_next_beat = window_borrow[search_next_slot] ? around[index + 1] : around[index + 2];
+      next_step_beats[index] = ahead[index];
+      if (start_search) begin
+        next_step_beats[index] = found_second ? found_next_beat : found_first_beat;
+      end
+      for (int candidate_index = 0; candidate_index < 3; candidate_index++) begin
+        if (start_after[candidate_index]) begin
+          next_step_beats[index] = ahead[3'(candidate_index + 1) - {2'd0, window_borrow[candidate_slot[candidate_index]]}
+                                      + 3'(index)];
+        end
+      end
+      if (continue_stream) begin
+        next_step_beats[index] = ahead[(double ? 3'd2 : 3'd1) + 3'(index)];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      step_beat[index] <= next_step_beats[index];
+    end
+  end
+
+  // REFERENCE READ
+  // The words for the next step: the next one or two after a step that continues, the same again
+  // while a stream waits for its beats, or the first of a new stream. Two neighbouring words always
+  // lie in different macros. While a stream waits it reads at low priority, so that it does not lock
+  // the literal readout out; a lost read costs one cycle once the beats are there.
+  typedef struct packed {
+    logic [3:0]      enable;
+    logic [3:0][6:0] row;
+  } read_t;
+
+  function automatic read_t read_of(input logic [9:0] word, input logic [6:0] next_row, input logic enable_in);
+    read_t read;
+    read.enable = '0;
+    read.enable[word[1:0]] = enable_in;
+    read.enable[2'(word[1:0] + 2'd1)] = enable_in;
     for (int macro = 0; macro < 4; macro++) begin
-      extend_read_row[macro] = (read_word[1:0] == 2'(macro)) ? read_word[8:2] : read_second[8:2];
+      read.row[macro] = (word[1:0] > 2'(macro)) ? next_row : word[8:2];
+    end
+    return read;
+  endfunction
+
+  // Rows four words on from the stream's reference word, one and two words after it.
+  logic [6:0] reference_next_row;
+  logic [6:0] reference_row_after_one;
+  logic [6:0] reference_row_after_two;
+  logic [9:0] reference_word_one;
+  logic [9:0] reference_word_two;
+
+  assign reference_next_row = 7'(reference_word >> 2) + 7'd1;
+  assign reference_word_one = reference_word + 10'd1;
+  assign reference_word_two = reference_word + 10'd2;
+  assign reference_row_after_one = 7'(reference_word_one >> 2) + 7'd1;
+  assign reference_row_after_two = 7'(reference_word_two >> 2) + 7'd1;
+
+  read_t read_search;
+  read_t read_after [3];
+  read_t read_next;
+  read_t read_again;
+  read_t read_chosen;
+  logic  read_wanted;
+
+  assign read_search = found_second ? read_of(window_reference_word[search_next_slot], window_reference_next_row[search_next_slot],
+                                             !window_small[search_next_slot])
+                                    : read_of(window_reference_word[search_slot], window_reference_next_row[search_slot],
+                                              !window_small[search_slot]);
+  assign read_next = double ? read_of(reference_word + 10'd2, reference_row_after_two, !stream_small)
+                            : read_of(reference_word + 10'd1, reference_row_after_one, !stream_small);
+  assign read_again = read_of(reference_word, reference_next_row, !stream_small);
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      read_after[index] = read_of(window_reference_word[candidate_slot[index]], window_reference_next_row[candidate_slot[index]],
+                                  !window_small[candidate_slot[index]]);
+    end
+  end
+
+  always_comb begin
+    read_chosen = start_search ? read_search : '0;
+    for (int index = 0; index < 3; index++) begin
+      read_chosen = read_chosen | (start_after[index] ? read_after[index] : '0);
+    end
+    read_chosen = read_chosen | (continue_stream ? read_next : '0) | ((active && !step) ? read_again : '0);
+  end
+
+  assign extend_read_enable = read_chosen.enable;
+  assign extend_read_row = read_chosen.row;
+  assign extend_read_yield = active && !step && reference_loaded;
+  assign read_wanted = (read_chosen.enable != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference_loaded <= 1'b0;
+    end else begin
+      reference_loaded <= read_wanted && extend_read_done;
     end
   end
 
   // STATUS
   assign stream_active = active;
   assign stream_frontier = stream_position + (stream_first ? {10'd0, stream_lane} : 13'd0);
-  assign tracker_base = base;
   assign arriving_base = input_base;
 
   // CHECKS
@@ -415,9 +714,15 @@ module lz4_extend (
   // A reference read never meets a word that a later beat has overwritten.
   property reference_current;
     @(posedge clk) disable iff (!rst_n)
-      read_enable |-> ((newest - read_word) < 10'd510);
+      (active && !end_stream && !stream_small) |-> ((newest - reference_word) < 10'd509);
   endproperty
   assert property (reference_current);
+
+  property start_reference_current;
+    @(posedge clk) disable iff (!rst_n)
+      (start_stream && !window_small[start_slot]) |-> ((newest - window_reference_word[start_slot]) < 10'd510);
+  endproperty
+  assert property (start_reference_current);
 
   property window_holds_search;
     @(posedge clk) disable iff (!rst_n)

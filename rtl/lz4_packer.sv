@@ -1,8 +1,6 @@
 // LZ4 sequence packer: one sequence header a cycle into a byte stream, with the literals read back from the history ring.
 module lz4_packer #(
-  parameter int SEQUENCE_DEPTH = 64,
-  // Ring words read ahead of the literal being written, one or two per history macro.
-  parameter int BUFFER_WORDS = 8
+  parameter int SEQUENCE_DEPTH = 64
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,7 +24,6 @@ module lz4_packer #(
 );
 
   localparam int POINTER_BITS = $clog2(SEQUENCE_DEPTH) + 1;
-  localparam int BUFFER_BITS = $clog2(BUFFER_WORDS);
 
   typedef struct packed {
     logic [12:0] literals;
@@ -340,15 +337,15 @@ module lz4_packer #(
   assign decoded_take = (!chunk_valid || place) && plan_takes_unit;
 
   // LITERAL WORD BUFFER
-  // Ring words from the oldest literal still to be written on, each in the slot of its low address
-  // bits, read in any order. The oldest word is formed from registers a cycle late, which only
+  // Eight ring words from the oldest literal still to be written on, each in the slot of its low
+  // address bits, two per macro, read in any order. The oldest word is formed from registers a cycle late, which only
   // delays reading ahead.
-  logic [9:0]  buffer_word [BUFFER_WORDS];
-  logic        buffer_issued [BUFFER_WORDS];
-  logic        buffer_filled [BUFFER_WORDS];
-  logic [63:0] buffer_data [BUFFER_WORDS];
+  logic [9:0]  buffer_word [8];
+  logic        buffer_issued [8];
+  logic        buffer_filled [8];
+  logic [63:0] buffer_data [8];
   logic [3:0]  fill_pending;
-  logic [3:0]  fill_high;           // the third address bit of each macro's word in flight
+  logic [3:0]  fill_high;
   logic [9:0]  oldest_word;
   logic [12:0] oldest_literal;
 
@@ -364,38 +361,38 @@ module lz4_packer #(
     end
   end
 
-  function automatic logic held_word(input logic [9:0] word, input logic [9:0] slot_word, input logic issued,
-                                     input logic filled);
-    return (slot_word == word) && (issued || filled);
-  endfunction
+  // Slot s holds the window word whose distance from the oldest word is the slot less the oldest
+  // word's low bits; it is held once read or in flight, and can be read once written.
+  logic [9:0] written_ahead;
+  logic [7:0] slot_held;
+  logic [7:0] slot_needed;
+  logic [2:0] slot_ahead [8];
+  logic [9:0] slot_word [8];
 
+  assign written_ahead = ring_written - oldest_word;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [9:0] held_ahead;
+      slot_ahead[slot] = 3'(slot) - oldest_word[2:0];
+      slot_word[slot] = oldest_word + {7'd0, slot_ahead[slot]};
+      held_ahead = buffer_word[slot] - oldest_word;
+      slot_held[slot] = (held_ahead[9:3] == 7'd0) && (buffer_issued[slot] || buffer_filled[slot]);
+      slot_needed[slot] = !slot_held[slot] && (written_ahead > {7'd0, slot_ahead[slot]});
+    end
+  end
+
+  // Each macro serves the two slots of its word address; the nearer needed word goes first.
   logic [3:0]      issue_high;
   logic [3:0][9:0] issue_word;
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      logic [9:0] low_word;
-      logic [9:0] high_word;
-      logic [9:0] low_behind;
-      logic [9:0] high_behind;
-      logic       low_needed;
-      logic       high_needed;
-      logic [BUFFER_BITS-1:0] low_slot;
-      logic [BUFFER_BITS-1:0] high_slot;
-      low_word = oldest_word + {8'd0, 2'(2'(macro) - oldest_word[1:0])};
-      high_word = low_word + 10'd4;
-      low_slot = low_word[BUFFER_BITS-1:0];
-      high_slot = high_word[BUFFER_BITS-1:0];
-      low_behind = ring_written - 10'd1 - low_word;
-      high_behind = ring_written - 10'd1 - high_word;
-      low_needed = !held_word(low_word, buffer_word[low_slot], buffer_issued[low_slot], buffer_filled[low_slot])
-                   && !low_behind[9];
-      high_needed = (BUFFER_WORDS > 4)
-                    && !held_word(high_word, buffer_word[high_slot], buffer_issued[high_slot], buffer_filled[high_slot])
-                    && !high_behind[9];
-      issue_high[macro] = !low_needed && high_needed;
-      literal_read_request[macro] = low_needed || high_needed;
-      issue_word[macro] = issue_high[macro] ? high_word : low_word;
+      logic high_first;
+      high_first = (slot_ahead[macro + 4] < slot_ahead[macro]);
+      issue_high[macro] = slot_needed[macro + 4] && (!slot_needed[macro] || high_first);
+      literal_read_request[macro] = slot_needed[macro] || slot_needed[macro + 4];
+      issue_word[macro] = issue_high[macro] ? slot_word[macro + 4] : slot_word[macro];
       literal_read_row[macro] = issue_word[macro][8:2];
     end
   end
@@ -403,7 +400,7 @@ module lz4_packer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_pending <= '0;
-      for (int slot = 0; slot < BUFFER_WORDS; slot++) begin
+      for (int slot = 0; slot < 8; slot++) begin
         buffer_issued[slot] <= 1'b0;
         buffer_filled[slot] <= 1'b0;
         buffer_word[slot] <= '0;
@@ -412,41 +409,41 @@ module lz4_packer #(
       fill_pending <= literal_read_grant;
       for (int macro = 0; macro < 4; macro++) begin
         if (fill_pending[macro]) begin
-          buffer_issued[BUFFER_BITS'({fill_high[macro], 2'(macro)})] <= 1'b0;
-          buffer_filled[BUFFER_BITS'({fill_high[macro], 2'(macro)})] <= 1'b1;
+          buffer_issued[{fill_high[macro], 2'(macro)}] <= 1'b0;
+          buffer_filled[{fill_high[macro], 2'(macro)}] <= 1'b1;
         end
         if (literal_read_grant[macro]) begin
-          buffer_word[BUFFER_BITS'(issue_word[macro])] <= issue_word[macro];
-          buffer_issued[BUFFER_BITS'(issue_word[macro])] <= 1'b1;
-          buffer_filled[BUFFER_BITS'(issue_word[macro])] <= 1'b0;
+          buffer_word[{issue_high[macro], 2'(macro)}] <= issue_word[macro];
+          buffer_issued[{issue_high[macro], 2'(macro)}] <= 1'b1;
+          buffer_filled[{issue_high[macro], 2'(macro)}] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 4; macro++) begin
-      fill_high[macro] <= issue_word[macro][2];
-    end
+    fill_high <= issue_high;
     for (int macro = 0; macro < 4; macro++) begin
       if (fill_pending[macro]) begin
-        buffer_data[BUFFER_BITS'({fill_high[macro], 2'(macro)})] <= ring_read_data[macro];
+        buffer_data[{fill_high[macro], 2'(macro)}] <= ring_read_data[macro];
       end
     end
   end
 
-  // Words already read into the buffer may be overwritten in the ring.
+  // Words already read into the buffer may be overwritten in the ring: the run of held slots from
+  // the oldest word on.
+  logic [7:0] held_run;
   logic [3:0] read_ahead;
 
   always_comb begin
     logic run;
+    for (int step = 0; step < 8; step++) begin
+      held_run[step] = slot_held[3'(oldest_word[2:0] + 3'(step))];
+    end
     read_ahead = 4'd0;
     run = 1'b1;
-    for (int step = 0; step < BUFFER_WORDS; step++) begin
-      logic [9:0] word;
-      word = oldest_word + 10'(step);
-      run = run && held_word(word, buffer_word[word[BUFFER_BITS-1:0]], buffer_issued[word[BUFFER_BITS-1:0]],
-                             buffer_filled[word[BUFFER_BITS-1:0]]);
+    for (int step = 0; step < 8; step++) begin
+      run = run && held_run[step];
       if (run) begin
         read_ahead = 4'(step + 1);
       end
@@ -486,10 +483,10 @@ module lz4_packer #(
   assign first_word = chunk_address[12:3];
   assign second_word = first_word + 10'd1;
   assign literals_ready = (chunk_literal_count == 4'd0)
-                          || (buffer_filled[first_word[BUFFER_BITS-1:0]] && (buffer_word[first_word[BUFFER_BITS-1:0]] == first_word)
-                              && (!chunk_second || (buffer_filled[second_word[BUFFER_BITS-1:0]]
-                                                    && (buffer_word[second_word[BUFFER_BITS-1:0]] == second_word))));
-  assign window = {buffer_data[second_word[BUFFER_BITS-1:0]], buffer_data[first_word[BUFFER_BITS-1:0]]};
+                          || (buffer_filled[first_word[2:0]] && (buffer_word[first_word[2:0]] == first_word)
+                              && (!chunk_second || (buffer_filled[second_word[2:0]]
+                                                    && (buffer_word[second_word[2:0]] == second_word))));
+  assign window = {buffer_data[second_word[2:0]], buffer_data[first_word[2:0]]};
   // The chunk's glue belongs to the unit registered with it.
   assign glue_turned = turn({64'd0, glue_bytes(current, chunk_glue_eighth)}, chunk_glue_turn);
   assign literals_turned = turn(window, chunk_literal_turn);

@@ -645,72 +645,96 @@ module lz4_reconcile #(
   assign record_entry0 = from_record(head_record, record_half);
   assign record_entry1 = (head_entries == 2'd2) ? from_record(head_record, 1'b1) : from_record(next_record, 1'b0);
 
+  // The step's pop count comes late, so the refill is worked out for each count beforehand and the
+  // count only picks one.
+  typedef struct packed {
+    logic [1:0] kept;
+    logic [1:0] taken;
+    logic [1:0] record_pops;
+    logic       half;
+    logic [1:0] records_left;
+    logic [1:0] records_moved;
+  } refill_t;
+
+  function automatic refill_t refill_for(input logic [1:0] pops);
+    refill_t    refill;
+    logic [1:0] records_free;
+    logic [5:0] records_waiting;
+    refill.kept = {1'b0, entry0_valid} + {1'b0, entry1_valid} - pops;
+    refill.taken = (refill.kept == 2'd0) ? record_entries
+                   : (refill.kept == 2'd1) ? {1'b0, record_entries != 2'd0} : 2'd0;
+    refill.record_pops = 2'd0;
+    refill.half = record_half;
+    if (refill.taken != 2'd0) begin
+      if (refill.taken < head_entries) begin
+        refill.half = 1'b1;
+      end else begin
+        refill.record_pops = 2'd1;
+        refill.half = 1'b0;
+        if (refill.taken > head_entries) begin
+          if (next_entries == 2'd1) begin
+            refill.record_pops = 2'd2;
+          end else begin
+            refill.half = 1'b1;
+          end
+        end
+      end
+    end
+    refill.records_left = {1'b0, head_record_valid} + {1'b0, next_record_valid} - refill.record_pops;
+    records_free = 2'd2 - refill.records_left;
+    records_waiting = {1'b0, record_count} + {5'd0, record_push};
+    refill.records_moved = (records_waiting >= 6'(records_free)) ? records_free : records_waiting[1:0];
+    return refill;
+  endfunction
+
+  refill_t refill_none;
+  refill_t refill_one;
+  refill_t refill_two;
+  refill_t refill;
   logic [1:0] kept;
+  logic [1:0] record_pops;
+  logic [1:0] records_left;
+  logic [1:0] records_moved;
+  logic       next_half;
+
+  assign refill_none = refill_for(2'd0);
+  assign refill_one = refill_for(2'd1);
+  assign refill_two = refill_for(2'd2);
+  assign refill = (pop_count == 2'd2) ? refill_two : (pop_count == 2'd1) ? refill_one : refill_none;
+  assign kept = refill.kept;
+  assign record_pops = refill.record_pops;
+  assign records_left = refill.records_left;
+  assign records_moved = refill.records_moved;
+  assign next_half = refill.half;
+
   entry_t     next_entry0;
   entry_t     next_entry1;
   logic       next_entry0_valid;
   logic       next_entry1_valid;
-  logic [1:0] taken;
 
   always_comb begin
-    kept = {1'b0, entry0_valid} + {1'b0, entry1_valid} - pop_count;
     next_entry0 = entry0;
     next_entry1 = entry1;
     next_entry0_valid = entry0_valid;
     next_entry1_valid = entry1_valid;
-    taken = 2'd0;
     if (kept == 2'd0) begin
       next_entry0 = record_entry0;
       next_entry1 = record_entry1;
       next_entry0_valid = (record_entries != 2'd0);
       next_entry1_valid = (record_entries == 2'd2);
-      taken = record_entries;
     end else if (kept == 2'd1) begin
       next_entry0 = (pop_count == 2'd1) ? entry1 : entry0;
       next_entry0_valid = 1'b1;
       next_entry1 = record_entry0;
       next_entry1_valid = (record_entries != 2'd0);
-      taken = {1'b0, record_entries != 2'd0};
-    end
-  end
-
-  // A record leaves its register once its last selection is taken.
-  logic [1:0] record_pops;
-  logic       next_half;
-
-  always_comb begin
-    record_pops = 2'd0;
-    next_half = record_half;
-    if (taken != 2'd0) begin
-      if (taken < head_entries) begin
-        next_half = 1'b1;
-      end else begin
-        record_pops = 2'd1;
-        next_half = 1'b0;
-        if (taken > head_entries) begin
-          if (next_entries == 2'd1) begin
-            record_pops = 2'd2;
-          end else begin
-            next_half = 1'b1;
-          end
-        end
-      end
     end
   end
 
   // Record registers left after the pops move forward, and free ones take the array's oldest
   // records or the arriving one.
-  logic [1:0] records_left;
-  logic [1:0] records_free;
-  logic [5:0] records_waiting;
-  logic [1:0] records_moved;
   record_t    stream_first;
   record_t    stream_second;
 
-  assign records_left = {1'b0, head_record_valid} + {1'b0, next_record_valid} - record_pops;
-  assign records_free = 2'd2 - records_left;
-  assign records_waiting = {1'b0, record_count} + {5'd0, record_push};
-  assign records_moved = (records_waiting >= 6'(records_free)) ? records_free : records_waiting[1:0];
   assign stream_first = (record_count != 5'd0) ? record_oldest : record_arriving;
   assign stream_second = (record_count > 5'd1) ? record_second : record_arriving;
 

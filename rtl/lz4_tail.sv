@@ -69,7 +69,6 @@ module lz4_tail #(
   logic             stream_active;
   logic [11:0]      stream_start;
   logic [12:0]      stream_frontier;
-  logic [9:0]       tracker_base;
   logic [9:0]       arriving_base;
   logic             arriving_open;
 
@@ -100,7 +99,6 @@ module lz4_tail #(
     .stream_active      (stream_active),
     .stream_start       (stream_start),
     .stream_frontier    (stream_frontier),
-    .tracker_base       (tracker_base),
     .arriving_base      (arriving_base),
     .arriving_open      (arriving_open)
   );
