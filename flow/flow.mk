@@ -57,9 +57,24 @@ build/esterhazy_cmp/1_floorplan.odb: $(ENGINE_VIEWS)
 build/%/final.def: build/%/5_final.odb
 	cp build/$*/5_final.def $@
 
+# GDS: the final DEF with the kit's cells, and at the top the engine's own GDS
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_esterhazy_cmp := $(abspath build/lz4_engine/lz4_engine.lef)
+GDS_CELLS_esterhazy_cmp := build/lz4_engine/final.gds
+
+build/%/final.gds: build/%/final.def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd def=$< -rd out=$@ \
+	  -rd lefs="$(GDS_LEFS) $(GDS_LEFS_$*)" -rd gds="$(GDS_CELLS) $(GDS_CELLS_$*)" > build/$*/logs/gds.log 2>&1 || \
+	  { tail -5 build/$*/logs/gds.log; exit 1; }
+
+build/esterhazy_cmp/final.gds: build/lz4_engine/final.gds
+
 # What the Makefile takes from the layout flow for each level
-LAYOUT_TARGET_lz4_engine := lz4_engine-views
-LAYOUT_TARGET_esterhazy_cmp := esterhazy_cmp-finish
+LAYOUT_TARGET_lz4_engine := lz4_engine-views build/lz4_engine/final.gds
+LAYOUT_TARGET_esterhazy_cmp := esterhazy_cmp-finish build/esterhazy_cmp/final.gds
 $(foreach block,$(FLOW_BLOCKS),$(eval FINAL_NETLIST_$(block) := build/$(block)/5_final.v))
 $(foreach block,$(FLOW_BLOCKS),$(eval LAYOUTS_$(block) := $(foreach stage,5_final 4_route 3_cts 2_place 1_floorplan,build/$(block)/$(stage).def)))
 $(foreach block,$(FLOW_BLOCKS),$(eval FLOORPLAN_CHECK_$(block) := check-floorplan-$(block)))

@@ -1,0 +1,134 @@
+Runs
+====
+
+Each row is one run of the layout flow. WNS, TNS and hold are at the slow
+(setup) and fast (hold) corners with 5% OCV, from the flow's own estimate at the
+stage named; "final" is after extraction. Overflow is what global routing left
+(edges short of tracks), DRC the detailed router's count. Runs S and G used a
+throwaway netlist or partial RTL to develop the flow; their records say which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1 to S3
+     - engine (throwaway netlist)
+     - route
+     - 
+     - 
+     - 
+     - 0 edges
+     - 1,987 / 6,553 / 0
+     - 
+     - engine_macro_pins.rst
+   * - S4, S5
+     - engine (throwaway netlist)
+     - clock tree
+     - -860 / +15
+     - 
+     - -1,246 / +5
+     - 
+     - 
+     - 
+     - engine_macro_clocks.rst
+   * - G1
+     - engine
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_grid.rst
+   * - T1 to T3
+     - top (throwaway engine abstract)
+     - global route
+     - -277 / -239 / -197 (placement)
+     - 
+     - 
+     - 3,618 tracks / 0 / 0
+     - 
+     - 
+     - top_spine.rst
+   * - E1
+     - engine
+     - final
+     - -694.3
+     - -309.5
+     - 4.7
+     - 0 edges
+     - 0
+     - 61.6%, 60,673 cells
+     - engine_first_rtl.rst
+   * - E2
+     - engine
+     - final
+     - -724.3
+     - -321.8
+     - 3.2
+     - 0 edges
+     - 0
+     - 61.5%, 60,644 cells
+     - engine_first_rtl.rst
+   * - E3
+     - engine
+     - final
+     - -704.1
+     - -269.0
+     - 2.6
+     - 0 edges
+     - 0
+     - 61.5%, 62,683 cells
+     - engine_first_rtl.rst
+   * - T4, T5
+     - top
+     - placement
+     - -470.9 / -97.3
+     - -388.5 / -66.1
+     - 
+     - 
+     - 
+     - 
+     - top_columns.rst
+   * - T6
+     - top (E3 views)
+     - final
+     - -1.6 (placement -14.4)
+     - -0.002
+     - -10.2
+     - 1 edge over
+     - 0
+     - 65,826 cells
+     - top_first_route.rst
+   * - E4
+     - engine (tail pipelined)
+     - final
+     - -88.9 (placement -113.9)
+     - -13.2
+     - 2.1
+     - 0 edges
+     - 0
+     - 60.7%, 58,962 cells
+     - engine_tail_pipelined.rst
+   * - T7
+     - top (E4 views)
+     - final
+     - -8.5 (placement 0.3)
+     - -0.09
+     - -5.3
+     - 1 edge over
+     - 0
+     - 64,341 cells
+     - top_first_route.rst
+
+Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).

@@ -1,0 +1,38 @@
+# Streams a routed level to GDS: the DEF's wires and vias, with the kit's cell
+# layouts and any partition's GDS merged in by cell name.
+#   klayout -zz -r scripts/def_to_gds.py -rd def=DEF -rd out=GDS -rd lefs="..." -rd gds="..."
+# The register files have no layout of their own (abstract only) and stay empty.
+import pya
+
+tech = pya.Technology()
+tech.load(lyt)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+# Placed cells become empty cells of their own name, filled from the GDS below
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(globals()["def"], options)
+design = layout.top_cell().name
+
+# Cells already filled by an earlier file (the kit's, inside a partition's
+# GDS too) are not read twice
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for name in gds.split():
+    layout.read(name, merge)
+
+# The kit's files bring every cell of the library; only the used ones stay
+for cell in layout.top_cells():
+    if cell.name != design:
+        cell.prune_cell()
+
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeregfile")]
+if empty:
+    raise RuntimeError("cells without layout: " + " ".join(sorted(empty)[:10]))
+tops = layout.top_cells()
+if len(tops) != 1:
+    raise RuntimeError("expected one top cell, found " + " ".join(cell.name for cell in tops))
+layout.write(out)
+print("gds: %s, top %s, %d cells" % (out, tops[0].name, layout.cells()))
