@@ -124,7 +124,10 @@ module esterhazy_cmp_tb;
 
   // TRANSACTORS
 
-  cmp_random     random;
+  cmp_random     random;          // test data
+  cmp_random     sender_random;
+  cmp_random     receiver_random;
+  cmp_random     master_random;
   cmp_reference  reference;
   cmp_scoreboard board;
   cmp_sender     sender;
@@ -141,9 +144,12 @@ module esterhazy_cmp_tb;
     random = new(longint'(seed));
     reference = new();
     board = new(test_name, reference);
-    sender = new(random);
-    receiver = new(random);
-    master = new(random);
+    sender_random = new(longint'(seed) + 1000);
+    receiver_random = new(longint'(seed) + 2000);
+    master_random = new(longint'(seed) + 3000);
+    sender = new(sender_random);
+    receiver = new(receiver_random);
+    master = new(master_random);
     settings = new();
   end
 
@@ -450,7 +456,6 @@ module esterhazy_cmp_tb;
       if (waited == limit) begin
         board.error($sformatf("cycle %0d: traffic not drained after %0d cycles (%0d beats unsent, %0d blocks waiting)",
                               cycle, limit, sender.total_queued(), board.outstanding()));
-        board.report_outstanding();
         end_test();
       end
     end
