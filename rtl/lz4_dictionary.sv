@@ -28,7 +28,7 @@ module lz4_dictionary (
   output logic [63:0] dictionary_data,
   output logic [47:0] dictionary_next,
   output logic [7:0]  dictionary_won,
-  output logic [2:0]  dictionary_lane_bank [8],
+  output logic [7:0]  dictionary_lane_select [8][2],   // one-hot bank of each lane, a copy for each way
   output logic [63:0] bank_way0 [8],         // read data of the round in E4, after the bypass
   output logic [63:0] bank_way1 [8]
 );
@@ -175,7 +175,11 @@ module lz4_dictionary (
     dictionary_data <= arbiter_data;
     dictionary_next <= arbiter_next;
     for (int i = 0; i < 8; i++) begin
-      dictionary_lane_bank[i] <= arbiter_lane_bank[i];
+      for (int w = 0; w < 2; w++) begin
+        for (int b = 0; b < 8; b++) begin
+          dictionary_lane_select[i][w][b] <= arbiter_lane_bank[i] == 3'(b);
+        end
+      end
     end
   end
 

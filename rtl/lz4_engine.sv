@@ -196,42 +196,42 @@ module lz4_engine #(
   logic [63:0] dictionary_data;
   logic [47:0] dictionary_next;
   logic [7:0]  dictionary_won;
-  logic [2:0]  dictionary_lane_bank [8];
+  logic [7:0]  dictionary_lane_select [8][2];
   logic [63:0] bank_way0 [8];
   logic [63:0] bank_way1 [8];
 
   lz4_dictionary u_dictionary (
-    .clk                  (front_clk),
-    .reset_n              (reset_n),
-    .block_tag            (block_tag),
-    .arbiter_valid        (arbiter_valid),
-    .arbiter_sweep        (arbiter_sweep),
-    .arbiter_second       (arbiter_second),
-    .arbiter_final        (arbiter_final),
-    .arbiter_first        (arbiter_first),
-    .arbiter_last         (arbiter_last),
-    .arbiter_count        (arbiter_count),
-    .arbiter_beat         (arbiter_beat),
-    .arbiter_data         (arbiter_data),
-    .arbiter_next         (arbiter_next),
-    .arbiter_won          (arbiter_won),
-    .arbiter_lane_bank    (arbiter_lane_bank),
-    .arbiter_bank_read    (arbiter_bank_read),
-    .arbiter_bank_index   (arbiter_bank_index),
-    .arbiter_bank_lane    (arbiter_bank_lane),
-    .dictionary_valid     (dictionary_valid),
-    .dictionary_second    (dictionary_second),
-    .dictionary_final     (dictionary_final),
-    .dictionary_first     (dictionary_first),
-    .dictionary_last      (dictionary_last),
-    .dictionary_count     (dictionary_count),
-    .dictionary_beat      (dictionary_beat),
-    .dictionary_data      (dictionary_data),
-    .dictionary_next      (dictionary_next),
-    .dictionary_won       (dictionary_won),
-    .dictionary_lane_bank (dictionary_lane_bank),
-    .bank_way0            (bank_way0),
-    .bank_way1            (bank_way1)
+    .clk                    (front_clk),
+    .reset_n                (reset_n),
+    .block_tag              (block_tag),
+    .arbiter_valid          (arbiter_valid),
+    .arbiter_sweep          (arbiter_sweep),
+    .arbiter_second         (arbiter_second),
+    .arbiter_final          (arbiter_final),
+    .arbiter_first          (arbiter_first),
+    .arbiter_last           (arbiter_last),
+    .arbiter_count          (arbiter_count),
+    .arbiter_beat           (arbiter_beat),
+    .arbiter_data           (arbiter_data),
+    .arbiter_next           (arbiter_next),
+    .arbiter_won            (arbiter_won),
+    .arbiter_lane_bank      (arbiter_lane_bank),
+    .arbiter_bank_read      (arbiter_bank_read),
+    .arbiter_bank_index     (arbiter_bank_index),
+    .arbiter_bank_lane      (arbiter_bank_lane),
+    .dictionary_valid       (dictionary_valid),
+    .dictionary_second      (dictionary_second),
+    .dictionary_final       (dictionary_final),
+    .dictionary_first       (dictionary_first),
+    .dictionary_last        (dictionary_last),
+    .dictionary_count       (dictionary_count),
+    .dictionary_beat        (dictionary_beat),
+    .dictionary_data        (dictionary_data),
+    .dictionary_next        (dictionary_next),
+    .dictionary_won         (dictionary_won),
+    .dictionary_lane_select (dictionary_lane_select),
+    .bank_way0              (bank_way0),
+    .bank_way1              (bank_way1)
   );
 
   // E4 CROSSBAR
@@ -241,41 +241,55 @@ module lz4_engine #(
   logic        crossbar_first;
   logic        crossbar_last;
   logic [3:0]  crossbar_count;
-  logic [8:0]  crossbar_beat;
   logic [63:0] crossbar_data;
-  logic [47:0] crossbar_next;
   logic [7:0]  crossbar_won;
-  logic [63:0] lane_way0 [8];
-  logic [63:0] lane_way1 [8];
+  logic        crossbar_near;
+  logic [5:0]  lane_equal [8][2];
+  logic [1:0]  lane_current [8];
+  logic [1:0]  lane_low_reach [8];
+  logic [1:0]  lane_floor_above [8];
+  logic [1:0]  lane_floor_level [8];
+  logic [2:1]  lane_above [8][2];
+  logic [2:1]  lane_level [8][2];
+  logic [11:0] lane_difference [8][2];
+  logic [1:0]  lane_borrow [8];
 
   lz4_crossbar u_crossbar (
-    .clk                  (front_clk),
-    .reset_n              (reset_n),
-    .dictionary_valid     (dictionary_valid),
-    .dictionary_second    (dictionary_second),
-    .dictionary_final     (dictionary_final),
-    .dictionary_first     (dictionary_first),
-    .dictionary_last      (dictionary_last),
-    .dictionary_count     (dictionary_count),
-    .dictionary_beat      (dictionary_beat),
-    .dictionary_data      (dictionary_data),
-    .dictionary_next      (dictionary_next),
-    .dictionary_won       (dictionary_won),
-    .dictionary_lane_bank (dictionary_lane_bank),
-    .bank_way0            (bank_way0),
-    .bank_way1            (bank_way1),
-    .crossbar_valid       (crossbar_valid),
-    .crossbar_second      (crossbar_second),
-    .crossbar_final       (crossbar_final),
-    .crossbar_first       (crossbar_first),
-    .crossbar_last        (crossbar_last),
-    .crossbar_count       (crossbar_count),
-    .crossbar_beat        (crossbar_beat),
-    .crossbar_data        (crossbar_data),
-    .crossbar_next        (crossbar_next),
-    .crossbar_won         (crossbar_won),
-    .lane_way0            (lane_way0),
-    .lane_way1            (lane_way1)
+    .clk                    (front_clk),
+    .reset_n                (reset_n),
+    .block_window           (block_window),
+    .block_tag              (block_tag),
+    .dictionary_valid       (dictionary_valid),
+    .dictionary_second      (dictionary_second),
+    .dictionary_final       (dictionary_final),
+    .dictionary_first       (dictionary_first),
+    .dictionary_last        (dictionary_last),
+    .dictionary_count       (dictionary_count),
+    .dictionary_beat        (dictionary_beat),
+    .dictionary_data        (dictionary_data),
+    .dictionary_next        (dictionary_next),
+    .dictionary_won         (dictionary_won),
+    .dictionary_lane_select (dictionary_lane_select),
+    .bank_way0              (bank_way0),
+    .bank_way1              (bank_way1),
+    .crossbar_valid         (crossbar_valid),
+    .crossbar_second        (crossbar_second),
+    .crossbar_final         (crossbar_final),
+    .crossbar_first         (crossbar_first),
+    .crossbar_last          (crossbar_last),
+    .crossbar_count         (crossbar_count),
+    .crossbar_data          (crossbar_data),
+    .crossbar_won           (crossbar_won),
+    .crossbar_near          (crossbar_near),
+    .lane_equal             (lane_equal),
+    .lane_current           (lane_current),
+    .lane_low_reach         (lane_low_reach),
+    .lane_floor_above       (lane_floor_above),
+    .lane_floor_level       (lane_floor_level),
+    .lane_above             (lane_above),
+    .lane_level             (lane_level),
+    .lane_difference        (lane_difference),
+    .lane_borrow            (lane_borrow)
   );
 
   // E5 COMPARE
@@ -292,20 +306,24 @@ module lz4_engine #(
     .clk              (front_clk),
     .reset_n          (reset_n),
     .block_level      (block_level),
-    .block_window     (block_window),
-    .block_tag        (block_tag),
     .crossbar_valid   (crossbar_valid),
     .crossbar_second  (crossbar_second),
     .crossbar_final   (crossbar_final),
     .crossbar_first   (crossbar_first),
     .crossbar_last    (crossbar_last),
     .crossbar_count   (crossbar_count),
-    .crossbar_beat    (crossbar_beat),
     .crossbar_data    (crossbar_data),
-    .crossbar_next    (crossbar_next),
     .crossbar_won     (crossbar_won),
-    .lane_way0        (lane_way0),
-    .lane_way1        (lane_way1),
+    .crossbar_near    (crossbar_near),
+    .lane_equal       (lane_equal),
+    .lane_current     (lane_current),
+    .lane_low_reach   (lane_low_reach),
+    .lane_floor_above (lane_floor_above),
+    .lane_floor_level (lane_floor_level),
+    .lane_above       (lane_above),
+    .lane_level       (lane_level),
+    .lane_difference  (lane_difference),
+    .lane_borrow      (lane_borrow),
     .compare_valid    (compare_valid),
     .compare_first    (compare_first),
     .compare_last     (compare_last),
