@@ -67,9 +67,9 @@ The engine takes a block at 8 bytes a cycle and writes the LZ4 block format.
    * - E3
      - dictionary read of both ways, write-back of the new entry, bypass of recent writes
    * - E4
-     - bank crossbar, 16 read ports to 8 lanes, registered
+     - bank crossbar, 16 read ports to 8 lanes, then per lane and way the six byte-equal flags, the tag check and the offset and window compares in 3-bit groups, registered
    * - E5
-     - prefix compare and window check per lane and way, candidate length and lazy threshold per lane
+     - joins the registered flags into each lane's candidate length, offset and lazy threshold, with no carry chain after the macro read
    * - E6
      - match selection, the one-cycle loop
    * - E7
