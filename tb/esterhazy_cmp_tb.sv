@@ -21,8 +21,8 @@ module esterhazy_cmp_tb;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n;
-  logic hresetn;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -60,11 +60,12 @@ module esterhazy_cmp_tb;
 
   // DUT
 
-  logic [511:0] s_axis_tdata;
-  logic [63:0]  s_axis_tkeep;
-  logic [2:0]   s_axis_tid;
-  logic         s_axis_tlast;
-  logic         s_axis_tvalid;
+  // every input has a value from time 0, also when a netlist starts from random state
+  logic [511:0] s_axis_tdata = '0;
+  logic [63:0]  s_axis_tkeep = '0;
+  logic [2:0]   s_axis_tid = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;
   logic [5:0]   s_axis_credit;
   logic [511:0] m_axis_tdata;
@@ -72,20 +73,20 @@ module esterhazy_cmp_tb;
   logic [7:0]   m_axis_tdest;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
-  logic         m_axis_tready;
-  logic [15:0]  dma_queue_depth;
-  logic         ahb_hsel;
-  logic [11:0]  ahb_haddr;
-  logic [1:0]   ahb_htrans;
-  logic         ahb_hwrite;
-  logic [2:0]   ahb_hsize;
-  logic [31:0]  ahb_hwdata;
+  logic         m_axis_tready = 1'b1;
+  logic [15:0]  dma_queue_depth = 16'h0100;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
   logic         ahb_hready;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
-  logic         scan_en;
-  logic [16:0]  scan_in;
+  logic         scan_en = 1'b0;
+  logic [16:0]  scan_in = '0;
   logic [16:0]  scan_out;
 
   esterhazy_cmp dut (
@@ -136,8 +137,8 @@ module esterhazy_cmp_tb;
   cmp_settings   settings;
   vector_set     sets[string];
 
-  bit    other_phase;
-  bit    other_ready;
+  bit    other_phase = 1'b0;
+  bit    other_ready = 1'b1;
   assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
 
   initial begin
