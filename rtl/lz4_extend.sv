@@ -48,15 +48,7 @@ module lz4_extend (
   logic        window_last [8];
   logic        window_start_valid [8];
   logic [11:0] window_start [8];
-  logic [2:0]  window_shift [8];
-  logic        window_small [8];
-  logic [2:0]  window_start_lane [8];
-  logic [12:0] window_position [8];
-  logic [9:0]  window_reference_word [8];
-  logic [9:0]  window_low_word [8];
-  logic [6:0]  window_reference_next_row [8];   // the row of the reference word four on
-  logic [3:0]  window_low_distance [8];         // newest beat less the slot's low word
-  logic        window_borrow [8];               // the slot's low word is the beat before it
+  logic [11:0] window_offset [8];
 
   logic        here_valid;
   logic        first_next;
@@ -65,12 +57,6 @@ module lz4_extend (
   logic        start_valid;
   logic [11:0] start_position;
   logic [11:0] start_offset;
-  logic [12:0] extension_start;
-  logic [2:0]  reference_lane;
-  logic        lane_borrow;
-  logic [9:0]  arriving_less_offset;
-  logic [9:0]  arriving_four_on;
-  logic [9:0]  arriving_plus4;
 
   assign here_valid = match_valid[0] && (match_length[2:0] == 3'd6) && (match_lane[2:0] <= 3'd1);
   assign first_next = match_valid[0] && (match_length[2:0] == 3'd6) && (match_lane[2:0] >= 3'd2);
@@ -79,18 +65,11 @@ module lz4_extend (
   assign start_valid = carried || here_valid;
   assign start_position = carried ? {beat_index - 9'd1, carry_lane} : {beat_index, match_lane[2:0]};
   assign start_offset = carried ? carry_offset : match_offset[11:0];
-  assign extension_start = {1'b0, start_position} + 13'd6;
-  // The compare lanes line up with whole reference words: the first lane is the reference's lane.
-  assign reference_lane = extension_start[2:0] - start_offset[2:0];
-  assign lane_borrow = (extension_start[2:0] < reference_lane);
-  assign arriving_less_offset = arriving - {1'b0, start_offset[11:3]} - {9'd0, lane_borrow};
-  assign arriving_four_on = arriving_plus4 - {1'b0, start_offset[11:3]} - {9'd0, lane_borrow};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest <= 10'h3FF;
       arriving <= '0;
-      arriving_plus4 <= 10'd4;
       input_base <= '0;
       for (int slot = 0; slot < 8; slot++) begin
         window_last[slot] <= 1'b0;
@@ -104,7 +83,6 @@ module lz4_extend (
       if (beat_valid) begin
         newest <= arriving;
         arriving <= arriving + 10'd1;
-        arriving_plus4 <= arriving_plus4 + 10'd1;
         if (beat_first) begin
           input_base <= arriving;
         end
@@ -125,26 +103,10 @@ module lz4_extend (
       window_data[arriving[2:0]] <= beat_data;
       window_count[arriving[2:0]] <= beat_count;
       window_start[arriving[2:0]] <= start_position;
-      window_shift[arriving[2:0]] <= start_offset[2:0];
-      window_small[arriving[2:0]] <= (start_offset <= 12'd16);
-      window_start_lane[arriving[2:0]] <= reference_lane;
-      window_position[arriving[2:0]] <= {extension_start[12:3] - {9'd0, lane_borrow}, extension_start[2:0] - reference_lane};
-      window_reference_word[arriving[2:0]] <= arriving_less_offset;
-      window_low_word[arriving[2:0]] <= arriving - {9'd0, lane_borrow};
-      window_borrow[arriving[2:0]] <= lane_borrow;
-      window_reference_next_row[arriving[2:0]] <= arriving_four_on[8:2];
+      window_offset[arriving[2:0]] <= start_offset;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 8; slot++) begin
-      if (beat_valid && (arriving[2:0] == 3'(slot))) begin
-        window_low_distance[slot] <= {3'd0, lane_borrow};
-      end else if (beat_valid && (window_low_distance[slot] != 4'hF)) begin
-        window_low_distance[slot] <= window_low_distance[slot] + 4'd1;
-      end
-    end
-  end
 
   // TRACKER STATE
   // A step compares the current bytes from stream_position on with one or two reference words read
@@ -337,7 +299,6 @@ module lz4_extend (
   logic       continue_stream;
   logic       end_stream;
   logic       start_stream;
-  logic [2:0] start_slot;
   logic [2:0] start_after;
   logic       start_search;
 
@@ -347,29 +308,15 @@ module lz4_extend (
   assign start_search = !active && search_found;
   assign start_stream = (start_after != 3'd0) || start_search;
 
-  always_comb begin
-    start_slot = search_found_slot;
-    for (int index = 0; index < 3; index++) begin
-      if (end_beat_first[index]) begin
-        start_slot = candidate_slot[index];
-      end
-    end
-    if (!active) begin
-      start_slot = search_found_slot;
-    end
-  end
-
   // NEXT STATE
   logic [12:0] end_position;
   logic [9:0]  after_end_word [3];
   logic [2:0]  after_end_arrived;
-  logic [2:0]  after_end_last;
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
       after_end_word[index] = low_word + 10'(index + 1);
       after_end_arrived[index] = beat_arrived[index + 1];
-      after_end_last[index] = beat_final[index + 1];
     end
   end
 
@@ -462,23 +409,38 @@ module lz4_extend (
     logic        near_reference;
     logic [2:0]  shift;
     logic [2:0]  lane;
-    logic [12:0] position;
+    logic [9:0]  beat;
     logic [11:0] start;
     logic [9:0]  low_word;
     logic [9:0]  reference_word;
+    logic [6:0]  next_row;
     logic [9:0]  distance;
+    logic        borrow;
   } stream_t;
 
-  function automatic stream_t stream_of(input logic [2:0] slot);
-    stream_t stream;
-    stream.near_reference = window_small[slot];
-    stream.shift = window_shift[slot];
-    stream.lane = window_start_lane[slot];
-    stream.position = window_position[slot];
-    stream.start = window_start[slot];
-    stream.low_word = window_low_word[slot];
-    stream.reference_word = window_reference_word[slot];
-    stream.distance = {6'd0, window_low_distance[slot]};
+  // A stream's registers follow from its selection and the ring word of the beat where its
+  // extension starts. The compare lanes line up with whole reference words, so the first lane is the
+  // reference's lane, and the lanes may start in the beat before.
+  function automatic stream_t stream_of(input logic [2:0] slot, input logic [9:0] word, input logic [9:0] distance);
+    stream_t     stream;
+    logic [11:0] start;
+    logic [11:0] offset;
+    logic [2:0]  extension_lane;
+    logic        borrow;
+    start = window_start[slot];
+    offset = window_offset[slot];
+    extension_lane = start[2:0] + 3'd6;
+    stream.lane = extension_lane - offset[2:0];
+    borrow = (extension_lane < stream.lane);
+    stream.near_reference = (offset <= 12'd16);
+    stream.shift = offset[2:0];
+    stream.beat = {1'b0, start[11:3]} + {9'd0, start[2:0] >= 3'd2} - {9'd0, borrow};
+    stream.start = start;
+    stream.low_word = word - {9'd0, borrow};
+    stream.reference_word = word - {9'd0, borrow} - {1'b0, offset[11:3]};
+    stream.next_row = 7'((word + 10'd4 - {9'd0, borrow} - {1'b0, offset[11:3]}) >> 2);
+    stream.distance = distance + {9'd0, borrow};
+    stream.borrow = borrow;
     return stream;
   endfunction
 
@@ -490,12 +452,17 @@ module lz4_extend (
   logic found_second;
 
   assign found_second = (search_found_slot != search_slot);
-  assign stream_found = found_second ? stream_of(search_next_slot) : stream_of(search_slot);
+  stream_t stream_search_first;
+  stream_t stream_search_next;
+
+  assign stream_search_first = stream_of(search_slot, search_word, search_distance);
+  assign stream_search_next = stream_of(search_next_slot, search_next, search_distance - 10'd1);
+  assign stream_found = found_second ? stream_search_next : stream_search_first;
 
   always_comb begin
     stream_new = start_search ? stream_found : '0;
     for (int index = 0; index < 3; index++) begin
-      stream_after[index] = stream_of(candidate_slot[index]);
+      stream_after[index] = stream_of(candidate_slot[index], low_word + 10'(index + 1), low_distance - 10'(index + 1));
       stream_new = stream_new | (start_after[index] ? stream_after[index] : '0);
     end
   end
@@ -510,7 +477,7 @@ module lz4_extend (
       stream_shift <= stream_new.shift;
       stream_first <= 1'b1;
       stream_lane <= stream_new.lane;
-      stream_beat <= stream_new.position[12:3];
+      stream_beat <= stream_new.beat;
       stream_start <= stream_new.start;
       low_word <= stream_new.low_word;
       reference_word <= stream_new.reference_word;
@@ -597,15 +564,15 @@ module lz4_extend (
     for (int index = 0; index < 4; index++) begin
       beat_t found_first_beat;
       beat_t found_next_beat;
-      found_first_beat = window_borrow[search_slot] ? around[index] : around[index + 1];
-      found_next_beat = window_borrow[search_next_slot] ? around[index + 1] : around[index + 2];
+      found_first_beat = stream_search_first.borrow ? around[index] : around[index + 1];
+      found_next_beat = stream_search_next.borrow ? around[index + 1] : around[index + 2];
       next_step_beats[index] = ahead[index];
       if (start_search) begin
         next_step_beats[index] = found_second ? found_next_beat : found_first_beat;
       end
       for (int candidate_index = 0; candidate_index < 3; candidate_index++) begin
         if (start_after[candidate_index]) begin
-          next_step_beats[index] = ahead[3'(candidate_index + 1) - {2'd0, window_borrow[candidate_slot[candidate_index]]}
+          next_step_beats[index] = ahead[3'(candidate_index + 1) - {2'd0, stream_after[candidate_index].borrow}
                                       + 3'(index)];
         end
       end
@@ -662,18 +629,18 @@ module lz4_extend (
   read_t read_chosen;
   logic  read_wanted;
 
-  assign read_search = found_second ? read_of(window_reference_word[search_next_slot], window_reference_next_row[search_next_slot],
-                                             !window_small[search_next_slot])
-                                    : read_of(window_reference_word[search_slot], window_reference_next_row[search_slot],
-                                              !window_small[search_slot]);
+  assign read_search = found_second ? read_of(stream_search_next.reference_word, stream_search_next.next_row,
+                                              !stream_search_next.near_reference)
+                                    : read_of(stream_search_first.reference_word, stream_search_first.next_row,
+                                              !stream_search_first.near_reference);
   assign read_next = double ? read_of(reference_word + 10'd2, reference_row_after_two, !stream_small)
                             : read_of(reference_word + 10'd1, reference_row_after_one, !stream_small);
   assign read_again = read_of(reference_word, reference_next_row, !stream_small);
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      read_after[index] = read_of(window_reference_word[candidate_slot[index]], window_reference_next_row[candidate_slot[index]],
-                                  !window_small[candidate_slot[index]]);
+      read_after[index] = read_of(stream_after[index].reference_word, stream_after[index].next_row,
+                                  !stream_after[index].near_reference);
     end
   end
 
@@ -720,7 +687,7 @@ module lz4_extend (
 
   property start_reference_current;
     @(posedge clk) disable iff (!rst_n)
-      (start_stream && !window_small[start_slot]) |-> ((newest - window_reference_word[start_slot]) < 10'd510);
+      (start_stream && !stream_new.near_reference) |-> ((newest - stream_new.reference_word) < 10'd510);
   endproperty
   assert property (start_reference_current);
 

@@ -195,7 +195,6 @@ module lz4_packer #(
 
   logic        chunk_valid;
   logic [2:0]  chunk_glue_eighth;
-  logic [3:0]  chunk_glue_count;
   logic [3:0]  chunk_literal_count;
   logic [12:0] chunk_address;
   logic        chunk_second;
@@ -317,7 +316,6 @@ module lz4_packer #(
   always_ff @(posedge clk) begin
     if (!chunk_valid || place) begin
       chunk_glue_eighth <= plan_glue_eighth;
-      chunk_glue_count <= plan_glue_count;
       chunk_literal_count <= plan_literal_count;
       chunk_address <= plan_address;
       chunk_second <= ({1'b0, plan_address[2:0]} + plan_literal_count) > 4'd8;

@@ -65,7 +65,7 @@ module lz4_reconcile #(
   assign record_arriving = {beat_index, beat_last, match_valid[0] && match_valid[1], match_valid[0],
                             match_lane[2:0], match_offset[11:0], match_length[2:0],
                             match_lane[5:3], match_offset[23:12], match_length[5:3]};
-  assign record_count = 5'(record_write - record_read);
+  // record_count is kept beside the pointers.
   assign record_oldest = record_array[record_read[RECORD_BITS-1:0]];
   assign record_second = record_array[RECORD_BITS'(record_read[RECORD_BITS-1:0] + 1'b1)];
 
@@ -392,6 +392,17 @@ module lz4_reconcile #(
   assign direct_match_end = direct_clipped ? length_head.less5[12:0] : event_head;
   assign direct_match_end4 = {1'b0, direct_match_end} + 14'd4;
   assign direct_beat = verdict0.special ? length_head.total[12:3] : event_head[12:3];
+
+  // A first selection that starts inside the last extended match closes at once too, from the
+  // cover's bounds, unless its extension would start at the block end.
+  logic shortened_decided;
+  logic shortened_emits;
+  logic direct_emits;
+
+  assign shortened_decided = cover_bounds_valid && (known ? (head_flags.known && cover_known)
+                                                          : (cover_bound12 && head_flags.bounded));
+  assign shortened_emits = (!known || cover_length12) && ({1'b0, event_head} >= covered4);
+  assign direct_emits = overlap0 ? shortened_emits : verdict0.emits;
   assign second_direct_ready = verdict1.special || event_stored;
   assign second_direct_decided = (known && head_flags.known) || (verdict1.start_bounded && head_flags.bounded);
   assign second_direct_clipped = verdict1.special || (known && head_flags.known && head_flags.clipped);
@@ -415,6 +426,7 @@ module lz4_reconcile #(
   sequence_t second_shortened;
   sequence_t second_after_first;
   sequence_t direct_sequence;
+  sequence_t direct_shortened;
   sequence_t end_after_cover;
   sequence_t end_after_direct;
   sequence_t end_after_held;
@@ -432,6 +444,7 @@ module lz4_reconcile #(
   assign second_shortened = {13'd0, 12'(verdict1.match_end - covered), entry1.offset, 1'b0};
   assign second_after_first = {{1'b0, entry1.start} - verdict0.match_end, 12'(verdict1.match_end - {1'b0, entry1.start}),
                                entry1.offset, 1'b0};
+  assign direct_shortened = {13'd0, 12'(direct_match_end - covered), entry0.offset, 1'b0};
   assign direct_sequence = {{1'b0, entry0.start} - covered, 12'(direct_match_end - {1'b0, entry0.start}), entry0.offset, 1'b0};
   assign end_after_cover = {length_head.total - covered, 24'd0, 1'b1};
   assign end_after_direct = {length_head.total - direct_match_end, 24'd0, 1'b1};
@@ -534,23 +547,24 @@ module lz4_reconcile #(
       end else if (skip0) begin
         pop_count = 2'd1;
         first_final = entry0.final_entry;
-      end else if (extend0 && !overlap0 && direct_ready && direct_decided) begin
+      end else if (extend0 && (overlap0 ? (!verdict0.special && event_stored && shortened_decided)
+                                        : (direct_ready && direct_decided))) begin
         closed = 1'b1;
         pop_count = 2'd1;
-        event_pop = !verdict0.special;
+        event_pop = overlap0 || !verdict0.special;
         next_extension_valid = 1'b1;
         next_extension_beat = direct_beat;
-        if (verdict0.emits) begin
+        if (direct_emits) begin
           next_valid[0] = 1'b1;
-          next_sequence[0] = direct_sequence;
+          next_sequence[0] = overlap0 ? direct_shortened : direct_sequence;
           next_covered = direct_match_end;
           next_covered4 = direct_match_end4;
           cover_from_direct = 1'b1;
         end
         if (entry0.final_entry) begin
           block_end = 1'b1;
-          next_valid[verdict0.emits] = 1'b1;
-          next_sequence[verdict0.emits] = verdict0.emits ? end_after_direct : end_after_cover;
+          next_valid[direct_emits] = 1'b1;
+          next_sequence[direct_emits] = direct_emits ? end_after_direct : end_after_cover;
         end
       end else if (extend0 && (!overlap0 || cover_bounds_valid)) begin
         take_held = 1'b1;
@@ -779,6 +793,7 @@ module lz4_reconcile #(
     if (!rst_n) begin
       record_write <= '0;
       record_read <= '0;
+      record_count <= '0;
       head_record_valid <= 1'b0;
       next_record_valid <= 1'b0;
       record_half <= 1'b0;
@@ -802,6 +817,7 @@ module lz4_reconcile #(
     end else begin
       record_write <= record_write + (RECORD_BITS+1)'(record_push);
       record_read <= record_read + (RECORD_BITS+1)'(records_moved);
+      record_count <= record_count + {4'd0, record_push} - {3'd0, records_moved};
       head_record_valid <= (records_left != 2'd0) || (records_moved != 2'd0);
       next_record_valid <= (records_left == 2'd2) || ((records_left + records_moved) == 2'd2);
       record_half <= next_half;
@@ -866,39 +882,42 @@ module lz4_reconcile #(
 
   // COMPRESSED SIZE
   // A sequence writes its token, the literal length bytes, the literals, the offset and the match
-  // length bytes; the block's last sequence has no offset and no match. The bytes besides the
-  // literals are counted first, the sum a cycle later.
-  function automatic logic [4:0] length_bytes(input logic [12:0] value);
+  // length bytes; the block's last sequence has no offset and no match. The literals of both slots
+  // and the other bytes of each are counted first, the sum a cycle later.
+  function automatic logic [4:0] steps_of_255(input logic [12:0] value, input int first);
     logic [4:0] count;
     count = 5'd0;
     for (int step = 0; step < 17; step++) begin
-      if (value >= 13'(15 + 255 * step)) begin
+      if (value >= 13'(first + 255 * step)) begin
         count = 5'(step + 1);
       end
     end
     return count;
   endfunction
 
-  logic [1:0]       size_valid;
-  logic [1:0]       size_last;
-  logic [1:0][12:0] size_literals;
-  logic [1:0][5:0]  size_extra;
-  logic [13:0]      size_total;
-  logic [13:0]      size_sum;
+  logic [1:0]  size_valid;
+  logic [1:0]  size_last;
+  logic [13:0] size_literals;
+  logic [6:0]  size_bytes;
+  logic [13:0] size_total;
+  logic [13:0] size_sum;
 
   always_ff @(posedge clk) begin
+    logic [6:0] bytes;
+    size_literals <= (sequence_valid[0] ? {1'b0, sequence_literals[0]} : 14'd0)
+                     + (sequence_valid[1] ? {1'b0, sequence_literals[1]} : 14'd0);
+    bytes = 7'd0;
     for (int slot = 0; slot < 2; slot++) begin
       size_last[slot] <= sequence_valid[slot] && sequence_last[slot];
-      size_literals[slot] <= sequence_valid[slot] ? sequence_literals[slot] : 13'd0;
-      size_extra[slot] <= !sequence_valid[slot] ? 6'd0
-                          : sequence_last[slot] ? 6'd1 + {1'b0, length_bytes(sequence_literals[slot])}
-                          : 6'd3 + {1'b0, length_bytes(sequence_literals[slot])}
-                            + {1'b0, length_bytes(13'(sequence_length[slot]) - 13'd4)};
+      if (sequence_valid[slot]) begin
+        bytes = bytes + {2'd0, steps_of_255(sequence_literals[slot], 15)} + (sequence_last[slot] ? 7'd1 : 7'd3)
+                + (sequence_last[slot] ? 7'd0 : {2'd0, steps_of_255({1'b0, sequence_length[slot]}, 19)});
+      end
     end
+    size_bytes <= bytes;
   end
 
-  assign size_sum = size_total + {1'b0, size_literals[0]} + {1'b0, size_literals[1]} + {8'd0, size_extra[0]}
-                    + {8'd0, size_extra[1]};
+  assign size_sum = size_total + size_literals + {7'd0, size_bytes};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
