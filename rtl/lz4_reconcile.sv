@@ -1,6 +1,6 @@
 // Reconciliation of the selections against the extended matches, and the compressed size of each block.
 module lz4_reconcile #(
-  parameter int RECORD_DEPTH = 16
+  parameter int RECORD_DEPTH = 12
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -49,8 +49,9 @@ module lz4_reconcile #(
   } record_t;
 
   record_t              record_array [RECORD_DEPTH];
-  logic [RECORD_BITS:0] record_write;
-  logic [RECORD_BITS:0] record_read;
+  logic [RECORD_BITS-1:0] record_write;
+  logic [RECORD_BITS-1:0] record_read;
+  logic [RECORD_BITS-1:0] record_read_next;
   logic                 record_push;
   record_t              record_arriving;
   record_t              record_oldest;
@@ -66,47 +67,57 @@ module lz4_reconcile #(
                             match_lane[2:0], match_offset[11:0], match_length[2:0],
                             match_lane[5:3], match_offset[23:12], match_length[5:3]};
   // record_count is kept beside the pointers.
-  assign record_oldest = record_array[record_read[RECORD_BITS-1:0]];
-  assign record_second = record_array[RECORD_BITS'(record_read[RECORD_BITS-1:0] + 1'b1)];
+  // The array's indices wrap at its depth, which need not be a power of two.
+  function automatic logic [RECORD_BITS-1:0] record_step(input logic [RECORD_BITS-1:0] index, input logic [1:0] step);
+    logic [RECORD_BITS:0] sum;
+    sum = {1'b0, index} + {{(RECORD_BITS-1){1'b0}}, step};
+    return (sum >= (RECORD_BITS+1)'(RECORD_DEPTH)) ? RECORD_BITS'(sum - (RECORD_BITS+1)'(RECORD_DEPTH)) : sum[RECORD_BITS-1:0];
+  endfunction
+
+  assign record_read_next = record_step(record_read, 2'd1);
+  assign record_oldest = record_array[record_read];
+  assign record_second = record_array[record_read_next];
 
   always_ff @(posedge clk) begin
     if (record_push) begin
-      record_array[record_write[RECORD_BITS-1:0]] <= record_arriving;
+      record_array[record_write] <= record_arriving;
     end
   end
 
   // BLOCK LENGTHS
-  // The length of each block whose last beat has arrived, with the bounds the end rules compare
-  // against; the oldest stays in the first register.
+  // The length of each block whose last beat has arrived; the oldest stays in the first register,
+  // with the bounds the end rules compare against.
   typedef struct packed {
     logic [12:0] total;
     logic [13:0] less5;
     logic [13:0] less12;
   } length_t;
 
-  length_t     length_queue [4];
+  logic [12:0] length_queue [4];
   logic [2:0]  length_count;
   logic        known;
   length_t     length_head;
   logic        length_pop;
   logic [12:0] arriving_length;
-  length_t     length_arriving;
   logic [2:0]  length_kept;
+  logic [12:0] head_total_next;
 
   assign arriving_length = {beat_index, 3'b000} + {9'd0, beat_count};
-  assign length_arriving = {arriving_length, {1'b0, arriving_length} - 14'd5, {1'b0, arriving_length} - 14'd12};
   assign known = (length_count != 3'd0);
-  assign length_head = length_queue[0];
   assign length_kept = length_count - {2'd0, length_pop};
+  assign head_total_next = (length_kept == 3'd0) ? arriving_length : length_pop ? length_queue[1] : length_queue[0];
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
       if (beat_valid && beat_last && (length_kept == 3'(slot))) begin
-        length_queue[slot] <= length_arriving;
+        length_queue[slot] <= arriving_length;
       end else if (length_pop && (slot < 3)) begin
         length_queue[slot] <= length_queue[slot + 1];
       end
     end
+    length_head.total <= head_total_next;
+    length_head.less5 <= {1'b0, head_total_next} - 14'd5;
+    length_head.less12 <= {1'b0, head_total_next} - 14'd12;
   end
 
   // Until a block's length is known its newest beat bounds it: a later beat holds at least one byte.
@@ -144,7 +155,6 @@ module lz4_reconcile #(
     logic        emits;
     logic        special;
     logic [12:0] match_end;
-    logic [13:0] match_end4;
   } verdict_t;
 
   function automatic entry_t from_record(input record_t source, input logic second);
@@ -169,7 +179,6 @@ module lz4_reconcile #(
     verdict_t verdict;
     verdict.match_end = (known_in && ($signed({1'b0, entry.guess_end}) > $signed(bounds.less5))) ? bounds.less5[12:0]
                                                                                                 : entry.guess_end;
-    verdict.match_end4 = {1'b0, verdict.match_end} + 14'd4;
     verdict.start_bounded = ($signed({2'b00, entry.start}) <= $signed(bound12));
     verdict.end_bounded = (entry.guess_end <= bound5);
     verdict.decided = known_in || (verdict.start_bounded && verdict.end_bounded);
@@ -482,7 +491,9 @@ module lz4_reconcile #(
     next_valid = '0;
     next_sequence = '0;
     next_covered = covered;
-    next_covered4 = covered4;
+    // after an unextended match the next selection never starts inside it, so four on from the
+    // cover may follow a cycle late
+    next_covered4 = {1'b0, covered} + 14'd4;
     cover_from_close = 1'b0;
     cover_from_direct = 1'b0;
     cover_from_second_direct = 1'b0;
@@ -605,7 +616,6 @@ module lz4_reconcile #(
         next_valid[0] = 1'b1;
         next_sequence[0] = overlap0 ? first_shortened : first_sequence;
         next_covered = verdict0.match_end;
-        next_covered4 = verdict0.match_end4;
       end
       if (second_emits && second_direct) begin
         next_valid[first_emits] = 1'b1;
@@ -617,7 +627,6 @@ module lz4_reconcile #(
         next_valid[first_emits] = 1'b1;
         next_sequence[first_emits] = first_emits ? second_after_first : overlap1 ? second_shortened : second_after_cover;
         next_covered = verdict1.match_end;
-        next_covered4 = verdict1.match_end4;
       end
 
       // BLOCK END IN THE SAME CYCLE
@@ -815,8 +824,8 @@ module lz4_reconcile #(
       held_valid <= 1'b0;
       sequence_valid <= '0;
     end else begin
-      record_write <= record_write + (RECORD_BITS+1)'(record_push);
-      record_read <= record_read + (RECORD_BITS+1)'(records_moved);
+      record_write <= record_step(record_write, {1'b0, record_push});
+      record_read <= record_step(record_read, records_moved);
       record_count <= record_count + {4'd0, record_push} - {3'd0, records_moved};
       head_record_valid <= (records_left != 2'd0) || (records_moved != 2'd0);
       next_record_valid <= (records_left == 2'd2) || ((records_left + records_moved) == 2'd2);
@@ -984,6 +993,12 @@ module lz4_reconcile #(
       block_end |-> known;
   endproperty
   assert property (length_known_at_end);
+
+  property shortened_from_current_cover;
+    @(posedge clk) disable iff (!rst_n)
+      ((entry0_valid && overlap0) || (entry1_valid && overlap1)) |-> (covered4 == {1'b0, covered} + 14'd4);
+  endproperty
+  assert property (shortened_from_current_cover);
 
   property second_slot_after_first;
     @(posedge clk) disable iff (!rst_n)

@@ -1,7 +1,7 @@
 // Engine tail: match extension, reconciliation, sequence packing, the history ring and the output link.
 module lz4_tail #(
   parameter int SEQUENCE_DEPTH = 64,
-  parameter int RECORD_DEPTH = 16,
+  parameter int RECORD_DEPTH = 12,
   // After tail_ready falls the front may still deliver this many beats.
   parameter int BEATS_IN_FLIGHT = 8
 ) (
