@@ -238,10 +238,10 @@ module lz4_tail #(
 
   // TAIL READY
   // A new beat may not overwrite a literal that the readout has still to read (words already in
-  // the readout buffer are free). The literals of the
-  // block that is still arriving are exempt, because its own beats never reach them and the front
-  // issues no beat of the next block until it has seen tail_ready after the last beat. The
-  // sequence FIFO must take two sequences for every beat in flight.
+  // the readout buffer are free). The literals of the block that is still arriving are exempt,
+  // because its own beats never reach them and the front issues no beat of the next block until it
+  // has seen tail_ready after the last beat. The sequence FIFO must take two sequences and the
+  // record queue one record for every beat in flight.
   logic [9:0] literal_use;
   logic [9:0] literal_in_block;
   logic [9:0] arrived_in_block;
