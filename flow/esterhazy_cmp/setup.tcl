@@ -107,3 +107,8 @@ set pin_sides {
   {hresetn   top    0.0 1.0}
   {scan_*    bottom 0.0 1.0}
 }
+
+# Hold repair aims this far past zero at global route, and again on the
+# extracted wires after detailed routing, where it read up to 10 ps worse.
+set route_hold_margin 5
+set routed_hold_margin 2

@@ -101,3 +101,8 @@ set pin_sides {
   {clk     top 0.45 0.55}
   {scan_*  top 0.45 0.55}
 }
+
+# Hold repair aims this far past zero at global route, and again on the
+# extracted wires after detailed routing, where it read up to 10 ps worse.
+set route_hold_margin 5
+set routed_hold_margin 2

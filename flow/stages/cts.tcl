@@ -11,6 +11,7 @@ source flow/$block_name/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 clock_tree_synthesis {*}$cts_arguments
+source scripts/scan_reorder.tcl
 detailed_placement
 
 # Port budgets count from the tree's mean arrival once it is built

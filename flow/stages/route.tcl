@@ -15,7 +15,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 4_global_route
 
-repair_timing -setup -hold -hold_margin 5
+repair_timing -setup -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/reports/congestion.rpt
@@ -23,6 +23,15 @@ estimate_parasitics -global_routing
 report_stage 4_global_route_repaired
 write_db $out/4_global_route.odb
 
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+
+# Hold on the extracted wires, repaired as an edit of the routed design
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+report_stage 4_route_extracted
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 write_db $out/4_route.odb
 write_def $out/4_route.def
