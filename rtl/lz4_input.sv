@@ -30,7 +30,7 @@ module lz4_input (
 
   localparam int SWEEP_ROUNDS = 10;
   localparam int CLEAR_ROUNDS = 128;
-  localparam int RESUME_ROUNDS = 4;
+  localparam int RESUME_ROUNDS = 5;
   localparam int BLOCK_WORDS = 512;
 
   // EDGE FIFO
@@ -199,20 +199,23 @@ module lz4_input (
 
   // READY
   // Three words can still come after ready falls, so ready needs three free entries after this
-  // cycle's pop and this cycle's arrival. The arrival only selects between two precomputed values,
-  // so in_valid passes one gate to the flop. The word count, taken from registered arrivals,
-  // closes the link behind the 512th word of a block before that word is seen, and ready opens
-  // again with four sweep rounds left, so that the next block's first two words arrive just as the
-  // sweep ends instead of waiting inside the engine. A last word at the pins closes the link at
-  // once, so at most one word of the next block waits behind a short block.
+  // cycle's pop and this cycle's arrival. The word count also takes the arriving word, so the link
+  // closes right behind the 512th word of a block and the next block's first word is not taken
+  // before the sweep. Both counts are formed from flops and in_valid only selects between them,
+  // so in_valid passes one gate to the ready flop. Ready opens again with five sweep rounds left:
+  // the first word then reaches the beat hold in the last sweep round and the second word arrives
+  // behind it, so the first lookup follows the sweep at once and no word waits. A last word at the
+  // pins closes the link at once, so at most one word of the next block waits behind a short block.
   logic       arrival;
   logic       arrival_last;
   logic [8:0] block_words;
   logic       ready_previous;
   logic [2:0] occupancy;
+  logic [9:0] words_coming;
   logic       fifo_room;
   logic       fifo_room_arrival;
   logic       words_room;
+  logic       words_room_arrival;
   logic       end_waiting;
   logic       boundary_clear;
 
@@ -236,10 +239,13 @@ module lz4_input (
     end
   end
 
+  // Words of the block up to the one that ready in this cycle lets in, less this cycle's arrival
+  assign words_coming = 10'(block_words) + 10'(arrival) + 10'(ready_previous) + 10'(in_ready);
   assign occupancy = 3'(fifo_valid[0]) + 3'(fifo_valid[1]) + 3'(fifo_valid[2]) + 3'(fifo_valid[3]);
   assign fifo_room = occupancy <= 3'd1 + 3'(pop);
   assign fifo_room_arrival = occupancy <= 3'(pop);
-  assign words_room = 11'(block_words) + 11'(arrival) + 11'(ready_previous) + 11'(in_ready) < 11'(BLOCK_WORDS);
+  assign words_room = words_coming < 10'(BLOCK_WORDS);
+  assign words_room_arrival = words_coming < 10'(BLOCK_WORDS - 1);
   assign end_waiting = (|(fifo_valid & fifo_last)) || (hold_valid && hold_last);
   assign boundary_clear = !end_waiting && !clearing && sweep_count <= 8'(RESUME_ROUNDS);
 
@@ -248,7 +254,8 @@ module lz4_input (
       in_ready <= 1'b0;
       ready_previous <= 1'b0;
     end else begin
-      in_ready <= reset_n && (in_valid ? fifo_room_arrival && !in_last : fifo_room) && words_room && boundary_clear;
+      in_ready <= reset_n && (in_valid ? fifo_room_arrival && words_room_arrival && !in_last : fifo_room && words_room)
+                  && boundary_clear;
       ready_previous <= in_ready;
     end
   end
