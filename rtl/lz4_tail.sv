@@ -2,8 +2,9 @@
 module lz4_tail #(
   parameter int SEQUENCE_DEPTH = 64,
   parameter int RECORD_DEPTH = 12,
-  // After tail_ready falls the front may still deliver this many beats.
-  parameter int BEATS_IN_FLIGHT = 8
+  // Beats the front delivers after the last cycle in which tail_ready was formed high: it issues
+  // one in the next cycle, and a beat reaches the tail six cycles after its issue.
+  parameter int BEATS_IN_FLIGHT = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,8 +27,8 @@ module lz4_tail #(
   output logic [12:0] done_size
 );
 
-  // Beats of our own between the ring count and the front: the one arriving and one of margin.
-  localparam int BEAT_MARGIN = 2;
+  // The beat arriving in the cycle that forms tail_ready, which no count holds yet.
+  localparam int BEAT_MARGIN = 1;
   // A beat adds at most two sequences: two four-byte matches, or one match and the block end,
   // because a last beat has no second selection.
   localparam int SEQUENCES_PER_BEAT = 2;
