@@ -17,15 +17,14 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 RTL_lz4_engine := $(call design_files,lz4_engine)
 RTL_esterhazy_cmp := $(call design_files,esterhazy_cmp)
 
-
 # TOOLS AND LAYOUT
 include tools/tools.mk
 include flow/flow.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
 # placed DEF, the last netlist, the files that sign-off reads, its layouts from last
-# to first, and its floorplan and scan check. Until a stage has run its file is missing, and the steps fall back to
-# the stage before.
+# to first, and its floorplan and scan check. Until a stage has run its file is
+# missing, and the steps fall back to the stage before.
 define level_defaults
 LAYOUT_TARGET_$(1) ?=
 PLACED_DEF_$(1) ?= build/$(1)/2_place.def
@@ -67,8 +66,9 @@ build/%/eqcheck.stamp: FORCE build/%/synth.v
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
 bench:
-	signoff run signoff/lz4_engine.toml -j $(THREADS) --only lock,design,bench
-	signoff run signoff/esterhazy_cmp.toml -j $(THREADS) --only lock,design,bench
+	@failed=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench || failed=1; done; \
+	exit $$failed
 
 early: $(foreach level,$(LEVELS),early-$(level))
 early-%:
@@ -113,7 +113,7 @@ ci-synth_%:
 	$(MAKE) build/$*/synth.v
 ci-layout_%:
 	$(MAKE) layout-$*
-# Setup and hold slack of the last stage that the layout reported, and the router's violations
+# Setup and hold slack of the last stage that the layout reported
 ci-slack_%:
 	@report=$(firstword $(wildcard $(foreach stage,5_final 4_global_route_repaired 3_cts 2_place,build/$*/reports/$(stage).rpt))); \
 	  [ -n "$$report" ] || { echo "no stage report for $*"; exit 1; }; \
@@ -122,6 +122,7 @@ ci-slack_%:
 	  hold=$$(sed -n 's/.* hold_wns_ps=\([-0-9.]*\).*/\1/p' <<< "$$line"); \
 	  [ -n "$$setup" ] && [ -n "$$hold" ] || { echo "no slack in $$report"; exit 1; }; \
 	  awk -v setup="$$setup" -v hold="$$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }'
+# The router's violations
 ci-drc_%:
 	@[ -f build/$*/reports/route_drc.rpt ] || { echo "no router violation report for $*"; exit 1; }
 	@count=$$(grep -c 'violation' build/$*/reports/route_drc.rpt || true); \
