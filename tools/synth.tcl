@@ -1,6 +1,3 @@
-# gatesyn tools/synth.tcl LEVEL OUTDIR [-blackbox MODULE].. [-lib FILE].. RTL..
-# Writes OUTDIR/synth.v, its inner stages for eqcheck and the reports beside it.
-
 set level [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set boxes {}

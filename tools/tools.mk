@@ -1,5 +1,3 @@
-# Tool commands and the recipes that need their options. The Makefile includes this.
-
 SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with some output ports made into plain wires."""
 
 import re
 import sys
 
 
+# A copy of a flat netlist with the named output ports made into plain wires
 def main():
     if len(sys.argv) < 3:
         print("usage: drop_ports.py NETLIST PORT..", file=sys.stderr)
