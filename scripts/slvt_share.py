@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the standard cells of a netlist or DEF."""
 
 import argparse
 import re
@@ -34,7 +33,7 @@ def masters_of_def(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Share of SLVT cells among the standard cells of a netlist or DEF")
     parser.add_argument("design", help="structural Verilog netlist or DEF")
     parser.add_argument("--limit", type=float, default=32.0, help="largest share in percent")
     options = parser.parse_args()
