@@ -101,8 +101,8 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
-# as a row in signoff/pending is a known miss, and so is a sign-off run that ends
-# OPEN on its pending rows: both are reported and do not fail the run.
+# as a row in signoff/pending is a known miss, and so is a sign-off run whose
+# failures are all pending rows (open): both are reported and do not fail the run.
 CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
   $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
     floorplan_$(level) eqcheck_$(level) slvt_$(level))
@@ -142,7 +142,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
-	    if grep -q '^SIGNOFF OPEN' build/ci/$$step.log; then \
+	    if grep -qE '^SIGNOFF (OPEN|PARTIAL.*; open: )' build/ci/$$step.log; then \
 	      known=$$((known + 1)); echo "KNOWN $$step ($$((SECONDS - start)) s): open items of signoff/pending"; \
 	    else \
 	      passed=$$((passed + 1)); echo "PASS  $$step ($$((SECONDS - start)) s)"; \
