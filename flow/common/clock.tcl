@@ -1,6 +1,9 @@
 # Clock arrival at register and partition clock pins after the tree, for the
-# insertion and skew budgets: slow corner, late arrival, rising edge.
+# insertion and skew budgets: slow corner, late arrival, rising edge. The
+# level's limits, where set, are printed beside the figures.
 proc report_clock_arrivals {report} {
+  set register_limit [expr {[info exists ::clock_insertion_limit] ? $::clock_insertion_limit : ""}]
+  set pin_limit [expr {[info exists ::clock_trunk_limit] ? $::clock_trunk_limit : ""}]
   set channel [open $report a]
   foreach clock [all_clocks] {
     set registers {}
@@ -19,11 +22,12 @@ proc report_clock_arrivals {report} {
     }
     set registers [lsort -real $registers]
     if {[llength $registers] > 0} {
-      puts $channel [format "CLOCK %s registers %d arrival %.1f to %.1f ps" [get_name $clock] \
-        [llength $registers] [lindex $registers 0] [lindex $registers end]]
+      puts $channel [format "CLOCK %s registers %d arrival %.1f to %.1f ps, limit %s" [get_name $clock] \
+        [llength $registers] [lindex $registers 0] [lindex $registers end] $register_limit]
     }
     foreach item [lsort -real -index 0 $partitions] {
-      puts $channel [format "CLOCK %s pin %s arrival %.1f ps" [get_name $clock] [lindex $item 1] [lindex $item 0]]
+      puts $channel [format "CLOCK %s pin %s arrival %.1f ps, limit %s" [get_name $clock] [lindex $item 1] [lindex $item 0] \
+        [expr {[string match */clk [lindex $item 1]] ? $pin_limit : $register_limit}]]
     }
   }
   close $channel

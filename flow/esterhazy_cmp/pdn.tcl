@@ -42,8 +42,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ENGINE GRID
-# The engines' M6 supply pins join the M7 straps that cross them
-define_pdn_grid -name engines -macro -cells $engine_master -voltage_domains CORE -grid_over_pg_pins
+# The engines' M6 supply pins join the M7 straps that cross them. The top's
+# own straps below M7 stop 1 um short of an engine: ending on its edge, an M6
+# strap broke the spacing to the engine's obstruction.
+define_pdn_grid -name engines -macro -cells $engine_master -voltage_domains CORE -grid_over_pg_pins -halo 1.0
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

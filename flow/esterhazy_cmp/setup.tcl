@@ -62,6 +62,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 
+# Hold repair aims this far past zero at global route, and again on the
+# extracted wires after detailed routing, which read up to 10 ps worse.
+set route_hold_margin 5
+set routed_hold_margin 2
+
 # TAPS
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -79,6 +84,7 @@ set scan_last_forbidden {stage1}
 # 650 ps of insertion to every sink: 270 ps for the trunk to the engines'
 # clock pins, and the engines' own latency from their views below that.
 set clock_insertion_limit 650
+set clock_trunk_limit 270
 set clock_skew_limit 60
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
@@ -107,8 +113,3 @@ set pin_sides {
   {hresetn   top    0.0 1.0}
   {scan_*    bottom 0.0 1.0}
 }
-
-# Hold repair aims this far past zero at global route, and again on the
-# extracted wires after detailed routing, where it read up to 10 ps worse.
-set route_hold_margin 5
-set routed_hold_margin 2

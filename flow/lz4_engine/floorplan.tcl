@@ -83,8 +83,6 @@ foreach inst [block_macros] {
 }
 
 # PINS
-set pin_edge_x0 0
-set pin_constraints {}
 foreach group $pin_groups {
   lassign $group pattern from to
   set ports [get_ports $pattern]

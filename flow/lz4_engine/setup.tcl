@@ -20,8 +20,8 @@ set history_pattern {hist\D*(\d+)}
 # the tie and hold cells of the pins. 10.4 um gives a pair of about 27 um.
 set pair_channel 10.368
 
-# Macro corners on 0.432 um in x (sites and M5 tracks) and 2.16 um in y
-# (rows and M4 tracks), so the pins sit on tracks
+# Core sides and the macro stack step by 0.432 um in x (sites and M5
+# tracks) and 2.16 um in y (rows and M4 tracks)
 set macro_step_x 0.432
 set macro_step_y 2.16
 
@@ -77,6 +77,11 @@ set scan_last_forbidden {stage1}
 # the crowded lower layers, less on M5 and M6 over the macros.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2}
 
+# Hold repair aims this far past zero at global route, and again on the
+# extracted wires after detailed routing, which read up to 10 ps worse.
+set route_hold_margin 5
+set routed_hold_margin 2
+
 # FINISH
 # Fillers of each threshold, so that every gap matches its neighbours' implant
 set fill_cells {}
@@ -101,8 +106,3 @@ set pin_sides {
   {clk     top 0.45 0.55}
   {scan_*  top 0.45 0.55}
 }
-
-# Hold repair aims this far past zero at global route, and again on the
-# extracted wires after detailed routing, where it read up to 10 ps worse.
-set route_hold_margin 5
-set routed_hold_margin 2
