@@ -1,0 +1,151 @@
+# Project checks that the sign-off command does not make: the four-state
+# check, the scan shift through every chain and the engines' port traces.
+# Their work goes to build/checks, and each fails when it cannot run.
+
+include tools/checks.mk
+
+.PHONY: xcheck scanshift porttraces porttraces-compare porttraces-trees
+
+CHECKS_DIR := build/checks
+CHECK_TIMEOUT := 1800
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+KIT_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
+  SEQ_RVT_TT_220101,$(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_$(group).v)
+KIT_CLOCK_GATE_MODEL := $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)))
+MACRO_LIBERTY := $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_MODEL := tb/models/fakeregfile_128x64.sv
+
+# require FILES, CHECK
+require = @missing=0; for file in $(1); do [ -e "$$file" ] || { echo "$(2): missing $$file"; missing=1; }; done; \
+  [ $$missing -eq 0 ]
+require_tool = @command -v $(1) > /dev/null || { echo "$(2): no $(1) on this machine"; exit 1; }
+
+# run_check CHECK, FOLDER, COMMAND, PASS LINE
+# The command runs in FOLDER under a time limit. It passes on exit 0 with its
+# pass line in the log, and the summary lines of the log are shown.
+define run_check
+	@echo "$(1)"
+	@status=0; (cd $(2) && timeout $(CHECK_TIMEOUT) $(3)) > $(2)/run.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "$(1): time-out after $(CHECK_TIMEOUT) s, see $(2)/run.log"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^$(4)' $(2)/run.log; then \
+	    grep -v '^ ' $(2)/run.log | tail -20; echo "$(1): FAIL (exit $$status), see $(2)/run.log"; exit 1; \
+	  fi
+	@grep -E '^(XCHECK|SCANSHIFT|SUMMARY|BENCH|chain [0-9]+: .*wrong)' $(2)/run.log | tail -4
+endef
+
+# FOUR-STATE CHECK
+# A short simulation of each level's RTL and synthesized netlist from an
+# unknown state: no control output may be unknown after reset, idle or with
+# one short block. XCHECK_ROOT points to another source tree, such as a copy
+# with a change under test.
+XCHECK_LEVELS := lz4_engine esterhazy_cmp
+XCHECK_BENCH_lz4_engine := xcheck_engine_tb
+XCHECK_BENCH_esterhazy_cmp := xcheck_top_tb
+XCHECK_NETLISTS_lz4_engine := build/lz4_engine/synth.v
+XCHECK_NETLISTS_esterhazy_cmp := build/esterhazy_cmp/synth.v build/lz4_engine/synth.v
+XCHECK_ROOT ?= .
+
+xcheck: $(foreach level,$(XCHECK_LEVELS),xcheck-$(level)-rtl xcheck-$(level)-synth)
+
+xcheck-%-rtl:
+	@[ -n "$(RTL_$*)" ] || { echo "four-state check of $*: no RTL file list"; exit 1; }
+	$(call require_tool,$(SIM),four-state check of $*)
+	$(call require,$(addprefix $(XCHECK_ROOT)/,$(RTL_$*)) $(MACRO_MODEL) $(KIT_CLOCK_GATE_MODEL),four-state check of $*)
+	@rm -rf $(CHECKS_DIR)/xcheck/$*_rtl && mkdir -p $(CHECKS_DIR)/xcheck/$*_rtl
+	$(call run_check,four-state check of $* RTL,$(CHECKS_DIR)/xcheck/$*_rtl,$(call check_sim,$(XCHECK_BENCH_$*),\
+	  $(abspath scripts/xcheck/$(XCHECK_BENCH_$*).sv $(addprefix $(XCHECK_ROOT)/,$(RTL_$*)) $(MACRO_MODEL)) \
+	  $(KIT_CLOCK_GATE_MODEL)),XCHECK PASS)
+
+# The kit models RVT cells only, so the other thresholds get modules of their own around them
+xcheck-%-synth:
+	$(call require_tool,$(SIM),four-state check of the netlist of $*)
+	$(call require,$(XCHECK_NETLISTS_$*) $(MACRO_MODEL) $(KIT_MODELS),four-state check of the netlist of $*)
+	@rm -rf $(CHECKS_DIR)/xcheck/$*_synth && mkdir -p $(CHECKS_DIR)/xcheck/$*_synth
+	@python3 scripts/xcheck/vt_wrappers.py $(CHECKS_DIR)/xcheck/$*_synth/vt_cells.v $(KIT_MODELS) -- $(XCHECK_NETLISTS_$*)
+	$(call run_check,four-state check of $* netlist $(XCHECK_NETLISTS_$*),$(CHECKS_DIR)/xcheck/$*_synth,\
+	  $(call check_sim,$(XCHECK_BENCH_$*),$(abspath scripts/xcheck/$(XCHECK_BENCH_$*).sv $(XCHECK_NETLISTS_$*) \
+	  $(CHECKS_DIR)/xcheck/$*_synth/vt_cells.v $(MACRO_MODEL)) $(KIT_MODELS)),XCHECK PASS)
+
+# SCAN SHIFT
+# The netlist of each level's final layout, the chains traced in it, and a
+# simulation from an unknown state that shifts a pattern through all chains
+# at once, with the kit's cell models. The top takes the engine's layout
+# netlist as well.
+SCAN_DIR := $(CHECKS_DIR)/scanshift
+SCAN_NAME_lz4_engine := engine
+SCAN_NAME_esterhazy_cmp := top
+SCAN_CHAINS_lz4_engine := --chains clk:0-15
+SCAN_CHAINS_esterhazy_cmp := --chains clk:0-15 --chains hclk:16-16
+SCAN_BENCH_lz4_engine := scanshift_engine_tb
+SCAN_BENCH_esterhazy_cmp := scanshift_top_tb
+SCAN_BLOCK_LEFS_esterhazy_cmp := build/lz4_engine/lz4_engine.lef
+SCAN_PARTITIONS_esterhazy_cmp := lz4_engine
+
+# layout_netlist LEVEL, FOLDER, NETLIST: from the newer of the final DEFs, or SCAN_DEF_LEVEL
+define layout_netlist
+	@def="$(SCAN_DEF_$(1))"; [ -n "$$def" ] || def=$$(ls -t build/$(1)/5_final.def build/$(1)/final.def 2>/dev/null | head -1 || true); \
+	  [ -n "$$def" ] || { echo "scan shift of $*: no $(SCAN_NAME_$(1)) layout netlist (build/$(1)/5_final.def or final.def)"; exit 1; }; \
+	  echo "layout netlist of $(1) from $$def"; \
+	  DEF=$$def NETLIST=$(2)/$(3) BLOCK_LEFS="$(SCAN_BLOCK_LEFS_$(1))" openroad -no_init -exit scripts/scanshift/write_netlist.tcl \
+	    > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; echo "scan shift of $*: no netlist from $$def"; exit 1; }
+endef
+
+scanshift: scanshift-lz4_engine scanshift-esterhazy_cmp
+
+scanshift-%:
+	$(call require_tool,$(SIM),scan shift of $*)
+	$(call require_tool,openroad,scan shift of $*)
+	$(call require,$(KIT_MODELS) $(KIT_LIBERTY) $(MACRO_LIBERTY) $(MACRO_MODEL) $(SCAN_BLOCK_LEFS_$*),scan shift of $*)
+	@rm -rf $(SCAN_DIR)/$* && mkdir -p $(SCAN_DIR)/$*
+	$(call layout_netlist,$*,$(SCAN_DIR)/$*,layout.v)
+	$(if $(SCAN_PARTITIONS_$*),$(call layout_netlist,$(SCAN_PARTITIONS_$*),$(SCAN_DIR)/$*,$(SCAN_PARTITIONS_$*).v))
+	@python3 scripts/scanshift/trace_chains.py --top $* $(SCAN_CHAINS_$*) --liberty $(KIT_LIBERTY) $(MACRO_LIBERTY) \
+	  --netlist $(SCAN_DIR)/$*/layout.v $(foreach partition,$(SCAN_PARTITIONS_$*),$(SCAN_DIR)/$*/$(partition).v) \
+	  --table $(SCAN_DIR)/$*/chains.txt --plusargs $(SCAN_DIR)/$*/chains.args
+	@python3 scripts/xcheck/vt_wrappers.py $(SCAN_DIR)/$*/vt_cells.v $(KIT_MODELS) -- \
+	  $(SCAN_DIR)/$*/layout.v $(foreach partition,$(SCAN_PARTITIONS_$*),$(SCAN_DIR)/$*/$(partition).v)
+	$(call run_check,scan shift of $*,$(SCAN_DIR)/$*,$(call check_sim,$(SCAN_BENCH_$*),\
+	  $(abspath scripts/scanshift/$(SCAN_BENCH_$*).sv scripts/scanshift/scanshift_driver.sv $(MACRO_MODEL)) \
+	  layout.v $(addsuffix .v,$(SCAN_PARTITIONS_$*)) vt_cells.v $(KIT_MODELS) $$(cat chains.args)),SCANSHIFT PASS)
+
+# PORT TRACES
+# The top testbench's workload run, with every transfer at each engine's ports
+# written per engine. The traces in tests/cases/port_traces are the reference
+# that later changes of the engine must meet cycle for cycle.
+PORTTRACE_REFERENCE := tests/cases/port_traces
+PORTTRACE_ENGINES := $(foreach index,0 1 2 3 4 5,u_engine$(index).trace)
+# The reference may be written from another tree, such as an export of a commit
+PORTTRACE_TREE ?= .
+
+# porttrace_run TREE, FOLDER
+define porttrace_run
+	$(call require_tool,$(SIM),port traces)
+	$(call require,$(KIT_CLOCK_GATE_MODEL) $(1)/$(MACRO_MODEL),port traces of $(1))
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 scripts/porttrace/sources.py $(1) > $(2)/sources.txt
+	$(call run_check,port traces of the workload run in $(1),$(2),$(call check_sim,porttrace_tb,\
+	  $(abspath scripts/porttrace/porttrace_tb.sv scripts/porttrace/porttrace_port.sv $(1)/$(MACRO_MODEL)) \
+	  $(KIT_CLOCK_GATE_MODEL) $$(cat sources.txt) +test=workload +cases=$(abspath $(1))/tests/cases \
+	  +trace_dir=$(abspath $(2))),BENCH PASS)
+endef
+
+porttraces:
+	$(call porttrace_run,$(PORTTRACE_TREE),$(CHECKS_DIR)/porttraces/current)
+	@python3 scripts/porttrace/compare_traces.py $(CHECKS_DIR)/porttraces/current $(CHECKS_DIR)/porttraces/current > /dev/null
+	@mkdir -p $(PORTTRACE_REFERENCE) && rm -f $(PORTTRACE_REFERENCE)/*.trace
+	@cp $(addprefix $(CHECKS_DIR)/porttraces/current/,$(PORTTRACE_ENGINES)) $(PORTTRACE_REFERENCE)/
+	@echo "port traces written to $(PORTTRACE_REFERENCE)"
+
+porttraces-compare:
+	$(call require,$(addprefix $(PORTTRACE_REFERENCE)/,$(PORTTRACE_ENGINES)),port trace comparison)
+	$(call porttrace_run,.,$(CHECKS_DIR)/porttraces/current)
+	@python3 scripts/porttrace/compare_traces.py $(PORTTRACE_REFERENCE) $(CHECKS_DIR)/porttraces/current
+
+# Two source trees, such as the base RTL and the margin revision's patched copy
+porttraces-trees:
+	@[ -n "$(TREE_A)" ] && [ -n "$(TREE_B)" ] || { echo "port trace comparison of two trees: give TREE_A and TREE_B"; exit 1; }
+	$(call porttrace_run,$(TREE_A),$(CHECKS_DIR)/porttraces/tree_a)
+	$(call porttrace_run,$(TREE_B),$(CHECKS_DIR)/porttraces/tree_b)
+	@python3 scripts/porttrace/compare_traces.py $(CHECKS_DIR)/porttraces/tree_a $(CHECKS_DIR)/porttraces/tree_b
