@@ -131,4 +131,45 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 64,341 cells
      - top_first_route.rst
 
+   * - T8a, T8b
+     - top (T7 placement, E4 views)
+     - final
+     - -5.6
+     - -0.03
+     - -6.4 / 5.7
+     - 
+     - 0
+     - 56,672 / 56,872 cells
+     - top_hold.rst
+   * - G2
+     - top (T7 placement)
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_grid.rst
+   * - E5
+     - engine
+     - final
+     - 6.9 (placement 0.9)
+     - 0
+     - 6.0
+     - 0 edges
+     - 0
+     - 61.2%, 55,734 cells
+     - both_levels_closed.rst
+   * - T9
+     - top (E5 views)
+     - final
+     - 2.1 (placement -23.1)
+     - 0
+     - 7.3
+     - 0 edges
+     - 1
+     - 58,352 cells
+     - both_levels_closed.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
