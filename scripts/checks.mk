@@ -116,10 +116,12 @@ scanshift-%:
 # that later changes of the engine must meet cycle for cycle.
 PORTTRACE_REFERENCE := tests/cases/port_traces
 PORTTRACE_ENGINES := $(foreach index,0 1 2 3 4 5,u_engine$(index).trace)
-# The reference may be written from another tree, such as an export of a commit
+# The reference may be written from another tree, such as an export of a commit,
+# named in the traces by PORTTRACE_SOURCE
 PORTTRACE_TREE ?= .
+PORTTRACE_SOURCE ?= the working tree at commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
-# porttrace_run TREE, FOLDER
+# porttrace_run TREE, FOLDER, SOURCE NAME
 define porttrace_run
 	$(call require_tool,$(SIM),port traces)
 	$(call require,$(KIT_CLOCK_GATE_MODEL) $(1)/$(MACRO_MODEL),port traces of $(1))
@@ -128,11 +130,11 @@ define porttrace_run
 	$(call run_check,port traces of the workload run in $(1),$(2),$(call check_sim,porttrace_tb,\
 	  $(abspath scripts/porttrace/porttrace_tb.sv scripts/porttrace/porttrace_port.sv $(1)/$(MACRO_MODEL)) \
 	  $(KIT_CLOCK_GATE_MODEL) $$(cat sources.txt) +test=workload +cases=$(abspath $(1))/tests/cases \
-	  +trace_dir=$(abspath $(2))),BENCH PASS)
+	  +trace_dir=$(abspath $(2)) $(if $(3),'+trace_source=$(3)')),BENCH PASS)
 endef
 
 porttraces:
-	$(call porttrace_run,$(PORTTRACE_TREE),$(CHECKS_DIR)/porttraces/current)
+	$(call porttrace_run,$(PORTTRACE_TREE),$(CHECKS_DIR)/porttraces/current,$(PORTTRACE_SOURCE))
 	@python3 scripts/porttrace/compare_traces.py $(CHECKS_DIR)/porttraces/current $(CHECKS_DIR)/porttraces/current > /dev/null
 	@mkdir -p $(PORTTRACE_REFERENCE) && rm -f $(PORTTRACE_REFERENCE)/*.trace
 	@cp $(addprefix $(CHECKS_DIR)/porttraces/current/,$(PORTTRACE_ENGINES)) $(PORTTRACE_REFERENCE)/
