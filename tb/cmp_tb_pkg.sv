@@ -407,6 +407,7 @@ package cmp_tb_pkg;
     int           credits[SLOTS];
     bit           slot_enabled[SLOTS];
     int           idle_percent;   // chance of presenting nothing in a cycle that has a credit
+    bit           ignore_credits; // breaks the credit rule on purpose while s_axis_tready is high
     int           next_slot;
     bit           presenting;
     int           presenting_slot;
@@ -419,6 +420,7 @@ package cmp_tb_pkg;
     function new(cmp_random random_source);
       random = random_source;
       idle_percent = 0;
+      ignore_credits = 1'b0;
       next_slot = 0;
       presenting = 1'b0;
       sources = 0;
@@ -533,11 +535,14 @@ package cmp_tb_pkg;
         for (int k = 0; k < SLOTS; k++) begin
           slot = (next_slot + k) % SLOTS;
           slot_queue = pending[slot];
-          if (slot_enabled[slot] && (credits[slot] > 0) && (slot_queue.beats.size() > 0)) begin
+          if (slot_enabled[slot] && ((credits[slot] > 0) || (ignore_credits && tready))
+              && (slot_queue.beats.size() > 0)) begin
             presenting = 1'b1;
             presenting_slot = slot;
             presented = slot_queue.beats[0];
-            credits[slot]--;
+            if (credits[slot] > 0) begin
+              credits[slot]--;
+            end
             next_slot = (slot + 1) % SLOTS;
             break;
           end

@@ -159,6 +159,7 @@ module esterhazy_cmp_tb;
   longint cycle = 0;
   bit     started = 1'b0;          // the first reset has been applied
   bit     core_reset_window = 1'b1;  // from rst_n falling until s_axis_tready rises again
+  bit     protocol_error = 1'b0;     // beats sent without credits: the core's state is void until rst_n
   int     reset_low_edges = 0;
   bit     rst_n_before = 1'b0;
   int     monitor_credits[SLOTS];
@@ -189,7 +190,7 @@ module esterhazy_cmp_tb;
     if (rst_n && !rst_n_before && started && (s_axis_tready !== 1'b0)) begin
       board.error($sformatf("cycle %0d: s_axis_tready is %b in the first cycle after rst_n rose", cycle, s_axis_tready));
     end
-    if (!core_reset_window && (s_axis_tready !== 1'b1)) begin
+    if (!core_reset_window && !protocol_error && (s_axis_tready !== 1'b1)) begin
       board.error($sformatf("cycle %0d: s_axis_tready is %b outside reset although the sender keeps the credit rule",
                             cycle, s_axis_tready));
     end
@@ -211,7 +212,9 @@ module esterhazy_cmp_tb;
     end
     for (int i = 0; i < SLOTS; i++) begin
       if (s_axis_tvalid && (int'(s_axis_tid) == i)) begin
-        if (monitor_credits[i] <= 0) begin
+        if (protocol_error) begin
+          monitor_credits[i] = (monitor_credits[i] > 0) ? monitor_credits[i] - 1 : 0;
+        end else if (monitor_credits[i] <= 0) begin
           board.error($sformatf("cycle %0d: the sender presents a beat of slot %0d without a credit", cycle, i));
         end else begin
           monitor_credits[i]--;
@@ -219,13 +222,14 @@ module esterhazy_cmp_tb;
       end
       if (s_axis_tready !== 1'b1) begin
         monitor_credits[i] = 0;
-        if ((s_axis_credit[i] === 1'b1) && rst_n && started && !in_reset && (reset_low_edges == 0)
+        if ((s_axis_credit[i] === 1'b1) && core_reset_window && rst_n && started && (reset_low_edges == 0)
             && rst_n_before) begin
-          board.error($sformatf("cycle %0d: s_axis_credit[%0d] pulses while s_axis_tready is low", cycle, i));
+          board.error($sformatf("cycle %0d: s_axis_credit[%0d] pulses after rst_n before s_axis_tready has risen",
+                                cycle, i));
         end
       end else if (s_axis_credit[i] === 1'b1) begin
         monitor_credits[i]++;
-        if (monitor_credits[i] > SLOT_CREDITS) begin
+        if ((monitor_credits[i] > SLOT_CREDITS) && !protocol_error) begin
           board.error($sformatf("cycle %0d: slot %0d has been given %0d credits, more than its three-beat buffer",
                                 cycle, i, monitor_credits[i]));
         end
@@ -269,7 +273,7 @@ module esterhazy_cmp_tb;
                               out_keep_before, m_axis_tkeep));
       end
     end
-    if ((m_axis_tvalid === 1'b1) && !core_reset_window) begin
+    if ((m_axis_tvalid === 1'b1) && !core_reset_window && !protocol_error) begin
       if (m_axis_tready) begin
         board.output_beat(m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast, cycle);
       end else begin
@@ -292,7 +296,7 @@ module esterhazy_cmp_tb;
     end
     core_checks();
     if (sender.clock(s_axis_tready === 1'b1, s_axis_credit, beat)) begin
-      if (!core_reset_window) begin
+      if (!core_reset_window && !protocol_error) begin
         board.input_beat(beat, cycle);
         accepted_bytes_slot[beat.slot] += $countones(beat.keep);
         if (accepted_cycle_first < 0) begin
@@ -832,6 +836,7 @@ module esterhazy_cmp_tb;
     #(0.3 * period_ns);
     rst_n = 1'b0;
     core_reset_window = 1'b1;
+    protocol_error = 1'b0;
     board.flush();
     $display("NOTE rst_n asserted at cycle %0d", cycle);
     wait_cycles(length);
@@ -864,6 +869,7 @@ module esterhazy_cmp_tb;
     int     counts[3];
     int     blocks_after;
     longint first_credit;
+    longint violation_start;
     max_cycles = 20000;
 
     // an even number of writes, so that the crossing's toggles are equal before the reset
@@ -946,6 +952,31 @@ module esterhazy_cmp_tb;
     send_text_blocks(1, 512);
     wait_drained(4000);
     expect_level_counts(counts, 0, 0, SLOTS, "DEPTH_DEEP written before rst_n");
+
+    // beats without credits are a protocol error: s_axis_tready falls, and rst_n alone recovers
+    protocol_error = 1'b1;
+    sender.ignore_credits = 1'b1;
+    void'(sender.add_block(0, random_data(random, 4096), 1'b1));
+    violation_start = cycle;
+    while (s_axis_tready === 1'b1) begin
+      @(posedge clk);
+      if (cycle > violation_start + 200) begin
+        board.error("s_axis_tready stayed high while slot 0 was sent 64 beats without credits");
+        end_test();
+      end
+    end
+    $display("NOTE s_axis_tready fell %0d cycles after beats without credits began", cycle - violation_start);
+    sender.ignore_credits = 1'b0;
+    wait_cycles(20);
+    core_reset_pulse(20);
+    wait_for_tready();
+    allow_levels(1'b1, 1'b1, 1'b1);
+    wait_drained(4000);
+    check_traffic_counters("after recovering from beats without credits");
+    if (board.in_bytes != 4096) begin
+      board.error($sformatf("after the protocol error and rst_n, %0d bytes were accepted, expected the 4096 of the block sent again",
+                            board.in_bytes));
+    end
   endtask
 
   // AHB_RESET: hresetn alone in mid-traffic
