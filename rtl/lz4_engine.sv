@@ -66,6 +66,7 @@ module lz4_engine #(
     .clk             (clk),
     .rst_n           (rst_n),
     .reset_n         (reset_n),
+    .test_enable     (scan_en),
     .in_valid        (in_valid),
     .in_data         (in_data),
     .in_keep         (in_keep),
@@ -374,6 +375,7 @@ module lz4_engine #(
   lz4_tail u_tail (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_count   (beat_count),

@@ -2,6 +2,7 @@
 module lz4_extend (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             beat_valid,
   input  logic [63:0]      beat_data,
   input  logic [3:0]       beat_count,
@@ -94,17 +95,48 @@ module lz4_extend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      ring_write_word <= arriving;
-      ring_write_data <= beat_data;
-      carry_lane <= first_next ? match_lane[2:0] : match_lane[5:3];
-      carry_offset <= first_next ? match_offset[11:0] : match_offset[23:12];
-      window_data[arriving[2:0]] <= beat_data;
-      window_count[arriving[2:0]] <= beat_count;
-      window_start[arriving[2:0]] <= start_position;
-      window_offset[arriving[2:0]] <= start_offset;
+  // The beat's registers and each window slot have a clock gate in place of an enable
+  logic beat_clk;
+
+  cmp_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    ring_write_word <= arriving;
+    ring_write_data <= beat_data;
+    carry_lane <= first_next ? match_lane[2:0] : match_lane[5:3];
+    carry_offset <= first_next ? match_offset[11:0] : match_offset[23:12];
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [63:0] slot_data;
+    logic [3:0]  slot_count;
+    logic [11:0] slot_start;
+    logic [11:0] slot_offset;
+
+    cmp_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (beat_valid && (arriving[2:0] == 3'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= beat_data;
+      slot_count <= beat_count;
+      slot_start <= start_position;
+      slot_offset <= start_offset;
     end
+
+    assign window_data[slot] = slot_data;
+    assign window_count[slot] = slot_count;
+    assign window_start[slot] = slot_start;
+    assign window_offset[slot] = slot_offset;
   end
 
 

@@ -3,6 +3,7 @@ module lz4_input (
   input  logic        clk,
   input  logic        rst_n,              // engine pin, clears in_ready without delay
   input  logic        reset_n,            // registered copy of rst_n
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic [7:0]  in_keep,
@@ -44,16 +45,33 @@ module lz4_input (
   logic        pop;
 
   // The free entry takes the pins in every cycle, so in_valid only moves the pointer. When all
-  // entries are full no word can arrive, and the head must not be overwritten.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (!(&fifo_valid) && write_pointer == 2'(i)) begin
-        fifo_data[i] <= in_data;
-        fifo_keep[i] <= in_keep;
-        fifo_level[i] <= in_level;
-        fifo_last[i] <= in_last;
-      end
+  // entries are full no word can arrive, and the head must not be overwritten. Each entry has a
+  // clock gate in place of an enable on its data flops.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic [7:0]  entry_keep;
+    logic [3:0]  entry_level;
+    logic        entry_last;
+
+    cmp_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (!(&fifo_valid) && (write_pointer == 2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= in_data;
+      entry_keep <= in_keep;
+      entry_level <= in_level;
+      entry_last <= in_last;
     end
+
+    assign fifo_data[entry] = entry_data;
+    assign fifo_keep[entry] = entry_keep;
+    assign fifo_level[entry] = entry_level;
+    assign fifo_last[entry] = entry_last;
   end
 
   always_ff @(posedge clk) begin
@@ -92,13 +110,20 @@ module lz4_input (
   logic [3:0]  hold_level;
   logic        hold_free;
 
-  always_ff @(posedge clk) begin
-    if (hold_free) begin
-      hold_data <= head_data;
-      hold_keep <= head_keep;
-      hold_level <= fifo_level[read_pointer];
-      hold_last <= fifo_last[read_pointer];
-    end
+  logic hold_clk;
+
+  cmp_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_free),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= head_data;
+    hold_keep <= head_keep;
+    hold_level <= fifo_level[read_pointer];
+    hold_last <= fifo_last[read_pointer];
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module lz4_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        word_ready,
   input  logic [63:0] word_data,
   input  logic [7:0]  word_keep,
@@ -35,10 +36,18 @@ module lz4_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_send) begin
-      out_data <= word_data;
-    end
+  // The data flops have a clock gate in place of an enable
+  logic data_clk;
+
+  cmp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (word_send),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= word_data;
   end
 
 endmodule

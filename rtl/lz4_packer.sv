@@ -4,6 +4,7 @@ module lz4_packer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [1:0]       sequence_valid,
   input  logic [1:0][12:0] sequence_literals,
   input  logic [1:0][11:0] sequence_length,
@@ -43,7 +44,6 @@ module lz4_packer #(
   logic [POINTER_BITS-1:0] fifo_write;
   logic [POINTER_BITS-1:0] fifo_read;
   logic [POINTER_BITS-1:0] fifo_count;
-  logic [POINTER_BITS-1:0] write_next;
   logic [1:0]              push_count;
   logic                    fifo_pop;
   sequence_t               push_first;
@@ -52,25 +52,66 @@ module lz4_packer #(
   assign push_first = {sequence_literals[0], sequence_length[0], sequence_offset[0], sequence_last[0]};
   assign push_second = {sequence_literals[1], sequence_length[1], sequence_offset[1], sequence_last[1]};
   assign push_count = {1'b0, sequence_valid[0]} + {1'b0, sequence_valid[1]};
-  assign write_next = fifo_write + 1'b1;
   assign fifo_count = fifo_write - fifo_read;
   assign sequence_count = 7'(fifo_count);
 
-  always_ff @(posedge clk) begin
-    if (push_count != 2'd0) begin
-      if (fifo_write[0]) begin
-        bank_odd[fifo_write[BANK_BITS:1]] <= push_first;
-      end else begin
-        bank_even[fifo_write[BANK_BITS:1]] <= push_first;
-      end
+  // The first sequence goes to the bank of the write pointer's parity, the second to the other
+  // bank, which is the next even entry when the pointer is odd.
+  logic                  first_write;
+  logic                  second_write;
+  logic [BANK_BITS-1:0]  write_entry;
+  logic [BANK_BITS-1:0]  entry_after;
+  sequence_t             even_data;
+  sequence_t             odd_data;
+  logic [BANK_DEPTH-1:0] even_write;
+  logic [BANK_DEPTH-1:0] odd_write;
+
+  assign first_write = (push_count != 2'd0);
+  assign second_write = (push_count == 2'd2);
+  assign write_entry = fifo_write[BANK_BITS:1];
+  assign entry_after = write_entry + 1'b1;
+  assign even_data = fifo_write[0] ? push_second : push_first;
+  assign odd_data = fifo_write[0] ? push_first : push_second;
+
+  always_comb begin
+    for (int entry = 0; entry < BANK_DEPTH; entry++) begin
+      even_write[entry] = fifo_write[0] ? (second_write && (entry_after == BANK_BITS'(entry)))
+                                        : (first_write && (write_entry == BANK_BITS'(entry)));
+      odd_write[entry] = (fifo_write[0] ? first_write : second_write) && (write_entry == BANK_BITS'(entry));
     end
-    if (push_count == 2'd2) begin
-      if (write_next[0]) begin
-        bank_odd[write_next[BANK_BITS:1]] <= push_second;
-      end else begin
-        bank_even[write_next[BANK_BITS:1]] <= push_second;
-      end
+  end
+
+  // Each entry has a clock gate in place of an enable on its data flops
+  for (genvar entry = 0; entry < BANK_DEPTH; entry++) begin : g_entry
+    logic      even_clk;
+    logic      odd_clk;
+    sequence_t even_entry;
+    sequence_t odd_entry;
+
+    cmp_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      (even_write[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (even_clk)
+    );
+
+    cmp_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      (odd_write[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_entry <= even_data;
     end
+
+    always_ff @(posedge odd_clk) begin
+      odd_entry <= odd_data;
+    end
+
+    assign bank_even[entry] = even_entry;
+    assign bank_odd[entry] = odd_entry;
   end
 
   // HEAD
@@ -421,11 +462,25 @@ module lz4_packer #(
 
   always_ff @(posedge clk) begin
     fill_high <= issue_high;
-    for (int macro = 0; macro < 4; macro++) begin
-      if (fill_pending[macro]) begin
-        buffer_data[{fill_high[macro], 2'(macro)}] <= ring_read_data[macro];
-      end
+  end
+
+  // Each slot has a clock gate in place of an enable on its data flops
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [63:0] slot_data;
+
+    cmp_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (fill_pending[slot % 4] && (fill_high[slot % 4] == 1'(slot / 4))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= ring_read_data[slot % 4];
     end
+
+    assign buffer_data[slot] = slot_data;
   end
 
   // Words already read into the buffer may be overwritten in the ring: the run of held slots from

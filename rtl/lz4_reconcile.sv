@@ -5,6 +5,7 @@ module lz4_reconcile #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             port_rst_n,
+  input  logic             test_enable,
   input  logic             beat_valid,
   input  logic [3:0]       beat_count,
   input  logic             beat_last,
@@ -78,10 +79,23 @@ module lz4_reconcile #(
   assign record_oldest = record_array[record_read];
   assign record_second = record_array[record_read_next];
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_array[record_write] <= record_arriving;
+  // Each record has a clock gate in place of an enable on its data flops
+  for (genvar slot = 0; slot < RECORD_DEPTH; slot++) begin : g_record
+    logic    record_clk;
+    record_t record;
+
+    cmp_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_push && (record_write == RECORD_BITS'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record <= record_arriving;
     end
+
+    assign record_array[slot] = record;
   end
 
   // BLOCK LENGTHS

@@ -8,6 +8,7 @@ module lz4_tail #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,        // opens the storage clock gates in scan shift
   input  logic        beat_valid,
   input  logic [63:0] beat_data,
   input  logic [3:0]  beat_count,
@@ -76,6 +77,7 @@ module lz4_tail #(
   lz4_extend u_extend (
     .clk                (clk),
     .rst_n              (reset_n),
+    .test_enable        (test_enable),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_count         (beat_count),
@@ -119,6 +121,7 @@ module lz4_tail #(
     .clk               (clk),
     .rst_n             (reset_n),
     .port_rst_n        (rst_n),
+    .test_enable       (test_enable),
     .beat_valid        (beat_valid),
     .beat_count        (beat_count),
     .beat_last         (beat_last),
@@ -203,6 +206,7 @@ module lz4_tail #(
   ) u_packer (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .test_enable          (test_enable),
     .sequence_valid       (sequence_valid),
     .sequence_literals    (sequence_literals),
     .sequence_length      (sequence_length),
@@ -223,18 +227,19 @@ module lz4_tail #(
   );
 
   lz4_output u_output (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .word_ready (word_ready),
-    .word_data  (word_data),
-    .word_keep  (word_keep),
-    .word_last  (word_last),
-    .word_send  (word_send),
-    .out_valid  (out_valid),
-    .out_data   (out_data),
-    .out_keep   (out_keep),
-    .out_last   (out_last),
-    .out_ready  (out_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .word_ready  (word_ready),
+    .word_data   (word_data),
+    .word_keep   (word_keep),
+    .word_last   (word_last),
+    .word_send   (word_send),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_keep    (out_keep),
+    .out_last    (out_last),
+    .out_ready   (out_ready)
   );
 
   // TAIL READY
