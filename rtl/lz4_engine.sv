@@ -397,10 +397,10 @@ module lz4_engine #(
 
   // CHECKS
   // The tail's flow rule counts on this latency: a beat issues in a cycle with tail_ready high
-  // (its deep second round a cycle later) and reaches the tail six cycles after the issue.
+  // and reaches the tail six cycles later, or seven at the deep level, whose second round follows.
   property beat_after_ready;
     @(posedge clk) disable iff (!reset_n)
-      beat_valid |-> ($past(tail_ready, 6) || $past(tail_ready, 7));
+      beat_valid |-> ($past(tail_ready, 6) || (block_level[1] && $past(tail_ready, 7)));
   endproperty
   assert property (beat_after_ready);
 

@@ -45,7 +45,6 @@ module lz4_packer #(
   logic [POINTER_BITS-1:0] fifo_read;
   logic [POINTER_BITS-1:0] fifo_count;
   logic [1:0]              push_count;
-  logic                    fifo_pop;
   sequence_t               push_first;
   sequence_t               push_second;
 
@@ -114,23 +113,31 @@ module lz4_packer #(
     assign bank_odd[entry] = odd_entry;
   end
 
-  // HEAD
-  sequence_t head;
-  logic      head_valid;
-  logic      head_take;
+  // HEAD PAIR
+  // The two oldest sequences wait in registers. Each bank has one read index, so the sequence at
+  // the read pointer and the one after it, which lie in different banks, are read in every cycle.
+  sequence_t               head_first;
+  sequence_t               head_second;
+  logic [1:0]              head_count;
+  logic [BANK_BITS-1:0]    even_read;
+  logic [BANK_BITS-1:0]    odd_read;
+  sequence_t               even_out;
+  sequence_t               odd_out;
+  sequence_t               read_first;
+  sequence_t               read_second;
+  logic [1:0]              fifo_ready;
 
-  assign fifo_pop = (fifo_count != '0) && (!head_valid || head_take);
-
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      head <= fifo_read[0] ? bank_odd[fifo_read[BANK_BITS:1]] : bank_even[fifo_read[BANK_BITS:1]];
-    end
-  end
+  assign even_out = bank_even[even_read];
+  assign odd_out = bank_odd[odd_read];
+  assign read_first = fifo_read[0] ? odd_out : even_out;
+  assign read_second = fifo_read[0] ? even_out : odd_out;
+  assign fifo_ready = (fifo_count > POINTER_BITS'(1)) ? 2'd2 : 2'(fifo_count);
 
   // DECODE
   // A unit is the glue before a literal run: the previous sequence's offset and match length
   // bytes, then this sequence's token and literal length bytes. The bytes of 255 are counted by
-  // comparing with the steps of 255, so no division is built.
+  // comparing with the steps of 255, so no division is built. Both heads are decoded in every
+  // cycle, the second from the state that the first leaves.
   typedef struct packed {
     logic [12:0] literals;
     logic [12:0] address;
@@ -143,6 +150,14 @@ module lz4_packer #(
     logic [7:0]  literal_rest;
   } unit_t;
 
+  typedef struct packed {
+    logic        first;
+    logic [12:0] address;
+    logic [4:0]  match_bytes;
+    logic [11:0] offset;
+    logic [7:0]  match_rest;
+  } decode_t;
+
   function automatic logic [4:0] steps_of_255(input logic [12:0] value, input logic [12:0] first);
     logic [4:0] count;
     count = 5'd0;
@@ -154,53 +169,135 @@ module lz4_packer #(
     return count;
   endfunction
 
-  unit_t       decoded;
-  logic        decoded_valid;
-  logic        decoded_take;
-  logic        decode_first;
-  logic [4:0]  decode_match_bytes;
-  logic [11:0] decode_offset;
-  logic [7:0]  decode_match_rest;
-  logic [12:0] decode_address;
-  logic [4:0]  literal_bytes;
-  logic [4:0]  match_bytes;
-  logic [7:0]  literal_rest;
-  logic [7:0]  match_rest;
-  logic [4:0]  token_index;
-  logic [12:0] literal_end;
-  logic [12:0] next_address;
+  function automatic unit_t unit_of(input logic [12:0] literals, input logic [11:0] length, input logic last,
+                                    input decode_t state);
+    unit_t      unit;
+    logic [4:0] literal_bytes;
+    logic [4:0] match_bytes;
+    literal_bytes = steps_of_255(literals, 13'd15);
+    match_bytes = last ? 5'd0 : steps_of_255({1'b0, length}, 13'd19);
+    unit.literals = literals;
+    unit.address = state.address;
+    unit.last = last;
+    unit.token_index = state.first ? 5'd0 : 5'd2 + state.match_bytes;
+    unit.glue = {1'b0, unit.token_index} + 6'd1 + {1'b0, literal_bytes};
+    unit.offset = state.offset;
+    unit.match_rest = state.match_rest;
+    unit.token = {(literal_bytes != 5'd0) ? 4'hF : literals[3:0],
+                  last ? 4'h0 : (match_bytes != 5'd0) ? 4'hF : 4'(length - 12'd4)};
+    unit.literal_rest = literals[7:0] + {3'd0, literal_bytes} - 8'd16;
+    return unit;
+  endfunction
 
-  assign literal_bytes = steps_of_255(head.literals, 13'd15);
-  assign match_bytes = head.last ? 5'd0 : steps_of_255({1'b0, head.length}, 13'd19);
-  assign literal_rest = head.literals[7:0] + {3'd0, literal_bytes} - 8'd16;
-  assign match_rest = head.length[7:0] + {3'd0, match_bytes} - 8'd20;
-  assign token_index = decode_first ? 5'd0 : 5'd2 + decode_match_bytes;
-  assign literal_end = decode_address + head.literals;
-  assign next_address = head.last ? {literal_end[12:3] + {9'd0, literal_end[2:0] != 3'd0}, 3'b000}
-                                  : literal_end + {1'b0, head.length};
-  assign head_take = head_valid && (!decoded_valid || decoded_take);
+  // A block's last sequence moves the next block to a new word.
+  function automatic decode_t state_after(input sequence_t source, input logic [12:0] address);
+    decode_t     next;
+    logic [12:0] literal_end;
+    literal_end = address + source.literals;
+    next.first = source.last;
+    next.address = source.last ? {literal_end[12:3] + {9'd0, literal_end[2:0] != 3'd0}, 3'b000}
+                               : literal_end + {1'b0, source.length};
+    next.match_bytes = source.last ? 5'd0 : steps_of_255({1'b0, source.length}, 13'd19);
+    next.offset = source.offset;
+    next.match_rest = source.length[7:0] + {3'd0, next.match_bytes} - 8'd20;
+    return next;
+  endfunction
+
+  decode_t decode_state;
+  decode_t state_first;
+  decode_t state_second;
+  unit_t   unit_first;
+  unit_t   unit_second;
+
+  assign unit_first = unit_of(head_first.literals, head_first.length, head_first.last, decode_state);
+  assign state_first = state_after(head_first, decode_state.address);
+  assign unit_second = unit_of(head_second.literals, head_second.length, head_second.last, state_first);
+  assign state_second = state_after(head_second, state_first.address);
+
+  // UNIT PAIR
+  // Two decoded units wait in order, so that a chunk can close one unit and open the next. The
+  // placed chunk takes none, one or both; the heads move up behind the units kept, and the FIFO
+  // refills the heads. The moves for each take are formed beforehand, since the take comes late.
+  unit_t      decoded;
+  unit_t      following;
+  logic       decoded_valid;
+  logic       following_valid;
+  logic [1:0] unit_take;
+
+  typedef struct packed {
+    logic [1:0] kept;
+    logic [1:0] moved;
+    logic [1:0] heads_kept;
+    logic [1:0] popped;
+  } flow_t;
+
+  function automatic flow_t flow_for(input logic [1:0] take);
+    flow_t      flow;
+    logic [1:0] units_free;
+    logic [1:0] heads_free;
+    flow.kept = {1'b0, decoded_valid} + {1'b0, following_valid} - take;
+    units_free = 2'd2 - flow.kept;
+    flow.moved = (head_count < units_free) ? head_count : units_free;
+    flow.heads_kept = head_count - flow.moved;
+    heads_free = 2'd2 - flow.heads_kept;
+    flow.popped = (fifo_ready < heads_free) ? fifo_ready : heads_free;
+    return flow;
+  endfunction
+
+  flow_t flow_none;
+  flow_t flow_one;
+  flow_t flow_two;
+  flow_t flow;
+
+  assign flow_none = flow_for(2'd0);
+  assign flow_one = flow_for(2'd1);
+  assign flow_two = flow_for(2'd2);
+  assign flow = (unit_take == 2'd2) ? flow_two : (unit_take == 2'd1) ? flow_one : flow_none;
 
   always_ff @(posedge clk) begin
-    if (head_take) begin
-      decoded.literals <= head.literals;
-      decoded.address <= decode_address;
-      decoded.last <= head.last;
-      decoded.token_index <= token_index;
-      decoded.glue <= {1'b0, token_index} + 6'd1 + {1'b0, literal_bytes};
-      decoded.offset <= decode_offset;
-      decoded.match_rest <= decode_match_rest;
-      decoded.token <= {(literal_bytes != 5'd0) ? 4'hF : head.literals[3:0],
-                        head.last ? 4'h0 : (match_bytes != 5'd0) ? 4'hF : 4'(head.length - 12'd4)};
-      decoded.literal_rest <= literal_rest;
-      decode_match_bytes <= match_bytes;
-      decode_offset <= head.offset;
-      decode_match_rest <= match_rest;
+    if (flow.kept == 2'd0) begin
+      decoded <= unit_first;
+      following <= unit_second;
+    end else if (flow.kept == 2'd1) begin
+      if (unit_take == 2'd1) begin
+        decoded <= following;
+      end
+      following <= unit_first;
+    end
+    if (flow.heads_kept == 2'd0) begin
+      head_first <= read_first;
+      head_second <= read_second;
+    end else if (flow.heads_kept == 2'd1) begin
+      if (flow.moved == 2'd1) begin
+        head_first <= head_second;
+      end
+      head_second <= read_first;
     end
   end
 
   // GLUE BYTES
   // Eight bytes of a unit's glue from a multiple of eight on.
-  function automatic logic [63:0] glue_bytes(input unit_t unit, input logic [2:0] eighth);
+  typedef struct packed {
+    logic [4:0]  token_index;
+    logic [5:0]  glue;
+    logic [11:0] offset;
+    logic [7:0]  match_rest;
+    logic [7:0]  token;
+    logic [7:0]  literal_rest;
+  } glue_t;
+
+  function automatic glue_t glue_of(input unit_t unit);
+    glue_t fields;
+    fields.token_index = unit.token_index;
+    fields.glue = unit.glue;
+    fields.offset = unit.offset;
+    fields.match_rest = unit.match_rest;
+    fields.token = unit.token;
+    fields.literal_rest = unit.literal_rest;
+    return fields;
+  endfunction
+
+  function automatic logic [63:0] glue_bytes(input glue_t unit, input logic [2:0] eighth);
     logic [63:0] bytes;
     for (int lane = 0; lane < 8; lane++) begin
       logic [5:0] index;
@@ -228,13 +325,15 @@ module lz4_packer #(
 
   // CHUNK PLAN
   // Each cycle places one chunk of up to eight bytes: the rest of a long glue, or a unit's glue and
-  // its first literals, or literals followed by the next unit's glue when it fits. The chunk for
-  // the next cycle is planned from the unit left after this one, at the store position after it.
+  // its first literals, with the following unit's glue when the whole unit leaves room for it, or
+  // literals followed by the next unit's glue when it fits. The chunk for the next cycle is planned
+  // from the unit left after this one, at the store position after it.
   unit_t       current;
   logic        current_valid;
   logic [5:0]  current_index;
 
   logic        chunk_valid;
+  glue_t       chunk_glue;
   logic [2:0]  chunk_glue_eighth;
   logic [3:0]  chunk_literal_count;
   logic [12:0] chunk_address;
@@ -244,6 +343,8 @@ module lz4_packer #(
   logic [3:0]  chunk_literal_turn;
   logic [15:0] chunk_glue_mask;
   logic [15:0] chunk_literal_mask;
+  logic [3:0]  chunk_following_turn;
+  logic [15:0] chunk_following_mask;
   logic [4:0]  chunk_advance;
   logic        chunk_end_half;
   logic [2:0]  chunk_end_keep;
@@ -256,13 +357,15 @@ module lz4_packer #(
 
   // The plan for the next chunk, with the unit that remains after it.
   logic        plan_valid;
+  glue_t       plan_glue;
   logic [2:0]  plan_glue_eighth;
   logic [3:0]  plan_glue_count;
+  logic [3:0]  plan_following_count;
   logic [3:0]  plan_literal_count;
   logic [12:0] plan_address;
   logic        plan_glue_first;
   logic        plan_end;
-  logic        plan_takes_unit;
+  logic [1:0]  plan_takes;
   unit_t       plan_unit;
   logic        plan_unit_valid;
   logic [5:0]  plan_index;
@@ -270,23 +373,28 @@ module lz4_packer #(
   always_comb begin
     logic [5:0]  glue_left;
     logic [12:0] decoded_room;
+    logic [13:0] decoded_whole;
     plan_valid = 1'b0;
+    plan_glue = glue_of(decoded);
     plan_glue_eighth = 3'd0;
     plan_glue_count = 4'd0;
+    plan_following_count = 4'd0;
     plan_literal_count = 4'd0;
     plan_address = current.address;
     plan_glue_first = 1'b1;
     plan_end = 1'b0;
-    plan_takes_unit = 1'b0;
+    plan_takes = 2'd0;
     plan_unit = current;
     plan_unit_valid = current_valid;
     plan_index = current_index;
     glue_left = current.glue - current_index;
     decoded_room = 13'd8 - {7'd0, decoded.glue};
+    decoded_whole = {8'd0, decoded.glue} + {1'b0, decoded.literals} + {8'd0, following.glue};
 
     if (current_valid && (glue_left != 6'd0)) begin
       // REST OF A LONG GLUE
       plan_valid = 1'b1;
+      plan_glue = glue_of(current);
       plan_glue_eighth = current_index[5:3];
       plan_glue_count = (glue_left > 6'd8) ? 4'd8 : glue_left[3:0];
       plan_index = (glue_left > 6'd8) ? current_index + 6'd8 : current.glue;
@@ -304,7 +412,7 @@ module lz4_packer #(
       if (!current.last && (current.literals <= 13'd8) && decoded_valid && (decoded.glue <= 6'd8)
           && (current.literals <= decoded_room)) begin
         plan_glue_count = decoded.glue[3:0];
-        plan_takes_unit = 1'b1;
+        plan_takes = 2'd1;
         plan_unit = decoded;
         plan_unit_valid = (decoded.literals != 13'd0);
         plan_index = decoded.glue;
@@ -313,7 +421,7 @@ module lz4_packer #(
     end else if (decoded_valid) begin
       // A NEW UNIT: ITS GLUE AND THE FIRST LITERALS
       plan_valid = 1'b1;
-      plan_takes_unit = 1'b1;
+      plan_takes = 2'd1;
       plan_address = decoded.address;
       plan_glue_count = (decoded.glue > 6'd8) ? 4'd8 : decoded.glue[3:0];
       plan_literal_count = (decoded.glue >= 6'd8) ? 4'd0
@@ -324,6 +432,14 @@ module lz4_packer #(
       plan_index = (decoded.glue > 6'd8) ? 6'd8 : decoded.glue;
       plan_unit_valid = (decoded.glue > 6'd8) || (decoded.literals != {9'd0, plan_literal_count});
       plan_end = decoded.last && (decoded.glue <= 6'd8) && (decoded.literals == {9'd0, plan_literal_count});
+      if (!decoded.last && following_valid && (decoded_whole <= 14'd8)) begin
+        plan_following_count = following.glue[3:0];
+        plan_takes = 2'd2;
+        plan_unit = following;
+        plan_unit_valid = (following.literals != 13'd0);
+        plan_index = following.glue;
+        plan_end = following.last && (following.literals == 13'd0);
+      end
     end
   end
 
@@ -333,6 +449,8 @@ module lz4_packer #(
   logic [3:0]  plan_literal_at;
   logic [15:0] plan_glue_mask;
   logic [15:0] plan_literal_mask;
+  logic [3:0]  plan_following_at;
+  logic [15:0] plan_following_mask;
   logic [3:0]  plan_after;
   logic [4:0]  plan_advance;
 
@@ -344,11 +462,13 @@ module lz4_packer #(
     return mask;
   endfunction
 
-  assign plan_count = plan_glue_count + plan_literal_count;
+  assign plan_count = plan_glue_count + plan_literal_count + plan_following_count;
   assign plan_glue_at = plan_position + (plan_glue_first ? 4'd0 : plan_literal_count);
   assign plan_literal_at = plan_position + (plan_glue_first ? plan_glue_count : 4'd0);
   assign plan_glue_mask = byte_mask(plan_glue_at, plan_glue_count);
   assign plan_literal_mask = byte_mask(plan_literal_at, plan_literal_count);
+  assign plan_following_at = plan_position + plan_glue_count + plan_literal_count;
+  assign plan_following_mask = byte_mask(plan_following_at, plan_following_count);
   assign plan_after = plan_position + plan_count;
   // A block's last chunk completes its word: the next block starts on a new word.
   assign plan_advance = {1'b0, plan_count} + ((plan_end && (plan_after[2:0] != 3'd0)) ? 5'd8 - {2'd0, plan_after[2:0]}
@@ -356,6 +476,7 @@ module lz4_packer #(
 
   always_ff @(posedge clk) begin
     if (!chunk_valid || place) begin
+      chunk_glue <= plan_glue;
       chunk_glue_eighth <= plan_glue_eighth;
       chunk_literal_count <= plan_literal_count;
       chunk_address <= plan_address;
@@ -365,6 +486,8 @@ module lz4_packer #(
       chunk_literal_turn <= plan_literal_at - {1'b0, plan_address[2:0]};
       chunk_glue_mask <= plan_glue_mask;
       chunk_literal_mask <= plan_literal_mask;
+      chunk_following_turn <= plan_following_at;
+      chunk_following_mask <= plan_following_mask;
       chunk_advance <= plan_advance;
       chunk_end_half <= 1'(4'(plan_after - 4'd1) >> 3);
       chunk_end_keep <= plan_after[2:0];
@@ -373,7 +496,7 @@ module lz4_packer #(
     end
   end
 
-  assign decoded_take = (!chunk_valid || place) && plan_takes_unit;
+  assign unit_take = (!chunk_valid || place) ? plan_takes : 2'd0;
 
   // LITERAL WORD BUFFER
   // Eight ring words from the oldest literal still to be written on, each in the slot of its low
@@ -390,7 +513,7 @@ module lz4_packer #(
 
   assign oldest_literal = (chunk_valid && (chunk_literal_count != 4'd0)) ? chunk_address
                           : (current_valid && (current.literals != 13'd0)) ? current.address
-                          : decoded_valid ? decoded.address : decode_address;
+                          : decoded_valid ? decoded.address : decode_state.address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -519,6 +642,7 @@ module lz4_packer #(
   logic         literals_ready;
   logic [127:0] window;
   logic [127:0] glue_turned;
+  logic [127:0] following_turned;
   logic [127:0] literals_turned;
   logic [127:0] store;
   logic [4:0]   store_fill;
@@ -540,8 +664,10 @@ module lz4_packer #(
                               && (!chunk_second || (buffer_filled[second_word[2:0]]
                                                     && (buffer_word[second_word[2:0]] == second_word))));
   assign window = {buffer_data[second_word[2:0]], buffer_data[first_word[2:0]]};
-  // The chunk's glue belongs to the unit registered with it.
-  assign glue_turned = turn({64'd0, glue_bytes(current, chunk_glue_eighth)}, chunk_glue_turn);
+  // The chunk's glue belongs to the unit registered with it, and the following glue to the unit
+  // left after it.
+  assign glue_turned = turn({64'd0, glue_bytes(chunk_glue, chunk_glue_eighth)}, chunk_glue_turn);
+  assign following_turned = turn({64'd0, glue_bytes(glue_of(current), 3'd0)}, chunk_following_turn);
   assign literals_turned = turn(window, chunk_literal_turn);
   assign word_ready = (store_fill >= 5'd8);
   assign send = word_send;
@@ -552,6 +678,8 @@ module lz4_packer #(
       for (int position = 0; position < 16; position++) begin
         if (chunk_glue_mask[position]) begin
           store[8 * position +: 8] <= glue_turned[8 * position +: 8];
+        end else if (chunk_following_mask[position]) begin
+          store[8 * position +: 8] <= following_turned[8 * position +: 8];
         end else if (chunk_literal_mask[position]) begin
           store[8 * position +: 8] <= literals_turned[8 * position +: 8];
         end
@@ -561,12 +689,14 @@ module lz4_packer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
       fifo_write <= '0;
       fifo_read <= '0;
+      even_read <= '0;
+      odd_read <= '0;
+      head_count <= '0;
       decoded_valid <= 1'b0;
-      decode_first <= 1'b1;
-      decode_address <= '0;
+      following_valid <= 1'b0;
+      decode_state <= '{first: 1'b1, default: '0};
       current_valid <= 1'b0;
       chunk_valid <= 1'b0;
       store_position <= '0;
@@ -576,13 +706,17 @@ module lz4_packer #(
       half_keep <= '0;
     end else begin
       fifo_write <= fifo_write + POINTER_BITS'(push_count);
-      fifo_read <= fifo_read + POINTER_BITS'(fifo_pop);
-      head_valid <= fifo_pop || (head_valid && !head_take);
-      if (head_take) begin
-        decode_first <= head.last;
-        decode_address <= next_address;
+      fifo_read <= fifo_read + POINTER_BITS'(flow.popped);
+      even_read <= even_read + BANK_BITS'((flow.popped == 2'd2) || ((flow.popped == 2'd1) && !fifo_read[0]));
+      odd_read <= odd_read + BANK_BITS'((flow.popped == 2'd2) || ((flow.popped == 2'd1) && fifo_read[0]));
+      head_count <= flow.heads_kept + flow.popped;
+      if (flow.moved == 2'd1) begin
+        decode_state <= state_first;
+      end else if (flow.moved == 2'd2) begin
+        decode_state <= state_second;
       end
-      decoded_valid <= head_take || (decoded_valid && !decoded_take);
+      decoded_valid <= (flow.kept + flow.moved) != 2'd0;
+      following_valid <= (flow.kept + flow.moved) == 2'd2;
       if (!chunk_valid || place) begin
         chunk_valid <= plan_valid;
         current_valid <= plan_unit_valid;
@@ -616,7 +750,7 @@ module lz4_packer #(
 
   property fifo_no_underflow;
     @(posedge clk) disable iff (!rst_n)
-      fifo_pop |-> (fifo_count != '0);
+      {{(POINTER_BITS-2){1'b0}}, flow.popped} <= fifo_count;
   endproperty
   assert property (fifo_no_underflow);
 
