@@ -83,10 +83,14 @@ set scan_last_forbidden {stage1}
 # CLOCK
 # 650 ps of insertion to every sink: 270 ps for the trunk to the engines'
 # clock pins, and the engines' own latency from their views below that.
+# The tree must reach 20,000 registers across a 560 um die after the engines'
+# 210 ps, so it is built of SLVT buffers: after the tree, with LVT ones the
+# engine pins were reached at 262 to 302 ps and the registers at 484 to 506 ps;
+# with SLVT at 191 to 224 and 408 to 424 ps, with 14% fewer hold cells.
 set clock_insertion_limit 650
 set clock_trunk_limit 270
 set clock_skew_limit 60
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # FINISH
 set fill_cells {}
