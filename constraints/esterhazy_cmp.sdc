@@ -14,6 +14,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift holds scan_en high, which also opens every clock gate; functional mode holds it low.
 set_case_analysis $shift_mode [get_ports scan_en]
 
+# SCAN HOPS
+# The scan swap brings the scan data pins, which capture only while scan_en is high.
+if {!$shift_mode} {
+  set scan_data_pins [get_pins -quiet */SI]
+  if {[llength $scan_data_pins] > 0} {
+    # Functional mode holds every scan mux on its data input, so the hops between chain neighbours are timed in shift alone.
+    set_false_path -setup -to $scan_data_pins
+  }
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
