@@ -172,4 +172,25 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 58,352 cells
      - both_levels_closed.rst
 
+   * - E6
+     - engine (38,580 synthesized cells)
+     - final
+     - 22.7 (placement -32.4)
+     - 0
+     - 4.2
+     - 0 edges
+     - 0
+     - 61.2%, 44,872 cells
+     - top_clock_tree.rst
+   * - T10
+     - top (E6 views)
+     - final
+     - 14.2 (placement 0.1)
+     - 0
+     - 5.9
+     - 0 edges
+     - 0
+     - 58,667 cells
+     - top_clock_tree.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).

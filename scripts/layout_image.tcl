@@ -19,7 +19,11 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(DEF)
 
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.15}]
-# Supply nets hidden, so that cells and signal wires show
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE)
+# Supply nets and the upper layers hidden, so that macros, cells and the
+# lower wiring show
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false}]
+foreach layer {M5 M6 M7 M8 M9} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE)
