@@ -256,10 +256,19 @@ module esterhazy_cmp_tb;
     if (started && !in_reset && $isunknown(m_axis_tvalid)) begin
       board.error($sformatf("cycle %0d: m_axis_tvalid is unknown", cycle));
     end
+    // bytes that tkeep leaves out carry no data and may be unknown
     if (m_axis_tvalid === 1'b1) begin
-      if ($isunknown({m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast})) begin
-        board.error($sformatf("cycle %0d: m_axis beat with unknown bits (tdest %h, tkeep %h)", cycle,
-                              m_axis_tdest, m_axis_tkeep));
+      if ($isunknown({m_axis_tkeep, m_axis_tdest, m_axis_tlast})) begin
+        board.error($sformatf("cycle %0d: m_axis beat with unknown control (tdest %h, tkeep %h, tlast %b)", cycle,
+                              m_axis_tdest, m_axis_tkeep, m_axis_tlast));
+      end else begin
+        for (int i = 0; i < BEAT_BYTES; i++) begin
+          if (m_axis_tkeep[i] && $isunknown(m_axis_tdata[8 * i +: 8])) begin
+            board.error($sformatf("cycle %0d: m_axis byte %0d is unknown with its tkeep bit set (tdest %h)", cycle, i,
+                                  m_axis_tdest));
+            break;
+          end
+        end
       end
     end
     if (out_valid_before && !out_ready_before && rst_n && (reset_low_edges == 0) && !core_reset_window) begin
@@ -777,6 +786,7 @@ module esterhazy_cmp_tb;
     vector_set deep;
     vector_set smoke;
     int        counts[3];
+    int        deep_set_blocks[4] = '{0, 4, 1, 5};
     int        deep_blocks;
     int        other_blocks;
     max_cycles = 30000;
@@ -795,9 +805,10 @@ module esterhazy_cmp_tb;
     join_none
 
     // deep blocks: the engines drain slowly while m_axis stalls
+    // blocks 0 and 4 of the deep set are the model's at this deep window
     deep_blocks = 0;
-    for (int b = 0; b < 4; b++) begin
-      void'(sender.add_block(b, deep.input_bytes(b), 1'b1));
+    foreach (deep_set_blocks[k]) begin
+      void'(sender.add_block(k, deep.input_bytes(deep_set_blocks[k]), 1'b1));
       deep_blocks++;
     end
     while (sender.total_queued() != 0) begin
