@@ -87,16 +87,18 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[16]}]
 
 # RESETS
 # rst_n and hresetn are asserted asynchronously and reach only the two-flop reset
-# synchronizers of both domains. The bound of one core period keeps the pin-to-synchronizer
-# wire short; a hold check means nothing where the first stage may go metastable.
+# synchronizers of both domains. One core period bounds the wire to the first stages.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n hresetn}]
+# A hold check means nothing where the first stage of a synchronizer may go metastable.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CROSSINGS
 # Every path between clk and hclk is a held word or a toggle into a synchronizer.
-# The bound of one core period lets the held word settle before the synchronized
-# toggle selects it; hold between unrelated clocks has no meaning.
+# Thresholds cross to clk within one core period, so the held word settles before the synchronized toggle selects it.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to [get_clocks clk]
+# Hold between the two unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Counter copies and acknowledges cross to hclk within the same bound.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks hclk]
+# Hold between the two unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
