@@ -19,14 +19,14 @@ global_placement -timing_driven -incremental -density $place_density
 drop_regions
 place_spares $spare_anchor $spare_cells $spare_tie spare
 
+# Every port that switches meets a buffer first, which repair keeps
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
 # Ports and wide selects need buffer trees and sizes for timing, not only for
 # slew and load, before the placement is judged
 repair_timing -setup
-
-
 detailed_placement
 check_placement
 
