@@ -1120,6 +1120,71 @@ module esterhazy_cmp_tb;
 
   // REGS: register map, byte lanes, bus behaviour and counters
 
+  // Totals the bench counted, sampled every clk cycle, so a counter read can be bounded
+  bit     polling = 1'b0;
+  bit     poll_active = 1'b0;
+  int     counter_polls = 0;
+  longint in_history[$];
+  longint out_history[$];
+  longint stall_history[$];
+  longint history_start;
+
+  always @(posedge clk) begin
+    if (poll_active) begin
+      in_history.push_back(board.in_bytes);
+      out_history.push_back(board.out_bytes);
+      stall_history.push_back(stall_cycles);
+    end
+  end
+
+  // A counter read in traffic lies between the bench's total a few round trips before the read and
+  // its total at the read, and never goes back; a copy torn across the crossing would not
+  task automatic poll_counters();
+    logic [11:0] addresses[3] = '{ADDRESS_IN_BYTES, ADDRESS_OUT_BYTES, ADDRESS_STALL_CYCLES};
+    longint      last[3] = '{0, 0, 0};
+    longint      lowest;
+    longint      highest;
+    longint      start;
+    logic [31:0] value;
+    int          age;
+    age = 3 * int'(ROUND_TRIP_HCLK * 2.5 / period_ns) + 16;
+    in_history.delete();
+    out_history.delete();
+    stall_history.delete();
+    poll_active = 1'b1;
+    while (polling) begin
+      wait_hclk(5);
+      for (int k = 0; k < 3; k++) begin
+        start = in_history.size();
+        ahb_read(addresses[k], value);
+        if (in_history.size() == 0) begin
+          continue;
+        end
+        case (k)
+          0: begin
+            lowest = (start > age) ? in_history[start - age] : 0;
+            highest = in_history[in_history.size() - 1];
+          end
+          1: begin
+            lowest = (start > age) ? out_history[start - age] : 0;
+            highest = out_history[out_history.size() - 1];
+          end
+          default: begin
+            lowest = (start > age) ? stall_history[start - age] : 0;
+            highest = stall_history[stall_history.size() - 1];
+          end
+        endcase
+        counter_polls++;
+        if ((longint'(value) < lowest) || (longint'(value) > highest) || (longint'(value) < last[k])) begin
+          board.error($sformatf("%s reads %0d in traffic: the bench counted %0d to %0d over the last %0d cycles, and the read before gave %0d",
+                                register_name(addresses[k]), value, lowest, highest, age, last[k]));
+        end
+        last[k] = longint'(value);
+      end
+    end
+    poll_active = 1'b0;
+  endtask
+
   task automatic test_regs();
     logic [11:0] rw[$];
     logic [11:0] all[$];
@@ -1261,9 +1326,16 @@ module esterhazy_cmp_tb;
       foreach (counted[b]) begin
         void'(sender.add_block((b + level) % SLOTS, smoke.input_bytes(counted[b]), 1'b1));
       end
+      polling = 1'b1;
+      fork
+        poll_counters();
+      join_none
       wait_drained(4000);
+      polling = 1'b0;
+      wait_hclk(40);
     end
     receiver.mode = READY_ALWAYS;
+    $display("NOTE %0d counter reads in traffic", counter_polls);
     expect_level_counts(counts, 4, 4, 4, "after four blocks at each forced level");
     check_traffic_counters("after known traffic");
     if (stall_cycles == 0) begin
