@@ -193,4 +193,25 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 58,667 cells
      - top_clock_tree.rst
 
+   * - E7
+     - engine
+     - final
+     - 18.8 (placement -3.6)
+     - 0
+     - 5.5
+     - 0 edges
+     - 0
+     - 61.0%, 48,194 cells
+     - signoff_checks.rst
+   * - T11
+     - top (E7 views, SLVT tree)
+     - final
+     - 5.3 (placement -19.7)
+     - 0
+     - 5.3
+     - 0 edges
+     - 0
+     - 58,337 cells
+     - top_clock_tree.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).

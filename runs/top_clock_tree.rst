@@ -49,3 +49,9 @@ pins come within the trunk's share, and the early and late derates on the
 shallower tree cost fewer hold cells. The top's tree is now built of SLVT
 buffers; the engine keeps LVT ones, since its tree (204 to 220 ps) is well
 within its 380 ps and SLVT would only add leakage.
+
+The next full run (T11, on the views of E7) confirmed it after extraction:
+engine pins at 195 to 221 ps, the top's registers at 399 to 450 ps, the
+engine's own registers at 196 to 216 ps behind their pin. Added up across the
+levels, insertion is at most 450 ps and the spread 59 ps; hold cells 7,528
+(against 8,506 in T10), setup +5.3 ps and hold +5.3 ps after extraction.
