@@ -1127,7 +1127,6 @@ module esterhazy_cmp_tb;
   longint in_history[$];
   longint out_history[$];
   longint stall_history[$];
-  longint history_start;
 
   always @(posedge clk) begin
     if (poll_active) begin
