@@ -8,8 +8,9 @@ proc cell_area {master} {
 }
 
 # Region of every standard cell, by name: module_regions maps a module's
-# instance name to its region; registers of other modules go to default_region
-proc label_cells {module_regions default_region} {
+# instance name to its region; registers of other modules go to default_region.
+# port_regions maps port patterns to the region beside their pins.
+proc label_cells {module_regions default_region {port_regions {}}} {
   set block [ord::get_db_block]
   set labels [dict create]
   set queue {}
@@ -42,6 +43,81 @@ proc label_cells {module_regions default_region} {
       }
     }
   }
+  # The walk stops at nets of more than 32 pins and gives a cell shared by two
+  # modules to whichever reached it first: the output slice's ready buffers,
+  # driving 1,200 enables, had gone to the default region in mid-spine.
+  # Rounds of voting settle such cells: each net a cell touches gives one
+  # vote, shared by the regions of its other cells, so a wide net such as a
+  # reset counts no more than a cell's own. A vote moves one gate a round.
+  set vote_rounds 6
+  for {set round 0} {$round < $vote_rounds} {incr round} {
+    set shares [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set counts [dict create]
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $labels $name]} {
+          dict incr counts [dict get $labels $name]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach {pattern region} $port_regions {
+          if {[string match $pattern [$bterm getName]]} {
+            dict incr counts $region
+            break
+          }
+        }
+      }
+      dict set shares [$net getName] $counts
+    }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set name [$inst getName]
+      if {[$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      set own [expr {[dict exists $labels $name] ? [dict get $labels $name] : ""}]
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $shares [$net getName]]} {
+          continue
+        }
+        set counts [dict get $shares [$net getName]]
+        set total 0
+        dict for {region count} $counts {
+          incr total $count
+        }
+        incr total -1
+        if {$total <= 0} {
+          continue
+        }
+        dict for {region count} $counts {
+          if {$region eq $own} {
+            incr count -1
+          }
+          if {$count > 0} {
+            dict set votes $region [expr {([dict exists $votes $region] ? [dict get $votes $region] : 0.0) + double($count) / $total}]
+          }
+        }
+      }
+      set best $own
+      set most 0.0
+      dict for {region weight} $votes {
+        if {$weight > $most} {
+          set best $region
+          set most $weight
+        }
+      }
+      if {$best ne ""} {
+        dict set labels $name $best
+      }
+    }
+  }
+
   # Cells that reach no register (ties, port-only logic) join the default region
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && ![dict exists $labels [$inst getName]]} {

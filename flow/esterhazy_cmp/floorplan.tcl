@@ -13,7 +13,7 @@ foreach modules $spine_modules {
     dict set module_regions $module spine_[lindex $modules 0]
   }
 }
-set region_members [label_cells $module_regions $default_region]
+set region_members [label_cells $module_regions $default_region $port_regions]
 set areas [region_areas $region_members]
 set total_area 0.0
 dict for {region area} $areas {

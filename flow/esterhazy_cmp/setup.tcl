@@ -37,6 +37,7 @@ set west_column_modules {u_ingress}
 set east_column_modules {u_output_slice}
 set spine_modules {u_dispatcher {u_level_ctrl u_counters} u_regs u_cdc u_sequencer}
 set default_region spine_u_level_ctrl
+set port_regions {s_axis_* west_column m_axis_* east_column}
 
 # PINS
 # Rule: port pattern, edge, share of the edge (from the south or west corner).
