@@ -555,6 +555,20 @@ module esterhazy_cmp_tb;
     return set;
   endfunction
 
+  // A set that only adds model outputs, used when it is there
+  function automatic void load_optional_set(input string name);
+    vector_set set;
+    if (sets.exists(name)) begin
+      return;
+    end
+    set = new();
+    if (set.load(cases_directory, name) == "") begin
+      reference.add_set(set);
+      sets[name] = set;
+      $display("NOTE vector set %s adds %0d model outputs", name, set.blocks.size());
+    end
+  endfunction
+
   function automatic string level_text(input int level);
     case (level)
       LEVEL_FAST:   return "fast";
@@ -614,6 +628,8 @@ module esterhazy_cmp_tb;
     if (set == null) begin
       return;
     end
+    load_optional_set("workload_fast");
+    load_optional_set("workload_normal");
 
     // the set alternates fast and normal blocks: fast ones first, forced fast, then normal ones
     ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
