@@ -214,4 +214,25 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 58,337 cells
      - top_clock_tree.rst
 
+   * - E8
+     - engine (port buffers)
+     - final
+     - 12.0 (placement 0.6)
+     - 0
+     - 5.6
+     - 0 edges
+     - 0
+     - 60.8%, 47,685 cells
+     - signoff_checks.rst
+   * - T12
+     - top (E8 views)
+     - final
+     - -35.4 (placement -215.6)
+     - -19.9
+     - -12.2
+     - 
+     - 
+     - 59,062 cells
+     - top_regions_vote.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).

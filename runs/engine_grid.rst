@@ -47,3 +47,30 @@ M5 pitch went to 2.7 um (13% of the M5 tracks). The uniform activity puts
 200 mW into one engine, about four times the plan's estimate, so these are
 not sign-off figures: sign-off's drop with the workload's activity decides
 whether the engine needs the denser 1.62 um pitch. It has not been run.
+
+On the routed engine of E7 (the grid analysis reads about 95 mW: the macros at
+1.5 mW each and the clock tree, with an input activity of 0.1) the flow's
+grid read 4.0 mV on VDD and 4.1 mV on VSS, over the engine's 3.5 mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 pitch (um)
+     - M5 width (um)
+     - VDD / VSS worst (mV)
+   * - 2.7
+     - 0.12
+     - 3.96 / 4.14
+   * - 2.16
+     - 0.12
+     - 3.74 / 4.63
+   * - 1.62
+     - 0.12
+     - 2.90 / 3.15
+   * - 2.7
+     - 0.216
+     - 3.07 / 2.95
+
+The wider straps carry two columns of cuts down to the rails and take about
+as many M5 tracks as the denser pitch (20% against 22%), so the grid keeps
+2.7 um with 0.216 um straps.
