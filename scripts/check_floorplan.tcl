@@ -170,7 +170,8 @@ verdict pin_sides [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced]
 
 # SCAN CHAINS
 # Each chain traced back from scan_out through QN and SI to its scan_in or to
-# a partition's scan_out; every scan flop on exactly one chain
+# a partition's scan_out; every scan flop on exactly one chain, and no chain
+# ending on a synchronizer's first stage
 set on_chain 0
 set chain_report {}
 set broken {}
@@ -199,6 +200,9 @@ foreach {clock range} $scan_chain_map {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
+        if {$length == 0 && [regexp -- $scan_last_forbidden [$inst getName]]} {
+          lappend broken "chain $chain ends on [$inst getName], a synchronizer's first stage"
+        }
         incr length
         set net [[$inst findITerm SI] getNet]
         if {$net eq "NULL"} {
