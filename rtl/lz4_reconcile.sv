@@ -1008,9 +1008,11 @@ module lz4_reconcile #(
   endproperty
   assert property (length_known_at_end);
 
+  // A block's end without a selection may start inside the cover, but reads no bound of it.
   property shortened_from_current_cover;
     @(posedge clk) disable iff (!rst_n)
-      ((entry0_valid && overlap0) || (entry1_valid && overlap1)) |-> (covered4 == {1'b0, covered} + 14'd4);
+      ((entry0_valid && entry0.select && overlap0) || (entry1_valid && entry1.select && overlap1))
+      |-> (covered4 == {1'b0, covered} + 14'd4);
   endproperty
   assert property (shortened_from_current_cover);
 
