@@ -130,7 +130,7 @@ Input stream
 
 The input carries up to six blocks at once, one on each slot (``s_axis_tid``), interleaved at any beat granularity. Within a slot the bytes form one stream that is cut into a block every 4,096 bytes and at every ``s_axis_tlast``. A beat with ``s_axis_tkeep`` all zero is not allowed. A ``s_axis_tlast`` on the beat that completes 4,096 bytes ends that block and makes no empty block.
 
-The input rate of 40,000 bytes per 1000 cycles holds for 4 KB blocks at the fast and normal levels with at least five slots active, since a slot feeds one engine at a time.
+The input rate of 40,000 bytes per 1000 cycles holds for 4 KB blocks at the fast and normal levels with all six slots active, since a slot feeds one engine at a time and five engines carry at most 40 bytes a cycle before block overhead.
 
 Flow control is by credits, one per beat and slot. After ``rst_n`` is released, ``s_axis_tready`` has risen and the first copy of the registers has reached the core, the top pulses every ``s_axis_credit[i]`` three times, on three consecutive cycles. Each later pulse on ``s_axis_credit[i]`` gives one more credit, when a beat of slot ``i`` has left its slot buffer. The sender spends one credit for every beat it presents with ``s_axis_tvalid``, and presents a beat of slot ``i`` only while it holds a credit of slot ``i``. The sender must discard all its credits whenever ``s_axis_tready`` is low, since a low ``s_axis_tready`` means the core is in reset or has been sent more than its credits allow. While ``s_axis_tready`` is low the sender also drops ``s_axis_tvalid``, and after a reset it starts every slot at a block boundary. A beat sent without a credit is a protocol error from which only ``rst_n`` recovers.
 
@@ -180,7 +180,7 @@ Engine ports
      - in, in, out
      - scan; ``scan_out`` is 0 until chains are stitched
 
-``in_level`` bits 1:0 hold the level (0 fast, 1 normal, 2 deep, 3 deep), bits 3:2 the window (1 to 4 KB), bits 5:4 the lazy margin (driven as 01, unread in the base design), bits 7:6 are reserved and driven as 0. ``in_keep`` is all ones on every word but a block's last, where it is contiguous from bit 0 and not zero. ``out_keep`` follows the same rule. Bytes are little-endian within a word: the first byte of the stream is in bits 7:0.
+``in_level`` bits 1:0 hold the level (0 fast, 1 normal, 2 deep, 3 deep), bits 3:2 the window (1 to 4 KB), bits 5:4 the lazy margin (driven as 01, unread in the base design), bits 7:6 are reserved and driven as 0. ``in_keep`` is all ones on every word but a block's last, where it is contiguous from bit 0 and not zero. ``out_keep`` follows the same rule. Bytes are little-endian within a word: the first byte of the stream is in bits 7:0. Bytes that the keep bits do not mark carry no defined value, on the engine links and on ``m_axis_tdata`` alike.
 
 Links
 -----
@@ -196,7 +196,7 @@ LZ4 writes the length of a literal run before its literals, so a run's literals 
 Register map
 ------------
 
-The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, with zero wait states and an OKAY response to every access. Reads of unlisted addresses return 0, and writes to them are ignored. Byte and halfword writes write only their lanes.
+The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, with zero wait states and an OKAY response to every access. Reads of unlisted addresses and of unlisted bits return 0, and writes to them are ignored. Byte and halfword writes write only their lanes.
 
 .. list-table::
    :header-rows: 1
