@@ -363,9 +363,9 @@ module cmp_dispatcher (
 
   // CHECKS
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
-    slot_never_overfilled : assert property (@(posedge clk) disable iff (!reset_n)
+    slot_never_overfilled : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       beat_write[s] |-> (fill[s] != 2'd3));
-    bound_slot_has_engine : assert property (@(posedge clk) disable iff (!reset_n)
+    bound_slot_has_engine : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       bound[s] |-> $onehot(slot_engine[s]));
   end
 

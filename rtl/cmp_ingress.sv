@@ -109,7 +109,7 @@ module cmp_ingress (
   assign beat_last     = main_last;
 
   // CHECKS
-  skid_never_overwritten : assert property (@(posedge clk) disable iff (!reset_n)
+  skid_never_overwritten : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     skid_valid |-> !accept);
 
 endmodule

@@ -72,7 +72,7 @@ module cmp_link_fifo #(
   assign head_data  = entry[read_pointer];
 
   // CHECKS
-  no_word_into_full_fifo : assert property (@(posedge clk) disable iff (!reset_n)
+  no_word_into_full_fifo : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     link_valid |-> (fill != 3'd4));
 
 endmodule

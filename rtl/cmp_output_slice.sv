@@ -106,7 +106,7 @@ module cmp_output_slice (
   assign m_axis_tlast  = main_last;
 
   // CHECKS
-  beat_held_until_taken : assert property (@(posedge clk) disable iff (!reset_n)
+  beat_held_until_taken : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (m_axis_tvalid && !m_axis_tready) |=> (m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tkeep)
                                            && $stable(m_axis_tdest) && $stable(m_axis_tlast)));
 

@@ -230,9 +230,9 @@ module cmp_sequencer (
 
   // CHECKS
   for (genvar e = 0; e < ENGINES; e++) begin : g_check
-    tag_fifo_never_overflows : assert property (@(posedge clk) disable iff (!reset_n)
+    tag_fifo_never_overflows : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       bind_engine[e] |-> (tag_count[e] != 2'd2));
-    word_belongs_to_a_block : assert property (@(posedge clk) disable iff (!reset_n)
+    word_belongs_to_a_block : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       move[e] |-> (tag_count[e] != 2'd0));
   end
 

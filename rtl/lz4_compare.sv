@@ -88,7 +88,7 @@ module lz4_compare (
   // A current-block entry always lies before the position that reads it
   for (genvar i = 0; i < 8; i++) begin : g_order
     for (genvar w = 0; w < 2; w++) begin : g_way
-      ordered : assert property (@(posedge clk) disable iff (!reset_n) reach[i][w][0] |-> distance[i][w] != 12'd0);
+      ordered : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reach[i][w][0] |-> distance[i][w] != 12'd0);
     end
   end
 

@@ -399,7 +399,7 @@ module lz4_engine #(
   // The tail's flow rule counts on this latency: a beat issues in a cycle with tail_ready high
   // and reaches the tail six cycles later, or seven at the deep level, whose second round follows.
   property beat_after_ready;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       beat_valid |-> ($past(tail_ready, 6) || (block_level[1] && $past(tail_ready, 7)));
   endproperty
   assert property (beat_after_ready);

@@ -705,26 +705,26 @@ module lz4_extend (
   // CHECKS
   // The window must still hold every beat a step reads.
   property window_holds_step;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       step |-> ((newest - low_word) < 10'd8) && (!stream_small || ((newest - reference_word) < 10'd8));
   endproperty
   assert property (window_holds_step);
 
   // A reference read never meets a word that a later beat has overwritten.
   property reference_current;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (active && !end_stream && !stream_small) |-> ((newest - reference_word) < 10'd509);
   endproperty
   assert property (reference_current);
 
   property start_reference_current;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (start_stream && !stream_new.near_reference) |-> ((newest - stream_new.reference_word) < 10'd510);
   endproperty
   assert property (start_reference_current);
 
   property window_holds_search;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (!active && search_arrived) |-> ((newest - search_word) < 10'd8);
   endproperty
   assert property (window_holds_search);

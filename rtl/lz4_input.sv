@@ -92,7 +92,7 @@ module lz4_input (
     end
   end
 
-  overflow : assert property (@(posedge clk) disable iff (!reset_n) in_valid |-> !(&fifo_valid));
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) in_valid |-> !(&fifo_valid));
 
   logic        head_valid;
   logic [63:0] head_data;

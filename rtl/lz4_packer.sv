@@ -743,25 +743,25 @@ module lz4_packer #(
 
   // CHECKS
   property fifo_no_overflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       ({1'b0, fifo_count} + {{(POINTER_BITS-1){1'b0}}, push_count}) <= (POINTER_BITS+1)'(SEQUENCE_DEPTH);
   endproperty
   assert property (fifo_no_overflow);
 
   property fifo_no_underflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       {{(POINTER_BITS-2){1'b0}}, flow.popped} <= fifo_count;
   endproperty
   assert property (fifo_no_underflow);
 
   property store_no_overflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       store_fill <= 5'd16;
   endproperty
   assert property (store_no_overflow);
 
   property send_only_whole_words;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       send |-> word_ready;
   endproperty
   assert property (send_only_whole_words);

@@ -966,58 +966,58 @@ module lz4_reconcile #(
 
   // CHECKS
   property record_no_overflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       record_push |-> ({1'b0, record_count} < 6'(RECORD_DEPTH));
   endproperty
   assert property (record_no_overflow);
 
   property record_no_underflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       {4'd0, records_moved} <= ({1'b0, record_count} + {5'd0, record_push});
   endproperty
   assert property (record_no_underflow);
 
   property record_registers_no_underflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       record_pops <= ({1'b0, head_record_valid} + {1'b0, next_record_valid});
   endproperty
   assert property (record_registers_no_underflow);
 
   property event_matches_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       event_pop |-> (event_stored && (event_queue_start[0]
                                       == (held_valid ? held_start : (pop_count == 2'd2) ? entry1.start : entry0.start)));
   endproperty
   assert property (event_matches_held);
 
   property event_queue_no_overflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       event_valid |-> (event_kept < 3'd4);
   endproperty
   assert property (event_queue_no_overflow);
 
   property length_queue_no_overflow;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (beat_valid && beat_last) |-> (length_kept < 3'd4);
   endproperty
   assert property (length_queue_no_overflow);
 
   property length_known_at_end;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       block_end |-> known;
   endproperty
   assert property (length_known_at_end);
 
   // A block's end without a selection may start inside the cover, but reads no bound of it.
   property shortened_from_current_cover;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       ((entry0_valid && entry0.select && overlap0) || (entry1_valid && entry1.select && overlap1))
       |-> (covered4 == {1'b0, covered} + 14'd4);
   endproperty
   assert property (shortened_from_current_cover);
 
   property second_slot_after_first;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       next_valid[1] |-> next_valid[0];
   endproperty
   assert property (second_slot_after_first);

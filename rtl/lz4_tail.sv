@@ -280,7 +280,7 @@ module lz4_tail #(
   // CHECKS
   // A ring write never lands on a word that the readout still needs.
   property ring_write_safe;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       ring_write_valid |-> ((ring_write_word - literal_free_word) < 10'd512);
   endproperty
   assert property (ring_write_safe);
