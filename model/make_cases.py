@@ -479,6 +479,9 @@ def build_sets():
     notes = {}
     sets["smoke"] = smoke_set()
     sets["workload"] = workload_set()
+    # The top bench forces one level for all engines, so it needs the same blocks at one field each
+    sets["workload_fast"] = [Case(case.data, 0x10, note=case.note) for case in sets["workload"]]
+    sets["workload_normal"] = [Case(case.data, 0x1D, note=case.note) for case in sets["workload"]]
     sets["tags"], notes["tags"] = tags_set()
     sets["deep"] = deep_set()
     double, triple = bank_conflict_counts(sets["deep"])
