@@ -118,7 +118,7 @@ Clocks
 
 ``clk`` enters on the west edge at the spine. The top's trunk runs along the spine to the six engine clock pins and to its own leaves. The 650 ps insertion limit is split into at most 270 ps for the top's trunk and at most 380 ps from an engine's clock pin to any sink. The engine's clock wires are on M5. The macro clock pins hang on register leaves with no gate of their own, because ``ren_in`` and ``wen_in`` already stop the array and a gate per macro would cost 50 to 75 ps of the limit. The top delays its own leaves by the engines' internal latency from their timing views. ``hclk`` has a small tree of its own in the middle of the spine.
 
-One clock gate per engine stops the front pipeline when no block is in flight. Its enable is ORed with the synchronized reset, so every flop behind it sees the reset. The gate's test enable is ``scan_en``, so every gate is open in ``shift``.
+One clock gate per engine stops the front pipeline when no block is in flight, the sweep and the clear after reset included. Its enable is ORed with the synchronized reset, so every flop behind it sees the reset. Storage that is written by entry (the edge FIFO, the tail's sequence queue, record queue, literal buffer and beat window, and the top's slot buffers and link FIFOs) has a clock gate per entry in place of a hold multiplexer, which took the engine from about 48,000 to about 39,000 cells in trial synthesis. The data flops behind these gates have no reset, since a valid bit with a reset guards each entry. Every gate's test enable is ``scan_en``, so every gate is open in ``shift``.
 
 Test
 ----
