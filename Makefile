@@ -8,7 +8,7 @@ LEVELS := lz4_engine esterhazy_cmp
 THREADS := 4
 export THREADS
 
-.PHONY: all synth bench early eqcheck slvt signoff ci FORCE
+.PHONY: all synth bench early eqcheck slvt signoff signoff-layouts signoff-runs signoff-checks ci FORCE
 all: signoff
 
 # SOURCES
@@ -17,9 +17,10 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 RTL_lz4_engine := $(call design_files,lz4_engine)
 RTL_esterhazy_cmp := $(call design_files,esterhazy_cmp)
 
-# TOOLS AND LAYOUT
+# TOOLS, LAYOUT AND THE PROJECT'S OWN CHECKS
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
 # placed DEF, the last netlist, the files that sign-off reads, its layouts from last
@@ -90,14 +91,19 @@ floorplan-check-%:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the engine first, since the top reads its views.
-# Then the sign-off command and the project's own checks at each level.
+# Then the sign-off command and the project's own checks at each level: SLVT share,
+# equivalence, floorplan and scan, four-state simulation, scan shift and port traces.
 signoff:
-	@failed=0; \
-	for level in $(LEVELS); do $(MAKE) layout-$$level || failed=1; done; \
-	$(MAKE) $(foreach level,$(LEVELS),$(SIGNOFF_FILES_$(level))) || failed=1; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || failed=1; done; \
-	$(MAKE) -k slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level)) || failed=1; \
-	exit $$failed
+	@$(MAKE) --no-print-directory -k signoff-layouts signoff-runs signoff-checks
+
+signoff-layouts: $(foreach level,$(LEVELS),layout-$(level))
+	$(MAKE) $(foreach level,$(LEVELS),$(SIGNOFF_FILES_$(level)))
+
+signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
+signoff-run-%:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+signoff-checks: slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
