@@ -41,7 +41,9 @@ foreach {clock range} $scan_chain_map {
     set port [$block findBTerm "scan_out\[$chain\]"]
 
     # Walk back from the port: the pin that the last flop drives, then flops
-    # through their SI pins, passing repeaters, to the chain's source net
+    # through their SI pins, passing repeaters, to the chain's source net.
+    # Partitions ahead of the level's own flops are passed through their
+    # scan_in pin of the same chain.
     set sink $port
     set net [$port getNet]
     set flops {}
@@ -56,6 +58,12 @@ foreach {clock range} $scan_chain_map {
           set sink [$inst findITerm A]
         }
         set net [[$inst findITerm A] getNet]
+        continue
+      }
+      if {[[$inst getMaster] isBlock] && [llength $flops] == 0 \
+          && [regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> index]} {
+        set sink [$inst findITerm "scan_in\[$index\]"]
+        set net [$sink getNet]
         continue
       }
       if {![string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,9 +1,9 @@
 # Stitches the scan flops into chains by location, after the first global
 # placement. scan_chain_map gives each clock domain its chain indexes, for
-# example {clk {0 15} hclk {16 16}}. A chain whose scan_out port is already
-# driven by a chain below (a block's scan_out) gets the level's flops between
-# that net and the port; any other starts at its scan_in port. SDFH has only
-# QN, so every flop inverts the shifted data.
+# example {clk {0 15} hclk {16 16}}. A chain that already runs through
+# partitions gets the level's flops in front of them (scan_segment start) or
+# behind them; any other runs from its scan_in port to its scan_out port.
+# SDFH has only QN, so every flop inverts the shifted data.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -98,6 +98,35 @@ proc scan_is_constant {net} {
     return 1
   }
   return [string match TIE* [[[$driver getInst] getMaster] getName]]
+}
+
+# The partition's scan_in pin that a scan_in port feeds, through buffers, and
+# the net it hangs on; nothing where the port feeds no partition
+proc scan_in_partition {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        return [list $iterm $net]
+      }
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  return [list "" ""]
 }
 
 proc scan_box_center {box} {
@@ -196,25 +225,37 @@ foreach {clock range} $scan_chain_map {
     if {$out_port eq "NULL" || $in_port eq "NULL"} {
       error "scan stitch: no scan_in or scan_out port for chain $chain"
     }
-    lassign [scan_out_source $out_port] sink source
-    if {[scan_is_constant $source]} {
-      set upstream [scan_net_of $in_port "scan_in_net_$chain"]
-    } else {
-      set upstream $source
+    # Where a partition's chain starts from the scan_in port, the level's own
+    # flops may go in front of it (scan_segment start); else they go between
+    # the last partition's scan_out, or the scan_in port, and the scan_out port.
+    set sink ""
+    if {$scan_segment eq "start"} {
+      lassign [scan_in_partition [scan_net_of $in_port "scan_in_net_$chain"]] sink upstream
     }
-    if {$source ne "NULL"} {
-      $sink disconnect
-      set tie [scan_driver $source]
-      if {$tie ne "" && [scan_is_constant $source] && [llength [$source getITerms]] == 1 && [llength [$source getBTerms]] == 0} {
-        odb::dbInst_destroy [$tie getInst]
-        odb::dbNet_destroy $source
+    if {$sink eq ""} {
+      lassign [scan_out_source $out_port] sink source
+      if {[scan_is_constant $source]} {
+        set upstream [scan_net_of $in_port "scan_in_net_$chain"]
+      } else {
+        set upstream $source
       }
+      if {$source ne "NULL"} {
+        $sink disconnect
+        set tie [scan_driver $source]
+        if {$tie ne "" && [scan_is_constant $source] && [llength [$source getITerms]] == 1 && [llength [$source getBTerms]] == 0} {
+          odb::dbInst_destroy [$tie getInst]
+          odb::dbNet_destroy $source
+        }
+      }
+      set finish [scan_box_center [$out_port getBBox]]
+    } else {
+      $sink disconnect
+      set finish [scan_box_center [$sink getBBox]]
     }
 
     # Each chain runs from the end of its segment nearer its source to the
     # end nearer its scan_out port, since both ports carry at-speed budgets
     set start [scan_net_location $upstream]
-    set finish [scan_box_center [$out_port getBBox]]
     set forward [expr {[scan_distance $start [lindex $segment 0]] + [scan_distance $finish [lindex $segment end]]}]
     set backward [expr {[scan_distance $start [lindex $segment end]] + [scan_distance $finish [lindex $segment 0]]}]
     if {$backward < $forward} {

@@ -40,7 +40,8 @@ set default_region spine_u_level_ctrl
 set port_regions {s_axis_* west_column m_axis_* east_column}
 
 # PINS
-# Rule: port pattern, edge, share of the edge (from the south or west corner).
+# Rule: port pattern, edge, share of the edge (from the south or west corner),
+# or a place: the columns' span or a north channel.
 # The register bus, its clock and reset (88 pins) take M5 and M7 above one channel.
 set pin_rules {
   {s_axis_*          left   column}
@@ -77,9 +78,14 @@ set place_density 0.65
 
 # SCAN
 # The core chains 0 to 15 already pass through one chain of each engine; the
-# top's own core flops join their ends. The register bus domain has chain 16.
+# top's own core flops go in front of the first engine, so that the south scan
+# pins meet a top flop and the last top flop meets the engine's pin from the
+# spine. With the top's flops behind the last engine, the scan_in pins fed the
+# first engine's pins across that engine and missed their 440 ps by 8 to 57 ps.
+# The register bus domain has chain 16.
 set scan_chain_map {clk {0 15} hclk {16 16}}
 set scan_last_forbidden {stage1}
+set scan_segment start
 
 # CLOCK
 # 650 ps of insertion to every sink: 270 ps for the trunk to the engines'

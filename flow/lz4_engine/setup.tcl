@@ -71,6 +71,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx
 # SCAN
 set scan_chain_map {clk {0 15}}
 set scan_last_forbidden {stage1}
+set scan_segment end
 
 # ROUTE
 # Global route keeps a share of each layer for the detailed router: more on
