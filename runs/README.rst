@@ -235,4 +235,25 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 59,062 cells
      - top_regions_vote.rst
 
+   * - E9
+     - engine (wider M5 straps)
+     - final
+     - 16.7 (placement 14.2)
+     - 0
+     - 5.3
+     - 0 edges
+     - 0
+     - 60.7%, 47,589 cells
+     - engine_grid.rst
+   * - T13
+     - top (E9 views, region voting)
+     - final
+     - -8.3 (placement -2.2)
+     - -0.008
+     - 5.3
+     - 0 edges
+     - 0
+     - 54,966 cells
+     - top_scan_pins.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
