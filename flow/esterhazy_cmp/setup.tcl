@@ -42,16 +42,19 @@ set port_regions {s_axis_* west_column m_axis_* east_column}
 # PINS
 # Rule: port pattern, edge, share of the edge (from the south or west corner),
 # or a place: the columns' span or a north channel.
-# The register bus, its clock and reset (88 pins) take M5 and M7 above one channel.
+# The register bus, its clock and reset (88 pins) take M5 and M7 above the
+# west channel of the north row, with their 1.25 ns; the sideband (400 ps)
+# comes down the east one, nearer the level controller: above the west one it
+# missed by 14 ps.
 set pin_rules {
   {s_axis_*          left   column}
   {clk               left   0.49 0.51}
   {rst_n             left   0.49 0.51}
   {m_axis_*          right  column}
-  {dma_*             top    channel1}
-  {ahb_*             top    channel2}
-  {hclk              top    channel2}
-  {hresetn           top    channel2}
+  {dma_*             top    channel2}
+  {ahb_*             top    channel1}
+  {hclk              top    channel1}
+  {hresetn           top    channel1}
   {scan_*            bottom 0.30 0.70}
 }
 set pin_layer_vertical {M5 M7}
