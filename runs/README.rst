@@ -256,4 +256,25 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 54,966 cells
      - top_scan_pins.rst
 
+   * - E10
+     - engine (rerun, same as E9)
+     - final
+     - 16.7 (placement 14.2)
+     - 0
+     - 5.3
+     - 0 edges
+     - 0
+     - 60.7%, 47,589 cells
+     - 
+   * - T14
+     - top (E10 views, top flops first in the chains)
+     - final
+     - -22.2 (placement 48.4)
+     - -0.14
+     - 4.2
+     - 0 edges
+     - 0
+     - 66,886 cells
+     - top_route_repair.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
