@@ -277,4 +277,25 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 66,886 cells
      - top_route_repair.rst
 
+   * - E11
+     - engine (commit 16037b1)
+     - final
+     - 16.7 (placement 14.2)
+     - 0
+     - 5.3
+     - 224 edges over adjusted, all with free tracks
+     - 0
+     - 60.7%, 47,589 cells
+     - latest.rst
+   * - T15
+     - top (E11 views, commit 16037b1)
+     - final
+     - 37.0 (placement 47.9)
+     - 0
+     - 5.1
+     - 1 edge short
+     - 0
+     - 58,218 cells
+     - latest.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
