@@ -645,6 +645,14 @@ package cmp_tb_pkg;
     byte_queue_t compressed;
     int          matched_level;   // level whose model output it equals, or -1
     logic [7:0]  matched_field;
+    bit          finished;        // its last beat has been taken on m_axis
+    cmp_block    same_tag;        // the slot's block before it with the same count, or null
+  endclass
+
+  // Beats in a slot buffer, in order, each with the block it belongs to
+  class cmp_buffer_queue;
+    cmp_block blocks[$];
+    bit       first[$];           // the beat is its block's first
   endclass
 
   class cmp_scoreboard;
@@ -666,6 +674,10 @@ package cmp_tb_pkg;
     longint       out_bytes;
     int           blocks_matched[3];
     int           blocks_compared;
+    cmp_block     last_with_tag[SLOTS][32];
+    cmp_buffer_queue buffered[SLOTS];
+    int           tag_checks;      // blocks whose binding was checked against an older block of their tag
+    int           tag_waits;       // of these, blocks that arrived while that older block was still in flight
 
     function new(input string test_name, cmp_reference expected);
       test = test_name;
@@ -673,6 +685,11 @@ package cmp_tb_pkg;
       errors = 0;
       printed_errors = 0;
       serials = 0;
+      tag_checks = 0;
+      tag_waits = 0;
+      foreach (buffered[i]) begin
+        buffered[i] = new();
+      end
       reset_counts();
       flush();
     endfunction
@@ -696,9 +713,16 @@ package cmp_tb_pkg;
 
     // Everything in flight is lost in a core reset, and slot counts restart
     function void flush();
+      cmp_buffer_queue queue;
       foreach (open[i]) begin
         open[i] = null;
         next_count[i] = 0;
+        for (int c = 0; c < 32; c++) begin
+          last_with_tag[i][c] = null;
+        end
+        queue = buffered[i];
+        queue.blocks.delete();
+        queue.first.delete();
       end
       pending.delete();
       for (int d = 0; d < 256; d++) begin
@@ -726,14 +750,20 @@ package cmp_tb_pkg;
     // A beat accepted on s_axis
     function void input_beat(input stream_beat_t beat, input longint cycle);
       cmp_block block;
+      cmp_buffer_queue queue;
       int slot;
       int kept;
+      bit first;
       slot = int'(beat.slot);
       kept = $countones(beat.keep);
+      first = (open[slot] == null);
       if (open[slot] == null) begin
         block = new();
         block.slot = slot;
         block.count = next_count[slot];
+        block.finished = 1'b0;
+        block.same_tag = last_with_tag[slot][block.count];
+        last_with_tag[slot][block.count] = block;
         next_count[slot] = (next_count[slot] + 1) % 32;
         block.serial = serials;
         serials++;
@@ -749,6 +779,9 @@ package cmp_tb_pkg;
         pending.push_back(block);
       end
       block = open[slot];
+      queue = buffered[slot];
+      queue.blocks.push_back(block);
+      queue.first.push_back(first);
       if (beat.source != block.source) begin
         block.source = -1;
       end
@@ -764,6 +797,41 @@ package cmp_tb_pkg;
         block.last_cycle = cycle;
         open[slot] = null;
       end
+    endfunction
+
+    // A credit pulse after the three of reset: the oldest beat of the slot has left its slot buffer.
+    // A beat leaves only towards the engine its block is bound to, so its block was bound by now, and
+    // the dispatcher binds no block while an older block of its slot and count has not left m_axis.
+    function void beat_left(input int slot, input longint cycle);
+      cmp_buffer_queue queue;
+      cmp_block block;
+      cmp_block older;
+      bit first;
+      queue = buffered[slot];
+      if (queue.blocks.size() == 0) begin
+        error($sformatf("cycle %0d: s_axis_credit[%0d] pulses with no beat of the slot accepted and not yet returned",
+                        cycle, slot));
+        return;
+      end
+      block = queue.blocks.pop_front();
+      first = queue.first.pop_front();
+      if (!first) begin
+        return;
+      end
+      older = block.same_tag;
+      if (older == null) begin
+        return;
+      end
+      tag_checks++;
+      if (!older.finished) begin
+        error($sformatf("cycle %0d: %s was bound to an engine (its first beat left the slot buffer) while %s, with the same m_axis_tdest 0x%02h, has not left m_axis%s",
+                        cycle, block_name(block), block_name(older), 8'(32 * slot + block.count),
+                        older.output_started ? " (its output has started)" : ""));
+      end else if (older.output_cycle > block.first_cycle) begin
+        tag_waits++;
+      end
+      // only the latest block of a tag is needed
+      block.same_tag = null;
     endfunction
 
     // A beat taken on m_axis
@@ -838,6 +906,7 @@ package cmp_tb_pkg;
         end
       end
       block.output_cycle = cycle;
+      block.finished = 1'b1;
       block.compressed_size = output_data[dest].size();
       block.compressed = output_data[dest];
       if (!block.closed) begin

@@ -178,6 +178,9 @@ module esterhazy_cmp_tb;
   longint accepted_cycle_first = -1;
   longint accepted_bytes_slot[SLOTS];
   logic   m_axis_tready_next = 1'b1;
+  int     slow_dest = -1;          // m_axis_tdest whose beats are each held slow_hold cycles before being taken
+  int     slow_hold = 0;
+  int     slow_waited = 0;
 
   function automatic void core_checks();
     bit in_reset;
@@ -242,6 +245,9 @@ module esterhazy_cmp_tb;
             first_credit_cycle[i] = cycle;
           end
           first_credits[i]++;
+        end else if (!protocol_error && !core_reset_window) begin
+          // from rst_n falling until s_axis_tready rises every credit is void
+          board.beat_left(i, cycle);
         end
       end
       if (in_reset && (s_axis_credit[i] === 1'b1)) begin
@@ -318,6 +324,17 @@ module esterhazy_cmp_tb;
       end
     end
     m_axis_tready_next = receiver.clock(m_axis_tvalid === 1'b1);
+    // a slow receiver for one block: each of its beats waits, the others pass between them
+    if ((slow_dest >= 0) && (m_axis_tvalid === 1'b1)) begin
+      if (m_axis_tready) begin
+        slow_waited = 0;
+      end else if (int'(m_axis_tdest) == slow_dest) begin
+        slow_waited++;
+      end
+      if ((int'(m_axis_tdest) == slow_dest) && (slow_waited < slow_hold)) begin
+        m_axis_tready_next = 1'b0;
+      end
+    end
     if (rst_n) begin
       reset_low_edges = 0;
     end
@@ -1092,6 +1109,8 @@ module esterhazy_cmp_tb;
 
   task automatic test_short();
     int sizes[$];
+    int waits_before;
+    int checks_before;
     max_cycles = 30000;
     allow_current();
 
@@ -1131,6 +1150,25 @@ module esterhazy_cmp_tb;
       void'(sender.add_block(5, text_data(random, 64 + 8 * (b % 17)), 1'b1));
     end
     wait_drained(8000);
+
+    // a slot's count wraps while an old block of the slot is still leaving: a 4 KB literal run
+    // whose beats m_axis takes slowly, then 40 one-beat blocks that the other engines finish
+    // quickly; the block 32 behind it must not be bound before the old block's last beat has left
+    waits_before = board.tag_waits;
+    checks_before = board.tag_checks;
+    slow_dest = board.next_count[0];
+    slow_hold = 12;
+    void'(sender.add_block(0, random_data(random, 4096), 1'b1));
+    for (int b = 0; b < 40; b++) begin
+      void'(sender.add_block(0, text_data(random, 64), 1'b1));
+    end
+    wait_drained(12000);
+    slow_dest = -1;
+    $display("NOTE %0d blocks met an older block of their tag, %0d of them while it was still in flight",
+             board.tag_checks - checks_before, board.tag_waits - waits_before);
+    if (board.tag_waits == waits_before) begin
+      board.error("no block arrived while an older block of its slot and count was still in flight");
+    end
     check_traffic_counters("after the short blocks");
   endtask
 
@@ -1397,6 +1435,20 @@ module esterhazy_cmp_tb;
              settings.field(level), (block.matched_level >= 0) ? ", equal to the model" : "");
   endtask
 
+  // Six blocks at once, one on each slot, so that every engine takes one; all must get `level`
+  task automatic level_round(input string what, input int level);
+    int expected[3];
+    allow_levels(level == LEVEL_FAST, level == LEVEL_NORMAL, level == LEVEL_DEEP);
+    for (int i = 0; i < SLOTS; i++) begin
+      void'(sender.add_block(i, text_data(random, 1024), 1'b1));
+    end
+    wait_drained(4000);
+    expected = '{0, 0, 0};
+    expected[level] = SLOTS;
+    expect_level_counts(level_counts, expected[0], expected[1], expected[2],
+                        $sformatf("%s (%s expected on all six engines)", what, level_text(level)));
+  endtask
+
   task automatic test_levels();
     vector_set smoke;
     int        size;
@@ -1461,6 +1513,21 @@ module esterhazy_cmp_tb;
     ahb_write(ADDRESS_SIZE_GOOD, 32'h1FFF);
     wait_round_trip();
     level_block("DEPTH_DEEP 0xFFFF at depth 0xFFFE", text_data(random, 512), LEVEL_DEEP, 16'h0100, size);
+    restore_defaults();
+
+    // an engine keeps its decision until its next report or a threshold change: a depth change in
+    // between reaches no block, on any engine
+    set_depth(16'h0900);
+    ahb_write(ADDRESS_DEPTH_DEEP, 32'h41);
+    wait_round_trip();
+    set_depth(16'h0100);
+    wait_cycles(40);
+    level_round("thresholds changed at depth 0x900, blocks bound at depth 0x100", LEVEL_FAST);
+    // the reports above came at depth 0x100; every output has left, so every report is long past
+    wait_cycles(40);
+    set_depth(16'h0900);
+    wait_cycles(40);
+    level_round("reports at depth 0x100, blocks bound at depth 0x900", LEVEL_NORMAL);
     restore_defaults();
 
     // window per level: a repeat 1500 bytes back is out of reach at 1 KB, in reach at 2 KB
