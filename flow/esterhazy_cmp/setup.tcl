@@ -72,6 +72,10 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set route_hold_margin 5
 set routed_hold_margin 2
 
+# Slew on the extracted wires is repaired with a quarter of each limit in
+# hand: sign-off's extraction read a 365 um wire's slew 24% above the flow's.
+set routed_slew_margin 25
+
 # TAPS
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
