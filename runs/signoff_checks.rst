@@ -29,3 +29,38 @@ outputs before repair, which keeps them (commit 9379548).
 Not run here: sdc, constrained and exceptions (the constraints' own checks),
 power and ir (they need the workload), drc and lvs (the decks), and the
 project's checks.
+
+On E11 (port buffers in place) all nine of these passed, with setup slack
++23.6 ps and hold +5.2 ps on sign-off's extraction.
+
+The top
+-------
+
+On T15 the same subset gave:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   FAIL  grid         5 of 7 items passed
+           fail fed/VDD: has no block pin (define_pdn_grid -pins) and no power.sources
+           fail fed/VSS: has no block pin (define_pdn_grid -pins) and no power.sources
+   PASS  macros       7 of 7 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst rebuffer13584/A 0.3518 ns (at most 0.32), ...
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  routing      5 of 5 items passed
+
+The top is fed at its bumps, and sign-off takes them from the source list
+that the floorplan writes (``build/esterhazy_cmp/power_sources.toml``) once it
+stands under ``[power]`` in the top's sign-off settings; the grid check waits
+for that.
+
+The two slew misses were scan wires of 365 um that run along the die's south
+edge under the engines, from a buffer in the first channel to the east
+column, where no row can take a repeater. The flow's extraction read the
+worst at 284 ps, sign-off's at 352 ps. The routed edit now runs slew repair
+with a quarter of each limit in hand (commit 9c163d2); on T15's tree it put
+633 buffers on 623 nets and ended at +8.5 ps setup and +5.1 ps hold, with no
+router violation.
