@@ -109,12 +109,14 @@ signoff-checks: slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level))
 # Each step runs on its own and is judged alone. A failed step whose name stands
 # as a row in signoff/pending is a known miss, and so is a sign-off run whose
 # failures are all pending rows (open): both are reported and do not fail the run.
+# Mutants joined the bench checks once both benches passed.
+BENCH_CHECKS := lock,design,bench,mutants
 CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
   $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
     floorplan_$(level) eqcheck_$(level) slvt_$(level))
 
 ci-bench_%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench
+	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS)
 ci-synth_%:
 	$(MAKE) build/$*/synth.v
 ci-layout_%:
