@@ -472,6 +472,153 @@ def zeros_set():
     return cases
 
 
+# EXTENSION SET
+# The tracker and the reconciliation of its results take paths that the engine's timing picks, so
+# these blocks repeat a few patterns many times, at the fast and the normal level.
+
+def beat_rule_attempt(rng, end_beat, steps, overlap_length, offset, level):
+    cover = 8 * end_beat
+    data = random_bytes(rng, cover + 16)
+    overlap_start = cover + 1 - overlap_length
+    start = overlap_start - 6 * steps
+    if start < offset:
+        return None
+    for position in range(start, cover):
+        data[position] = data[position - offset]
+    while data[cover] == data[cover - offset]:
+        data[cover] = rng.getrandbits(8)
+    low = start - offset
+    high = cover - offset
+    spots = [p for p in range(start - 12) if p + overlap_length + 1 <= low or p >= high]
+    if not spots:
+        return None
+    overlap_source = rng.choice(spots)
+    data[overlap_source:overlap_source + overlap_length] = data[overlap_start:cover + 1]
+    spots = [p for p in range(start - 12)
+             if (p + 10 <= low or p >= high) and (p + 10 <= overlap_source or p >= overlap_source + overlap_length + 1)]
+    if not spots:
+        return None
+    last_source = rng.choice(spots)
+    data[last_source:last_source + 9] = data[cover + 1:cover + 10]
+    case = Case(data, field(level, 3), note="beat rule after a selection overlapping the cover")
+    selected = {p: (o, length) for p, o, length in case.selections}
+    emitted = {p: (o, length) for p, o, length in case.emitted}
+    last = (cover + 1 - last_source, 6)
+    if (selected.get(start) == (offset, 6) and selected.get(overlap_start, (0, 0))[1] == overlap_length
+            and selected.get(cover + 1) == last and emitted.get(start) == (offset, cover - start)
+            and emitted.get(cover + 1) == last):
+        return case
+    return None
+
+
+def beat_rule_block(rng):
+    """A match extended up to a beat's first byte is followed by a selection that overlaps its
+    cover by one byte, and right after it by a six-byte selection whose first extension byte lies
+    in the beat where the extension stopped. The rule keeps the last one at six bytes although its
+    bytes run on, and the block ends one beat later."""
+    while True:
+        overlap_length = rng.choice([4, 5, 6])
+        offset = 8 * rng.randint(0, 4) + rng.randint(1, 8 - overlap_length)
+        case = beat_rule_attempt(rng, rng.randint(5, 12), rng.randint(2, 3), overlap_length, offset, rng.randint(0, 1))
+        if case is not None:
+            return case
+
+
+def chain_attempt(rng, links):
+    lead_lane = rng.choice([2, 4, 6])
+    steps = {6: [6, 6, 12], 4: [6, 12, 6], 2: [12, 6, 6]}[lead_lane]
+    starts = [8 * ((links * 14 + 40) // 8) + 16 + lead_lane]
+    for link in range(links):
+        starts.append(starts[-1] + steps[link % 3])
+    overlaps = [rng.randint(1, min(5, 7 - starts[link + 1] % 8)) for link in range(links)]
+    ends = [starts[link + 1] + overlaps[link] for link in range(links)]
+    sources = [8]
+    for link in range(links - 1):
+        sources.append(sources[-1] + ends[link] - starts[link] + 2)
+    filler = random_bytes(rng, starts[-1] + 24)
+    level = rng.randint(0, 1)
+    for _ in range(400):
+        data = bytearray(filler)
+        for link in range(links):
+            shared = overlaps[link - 1] if link > 0 else 0
+            data[sources[link]:sources[link] + shared] = data[starts[link]:starts[link] + shared]
+            for position in range(starts[link] + shared, ends[link]):
+                data[position] = data[sources[link] + position - starts[link]]
+        for link in range(links):
+            after = sources[link] + ends[link] - starts[link]
+            while data[after] == data[ends[link]]:
+                data[after] = rng.getrandbits(8)
+                filler[after] = data[after]
+        case = Case(data, field(level, 3), note="chain of shortened extended matches")
+        selected = {p: (o, length) for p, o, length in case.selections}
+        failing = [link for link in range(links)
+                   if selected.get(starts[link]) != (starts[link] - sources[link], 6)
+                   or (starts[link + 1] - starts[link] == 12
+                       and selected.get(starts[link] + 6) != (starts[link] - sources[link], 6))]
+        if not failing:
+            return case
+        # a link whose position lost its bank gets new bytes in its source
+        link = failing[0]
+        shared = overlaps[link - 1] if link > 0 else 0
+        for position in range(sources[link] + shared, sources[link] + ends[link] - starts[link] + 2):
+            filler[position] = rng.getrandbits(8)
+        if link == 0:
+            for position in range(starts[0] - 8, starts[0]):
+                filler[position] = rng.getrandbits(8)
+    return None
+
+
+def shortened_chain(rng, links):
+    """Copies of separate places, each selected where the last selection ends and starting one to
+    five bytes before the last extension stops, in the same beat, so every link is extended and
+    shortened."""
+    for _ in range(50):
+        case = chain_attempt(rng, links)
+        if case is not None:
+            return case
+    raise RuntimeError("no chain of %d links found" % links)
+
+
+def single_beat_block(rng, size):
+    """A six-byte match from more than 16 bytes back in every second beat, whose extension starts
+    and stops in that beat, with random bytes between."""
+    data = random_bytes(rng, size)
+    for beat in range(8, size // 8 - 2, 2):
+        first = 8 * beat + rng.randint(0, 5)
+        extra = rng.randint(0, 6 - first % 8)
+        start = first - 6
+        offset = rng.randint(17, min(start, 300))
+        if offset % 8 == 0:
+            offset -= 1
+        for position in range(start, first + extra):
+            data[position] = data[position - offset]
+        while data[first + extra] == data[first + extra - offset]:
+            data[first + extra] = rng.getrandbits(8)
+    return data
+
+
+def extension_set():
+    rng = random.Random(808)
+    cases = [beat_rule_block(rng) for _ in range(10)]
+    cases += [shortened_chain(rng, 12) for _ in range(4)]
+    # sizes of 64 and 63 words let the beats meet every slot of the tracker's window
+    for index in range(16):
+        data = single_beat_block(rng, 512 - 8 * (index % 2))
+        cases.append(Case(data, field(index % 2, 3), note="one-beat extensions in every second beat"))
+    return cases
+
+
+def shortened_count(case):
+    """Emitted matches that start inside their six-byte selection and run past it."""
+    count = 0
+    for start, offset, length in case.emitted:
+        for position, selected_offset, selected_length in case.selections:
+            if (position < start < position + 6 and selected_offset == offset and selected_length == 6
+                    and start + length > position + 6):
+                count += 1
+    return count
+
+
 # MAIN
 
 def build_sets():
@@ -493,6 +640,9 @@ def build_sets():
     differing = sum(a.compressed != b.compressed for a, b in zip(sets["margin"], sets["margin_base"]))
     notes["margin"] = "%d of %d blocks differ from the base margin" % (differing, len(sets["margin"]))
     sets["zeros"] = zeros_set()
+    sets["extension"] = extension_set()
+    notes["extension"] = "%d extended matches that start inside the one before them" % sum(
+        shortened_count(case) for case in sets["extension"])
     return sets, notes
 
 
