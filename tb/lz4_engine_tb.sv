@@ -5,6 +5,7 @@ module lz4_engine_tb;
   import lz4_tb_pkg::*;
 
   localparam int BLOCK_CYCLES_LIMIT = 528;
+  localparam int LONG_LITERAL_RUN = 256;
   localparam int CLEAR_CYCLES = 128;
   localparam int LINK_FIFO_WORDS = 4;
   localparam int STALL_LIMIT = 20000;        // cycles without any progress
@@ -588,6 +589,60 @@ module lz4_engine_tb;
     return largest;
   endfunction
 
+  // Longest literal run of an LZ4 block
+  function automatic int longest_literal_run(input byte_queue_t block);
+    int position;
+    int token;
+    int count;
+    int extra;
+    int longest;
+    position = 0;
+    longest = 0;
+    while (position < block.size()) begin
+      token = int'(block[position]);
+      position++;
+      count = token >> 4;
+      if (count == 15) begin
+        do begin
+          extra = int'(block[position]);
+          position++;
+          count += extra;
+        end while ((extra == 255) && (position < block.size()));
+      end
+      if (count > longest) begin
+        longest = count;
+      end
+      position += count + 2;
+      if (((token & 15) == 15) && (position < block.size())) begin
+        do begin
+          extra = int'(block[position]);
+          position++;
+        end while ((extra == 255) && (position < block.size()));
+      end
+    end
+    return longest;
+  endfunction
+
+  // A 4 KB block at the fast and normal levels takes at most 528 cycles unless a long literal run
+  // comes before it, in the block before or in its own bytes. A run of 256 bytes leaves in 32
+  // cycles, in which two sequences a beat fill the 64-entry queue, so a shorter one never stops
+  // the input.
+  function automatic void check_rate();
+    int previous_run;
+    int run;
+    previous_run = 0;
+    for (int i = first_live_block; i < run_blocks.size(); i++) begin
+      run = run_blocks[i].has_expected ? longest_literal_run(run_blocks[i].expected) : LONG_LITERAL_RUN;
+      if (!level_is_deep(run_blocks[i].level) && (run_blocks[i].in_size == 4096) && (previous_run < LONG_LITERAL_RUN)
+          && (run < LONG_LITERAL_RUN) && (block_cycles(i) > BLOCK_CYCLES_LIMIT)) begin
+        fail($sformatf("block %0d (%s, %0d bytes) took %0d cycles with no literal run of %0d bytes before it, the limit is %0d",
+                       i, level_name(run_blocks[i].level), run_blocks[i].in_size, block_cycles(i), LONG_LITERAL_RUN,
+                       BLOCK_CYCLES_LIMIT));
+      end
+      previous_run = run;
+    end
+  endfunction
+
   function automatic void load_cases(input string set_name);
     string directory;
     string message;
@@ -787,6 +842,7 @@ module lz4_engine_tb;
         queue_set("workload");
         finish_blocks();
         $display("FIGURE block_cycles %0d", check_block_cycles(1));
+        check_rate();
       end
       "smoke": begin
         queue_set("smoke");
