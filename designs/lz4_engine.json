@@ -51,7 +51,8 @@
       "+test=zeros",
       "+test=margin",
       "+test=reset",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=extension"
     ]
   },
   "spec": "doc/compression.rst",

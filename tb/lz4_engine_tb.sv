@@ -152,6 +152,9 @@ module lz4_engine_tb;
   int         gap_percent;                   // chance of an idle cycle on in_valid
   int         long_gap_percent;              // chance of a long idle stretch
   int         gap_remaining;
+  int         burst_words;                   // words of a block between pauses, 0 for none
+  int         pause_cycles;
+  int         burst_count;
   bit         garbage_in_reset;              // present words while rst_n is low
   int         sent_block;                    // block of the word presented
   int         open_block;                    // block whose last word is still to be sent
@@ -447,6 +450,18 @@ module lz4_engine_tb;
       gap_remaining = random_range(1, 40);
     end else if ((in_ready_copy === 1'b1) && (send_queue.size() != 0) && !chance(gap_percent)) begin
       send = 1;
+    end
+
+    // bursts count from each block's first word
+    if (send && (burst_words > 0)) begin
+      if (send_queue[0].word == 0) begin
+        burst_count = 0;
+      end
+      burst_count++;
+      if (burst_count == burst_words) begin
+        burst_count = 0;
+        gap_remaining = pause_cycles;
+      end
     end
     in_ready_copy <= (rst_n === 1'b1) && (in_ready === 1'b1);
     if (send) begin
@@ -815,6 +830,9 @@ module lz4_engine_tb;
     gap_percent = 0;
     long_gap_percent = 0;
     gap_remaining = 0;
+    burst_words = 0;
+    pause_cycles = 0;
+    burst_count = 0;
     garbage_in_reset = 0;
     consume_percent = 100;
     stall_percent = 0;
@@ -875,6 +893,15 @@ module lz4_engine_tb;
       end
       "reset": begin
         run_reset_test();
+      end
+      "extension": begin
+        // Pairs of words with a pause behind each: the tracker waits for a stream's next beat,
+        // and the two beats behind the pause arrive together, so it meets starts that came in
+        // cycles before.
+        burst_words = 2;
+        pause_cycles = 1;
+        queue_set("extension");
+        finish_blocks();
       end
       "stalls": begin
         gap_percent = 25;
