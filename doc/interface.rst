@@ -191,7 +191,7 @@ The engine takes a block's words at one a cycle at the fast and normal levels an
 
 "Three entries free" counts after the word that leaves the FIFO in the same cycle and the word that arrives in it, so ready is high only while at most one entry stays occupied. It reports ``done_valid`` when the last sequence of a block has closed, which may be before the last literals have left on ``out_*``. It may take the next block while the last one's literals are still leaving.
 
-LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in a queue of 64 entries, and while it is full the engine holds ``in_ready`` low. A block that follows a long literal run on the same engine (a nearly incompressible block, for example) can therefore take longer than 528 cycles. Storage for a whole block's sequences (about 400 of 38 bits) would avoid this, but it would cost more area than the engine's logic, and the partition's macro count is fixed.
+LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in a queue of 64 entries, and while it is full the engine holds ``in_ready`` low. A block that follows a literal run of 256 bytes or more on the same engine (a nearly incompressible block, for example) can therefore take longer than 528 cycles. The engine also holds ``in_ready`` low for a few cycles when its queue of beat records fills, which dense chains of extended matches can cause, and it bounds no output latency while the input pauses. Storage for a whole block's sequences (about 400 of 38 bits) would avoid this, but it would cost more area than the engine's logic, and the partition's macro count is fixed.
 
 Register map
 ------------

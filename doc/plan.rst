@@ -137,7 +137,7 @@ Budgets
 - Engine links are registered on both sides. Of each 800 ps link path the top gets 550 ps and the engine 250 ps, so the engine's input and output delays are 550 ps. The budget is refined from the placed top.
 - Match selection closes in one cycle. From 800 ps we take 25 ps of uncertainty, 108 ps for an RVT scan flop's clock-to-output with derate and 44 ps of setup, and keep 5% for OCV on the logic, which leaves about 590 ps. The base loop is designed to about 470 ps with SLVT cells, which leaves room for the margin revision.
 - At the fast and normal levels the engine takes a word a cycle, so a 4 KB block takes 512 cycles, and the 16 remaining cycles of the 528 hold the pipeline fill, the 10-cycle sweep between blocks and the done report.
-- The 528 cycles hold for blocks that do not follow a long literal run on the same engine. After such a run the next block's sequences wait in the packer's 64-entry queue while the run's literals leave, and the block takes up to about twice as long. The sustained workload contains such blocks, and the run records show their spans.
+- The 528 cycles hold for blocks that do not follow a literal run of 256 bytes or more on the same engine. After such a run the next block's sequences wait in the packer's 64-entry queue while the run's literals leave, and the block takes up to about twice as long. The sustained workload contains such blocks, and the run records show their spans.
 - The line rate of 400 Gb/s at 1.25 GHz is 40 bytes a cycle. Six engines take 48 bytes a cycle, which leaves 20% for blocks at the deep level and for binding gaps.
 
 Margin revision
