@@ -107,7 +107,7 @@ foreach rule $pin_rules {
     set index [expr {$from eq "channel1" ? 0 : 2}]
     set x0 [lindex $channels $index]
     set x1 [lindex $channels [expr {$index + 1}]]
-    set region top:[format %.3f $x0]-[format %.3f $x1]
+    set region $edge:[format %.3f $x0]-[format %.3f $x1]
   } elseif {$from eq "column"} {
     set region $edge:[format %.3f $column_y0]-[format %.3f $column_y1]
   } else {

@@ -41,7 +41,11 @@ set port_regions {s_axis_* west_column m_axis_* east_column}
 
 # PINS
 # Rule: port pattern, edge, share of the edge (from the south or west corner),
-# or a place: the columns' span or a north channel.
+# or a place: the columns' span or a channel between engines. The scan pins
+# stand at the mouths of the south channels, whose wires go straight up into
+# the spine: spread along the south edge, two scan wires ran 365 um under the
+# engines, where no repeater can stand, and sign-off read their slew at
+# 352 ps against 320.
 # The register bus, its clock and reset (88 pins) take M5 and M7 above the
 # west channel of the north row, with their 1.25 ns; the sideband (400 ps)
 # comes down the east one, nearer the level controller: above the west one it
@@ -55,7 +59,9 @@ set pin_rules {
   {ahb_*             top    channel1}
   {hclk              top    channel1}
   {hresetn           top    channel1}
-  {scan_*            bottom 0.30 0.70}
+  {scan_in*          bottom channel1}
+  {scan_en           bottom channel1}
+  {scan_out*         bottom channel2}
 }
 set pin_layer_vertical {M5 M7}
 set pin_layer_horizontal {M4 M6}
@@ -72,9 +78,11 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set route_hold_margin 5
 set routed_hold_margin 2
 
-# Slew on the extracted wires is repaired with a quarter of each limit in
-# hand: sign-off's extraction read a 365 um wire's slew 24% above the flow's.
-set routed_slew_margin 25
+# At the top the global-route estimate read 70 to 140 ps worse than
+# extraction on the same wires; its setup repair then added up to 12,000
+# buffers and left worse paths behind. Setup is repaired after extraction
+# only, hold at both steps.
+set route_repair {-hold}
 
 # TAPS
 set tap_distance 25

@@ -82,10 +82,7 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2}
 # extracted wires after detailed routing, which read up to 10 ps worse.
 set route_hold_margin 5
 set routed_hold_margin 2
-
-# Slew on the extracted wires is repaired with a quarter of each limit in
-# hand: sign-off's extraction read a 365 um wire's slew 24% above the flow's.
-set routed_slew_margin 25
+set route_repair {-setup -hold}
 
 # FINISH
 # Fillers of each threshold, so that every gap matches its neighbours' implant

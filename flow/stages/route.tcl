@@ -15,7 +15,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 4_global_route
 
-repair_timing -setup -hold -hold_margin $route_hold_margin
+repair_timing {*}$route_repair -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/reports/congestion.rpt
@@ -25,14 +25,12 @@ write_db $out/4_global_route.odb
 
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 
-# Slew, setup and hold on the extracted wires, repaired as an edit of the
-# routed design: the global-route estimate read the top up to 80 ps worse
-# than extraction, in places better, and its repair chased both; a scan wire
-# of 365 um along the die's south edge broke the slew limit
+# Setup and hold on the extracted wires, repaired as an edit of the routed
+# design: the global-route estimate read the top up to 80 ps worse than
+# extraction, in places better, and its repair chased both
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_stage 4_route_extracted
 global_route -start_incremental
-repair_design -slew_margin $routed_slew_margin
 repair_timing -setup -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
