@@ -298,4 +298,15 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 58,218 cells
      - latest.rst
 
+   * - T16
+     - top (E11 views, slew repair in the routed edit)
+     - final
+     - -23.6 (placement 43.8)
+     - -0.16
+     - 5.3
+     - 1 edge short
+     - 0
+     - 58,819 cells
+     - top_slew_and_repair.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
