@@ -286,7 +286,7 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 224 edges over adjusted, all with free tracks
      - 0
      - 60.7%, 47,589 cells
-     - latest.rst
+     - signoff_checks.rst
    * - T15
      - top (E11 views, commit 16037b1)
      - final
@@ -296,7 +296,7 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 1 edge short
      - 0
      - 58,218 cells
-     - latest.rst
+     - signoff_checks.rst
 
    * - T16
      - top (E11 views, slew repair in the routed edit)
@@ -308,5 +308,26 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 58,819 cells
      - top_slew_and_repair.rst
+
+   * - E12
+     - engine (commit 2c19a99, repeats E9)
+     - final
+     - 16.7 (placement 14.2)
+     - 0
+     - 5.3
+     - 0 edges
+     - 0
+     - 60.7%, 47,589 cells
+     - latest.rst
+   * - T17
+     - top (E12 views, commit 2c19a99)
+     - final
+     - 1.3 (placement 49.8)
+     - 0
+     - 5.2
+     - 0 edges
+     - 0
+     - 55,906 cells
+     - latest.rst
 
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).

@@ -1,8 +1,9 @@
-Latest runs: E11 and T15
+Latest runs: E12 and T17
 ========================
 
-Both levels from commit 16037b1 on the RTL of that time, through every stage
-to GDS, with the views written one corner a session.
+Both levels from commit 2c19a99 on the RTL of that time, through every stage
+to GDS, with the views written one corner a session. E12 repeats E9 to E11
+exactly (the engine's netlist and flow did not change for it).
 
 .. list-table::
    :header-rows: 1
@@ -12,30 +13,30 @@ to GDS, with the views written one corner a session.
      - top WNS / TNS / hold (ps)
    * - placement
      - 14.2 / 0 / 0.3
-     - 47.9 / 0 / 3.1
+     - 49.8 / 0 / 3.2
    * - clock tree
      - 7.0 / 0 / 5.2
-     - 22.9 / 0 / 5.1
+     - 8.1 / 0 / 5.3
    * - global route, repaired (estimate)
      - 11.3 / 0 / 5.3
-     - 21.6 / 0 / 5.0
+     - -42.2 / -7,791 / 1.6 (hold repaired only)
    * - detailed route, extracted
      - 16.7 / 0 / 5.3
-     - 37.1 / 0 / 1.9
+     - -10.3 / -22 / -4.4
    * - final, after the routed edit
      - 16.7 / 0 / 5.3
-     - 37.0 / 0 / 5.1
+     - 1.3 / 0 / 5.2
 
-Engine: die 175.0 x 127.4 um (core 172.8 x 125.3 um at 58%: cells 6,819 um2 with
-their scan twins, macros 5,618 um2), 60.7% after repair, 47,589 cells, 19.8%
-SLVT, 8,739 scan flops in 16 chains of 546 or 547. Global routing left no
-edge short of tracks; detailed routing closed with no violation.
+Engine: die 175.0 x 127.4 um (core 172.8 x 125.3 um sized at 58%: cells 6,819
+um2 with their scan twins, macros 5,618 um2), 60.7% after repair, 47,589
+cells, 19.8% SLVT, 8,739 scan flops in 16 chains of 546 or 547. Global routing
+left no edge short of tracks; detailed routing closed with no violation.
 
 Top: die 567.6 x 306.7 um (1.85 to 1), columns 8.6 and 10.4 um, spine 49.7
-um, channels 5.4 um, 58,218 cells, 11.0% SLVT, 5,133 hold cells, 20,368 scan
-flops (1,251 per core chain in front of the engines, 352 on chain 16).
-Global routing left one gcell edge with more wires than free tracks, which
-detailed routing resolved; no violation.
+um, channels 5.4 um, 55,906 cells, 6.9% SLVT, 4,802 hold cells, 20,368 scan
+flops (1,251 in each core chain in front of the engines, 352 on chain 16).
+Global routing left no edge short of tracks beyond what it could share;
+detailed routing closed with no violation.
 
 Clock, slow corner, extracted, late arrival:
 
@@ -49,19 +50,20 @@ Clock, slow corner, extracted, late arrival:
      - 207 to 224
      - 380
    * - engine clock pins at the top
-     - 211 to 231
+     - 208 to 222
      - 270
    * - top registers (clk)
-     - 403 to 459
+     - 399 to 452
      - 650
    * - top registers (hclk)
-     - 201 to 204
+     - 200 to 204
      - 650
 
-Added up across the levels, insertion to every clk sink is at most 459 ps and
-the spread 56 ps (limit 120); this is the sum of the two levels' reports, not
+Added up across the levels, insertion to every clk sink is at most 452 ps and
+the spread 53 ps (limit 120); this is the sum of the two levels' reports, not
 flat timing.
 
-Sign-off on E11 (``--only placement,macros,grid,routing,slack,electrical,
-clocks,parasitics,corners``): all nine passed, setup slack +23.6 ps and hold
-+5.2 ps on sign-off's own extraction.
+Sign-off on E11, whose layout E12 repeats (``--only placement,macros,grid,
+routing,slack,electrical,clocks,parasitics,corners``): all nine passed, setup
+slack +23.6 ps and hold +5.2 ps on sign-off's own extraction. The top's
+subset on T17 is in signoff_checks.rst.
