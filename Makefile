@@ -21,6 +21,7 @@ RTL_esterhazy_cmp := $(call design_files,esterhazy_cmp)
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
 # placed DEF, the last netlist, the files that sign-off reads, its layouts from last
@@ -103,7 +104,7 @@ signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
-signoff-checks: slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare
+signoff-checks: slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
