@@ -34,7 +34,7 @@ build/%/1_floorplan.odb: build/%/synth.v constraints/%.func.sdc flow/stages/floo
 build/%/2_place.odb: build/%/1_floorplan.odb flow/stages/place.tcl flow/%/eco.tcl scripts/scan_stitch.tcl
 	$(call flow_run,$*,flow/stages/place.tcl,2_place)
 
-build/%/3_cts.odb: build/%/2_place.odb flow/stages/cts.tcl flow/%/clock.tcl
+build/%/3_cts.odb: build/%/2_place.odb flow/stages/cts.tcl flow/%/clock.tcl scripts/scan_reorder.tcl
 	$(call flow_run,$*,flow/stages/cts.tcl,3_cts)
 
 build/%/4_route.odb: build/%/3_cts.odb flow/stages/route.tcl

@@ -71,8 +71,11 @@ foreach {clock range} $scan_chain_map {
       }
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
+      set first_scan_in $net
     }
-    set source $net
+    # The chain's source keeps the repeaters in front of its first flop (a
+    # port's buffer among them)
+    set source [expr {[llength $flops] > 0 ? $first_scan_in : $net}]
     set flops [lreverse $flops]
     if {[llength $flops] < 2} {
       continue

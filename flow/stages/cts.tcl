@@ -12,6 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 clock_tree_synthesis {*}$cts_arguments
 source scripts/scan_reorder.tcl
+# The reordered chains bring new scan wires, some long, which need buffers
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # Port budgets count from the tree's mean arrival once it is built
