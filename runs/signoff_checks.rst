@@ -64,3 +64,23 @@ worst at 284 ps, sign-off's at 352 ps. The routed edit now runs slew repair
 with a quarter of each limit in hand (commit 9c163d2); on T15's tree it put
 633 buffers on 623 nets and ended at +8.5 ps setup and +5.1 ps hold, with no
 router violation.
+
+On T17 (scan pins at the channel mouths) the top's subset, without the grid
+check, gave:
+
+.. code-block:: text
+
+   PASS  placement, macros, parasitics, corners, slack (36 of 36), routing
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst u_ingress.skid_data[424]$_DFF_P_/SI 0.8959 ns (at most 0.32)
+           fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_in[10], ...
+
+Both came from the chain reorder after the tree. Walking back from a chain's
+first flop it passed the port's buffer and took the port's net for the
+chain's source, so the buffer, left driving nothing, was removed; and putting
+the flops of one leaf side by side made some new scan wires long, which no
+step after the tree repaired for slew (the flow's own check at the end had
+read no slew over its limit). The reorder now keeps every buffer in front of
+the first flop, and slew repair runs right after it (commit 30c5956). On
+T17's placement that repair buffered 19 nets (6 slew, 1 capacitance, 9
+long-wire misses) and the top ended at +0.1 ps setup and +6.7 ps hold.
