@@ -9,8 +9,8 @@ tech.load(lyt)
 options = tech.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
-# Placed cells become empty cells of their own name, filled from the GDS below
-options.lefdef_config.macro_resolution_mode = 1
+# Placed cells become empty cells of their own name (no LEF geometry), filled from the GDS below
+options.lefdef_config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(globals()["def"], options)
