@@ -3,6 +3,16 @@ PNR := laypnr
 SIM := poppy
 EQCHECK := eqcheck
 
+# The equivalence job's own files, hashed into the stage's stamp
+EQ_JOB_FILES = tools/eqcheck/$*.yaml tools/eqcheck/drop_ports.py
+
+# The commands that CI expects on the machine
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Every cell the flow may place, for the equivalence proof (function only, so one corner)
@@ -29,8 +39,8 @@ build/%/synth.v: build/%/synth.stamp
 # runs in the real build folder with its inputs one folder below. Scan outputs are
 # taken off both sides; scan_en is held low in the job. A hardened block is a box
 # compared at its pins, known by its RTL's ports.
-EQ_DIR = $(realpath build)/$*/eqcheck
-build/%/eqcheck.pass: build/%/eqcheck.stamp
+EQ_DIR = $(realpath build)/$*/equivalence
+build/%/equivalence.pass: build/%/equivalence.stamp
 	@rm -rf $(EQ_DIR) $@
 	@mkdir -p $(EQ_DIR)/in
 	@echo "equivalence of $(EQ_NETLIST_$*) with the RTL"
