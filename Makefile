@@ -8,7 +8,7 @@ LEVELS := lz4_engine esterhazy_cmp
 THREADS := 4
 export THREADS
 
-.PHONY: all synth bench early eqcheck slvt signoff signoff-layouts signoff-runs signoff-checks ci FORCE
+.PHONY: all synth bench early equivalence slvt signoff signoff-layouts signoff-runs signoff-checks ci FORCE
 all: signoff
 
 # SOURCES
@@ -52,7 +52,7 @@ hash_stamp = @mkdir -p $(@D); sum=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
   if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 
 FORCE:
-.PRECIOUS: build/%/eqcheck.stamp
+.PRECIOUS: build/%/equivalence.stamp
 
 build/lz4_engine/synth.stamp: FORCE
 	$(call hash_stamp,$(RTL_lz4_engine) tools/synth.tcl constraints/lz4_engine.sdc constraints/lz4_engine.func.sdc)
@@ -61,8 +61,8 @@ build/lz4_engine/synth.stamp: FORCE
 build/esterhazy_cmp/synth.stamp: FORCE
 	$(call hash_stamp,$(RTL_esterhazy_cmp) $(BOX_LIBS_esterhazy_cmp) tools/synth.tcl constraints/esterhazy_cmp.sdc constraints/esterhazy_cmp.func.sdc)
 
-build/%/eqcheck.stamp: FORCE build/%/synth.v
-	$(call hash_stamp,$(RTL_$*) $(EQ_NETLIST_$*) tools/eqcheck/$*.yaml tools/eqcheck/drop_ports.py)
+build/%/equivalence.stamp: FORCE build/%/synth.v
+	$(call hash_stamp,$(RTL_$*) $(EQ_NETLIST_$*) $(EQ_JOB_FILES))
 
 # STAGES
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
@@ -76,7 +76,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*)
 
-eqcheck: $(foreach level,$(LEVELS),build/$(level)/eqcheck.pass)
+equivalence: $(foreach level,$(LEVELS),build/$(level)/equivalence.pass)
 
 slvt: $(foreach level,$(LEVELS),slvt-$(level))
 slvt-%:
@@ -104,7 +104,7 @@ signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
-signoff-checks: slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat
+signoff-checks: slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
@@ -114,7 +114,7 @@ signoff-checks: slvt eqcheck $(foreach level,$(LEVELS),floorplan-check-$(level))
 BENCH_CHECKS := lock,design,bench,mutants
 CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
   $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
-    floorplan_$(level) eqcheck_$(level) slvt_$(level))
+    floorplan_$(level) equivalence_$(level) slvt_$(level))
 
 ci-bench_%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS)
@@ -140,8 +140,8 @@ ci-early_%:
 	$(MAKE) early-$*
 ci-floorplan_%:
 	$(MAKE) floorplan-check-$*
-ci-eqcheck_%:
-	$(MAKE) build/$*/eqcheck.pass
+ci-equivalence_%:
+	$(MAKE) build/$*/equivalence.pass
 ci-slvt_%:
 	$(MAKE) slvt-$*
 
