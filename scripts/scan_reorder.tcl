@@ -17,6 +17,17 @@ proc reorder_driver {net} {
   return ""
 }
 
+# Pins and ports that a net feeds
+proc reorder_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc reorder_is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
@@ -43,10 +54,15 @@ foreach {clock range} $scan_chain_map {
     # Walk back from the port: the pin that the last flop drives, then flops
     # through their SI pins, passing repeaters, to the chain's source net.
     # Partitions ahead of the level's own flops are passed through their
-    # scan_in pin of the same chain.
+    # scan_in pin of the same chain. The sink moves back through a buffer
+    # only while the net between them feeds the sink alone: a repeater that
+    # also drives logic (repair shares them) stays on its flop, or the
+    # restitch would rewire that logic to another flop; an inverter stays
+    # too, so the last flop reaches the sink as directly as any SI.
     set sink $port
     set net [$port getNet]
     set flops {}
+    set sink_free 1
     while {1} {
       set driver [reorder_driver $net]
       if {$driver eq ""} {
@@ -54,8 +70,12 @@ foreach {clock range} $scan_chain_map {
       }
       set inst [$driver getInst]
       if {[reorder_is_repeater $inst]} {
-        if {[llength $flops] == 0} {
-          set sink [$inst findITerm A]
+        if {[llength $flops] == 0 && $sink_free} {
+          if {[reorder_load_count $net] == 1 && ![regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+            set sink [$inst findITerm A]
+          } else {
+            set sink_free 0
+          }
         }
         set net [[$inst findITerm A] getNet]
         continue
@@ -63,6 +83,7 @@ foreach {clock range} $scan_chain_map {
       if {[[$inst getMaster] isBlock] && [llength $flops] == 0 \
           && [regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> index]} {
         set sink [$inst findITerm "scan_in\[$index\]"]
+        set sink_free 1
         set net [$sink getNet]
         continue
       }
