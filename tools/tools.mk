@@ -39,15 +39,21 @@ build/%/synth.v: build/%/synth.stamp
 # runs in the real build folder with its inputs one folder below. Scan outputs are
 # taken off both sides; scan_en is held low in the job. A hardened block is a box
 # compared at its pins, known by its RTL's ports.
+# The top's chains also pass through the engines, so the engines' scan inputs are
+# tied low on both sides, as a port that scan insertion rewires.
+EQ_TIES_esterhazy_cmp := lz4_engine.scan_in=16
+
 EQ_DIR = $(realpath build)/$*/equivalence
 build/%/equivalence.pass: build/%/equivalence.stamp
 	@rm -rf $(EQ_DIR) $@
 	@mkdir -p $(EQ_DIR)/in
 	@echo "equivalence of $(EQ_NETLIST_$*) with the RTL"
 	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BOXES_$*)) \
-	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
+	  --remove-port scan_out -o $(EQ_DIR)/ref_whole.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	@python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out > $(EQ_DIR)/in/net.v
+	@mv $(EQ_DIR)/ref_whole.v.boxes $(EQ_DIR)/in/ref.v.boxes
+	@python3 tools/eqcheck/drop_ports.py $(EQ_DIR)/ref_whole.v $(EQ_TIES_$*) > $(EQ_DIR)/in/ref.v
+	@python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out $(EQ_TIES_$*) > $(EQ_DIR)/in/net.v
 	@cp -r build/$*/stages $(EQ_DIR)/in/stages
 	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
