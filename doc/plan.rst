@@ -113,6 +113,15 @@ The engine's port edge is its north edge. The south engine row is placed R0 and 
 
 The die is about 2:1. Six engines stand in two rows of three with channels of at most 10 um. A spine between the rows carries the dispatcher, level controller, register slave, crossings and sequencer from west to east, and two columns carry the input and output registers next to their pins. The spine's height comes from its cell area and from about 1,060 west-to-east wires at the dispatcher's east end, which use the horizontal tracks of M2, M4 and M6. ASAP7's M7 is vertical, so top wiring crosses an engine only from north to south.
 
+Derived outline
+~~~~~~~~~~~~~~~
+
+The first full layouts (runs E12 and T17) give these sizes.
+
+- Engine: the synthesized cells take 6,819 um2 with their scan flops and the 20 macros 5,618 um2, so 58% utilization needs a core of about 21,400 um2. With the macro pairs of 27 um on the west and east sides and a row of macro pairs along the south, a core of 172.8 x 125.3 um fits them, and the die is 175.0 x 127.4 um.
+- Top: three engines and two channels of 5.4 um make 536 um, and the west and east columns (8.6 and 10.4 um) and the core margin bring the die to 567.6 um. Two engine rows and a spine of 49.7 um make 306.7 um. The spine is taller than the first estimate of 30 um because its horizontal tracks, not its cell area, set its height.
+- The die is therefore 1.85 to 1. Reaching exactly 2:1 at this height would need about 45 um more of column width with nothing to place in it, about 14,000 um2 of empty area, so we keep 1.85 to 1.
+
 Clocks
 ------
 
