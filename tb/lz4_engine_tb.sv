@@ -377,7 +377,9 @@ module lz4_engine_tb;
     end
 
     // completion reports
-    if ((done_valid === 1'b1) && (rst_n_last === 1'b1)) begin
+    // Outputs are judged only once a reset has acted, since a start from random flop states may
+    // show any value before it
+    if (reset_acted && (done_valid === 1'b1) && (rst_n_last === 1'b1)) begin
       last_progress = cycle;
       if ((next_done_block >= run_blocks.size()) || (run_blocks[next_done_block].last_cycle < 0)) begin
         fail("done_valid before the last word of its block was taken");
@@ -415,7 +417,7 @@ module lz4_engine_tb;
     out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
 
     // output word arriving in this cycle
-    if ((rst_n === 1'b1) && (out_valid === 1'b1)) begin
+    if (reset_acted && (rst_n === 1'b1) && (out_valid === 1'b1)) begin
       last_progress = cycle;
       // bytes past out_keep carry no data and may be unknown
       if ($isunknown({out_keep, out_last})) begin
