@@ -98,10 +98,10 @@ reason = "bit 1 of HTRANS alone tells NONSEQ and SEQ from IDLE and BUSY, and no 
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's own flops stitched into the chains after placement"
+reason = "scan flops are swapped in and the top's own flops stitched into the chains after placement, so each engine's scan inputs come from a top flop instead of the pin; the engines read them only in shift, so the comparison holds them at 0"
 
 # POWER
 [power]
