@@ -23,11 +23,13 @@ set spine_least_height 48.0
 # as large again as its registers); never narrower than the pins' repeaters need.
 set column_least_width 8.64
 
-# The columns' regions and their pins keep to 120 um of height around the
+# The columns' regions and their pins keep to 60 um of height around the
 # spine, where the input pins, the skid buffer and the dispatcher's west end
-# meet. Spread over the full height (313 um), the ingress's 512-bit selects
-# missed by 471 ps at placement, in wire.
-set column_span 120.0
+# meet, and the output slice meets the sequencer. Over the full height
+# (313 um) the ingress's 512-bit selects missed by 471 ps at placement; over
+# 120 um the output slice's ready, fanning out to 1,100 enables, missed by
+# 42 ps, and over 60 um (columns twice as wide) by 23 ps.
+set column_span 60.0
 set core_margin 1.08
 set macro_halo 2.16
 
