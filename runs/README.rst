@@ -330,4 +330,45 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 55,906 cells
      - latest.rst
 
+   * - E13
+     - engine (commit 30c5956)
+     - final
+     - 13.8 (placement 14.2)
+     - 0
+     - 5.4
+     - 0 edges
+     - 0
+     - 60.8%, 47,679 cells
+     - signoff_checks.rst
+   * - T18
+     - top (E13 views, commit 30c5956)
+     - final
+     - -0.5 (placement 27.5)
+     - 0
+     - 5.2
+     - 0 edges
+     - 0
+     - 58,374 cells
+     - signoff_checks.rst
+   * - E14
+     - engine (RTL of 05:39)
+     - final
+     - 18.9 (placement 14.2)
+     - 0
+     - 5.3
+     - 0 edges
+     - 0
+     - 60.8%, 47,774 cells
+     - top_output_ready.rst
+   * - T20
+     - top (E14 views, columns of 60 um, commit 3610ed0)
+     - final
+     - -25.9 (placement -22.7)
+     - -18.8
+     - 5.8
+     - 0 edges
+     - 0
+     - 56,935 cells
+     - top_output_ready.rst
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
