@@ -1,7 +1,9 @@
 Latest runs: E12 and T17
 ========================
 
-Both levels from commit 2c19a99 on the RTL of that time, through every stage
+These were the last runs in which both levels met timing; T20, on the RTL of
+05:39, is in top_output_ready.rst. Both levels from commit 2c19a99 on the RTL
+of that time, through every stage
 to GDS, with the views written one corner a session. E12 repeats E9 to E11
 exactly (the engine's netlist and flow did not change for it).
 
