@@ -371,4 +371,6 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 56,935 cells
      - top_output_ready.rst
 
+The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
+
 Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
