@@ -351,7 +351,7 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 58,374 cells
      - signoff_checks.rst
    * - E14
-     - engine (RTL of 05:39)
+     - engine (chain reorder fix 21aa572, frozen RTL)
      - final
      - 18.9 (placement 14.2)
      - 0
@@ -360,6 +360,16 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 60.8%, 47,774 cells
      - top_output_ready.rst
+   * - T19
+     - top (E14 views, commit 4e1befb)
+     - final
+     - -19.5 (placement -42.1)
+     - -8.3
+     - 5.6
+     - 0 edges
+     - 0
+     - 57,542 cells
+     - signoff_engine_whole.rst
    * - T20
      - top (E14 views, columns of 60 um, commit 3610ed0)
      - final

@@ -1,11 +1,14 @@
 Latest runs: E12 and T17
 ========================
 
-These were the last runs in which both levels met timing; T20, on the RTL of
-05:39, is in top_output_ready.rst. Both levels from commit 2c19a99 on the RTL
+These were the last runs in which both levels met timing; T20, after the chain
+reorder fix, is in top_output_ready.rst. Both levels from commit 2c19a99 on the RTL
 of that time, through every stage
 to GDS, with the views written one corner a session. E12 repeats E9 to E11
-exactly (the engine's netlist and flow did not change for it).
+exactly (the engine's netlist and flow did not change for it). Their netlists
+were later found to differ logically from synthesis because of the chain
+reorder fault described in signoff_engine_whole.rst, so they stand only for
+timing.
 
 .. list-table::
    :header-rows: 1

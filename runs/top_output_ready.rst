@@ -1,8 +1,8 @@
 Top: the output stream's ready
 ==============================
 
-With the RTL of 05:39 (the tail and packer reworked, the top unchanged in
-structure) the top missed at placement again, all on one input:
+With both levels relaid out after the chain reorder fix (commit 21aa572, on the
+RTL frozen at ef8dce2) the top missed at placement again, all on one input:
 
 .. code-block:: text
 

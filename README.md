@@ -8,36 +8,38 @@ Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, impl
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Runs E and T are the layout runs in `runs/README.rst`; "bench" is the sign-off command's bench check; "flat" is `make flat` (record in `runs/flat_timing.rst`). The RTL was frozen at commit ef8dce2.
+Figures come from the runs named in the last column: E14 and T19 are the layout runs of both levels after the scan-reorder fix (table in `runs/README.rst`, records in `runs/signoff_engine_whole.rst` and `runs/top_output_ready.rst`); "flat" is `make flat` on those layouts (`runs/flat_timing.rst` describes the script); "sign-off" is the sign-off command. The RTL was frozen at commit ef8dce2.
 
 | target | limit | engine (`lz4_engine`) | top (`esterhazy_cmp`) | run |
 | --- | --- | --- | --- | --- |
-| setup slack at SS, func, 0.8 ns | >= 0 | +16.7 ps (layout flow), +23.6 ps (sign-off subset) | +0.1 ps (layout flow) | E12, T17, sign-off subsets in `runs/signoff_checks.rst` |
-| hold slack at FF | >= 0 | +5.3 ps | +6.7 ps | E12, T17 |
-| flat setup / hold across the hierarchy | >= 0 | | +1.3 / +5.2 ps | flat, on E12 and T16 |
-| clock insertion to every flop and macro pin | <= 650 ps | | 452 ps | flat |
-| clock skew | <= 120 ps | | 54 ps | flat |
-| engine clock pin to sink | <= 380 ps | 207 to 224 ps | | E12 |
-| block done within | <= 528 cycles | 931 (524 to 527 for the 21 blocks that follow no long literal run) | | bench, workload run |
+| setup slack at SS, func, 0.8 ns, after placement | about -40 ps or better | +14.2 ps | +49.8 ps | E12, T17 (placement stage) |
+| setup slack at SS, func, routed and extracted | >= 0 | +18.9 ps | -19.5 ps (listed miss) | E14, T19 |
+| hold slack at FF, routed | >= 0 | +5.3 ps | +5.6 ps | E14, T19 |
+| flat setup / hold across the hierarchy | >= 0 | | -14.2 / +5.3 ps | flat on E14 and T19 |
+| clock insertion to every flop and macro clock pin | <= 650 ps | 205 to 223 ps from the engine's pin (E14) | 487 ps | flat on E14 and T19 |
+| clock skew, flat | <= 120 ps | | 65 ps | flat on E14 and T19 |
+| block done within | <= 528 cycles | 931 (524 to 527 for the 21 blocks that follow no long literal run; listed miss) | | bench, workload run |
 | input rate | >= 40,000 B/kcycle | | 47,190 | bench, workload run |
-| cells (plan 42,000 / 30,000) | | 41,298 synthesized, 47,589 placed | 41,342 synthesized, 55,906 placed | synthesis, E12, T17 |
-| `POSITIONS` | 4 to 8 | 8 (only value that meets 528 cycles) | | |
-| utilization at start | 58% | 58% (core 172.8 x 125.3 um), 60.7% after repair | | E12 |
-| die aspect | about 2:1 | | 567.6 x 306.7 um, 1.85:1 | T17 |
+| cells (plan 42,000 / 30,000) | | 41,298 synthesized, 47,774 routed | 41,342 synthesized, 57,542 routed | synthesis, E14, T19 |
+| `POSITIONS` | 4 to 8 | 8, the only value that meets 528 cycles | | |
+| utilization | 58% at start | 58% (core 172.8 x 125.3 um), 60.8% routed | | E14 |
+| die aspect | about 2:1 | | 567.6 x 306.7 um, 1.85:1 (reason in the plan) | T17 |
 | channels between engines | <= 10 um | | 5.4 um | T17 |
-| routing layers | M6 / M7 | M2 to M6 | up to M7 | sign-off routing check |
-| router DRC | 0 | 0 | 0 | E12, T17 |
-| SLVT share | <= 32% | 19.8% | 6.9% | E12, T17 |
-| static IR drop | 0.5% / 2.5% | not yet judged by sign-off | not yet judged by sign-off | |
+| router DRC | 0 | 0 | 0 | E14, T19 |
+| SLVT share | <= 32% | 18.6% | 9.7% | E14, T19 |
+| equivalence of the routed netlist | proved | sign-off equiv passes | sign-off equiv passes | sign-off `--only equiv` on E14 and T19 |
+| gate-level bench, LVS, DRC | pass | pass | not yet run | sign-off `--only equiv,gatesim,lvs,drc` on E14 |
+| static IR drop | 0.5% / 2.5% | see the engine's sign-off record | not yet judged by sign-off | |
 | mutants caught (all / control) | 26 of 30, 14 of 20 | 28 / 20 | 26 / 18 | sign-off mutants |
-| coverage | 90% | passes | passes | sign-off coverage |
+| coverage | 90% of lines and branches | passes | passes | sign-off coverage |
 
 ## What is open
 
-- The engine's routed netlist is not logically equal to its synthesized netlist (15 of 8,740 registers' next states differ in the sign-off command's equivalence check), and the top's routed netlist differs from its RTL while its synthesized netlist is equal. The layout flow changes logic somewhere after synthesis. Until this is found, the routed layouts are not functionally trustworthy, and sign-off's power and drop checks, which simulate the final netlist, fail.
-- Block cycles: a block that follows a literal run of 256 bytes or more on the same engine waits for the run's literals to drain (design review row C2), so the workload's largest span is 931 cycles against 528.
-- The full sign-off has been run on the engine only in parts and once whole with the faults above; the top has been run in parts. Static IR drop, DRC and LVS with the corrected GDS stream are not yet judged.
-- The margin revision (the functional ECO) is not started.
+- Block cycles: a block that follows a literal run of 256 bytes or more on the same engine waits for the run's literals to drain (design review row C2), so the workload's largest span is 931 cycles against 528. Storage for a whole block's sequences would cost more than the engine's logic.
+- The top's routed setup slack is -19.5 ps in the flow (T19) and -14.2 ps flat. Earlier top runs (T17) met it at +1.3 ps but carried the scan-reorder fault; T20, with wider columns, reads -25.9 ps. The remaining miss is m_axis_tready fanning out to about 1,100 output-slice enables inside its 440 ps, which calls for a change to the output slice, the first RTL change after the freeze with a report as its reason.
+- The project's own equivalence proof is undecided on the engine (the gated storage entries have no reset, and the proof finds no relation between the registers); the sign-off command's equivalence check passes on both routed levels.
+- The top has not yet had a whole sign-off run; parts of it (placement, macros, routing, slack, electrical, clocks, equivalence, structure) were run on the layouts named in the run records. The static IR drop of the top with the bump sources is not yet judged.
+- The margin revision (the functional ECO after the freeze) is not started.
 
 ## Using the repository
 
