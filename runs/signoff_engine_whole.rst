@@ -30,3 +30,47 @@ Causes and fixes:
 - **record.** The run has to be repeated with ``--record`` once it passes.
 
 Not judged in this run because of the faults above: power and the static IR drop, which need the final netlist to run the workload.
+
+Second whole run
+----------------
+
+After the fixes we relaid the engine out from the clock-tree stage (run E14) and ran the whole sign-off again with ``--record`` (21 minutes on 4 cores, figures in runs/signoff.csv). It ends in SIGNOFF OPEN: 27 checks pass and only the listed block-cycle goal stays open.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  goals        0 of 1 items passed
+   SIGNOFF OPEN lz4_engine (not signed off): 27 passed; open: goals
+   figures: setup_slack_ns=0.026333 hold_slack_ns=0.005186 power_mw=188.31 ir_drop_pct=0.338 clock_latency_ns=0.195 clock_skew_ns=0.0157
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first run (E12)
+     - second run (E14)
+   * - equiv, rtl
+     - 15 registers differ
+     - pass
+   * - lvs
+     - 264 cells not drawn as in their library
+     - pass
+   * - gatesim
+     - 0 of 20
+     - 20 of 20
+   * - power, ir
+     - not run (netlist fault)
+     - 188 mW, 0.34% drop against 0.5%
+   * - drc
+     - 100 M4.S.2 markers
+     - pass (47 sampled windows)
+
+The drop and the power rest on the register file's typical-only view and the 1.5 mW per macro of the limits, so both are estimates.
