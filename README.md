@@ -4,7 +4,7 @@ Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, impl
 
 ![Routed top level with its six engines](runs/esterhazy_cmp.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violation and meet setup and hold in the layout flow. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** Both levels are routed to GDS with no router violation. The engine's whole sign-off run gives SIGNOFF OPEN, with every check passing but the listed block-cycle goal; the top misses setup by 19.5 ps and has not had a whole sign-off run. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -28,8 +28,8 @@ Figures come from the runs named in the last column: E14 and T19 are the layout 
 | router DRC | 0 | 0 | 0 | E14, T19 |
 | SLVT share | <= 32% | 18.6% | 9.7% | E14, T19 |
 | equivalence of the routed netlist | proved | sign-off equiv passes | sign-off equiv passes | sign-off `--only equiv` on E14 and T19 |
-| gate-level bench, LVS, DRC | pass | pass | not yet run | sign-off `--only equiv,gatesim,lvs,drc` on E14 |
-| static IR drop | 0.5% / 2.5% | see the engine's sign-off record | not yet judged by sign-off | |
+| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, the block-cycle goal is listed | not yet run whole | sign-off on E14 (`runs/signoff_engine_whole.rst`) |
+| static IR drop | 0.5% / 2.5% | 0.34% (estimate: typical-only macro view) | not yet judged by sign-off | sign-off on E14 |
 | mutants caught (all / control) | 26 of 30, 14 of 20 | 28 / 20 | 26 / 18 | sign-off mutants |
 | coverage | 90% of lines and branches | passes | passes | sign-off coverage |
 
