@@ -104,7 +104,7 @@ signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
-signoff-checks: slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat
+signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
@@ -114,7 +114,7 @@ signoff-checks: slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(lev
 BENCH_CHECKS := lock,design,bench,mutants
 CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
   $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
-    floorplan_$(level) equivalence_$(level) slvt_$(level))
+    floorplan_$(level) equivalence_$(level) slvt_$(level)) bumps
 
 ci-bench_%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS)
@@ -144,6 +144,8 @@ ci-equivalence_%:
 	$(MAKE) build/$*/equivalence.pass
 ci-slvt_%:
 	$(MAKE) slvt-$*
+ci-bumps:
+	$(MAKE) bumps-check
 
 ci:
 	@mkdir -p build/ci

@@ -1,4 +1,4 @@
-include = "signoff/esterhazy_cmp.limits.toml"
+include = ["signoff/esterhazy_cmp.limits.toml", "signoff/esterhazy_cmp.bumps.toml"]
 design = "designs/esterhazy_cmp.json"
 
 [files]
@@ -104,5 +104,6 @@ stage = "layout"
 reason = "scan flops are swapped in and the top's own flops stitched into the chains after placement, so each engine's scan inputs come from a top flop instead of the pin; the engines read them only in shift, so the comparison holds them at 0"
 
 # POWER
+# The bumps' source points come from the included copy of the floorplan's list.
 [power]
 macro_mw = { fakeregfile_128x64 = 1.5 }
