@@ -139,7 +139,7 @@ Flow control is by credits, one per beat and slot. After ``rst_n`` is released, 
 Output stream
 -------------
 
-Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks of one slot leave in their input order only per engine, so a receiver sorts them by ``m_axis_tdest``. The dispatcher never binds a block whose slot and count equal those of a block whose last beat has not left, so a tag is unique among the blocks in flight. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken.
+Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks of one slot leave in their input order only per engine, so a receiver sorts them by ``m_axis_tdest``. The dispatcher never binds a block whose slot and count equal those of a block whose last beat has not left, so a tag is unique among the blocks in flight. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tdest`` and ``m_axis_tlast`` keep the values of the last beat (the sideband fields are 0 after a reset), so that an idle output does not toggle.
 
 Engine ports
 ------------

@@ -288,6 +288,13 @@ module esterhazy_cmp_tb;
                               out_keep_before, m_axis_tkeep));
       end
     end
+    // An idle output keeps the fields of its last beat, so that it does not toggle
+    if (started && (m_axis_tvalid === 1'b0) && rst_n && (reset_low_edges == 0) && !core_reset_window
+        && ((m_axis_tdata !== out_data_before) || (m_axis_tkeep !== out_keep_before)
+            || (m_axis_tdest !== out_dest_before) || (m_axis_tlast !== out_last_before))) begin
+      board.error($sformatf("cycle %0d: m_axis fields changed with m_axis_tvalid low (tdest 0x%02h -> 0x%02h, tlast %b -> %b)",
+                            cycle, out_dest_before, m_axis_tdest, out_last_before, m_axis_tlast));
+    end
     if ((m_axis_tvalid === 1'b1) && !core_reset_window && !protocol_error) begin
       if (m_axis_tready) begin
         board.output_beat(m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast, cycle);
