@@ -16,6 +16,18 @@ layout = pya.Layout()
 layout.read(globals()["def"], options)
 design = layout.top_cell().name
 
+# The DEF's own vias become cells named by the router, and a partition's GDS
+# holds vias of the same names drawn otherwise: the level's own take its name
+# as a prefix, so that every partition keeps its drawing.
+merged_names = set()
+for name in gds.split():
+    other = pya.Layout()
+    other.read(name)
+    merged_names.update(cell.name for cell in other.each_cell())
+for cell in list(layout.each_cell()):
+    if cell.name != design and not cell.is_empty() and cell.name in merged_names:
+        layout.rename_cell(cell.cell_index(), design + "_" + cell.name)
+
 # Cells already filled by an earlier file (the kit's, inside a partition's
 # GDS too) are not read twice
 merge = pya.LoadLayoutOptions()
