@@ -39,6 +39,14 @@ module esterhazy_cmp_tb;
     end
   end
 
+  // The design's assertions count from the first reset: before it, the reset
+  // synchronizers' outputs and every register hold whatever the simulator chose
+  initial begin
+    $assertoff;
+    wait (started);
+    $asserton;
+  end
+
   initial begin
     #(0.001);
     forever begin
