@@ -105,5 +105,4 @@ reason = "scan flops are swapped in and the top's own flops stitched into the ch
 
 # POWER
 # The bumps' source points come from the included copy of the floorplan's list.
-[power]
-macro_mw = { fakeregfile_128x64 = 1.5 }
+# Each engine counts at its own sign-off run's power.

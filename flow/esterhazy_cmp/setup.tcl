@@ -77,8 +77,12 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 
 # Hold repair aims this far past zero at global route, and again on the
 # extracted wires after detailed routing, which read up to 10 ps worse.
+# The edit on the extracted wires also aims 5 ps past zero in setup: flat
+# timing across the levels (T21) read -1.0 ps of setup on s_axis_credit[1]
+# and -0.9 ps of hold from scan_in[7], where the top alone had +0.1 and +7.3.
 set route_hold_margin 5
-set routed_hold_margin 2
+set routed_hold_margin 4
+set routed_setup_margin 5
 
 # At the top the global-route estimate read 70 to 140 ps worse than
 # extraction on the same wires; its setup repair then added up to 12,000

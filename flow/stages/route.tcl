@@ -31,7 +31,13 @@ detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_stage 4_route_extracted
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $routed_hold_margin
+# A level may ask the edit for setup margin too (flat timing reads a few ps
+# worse than the level alone)
+set routed_setup {}
+if {[info exists routed_setup_margin]} {
+  set routed_setup [list -setup_margin $routed_setup_margin]
+}
+repair_timing -setup -hold {*}$routed_setup -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
