@@ -380,6 +380,26 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 56,935 cells
      - top_output_ready.rst
+   * - T21
+     - top (E14 views, output slice of 77dceb0)
+     - final
+     - 0.1 (placement 40.5)
+     - 0
+     - 7.3
+     - 0 edges
+     - 0
+     - 81.9%, 56,633 cells
+     - top_output_ready.rst
+   * - T22
+     - top (T21 from the tree, routed edit with 5 ps setup margin)
+     - final
+     - 5.0 (placement 40.5)
+     - 0
+     - 7.3
+     - 0 edges
+     - 0
+     - 81.9%, 56,723 cells
+     - signoff_top_whole.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 

@@ -4,20 +4,20 @@ Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, impl
 
 ![Routed top level with its six engines](runs/esterhazy_cmp.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violation. The engine's whole sign-off run gives SIGNOFF OPEN, with every check passing but the listed block-cycle goal; the top misses setup by 19.5 ps and has not had a whole sign-off run. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** Both levels are routed to GDS with no router violation. The engine's whole sign-off run gives SIGNOFF OPEN, with every check passing but the listed block-cycle goal; the top's whole run (on T21) gives SIGNOFF FAIL: 26 checks pass, static IR drop (12.7% against 2.5%) and DRC (M4.W.3 and M4.S.2) fail, and levels stays open while the engine is open. T22 meets timing flat at +5.0 / +3.5 ps. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: E14 and T19 are the layout runs of both levels after the scan-reorder fix (table in `runs/README.rst`, records in `runs/signoff_engine_whole.rst` and `runs/top_output_ready.rst`); "flat" is `make flat` on those layouts (`runs/flat_timing.rst` describes the script); "sign-off" is the sign-off command. The RTL was frozen at commit ef8dce2.
+Figures come from the runs named in the last column: E14 and T19 are the layout runs (T21 and T22, after the output-slice change of 77dceb0, are in `runs/signoff_top_whole.rst`) of both levels after the scan-reorder fix (table in `runs/README.rst`, records in `runs/signoff_engine_whole.rst` and `runs/top_output_ready.rst`); "flat" is `make flat` on those layouts (`runs/flat_timing.rst` describes the script); "sign-off" is the sign-off command. The RTL was frozen at commit ef8dce2.
 
 | target | limit | engine (`lz4_engine`) | top (`esterhazy_cmp`) | run |
 | --- | --- | --- | --- | --- |
 | setup slack at SS, func, 0.8 ns, after placement | about -40 ps or better | +14.2 ps | +49.8 ps | E12, T17 (placement stage) |
-| setup slack at SS, func, routed and extracted | >= 0 | +18.9 ps | -19.5 ps (listed miss) | E14, T19 |
+| setup slack at SS, func, routed and extracted | >= 0 | +18.9 ps | +5.0 ps (T22); sign-off +12.5 ps (T21) | E14, T22, sign-off on T21 |
 | hold slack at FF, routed | >= 0 | +5.3 ps | +5.6 ps | E14, T19 |
-| flat setup / hold across the hierarchy | >= 0 | | -14.2 / +5.3 ps | flat on E14 and T19 |
-| clock insertion to every flop and macro clock pin | <= 650 ps | 205 to 223 ps from the engine's pin (E14) | 487 ps | flat on E14 and T19 |
-| clock skew, flat | <= 120 ps | | 65 ps | flat on E14 and T19 |
+| flat setup / hold across the hierarchy | >= 0 | | +5.0 / +3.5 ps | flat on E14 and T22 |
+| clock insertion to every flop and macro clock pin | <= 650 ps | 205 to 223 ps from the engine's pin (E14) | 490.9 ps | flat on E14 and T22 |
+| clock skew, flat | <= 120 ps | | 81.1 ps | flat on E14 and T22 |
 | block done within | <= 528 cycles | 931 (524 to 527 for the 21 blocks that follow no long literal run; listed miss) | | bench, workload run |
 | input rate | >= 40,000 B/kcycle | | 47,190 | bench, workload run |
 | cells (plan 42,000 / 30,000) | | 41,298 synthesized, 47,774 routed | 41,342 synthesized, 57,542 routed | synthesis, E14, T19 |
@@ -28,17 +28,18 @@ Figures come from the runs named in the last column: E14 and T19 are the layout 
 | router DRC | 0 | 0 | 0 | E14, T19 |
 | SLVT share | <= 32% | 18.6% | 9.7% | E14, T19 |
 | equivalence of the routed netlist | proved | sign-off equiv passes | sign-off equiv passes | sign-off `--only equiv` on E14 and T19 |
-| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, the block-cycle goal is listed | not yet run whole | sign-off on E14 (`runs/signoff_engine_whole.rst`) |
-| static IR drop | 0.5% / 2.5% | 0.34% (estimate: typical-only macro view) | not yet judged by sign-off | sign-off on E14 |
+| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, the block-cycle goal is listed | FAIL: 26 pass; ir and drc fail (listed); levels open | sign-off on E14 and T21 |
+| static IR drop | 0.5% / 2.5% | 0.34% (estimate: typical-only macro view) | 12.7% (listed miss) | sign-off on E14 and T21 |
 | mutants caught (all / control) | 26 of 30, 14 of 20 | 28 / 20 | 26 / 18 | sign-off mutants |
 | coverage | 90% of lines and branches | passes | passes | sign-off coverage |
 
 ## What is open
 
 - Block cycles: a block that follows a literal run of 256 bytes or more on the same engine waits for the run's literals to drain (design review row C2), so the workload's largest span is 931 cycles against 528. Storage for a whole block's sequences would cost more than the engine's logic.
-- The top's routed setup slack is -19.5 ps in the flow (T19) and -14.2 ps flat. Earlier top runs (T17) met it at +1.3 ps but carried the scan-reorder fault; T20, with wider columns, reads -25.9 ps. The remaining miss is m_axis_tready fanning out to about 1,100 output-slice enables inside its 440 ps, which calls for a change to the output slice, the first RTL change after the freeze with a report as its reason.
+- The output slice was changed after the freeze (77dceb0) so that m_axis_tready only selects between prepared values; the top then met timing (T21, T22). T22, the last layout, has not had a whole sign-off run; the whole run was on T21.
+- The top's static IR drop is 12.7% against 2.5% (sign-off on T21); the cause is not yet found.
+- The top's DRC fails M4.W.3 (7,431 markers, on the engine's via cells over the register files' supply pins, which have no drawn layout) and M4.S.2 (50 markers, not yet looked at). The engine's own run passed drc on the windows it drew.
 - The project's own equivalence proof is undecided on the engine (the gated storage entries have no reset, and the proof finds no relation between the registers); the sign-off command's equivalence check passes on both routed levels.
-- The top has not yet had a whole sign-off run; parts of it (placement, macros, routing, slack, electrical, clocks, equivalence, structure) were run on the layouts named in the run records. The static IR drop of the top with the bump sources is not yet judged.
 - The margin revision (the functional ECO after the freeze) is not started.
 
 ## Using the repository
