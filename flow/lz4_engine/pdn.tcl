@@ -29,6 +29,62 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The core's M5 straps run over the register files; they join the macros'
 # M4 supply pins here.
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
 
 pdngen
+
+# M4 PADS OVER THE MACROS
+# A via's M4 takes the height of the register file's 96 nm supply pin. The
+# kit's rules allow no M4 as tall as an even multiple of the 24 nm minimum
+# width, and the macro has no drawn layout to merge with. With one row of
+# cuts, each such via is redrawn with its M4 one minimum width tall, inside
+# the pin, as the core grid's own M4-M5 vias are.
+set block [ord::get_db_block]
+set m4_min_width [[[$block getTech] findLayer M4] getWidth]
+set replaced {}
+set redrawn 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set boxes {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {![dict exists $replaced [$via getName]]} {
+        set new NULL
+        foreach shape [$via getBoxes] {
+          set height [expr {[$shape yMax] - [$shape yMin]}]
+          if {[[$shape getTechLayer] getName] eq "M4" && $height % (2 * $m4_min_width) == 0} {
+            set new [odb::dbVia_create $block "[$via getName]_m4"]
+            foreach copy [$via getBoxes] {
+              set y0 [$copy yMin]
+              set y1 [$copy yMax]
+              if {[[$copy getTechLayer] getName] eq "M4"} {
+                set centre [expr {($y0 + $y1) / 2}]
+                set y0 [expr {$centre - $m4_min_width / 2}]
+                set y1 [expr {$centre + $m4_min_width / 2}]
+              }
+              odb::dbBox_create $new [$copy getTechLayer] [$copy xMin] $y0 [$copy xMax] $y1
+            }
+            break
+          }
+        }
+        dict set replaced [$via getName] $new
+      }
+      set new [dict get $replaced [$via getName]]
+      if {$new ne "NULL"} {
+        lappend boxes [list $box $new]
+      }
+    }
+    foreach pair $boxes {
+      lassign $pair box new
+      lassign [$box getViaXY] x y
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $new $x $y $type
+      incr redrawn
+    }
+  }
+}
+puts "pdn: $redrawn vias over the macros redrawn with M4 [expr {$m4_min_width}] nm tall"
