@@ -83,6 +83,16 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set route_hold_margin 5
 set routed_hold_margin 4
 set routed_setup_margin 5
+# Flat timing references the stream, queue and core scan inputs to the mean
+# arrival over the engines' registers as well, which sits later at the fast
+# corner than the top's own mean: on T24 flat hold read -6.1 ps from
+# s_axis_tdata[24] where the top alone read +3.9. 12 ps more hold there gave
+# +0.3 ps flat (T25); 20 ps cost the top 3.3 ps of setup (T26).
+set routed_input_hold_allowance 12
+set routed_input_hold_ports {s_axis_t* m_axis_tready dma_queue_depth*}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend routed_input_hold_ports "scan_in\\\[$chain\\\]"
+}
 
 # At the top the global-route estimate read 70 to 140 ps worse than
 # extraction on the same wires; its setup repair then added up to 12,000

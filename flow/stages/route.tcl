@@ -37,7 +37,18 @@ set routed_setup {}
 if {[info exists routed_setup_margin]} {
   set routed_setup [list -setup_margin $routed_setup_margin]
 }
+# A level may also ask for hold margin at inputs whose budget is taken from
+# the mean clock arrival: flat timing takes that mean over the partitions'
+# registers too, and reads those paths later than the level alone
+set input_allowance {}
+if {[info exists routed_input_hold_allowance]} {
+  set input_allowance [list [at_mean_arrival clk] [get_ports $routed_input_hold_ports]]
+  set_input_delay {*}[lindex $input_allowance 0] -min [expr {-$routed_input_hold_allowance}] [lindex $input_allowance 1]
+}
 repair_timing -setup -hold {*}$routed_setup -hold_margin $routed_hold_margin
+if {[llength $input_allowance]} {
+  set_input_delay {*}[lindex $input_allowance 0] -min 0 [lindex $input_allowance 1]
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
