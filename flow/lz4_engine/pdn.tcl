@@ -39,6 +39,11 @@ pdngen
 # width, and the macro has no drawn layout to merge with. With one row of
 # cuts, each such via is redrawn with its M4 one minimum width tall, inside
 # the pin, as the core grid's own M4-M5 vias are.
+# Where an M5 strap runs over a macro's pin edge, its via's M4 also reached
+# that edge, 24 nm from the router's wires into the signal pins there
+# (M4.S.2 asks 40): such an M4 now ends 17 nm past the cuts (the rule for V4
+# asks 11), 40 nm from the pin edge.
+set m4_cut_enclosure 17
 set block [ord::get_db_block]
 set m4_min_width [[[$block getTech] findLayer M4] getWidth]
 set replaced {}
@@ -57,15 +62,27 @@ foreach net {VDD VSS} {
           set height [expr {[$shape yMax] - [$shape yMin]}]
           if {[[$shape getTechLayer] getName] eq "M4" && $height % (2 * $m4_min_width) == 0} {
             set new [odb::dbVia_create $block "[$via getName]_m4"]
+            set cut_x0 {}
+            set cut_x1 {}
             foreach copy [$via getBoxes] {
+              if {[[$copy getTechLayer] getName] eq "V4"} {
+                lappend cut_x0 [$copy xMin]
+                lappend cut_x1 [$copy xMax]
+              }
+            }
+            foreach copy [$via getBoxes] {
+              set x0 [$copy xMin]
+              set x1 [$copy xMax]
               set y0 [$copy yMin]
               set y1 [$copy yMax]
               if {[[$copy getTechLayer] getName] eq "M4"} {
                 set centre [expr {($y0 + $y1) / 2}]
                 set y0 [expr {$centre - $m4_min_width / 2}]
                 set y1 [expr {$centre + $m4_min_width / 2}]
+                set x0 [expr {max($x0, [tcl::mathfunc::min {*}$cut_x0] - $m4_cut_enclosure)}]
+                set x1 [expr {min($x1, [tcl::mathfunc::max {*}$cut_x1] + $m4_cut_enclosure)}]
               }
-              odb::dbBox_create $new [$copy getTechLayer] [$copy xMin] $y0 [$copy xMax] $y1
+              odb::dbBox_create $new [$copy getTechLayer] $x0 $y0 $x1 $y1
             }
             break
           }
