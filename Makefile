@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/ir_spread/ir_spread.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
 # placed DEF, the last netlist, the files that sign-off reads, its layouts from last
@@ -104,7 +105,7 @@ signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
-signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat
+signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
