@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - An IR split of 1% and 2% leaves the top at 2.0% to 4.1% against 2%.
      - 0.5% per engine, 2.5% at the top, bumps at most 40 um apart, M7 straps over the engines about every 11 um.
-     - sign-off ``ir`` at both levels with the bump sources
+     - sign-off ``ir`` at both levels with the bump sources; at the top, where sign-off draws each engine's current on its centre line, the project's estimate with the current spread (``make ir-spread``)
    * - R13
      - medium
      - The margin values 0 and 3 have no defined effect.
