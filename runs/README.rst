@@ -400,6 +400,76 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 81.9%, 56,723 cells
      - signoff_top_whole.rst
+   * - E15
+     - engine (one row of cuts, M4 24 nm tall over the register files, 93e7e0f)
+     - final
+     - 15.4
+     - 0
+     - 5.2
+     - 0 edges
+     - 0
+     - 60.8%, 47,825 cells
+     - top_drop_and_m4.rst
+   * - T23
+     - top (E15 views, grid as T22)
+     - final
+     - 6.0
+     - 0
+     - 6.9
+     - 0 edges
+     - 0
+     - 81.8%, 56,775 cells
+     - top_drop_and_m4.rst
+   * - T24
+     - top (M8 and M9 2 um every 6.4 um, bumps on a 40 um lattice, 95f1918)
+     - final
+     - 6.6
+     - 0
+     - 3.9
+     - 0 edges
+     - 0
+     - 81.8%, 56,467 cells
+     - top_drop_and_m4.rst
+   * - T25
+     - top (T24 from the tree, 12 ps more hold at the clk inputs, dbfec1d)
+     - final
+     - 6.6
+     - 0
+     - 7.1
+     - 0 edges
+     - 0
+     - 81.8%, 56,501 cells
+     - top_drop_and_m4.rst
+   * - T26
+     - top (as T25 with 20 ps, not kept)
+     - final
+     - -3.3
+     - -0.005
+     - 7.1
+     - 0 edges
+     - 0
+     - 81.8%, 57,038 cells
+     - top_drop_and_m4.rst
+   * - E16
+     - engine (via M4 ends 17 nm past its cuts at a pin edge, 1afd8c1)
+     - final
+     - 15.4
+     - 0
+     - 5.2
+     - 0 edges
+     - 0
+     - 60.8%, 47,825 cells
+     - top_drop_and_m4.rst
+   * - T27
+     - top (E16 views, as T25)
+     - final
+     - 6.6
+     - 0
+     - 7.1
+     - 0 edges
+     - 0
+     - 81.8%, 56,501 cells
+     - top_drop_and_m4.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 
