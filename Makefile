@@ -111,8 +111,8 @@ signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan
 # Each step runs on its own and is judged alone. A failed step whose name stands
 # as a row in signoff/pending is a known miss, and so is a sign-off run whose
 # failures are all pending rows (open): both are reported and do not fail the run.
-# Mutants joined the bench checks once both benches passed.
-BENCH_CHECKS := lock,design,bench,mutants
+# Mutants joined the bench checks once both benches passed, and coverage after them.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
   $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
     floorplan_$(level) equivalence_$(level) slvt_$(level)) bumps
