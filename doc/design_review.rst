@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). Its fixes changed the architecture: match selection no longer waits for extension, the sweep runs between blocks, and binding and credits got new rules. The changed plan was then reviewed again in the same way by a reviewer who had no part in it (rows C1 to C10). The plan and the specification carry every fix below, and a row without a fix says why. The last column names the bench run or layout run that covers the case. Its result is in the run records.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). Its fixes changed the architecture: match selection no longer waits for extension, the sweep runs between blocks, and binding and credits got new rules. The changed plan was then reviewed again in the same way by a reviewer who had no part in it (rows C1 to C10). Row C2 later led to two output lanes for each engine, and that change was reviewed in the same way (rows L1 to L10). The plan and the specification carry every fix below, and a row without a fix says why. The last column names the bench run or layout run that covers the case. Its result is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,53 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Extension and literal readout step through the history at one word a cycle each, and when their addresses differ by a multiple of four words they need one macro's single read port in every cycle.
      - The tracker reads two neighbouring words, which lie in different macros, and the readout uses the other two and yields while the tracker needs its macro.
      - engine bench ``random``
+   * - L1
+     - high
+     - A lane is given a new block while it still drains its previous one. A 4 KB incompressible block on lane 0, a 64-byte block on lane 1 that finishes first, then a third block bound with parity 0: the top's tag entry 0 still belongs to the first block, and the lane's free word jumps to the new block and leaves the first block's unread words unprotected.
+     - A lane takes a new block only once it has sent its previous block's last word: the top keeps a tag and a busy bit per lane and binds only to an engine whose next-parity lane is free, and the engine holds ``in_ready`` at a block's first word until that lane is free. A packer's free word moves to its next block only once it has read its current block to the end.
+     - engine bench ``lanes`` (long, short, long on one engine), top bench ``short``
+   * - L2
+     - high
+     - If the register-bus reset also cleared the top's bind parity, the next block would go to tag entry 0 while the engine sends it on lane 1.
+     - Only the core reset returns the lane parity and the tag entries to 0.
+     - top bench ``ahb_reset`` (reset while both lanes hold words)
+   * - L3
+     - medium
+     - Both lanes of one engine end a block in the same cycle, and a tag FIFO that pops one entry a cycle loses one release, after which the engine is never bound again.
+     - Two independent tag entries, each cleared by its own lane's last word.
+     - SVA on the sequencer's tag entries, top bench ``workload``
+   * - L4
+     - medium
+     - The next block's input follows the previous block's drain once it is 32 words ahead. With twelve lanes sharing ``m_axis`` round-robin, a draining lane gets 5.3 bytes a cycle when six engines alternate incompressible blocks with poorly compressible ones, and the following blocks take about 780 cycles.
+     - The sequencer serves each engine's older lane first. Six draining lanes still need 48 of the 64 bytes a cycle, and the plan states the case as a limit.
+     - top bench ``workload`` (input rate); limit stated in the plan
+   * - L5
+     - medium
+     - The plan said a block's last sequence closes about 20 cycles after its last word, which would put every full block's done report past 528 cycles.
+     - The figure was wrong: the bench's done reports come 524 to 527 cycles after a block's first word. The plan gives 12 to 15 cycles.
+     - engine bench ``workload`` (block cycles)
+   * - L6
+     - medium
+     - The 32-word literal buffers add about 3,600 flops to each engine, which no longer fits the 58% outline, and the top's six more link FIFOs and beat assemblies add about 4,900 flops that the comparison left out.
+     - The engine's outline and the top's die are derived again from the new synthesis, and the candidates' record counts the top's share.
+     - synthesis of both levels, candidates' run record
+   * - L7
+     - medium
+     - The second lanes add about 450 west-to-east wires to the spine, 1,510 in all, which would make it about 71 um high and the die about 1.73 to 1 if tracks set its height.
+     - The spine's cuts are recounted at the sequencer's placed position and the die is derived again.
+     - top layout (global routing overflow, die)
+   * - L8
+     - low
+     - The directed case with 16-byte copies right after a 512-byte run is not at the limit: copies on the beat grid close two sequences each, so about 50 to 63 sequences close during the drain, not 32.
+     - The copies are offset from the beat grid, and two cases close 32 and 33 sequences, as the reference model counts them.
+     - engine bench ``drain_limit``
+   * - L9
+     - low
+     - Read literally, the free word moves only with the block's sequences, so the next block's first write waits for the previous block's last sequence and the read-ahead does nothing.
+     - A word copied into the literal buffer counts as read.
+     - engine bench ``random`` (incompressible blocks in a row)
+   * - L10
+     - low
+     - A 64-byte block bound after a 4 KB incompressible block of the same slot on the same engine now finishes about 480 cycles earlier, against the interface's promise of input order per engine.
+     - The interface states that an engine's blocks may finish out of order across its lanes. Receivers sort by ``m_axis_tdest``.
+     - top bench ``short``

@@ -42,7 +42,7 @@ The top's units are placed in three regions: a west column, a horizontal spine b
 - ``cmp_ingress`` (west column) registers the 512-bit input in a two-entry skid buffer, so ``s_axis_tready`` comes from a flop and never depends on the beat presented.
 - ``cmp_dispatcher`` keeps a three-beat FIFO for each of the six input slots, cuts each slot's stream into blocks, binds each block to the lowest-numbered idle engine and feeds that engine's 64-bit link at a word a cycle. It returns a credit for every beat that leaves a slot FIFO.
 - ``cmp_level_ctrl`` holds each engine's decision for its next block, recomputed within 8 cycles of the engine's ``done_valid``.
-- ``cmp_sequencer`` receives each engine's words in a four-word link FIFO, assembles 512-bit beats and sends whole beats round-robin, tagged with the block's slot and count.
+- ``cmp_sequencer`` receives each output lane of each engine (two an engine, see "Output lanes") in a four-word link FIFO, assembles 512-bit beats for each of the twelve lanes and sends whole beats round-robin, tagged with the block's slot and count.
 - ``cmp_output_slice`` (east column) is a two-entry AXI4-Stream register slice under ``m_axis_tready``.
 - ``cmp_regs`` is the AHB-Lite slave on ``hclk``. ``cmp_cdc`` carries the thresholds to ``clk`` and the counter copies to ``hclk`` by toggle handshakes with held registers, restarted continuously.
 
@@ -75,13 +75,36 @@ The engine takes a block at 8 bytes a cycle and writes the LZ4 block format.
    * - E7
      - one extension tracker and reconciliation of later selections against it
    * - E8
-     - LZ4 sequence packer, literals read back from the history ring, output link
+     - two LZ4 sequence packers, one for each output lane, taking alternate blocks; literals read back from the history ring; two output links
    * - done
      - ``done_valid`` with the compressed size when the last sequence closes
 
 Match selection does not wait for extension. It selects from the prefix lengths alone, and E7 drops or shortens selections that an extended match covers. This keeps the history read out of the one-cycle loop, which would otherwise hold a 240 ps macro access, a byte alignment and an eight-byte compare in front of the selection logic.
 
 Dictionary entries carry a 4-bit block tag (1 to 15, 0 for empty) so that no clear is needed between blocks. Between blocks, while no insert uses the write ports, a sweep writes empty words into 10 consecutive indices of every bank and way. A tag comes round again after 15 blocks, and the 14 blocks between sweep 140 indices, more than the 128 of a macro. An entry moved from way 0 to way 1 is written as empty unless it carries the current tag. After reset every word is cleared while ``in_ready`` is low.
+
+Output lanes
+~~~~~~~~~~~~
+
+LZ4 writes a literal run's length before its literals, so a run's literals can leave only once the run has ended. With one packer and one 64-bit link, the sequences that close while a long run drains wait in the packer's queue, and the next block waits behind the previous block's last run: after an incompressible block, the whole next block waits about 500 cycles for 4 KB of literals (design review row C2). Two quantities set that stall, the drain rate and the storage for sequences that close meanwhile. Storage for a whole block's sequences (about 400 of 38 bits) would cost about as much as the engine's logic. The engine therefore has two output lanes, and consecutive blocks use different lanes:
+
+- Block parity. Lane 0 carries the blocks with an even count since reset, lane 1 the odd ones. The engine toggles its lane at each block's first word, and the top toggles its bind parity for that engine at each bind. Only the core reset (``rst_n``) returns both sides to lane 0; the register-bus reset leaves them alone.
+- A lane takes a new block only once it has sent its previous block's last word. The top keeps, for each engine and lane, the block's tag and a busy bit, set at bind and cleared when that lane's ``out_last`` word is taken. Both lanes of an engine may clear in one cycle. An engine is idle when it is not receiving a block and the lane of its next parity is free. The engine also holds ``in_ready`` low at a block's first word until that block's lane has sent its previous block, so it keeps the rule with any sender.
+- One packer per lane, each as today's (8 bytes a cycle, a 16-byte store), with its own sequence queue of 32 entries. The reconciler's sequences go to the queue of the block's lane. A block's words and its ``out_last`` stay on its lane; ``done_valid`` stays in block order on its own port. An engine's blocks can therefore finish out of order across its two lanes; receivers already sort blocks by ``m_axis_tdest``.
+- A packer that starts a block takes the block's first ring word from a register of its lane, which the tail writes when that block's first beat arrives.
+- Ring reads: each history macro has one read port. Extension takes its macros first, as today; of the rest, each macro serves the older block's packer first and the younger's when the older does not ask.
+- Literal buffer of 32 words a packer (8 slots a macro, in place of 8 words), so that the next block may write up to 32 words ahead of the previous block's readout. At a block boundary the previous block's last run starts to leave only once its last sequence has closed, 12 to 15 cycles after the block's last word (the bench's done reports come 524 to 527 cycles after the first word), and the next block's first word enters after the 10-cycle sweep. With 8 words of read-ahead a stream of incompressible blocks was held back by about 11 cycles a block.
+- Ring rule: a beat may overwrite only ring words that neither packer still needs. A packer needs the words from its free word to its block's last word; a word copied into its literal buffer counts as read. A lane's block starts to count when its first beat arrives, and the packer's free word moves to that block's first word only once it has read its previous block to the end. The input is held while the distance from the oldest needed word to the next word to be written, plus the beats in flight, would pass the 512 words of the ring. Words of the block still arriving are exempt, as today.
+- Each lane's link is registered at both ends, with the link rule of "Esterhazy-CMP interface". The engine's ``out_*`` ports become two lanes: ``out_valid[1:0]``, ``out_data[127:0]`` (lane 1 in bits 127:64), ``out_keep[15:0]``, ``out_last[1:0]`` and ``out_ready[1:0]``.
+- The sequencer sends the older block's lane of each engine ahead of the younger's (round-robin within each class), because the older lane's drain paces the engine's next block once that block is 32 words ahead.
+
+What it leaves:
+
+- Across blocks no sequence waits for another block's literals. The next block's input waits for the previous block's readout only once it is 32 words ahead of it, so it follows the older lane's drain, 8 bytes a cycle while ``m_axis`` can serve it. Six engines that each drain an incompressible block while their next blocks' output also leaves need more than the 64 bytes a cycle of ``m_axis``, and their input then slows with the drain.
+- Within one block, the sequences that close while one of the block's literal runs leaves wait in the lane's 32-entry queue, so a run of ``L`` bytes followed within about ``L/8`` cycles by more than 32 sequences holds the input. The directed bench cases ``drain_limit`` sit at that limit: a literal run of about 512 bytes followed by copies offset from the beat grid so that each closes one sequence, with 32 sequences in one case and 33 in the other, as the reference model counts them.
+- A lane takes no new block until its previous block has left, so after a long block on one lane and a short block on the other, the engine's third block waits for the first.
+
+The candidates, judged by the bench's cycle counts and a synthesis cell count before layout, are in the run records: a single lane with a queue for a whole block's sequences (the cost reference), a single lane of 16 bytes a cycle with a deeper queue, and these two lanes. The comparison counts the top's share too: six more link FIFOs and beat assemblies, and about 450 more west-to-east wires in the spine. The engine's outline and the top's die are derived again from the new synthesis.
 
 Memories
 --------
@@ -137,7 +160,9 @@ Flops are swapped to ``SDFH*`` after the floorplan and the chains are stitched b
 Power
 -----
 
-Engines carry followpin rails, M5 and M6 straps and M6 supply pins, and the M5 straps cross the macros' M4 supply pins. The top adds M7, M8 and M9 and is fed at bumps on M9, which sign-off takes as power sources. The static IR limit of 3% of 630 mV is 18.9 mV per rail. We give each engine 0.5% (3.2 mV) and the top 2.5% (15.8 mV), because the top's grid carries all six engines' current from the bumps and the drops add. Bumps stand at most 40 um apart on each rail, and M7 straps cross the engines about every 11 um. Each macro is taken at 1.5 mW.
+Engines carry followpin rails, M5 and M6 straps and M6 supply pins, and the M5 straps cross the macros' M4 supply pins. The top adds M7, M8 and M9 and is fed at bumps on M9, which sign-off takes as power sources. The static IR limit of 3% of 630 mV is 18.9 mV per rail. We give each engine 0.5% (3.2 mV) and the top 2.5% (15.8 mV), because the top's grid carries all six engines' current from the bumps and the drops add. The top's grid has M7 straps of 0.544 um every 5.4 um a rail, which cross the engines north to south and land on their M6 supply pins, and M8 and M9 straps of 2 um every 6.4 um a rail, the widest that the deck allows. Each rail's bumps stand on a 40 um lattice centred on the die, with the VSS lattice shifted half a pitch both ways, and a bump's 16 um pad joins every M9 strap of its rail under it. Each macro is taken at 1.5 mW.
+
+Sign-off takes each engine's current in at the middle of each of the engine's M6 supply pins, which all lie on the engine's centre line, so its top-level drop counts the engine's current as if it flowed along that line. We estimate the drop with each engine's current spread over its area (``make ir-spread``) and list sign-off's figure as a known limit of the tool.
 
 Budgets
 -------
@@ -146,7 +171,7 @@ Budgets
 - Engine links are registered on both sides. Of each 800 ps link path the top gets 550 ps and the engine 250 ps, so the engine's input and output delays are 550 ps. The budget is refined from the placed top.
 - Match selection closes in one cycle. From 800 ps we take 25 ps of uncertainty, 108 ps for an RVT scan flop's clock-to-output with derate and 44 ps of setup, and keep 5% for OCV on the logic, which leaves about 590 ps. The base loop is designed to about 470 ps with SLVT cells, which leaves room for the margin revision.
 - At the fast and normal levels the engine takes a word a cycle, so a 4 KB block takes 512 cycles, and the 16 remaining cycles of the 528 hold the pipeline fill, the 10-cycle sweep between blocks and the done report.
-- The 528 cycles hold for blocks that do not follow a literal run of 256 bytes or more on the same engine. After such a run the next block's sequences wait in the packer's 64-entry queue while the run's literals leave, and the block takes up to about twice as long. The sustained workload contains such blocks, and the run records show their spans.
+- The 528 cycles hold for every block that does not put more than 32 of its own sequences behind one of its own literal runs while that run leaves (see "Output lanes"). A block never waits for the previous block's literals, which leave on the other lane.
 - The line rate of 400 Gb/s at 1.25 GHz is 40 bytes a cycle. Six engines take 48 bytes a cycle, which leaves 20% for blocks at the deep level and for binding gaps.
 
 Margin revision
