@@ -106,6 +106,12 @@ signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
+# The top's power counts each engine at its own whole run's figure, and at 0 W
+# without one: the top runs after the engine and only on the engine's current layout.
+signoff-run-esterhazy_cmp: signoff-run-lz4_engine
+	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine/report.json build/lz4_engine/final.gds
+	signoff run signoff/esterhazy_cmp.toml -j $(THREADS)
+
 signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread
 
 # CONTINUOUS INTEGRATION

@@ -12,8 +12,11 @@ IR_PIECE_UM ?= 5.4
 IR_LIMIT_PCT ?= 2.5
 IR_VOLTS ?= 0.7
 IR_TIMEOUT ?= 3600
-# Each engine at the power of its own sign-off run (E16 and the workload)
-IR_ENGINE_MW ?= 188.38
+# Each engine at the power of its own whole sign-off run, whose drop inside the
+# engine adds to the top's against the total of 3%
+IR_ENGINE_REPORT := build/signoff/lz4_engine/report.json
+IR_TOTAL_LIMIT_PCT ?= 3.0
+engine_figure = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(IR_ENGINE_REPORT) $(1))
 IR_KIT := $(FLOW_HOME)/platforms/asap7
 IR_LIBS = $(sort $(wildcard $(IR_KIT)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*)) \
   $(IR_KIT)/lib/NLDM/fakeregfile_128x64.lib build/lz4_engine/lz4_engine_typical.lib
@@ -26,12 +29,15 @@ IR_INPUTS = build/esterhazy_cmp/final.def build/esterhazy_cmp/power_sources.toml
 ir-spread:
 	@command -v openroad > /dev/null || { echo "ir-spread: no openroad on this machine"; exit 1; }
 	@for file in $(IR_INPUTS); do [ -e "$$file" ] || { echo "ir-spread: missing $$file"; exit 1; }; done
+	@python3 scripts/signoff_order/engine_run_ready.py $(IR_ENGINE_REPORT) build/lz4_engine/final.gds
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	@if [ "$(IR_PIECE_UM)" != 0 ]; then \
 	  python3 scripts/ir_spread/split_pins.py build/lz4_engine/lz4_engine.lef $(IR_DIR)/lz4_engine.lef M6 $(IR_PIECE_UM) || exit 1; fi
-	@status=0; IR_LEFS="$(IR_LEFS)" IR_LIBS="$(IR_LIBS)" IR_DEF=build/esterhazy_cmp/final.def \
+	@status=0; engine_mw=$(call engine_figure,power_mw); engine_pct=$(call engine_figure,ir_drop_pct); \
+	  IR_LEFS="$(IR_LEFS)" IR_LIBS="$(IR_LIBS)" IR_DEF=build/esterhazy_cmp/final.def \
 	  IR_SDC=constraints/esterhazy_cmp.func.sdc IR_SOURCES=build/esterhazy_cmp/power_sources.toml \
-	  IR_RC=$(IR_KIT)/setRC.tcl IR_PARTITION_MW="lz4_engine $(IR_ENGINE_MW)" IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_DIR) \
+	  IR_RC=$(IR_KIT)/setRC.tcl IR_PARTITION_MW="lz4_engine $$engine_mw" IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_DIR) \
 	  timeout $(IR_TIMEOUT) openroad -no_init -exit scripts/ir_spread/ir_spread.tcl > $(IR_DIR)/run.log 2>&1 || status=$$?; \
-	  python3 scripts/ir_spread/summary.py $(IR_DIR)/run.log $(IR_VOLTS) $(IR_LIMIT_PCT) $(IR_PIECE_UM) $$status | tee $(IR_DIR)/summary.txt; \
+	  python3 scripts/ir_spread/summary.py $(IR_DIR)/run.log $(IR_VOLTS) $(IR_LIMIT_PCT) $(IR_PIECE_UM) $$status \
+	    $$engine_pct $(IR_TOTAL_LIMIT_PCT) | tee $(IR_DIR)/summary.txt; \
 	  grep -q '^IR SPREAD PASS' $(IR_DIR)/summary.txt
