@@ -41,6 +41,13 @@ build/%/synth.v: build/%/synth.stamp
 # compared at its pins, known by its RTL's ports.
 # The top's chains also pass through the engines, so the engines' scan inputs are
 # tied low on both sides, as a port that scan insertion rewires.
+# The synthesis stages guide the search. They instantiate the black boxes without
+# declaring them, and eqcheck then reads none of them ("ladder left out"), so each
+# copied stage gets the boxes' declarations. Without them the top found no relation
+# between its registers in 900 s.
+# The RTL leaves some values open (reads past the end of a table, x defaults), as
+# the reference's findings list. The jobs take such an x as any value (golden_x:
+# dont_care); under free the engine's proof stayed open at those points.
 EQ_TIES_esterhazy_cmp := lz4_engine.scan_in=16
 
 EQ_DIR = $(realpath build)/$*/equivalence
@@ -49,12 +56,14 @@ build/%/equivalence.pass: build/%/equivalence.stamp
 	@mkdir -p $(EQ_DIR)/in
 	@echo "equivalence of $(EQ_NETLIST_$*) with the RTL"
 	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BOXES_$*)) \
-	  --remove-port scan_out -o $(EQ_DIR)/ref_whole.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
+	  --remove-port scan_out --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/ref_whole.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@mv $(EQ_DIR)/ref_whole.v.boxes $(EQ_DIR)/in/ref.v.boxes
 	@python3 tools/eqcheck/drop_ports.py $(EQ_DIR)/ref_whole.v $(EQ_TIES_$*) > $(EQ_DIR)/in/ref.v
 	@python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out $(EQ_TIES_$*) > $(EQ_DIR)/in/net.v
 	@cp -r build/$*/stages $(EQ_DIR)/in/stages
+	@for stage in $(EQ_DIR)/in/stages/*.v; do [ ! -f $$stage ] || cat $(EQ_DIR)/in/ref.v.boxes >> $$stage; done
+	@for stage in $(EQ_DIR)/in/stages/*.v.gz; do [ ! -f $$stage ] || gzip -c $(EQ_DIR)/in/ref.v.boxes >> $$stage; done
 	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
 	@tail -3 $(EQ_DIR)/eqcheck.out
