@@ -27,7 +27,7 @@ Figures come from the runs named in the last column: E16 and T27 are the last la
 | channels between engines | <= 10 um | | 5.4 um | T17 |
 | router DRC | 0 | 0 | 0 | E16, T27 |
 | SLVT share | <= 32% | 18.2% | 6.9% | `make slvt` on E16 and T27 |
-| equivalence of the routed netlist | proved | sign-off equiv passes | sign-off equiv passes | sign-off on E16 and T27 |
+| equivalence of the routed netlist | proved | sign-off equiv passes; own proof passes (38 s) | sign-off equiv passes; own proof passes (27 s) | sign-off on E16 and T27; `make equivalence` on E16 and T27 at 570901f |
 | whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, the block-cycle goal is listed | OPEN: 27 checks pass; ir (tool: rows) and levels (the engine is open) are listed | sign-off on E16 and T27 |
 | static IR drop | 0.5% / 2.5% | 0.34% (estimate: typical-only macro view) | sign-off 5.74% (listed, tool: each engine's current drawn on its centre line); own estimate with the current spread 1.04% VDD, 1.46% VSS | sign-off on E16 and T27; `make ir-spread` on T27 |
 | mutants caught (all / control) | 26 of 30, 14 of 20 | 28 / 20 | 26 / 18 | sign-off mutants |
@@ -39,7 +39,6 @@ Figures come from the runs named in the last column: E16 and T27 are the last la
 - The output slice was changed after the freeze (77dceb0) so that m_axis_tready only selects between prepared values; the top then met timing (T21 onwards).
 - Static IR drop at the top, a 'tool:' row in `signoff/pending`: sign-off draws each engine's 188 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.74% (VDD) and 4.94% (VSS) on T27. The project's own estimate stands in (`make ir-spread`, `scripts/ir_spread/`): the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that its current enters over its area, reads 1.04% (VDD) and 1.46% (VSS) on T27 against 2.5%, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`). It leaves out the engine's own grid (0.34% in the engine's sign-off).
 - Flat hold is thin: +0.3 ps on T27, on stream inputs into the ingress registers.
-- The project's own equivalence proof is undecided on both levels (the gated storage entries have no reset, and the proof finds no relation between the registers); the sign-off command's equivalence check passes on both routed levels.
 - The margin revision (the functional ECO after the freeze) is not started.
 
 ## Using the repository
