@@ -3,24 +3,24 @@ module lz4_engine #(
   // Positions hashed per cycle. Only 8 meets the 528-cycle block target, and the front is built for 8.
   parameter int POSITIONS = 8
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        in_valid,
-  input  logic [63:0] in_data,
-  input  logic [7:0]  in_keep,
-  input  logic        in_last,
-  input  logic [7:0]  in_level,
-  output logic        in_ready,
-  output logic        out_valid,
-  output logic [63:0] out_data,
-  output logic [7:0]  out_keep,
-  output logic        out_last,
-  input  logic        out_ready,
-  output logic        done_valid,
-  output logic [12:0] done_size,
-  input  logic        scan_en,
-  input  logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [63:0]  in_data,
+  input  logic [7:0]   in_keep,
+  input  logic         in_last,
+  input  logic [7:0]   in_level,
+  output logic         in_ready,
+  output logic [1:0]   out_valid,        // lane 1 in the upper half of each field
+  output logic [127:0] out_data,
+  output logic [15:0]  out_keep,
+  output logic [1:0]   out_last,
+  input  logic [1:0]   out_ready,
+  output logic         done_valid,
+  output logic [12:0]  done_size,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
 );
 
   // RESET
@@ -74,6 +74,7 @@ module lz4_engine #(
     .in_level        (in_level[3:0]),
     .in_ready        (in_ready),
     .tail_ready      (tail_ready),
+    .lane_sent       (out_valid & out_last),
     .pipeline_busy   (pipeline_busy),
     .pipeline_enable (pipeline_enable),
     .issue_valid     (issue_valid),

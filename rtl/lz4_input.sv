@@ -11,6 +11,7 @@ module lz4_input (
   input  logic [3:0]  in_level,           // window and level; the margin bits are not read
   output logic        in_ready,
   input  logic        tail_ready,
+  input  logic [1:0]  lane_sent,          // a lane's out_last word leaves the engine
   input  logic        pipeline_busy,
   output logic        pipeline_enable,
   output logic        issue_valid,        // lookup round of a beat
@@ -144,11 +145,12 @@ module lz4_input (
   logic       hold_ready;
   logic       deep;
   logic       issue_round;
+  logic       lane_blocked;
 
   assign sweeping = sweep_count != 8'd0;
   assign hold_ready = hold_valid && (hold_last || head_valid);
   assign deep = first_pending ? hold_level[1] : block_level[1];
-  assign issue_round = !sweeping && !second_pending && hold_ready && tail_ready;
+  assign issue_round = !sweeping && !second_pending && hold_ready && tail_ready && !lane_blocked;
 
   assign issue_sweep = sweeping;
   assign issue_second = !sweeping && second_pending;
@@ -222,6 +224,29 @@ module lz4_input (
     end
   end
 
+  // LANES
+  // Blocks take the two output lanes in turn from reset on. A block's first beat waits until its
+  // lane has sent the last word of the lane's previous block, whatever the sender does.
+  logic       issue_lane;
+  logic [1:0] lane_busy;
+
+  assign lane_blocked = first_pending && lane_busy[issue_lane];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_lane <= 1'b0;
+      lane_busy <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_busy[lane] <= (lane_busy[lane] && !lane_sent[lane])
+                           || (issue_final && first_pending && (issue_lane == 1'(lane)));
+      end
+      if (issue_final && hold_last) begin
+        issue_lane <= !issue_lane;
+      end
+    end
+  end
+
   // READY
   // Three words can still come after ready falls, so ready needs three free entries after this
   // cycle's pop and this cycle's arrival. The word count also takes the arriving word, so the link
@@ -231,6 +256,7 @@ module lz4_input (
   // the first word then reaches the beat hold in the last sweep round and the second word arrives
   // behind it, so the first lookup follows the sweep at once and no word waits. A last word at the
   // pins closes the link at once, so at most one word of the next block waits behind a short block.
+  // Ready also stays low while a block's first word waits for its lane.
   logic       arrival;
   logic       arrival_last;
   logic [8:0] block_words;
@@ -280,7 +306,7 @@ module lz4_input (
       ready_previous <= 1'b0;
     end else begin
       in_ready <= reset_n && (in_valid ? fifo_room_arrival && words_room_arrival && !in_last : fifo_room && words_room)
-                  && boundary_clear;
+                  && boundary_clear && !lane_blocked;
       ready_previous <= in_ready;
     end
   end

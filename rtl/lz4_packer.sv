@@ -1,6 +1,8 @@
 // LZ4 sequence packer: one sequence header a cycle into a byte stream, with the literals read back from the history ring.
 module lz4_packer #(
-  parameter int SEQUENCE_DEPTH = 64
+  parameter int SEQUENCE_DEPTH = 32,
+  // Ring words read ahead: 8, 16 or 32, a quarter of them from each history macro.
+  parameter int LITERAL_WORDS = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +13,10 @@ module lz4_packer #(
   input  logic [1:0][11:0] sequence_offset,
   input  logic [1:0]       sequence_last,
   output logic [6:0]       sequence_count,
+  input  logic             block_start,        // the first beat of the lane's next block has arrived
+  input  logic [9:0]       block_first_word,
+  input  logic             block_closed,       // the last word of the lane's block is in the ring
+  input  logic [9:0]       block_end_word,
   input  logic [9:0]       ring_written,
   output logic [3:0]       literal_read_request,
   output logic [3:0][6:0]  literal_read_row,
@@ -25,6 +31,11 @@ module lz4_packer #(
 );
 
   localparam int POINTER_BITS = $clog2(SEQUENCE_DEPTH) + 1;
+  // A buffer slot is the low bits of a ring word; the rest is its tag, and a macro's slots are
+  // ranked by the bits above the macro's two.
+  localparam int SLOT_BITS = $clog2(LITERAL_WORDS);
+  localparam int TAG_BITS = 10 - SLOT_BITS;
+  localparam int RANK_BITS = SLOT_BITS - 2;
 
   typedef struct packed {
     logic [12:0] literals;
@@ -189,7 +200,8 @@ module lz4_packer #(
     return unit;
   endfunction
 
-  // A block's last sequence moves the next block to a new word.
+  // A block's last sequence moves to the word after the block, where the packer waits until the
+  // lane's next block arrives.
   function automatic decode_t state_after(input sequence_t source, input logic [12:0] address);
     decode_t     next;
     logic [12:0] literal_end;
@@ -337,6 +349,9 @@ module lz4_packer #(
   logic [2:0]  chunk_glue_eighth;
   logic [3:0]  chunk_literal_count;
   logic [12:0] chunk_address;
+  logic [LITERAL_WORDS-1:0] chunk_select;
+  logic [TAG_BITS-1:0] chunk_first_tag;
+  logic [TAG_BITS-1:0] chunk_second_tag;
   logic        chunk_second;
   logic        chunk_end;
   logic [3:0]  chunk_glue_turn;
@@ -445,6 +460,7 @@ module lz4_packer #(
 
   // Store positions of the planned chunk's glue and literals, and the masks that select them.
   logic [3:0]  plan_count;
+  logic [9:0]  plan_second_word;
   logic [3:0]  plan_glue_at;
   logic [3:0]  plan_literal_at;
   logic [15:0] plan_glue_mask;
@@ -462,6 +478,7 @@ module lz4_packer #(
     return mask;
   endfunction
 
+  assign plan_second_word = plan_address[12:3] + 10'd1;
   assign plan_count = plan_glue_count + plan_literal_count + plan_following_count;
   assign plan_glue_at = plan_position + (plan_glue_first ? 4'd0 : plan_literal_count);
   assign plan_literal_at = plan_position + (plan_glue_first ? plan_glue_count : 4'd0);
@@ -480,6 +497,9 @@ module lz4_packer #(
       chunk_glue_eighth <= plan_glue_eighth;
       chunk_literal_count <= plan_literal_count;
       chunk_address <= plan_address;
+      chunk_select <= LITERAL_WORDS'(1) << plan_address[SLOT_BITS+2:3];
+      chunk_first_tag <= plan_address[12:SLOT_BITS+3];
+      chunk_second_tag <= plan_second_word[9:SLOT_BITS];
       chunk_second <= ({1'b0, plan_address[2:0]} + plan_literal_count) > 4'd8;
       chunk_end <= plan_end;
       chunk_glue_turn <= plan_glue_at;
@@ -499,129 +519,145 @@ module lz4_packer #(
   assign unit_take = (!chunk_valid || place) ? plan_takes : 2'd0;
 
   // LITERAL WORD BUFFER
-  // Eight ring words from the oldest literal still to be written on, each in the slot of its low
-  // address bits, two per macro, read in any order. The oldest word is formed from registers a cycle late, which only
-  // delays reading ahead.
-  logic [9:0]  buffer_word [8];
-  logic        buffer_issued [8];
-  logic        buffer_filled [8];
-  logic [63:0] buffer_data [8];
-  logic [3:0]  fill_pending;
-  logic [3:0]  fill_high;
-  logic [9:0]  oldest_word;
-  logic [12:0] oldest_literal;
+  // Ring words from the oldest literal still to be placed on, each in the slot of its low address
+  // bits, with the rest of its address as a tag. The oldest word follows the chunk a cycle late,
+  // which only delays reading ahead. A new block empties the buffer, since a slot's tag would match
+  // a word 1,024 words on.
+  logic [TAG_BITS-1:0]      buffer_tag [LITERAL_WORDS];
+  logic [LITERAL_WORDS-1:0] buffer_filled;
+  logic [63:0]              buffer_data [LITERAL_WORDS];
+  logic [9:0]               oldest_word;
+  logic [9:0]               oldest_next;
+  logic [12:0]              oldest_literal;
 
   assign oldest_literal = (chunk_valid && (chunk_literal_count != 4'd0)) ? chunk_address
                           : (current_valid && (current.literals != 13'd0)) ? current.address
                           : decoded_valid ? decoded.address : decode_state.address;
+  assign oldest_next = block_start ? block_first_word : oldest_literal[12:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_word <= '0;
     end else begin
-      oldest_word <= oldest_literal[12:3];
+      oldest_word <= oldest_next;
     end
   end
 
-  // Slot s holds the window word whose distance from the oldest word is the slot less the oldest
-  // word's low bits; it is held once read or in flight, and can be read once written.
-  logic [9:0] written_ahead;
-  logic [7:0] slot_held;
-  logic [7:0] slot_needed;
-  logic [2:0] slot_ahead [8];
-  logic [9:0] slot_word [8];
+  // READ AHEAD
+  // Each macro reads its own words in order from a pointer of its own, which never falls behind the
+  // oldest word. The reads stop at the window's end and at the last word written, or at the end of
+  // the block once its last word is in the ring, so the other lane's words are never read.
+  logic [3:0][9:0] fetch_word;
+  logic [3:0][9:0] fetch_ahead;
+  logic [3:0][9:0] fetch_floor;
+  logic [3:0]      fetch_room;
+  logic [3:0]      fetch_written;
+  logic [9:0]      read_limit;
+  logic [3:0]      fill_pending;
+  logic [3:0][RANK_BITS-1:0] fill_rank;
+  logic [3:0][TAG_BITS-1:0]  fill_tag;
 
-  assign written_ahead = ring_written - oldest_word;
+  assign read_limit = block_closed ? block_end_word : ring_written;
 
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [9:0] held_ahead;
-      slot_ahead[slot] = 3'(slot) - oldest_word[2:0];
-      slot_word[slot] = oldest_word + {7'd0, slot_ahead[slot]};
-      held_ahead = buffer_word[slot] - oldest_word;
-      slot_held[slot] = (held_ahead[9:3] == 7'd0) && (buffer_issued[slot] || buffer_filled[slot]);
-      slot_needed[slot] = !slot_held[slot] && (written_ahead > {7'd0, slot_ahead[slot]});
-    end
-  end
+  // The first word of each macro at or after a word.
+  function automatic logic [9:0] macro_floor(input logic [9:0] word, input logic [1:0] macro);
+    return word + {8'd0, macro - word[1:0]};
+  endfunction
 
-  // Each macro serves the two slots of its word address; the nearer needed word goes first.
-  logic [3:0]      issue_high;
-  logic [3:0][9:0] issue_word;
+  // A pointer behind the floor, which a jump of the oldest word leaves behind, moves up to it.
+  function automatic logic [9:0] not_behind(input logic [9:0] word, input logic [9:0] floor);
+    logic [9:0] distance;
+    distance = word - floor;
+    return distance[9] ? floor : word;
+  endfunction
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      logic high_first;
-      high_first = (slot_ahead[macro + 4] < slot_ahead[macro]);
-      issue_high[macro] = slot_needed[macro + 4] && (!slot_needed[macro] || high_first);
-      literal_read_request[macro] = slot_needed[macro] || slot_needed[macro + 4];
-      issue_word[macro] = issue_high[macro] ? slot_word[macro + 4] : slot_word[macro];
-      literal_read_row[macro] = issue_word[macro][8:2];
+      logic [9:0] written_ahead;
+      fetch_ahead[macro] = fetch_word[macro] - oldest_word;
+      written_ahead = read_limit - fetch_word[macro];
+      fetch_room[macro] = (fetch_ahead[macro] < 10'(LITERAL_WORDS));
+      fetch_written[macro] = !written_ahead[9] && (written_ahead != 10'd0);
+      literal_read_request[macro] = fetch_room[macro] && fetch_written[macro];
+      literal_read_row[macro] = fetch_word[macro][8:2];
+      fetch_floor[macro] = macro_floor(oldest_next, 2'(macro));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_pending <= '0;
-      for (int slot = 0; slot < 8; slot++) begin
-        buffer_issued[slot] <= 1'b0;
-        buffer_filled[slot] <= 1'b0;
-        buffer_word[slot] <= '0;
+      for (int macro = 0; macro < 4; macro++) begin
+        fetch_word[macro] <= 10'(macro);
       end
+      fill_pending <= '0;
     end else begin
+      for (int macro = 0; macro < 4; macro++) begin
+        if (block_start) begin
+          fetch_word[macro] <= fetch_floor[macro];
+        end else if (literal_read_grant[macro]) begin
+          fetch_word[macro] <= not_behind(fetch_word[macro] + 10'd4, fetch_floor[macro]);
+        end else begin
+          fetch_word[macro] <= not_behind(fetch_word[macro], fetch_floor[macro]);
+        end
+      end
       fill_pending <= literal_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 4; macro++) begin
+      fill_rank[macro] <= fetch_word[macro][SLOT_BITS-1:2];
+      fill_tag[macro] <= fetch_word[macro][9:SLOT_BITS];
+    end
+  end
+
+  // A slot's old word is behind the oldest word when a read replaces it, so it stays marked filled
+  // until the new word arrives: its tag then no longer matches any word a chunk reads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_filled <= '0;
+    end else if (block_start) begin
+      buffer_filled <= '0;
+    end else begin
       for (int macro = 0; macro < 4; macro++) begin
         if (fill_pending[macro]) begin
-          buffer_issued[{fill_high[macro], 2'(macro)}] <= 1'b0;
-          buffer_filled[{fill_high[macro], 2'(macro)}] <= 1'b1;
-        end
-        if (literal_read_grant[macro]) begin
-          buffer_word[{issue_high[macro], 2'(macro)}] <= issue_word[macro];
-          buffer_issued[{issue_high[macro], 2'(macro)}] <= 1'b1;
-          buffer_filled[{issue_high[macro], 2'(macro)}] <= 1'b0;
+          buffer_filled[{fill_rank[macro], 2'(macro)}] <= 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    fill_high <= issue_high;
-  end
-
   // Each slot has a clock gate in place of an enable on its data flops
-  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-    logic        slot_clk;
-    logic [63:0] slot_data;
+  for (genvar slot = 0; slot < LITERAL_WORDS; slot++) begin : g_slot
+    logic                slot_clk;
+    logic [63:0]         slot_data;
+    logic [TAG_BITS-1:0] slot_tag;
 
     cmp_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (fill_pending[slot % 4] && (fill_high[slot % 4] == 1'(slot / 4))),
+      .enable      (fill_pending[slot % 4] && (fill_rank[slot % 4] == RANK_BITS'(slot / 4))),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       slot_data <= ring_read_data[slot % 4];
+      slot_tag <= fill_tag[slot % 4];
     end
 
     assign buffer_data[slot] = slot_data;
+    assign buffer_tag[slot] = slot_tag;
   end
 
-  // Words already read into the buffer may be overwritten in the ring: the run of held slots from
-  // the oldest word on.
-  logic [7:0] held_run;
-  logic [3:0] read_ahead;
+  // Words whose read has been granted may be overwritten in the ring: all words before the
+  // nearest pointer.
+  logic [9:0] read_ahead;
 
   always_comb begin
-    logic run;
-    for (int step = 0; step < 8; step++) begin
-      held_run[step] = slot_held[3'(oldest_word[2:0] + 3'(step))];
-    end
-    read_ahead = 4'd0;
-    run = 1'b1;
-    for (int step = 0; step < 8; step++) begin
-      run = run && held_run[step];
-      if (run) begin
-        read_ahead = 4'(step + 1);
+    read_ahead = fetch_ahead[0];
+    for (int macro = 1; macro < 4; macro++) begin
+      if (fetch_ahead[macro] < read_ahead) begin
+        read_ahead = fetch_ahead[macro];
       end
     end
   end
@@ -629,16 +665,16 @@ module lz4_packer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       literal_free_word <= '0;
+    end else if (block_start) begin
+      literal_free_word <= block_first_word;
     end else begin
-      literal_free_word <= oldest_word + {6'd0, read_ahead};
+      literal_free_word <= oldest_word + read_ahead;
     end
   end
 
   // PLACEMENT
   // The chunk's glue and its literal window turn into place in a store of two words, which are
   // sent in turn.
-  logic [9:0]   first_word;
-  logic [9:0]   second_word;
   logic         literals_ready;
   logic [127:0] window;
   logic [127:0] glue_turned;
@@ -657,13 +693,33 @@ module lz4_packer #(
     return doubled[255:128];
   endfunction
 
-  assign first_word = chunk_address[12:3];
-  assign second_word = first_word + 10'd1;
+  // The slots of the chunk's two words come decoded from the chunk's registers, so the window is
+  // one level of selection from the buffer into the turn.
+  logic [LITERAL_WORDS-1:0] second_select;
+  logic [63:0]              first_data;
+  logic [63:0]              second_data;
+  logic [TAG_BITS:0]        first_state;
+  logic [TAG_BITS:0]        second_state;
+
+  assign second_select = {chunk_select[LITERAL_WORDS-2:0], chunk_select[LITERAL_WORDS-1]};
+
+  always_comb begin
+    first_data = '0;
+    second_data = '0;
+    first_state = '0;
+    second_state = '0;
+    for (int slot = 0; slot < LITERAL_WORDS; slot++) begin
+      first_data = first_data | (chunk_select[slot] ? buffer_data[slot] : 64'd0);
+      second_data = second_data | (second_select[slot] ? buffer_data[slot] : 64'd0);
+      first_state = first_state | (chunk_select[slot] ? {buffer_filled[slot], buffer_tag[slot]} : '0);
+      second_state = second_state | (second_select[slot] ? {buffer_filled[slot], buffer_tag[slot]} : '0);
+    end
+  end
+
   assign literals_ready = (chunk_literal_count == 4'd0)
-                          || (buffer_filled[first_word[2:0]] && (buffer_word[first_word[2:0]] == first_word)
-                              && (!chunk_second || (buffer_filled[second_word[2:0]]
-                                                    && (buffer_word[second_word[2:0]] == second_word))));
-  assign window = {buffer_data[second_word[2:0]], buffer_data[first_word[2:0]]};
+                          || ((first_state == {1'b1, chunk_first_tag})
+                              && (!chunk_second || (second_state == {1'b1, chunk_second_tag})));
+  assign window = {second_data, first_data};
   // The chunk's glue belongs to the unit registered with it, and the following glue to the unit
   // left after it.
   assign glue_turned = turn({64'd0, glue_bytes(chunk_glue, chunk_glue_eighth)}, chunk_glue_turn);
@@ -714,6 +770,8 @@ module lz4_packer #(
         decode_state <= state_first;
       end else if (flow.moved == 2'd2) begin
         decode_state <= state_second;
+      end else if (block_start) begin
+        decode_state.address <= {block_first_word, 3'b000};
       end
       decoded_valid <= (flow.kept + flow.moved) != 2'd0;
       following_valid <= (flow.kept + flow.moved) == 2'd2;
@@ -759,6 +817,15 @@ module lz4_packer #(
       store_fill <= 5'd16;
   endproperty
   assert property (store_no_overflow);
+
+  // A lane takes its next block only once it has sent the last one, so a new block finds the
+  // packer empty.
+  property block_starts_empty;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      block_start |-> (decode_state.first && (fifo_count == '0) && (head_count == 2'd0) && !decoded_valid
+                       && !current_valid && !chunk_valid && (store_fill == 5'd0));
+  endproperty
+  assert property (block_starts_empty);
 
   property send_only_whole_words;
     @(posedge clk) disable iff (rst_n !== 1'b1)

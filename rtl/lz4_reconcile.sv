@@ -1,6 +1,7 @@
 // Reconciliation of the selections against the extended matches, and the compressed size of each block.
 module lz4_reconcile #(
-  parameter int RECORD_DEPTH = 12
+  parameter int RECORD_DEPTH = 12,
+  parameter int SPILL_DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,7 +28,7 @@ module lz4_reconcile #(
   output logic [1:0][11:0] sequence_offset,
   output logic [1:0]       sequence_last,
   output logic [4:0]       record_count,
-  output logic [6:0]       pending,
+  output logic [5:0]       event_waiting,
   output logic             done_valid,
   output logic [12:0]      done_size
 );
@@ -236,6 +237,9 @@ module lz4_reconcile #(
   logic        event_here;
   logic [12:0] event_head;
   logic        event_pop;
+  logic        event_enter;
+  logic [12:0] event_enter_end;
+  logic [11:0] event_enter_start;
 
   assign event_stored = (event_count != 3'd0);
   assign event_here = event_stored || event_valid;
@@ -244,13 +248,70 @@ module lz4_reconcile #(
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (event_valid && (event_kept == 3'(slot))) begin
-        event_queue_end[slot] <= event_end;
-        event_queue_start[slot] <= event_start;
+      if (event_enter && (event_kept == 3'(slot))) begin
+        event_queue_end[slot] <= event_enter_end;
+        event_queue_start[slot] <= event_enter_start;
       end else if (event_pop && (slot < 3)) begin
         event_queue_end[slot] <= event_queue_end[slot + 1];
         event_queue_start[slot] <= event_queue_start[slot + 1];
       end
+    end
+  end
+
+  // RESULT SPILL
+  // While the step is held the tracker goes on, so results wait behind the four registers in a
+  // spill queue. A result goes to the spill once three registers are taken, and the spill's oldest
+  // moves up whenever a register is free, so the head registers keep two results or more while
+  // the spill holds any, and a result that arrives at an emptier head always enters them directly.
+  localparam int SPILL_BITS = $clog2(SPILL_DEPTH);
+
+  logic [SPILL_BITS:0]   spill_write;
+  logic [SPILL_BITS:0]   spill_read;
+  logic [SPILL_BITS:0]   spill_count;
+  logic                  spill_waiting;
+  logic                  spill_push;
+  logic                  spill_take;
+  logic [12:0]           spill_end [SPILL_DEPTH];
+  logic [11:0]           spill_start [SPILL_DEPTH];
+
+  assign spill_count = spill_write - spill_read;
+  assign spill_waiting = (spill_count != '0);
+  assign spill_push = event_valid && (spill_waiting || (event_count >= 3'd3));
+  assign spill_take = spill_waiting && (event_kept < 3'd4);
+  assign event_enter = spill_take || (event_valid && !spill_push);
+  assign event_enter_end = spill_waiting ? spill_end[spill_read[SPILL_BITS-1:0]] : event_end;
+  assign event_enter_start = spill_waiting ? spill_start[spill_read[SPILL_BITS-1:0]] : event_start;
+  assign event_waiting = 6'(event_count) + 6'(spill_count);
+
+  // Each spill entry has a clock gate in place of an enable on its data flops
+  for (genvar slot = 0; slot < SPILL_DEPTH; slot++) begin : g_spill
+    logic        spill_clk;
+    logic [12:0] entry_end;
+    logic [11:0] entry_start;
+
+    cmp_clock_gate u_spill_gate (
+      .clk         (clk),
+      .enable      (spill_push && (spill_write[SPILL_BITS-1:0] == SPILL_BITS'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (spill_clk)
+    );
+
+    always_ff @(posedge spill_clk) begin
+      entry_end <= event_end;
+      entry_start <= event_start;
+    end
+
+    assign spill_end[slot] = entry_end;
+    assign spill_start[slot] = entry_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_write <= '0;
+      spill_read <= '0;
+    end else begin
+      spill_write <= spill_write + (SPILL_BITS+1)'(spill_push);
+      spill_read <= spill_read + (SPILL_BITS+1)'(spill_take);
     end
   end
 
@@ -527,7 +588,7 @@ module lz4_reconcile #(
     second_direct = 1'b0;
 
     if (hold) begin
-      // the packer's staging is full
+      // the sequence queue of the block's lane has no room for this step
     end else if (end_pending && !held_valid) begin
       // BLOCK END AFTER A HELD MATCH OR A FULL CYCLE
       block_end = 1'b1;
@@ -553,8 +614,10 @@ module lz4_reconcile #(
           next_valid[close_now.emits] = 1'b1;
           next_sequence[close_now.emits] = close_now.emits ? end_after_held : end_after_cover;
         end
-      end else if (!close_now.ready && tracking) begin
+      end else if (!close_now.ready && tracking && !end_pending) begin
         // DROP SELECTIONS INSIDE THE HELD MATCH
+        // Behind a pending block end the entries belong to the next block, which a held step lets
+        // them reach before the held match closes.
         if (entry0_valid && inside0) begin
           pop_count = 2'd1;
           next_end_pending = entry0.final_entry;
@@ -845,7 +908,7 @@ module lz4_reconcile #(
       next_record_valid <= (records_left == 2'd2) || ((records_left + records_moved) == 2'd2);
       record_half <= next_half;
       length_count <= length_count + {2'd0, beat_valid && beat_last} - {2'd0, length_pop};
-      event_count <= event_count + {2'd0, event_valid} - {2'd0, event_pop};
+      event_count <= event_count + {2'd0, event_enter} - {2'd0, event_pop};
       entry0_valid <= next_entry0_valid;
       entry1_valid <= next_entry1_valid;
       entry0_fresh <= !block_end;
@@ -897,11 +960,6 @@ module lz4_reconcile #(
       held_offset <= entry0.offset;
     end
   end
-
-  // Sequences the entries held here may still write: two per record, one per entry register or
-  // held match, and one block end per known length.
-  assign pending = {1'b0, record_count, 1'b0} + {5'd0, head_record_valid, 1'b0} + {5'd0, next_record_valid, 1'b0}
-                   + {6'd0, entry0_valid} + {6'd0, entry1_valid} + {6'd0, held_valid} + {4'd0, length_count};
 
   // COMPRESSED SIZE
   // A sequence writes its token, the literal length bytes, the literals, the offset and the match
@@ -992,9 +1050,24 @@ module lz4_reconcile #(
 
   property event_queue_no_overflow;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      event_valid |-> (event_kept < 3'd4);
+      event_enter |-> (event_kept < 3'd4);
   endproperty
   assert property (event_queue_no_overflow);
+
+  property spill_no_overflow;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      spill_push |-> (spill_take || (spill_count < (SPILL_BITS+1)'(SPILL_DEPTH)));
+  endproperty
+  assert property (spill_no_overflow);
+
+  // The head registers take the spill's oldest result whenever they have room, so a result that
+  // arrives at an emptier head, or that the head's second register stands in for, never has one
+  // waiting in the spill before it.
+  property spill_behind_head;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      spill_waiting |-> (event_count >= 3'd2);
+  endproperty
+  assert property (spill_behind_head);
 
   property length_queue_no_overflow;
     @(posedge clk) disable iff (rst_n !== 1'b1)
@@ -1008,10 +1081,12 @@ module lz4_reconcile #(
   endproperty
   assert property (length_known_at_end);
 
-  // A block's end without a selection may start inside the cover, but reads no bound of it.
+  // A block's end without a selection may start inside the cover, but reads no bound of it, and
+  // entries of the next block behind a final entry or a pending block end are not read at all.
   property shortened_from_current_cover;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      ((entry0_valid && entry0.select && overlap0) || (entry1_valid && entry1.select && overlap1))
+      ((entry0_valid && entry0.select && overlap0 && !end_pending)
+       || (entry1_valid && entry1.select && overlap1 && !end_pending && !(entry0_valid && entry0.final_entry)))
       |-> (covered4 == {1'b0, covered} + 14'd4);
   endproperty
   assert property (shortened_from_current_cover);

@@ -1,38 +1,44 @@
-// Engine tail: match extension, reconciliation, sequence packing, the history ring and the output link.
+// Engine tail: match extension, reconciliation, the history ring, and a sequence packer and output link for each lane.
 module lz4_tail #(
-  parameter int SEQUENCE_DEPTH = 64,
+  parameter int SEQUENCE_DEPTH = 32,          // each lane's sequence queue
+  parameter int LITERAL_WORDS = 32,           // each lane's literal read-ahead
   parameter int RECORD_DEPTH = 12,
+  parameter int SPILL_DEPTH = 16,
   // Beats the front delivers after the last cycle in which tail_ready was formed high: it issues
   // one in the next cycle, and a beat reaches the tail six cycles after its issue.
   parameter int BEATS_IN_FLIGHT = 7
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_enable,        // opens the storage clock gates in scan shift
-  input  logic        beat_valid,
-  input  logic [63:0] beat_data,
-  input  logic [3:0]  beat_count,
-  input  logic        beat_first,
-  input  logic        beat_last,
-  input  logic [1:0]  match_valid,
-  input  logic [5:0]  match_lane,
-  input  logic [23:0] match_offset,
-  input  logic [5:0]  match_length,
-  output logic        tail_ready,
-  output logic        out_valid,
-  output logic [63:0] out_data,
-  output logic [7:0]  out_keep,
-  output logic        out_last,
-  input  logic        out_ready,
-  output logic        done_valid,
-  output logic [12:0] done_size
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,        // opens the storage clock gates in scan shift
+  input  logic         beat_valid,
+  input  logic [63:0]  beat_data,
+  input  logic [3:0]   beat_count,
+  input  logic         beat_first,
+  input  logic         beat_last,
+  input  logic [1:0]   match_valid,
+  input  logic [5:0]   match_lane,
+  input  logic [23:0]  match_offset,
+  input  logic [5:0]   match_length,
+  output logic         tail_ready,
+  output logic [1:0]   out_valid,
+  output logic [127:0] out_data,
+  output logic [15:0]  out_keep,
+  output logic [1:0]   out_last,
+  input  logic [1:0]   out_ready,
+  output logic         done_valid,
+  output logic [12:0]  done_size
 );
 
   // The beat arriving in the cycle that forms tail_ready, which no count holds yet.
   localparam int BEAT_MARGIN = 1;
-  // A beat adds at most two sequences: two four-byte matches, or one match and the block end,
-  // because a last beat has no second selection.
-  localparam int SEQUENCES_PER_BEAT = 2;
+  // The step that a cleared hold lets through and the one after it, before the hold formed from
+  // its result can act, may each write two sequences.
+  localparam int SEQUENCES_AHEAD = 4;
+  // Extension results that can still come once tail_ready is low: one from each beat in flight,
+  // one from each beat of the tracker's eight-beat window that it has not searched yet, and one
+  // from its current stream.
+  localparam int RESULTS_AHEAD = BEATS_IN_FLIGHT + BEAT_MARGIN + 8 + 1;
 
   // RESET
   // The port flops take rst_n; everything else takes a registered copy, so the pin drives one flop.
@@ -112,11 +118,13 @@ module lz4_tail #(
   logic [1:0][11:0] sequence_length;
   logic [1:0][11:0] sequence_offset;
   logic [1:0]       sequence_last;
-  logic [6:0]       reconcile_pending;
+  logic             sequence_hold;
   logic [4:0]       record_count;
+  logic [5:0]       event_waiting;
 
   lz4_reconcile #(
-    .RECORD_DEPTH (RECORD_DEPTH)
+    .RECORD_DEPTH (RECORD_DEPTH),
+    .SPILL_DEPTH  (SPILL_DEPTH)
   ) u_reconcile (
     .clk               (clk),
     .rst_n             (reset_n),
@@ -141,33 +149,115 @@ module lz4_tail #(
     .sequence_length   (sequence_length),
     .sequence_offset   (sequence_offset),
     .sequence_last     (sequence_last),
-    .hold              (1'b0),
+    .hold              (sequence_hold),
     .record_count      (record_count),
-    .pending           (reconcile_pending),
+    .event_waiting     (event_waiting),
     .done_valid        (done_valid),
     .done_size         (done_size)
   );
 
-  // HISTORY RING
-  // The extension read takes its two macros first, except while it waits for beats; the literal
-  // readout uses the others.
-  logic [9:0]       ring_written;
-  logic [9:0]       ring_arrived;
-  logic [3:0]       literal_read_request;
-  logic [3:0][6:0]  literal_read_row;
-  logic [3:0]       literal_read_grant;
-  logic [3:0]       read_enable;
-  logic [3:0][6:0]  read_row;
-  logic [9:0]       literal_free_word;
+  // LANES
+  // Blocks take the two lanes in turn from reset on. The beats arriving belong to arriving_lane and
+  // the sequences leaving reconciliation to sequence_lane; each turns after its block's last.
+  logic arriving_lane;
+  logic sequence_lane;
+  logic ring_write_first;
+  logic ring_write_last;
+  logic ring_write_lane;
 
-  logic [3:0] extend_granted;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arriving_lane <= 1'b0;
+      sequence_lane <= 1'b0;
+    end else begin
+      if (beat_valid && beat_last) begin
+        arriving_lane <= !arriving_lane;
+      end
+      if ((sequence_valid & sequence_last) != 2'b00) begin
+        sequence_lane <= !sequence_lane;
+      end
+    end
+  end
+
+  // The beat's place in its block, for the ring write a cycle later
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      ring_write_first <= beat_first;
+      ring_write_last <= beat_last;
+      ring_write_lane <= arriving_lane;
+    end
+  end
+
+  // BLOCK OF EACH LANE
+  // A lane's block starts when its first beat arrives: the packer then moves to the block's first
+  // word, which arriving_base holds in that cycle. Its last word bounds the packer's reads once it is
+  // in the ring. A lane needs ring words from its packer's free word on while it reads a block,
+  // until the free word reaches the block's end.
+  logic [1:0]      block_start;
+  logic [1:0]      block_closed;
+  logic [1:0][9:0] block_end_word;
+  logic [1:0]      block_reading;
+  logic [1:0][9:0] literal_free_word;
+  logic            newest_lane;
+  logic            older_lane;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      block_start <= '0;
+      block_closed <= '1;
+      block_end_word <= '0;
+      block_reading <= '0;
+      newest_lane <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        block_start[lane] <= beat_valid && beat_first && (arriving_lane == 1'(lane));
+        if (ring_write_valid && (ring_write_lane == 1'(lane)) && ring_write_first) begin
+          block_closed[lane] <= 1'b0;
+        end
+        if (ring_write_valid && (ring_write_lane == 1'(lane)) && ring_write_last) begin
+          block_closed[lane] <= 1'b1;
+          block_end_word[lane] <= ring_write_word + 10'd1;
+        end
+        if (block_start[lane]) begin
+          block_reading[lane] <= 1'b1;
+        end else if (block_closed[lane] && (literal_free_word[lane] == block_end_word[lane])) begin
+          block_reading[lane] <= 1'b0;
+        end
+      end
+      if (block_start != 2'b00) begin
+        newest_lane <= block_start[1];
+      end
+    end
+  end
+
+  // Of two lanes reading, the one that did not start last has the older block.
+  assign older_lane = block_reading[!newest_lane] ? !newest_lane : newest_lane;
+
+  // HISTORY RING
+  // The extension read takes its two macros first, except while it waits for beats. Each other
+  // macro serves the older block's packer, and the younger's when the older does not ask.
+  logic [9:0]           ring_written;
+  logic [9:0]           ring_arrived;
+  logic [1:0][3:0]      literal_read_request;
+  logic [1:0][3:0][6:0] literal_read_row;
+  logic [1:0][3:0]      literal_read_grant;
+  logic [3:0]           literal_asked;
+  logic [3:0]           served_lane;
+  logic [3:0]           read_enable;
+  logic [3:0][6:0]      read_row;
+  logic [3:0]           extend_granted;
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      extend_granted[macro] = extend_read_enable[macro] && !(extend_read_yield && literal_read_request[macro]);
-      read_enable[macro] = extend_read_enable[macro] || literal_read_request[macro];
-      read_row[macro] = extend_granted[macro] ? extend_read_row[macro] : literal_read_row[macro];
-      literal_read_grant[macro] = literal_read_request[macro] && !extend_granted[macro];
+      literal_asked[macro] = literal_read_request[0][macro] || literal_read_request[1][macro];
+      served_lane[macro] = literal_read_request[older_lane][macro] ? older_lane : !older_lane;
+      extend_granted[macro] = extend_read_enable[macro] && !(extend_read_yield && literal_asked[macro]);
+      read_enable[macro] = extend_read_enable[macro] || literal_asked[macro];
+      read_row[macro] = extend_granted[macro] ? extend_read_row[macro] : literal_read_row[served_lane[macro]][macro];
+      for (int lane = 0; lane < 2; lane++) begin
+        literal_read_grant[lane][macro] = literal_read_request[lane][macro] && !extend_granted[macro]
+                                          && (served_lane[macro] == 1'(lane));
+      end
     end
   end
 
@@ -193,96 +283,124 @@ module lz4_tail #(
     .read_data    (ring_read_data)
   );
 
-  // E8 PACKER
-  logic [6:0]  sequence_count;
-  logic        word_ready;
-  logic [63:0] word_data;
-  logic [7:0]  word_keep;
-  logic        word_last;
-  logic        word_send;
+  // E8 PACKERS AND OUTPUT LINKS
+  logic [1:0][6:0] sequence_count;
 
-  lz4_packer #(
-    .SEQUENCE_DEPTH (SEQUENCE_DEPTH)
-  ) u_packer (
-    .clk                  (clk),
-    .rst_n                (reset_n),
-    .test_enable          (test_enable),
-    .sequence_valid       (sequence_valid),
-    .sequence_literals    (sequence_literals),
-    .sequence_length      (sequence_length),
-    .sequence_offset      (sequence_offset),
-    .sequence_last        (sequence_last),
-    .sequence_count       (sequence_count),
-    .ring_written         (ring_written),
-    .literal_read_request (literal_read_request),
-    .literal_read_row     (literal_read_row),
-    .literal_read_grant   (literal_read_grant),
-    .ring_read_data       (ring_read_data),
-    .literal_free_word    (literal_free_word),
-    .word_ready           (word_ready),
-    .word_data            (word_data),
-    .word_keep            (word_keep),
-    .word_last            (word_last),
-    .word_send            (word_send)
-  );
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic        word_ready;
+    logic [63:0] word_data;
+    logic [7:0]  word_keep;
+    logic        word_last;
+    logic        word_send;
 
-  lz4_output u_output (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .word_ready  (word_ready),
-    .word_data   (word_data),
-    .word_keep   (word_keep),
-    .word_last   (word_last),
-    .word_send   (word_send),
-    .out_valid   (out_valid),
-    .out_data    (out_data),
-    .out_keep    (out_keep),
-    .out_last    (out_last),
-    .out_ready   (out_ready)
-  );
+    lz4_packer #(
+      .SEQUENCE_DEPTH (SEQUENCE_DEPTH),
+      .LITERAL_WORDS  (LITERAL_WORDS)
+    ) u_packer (
+      .clk                  (clk),
+      .rst_n                (reset_n),
+      .test_enable          (test_enable),
+      .sequence_valid       (sequence_valid & {2{sequence_lane == 1'(lane)}}),
+      .sequence_literals    (sequence_literals),
+      .sequence_length      (sequence_length),
+      .sequence_offset      (sequence_offset),
+      .sequence_last        (sequence_last),
+      .sequence_count       (sequence_count[lane]),
+      .block_start          (block_start[lane]),
+      .block_first_word     (arriving_base),
+      .block_closed         (block_closed[lane]),
+      .block_end_word       (block_end_word[lane]),
+      .ring_written         (ring_written),
+      .literal_read_request (literal_read_request[lane]),
+      .literal_read_row     (literal_read_row[lane]),
+      .literal_read_grant   (literal_read_grant[lane]),
+      .ring_read_data       (ring_read_data),
+      .literal_free_word    (literal_free_word[lane]),
+      .word_ready           (word_ready),
+      .word_data            (word_data),
+      .word_keep            (word_keep),
+      .word_last            (word_last),
+      .word_send            (word_send)
+    );
+
+    lz4_output u_output (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .word_ready  (word_ready),
+      .word_data   (word_data),
+      .word_keep   (word_keep),
+      .word_last   (word_last),
+      .word_send   (word_send),
+      .out_valid   (out_valid[lane]),
+      .out_data    (out_data[64 * lane +: 64]),
+      .out_keep    (out_keep[8 * lane +: 8]),
+      .out_last    (out_last[lane]),
+      .out_ready   (out_ready[lane])
+    );
+  end
+
+  // SEQUENCE HOLD
+  // Reconciliation waits while the queue of its block's lane might overflow. Behind a block's last
+  // sequence the next step belongs to the other lane's block; the step right after a block end
+  // writes nothing, since the next block's entries wait a cycle for their verdicts.
+  logic       hold_lane;
+  logic [1:0] sequences_leaving;
+  logic [7:0] hold_use;
+
+  assign hold_lane = sequence_lane ^ ((sequence_valid & sequence_last) != 2'b00);
+  assign sequences_leaving = {1'b0, sequence_valid[0]} + {1'b0, sequence_valid[1]};
+  assign hold_use = {1'b0, sequence_count[hold_lane]} + ((hold_lane == sequence_lane) ? {6'd0, sequences_leaving} : 8'd0)
+                    + 8'(SEQUENCES_AHEAD);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sequence_hold <= 1'b0;
+    end else begin
+      sequence_hold <= (hold_use > 8'(SEQUENCE_DEPTH));
+    end
+  end
 
   // TAIL READY
-  // A new beat may not overwrite a literal that the readout has still to read (words already in
-  // the readout buffer are free). The literals of the block that is still arriving are exempt,
-  // because its own beats never reach them and the front issues no beat of the next block until it
-  // has seen tail_ready after the last beat. The sequence FIFO must take two sequences and the
-  // record queue one record for every beat in flight.
-  logic [9:0] literal_use;
-  logic [9:0] literal_in_block;
-  logic [9:0] arrived_in_block;
-  logic       literal_exempt;
-  logic [7:0] sequence_use;
-  logic       ring_ok;
-  logic       sequence_ok;
+  // A new beat may not overwrite a ring word that a packer still needs (words already in a literal
+  // buffer are free). The words of the block that is still arriving are exempt, because its own
+  // beats never reach them and the front issues no beat of the next block until it has seen
+  // tail_ready after the last beat; its lane's previous block has been read by then. The record
+  // queue must take one record and the result queues one result for every beat in flight, and the
+  // results of the beats the tracker has yet to search.
+  logic [1:0] ring_ok;
   logic       record_ok;
+  logic       result_ok;
 
-  assign literal_use = ring_arrived - literal_free_word;
-  assign literal_in_block = literal_free_word - arriving_base;
-  assign arrived_in_block = ring_arrived - arriving_base;
-  assign literal_exempt = arriving_open && (literal_in_block <= arrived_in_block);
-  assign sequence_use = {1'b0, sequence_count} + {1'b0, reconcile_pending} + {6'd0, sequence_valid[0]}
-                        + {6'd0, sequence_valid[1]};
-  assign ring_ok = literal_exempt || ((literal_use + 10'(BEATS_IN_FLIGHT + BEAT_MARGIN)) <= 10'd512);
-  assign sequence_ok = ({1'b0, sequence_use} + 9'(SEQUENCES_PER_BEAT * (BEATS_IN_FLIGHT + BEAT_MARGIN)))
-                       <= 9'(SEQUENCE_DEPTH);
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [9:0] lane_use;
+      lane_use = ring_arrived - literal_free_word[lane];
+      ring_ok[lane] = !block_reading[lane] || (arriving_open && (arriving_lane == 1'(lane)))
+                      || ((lane_use + 10'(BEATS_IN_FLIGHT + BEAT_MARGIN)) <= 10'd512);
+    end
+  end
+
   // A beat adds at most one record.
   assign record_ok = ({1'b0, record_count} + 6'(BEATS_IN_FLIGHT + BEAT_MARGIN)) <= 6'(RECORD_DEPTH);
+  assign result_ok = ({1'b0, event_waiting} + 7'(RESULTS_AHEAD)) <= 7'(4 + SPILL_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tail_ready <= 1'b0;
     end else begin
-      tail_ready <= ring_ok && sequence_ok && record_ok;
+      tail_ready <= (ring_ok == 2'b11) && record_ok && result_ok;
     end
   end
 
   // CHECKS
-  // A ring write never lands on a word that the readout still needs.
-  property ring_write_safe;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
-      ring_write_valid |-> ((ring_write_word - literal_free_word) < 10'd512);
-  endproperty
-  assert property (ring_write_safe);
+  // A ring write never lands on a word that a packer still needs.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_check
+    property ring_write_safe;
+      @(posedge clk) disable iff (reset_n !== 1'b1)
+        (ring_write_valid && block_reading[lane]) |-> ((ring_write_word - literal_free_word[lane]) < 10'd512);
+    endproperty
+    assert property (ring_write_safe);
+  end
 
 endmodule

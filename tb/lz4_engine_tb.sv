@@ -35,11 +35,11 @@ module lz4_engine_tb;
   logic        in_last;
   logic [7:0]  in_level;
   logic        in_ready;
-  logic        out_valid;
-  logic [63:0] out_data;
-  logic [7:0]  out_keep;
-  logic        out_last;
-  logic        out_ready;
+  logic [1:0]   out_valid;                  // lane L in bits L, 64L+63:64L and 8L+7:8L
+  logic [127:0] out_data;
+  logic [15:0]  out_keep;
+  logic [1:0]   out_last;
+  logic [1:0]   out_ready;
   logic        done_valid;
   logic [12:0] done_size;
   logic        scan_en;
@@ -129,12 +129,16 @@ module lz4_engine_tb;
     bit          done_seen;
     bit          output_seen;
     int          output_size;
+    int          lane;                       // block count since the last reset, modulo 2
+    longint      output_last_cycle;          // its out_last word left the engine
+    int          early_words;                // words taken while its lane still sent the block before
   } run_block_t;
 
   vector_set  cases;
   run_block_t run_blocks[$];
   int         next_done_block;               // block that the next done_valid reports
-  int         next_output_block;             // block that the next output word belongs to
+  int         lane_search[2];                // no block of the lane before this one is still to come out
+  int         outputs_finished;              // blocks after the last reset whose output has ended
   int         first_live_block;              // first block after the last reset
 
   // SENDER
@@ -180,6 +184,9 @@ module lz4_engine_tb;
     block.done_seen = 0;
     block.output_seen = 0;
     block.output_size = 0;
+    block.lane = (run_blocks.size() - first_live_block) % 2;
+    block.output_last_cycle = -1;
+    block.early_words = 0;
     words = (data.size() + 7) / 8;
     for (int i = 0; i < words; i++) begin
       word.data = '0;
@@ -205,8 +212,9 @@ module lz4_engine_tb;
                 1, cases.expected_bytes(index));
   endfunction
 
-  // RECEIVER
+  // RECEIVERS
 
+  // Each output lane has a receiver FIFO and a consumer of its own, drawn independently.
   typedef struct {
     logic [63:0] data;
     logic [7:0]  keep;
@@ -214,14 +222,14 @@ module lz4_engine_tb;
     longint      arrival;
   } receive_word_t;
 
-  receive_word_t receive_fifo[$];
-  int            consume_percent;            // chance that the consumer takes a word
+  receive_word_t receive_fifo[2][$];
+  int            consume_percent;            // chance that a consumer takes a word
   int            stall_percent;              // chance of a long consumer stall
   int            stall_length;
-  int            stall_remaining;
+  int            stall_remaining[2];
   int            hold_percent;               // chance of keeping out_ready low with room
-  byte_queue_t   output_bytes;
-  longint        output_cycles[$];           // arrival of each output word of the block
+  byte_queue_t   output_bytes[2];
+  longint        output_cycles[2][$];        // arrival of each output word of the lane's block
   longint        output_words;
 
   function automatic string hex_byte(input byte_queue_t bytes, input int index);
@@ -231,7 +239,7 @@ module lz4_engine_tb;
     return "none";
   endfunction
 
-  function automatic void check_block_output(input int number);
+  function automatic void check_block_output(input int number, input int lane);
     run_block_t  block;
     byte_queue_t decoded;
     byte_queue_t expected;
@@ -242,7 +250,7 @@ module lz4_engine_tb;
     window = level_window_bytes(block.level);
 
     // the bench's own decoder against the block's input
-    message = lz4_decode(output_bytes, window, decoded);
+    message = lz4_decode(output_bytes[lane], window, decoded);
     if (message != "") begin
       fail($sformatf("block %0d (%s): output is not a valid LZ4 block: %s", number, block.label, message));
     end else begin
@@ -257,26 +265,45 @@ module lz4_engine_tb;
     // byte for byte against the model
     if (block.has_expected) begin
       expected = block.expected;
-      difference = first_difference(output_bytes, expected);
+      difference = first_difference(output_bytes[lane], expected);
       if (difference >= 0) begin
         fail($sformatf("block %0d (%s, %s, window %0d, %0d bytes): output differs from the model at byte %0d, word arriving at cycle %0d (got %s, expected %s; size %0d, expected %0d)",
                        number, block.label, level_name(block.level), window, block.in_size, difference,
-                       (difference / 8 < output_cycles.size()) ? output_cycles[difference / 8] : output_cycles[$],
-                       hex_byte(output_bytes, difference), hex_byte(expected, difference),
-                       output_bytes.size(), expected.size()));
+                       (difference / 8 < output_cycles[lane].size()) ? output_cycles[lane][difference / 8] : output_cycles[lane][$],
+                       hex_byte(output_bytes[lane], difference), hex_byte(expected, difference),
+                       output_bytes[lane].size(), expected.size()));
       end
     end
-    if (block.done_seen && (block.done_size != output_bytes.size())) begin
-      fail($sformatf("block %0d: done_size %0d but %0d bytes left on out_*", number, block.done_size, output_bytes.size()));
+    if (block.done_seen && (block.done_size != output_bytes[lane].size())) begin
+      fail($sformatf("block %0d: done_size %0d but %0d bytes left on out_*", number, block.done_size, output_bytes[lane].size()));
     end
-    run_blocks[number].output_seen = 1;
-    run_blocks[number].output_size = output_bytes.size();
+    run_blocks[number].output_size = output_bytes[lane].size();
   endfunction
 
-  function automatic void take_output_word(input receive_word_t word);
+  // The next block of a lane whose output has not ended, or -1
+  function automatic int lane_next_block(input int lane);
+    for (int i = lane_search[lane]; i < run_blocks.size(); i++) begin
+      if ((run_blocks[i].lane == lane) && !run_blocks[i].output_seen) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void end_block_output(input int number, input int lane);
+    output_bytes[lane].delete();
+    output_cycles[lane].delete();
+    run_blocks[number].output_seen = 1;
+    lane_search[lane] = number + 1;
+    outputs_finished++;
+  endfunction
+
+  function automatic void take_output_word(input int lane, input receive_word_t word);
     int count;
-    if (next_output_block >= run_blocks.size()) begin
-      fail($sformatf("output word 0x%016h with no block outstanding", word.data));
+    int number;
+    number = lane_next_block(lane);
+    if (number < 0) begin
+      fail($sformatf("lane %0d: output word 0x%016h with no block of the lane outstanding", lane, word.data));
       return;
     end
     if (word.last) begin
@@ -285,30 +312,26 @@ module lz4_engine_tb;
         count++;
       end
       if ((count == 0) || (word.keep != 8'((1 << count) - 1))) begin
-        fail($sformatf("block %0d: last output word has out_keep 0x%02h", next_output_block, word.keep));
+        fail($sformatf("block %0d: last output word has out_keep 0x%02h", number, word.keep));
       end
     end else if (word.keep != 8'hff) begin
       fail($sformatf("block %0d: output word %0d before the last has out_keep 0x%02h",
-                     next_output_block, output_cycles.size(), word.keep));
+                     number, output_cycles[lane].size(), word.keep));
     end
     for (int j = 0; j < 8; j++) begin
       if (word.keep[j]) begin
-        output_bytes.push_back(word.data[8 * j +: 8]);
+        output_bytes[lane].push_back(word.data[8 * j +: 8]);
       end
     end
-    output_cycles.push_back(word.arrival);
+    output_cycles[lane].push_back(word.arrival);
     output_words++;
-    if (output_bytes.size() > 4200) begin
-      fail($sformatf("block %0d: output runs past 4200 bytes without out_last", next_output_block));
-      output_bytes.delete();
-      output_cycles.delete();
-      next_output_block++;
-    end
-    if (word.last) begin
-      check_block_output(next_output_block);
-      output_bytes.delete();
-      output_cycles.delete();
-      next_output_block++;
+    if (output_bytes[lane].size() > 4200) begin
+      fail($sformatf("block %0d: output runs past 4200 bytes without out_last on lane %0d", number, lane));
+      end_block_output(number, lane);
+    end else if (word.last) begin
+      check_block_output(number, lane);
+      run_blocks[number].output_last_cycle = word.arrival;
+      end_block_output(number, lane);
     end
   endfunction
 
@@ -343,7 +366,7 @@ module lz4_engine_tb;
       if (in_ready !== 1'b0) begin
         fail("in_ready is not low while in reset");
       end
-      if (out_valid !== 1'b0) begin
+      if (out_valid !== 2'b00) begin
         fail("out_valid is not low while in reset");
       end
       if (done_valid !== 1'b0) begin
@@ -370,6 +393,9 @@ module lz4_engine_tb;
       last_progress = cycle;
       if (sent_word == 0) begin
         run_blocks[sent_block].first_cycle = cycle;
+      end
+      if ((sent_block - 2 >= first_live_block) && !run_blocks[sent_block - 2].output_seen) begin
+        run_blocks[sent_block].early_words++;
       end
       if (in_last) begin
         run_blocks[sent_block].last_cycle = cycle;
@@ -400,44 +426,50 @@ module lz4_engine_tb;
       end
     end
 
-    // consumer behind the receiver FIFO, oldest word first
-    if (rst_n !== 1'b1) begin
-      receive_fifo.delete();
-    end else if (stall_remaining > 0) begin
-      stall_remaining--;
-    end else if (chance(stall_percent)) begin
-      stall_remaining = random_range(1, stall_length);
-    end else if ((receive_fifo.size() != 0) && chance(consume_percent)) begin
-      take_output_word(receive_fifo.pop_front());
+    // consumers behind the receiver FIFOs, oldest word first
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst_n !== 1'b1) begin
+        receive_fifo[lane].delete();
+      end else if (stall_remaining[lane] > 0) begin
+        stall_remaining[lane]--;
+      end else if (chance(stall_percent)) begin
+        stall_remaining[lane] = random_range(1, stall_length);
+      end else if ((receive_fifo[lane].size() != 0) && chance(consume_percent)) begin
+        take_output_word(lane, receive_fifo[lane].pop_front());
+      end
     end
 
-    // out_ready from a flop, high only with three entries free after the
-    // word that leaves and the word that arrives in this cycle
-    free = LINK_FIFO_WORDS - receive_fifo.size() - ((out_valid === 1'b1) ? 1 : 0);
-    out_ready <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
+    for (int lane = 0; lane < 2; lane++) begin
+      // out_ready from a flop, high only with three entries free after the
+      // word that leaves and the word that arrives in this cycle
+      free = LINK_FIFO_WORDS - receive_fifo[lane].size() - ((out_valid[lane] === 1'b1) ? 1 : 0);
+      out_ready[lane] <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
 
-    // output word arriving in this cycle
-    if (reset_acted && (rst_n === 1'b1) && (out_valid === 1'b1)) begin
-      last_progress = cycle;
-      // bytes past out_keep carry no data and may be unknown
-      if ($isunknown({out_keep, out_last})) begin
-        fail($sformatf("out_keep %b or out_last %b is unknown with out_valid", out_keep, out_last));
-      end else begin
-        for (int j = 0; j < 8; j++) begin
-          if (out_keep[j] && $isunknown(out_data[8 * j +: 8])) begin
-            fail($sformatf("byte %0d of out_data is unknown with out_keep 0x%02h", j, out_keep));
-            break;
+      // output word arriving in this cycle
+      if (reset_acted && (rst_n === 1'b1) && (out_valid[lane] === 1'b1)) begin
+        last_progress = cycle;
+        // bytes past out_keep carry no data and may be unknown
+        if ($isunknown({out_keep[8 * lane +: 8], out_last[lane]})) begin
+          fail($sformatf("lane %0d: out_keep %b or out_last %b is unknown with out_valid", lane,
+                         out_keep[8 * lane +: 8], out_last[lane]));
+        end else begin
+          for (int j = 0; j < 8; j++) begin
+            if (out_keep[8 * lane + j] && $isunknown(out_data[64 * lane + 8 * j +: 8])) begin
+              fail($sformatf("lane %0d: byte %0d of out_data is unknown with out_keep 0x%02h", lane, j,
+                             out_keep[8 * lane +: 8]));
+              break;
+            end
           end
         end
-      end
-      if (receive_fifo.size() >= LINK_FIFO_WORDS) begin
-        fail("output word arrived while the receiver FIFO was full");
-      end else begin
-        word.data = out_data;
-        word.keep = out_keep;
-        word.last = out_last;
-        word.arrival = cycle;
-        receive_fifo.push_back(word);
+        if (receive_fifo[lane].size() >= LINK_FIFO_WORDS) begin
+          fail($sformatf("lane %0d: output word arrived while the receiver FIFO was full", lane));
+        end else begin
+          word.data = out_data[64 * lane +: 64];
+          word.keep = out_keep[8 * lane +: 8];
+          word.last = out_last[lane];
+          word.arrival = cycle;
+          receive_fifo[lane].push_back(word);
+        end
       end
     end
 
@@ -521,15 +553,18 @@ module lz4_engine_tb;
     wait_cycles(1);
     rst_n = 1'b1;
     // what was in flight is abandoned
-    output_bytes.delete();
-    output_cycles.delete();
+    for (int lane = 0; lane < 2; lane++) begin
+      output_bytes[lane].delete();
+      output_cycles[lane].delete();
+      lane_search[lane] = run_blocks.size();
+    end
     first_live_block = run_blocks.size();
     next_done_block = run_blocks.size();
-    next_output_block = run_blocks.size();
+    outputs_finished = 0;
   endtask
 
   function automatic bit all_blocks_finished();
-    return (next_done_block == run_blocks.size()) && (next_output_block == run_blocks.size())
+    return (next_done_block == run_blocks.size()) && (outputs_finished == run_blocks.size() - first_live_block)
            && (send_queue.size() == 0);
   endfunction
 
@@ -541,9 +576,9 @@ module lz4_engine_tb;
     while (!all_blocks_finished()) begin
       @(negedge clk);
       if (cycle - last_progress > STALL_LIMIT) begin
-        fail($sformatf("watchdog: no progress for %0d cycles (blocks %0d, done reported %0d, output finished %0d, words queued %0d, receiver FIFO %0d)",
+        fail($sformatf("watchdog: no progress for %0d cycles (blocks %0d, done reported %0d, output finished %0d, words queued %0d, receiver FIFOs %0d and %0d)",
                        STALL_LIMIT, run_blocks.size() - first_live_block, next_done_block - first_live_block,
-                       next_output_block - first_live_block, send_queue.size(), receive_fifo.size()));
+                       outputs_finished, send_queue.size(), receive_fifo[0].size(), receive_fifo[1].size()));
         finish_run();
       end
       if (cycle - start > limit) begin
@@ -776,14 +811,14 @@ module lz4_engine_tb;
     // reset while a block's literals drain slowly
     consume_percent = 10;
     queue_case(drained);
-    while (!run_blocks[$].done_seen || (output_cycles.size() < 4)) begin
+    while (!run_blocks[$].done_seen || (output_cycles[run_blocks[$].lane].size() < 4)) begin
       @(negedge clk);
       if (run_blocks[$].output_seen) begin
         fail("the slow drain ended before the reset");
         break;
       end
     end
-    $display("reset during an output drain at cycle %0d, %0d words out", cycle, output_cycles.size());
+    $display("reset during an output drain at cycle %0d, %0d words out", cycle, output_cycles[run_blocks[$].lane].size());
     reset_engine(5);
     consume_percent = 100;
     queue_case(repeated);
@@ -817,7 +852,7 @@ module lz4_engine_tb;
     in_keep = '0;
     in_last = 1'b0;
     in_level = '0;
-    out_ready = 1'b0;
+    out_ready = 2'b00;
     scan_en = 1'b0;
     scan_in = '0;
     sent_block = -1;
@@ -827,7 +862,8 @@ module lz4_engine_tb;
     words_taken = 0;
     output_words = 0;
     next_done_block = 0;
-    next_output_block = 0;
+    lane_search = '{0, 0};
+    outputs_finished = 0;
     first_live_block = 0;
     gap_percent = 0;
     long_gap_percent = 0;
@@ -839,7 +875,7 @@ module lz4_engine_tb;
     consume_percent = 100;
     stall_percent = 0;
     stall_length = 1;
-    stall_remaining = 0;
+    stall_remaining = '{0, 0};
     hold_percent = 0;
     last_progress = 0;
     trace_first = -1;
