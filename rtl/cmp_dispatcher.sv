@@ -28,7 +28,7 @@ module cmp_dispatcher (
   input  logic [5:0]          in_ready,
 
   // BINDING
-  input  logic [5:0]          engine_full,    // the sequencer holds two unfinished blocks of the engine
+  input  logic [5:0]          next_lane_busy, // the lane of the engine's next block still holds a block
   output logic [5:0]          bind_engine,    // one-hot, for one cycle
   output logic [7:0]          bind_tag,
   output logic [5:0]          block_start,    // a block's first word is on in_* this cycle
@@ -162,13 +162,14 @@ module cmp_dispatcher (
   end
 
   // BINDING CHOICE
-  // One block is bound a cycle: the lowest waiting slot takes the lowest idle engine
+  // One block is bound a cycle: the lowest waiting slot takes the lowest idle engine. An engine
+  // is idle while it receives nothing and the output lane of its next block holds no block.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       request[s] = (fill[s] != 2'd0) && !bound[s] && !count_busy[s][block_count[s]];
     end
     for (int e = 0; e < ENGINES; e++) begin
-      idle[e] = !receiving[e] && !engine_full[e];
+      idle[e] = !receiving[e] && !next_lane_busy[e];
     end
     bind_slot   = request & (~request + 6'd1);
     bind_choice = idle & (~idle + 6'd1);

@@ -21,11 +21,16 @@ module cmp_link_fifo #(
   logic [1:0]            write_pointer;
   logic [1:0]            read_pointer;
   logic [2:0]            fill;
+  logic [2:0]            fill_held;     // after this cycle's word has arrived
+  logic [2:0]            fill_taken;    // and the head has left
   logic [2:0]            fill_next;
   logic                  take;
 
-  assign take      = head_take && head_valid;
-  assign fill_next = fill - 3'(take) + 3'(link_valid);
+  // The take comes late from the consumer, so it only selects between two prepared values
+  assign take       = head_take && head_valid;
+  assign fill_held  = fill + 3'(link_valid);
+  assign fill_taken = fill_held - 3'd1;
+  assign fill_next  = take ? fill_taken : fill_held;
 
   // A word is written up to three cycles after the ready that allowed it, so ready needs
   // three entries free after this cycle's word has left and this cycle's word has arrived
@@ -43,7 +48,7 @@ module cmp_link_fifo #(
         read_pointer <= read_pointer + 2'd1;
       end
       fill       <= fill_next;
-      link_ready <= (fill_next <= 3'd1);
+      link_ready <= take ? (fill_held <= 3'd2) : (fill_held <= 3'd1);
     end
   end
 

@@ -1,20 +1,20 @@
-// Gathers each engine's output words into 512-bit beats and sends whole beats round-robin, tagged with their block.
+// Gathers the words of each engine's two output lanes into 512-bit beats and sends whole beats, older blocks first.
 module cmp_sequencer (
   input  logic               clk,
   input  logic               reset_n,
   input  logic               test_enable,
 
-  // ENGINE OUTPUT LINKS
-  input  logic [5:0]         out_valid,
-  input  logic [5:0][63:0]   out_data,
-  input  logic [5:0][7:0]    out_keep,
-  input  logic [5:0]         out_last,
-  output logic [5:0]         out_ready,
+  // ENGINE OUTPUT LANES
+  input  logic [5:0][1:0]    out_valid,
+  input  logic [5:0][127:0]  out_data,       // lane 1 in bits 127:64
+  input  logic [5:0][15:0]   out_keep,       // lane 1 in bits 15:8
+  input  logic [5:0][1:0]    out_last,
+  output logic [5:0][1:0]    out_ready,
 
   // BINDING
   input  logic [5:0]         bind_engine,    // one-hot, for one cycle
   input  logic [7:0]         bind_tag,
-  output logic [5:0]         engine_full,    // two unfinished blocks held
+  output logic [5:0]         next_lane_busy, // the lane of the engine's next block still holds a block
 
   // BEAT TO THE OUTPUT SLICE
   output logic               beat_valid,
@@ -26,109 +26,142 @@ module cmp_sequencer (
 );
 
   localparam int ENGINES = 6;
+  localparam int LANES   = 2 * ENGINES;     // lane 2e+l is lane l of engine e
 
   // LINK FIFOS
-  logic [ENGINES-1:0]         head_valid;
-  logic [ENGINES-1:0][72:0]   head_word;
-  logic [ENGINES-1:0][63:0]   head_data;
-  logic [ENGINES-1:0][7:0]    head_keep;
-  logic [ENGINES-1:0]         head_last;
-  logic [ENGINES-1:0]         move;
+  logic [LANES-1:0]           head_valid;
+  logic [LANES-1:0][72:0]     head_word;
+  logic [LANES-1:0][63:0]     head_data;
+  logic [LANES-1:0][7:0]      head_keep;
+  logic [LANES-1:0]           head_last;
+  logic [LANES-1:0]           move;
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_link
-    cmp_link_fifo #(
-      .WIDTH (73)
-    ) u_link_fifo (
-      .clk         (clk),
-      .reset_n     (reset_n),
-      .test_enable (test_enable),
-      .link_valid  (out_valid[e]),
-      .link_data   ({out_last[e], out_keep[e], out_data[e]}),
-      .link_ready  (out_ready[e]),
-      .head_valid  (head_valid[e]),
-      .head_data   (head_word[e]),
-      .head_take   (move[e])
-    );
-    assign head_data[e] = head_word[e][63:0];
-    assign head_keep[e] = head_word[e][71:64];
-    assign head_last[e] = head_word[e][72];
+  for (genvar e = 0; e < ENGINES; e++) begin : g_link_engine
+    for (genvar l = 0; l < 2; l++) begin : g_link_lane
+      localparam int K = 2 * e + l;
+
+      cmp_link_fifo #(
+        .WIDTH (73)
+      ) u_link_fifo (
+        .clk         (clk),
+        .reset_n     (reset_n),
+        .test_enable (test_enable),
+        .link_valid  (out_valid[e][l]),
+        .link_data   ({out_last[e][l], out_keep[e][8*l +: 8], out_data[e][64*l +: 64]}),
+        .link_ready  (out_ready[e][l]),
+        .head_valid  (head_valid[K]),
+        .head_data   (head_word[K]),
+        .head_take   (move[K])
+      );
+
+      assign head_data[K] = head_word[K][63:0];
+      assign head_keep[K] = head_word[K][71:64];
+      assign head_last[K] = head_word[K][72];
+    end
   end
 
   // BEAT ASSEMBLY
-  logic [ENGINES-1:0][7:0]    word_present;
-  logic [ENGINES-1:0][7:0]    word_write;
-  wire  [63:0]                granted_word [ENGINES][8];       // the word if its engine is granted, else 0
-  wire  [7:0]                 granted_keep [ENGINES][8];
-  logic [ENGINES-1:0]         assembly_last;
-  logic [ENGINES-1:0][7:0]    assembly_dest;
-  logic [ENGINES-1:0][7:0]    position;      // one-hot word position of the next word
-  logic [ENGINES-1:0]         complete;
-  logic [ENGINES-1:0]         finish;
+  logic [LANES-1:0][7:0]      word_present;
+  logic [LANES-1:0][7:0]      word_write;
+  wire  [63:0]                granted_word [LANES][8];   // the word if its lane is granted, else 0
+  wire  [7:0]                 granted_keep [LANES][8];
+  logic [LANES-1:0]           assembly_last;
+  logic [LANES-1:0][7:0]      assembly_dest;
+  logic [LANES-1:0][7:0]      position;      // one-hot word position of the next word
+  logic [LANES-1:0]           complete;
+  logic [LANES-1:0]           finish;
 
-  // BLOCK TAGS
-  logic [ENGINES-1:0][1:0][7:0] tag_entry;
-  logic [ENGINES-1:0]         tag_read;
-  logic [ENGINES-1:0]         tag_write;
-  logic [ENGINES-1:0][1:0]    tag_count;
-  logic [ENGINES-1:0][7:0]    tag_head;
-  logic [ENGINES-1:0]         tag_pop;
+  // LANE TAGS
+  logic [LANES-1:0][7:0]      tag_entry;
+  logic [LANES-1:0]           lane_busy;     // bound, and its last word not yet taken
+  logic [ENGINES-1:0]         bind_parity;   // lane of the engine's next block
+  logic [LANES-1:0]           bind_lane;
+  logic [LANES-1:0]           lane_end;      // the lane's last word is taken this cycle
+  logic [LANES-1:0]           younger;       // the engine's other lane holds an older block
 
   // ARBITER
-  logic [ENGINES-1:0]         after_last;    // engines after the one taken last
-  logic [ENGINES-1:0]         masked;
-  logic [ENGINES-1:0]         pick;
-  logic [ENGINES-1:0]         grant;
+  logic [LANES-1:0]           after_last;    // lanes after the one taken last
+  logic [LANES-1:0]           older_complete;
+  logic [LANES-1:0]           younger_complete;
+  logic [LANES-1:0]           older_after;
+  logic [LANES-1:0]           younger_after;
+  logic [3:0][LANES-1:0]      first;         // lowest lane of each request class
+  logic [LANES-1:0]           pick;
+  logic [LANES-1:0]           grant;
 
+  // Blocks alternate lanes, so while the lane of the next parity is busy it holds the older block
   always_comb begin
-    masked = complete & after_last;
-    if (|masked) begin
-      pick = masked & (~masked + 6'd1);
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int l = 0; l < 2; l++) begin
+        bind_lane[2*e+l] = bind_engine[e] && (bind_parity[e] == 1'(l));
+        younger[2*e+l]   = (bind_parity[e] != 1'(l)) && lane_busy[2*e+int'(bind_parity[e])];
+      end
+      next_lane_busy[e] = lane_busy[2*e+int'(bind_parity[e])];
+    end
+  end
+
+  // Whole beats only: older lanes first, round-robin within each class from the lane after the
+  // last grant. The four classes are searched side by side and only the result is chosen.
+  always_comb begin
+    older_complete   = complete & ~younger;
+    younger_complete = complete & younger;
+    older_after      = older_complete & after_last;
+    younger_after    = younger_complete & after_last;
+    first[0] = older_after & (~older_after + 12'd1);
+    first[1] = older_complete & (~older_complete + 12'd1);
+    first[2] = younger_after & (~younger_after + 12'd1);
+    first[3] = younger_complete & (~younger_complete + 12'd1);
+    if (|older_after) begin
+      pick = first[0];
+    end else if (|older_complete) begin
+      pick = first[1];
+    end else if (|younger_after) begin
+      pick = first[2];
     end else begin
-      pick = complete & (~complete + 6'd1);
+      pick = first[3];
     end
     grant = beat_ready ? pick : '0;
   end
 
   // A finished beat leaves on its grant while the first word of the next one takes its place
   always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      move[e]     = head_valid[e] && (!complete[e] || grant[e]);
-      finish[e]   = head_last[e] || position[e][7];
-      tag_head[e] = tag_entry[e][tag_read[e]];
-      tag_pop[e]  = move[e] && head_last[e];
+    for (int k = 0; k < LANES; k++) begin
+      move[k]     = head_valid[k] && (!complete[k] || grant[k]);
+      finish[k]   = head_last[k] || position[k][7];
+      lane_end[k] = move[k] && head_last[k];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      position   <= {ENGINES{8'd1}};
+      position   <= {LANES{8'd1}};
       complete   <= '0;
       after_last <= '1;
     end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (move[e]) begin
-          position[e] <= finish[e] ? 8'd1 : {position[e][6:0], 1'b0};
-          complete[e] <= finish[e];
-        end else if (grant[e]) begin
-          complete[e] <= 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (move[k]) begin
+          position[k] <= finish[k] ? 8'd1 : {position[k][6:0], 1'b0};
+          complete[k] <= finish[k];
+        end else if (grant[k]) begin
+          complete[k] <= 1'b0;
         end
       end
       if (|grant) begin
-        after_last <= ~((grant << 1) - 6'd1);
+        after_last <= ~((grant << 1) - 12'd1);
       end
     end
   end
 
   // Each word of a beat has a clock gate in place of an enable on its 64 data flops
   always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
+    for (int k = 0; k < LANES; k++) begin
       for (int p = 0; p < 8; p++) begin
-        word_write[e][p] = move[e] && position[e][p];
+        word_write[k][p] = move[k] && position[k][p];
       end
     end
   end
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
     for (genvar p = 0; p < 8; p++) begin : g_word
       logic        word_clk;
       logic [63:0] data;
@@ -136,29 +169,29 @@ module cmp_sequencer (
 
       cmp_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (word_write[e][p]),
+        .enable      (word_write[k][p]),
         .test_enable (test_enable),
         .gated_clk   (word_clk)
       );
 
       always_ff @(posedge word_clk) begin
-        data <= head_data[e];
-        keep <= head_keep[e];
+        data <= head_data[k];
+        keep <= head_keep[k];
       end
 
       // words past a block's last one leave as zeros rather than as a stale beat
-      assign granted_word[e][p] = {64{grant[e] && word_present[e][p]}} & data;
-      assign granted_keep[e][p] = {8{grant[e] && word_present[e][p]}} & keep;
+      assign granted_word[k][p] = {64{grant[k] && word_present[k][p]}} & data;
+      assign granted_keep[k][p] = {8{grant[k] && word_present[k][p]}} & keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (move[e]) begin
-        assembly_last[e] <= head_last[e];
+    for (int k = 0; k < LANES; k++) begin
+      if (move[k]) begin
+        assembly_last[k] <= head_last[k];
       end
-      if (move[e] && position[e][0]) begin
-        assembly_dest[e] <= tag_head[e];
+      if (move[k] && position[k][0]) begin
+        assembly_dest[k] <= tag_entry[k];
       end
     end
   end
@@ -168,44 +201,38 @@ module cmp_sequencer (
     if (!reset_n) begin
       word_present <= '0;
     end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (move[e]) begin
-          word_present[e] <= position[e][0] ? 8'd1 : (word_present[e] | position[e]);
+      for (int k = 0; k < LANES; k++) begin
+        if (move[k]) begin
+          word_present[k] <= position[k][0] ? 8'd1 : (word_present[k] | position[k]);
         end
       end
     end
   end
 
-  // TAG FIFOS
+  // LANE TAGS
+  // Each lane frees on its own last word, so both lanes of an engine can free in one cycle.
+  // Only the core reset returns the parity to lane 0, as it does in the engine.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tag_read  <= '0;
-      tag_write <= '0;
-      tag_count <= '0;
+      lane_busy   <= '0;
+      bind_parity <= '0;
     end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (bind_engine[e]) begin
-          tag_write[e] <= !tag_write[e];
+      for (int k = 0; k < LANES; k++) begin
+        if (bind_lane[k]) begin
+          lane_busy[k] <= 1'b1;
+        end else if (lane_end[k]) begin
+          lane_busy[k] <= 1'b0;
         end
-        if (tag_pop[e]) begin
-          tag_read[e] <= !tag_read[e];
-        end
-        tag_count[e] <= tag_count[e] + 2'(bind_engine[e]) - 2'(tag_pop[e]);
       end
+      bind_parity <= bind_parity ^ bind_engine;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (bind_engine[e]) begin
-        tag_entry[e][tag_write[e]] <= bind_tag;
+    for (int k = 0; k < LANES; k++) begin
+      if (bind_lane[k]) begin
+        tag_entry[k] <= bind_tag;
       end
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      engine_full[e] = (tag_count[e] == 2'd2);
     end
   end
 
@@ -216,24 +243,29 @@ module cmp_sequencer (
     beat_keep  = '0;
     beat_dest  = '0;
     beat_last  = 1'b0;
-    for (int e = 0; e < ENGINES; e++) begin
+    for (int k = 0; k < LANES; k++) begin
       for (int p = 0; p < 8; p++) begin
-        beat_data[64*p +: 64] = beat_data[64*p +: 64] | granted_word[e][p];
+        beat_data[64*p +: 64] = beat_data[64*p +: 64] | granted_word[k][p];
       end
       for (int p = 0; p < 8; p++) begin
-        beat_keep[8*p +: 8] = beat_keep[8*p +: 8] | granted_keep[e][p];
+        beat_keep[8*p +: 8] = beat_keep[8*p +: 8] | granted_keep[k][p];
       end
-      beat_dest = beat_dest | ({8{grant[e]}} & assembly_dest[e]);
-      beat_last = beat_last | (grant[e] && assembly_last[e]);
+      beat_dest = beat_dest | ({8{grant[k]}} & assembly_dest[k]);
+      beat_last = beat_last | (grant[k] && assembly_last[k]);
     end
   end
 
   // CHECKS
-  for (genvar e = 0; e < ENGINES; e++) begin : g_check
-    tag_fifo_never_overflows : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      bind_engine[e] |-> (tag_count[e] != 2'd2));
-    word_belongs_to_a_block : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      move[e] |-> (tag_count[e] != 2'd0));
+  for (genvar e = 0; e < ENGINES; e++) begin : g_check_engine
+    no_bind_to_busy_lane : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      bind_engine[e] |-> !lane_busy[2*e+int'(bind_parity[e])]);
+    both_lanes_end_together : cover property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      lane_end[2*e] && lane_end[2*e+1]);
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_check_lane
+    no_word_on_free_lane : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      (out_valid[k/2][k%2] || head_valid[k]) |-> lane_busy[k]);
   end
 
 endmodule

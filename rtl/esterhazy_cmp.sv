@@ -75,17 +75,17 @@ module esterhazy_cmp (
   logic [5:0]         in_last;
   logic [5:0][7:0]    in_level;
   logic [5:0]         in_ready;
-  logic [5:0]         out_valid;
-  logic [5:0][63:0]   out_data;
-  logic [5:0][7:0]    out_keep;
-  logic [5:0]         out_last;
-  logic [5:0]         out_ready;
+  logic [5:0][1:0]    out_valid;          // two output lanes an engine
+  logic [5:0][127:0]  out_data;
+  logic [5:0][15:0]   out_keep;
+  logic [5:0][1:0]    out_last;
+  logic [5:0][1:0]    out_ready;
   logic [5:0]         done_valid;
   logic [5:0][12:0]   done_size;
   logic [15:0]        scan_chain [0:5];   // scan_out of each engine
 
   // BINDING AND LEVELS
-  logic [5:0]         engine_full;
+  logic [5:0]         next_lane_busy;
   logic [5:0]         bind_engine;
   logic [7:0]         bind_tag;
   logic [5:0]         block_start;
@@ -176,7 +176,7 @@ module esterhazy_cmp (
     .in_last          (in_last),
     .in_level         (in_level),
     .in_ready         (in_ready),
-    .engine_full      (engine_full),
+    .next_lane_busy   (next_lane_busy),
     .bind_engine      (bind_engine),
     .bind_tag         (bind_tag),
     .block_start      (block_start),
@@ -276,23 +276,23 @@ module esterhazy_cmp (
   );
 
   cmp_sequencer u_sequencer (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .test_enable (scan_en),
-    .out_valid   (out_valid),
-    .out_data    (out_data),
-    .out_keep    (out_keep),
-    .out_last    (out_last),
-    .out_ready   (out_ready),
-    .bind_engine (bind_engine),
-    .bind_tag    (bind_tag),
-    .engine_full (engine_full),
-    .beat_valid  (slice_valid),
-    .beat_data   (slice_data),
-    .beat_keep   (slice_keep),
-    .beat_dest   (slice_dest),
-    .beat_last   (slice_last),
-    .beat_ready  (slice_ready)
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .test_enable    (scan_en),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .out_keep       (out_keep),
+    .out_last       (out_last),
+    .out_ready      (out_ready),
+    .bind_engine    (bind_engine),
+    .bind_tag       (bind_tag),
+    .next_lane_busy (next_lane_busy),
+    .beat_valid     (slice_valid),
+    .beat_data      (slice_data),
+    .beat_keep      (slice_keep),
+    .beat_dest      (slice_dest),
+    .beat_last      (slice_last),
+    .beat_ready     (slice_ready)
   );
 
   // EAST COLUMN
