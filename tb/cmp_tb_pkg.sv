@@ -639,6 +639,8 @@ package cmp_tb_pkg;
     bit          output_started;
     longint      first_cycle;
     longint      last_cycle;
+    longint      bound_cycle;     // its first beat left the slot buffer, or -1
+    longint      output_first_cycle;
     longint      output_cycle;
     logic [7:0]  allowed[$];      // level fields the block may get
     int          compressed_size;
@@ -678,6 +680,7 @@ package cmp_tb_pkg;
     cmp_buffer_queue buffered[SLOTS];
     int           tag_checks;      // blocks whose binding was checked against an older block of their tag
     int           tag_waits;       // of these, blocks that arrived while that older block was still in flight
+    int           overtaking;      // blocks that ended on m_axis before an older block of their slot
 
     function new(input string test_name, cmp_reference expected);
       test = test_name;
@@ -687,6 +690,7 @@ package cmp_tb_pkg;
       serials = 0;
       tag_checks = 0;
       tag_waits = 0;
+      overtaking = 0;
       foreach (buffered[i]) begin
         buffered[i] = new();
       end
@@ -771,6 +775,8 @@ package cmp_tb_pkg;
         block.closed = 1'b0;
         block.output_started = 1'b0;
         block.first_cycle = cycle;
+        block.bound_cycle = -1;
+        block.output_first_cycle = -1;
         block.allowed = allowed_fields;
         block.compressed_size = 0;
         block.matched_level = -1;
@@ -818,6 +824,7 @@ package cmp_tb_pkg;
       if (!first) begin
         return;
       end
+      block.bound_cycle = cycle;
       older = block.same_tag;
       if (older == null) begin
         return;
@@ -834,7 +841,8 @@ package cmp_tb_pkg;
       block.same_tag = null;
     endfunction
 
-    // A beat taken on m_axis
+    // A beat taken on m_axis. Beats are joined into blocks by m_axis_tdest alone, because blocks of
+    // one slot may end in any order: an engine's two lanes drain independently.
     function void output_beat(input logic [511:0] data, input logic [63:0] keep, input logic [7:0] dest,
                               input bit last, input longint cycle);
       int slot;
@@ -868,6 +876,7 @@ package cmp_tb_pkg;
                           cycle, dest, slot, count));
         end else begin
           block.output_started = 1'b1;
+          block.output_first_cycle = cycle;
         end
         output_block[dest] = block;
         output_active[dest] = 1'b1;
@@ -907,6 +916,12 @@ package cmp_tb_pkg;
       end
       block.output_cycle = cycle;
       block.finished = 1'b1;
+      foreach (pending[i]) begin
+        if ((pending[i].slot == block.slot) && (pending[i].serial < block.serial)) begin
+          overtaking++;
+          break;
+        end
+      end
       block.compressed_size = output_data[dest].size();
       block.compressed = output_data[dest];
       if (!block.closed) begin
@@ -976,6 +991,21 @@ package cmp_tb_pkg;
           end
         end
       end
+    endfunction
+
+    // The block cut from the sender's block `source`, or null
+    function cmp_block find_source(input int source);
+      foreach (finished[i]) begin
+        if (finished[i].source == source) begin
+          return finished[i];
+        end
+      end
+      foreach (pending[i]) begin
+        if (pending[i].source == source) begin
+          return pending[i];
+        end
+      end
+      return null;
     endfunction
 
     function void report_outstanding();

@@ -189,6 +189,7 @@ module esterhazy_cmp_tb;
   int     slow_dest = -1;          // m_axis_tdest whose beats are each held slow_hold cycles before being taken
   int     slow_hold = 0;
   int     slow_waited = 0;
+  bit     hold_output = 1'b0;      // m_axis_tready stays low
 
   function automatic void core_checks();
     bit in_reset;
@@ -349,6 +350,9 @@ module esterhazy_cmp_tb;
       if ((int'(m_axis_tdest) == slow_dest) && (slow_waited < slow_hold)) begin
         m_axis_tready_next = 1'b0;
       end
+    end
+    if (hold_output) begin
+      m_axis_tready_next = 1'b0;
     end
     if (rst_n) begin
       reset_low_edges = 0;
@@ -1118,9 +1122,193 @@ module esterhazy_cmp_tb;
     end
     // hresetn leaves the core's counters alone
     check_traffic_counters("after hresetn");
+
+    ahb_reset_between_lanes();
+  endtask
+
+  // hresetn while both lanes of engine 0 hold words: a 4 KB literal run drains on one lane while
+  // the next block of its slot leaves on the other. The lane parity lives in the core, so the blocks
+  // that follow on every engine must still carry their own tags.
+  task automatic ahb_reset_between_lanes();
+    int       long_source;
+    int       next_source;
+    longint   slot_bytes;
+    longint   waited;
+    cmp_block long_block;
+    cmp_block next_block;
+    bit       both_leaving;
+    allow_levels(1'b1, 1'b1, 1'b0);
+    slot_bytes = accepted_bytes_slot[0];
+    long_source = sender.add_block(0, random_data(random, 4096), 1'b1);
+    next_source = sender.add_block(0, text_data(random, 4096), 1'b1);
+    while (accepted_bytes_slot[0] == slot_bytes) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    send_text_blocks(2, 1024);
+
+    both_leaving = 1'b0;
+    waited = 0;
+    while (!both_leaving) begin
+      @(posedge clk);
+      waited++;
+      long_block = board.find_source(long_source);
+      next_block = board.find_source(next_source);
+      both_leaving = (long_block != null) && (next_block != null) && long_block.output_started
+                     && next_block.output_started;
+      if (waited == 3000) begin
+        board.error("the 4 KB literal run and the block after it never left m_axis at the same time");
+        return;
+      end
+    end
+    wait_cycles(20);
+    @(posedge hclk);
+    #(0.4);
+    hresetn = 1'b0;
+    $display("NOTE hresetn asserted at cycle %0d, both lanes of the first block's engine leaving", cycle);
+    if (long_block.finished || next_block.finished) begin
+      board.error("a block of the two lanes had already ended when hresetn was asserted");
+    end
+    wait_hclk(8);
+    #(0.3);
+    hresetn = 1'b1;
+    settings.defaults();
+    send_text_blocks(2, 1024);
+    wait_drained(10000);
+    check_traffic_counters("after hresetn between two lanes");
   endtask
 
   // SHORT: short blocks behind an incompressible one, tdest on every beat
+
+  function automatic cmp_block source_block(input int source, input string what);
+    cmp_block block;
+    block = board.find_source(source);
+    if (block == null) begin
+      board.error($sformatf("%s: the scoreboard holds no block of sender block %0d", what, source));
+    end
+    return block;
+  endfunction
+
+  // Three blocks of slot 5 on one engine: a 4 KB literal run on one lane, a 64-byte block that ends
+  // first on the other lane, then a block that has to wait for the first lane. Slots 0 to 4 keep
+  // engines 1 to 5 receiving, and as lower slots they take back their own engine at each block end,
+  // so the third block can only go to the first block's engine once its lane is free.
+  task automatic lanes_one_engine();
+    int       long_source;
+    int       short_source;
+    int       third_source;
+    int       overtaking_before;
+    longint   slot_bytes;
+    cmp_block long_block;
+    cmp_block short_block;
+    cmp_block third_block;
+    overtaking_before = board.overtaking;
+    slot_bytes = accepted_bytes_slot[5];
+    long_source = sender.add_block(5, random_data(random, 4096), 1'b1);
+    short_source = sender.add_block(5, text_data(random, 64), 1'b1);
+    third_source = sender.add_block(5, text_data(random, 1024), 1'b1);
+    while (accepted_bytes_slot[5] == slot_bytes) begin
+      @(posedge clk);
+    end
+    // the other engines take their blocks while the first one is still entering
+    wait_cycles(150);
+    for (int b = 0; b < 3; b++) begin
+      for (int i = 0; i < 5; i++) begin
+        void'(sender.add_block(i, text_data(random, 4096), 1'b1));
+      end
+    end
+    wait_drained(8000);
+
+    long_block = source_block(long_source, "lanes on one engine");
+    short_block = source_block(short_source, "lanes on one engine");
+    third_block = source_block(third_source, "lanes on one engine");
+    if ((long_block == null) || (short_block == null) || (third_block == null)) begin
+      return;
+    end
+    $display("NOTE one engine: 4 KB literal run ends on m_axis at cycle %0d, the 64-byte block at %0d, the third block is bound at %0d",
+             long_block.output_cycle, short_block.output_cycle, third_block.bound_cycle);
+    if (short_block.output_cycle >= long_block.output_cycle) begin
+      board.error("the 64-byte block on the second lane did not end before the 4 KB literal run on the first");
+    end
+    if (board.overtaking == overtaking_before) begin
+      board.error("no block ended on m_axis before an older block of its slot");
+    end
+    // the first word of the third block moves the engine's first lane on, which holds the 4 KB block's tail
+    if (third_block.bound_cycle < long_block.output_cycle - 16) begin
+      board.error($sformatf("the third block left its slot buffer at cycle %0d, before the 4 KB block on its lane had ended (cycle %0d)",
+                            third_block.bound_cycle, long_block.output_cycle));
+    end
+    if (third_block.bound_cycle > long_block.output_cycle + 64) begin
+      board.error($sformatf("the third block left its slot buffer at cycle %0d, long after its engine's first lane came free (cycle %0d)",
+                            third_block.bound_cycle, long_block.output_cycle));
+    end
+  endtask
+
+  // Both lanes of one engine end in the same cycle. m_axis is held until the engine has made all
+  // of block A (27 words) and block B (10 words): two beats of A wait in the output slice, A's third
+  // beat in its lane with three words behind it, B's first beat with two. When m_axis_tready rises
+  // A's beat leaves first as the older block's, B's in the next cycle, and two cycles later both
+  // lanes take their last word. Engines 1 to 5 receive 4 KB literal runs meanwhile, so the next two
+  // blocks of slot 0 find an idle engine only if both of engine 0's lanes were released.
+  task automatic lanes_end_together();
+    int       first_source;
+    int       second_source;
+    int       after_sources[2];
+    int       run_sources[SLOTS];
+    longint   slot_bytes;
+    longint   runs_output;
+    cmp_block first_block;
+    cmp_block second_block;
+    cmp_block block;
+    hold_output = 1'b1;
+    for (int i = 0; i < SLOTS; i++) begin
+      sender.slot_enabled[i] = (i == 0);
+    end
+    slot_bytes = accepted_bytes_slot[0];
+    first_source = sender.add_block(0, random_data(random, 210), 1'b1);
+    for (int i = 1; i < SLOTS; i++) begin
+      run_sources[i] = sender.add_block(i, random_data(random, 4096), 1'b1);
+    end
+    while (accepted_bytes_slot[0] == slot_bytes) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      sender.slot_enabled[i] = 1'b1;
+    end
+    wait_cycles(150);
+    second_source = sender.add_block(0, random_data(random, 75), 1'b1);
+    wait_cycles(150);
+    hold_output = 1'b0;
+    after_sources[0] = sender.add_block(0, text_data(random, 300), 1'b1);
+    after_sources[1] = sender.add_block(0, text_data(random, 300), 1'b1);
+    wait_drained(4000);
+
+    first_block = source_block(first_source, "both lanes ending together");
+    second_block = source_block(second_source, "both lanes ending together");
+    if ((first_block == null) || (second_block == null)) begin
+      return;
+    end
+    // 210 and 75 random bytes are single literal runs
+    if ((first_block.compressed_size != 212) || (second_block.compressed_size != 77)) begin
+      board.error($sformatf("both lanes ending together: the blocks compressed to %0d and %0d bytes, not the 212 and 77 the case is built on",
+                            first_block.compressed_size, second_block.compressed_size));
+    end
+    runs_output = -1;
+    for (int i = 1; i < SLOTS; i++) begin
+      block = source_block(run_sources[i], "both lanes ending together");
+      if ((block != null) && ((runs_output < 0) || (block.output_first_cycle < runs_output))) begin
+        runs_output = block.output_first_cycle;
+      end
+    end
+    foreach (after_sources[k]) begin
+      block = source_block(after_sources[k], "both lanes ending together");
+      if ((block != null) && (block.output_cycle >= runs_output)) begin
+        board.error($sformatf("block %0d of slot 0 after both lanes of its engine ended together left m_axis at cycle %0d, after the other engines' literal runs began at %0d",
+                              k + 1, block.output_cycle, runs_output));
+      end
+    end
+    $display("NOTE both lanes ending together: the next two blocks left m_axis before cycle %0d", runs_output);
+  endtask
 
   task automatic test_short();
     int sizes[$];
@@ -1128,6 +1316,8 @@ module esterhazy_cmp_tb;
     int checks_before;
     max_cycles = 30000;
     allow_current();
+
+    lanes_one_engine();
 
     // three blocks would meet in one engine: a 4 KB literal run, then 64-byte blocks
     void'(sender.add_block(0, random_data(random, 4096), 1'b0));
@@ -1184,6 +1374,8 @@ module esterhazy_cmp_tb;
     if (board.tag_waits == waits_before) begin
       board.error("no block arrived while an older block of its slot and count was still in flight");
     end
+
+    lanes_end_together();
     check_traffic_counters("after the short blocks");
   endtask
 
