@@ -139,7 +139,7 @@ Flow control is by credits, one per beat and slot. After ``rst_n`` is released, 
 Output stream
 -------------
 
-Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks of one slot leave in their input order only per engine, so a receiver sorts them by ``m_axis_tdest``. The dispatcher never binds a block whose slot and count equal those of a block whose last beat has not left, so a tag is unique among the blocks in flight. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tdest`` and ``m_axis_tlast`` keep the values of the last beat (the sideband fields are 0 after a reset), so that an idle output does not toggle.
+Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks may end in any order, two blocks of one slot on one engine included (see "Engine binding and ordering"), so a receiver sorts them by ``m_axis_tdest``. The dispatcher never binds a block whose slot and count equal those of a block whose last beat has not left, so a tag is unique among the blocks in flight. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tdest`` and ``m_axis_tlast`` keep the values of the last beat (the sideband fields are 0 after a reset), so that an idle output does not toggle.
 
 Engine ports
 ------------
@@ -164,13 +164,13 @@ Engine ports
      - out
      - registered ready of the block input link
    * - ``out_valid``, ``out_data``, ``out_keep``, ``out_last``
-     - 1, 64, 8, 1
+     - 2, 128, 16, 2
      - out
-     - compressed output link
+     - compressed output in two lanes, lane ``L`` in ``out_valid[L]``, ``out_data[64L+63:64L]``, ``out_keep[8L+7:8L]`` and ``out_last[L]``
    * - ``out_ready``
-     - 1
+     - 2
      - in
-     - registered ready of the compressed output link
+     - registered ready of each output lane, ``out_ready[L]`` for lane ``L``
    * - ``done_valid``, ``done_size``
      - 1, 13
      - out
@@ -180,18 +180,20 @@ Engine ports
      - in, in, out
      - scan; ``scan_out`` is 0 until chains are stitched
 
-``in_level`` bits 1:0 hold the level (0 fast, 1 normal, 2 deep, 3 deep), bits 3:2 the window (1 to 4 KB), bits 5:4 the lazy margin (driven as 01, unread in the base design), bits 7:6 are reserved and driven as 0. ``in_keep`` is all ones on every word but a block's last, where it is contiguous from bit 0 and not zero. ``out_keep`` follows the same rule. Bytes are little-endian within a word: the first byte of the stream is in bits 7:0. Bytes that the keep bits do not mark carry no defined value, on the engine links and on ``m_axis_tdata`` alike.
+``in_level`` bits 1:0 hold the level (0 fast, 1 normal, 2 deep, 3 deep), bits 3:2 the window (1 to 4 KB), bits 5:4 the lazy margin (driven as 01, unread in the base design), bits 7:6 are reserved and driven as 0. ``in_keep`` is all ones on every word but a block's last, where it is contiguous from bit 0 and not zero. Each lane's ``out_keep`` follows the same rule. Bytes are little-endian within a word: the first byte of the stream is in bits 7:0. Bytes that the keep bits do not mark carry no defined value, on the engine links and on ``m_axis_tdata`` alike.
 
 Links
 -----
 
-Every valid/ready link between the top and an engine is registered at both ends. The receiver has a four-word FIFO at its edge and drives ready high, from a flop, only while at least three entries are free. The sender holds a registered copy of ready and sends a word in every cycle in which that copy is high and it has a word. A word is taken in the cycle in which the receiver sees valid, whatever ready shows then. The path has exactly three flops: the receiver's ready flop, the sender's copy of ready, and the sender's output register, whose word is written into the receiver's FIFO at the next edge with no register in between. Ready is 0 in reset and rises only after the receiver's own reset has ended. With this rule at most three words are in flight after ready falls, so none is ever lost.
+Every valid/ready link between the top and an engine is registered at both ends: the block input and each of the two output lanes. The receiver has a four-word FIFO at its edge and drives ready high, from a flop, only while at least three entries are free. The sender holds a registered copy of ready and sends a word in every cycle in which that copy is high and it has a word. A word is taken in the cycle in which the receiver sees valid, whatever ready shows then. The path has exactly three flops: the receiver's ready flop, the sender's copy of ready, and the sender's output register, whose word is written into the receiver's FIFO at the next edge with no register in between. Ready is 0 in reset and rises only after the receiver's own reset has ended. With this rule at most three words are in flight after ready falls, so none is ever lost.
 
 The engine takes a block's words at one a cycle at the fast and normal levels and one every two cycles at the deep level. Between blocks it holds ``in_ready`` low while it sweeps 10 indices of every dictionary macro, and it lowers ``in_ready`` behind a block's last word and ahead of a block's 512th word, so that the next block's words do not wait inside the engine. A sender must therefore expect ``in_ready`` to fall for about 10 cycles at every block boundary.
 
-"Three entries free" counts after the word that leaves the FIFO in the same cycle and the word that arrives in it, so ready is high only while at most one entry stays occupied. It reports ``done_valid`` when the last sequence of a block has closed, which may be before the last literals have left on ``out_*``. It may take the next block while the last one's literals are still leaving.
+"Three entries free" counts after the word that leaves the FIFO in the same cycle and the word that arrives in it, so ready is high only while at most one entry stays occupied.
 
-LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in a queue of 64 entries, and while it is full the engine holds ``in_ready`` low. A block that follows a literal run of 256 bytes or more on the same engine (a nearly incompressible block, for example) can therefore take longer than 528 cycles. The engine also holds ``in_ready`` low for a few cycles when its queue of beat records fills, which dense chains of extended matches can cause, and it bounds no output latency while the input pauses. Storage for a whole block's sequences (about 400 of 38 bits) would avoid this, but it would cost more area than the engine's logic, and the partition's macro count is fixed.
+Each block leaves on one output lane, all of its words and its ``out_last`` included. Lane 0 carries the blocks that the engine has received with an even count since ``rst_n``, lane 1 those with an odd count, so consecutive blocks of an engine use different lanes. The engine moves to the other lane at each block's first word. A lane takes a new block only after it has sent its previous block's last word, and the engine holds ``in_ready`` low at a block's first word until then. The engine reports ``done_valid`` in block order when the last sequence of a block has closed, which may be before the block's last literals have left on its lane. It takes the next block while the last one's literals are still leaving on the other lane.
+
+LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in the lane's queue of 32 entries, and while it is full the engine holds ``in_ready`` low. A block whose own literal run of ``L`` bytes is followed within about ``L/8`` cycles by more than 32 sequences can therefore take longer than 528 cycles. The next block does not wait for the previous block's literals, but its input follows their readout once it is 32 words ahead of it, which holds it to the rate at which the previous block's lane drains. The engine also holds ``in_ready`` low for a few cycles when its queue of beat records fills, which dense chains of extended matches can cause, and it bounds no output latency while the input pauses.
 
 Register map
 ------------
@@ -289,7 +291,9 @@ The window is the ``WINDOWS`` field of that level. The dispatcher sends the deci
 Engine binding and ordering
 ---------------------------
 
-When a slot's block starts, the dispatcher binds it to the lowest-numbered idle engine. An engine is idle when it is not receiving a block and the sequencer holds fewer than two unfinished blocks for it. A block stays unfinished until the word with its ``out_last`` has been taken from the engine. When no engine is idle the slot waits, and its credits stop once its buffer is full. Two slots that start blocks in the same cycle are bound in slot order, the lower slot first.
+When a slot's block starts, the dispatcher binds it to the lowest-numbered idle engine. The top keeps a bind parity for each engine, which names the lane of the engine's next block and changes at every binding to the engine, and for each engine and lane the tag of the block on that lane. An engine is idle when it is not receiving a block and the lane of its bind parity is free. A lane is busy from the binding of its block until the word with the block's ``out_last`` has been taken from the engine. When no engine is idle the slot waits, and its credits stop once its buffer is full. Two slots that start blocks in the same cycle are bound in slot order, the lower slot first.
+
+Each of a lane's beats carries the tag of the block bound to that lane in ``m_axis_tdest``. Since an engine's consecutive blocks drain on different lanes, a short block can end on ``m_axis`` well before the longer block that the same engine took before it, also when both come from one slot: a 64-byte block bound after a 4 KB incompressible block ends about 480 cycles before it. The engine is not idle again until the first block's last word has been taken, so a third block goes to another engine if one is idle first. Receivers sort blocks by ``m_axis_tdest``.
 
 Resets
 ------
@@ -315,7 +319,10 @@ Where requests meet
 
 - Two positions of one beat that hash to one bank: the lower position wins, as in "Compression rules of the engine".
 - Two slots starting blocks in one cycle: the lower slot is bound first.
-- Two engines with whole output beats in one cycle: the sequencer takes them round-robin, starting after the engine it took last.
+- Several lanes with whole output beats in one cycle: the sequencer takes one beat a cycle. The lane of an engine's older block goes ahead of the lane of its younger block, because the older block's drain paces the younger block's input. Among the older lanes, and among the younger ones when no older lane has a beat, it takes them round-robin over the twelve lanes, starting after the lane it took last.
+- Both lanes of one engine ending a block in one cycle: each lane is freed by its own last word, so both are free in the next cycle, and the engine may be bound again from then on.
+- A binding and the last word of the previous block on the same lane: the lane is free only in the cycle after that word has been taken, and the binding waits for it.
+- Lane parity and resets: ``rst_n`` returns the bind parity of every engine, and the engines' own lane choice, to lane 0 and frees every lane. ``hresetn`` leaves the parity, the lane tags and the blocks in flight alone.
 - An AHB write to a threshold while a copy is crossing: the copy in flight carries either the old or the new value. The next copy, which starts within one round trip, carries the new value.
 - An AHB read of a counter while a copy is crossing: it returns the last complete copy.
 - A history write that would pass the oldest literal still to be read out: the engine holds ``in_ready`` low until the readout has moved on.
