@@ -261,6 +261,84 @@ package cmp_tb_pkg;
     return data;
   endfunction
 
+  // The engine's hash of a 32-bit word: bank in bits 2:0, index in bits 9:3
+  function automatic logic [9:0] word_hash(input logic [31:0] word);
+    logic [31:0] mixed;
+    mixed = word ^ (word >> 10) ^ (word >> 20) ^ (word >> 30);
+    return mixed[9:0];
+  endfunction
+
+  localparam int DENSE_STEPS[3] = '{1, 3, 5};
+
+  // Whether eight four-byte words keep every match of dense_sequence_data at exactly four bytes
+  function automatic bit dense_words_fit(input logic [7:0][31:0] words);
+    logic [9:0]  hashes[8];
+    logic [9:0]  hash_here;
+    logic [63:0] pair;
+    int          first;
+    int          second;
+    for (int c = 0; c < 8; c++) begin
+      hashes[c] = word_hash(words[c]);
+      for (int other = 0; other < c; other++) begin
+        if ((hashes[other] == hashes[c]) || (words[other][7:0] == words[c][7:0])) begin
+          return 1'b0;
+        end
+      end
+    end
+    foreach (DENSE_STEPS[s]) begin
+      for (int i = 0; i < 8; i++) begin
+        first = (i * DENSE_STEPS[s]) % 8;
+        second = ((i + 1) * DENSE_STEPS[s]) % 8;
+        pair = {words[second], words[first]};
+        for (int k = 0; k < 4; k++) begin
+          hash_here = word_hash(pair[8 * k +: 32]);
+          // no position inside the pair overwrites a word's dictionary entry
+          for (int c = 0; c < 8; c++) begin
+            if ((k > 0) && (hash_here == hashes[c])) begin
+              return 1'b0;
+            end
+          end
+          // the second word, in the middle of a beat, wins its bank
+          if (((i % 2) == 0) && (hash_here[2:0] == hashes[second][2:0])) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A 1 KB literal run, then eight four-byte words in rounds of eight: round r takes word
+  // (i * step) mod 8 in place i, the step cycling through 1, 3 and 5, so that no word is followed
+  // by the same word twice in a row. Each word's first byte has bit 7 set and its other bytes not,
+  // and the words are drawn again until dense_words_fit holds. At the fast level every word after
+  // the first round is then a match of exactly four bytes, two a beat, the most sequences that
+  // reconciliation can write in a cycle. The sequences repeat every 24, not every 32, so that one
+  // written over an unread entry of a 32-entry queue differs from it.
+  function automatic byte_queue_t dense_sequence_data(cmp_random random);
+    byte_queue_t       data;
+    logic [7:0][31:0]  words;
+    int                step;
+    data = random_data(random, 1024);
+    do begin
+      for (int c = 0; c < 8; c++) begin
+        words[c] = random.next() & 32'h7F7F_7F7F | 32'h0000_0080;
+      end
+    end while (!dense_words_fit(words));
+    for (int round = 0; data.size() < 4096; round++) begin
+      step = DENSE_STEPS[round % 3];
+      for (int i = 0; i < 8; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          data.push_back(words[(i * step) % 8][8 * k +: 8]);
+        end
+      end
+    end
+    while (data.size() > 4096) begin
+      void'(data.pop_back());
+    end
+    return data;
+  endfunction
+
   // Largest match offset of an LZ4 block, or -1 when the block can't be parsed
   function automatic int lz4_largest_offset(input byte_queue_t block);
     int position;

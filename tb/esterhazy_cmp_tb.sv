@@ -1310,6 +1310,56 @@ module esterhazy_cmp_tb;
     $display("NOTE both lanes ending together: the next two blocks left m_axis before cycle %0d", runs_output);
   endtask
 
+  // Every lane of every engine as the younger one. A 4 KB literal run and a 64-byte block on each
+  // slot at once give every engine one such pair, and the 64-byte block, on the younger lane, must
+  // leave long before the literal run has drained. One more block on every engine in between moves
+  // each engine's pair to the other lanes for the second pass.
+  task automatic younger_lanes();
+    int       long_sources[SLOTS];
+    int       short_sources[SLOTS];
+    cmp_block long_block;
+    cmp_block short_block;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        long_sources[i] = sender.add_block(i, random_data(random, 4096), 1'b1);
+        short_sources[i] = sender.add_block(i, text_data(random, 64), 1'b1);
+      end
+      wait_drained(4000);
+      for (int i = 0; i < SLOTS; i++) begin
+        long_block = source_block(long_sources[i], "younger lanes");
+        short_block = source_block(short_sources[i], "younger lanes");
+        if ((long_block != null) && (short_block != null)
+            && (short_block.output_cycle > long_block.last_cycle + 200)) begin
+          board.error($sformatf("younger lanes, pass %0d: the 64-byte block of slot %0d left m_axis at cycle %0d, %0d cycles after the 4 KB literal run before it had entered",
+                                pass, i, short_block.output_cycle, short_block.output_cycle - long_block.last_cycle));
+        end
+      end
+      if (pass == 0) begin
+        send_text_blocks(1, 1024);
+        wait_drained(2000);
+      end
+    end
+  endtask
+
+  // Sequences that close while a 1 KB literal run drains fill the lane's queue, and the engine
+  // holds reconciliation until they leave. Blocks of four-byte matches at the fast level fill it
+  // at two sequences a cycle, so the hold must act on the last cycle that it can. Two such blocks
+  // on each slot at once put one on every lane.
+  task automatic lane_queues_full();
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b0, 1'b0);
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        void'(sender.add_block(i, dense_sequence_data(random), 1'b1));
+      end
+    end
+    wait_drained(8000);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000);
+    wait_round_trip();
+    allow_current();
+  endtask
+
   task automatic test_short();
     int sizes[$];
     int waits_before;
@@ -1334,6 +1384,9 @@ module esterhazy_cmp_tb;
       end
     end
     wait_drained(8000);
+
+    younger_lanes();
+    lane_queues_full();
 
     // sizes around the beat, the LZ4 end rules and the 4 KB cut, with m_axis stalls
     receiver.mode = READY_RANDOM;
@@ -1771,6 +1824,30 @@ module esterhazy_cmp_tb;
       end
     end
   endtask
+
+  // MUTANTS LEFT STANDING
+  // Three kinds of mutant survive every run here, each for a reason that lies outside the ports'
+  // specified behaviour rather than in a missing check.
+  //
+  // The test input of a clock gate stuck at 0: the gate differs only while scan_en is high, and
+  // scan_en is 0 outside scan shift. No functional port sequence, with scan_en low, tells the two
+  // apart; the shift itself is checked on the netlist, where the chains exist.
+  //
+  // A term of the engine's pipeline_busy (hash_valid, hash_sweep or arbiter_valid) stuck at 0:
+  // the terms keep the front's clock running for a word in E1 or E2 when no word is in E3 to E6,
+  // none is arriving and no sweep runs. The front then stops as a whole and resumes with the next
+  // word, so nothing is lost or changed and at most the time of the block's output moves. The
+  // dispatcher sends a block in beats of eight words back to back, and the engine lowers in_ready
+  // within a block only while its edge FIFO holds words, which keeps the clock on; at a block's end
+  // the held last word and the sweep keep it on. So the top's traffic never leaves a word alone
+  // in E1 or E2, and the mutant's ports equal the design's.
+  //
+  // The first stage of the hclk reset synchronizer stuck at 1: the bus half leaves reset one hclk
+  // edge earlier. The register slave takes the address phase from the pins without a reset and
+  // gives a write priority over the reset, so every access and register value is the same. The
+  // crossings' bus halves start one edge earlier, which moves the arrival of the first copies
+  // after hresetn by one hclk. The specification gives that arrival only as "within one round
+  // trip", so a test that told the two apart would fix a time that the specification leaves open.
 
   initial begin
     #(0.01);
