@@ -293,7 +293,7 @@ Engine binding and ordering
 
 When a slot's block starts, the dispatcher binds it to the lowest-numbered idle engine. The top keeps a bind parity for each engine, which names the lane of the engine's next block and changes at every binding to the engine, and for each engine and lane the tag of the block on that lane. An engine is idle when it is not receiving a block and the lane of its bind parity is free. A lane is busy from the binding of its block until the word with the block's ``out_last`` has been taken from the engine. When no engine is idle the slot waits, and its credits stop once its buffer is full. Two slots that start blocks in the same cycle are bound in slot order, the lower slot first.
 
-Each of a lane's beats carries the tag of the block bound to that lane in ``m_axis_tdest``. Since an engine's consecutive blocks drain on different lanes, a short block can end on ``m_axis`` well before the longer block that the same engine took before it, also when both come from one slot: a 64-byte block bound after a 4 KB incompressible block ends about 480 cycles before it. The engine is not idle again until the first block's last word has been taken, so a third block goes to another engine if one is idle first. Receivers sort blocks by ``m_axis_tdest``.
+Each of a lane's beats carries the tag of the block bound to that lane in ``m_axis_tdest``. Since an engine's consecutive blocks drain on different lanes, a short block can end on ``m_axis`` well before the longer block that the same engine took before it, also when both come from one slot: a 64-byte block bound after a 4 KB incompressible block ends about 500 cycles before it. The engine is not idle again until the first block's last word has been taken, so a third block goes to another engine if one is idle first. Receivers sort blocks by ``m_axis_tdest``.
 
 Resets
 ------

@@ -1826,7 +1826,7 @@ module esterhazy_cmp_tb;
   endtask
 
   // MUTANTS LEFT STANDING
-  // Three kinds of mutant survive every run here, each for a reason that lies outside the ports'
+  // These mutants survive every run here, each for a reason that lies outside the ports'
   // specified behaviour rather than in a missing check.
   //
   // The test input of a clock gate stuck at 0: the gate differs only while scan_en is high, and
@@ -1841,6 +1841,20 @@ module esterhazy_cmp_tb;
   // within a block only while its edge FIFO holds words, which keeps the clock on; at a block's end
   // the held last word and the sweep keep it on. So the top's traffic never leaves a word alone
   // in E1 or E2, and the mutant's ports equal the design's.
+  //
+  // Bit 4 of the engine's count of a block's words stuck at 0: the count then never reaches the
+  // 512th word, so at the end of a 4 KB block in_ready falls on the last word at the pins, a cycle
+  // later, as it does behind every shorter block. At most one word of the next block then waits
+  // in the edge FIFO through the sweep, which the engine handles behind every short block, so the
+  // data on the ports is the same and at most the cycle in which the next block's first word is
+  // taken moves.
+  //
+  // In the engine's reconciliation, the clip of a second direct match taken as false where it
+  // sets cover_length12: a clipped extension (end past N - 5) never ends at or before N - 12, so
+  // the two differ only for a selection of six bytes that ends a block whose length is a multiple
+  // of 8. No later selection of that block exists, the flag is read only for a later entry of the
+  // same block that overlaps the cover, and at the block's end the cover returns to 0 and the flag
+  // is formed again. No output differs.
   //
   // The first stage of the hclk reset synchronizer stuck at 1: the bus half leaves reset one hclk
   // edge earlier. The register slave takes the address phase from the pins without a reset and
