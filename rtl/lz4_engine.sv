@@ -47,6 +47,7 @@ module lz4_engine #(
 
   // E0 EDGE FIFO AND ISSUE
   logic        tail_ready;
+  logic [1:0]  lane_sent;
   logic        issue_valid;
   logic        issue_sweep;
   logic        issue_second;
@@ -74,7 +75,7 @@ module lz4_engine #(
     .in_level        (in_level[3:0]),
     .in_ready        (in_ready),
     .tail_ready      (tail_ready),
-    .lane_sent       (out_valid & out_last),
+    .lane_sent       (lane_sent),
     .pipeline_busy   (pipeline_busy),
     .pipeline_enable (pipeline_enable),
     .issue_valid     (issue_valid),
@@ -392,6 +393,7 @@ module lz4_engine #(
     .out_keep     (out_keep),
     .out_last     (out_last),
     .out_ready    (out_ready),
+    .lane_sent    (lane_sent),
     .done_valid   (done_valid),
     .done_size    (done_size)
   );

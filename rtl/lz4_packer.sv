@@ -349,10 +349,12 @@ module lz4_packer #(
   logic [2:0]  chunk_glue_eighth;
   logic [3:0]  chunk_literal_count;
   logic [12:0] chunk_address;
-  logic [LITERAL_WORDS-1:0] chunk_select;
-  logic [TAG_BITS-1:0] chunk_first_tag;
-  logic [TAG_BITS-1:0] chunk_second_tag;
-  logic        chunk_second;
+  logic [LITERAL_WORDS/2-1:0] chunk_even_select;  // slot of the chunk's word with an even address
+  logic [LITERAL_WORDS/2-1:0] chunk_odd_select;
+  logic [TAG_BITS-1:0] chunk_even_tag;
+  logic [TAG_BITS-1:0] chunk_odd_tag;
+  logic        chunk_even_read;
+  logic        chunk_odd_read;
   logic        chunk_end;
   logic [3:0]  chunk_glue_turn;
   logic [3:0]  chunk_literal_turn;
@@ -460,7 +462,6 @@ module lz4_packer #(
 
   // Store positions of the planned chunk's glue and literals, and the masks that select them.
   logic [3:0]  plan_count;
-  logic [9:0]  plan_second_word;
   logic [3:0]  plan_glue_at;
   logic [3:0]  plan_literal_at;
   logic [15:0] plan_glue_mask;
@@ -478,7 +479,6 @@ module lz4_packer #(
     return mask;
   endfunction
 
-  assign plan_second_word = plan_address[12:3] + 10'd1;
   assign plan_count = plan_glue_count + plan_literal_count + plan_following_count;
   assign plan_glue_at = plan_position + (plan_glue_first ? 4'd0 : plan_literal_count);
   assign plan_literal_at = plan_position + (plan_glue_first ? plan_glue_count : 4'd0);
@@ -497,13 +497,15 @@ module lz4_packer #(
       chunk_glue_eighth <= plan_glue_eighth;
       chunk_literal_count <= plan_literal_count;
       chunk_address <= plan_address;
-      chunk_select <= LITERAL_WORDS'(1) << plan_address[SLOT_BITS+2:3];
-      chunk_first_tag <= plan_address[12:SLOT_BITS+3];
-      chunk_second_tag <= plan_second_word[9:SLOT_BITS];
-      chunk_second <= ({1'b0, plan_address[2:0]} + plan_literal_count) > 4'd8;
+      chunk_even_select <= plan_even_select;
+      chunk_odd_select <= plan_odd_select;
+      chunk_even_tag <= plan_even_word[9:SLOT_BITS];
+      chunk_odd_tag <= plan_odd_word[9:SLOT_BITS];
+      chunk_even_read <= plan_even_read;
+      chunk_odd_read <= plan_odd_read;
       chunk_end <= plan_end;
       chunk_glue_turn <= plan_glue_at;
-      chunk_literal_turn <= plan_literal_at - {1'b0, plan_address[2:0]};
+      chunk_literal_turn <= plan_literal_at - {1'b0, plan_address[2:0]} + {plan_address[3], 3'b000};
       chunk_glue_mask <= plan_glue_mask;
       chunk_literal_mask <= plan_literal_mask;
       chunk_following_turn <= plan_following_at;
@@ -544,14 +546,21 @@ module lz4_packer #(
   end
 
   // READ AHEAD
-  // Each macro reads its own words in order from a pointer of its own, which never falls behind the
-  // oldest word. The reads stop at the window's end and at the last word written, or at the end of
-  // the block once its last word is in the ring, so the other lane's words are never read.
+  // Each macro reads its own words in order from a pointer of its own. The pointer is kept with the
+  // word four on, and the registered grant picks one, so the late grant itself only loads
+  // fill_pending. Whether each of the two words may be read is formed a cycle ahead, against the
+  // oldest word and the read limit of that cycle, which can only grow; so the request and the row
+  // come from registers, and a word becomes readable a cycle after it is written. A jump of the
+  // oldest word would leave a pointer behind, so both words are moved up to the macro's first word
+  // at or after the next oldest word as they are registered. The reads stop at the window's end
+  // and at the last word written, or at the end of the block once its last word is in the ring, so
+  // the other lane's words are never read.
+  logic [3:0][9:0] fetch_pointer;
+  logic [3:0][9:0] fetch_stepped;
+  logic [3:0]      pointer_readable;
+  logic [3:0]      stepped_readable;
   logic [3:0][9:0] fetch_word;
-  logic [3:0][9:0] fetch_ahead;
-  logic [3:0][9:0] fetch_floor;
-  logic [3:0]      fetch_room;
-  logic [3:0]      fetch_written;
+  logic [3:0][5:0] fetch_ahead;
   logic [9:0]      read_limit;
   logic [3:0]      fill_pending;
   logic [3:0][RANK_BITS-1:0] fill_rank;
@@ -564,41 +573,55 @@ module lz4_packer #(
     return word + {8'd0, macro - word[1:0]};
   endfunction
 
-  // A pointer behind the floor, which a jump of the oldest word leaves behind, moves up to it.
+  // Within a block the oldest word moves on by at most 512 words, and a pointer runs at most the
+  // window and a step ahead of it, so a distance with bit 9 set is a pointer left behind. A new
+  // block may start more than 512 words on, so its pointers are set outright.
   function automatic logic [9:0] not_behind(input logic [9:0] word, input logic [9:0] floor);
     logic [9:0] distance;
     distance = word - floor;
     return distance[9] ? floor : word;
   endfunction
 
+  function automatic logic readable(input logic [9:0] word);
+    logic [9:0] ahead;
+    logic [9:0] written_ahead;
+    ahead = word - oldest_word;
+    written_ahead = read_limit - word;
+    return (ahead < 10'(LITERAL_WORDS)) && !written_ahead[9] && (written_ahead != 10'd0);
+  endfunction
+
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      logic [9:0] written_ahead;
-      fetch_ahead[macro] = fetch_word[macro] - oldest_word;
-      written_ahead = read_limit - fetch_word[macro];
-      fetch_room[macro] = (fetch_ahead[macro] < 10'(LITERAL_WORDS));
-      fetch_written[macro] = !written_ahead[9] && (written_ahead != 10'd0);
-      literal_read_request[macro] = fetch_room[macro] && fetch_written[macro];
+      logic [9:0] word_ahead;
+      fetch_word[macro] = fill_pending[macro] ? fetch_stepped[macro] : fetch_pointer[macro];
+      word_ahead = fetch_word[macro] - oldest_word;
+      fetch_ahead[macro] = word_ahead[5:0];
+      literal_read_request[macro] = fill_pending[macro] ? stepped_readable[macro] : pointer_readable[macro];
       literal_read_row[macro] = fetch_word[macro][8:2];
-      fetch_floor[macro] = macro_floor(oldest_next, 2'(macro));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int macro = 0; macro < 4; macro++) begin
-        fetch_word[macro] <= 10'(macro);
+        fetch_pointer[macro] <= 10'(macro);
+        fetch_stepped[macro] <= 10'(macro + 4);
       end
+      pointer_readable <= '0;
+      stepped_readable <= '0;
       fill_pending <= '0;
     end else begin
       for (int macro = 0; macro < 4; macro++) begin
-        if (block_start) begin
-          fetch_word[macro] <= fetch_floor[macro];
-        end else if (literal_read_grant[macro]) begin
-          fetch_word[macro] <= not_behind(fetch_word[macro] + 10'd4, fetch_floor[macro]);
-        end else begin
-          fetch_word[macro] <= not_behind(fetch_word[macro], fetch_floor[macro]);
-        end
+        logic [9:0] floor;
+        logic [9:0] pointer_next;
+        logic [9:0] stepped_next;
+        floor = macro_floor(oldest_next, 2'(macro));
+        pointer_next = block_start ? floor : not_behind(fetch_word[macro], floor);
+        stepped_next = block_start ? floor + 10'd4 : not_behind(fetch_word[macro] + 10'd4, floor);
+        fetch_pointer[macro] <= pointer_next;
+        fetch_stepped[macro] <= stepped_next;
+        pointer_readable[macro] <= !block_start && readable(pointer_next);
+        stepped_readable[macro] <= !block_start && readable(stepped_next);
       end
       fill_pending <= literal_read_grant;
     end
@@ -613,17 +636,21 @@ module lz4_packer #(
 
   // A slot's old word is behind the oldest word when a read replaces it, so it stays marked filled
   // until the new word arrives: its tag then no longer matches any word a chunk reads.
+  logic [LITERAL_WORDS-1:0] slot_fill;
+
+  always_comb begin
+    for (int slot = 0; slot < LITERAL_WORDS; slot++) begin
+      slot_fill[slot] = fill_pending[slot % 4] && (fill_rank[slot % 4] == RANK_BITS'(slot / 4));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_filled <= '0;
     end else if (block_start) begin
       buffer_filled <= '0;
     end else begin
-      for (int macro = 0; macro < 4; macro++) begin
-        if (fill_pending[macro]) begin
-          buffer_filled[{fill_rank[macro], 2'(macro)}] <= 1'b1;
-        end
-      end
+      buffer_filled <= buffer_filled | slot_fill;
     end
   end
 
@@ -635,7 +662,7 @@ module lz4_packer #(
 
     cmp_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (fill_pending[slot % 4] && (fill_rank[slot % 4] == RANK_BITS'(slot / 4))),
+      .enable      (slot_fill[slot]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -651,16 +678,13 @@ module lz4_packer #(
 
   // Words whose read has been granted may be overwritten in the ring: all words before the
   // nearest pointer.
-  logic [9:0] read_ahead;
+  logic [5:0] lower_ahead;
+  logic [5:0] upper_ahead;
+  logic [5:0] read_ahead;
 
-  always_comb begin
-    read_ahead = fetch_ahead[0];
-    for (int macro = 1; macro < 4; macro++) begin
-      if (fetch_ahead[macro] < read_ahead) begin
-        read_ahead = fetch_ahead[macro];
-      end
-    end
-  end
+  assign lower_ahead = (fetch_ahead[1] < fetch_ahead[0]) ? fetch_ahead[1] : fetch_ahead[0];
+  assign upper_ahead = (fetch_ahead[3] < fetch_ahead[2]) ? fetch_ahead[3] : fetch_ahead[2];
+  assign read_ahead = (upper_ahead < lower_ahead) ? upper_ahead : lower_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -668,7 +692,7 @@ module lz4_packer #(
     end else if (block_start) begin
       literal_free_word <= block_first_word;
     end else begin
-      literal_free_word <= oldest_word + read_ahead;
+      literal_free_word <= oldest_word + {4'd0, read_ahead};
     end
   end
 
@@ -693,33 +717,80 @@ module lz4_packer #(
     return doubled[255:128];
   endfunction
 
-  // The slots of the chunk's two words come decoded from the chunk's registers, so the window is
-  // one level of selection from the buffer into the turn.
-  logic [LITERAL_WORDS-1:0] second_select;
-  logic [63:0]              first_data;
-  logic [63:0]              second_data;
-  logic [TAG_BITS:0]        first_state;
-  logic [TAG_BITS:0]        second_state;
-
-  assign second_select = {chunk_select[LITERAL_WORDS-2:0], chunk_select[LITERAL_WORDS-1]};
+  // The chunk's two words lie in an even and an odd slot, whose selects come decoded from the
+  // chunk's registers, so the window is one level of selection from the buffer into the turn. The
+  // even word is taken as the low half, and the turn moves the halves when the first word is odd.
+  logic [63:0] even_word_data;
+  logic [63:0] odd_word_data;
 
   always_comb begin
-    first_data = '0;
-    second_data = '0;
-    first_state = '0;
-    second_state = '0;
-    for (int slot = 0; slot < LITERAL_WORDS; slot++) begin
-      first_data = first_data | (chunk_select[slot] ? buffer_data[slot] : 64'd0);
-      second_data = second_data | (second_select[slot] ? buffer_data[slot] : 64'd0);
-      first_state = first_state | (chunk_select[slot] ? {buffer_filled[slot], buffer_tag[slot]} : '0);
-      second_state = second_state | (second_select[slot] ? {buffer_filled[slot], buffer_tag[slot]} : '0);
+    even_word_data = '0;
+    odd_word_data = '0;
+    for (int pair = 0; pair < LITERAL_WORDS / 2; pair++) begin
+      even_word_data = even_word_data | (chunk_even_select[pair] ? buffer_data[2 * pair] : 64'd0);
+      odd_word_data = odd_word_data | (chunk_odd_select[pair] ? buffer_data[2 * pair + 1] : 64'd0);
     end
   end
 
-  assign literals_ready = (chunk_literal_count == 4'd0)
-                          || ((first_state == {1'b1, chunk_first_tag})
-                              && (!chunk_second || (second_state == {1'b1, chunk_second_tag})));
-  assign window = {second_data, first_data};
+  assign window = {odd_word_data, even_word_data};
+
+  // Whether the chunk's words are in the buffer is formed a cycle ahead, so that place comes from
+  // registers: for the chunk that stays and for the one planned, from the slots as this cycle's
+  // fills and a new block leave them.
+  logic [TAG_BITS:0]          slot_next [LITERAL_WORDS];
+  logic [9:0]                 plan_even_word;
+  logic [9:0]                 plan_odd_word;
+  logic [LITERAL_WORDS/2-1:0] plan_even_select;
+  logic [LITERAL_WORDS/2-1:0] plan_odd_select;
+  logic                       plan_second;
+  logic                       plan_even_read;
+  logic                       plan_odd_read;
+  logic [TAG_BITS:0]          stay_even;
+  logic [TAG_BITS:0]          stay_odd;
+  logic [TAG_BITS:0]          planned_even;
+  logic [TAG_BITS:0]          planned_odd;
+  logic                       ready_stay;
+  logic                       ready_planned;
+
+  assign plan_even_word = plan_address[12:3] + {9'd0, plan_address[3]};
+  assign plan_odd_word = {plan_address[12:4], 1'b1};
+  assign plan_even_select = (LITERAL_WORDS/2)'(1) << plan_even_word[SLOT_BITS-1:1];
+  assign plan_odd_select = (LITERAL_WORDS/2)'(1) << plan_odd_word[SLOT_BITS-1:1];
+  assign plan_second = ({1'b0, plan_address[2:0]} + plan_literal_count) > 4'd8;
+  assign plan_even_read = plan_address[3] ? plan_second : (plan_literal_count != 4'd0);
+  assign plan_odd_read = plan_address[3] ? (plan_literal_count != 4'd0) : plan_second;
+
+  always_comb begin
+    stay_even = '0;
+    stay_odd = '0;
+    planned_even = '0;
+    planned_odd = '0;
+    for (int slot = 0; slot < LITERAL_WORDS; slot++) begin
+      slot_next[slot] = block_start ? '0 : slot_fill[slot] ? {1'b1, fill_tag[slot % 4]}
+                                                          : {buffer_filled[slot], buffer_tag[slot]};
+    end
+    for (int pair = 0; pair < LITERAL_WORDS / 2; pair++) begin
+      stay_even = stay_even | (chunk_even_select[pair] ? slot_next[2 * pair] : '0);
+      stay_odd = stay_odd | (chunk_odd_select[pair] ? slot_next[2 * pair + 1] : '0);
+      planned_even = planned_even | (plan_even_select[pair] ? slot_next[2 * pair] : '0);
+      planned_odd = planned_odd | (plan_odd_select[pair] ? slot_next[2 * pair + 1] : '0);
+    end
+  end
+
+  assign ready_stay = (!chunk_even_read || (stay_even == {1'b1, chunk_even_tag}))
+                      && (!chunk_odd_read || (stay_odd == {1'b1, chunk_odd_tag}));
+  assign ready_planned = (!plan_even_read || (planned_even == {1'b1, plan_even_word[9:SLOT_BITS]}))
+                         && (!plan_odd_read || (planned_odd == {1'b1, plan_odd_word[9:SLOT_BITS]}));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      literals_ready <= 1'b0;
+    end else if (!chunk_valid || place) begin
+      literals_ready <= ready_planned;
+    end else begin
+      literals_ready <= ready_stay;
+    end
+  end
   // The chunk's glue belongs to the unit registered with it, and the following glue to the unit
   // left after it.
   assign glue_turned = turn({64'd0, glue_bytes(chunk_glue, chunk_glue_eighth)}, chunk_glue_turn);

@@ -26,6 +26,7 @@ module lz4_tail #(
   output logic [15:0]  out_keep,
   output logic [1:0]   out_last,
   input  logic [1:0]   out_ready,
+  output logic [1:0]   lane_sent,          // a lane's out_last word leaves in this cycle
   output logic         done_valid,
   output logic [12:0]  done_size
 );
@@ -326,6 +327,7 @@ module lz4_tail #(
     lz4_output u_output (
       .clk         (clk),
       .rst_n       (rst_n),
+      .reset_n     (reset_n),
       .test_enable (test_enable),
       .word_ready  (word_ready),
       .word_data   (word_data),
@@ -336,7 +338,8 @@ module lz4_tail #(
       .out_data    (out_data[64 * lane +: 64]),
       .out_keep    (out_keep[8 * lane +: 8]),
       .out_last    (out_last[lane]),
-      .out_ready   (out_ready[lane])
+      .out_ready   (out_ready[lane]),
+      .last_sent   (lane_sent[lane])
     );
   end
 
