@@ -619,6 +619,62 @@ def shortened_count(case):
     return count
 
 
+# OUTPUT LANES
+# Blocks take the engine's two output lanes in turn, and a lane takes a new block only once it has
+# sent the last one.
+
+def lanes_set():
+    """A long incompressible block on lane 0, a short block on lane 1 that finishes first, and a
+    block of copies that waits for lane 0."""
+    rng = random.Random(909)
+    return [
+        Case(random_bytes(rng, 4096), field(0, 3), note="4096 random bytes"),
+        Case(text_bytes(rng, 64), field(1, 3), note="64 bytes of text"),
+        Case(copies_block(rng, 4096), field(0, 3), note="16-byte copies"),
+    ]
+
+
+DRAIN_COPY = 16
+
+
+def drain_count(case):
+    """Sequences that close while the block's first literal run leaves: the matches after the one
+    that ends the run and that end within as many bytes after it as the run, its token and its
+    length bytes take to leave, since input and output move 8 bytes a cycle."""
+    start, offset, length = case.emitted[0]
+    leaving = start + 1 + ((start - 15) // 255 + 1 if start >= 15 else 0)
+    close = start + length
+    return sum(1 for s, o, l in case.emitted[1:] if s + l <= close + leaving)
+
+
+def drain_case(rng, wanted):
+    """A literal run of about 512 random bytes, then copies of 16 of its bytes back to back, each
+    starting four bytes into a beat so that it is selected at its start, extended to its end and
+    closes one sequence; random bytes fill the rest of the block. The run grows by a copy's length
+    for each sequence beyond 32, so that the copy that ends the drain stays the last."""
+    run = 516 + DRAIN_COPY * (wanted - 32)
+    data = random_bytes(rng, 4096)
+    for copy in range(wanted + 1):
+        position = run + DRAIN_COPY * copy
+        for _ in range(400):
+            source = rng.randrange(0, run - DRAIN_COPY)
+            data[position:position + DRAIN_COPY] = data[source:source + DRAIN_COPY]
+            case = Case(data, field(0, 3))
+            if [(start, length) for start, offset, length in case.emitted] == [
+                    (run + DRAIN_COPY * k, DRAIN_COPY) for k in range(copy + 1)]:
+                break
+        else:
+            raise RuntimeError("no source found for copy %d of the drain case" % copy)
+    assert drain_count(case) == wanted, (wanted, drain_count(case))
+    case.note = "run of %d bytes, %d sequences close while it leaves" % (run, wanted)
+    return case
+
+
+def drain_limit_set():
+    rng = random.Random(1010)
+    return [drain_case(rng, 32), drain_case(rng, 33)]
+
+
 # MAIN
 
 def build_sets():
@@ -643,6 +699,10 @@ def build_sets():
     sets["extension"] = extension_set()
     notes["extension"] = "%d extended matches that start inside the one before them" % sum(
         shortened_count(case) for case in sets["extension"])
+    sets["lanes"] = lanes_set()
+    sets["drain_limit"] = drain_limit_set()
+    notes["drain_limit"] = "%s sequences close while the first run leaves" % " and ".join(
+        str(drain_count(case)) for case in sets["drain_limit"])
     return sets, notes
 
 
