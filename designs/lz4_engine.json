@@ -52,7 +52,9 @@
       "+test=margin",
       "+test=reset",
       "+test=stalls",
-      "+test=extension"
+      "+test=extension",
+      "+test=lanes",
+      "+test=drain_limit"
     ]
   },
   "spec": "doc/compression.rst",

@@ -5,7 +5,7 @@ module lz4_engine_tb;
   import lz4_tb_pkg::*;
 
   localparam int BLOCK_CYCLES_LIMIT = 528;
-  localparam int LONG_LITERAL_RUN = 256;
+  localparam int SEQUENCE_QUEUE = 32;        // entries of each lane's sequence queue
   localparam int CLEAR_CYCLES = 128;
   localparam int LINK_FIFO_WORDS = 4;
   localparam int STALL_LIMIT = 20000;        // cycles without any progress
@@ -139,6 +139,7 @@ module lz4_engine_tb;
   int         next_done_block;               // block that the next done_valid reports
   int         lane_search[2];                // no block of the lane before this one is still to come out
   int         outputs_finished;              // blocks after the last reset whose output has ended
+  int         lasts_sent[2];                 // out_last words of each lane since the last reset
   int         first_live_block;              // first block after the last reset
 
   // SENDER
@@ -394,7 +395,8 @@ module lz4_engine_tb;
       if (sent_word == 0) begin
         run_blocks[sent_block].first_cycle = cycle;
       end
-      if ((sent_block - 2 >= first_live_block) && !run_blocks[sent_block - 2].output_seen) begin
+      if ((sent_block - 2 >= first_live_block)
+          && (lasts_sent[run_blocks[sent_block].lane] < (sent_block - first_live_block) / 2)) begin
         run_blocks[sent_block].early_words++;
       end
       if (in_last) begin
@@ -469,6 +471,9 @@ module lz4_engine_tb;
           word.last = out_last[lane];
           word.arrival = cycle;
           receive_fifo[lane].push_back(word);
+          if (out_last[lane] === 1'b1) begin
+            lasts_sent[lane]++;
+          end
         end
       end
     end
@@ -561,6 +566,7 @@ module lz4_engine_tb;
     first_live_block = run_blocks.size();
     next_done_block = run_blocks.size();
     outputs_finished = 0;
+    lasts_sent = '{0, 0};
   endtask
 
   function automatic bit all_blocks_finished();
@@ -641,15 +647,21 @@ module lz4_engine_tb;
     return largest;
   endfunction
 
-  // Longest literal run of an LZ4 block
-  function automatic int longest_literal_run(input byte_queue_t block);
+  // The most sequences of an LZ4 block that close while one of its literal runs leaves: input and
+  // output both move 8 bytes a cycle, so they are the matches that end within as many bytes after
+  // the run's own match as the run, its token and its length bytes take to leave.
+  function automatic int drain_sequences(input byte_queue_t block);
     int position;
     int token;
     int count;
     int extra;
-    int longest;
+    int length;
+    int written;
+    int runs[$];
+    int ends[$];
+    int most;
     position = 0;
-    longest = 0;
+    written = 0;
     while (position < block.size()) begin
       token = int'(block[position]);
       position++;
@@ -661,37 +673,66 @@ module lz4_engine_tb;
           count += extra;
         end while ((extra == 255) && (position < block.size()));
       end
-      if (count > longest) begin
-        longest = count;
+      position += count;
+      written += count;
+      if (position >= block.size()) begin
+        break;
       end
-      position += count + 2;
-      if (((token & 15) == 15) && (position < block.size())) begin
+      position += 2;
+      length = (token & 15) + 4;
+      if ((token & 15) == 15) begin
         do begin
           extra = int'(block[position]);
           position++;
+          length += extra;
         end while ((extra == 255) && (position < block.size()));
       end
+      written += length;
+      runs.push_back(count);
+      ends.push_back(written);
     end
-    return longest;
+    most = 0;
+    foreach (runs[k]) begin
+      int leaving;
+      int closing;
+      leaving = runs[k] + 1 + ((runs[k] >= 15) ? (runs[k] - 15) / 255 + 1 : 0);
+      closing = 0;
+      for (int j = k + 1; j < ends.size(); j++) begin
+        if (ends[j] <= ends[k] + leaving) begin
+          closing++;
+        end
+      end
+      if (closing > most) begin
+        most = closing;
+      end
+    end
+    return most;
   endfunction
 
-  // A 4 KB block at the fast and normal levels takes at most 528 cycles unless a long literal run
-  // comes before it, in the block before or in its own bytes. A run of 256 bytes leaves in 32
-  // cycles, in which two sequences a beat fill the 64-entry queue, so a shorter one never stops
-  // the input.
+  // A 4 KB block at the fast and normal levels takes at most 528 cycles unless more sequences close
+  // while one of its own literal runs leaves than its lane's queue holds. The block before it leaves
+  // on the other lane.
   function automatic void check_rate();
-    int previous_run;
-    int run;
-    previous_run = 0;
+    int closing;
     for (int i = first_live_block; i < run_blocks.size(); i++) begin
-      run = run_blocks[i].has_expected ? longest_literal_run(run_blocks[i].expected) : LONG_LITERAL_RUN;
-      if (!level_is_deep(run_blocks[i].level) && (run_blocks[i].in_size == 4096) && (previous_run < LONG_LITERAL_RUN)
-          && (run < LONG_LITERAL_RUN) && (block_cycles(i) > BLOCK_CYCLES_LIMIT)) begin
-        fail($sformatf("block %0d (%s, %0d bytes) took %0d cycles with no literal run of %0d bytes before it, the limit is %0d",
-                       i, level_name(run_blocks[i].level), run_blocks[i].in_size, block_cycles(i), LONG_LITERAL_RUN,
+      closing = run_blocks[i].has_expected ? drain_sequences(run_blocks[i].expected) : SEQUENCE_QUEUE + 1;
+      if (!level_is_deep(run_blocks[i].level) && (run_blocks[i].in_size == 4096) && (closing <= SEQUENCE_QUEUE)
+          && (block_cycles(i) > BLOCK_CYCLES_LIMIT)) begin
+        fail($sformatf("block %0d (%s, %0d bytes) took %0d cycles with at most %0d sequences closing while a literal run leaves, the limit is %0d",
+                       i, level_name(run_blocks[i].level), run_blocks[i].in_size, block_cycles(i), closing,
                        BLOCK_CYCLES_LIMIT));
       end
-      previous_run = run;
+    end
+  endfunction
+
+  // A block's words may be taken before its lane has sent the lane's previous block only while they
+  // were in flight when in_ready fell.
+  function automatic void check_lane_order();
+    for (int i = first_live_block; i < run_blocks.size(); i++) begin
+      if (run_blocks[i].early_words > LINK_FIFO_WORDS - 1) begin
+        fail($sformatf("block %0d: %0d words taken while lane %0d still sent block %0d", i, run_blocks[i].early_words,
+                       run_blocks[i].lane, i - 2));
+      end
     end
   endfunction
 
@@ -758,6 +799,7 @@ module lz4_engine_tb;
     end
     wait_finished(200 * words + 100000);
     check_quiet(300);
+    check_lane_order();
   endtask
 
   // A block of the set chosen by size: the largest fast or normal block that
@@ -864,6 +906,7 @@ module lz4_engine_tb;
     next_done_block = 0;
     lane_search = '{0, 0};
     outputs_finished = 0;
+    lasts_sent = '{0, 0};
     first_live_block = 0;
     gap_percent = 0;
     long_gap_percent = 0;
@@ -940,6 +983,50 @@ module lz4_engine_tb;
         pause_cycles = 1;
         queue_set("extension");
         finish_blocks();
+      end
+      "lanes": begin
+        // A long incompressible block on lane 0, a short one on lane 1 that finishes first, and a
+        // third block that waits for lane 0
+        queue_set("lanes");
+        finish_blocks();
+        $display("lanes: largest block_cycles %0d", check_block_cycles(1));
+        $display("lanes: block 2 took %0d words early, its last word at cycle %0d; lane 0 sent block 0's last word at cycle %0d, lane 1 block 1's at cycle %0d",
+                 run_blocks[2].early_words, run_blocks[2].last_cycle, run_blocks[0].output_last_cycle,
+                 run_blocks[1].output_last_cycle);
+        if ((run_blocks[0].lane != 0) || (run_blocks[1].lane != 1) || (run_blocks[2].lane != 0)) begin
+          fail("the lanes set's blocks do not take lanes 0, 1 and 0");
+        end
+        if (run_blocks[1].output_last_cycle >= run_blocks[0].output_last_cycle) begin
+          fail("the short block on lane 1 did not finish before the long block on lane 0");
+        end
+        if (run_blocks[2].last_cycle <= run_blocks[0].output_last_cycle) begin
+          fail("the third block was taken before lane 0 had sent the first block");
+        end
+      end
+      "drain_limit": begin
+        // A run of about 512 literals with 32 sequences closing while it leaves, which the lane's
+        // queue holds, and one with 33
+        queue_set("drain_limit");
+        finish_blocks();
+        void'(check_block_cycles(1));
+        foreach (run_blocks[i]) begin
+          int words;
+          words = (run_blocks[i].in_size + 7) / 8;
+          $display("drain_limit: block %0d, %0d sequences close while its run leaves: %0d cycles, words taken over %0d cycles",
+                   i, drain_sequences(run_blocks[i].expected), block_cycles(i),
+                   run_blocks[i].last_cycle - run_blocks[i].first_cycle + 1);
+        end
+        if (drain_sequences(run_blocks[0].expected) != SEQUENCE_QUEUE) begin
+          fail($sformatf("the first drain_limit block closes %0d sequences while its run leaves, not %0d",
+                         drain_sequences(run_blocks[0].expected), SEQUENCE_QUEUE));
+        end
+        if (block_cycles(0) > BLOCK_CYCLES_LIMIT) begin
+          fail($sformatf("the block with %0d sequences took %0d cycles, the limit is %0d", SEQUENCE_QUEUE,
+                         block_cycles(0), BLOCK_CYCLES_LIMIT));
+        end
+        if (run_blocks[0].last_cycle - run_blocks[0].first_cycle + 1 != (run_blocks[0].in_size + 7) / 8) begin
+          fail($sformatf("the input was held during the block with %0d sequences", SEQUENCE_QUEUE));
+        end
       end
       "stalls": begin
         gap_percent = 25;
