@@ -12,7 +12,7 @@ import re
 import sys
 
 ENGINES = [f"u_engine{index}" for index in range(6)]
-LINE = re.compile(r"^(I \d+ [0-9a-fx]{16} [0-9a-fx]{2} [01x] [0-9a-fx]{2}|O \d+ [0-9a-fx]{16} [0-9a-fx]{2} [01x]|D \d+ \d+)$")
+LINE = re.compile(r"^(I \d+ [0-9a-fx]{16} [0-9a-fx]{2} [01x] [0-9a-fx]{2}|O \d+ [01] [0-9a-fx]{16} [0-9a-fx]{2} [01x]|D \d+ \d+)$")
 
 
 def read_trace(path):
