@@ -229,6 +229,7 @@ module lz4_engine_tb;
   int            stall_length;
   int            stall_remaining[2];
   int            hold_percent;               // chance of keeping out_ready low with room
+  bit            lane_stopped[2];            // out_ready held low
   byte_queue_t   output_bytes[2];
   longint        output_cycles[2][$];        // arrival of each output word of the lane's block
   longint        output_words;
@@ -445,7 +446,7 @@ module lz4_engine_tb;
       // out_ready from a flop, high only with three entries free after the
       // word that leaves and the word that arrives in this cycle
       free = LINK_FIFO_WORDS - receive_fifo[lane].size() - ((out_valid[lane] === 1'b1) ? 1 : 0);
-      out_ready[lane] <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent);
+      out_ready[lane] <= (rst_n === 1'b1) && (free >= 3) && !chance(hold_percent) && !lane_stopped[lane];
 
       // output word arriving in this cycle
       if (reset_acted && (rst_n === 1'b1) && (out_valid[lane] === 1'b1)) begin
@@ -881,6 +882,49 @@ module lz4_engine_tb;
     check_quiet(100);
   endtask
 
+  // The ring rule at its limit: a lane stops taking words while an incompressible block waits to
+  // leave on it, and the next block, on the other lane, fills the ring at a word a cycle up to the
+  // words that the stopped lane still needs. A short block first puts the incompressible block's
+  // first word at the given place of the ring's eight-word grid.
+  task automatic run_ring_limit(input int place);
+    byte_queue_t filler;
+    byte_queue_t none;
+    int          words;
+    int          stopped;
+    int          filling;
+    int          held;
+    words = 0;
+    for (int i = first_live_block; i < run_blocks.size(); i++) begin
+      words += (run_blocks[i].in_size + 7) / 8;
+    end
+    words = (place - words % 8 + 7) % 8 + 1;
+    for (int i = 0; i < 8 * words; i++) begin
+      filler.push_back(8'(97 + (i * 7) % 26));
+    end
+    queue_block("ring limit filler", filler, 8'h1c, 0, none);
+    stopped = (run_blocks.size() - first_live_block) % 2;
+    lane_stopped[stopped] = 1;
+    queue_case(0);
+    queue_case(2);
+    filling = run_blocks.size() - 1;
+    last_progress = cycle;
+    while (run_blocks[filling].first_cycle < 0) begin
+      @(negedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("watchdog: block %0d took no word for %0d cycles while lane %0d was stopped", filling,
+                       STALL_LIMIT, stopped));
+        finish_run();
+      end
+    end
+    wait_cycles(600);
+    held = run_blocks[filling].ready_low;
+    if (held < 500) begin
+      fail($sformatf("block %0d was held for only %0d cycles while lane %0d was stopped", filling, held, stopped));
+    end
+    lane_stopped[stopped] = 0;
+    finish_blocks();
+  endtask
+
   initial begin
     int seed;
     errors = 0;
@@ -920,6 +964,7 @@ module lz4_engine_tb;
     stall_length = 1;
     stall_remaining = '{0, 0};
     hold_percent = 0;
+    lane_stopped = '{0, 0};
     last_progress = 0;
     trace_first = -1;
     trace_last = -1;
@@ -1002,6 +1047,11 @@ module lz4_engine_tb;
         if (run_blocks[2].last_cycle <= run_blocks[0].output_last_cycle) begin
           fail("the third block was taken before lane 0 had sent the first block");
         end
+        // every place of the grid on each lane
+        for (int limit = 0; limit < 16; limit++) begin
+          run_ring_limit(limit / 2);
+        end
+        $display("lanes: the ring rule held the next block on the other lane at each of 16 stops");
       end
       "drain_limit": begin
         // A run of about 512 literals with 32 sequences closing while it leaves, which the lane's
