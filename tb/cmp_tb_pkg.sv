@@ -261,6 +261,84 @@ package cmp_tb_pkg;
     return data;
   endfunction
 
+  // The engine's hash of a 32-bit word: bank in bits 2:0, index in bits 9:3
+  function automatic logic [9:0] word_hash(input logic [31:0] word);
+    logic [31:0] mixed;
+    mixed = word ^ (word >> 10) ^ (word >> 20) ^ (word >> 30);
+    return mixed[9:0];
+  endfunction
+
+  localparam int DENSE_STEPS[3] = '{1, 3, 5};
+
+  // Whether eight four-byte words keep every match of dense_sequence_data at exactly four bytes
+  function automatic bit dense_words_fit(input logic [7:0][31:0] words);
+    logic [9:0]  hashes[8];
+    logic [9:0]  hash_here;
+    logic [63:0] pair;
+    int          first;
+    int          second;
+    for (int c = 0; c < 8; c++) begin
+      hashes[c] = word_hash(words[c]);
+      for (int other = 0; other < c; other++) begin
+        if ((hashes[other] == hashes[c]) || (words[other][7:0] == words[c][7:0])) begin
+          return 1'b0;
+        end
+      end
+    end
+    foreach (DENSE_STEPS[s]) begin
+      for (int i = 0; i < 8; i++) begin
+        first = (i * DENSE_STEPS[s]) % 8;
+        second = ((i + 1) * DENSE_STEPS[s]) % 8;
+        pair = {words[second], words[first]};
+        for (int k = 0; k < 4; k++) begin
+          hash_here = word_hash(pair[8 * k +: 32]);
+          // no position inside the pair overwrites a word's dictionary entry
+          for (int c = 0; c < 8; c++) begin
+            if ((k > 0) && (hash_here == hashes[c])) begin
+              return 1'b0;
+            end
+          end
+          // the second word, in the middle of a beat, wins its bank
+          if (((i % 2) == 0) && (hash_here[2:0] == hashes[second][2:0])) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A 1 KB literal run, then eight four-byte words in rounds of eight: round r takes word
+  // (i * step) mod 8 in place i, the step cycling through 1, 3 and 5, so that no word is followed
+  // by the same word twice in a row. Each word's first byte has bit 7 set and its other bytes not,
+  // and the words are drawn again until dense_words_fit holds. At the fast level every word after
+  // the first round is then a match of exactly four bytes, two a beat, the most sequences that
+  // reconciliation can write in a cycle. The sequences repeat every 24, not every 32, so that one
+  // written over an unread entry of a 32-entry queue differs from it.
+  function automatic byte_queue_t dense_sequence_data(cmp_random random);
+    byte_queue_t       data;
+    logic [7:0][31:0]  words;
+    int                step;
+    data = random_data(random, 1024);
+    do begin
+      for (int c = 0; c < 8; c++) begin
+        words[c] = random.next() & 32'h7F7F_7F7F | 32'h0000_0080;
+      end
+    end while (!dense_words_fit(words));
+    for (int round = 0; data.size() < 4096; round++) begin
+      step = DENSE_STEPS[round % 3];
+      for (int i = 0; i < 8; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          data.push_back(words[(i * step) % 8][8 * k +: 8]);
+        end
+      end
+    end
+    while (data.size() > 4096) begin
+      void'(data.pop_back());
+    end
+    return data;
+  endfunction
+
   // Largest match offset of an LZ4 block, or -1 when the block can't be parsed
   function automatic int lz4_largest_offset(input byte_queue_t block);
     int position;
@@ -639,6 +717,8 @@ package cmp_tb_pkg;
     bit          output_started;
     longint      first_cycle;
     longint      last_cycle;
+    longint      bound_cycle;     // its first beat left the slot buffer, or -1
+    longint      output_first_cycle;
     longint      output_cycle;
     logic [7:0]  allowed[$];      // level fields the block may get
     int          compressed_size;
@@ -678,6 +758,7 @@ package cmp_tb_pkg;
     cmp_buffer_queue buffered[SLOTS];
     int           tag_checks;      // blocks whose binding was checked against an older block of their tag
     int           tag_waits;       // of these, blocks that arrived while that older block was still in flight
+    int           overtaking;      // blocks that ended on m_axis before an older block of their slot
 
     function new(input string test_name, cmp_reference expected);
       test = test_name;
@@ -687,6 +768,7 @@ package cmp_tb_pkg;
       serials = 0;
       tag_checks = 0;
       tag_waits = 0;
+      overtaking = 0;
       foreach (buffered[i]) begin
         buffered[i] = new();
       end
@@ -771,6 +853,8 @@ package cmp_tb_pkg;
         block.closed = 1'b0;
         block.output_started = 1'b0;
         block.first_cycle = cycle;
+        block.bound_cycle = -1;
+        block.output_first_cycle = -1;
         block.allowed = allowed_fields;
         block.compressed_size = 0;
         block.matched_level = -1;
@@ -818,6 +902,7 @@ package cmp_tb_pkg;
       if (!first) begin
         return;
       end
+      block.bound_cycle = cycle;
       older = block.same_tag;
       if (older == null) begin
         return;
@@ -834,7 +919,8 @@ package cmp_tb_pkg;
       block.same_tag = null;
     endfunction
 
-    // A beat taken on m_axis
+    // A beat taken on m_axis. Beats are joined into blocks by m_axis_tdest alone, because blocks of
+    // one slot may end in any order: an engine's two lanes drain independently.
     function void output_beat(input logic [511:0] data, input logic [63:0] keep, input logic [7:0] dest,
                               input bit last, input longint cycle);
       int slot;
@@ -868,6 +954,7 @@ package cmp_tb_pkg;
                           cycle, dest, slot, count));
         end else begin
           block.output_started = 1'b1;
+          block.output_first_cycle = cycle;
         end
         output_block[dest] = block;
         output_active[dest] = 1'b1;
@@ -907,6 +994,12 @@ package cmp_tb_pkg;
       end
       block.output_cycle = cycle;
       block.finished = 1'b1;
+      foreach (pending[i]) begin
+        if ((pending[i].slot == block.slot) && (pending[i].serial < block.serial)) begin
+          overtaking++;
+          break;
+        end
+      end
       block.compressed_size = output_data[dest].size();
       block.compressed = output_data[dest];
       if (!block.closed) begin
@@ -976,6 +1069,21 @@ package cmp_tb_pkg;
           end
         end
       end
+    endfunction
+
+    // The block cut from the sender's block `source`, or null
+    function cmp_block find_source(input int source);
+      foreach (finished[i]) begin
+        if (finished[i].source == source) begin
+          return finished[i];
+        end
+      end
+      foreach (pending[i]) begin
+        if (pending[i].source == source) begin
+          return pending[i];
+        end
+      end
+      return null;
     endfunction
 
     function void report_outstanding();
