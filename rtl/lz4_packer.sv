@@ -550,7 +550,8 @@ module lz4_packer #(
   // word four on, and the registered grant picks one, so the late grant itself only loads
   // fill_pending. Whether each of the two words may be read is formed a cycle ahead, against the
   // oldest word and the read limit of that cycle, which can only grow; so the request and the row
-  // come from registers, and a word becomes readable a cycle after it is written. A jump of the
+  // come from registers, and a word becomes readable a cycle after it is written. Both words and
+  // the floor are judged side by side, and the comparison with the floor only picks. A jump of the
   // oldest word would leave a pointer behind, so both words are moved up to the macro's first word
   // at or after the next oldest word as they are registered. The reads stop at the window's end
   // and at the last word written, or at the end of the block once its last word is in the ring, so
@@ -560,7 +561,6 @@ module lz4_packer #(
   logic [3:0]      pointer_readable;
   logic [3:0]      stepped_readable;
   logic [3:0][9:0] fetch_word;
-  logic [3:0][5:0] fetch_ahead;
   logic [9:0]      read_limit;
   logic [3:0]      fill_pending;
   logic [3:0][RANK_BITS-1:0] fill_rank;
@@ -576,10 +576,14 @@ module lz4_packer #(
   // Within a block the oldest word moves on by at most 512 words, and a pointer runs at most the
   // window and a step ahead of it, so a distance with bit 9 set is a pointer left behind. A new
   // block may start more than 512 words on, so its pointers are set outright.
-  function automatic logic [9:0] not_behind(input logic [9:0] word, input logic [9:0] floor);
+  function automatic logic behind(input logic [9:0] word, input logic [9:0] floor);
     logic [9:0] distance;
     distance = word - floor;
-    return distance[9] ? floor : word;
+    return distance[9];
+  endfunction
+
+  function automatic logic [9:0] not_behind(input logic [9:0] word, input logic [9:0] floor);
+    return behind(word, floor) ? floor : word;
   endfunction
 
   function automatic logic readable(input logic [9:0] word);
@@ -592,10 +596,7 @@ module lz4_packer #(
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      logic [9:0] word_ahead;
       fetch_word[macro] = fill_pending[macro] ? fetch_stepped[macro] : fetch_pointer[macro];
-      word_ahead = fetch_word[macro] - oldest_word;
-      fetch_ahead[macro] = word_ahead[5:0];
       literal_read_request[macro] = fill_pending[macro] ? stepped_readable[macro] : pointer_readable[macro];
       literal_read_row[macro] = fetch_word[macro][8:2];
     end
@@ -620,8 +621,10 @@ module lz4_packer #(
         stepped_next = block_start ? floor + 10'd4 : not_behind(fetch_word[macro] + 10'd4, floor);
         fetch_pointer[macro] <= pointer_next;
         fetch_stepped[macro] <= stepped_next;
-        pointer_readable[macro] <= !block_start && readable(pointer_next);
-        stepped_readable[macro] <= !block_start && readable(stepped_next);
+        pointer_readable[macro] <= !block_start && (behind(fetch_word[macro], floor) ? readable(floor)
+                                                                                    : readable(fetch_word[macro]));
+        stepped_readable[macro] <= !block_start && (behind(fetch_word[macro] + 10'd4, floor) ? readable(floor)
+                                                                                            : readable(fetch_word[macro] + 10'd4));
       end
       fill_pending <= literal_read_grant;
     end
@@ -677,14 +680,21 @@ module lz4_packer #(
   end
 
   // Words whose read has been granted may be overwritten in the ring: all words before the
-  // nearest pointer.
-  logic [5:0] lower_ahead;
-  logic [5:0] upper_ahead;
-  logic [5:0] read_ahead;
+  // nearest pointer. The pointers lie within the window and a step of each other, so the sign of a
+  // 7-bit difference orders two of them.
+  logic [9:0] lower_word;
+  logic [9:0] upper_word;
+  logic [9:0] nearest_word;
 
-  assign lower_ahead = (fetch_ahead[1] < fetch_ahead[0]) ? fetch_ahead[1] : fetch_ahead[0];
-  assign upper_ahead = (fetch_ahead[3] < fetch_ahead[2]) ? fetch_ahead[3] : fetch_ahead[2];
-  assign read_ahead = (upper_ahead < lower_ahead) ? upper_ahead : lower_ahead;
+  function automatic logic [9:0] nearer(input logic [9:0] first, input logic [9:0] second);
+    logic [6:0] difference;
+    difference = 7'(second - first);
+    return difference[6] ? second : first;
+  endfunction
+
+  assign lower_word = nearer(fetch_word[0], fetch_word[1]);
+  assign upper_word = nearer(fetch_word[2], fetch_word[3]);
+  assign nearest_word = nearer(lower_word, upper_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -692,7 +702,7 @@ module lz4_packer #(
     end else if (block_start) begin
       literal_free_word <= block_first_word;
     end else begin
-      literal_free_word <= oldest_word + {4'd0, read_ahead};
+      literal_free_word <= nearest_word;
     end
   end
 
@@ -736,7 +746,8 @@ module lz4_packer #(
 
   // Whether the chunk's words are in the buffer is formed a cycle ahead, so that place comes from
   // registers: for the chunk that stays and for the one planned, from the slots as this cycle's
-  // fills and a new block leave them.
+  // fills leave them. A new block finds no chunk, and the slots it empties are read from the
+  // register a cycle later.
   logic [TAG_BITS:0]          slot_next [LITERAL_WORDS];
   logic [9:0]                 plan_even_word;
   logic [9:0]                 plan_odd_word;
@@ -766,8 +777,7 @@ module lz4_packer #(
     planned_even = '0;
     planned_odd = '0;
     for (int slot = 0; slot < LITERAL_WORDS; slot++) begin
-      slot_next[slot] = block_start ? '0 : slot_fill[slot] ? {1'b1, fill_tag[slot % 4]}
-                                                          : {buffer_filled[slot], buffer_tag[slot]};
+      slot_next[slot] = slot_fill[slot] ? {1'b1, fill_tag[slot % 4]} : {buffer_filled[slot], buffer_tag[slot]};
     end
     for (int pair = 0; pair < LITERAL_WORDS / 2; pair++) begin
       stay_even = stay_even | (chunk_even_select[pair] ? slot_next[2 * pair] : '0);
