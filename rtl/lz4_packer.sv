@@ -546,16 +546,14 @@ module lz4_packer #(
   end
 
   // READ AHEAD
-  // Each macro reads its own words in order from a pointer of its own. The pointer is kept with the
-  // word four on, and the registered grant picks one, so the late grant itself only loads
-  // fill_pending. Whether each of the two words may be read is formed a cycle ahead, against the
-  // oldest word and the read limit of that cycle, which can only grow; so the request and the row
-  // come from registers, and a word becomes readable a cycle after it is written. Both words and
-  // the floor are judged side by side, and the comparison with the floor only picks. A jump of the
-  // oldest word would leave a pointer behind, so both words are moved up to the macro's first word
-  // at or after the next oldest word as they are registered. The reads stop at the window's end
-  // and at the last word written, or at the end of the block once its last word is in the ring, so
-  // the other lane's words are never read.
+  // Each macro reads its own words in order from a pointer of its own, kept with the word four on;
+  // the registered grant picks one, so the late grant only loads fill_pending. Whether each word
+  // may be read is formed a cycle ahead against that cycle's oldest word and read limit, which can
+  // only grow, so the request and the row come from registers and a word is read a cycle after it
+  // is written at the earliest. A jump of the oldest word would leave a pointer behind, so both
+  // words move up to the macro's first word at or after the next oldest word. Reads stop at the
+  // window's end and at the last word written, or at the block's end once its last word is in the
+  // ring, so the other lane's words are never read.
   logic [3:0][9:0] fetch_pointer;
   logic [3:0][9:0] fetch_stepped;
   logic [3:0]      pointer_readable;
@@ -614,17 +612,14 @@ module lz4_packer #(
     end else begin
       for (int macro = 0; macro < 4; macro++) begin
         logic [9:0] floor;
-        logic [9:0] pointer_next;
-        logic [9:0] stepped_next;
+        logic [9:0] step_word;
         floor = macro_floor(oldest_next, 2'(macro));
-        pointer_next = block_start ? floor : not_behind(fetch_word[macro], floor);
-        stepped_next = block_start ? floor + 10'd4 : not_behind(fetch_word[macro] + 10'd4, floor);
-        fetch_pointer[macro] <= pointer_next;
-        fetch_stepped[macro] <= stepped_next;
-        pointer_readable[macro] <= !block_start && (behind(fetch_word[macro], floor) ? readable(floor)
-                                                                                    : readable(fetch_word[macro]));
-        stepped_readable[macro] <= !block_start && (behind(fetch_word[macro] + 10'd4, floor) ? readable(floor)
-                                                                                            : readable(fetch_word[macro] + 10'd4));
+        step_word = fetch_word[macro] + 10'd4;
+        fetch_pointer[macro] <= block_start ? floor : not_behind(fetch_word[macro], floor);
+        fetch_stepped[macro] <= block_start ? floor + 10'd4 : not_behind(step_word, floor);
+        pointer_readable[macro] <= !block_start
+                                   && (behind(fetch_word[macro], floor) ? readable(floor) : readable(fetch_word[macro]));
+        stepped_readable[macro] <= !block_start && (behind(step_word, floor) ? readable(floor) : readable(step_word));
       end
       fill_pending <= literal_read_grant;
     end
