@@ -88,6 +88,7 @@ module cmp_sequencer (
   logic [3:0][LANES-1:0]      first;         // lowest lane of each request class
   logic [LANES-1:0]           pick;
   logic [LANES-1:0]           grant;
+  logic                       stage_free;    // the beat stage is empty or its beat leaves now
 
   // Blocks alternate lanes, so while the lane of the next parity is busy it holds the older block
   always_comb begin
@@ -120,7 +121,7 @@ module cmp_sequencer (
     end else begin
       pick = first[3];
     end
-    grant = beat_ready ? pick : '0;
+    grant = stage_free ? pick : '0;
   end
 
   // A finished beat leaves on its grant while the first word of the next one takes its place
@@ -237,22 +238,55 @@ module cmp_sequencer (
   end
 
   // BEAT SELECT
+  logic [511:0] select_data;
+  logic [63:0]  select_keep;
+  logic [7:0]   select_dest;
+  logic         select_last;
+
   always_comb begin
-    beat_valid = |grant;
-    beat_data  = '0;
-    beat_keep  = '0;
-    beat_dest  = '0;
-    beat_last  = 1'b0;
+    select_data = '0;
+    select_keep = '0;
+    select_dest = '0;
+    select_last = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       for (int p = 0; p < 8; p++) begin
-        beat_data[64*p +: 64] = beat_data[64*p +: 64] | granted_word[k][p];
+        select_data[64*p +: 64] = select_data[64*p +: 64] | granted_word[k][p];
       end
       for (int p = 0; p < 8; p++) begin
-        beat_keep[8*p +: 8] = beat_keep[8*p +: 8] | granted_keep[k][p];
+        select_keep[8*p +: 8] = select_keep[8*p +: 8] | granted_keep[k][p];
       end
-      beat_dest = beat_dest | ({8{grant[k]}} & assembly_dest[k]);
-      beat_last = beat_last | (grant[k] && assembly_last[k]);
+      select_dest = select_dest | ({8{grant[k]}} & assembly_dest[k]);
+      select_last = select_last | (grant[k] && assembly_last[k]);
     end
+  end
+
+  // BEAT STAGE
+  // The twelve-way select spans the whole sequencer, so the chosen beat is registered before
+  // it goes to the output slice. A lane is granted while the stage is empty or its beat leaves.
+  logic stage_clk;
+
+  assign stage_free = !beat_valid || beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+    end else if (stage_free) begin
+      beat_valid <= |grant;
+    end
+  end
+
+  cmp_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (|grant),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    beat_data <= select_data;
+    beat_keep <= select_keep;
+    beat_dest <= select_dest;
+    beat_last <= select_last;
   end
 
   // CHECKS
