@@ -2,7 +2,7 @@
 module lz4_packer #(
   parameter int SEQUENCE_DEPTH = 32,
   // Ring words read ahead: 8, 16 or 32, a quarter of them from each history macro.
-  parameter int LITERAL_WORDS = 32
+  parameter int LITERAL_WORDS = 16
 ) (
   input  logic             clk,
   input  logic             rst_n,

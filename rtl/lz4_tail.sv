@@ -1,7 +1,7 @@
 // Engine tail: match extension, reconciliation, the history ring, and a sequence packer and output link for each lane.
 module lz4_tail #(
   parameter int SEQUENCE_DEPTH = 32,          // each lane's sequence queue
-  parameter int LITERAL_WORDS = 32,           // each lane's literal read-ahead
+  parameter int LITERAL_WORDS = 16,           // each lane's literal read-ahead
   parameter int RECORD_DEPTH = 12,
   parameter int SPILL_DEPTH = 16,
   // Beats the front delivers after the last cycle in which tail_ready was formed high: it issues

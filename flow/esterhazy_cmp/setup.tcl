@@ -16,8 +16,10 @@ set engine_channel 5.4
 
 # The spine carries the west-to-east wires on M2, M4 and M6 only. Sized by
 # its cells alone (37 um) it overflowed by 3,600 tracks in global routing,
-# most in the dispatcher; at 48 um no gcell edge is short of tracks.
-set spine_least_height 48.0
+# most in the dispatcher; at 48 um no gcell edge was short of tracks. The
+# engines' second output lanes and the sequencer's twelve beat assemblies
+# left 2,211 edges short at 49.7 um, and 9 at 64.8 um.
+set spine_least_height 64.8
 
 # Each column holds its pins and its register stage (with its logic, taken as
 # as large again as its registers); never narrower than the pins' repeaters need.
