@@ -22,7 +22,7 @@ module scanshift_engine_tb;
     .out_data   (),
     .out_keep   (),
     .out_last   (),
-    .out_ready  (1'b0),
+    .out_ready  (2'b00),
     .done_valid (),
     .done_size  (),
     .scan_en    (1'b1),

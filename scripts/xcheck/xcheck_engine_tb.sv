@@ -1,4 +1,4 @@
-// Four-state check of the engine: no control output is unknown after reset, idle or with one short block.
+// Four-state check of the engine: no control output is unknown after reset, idle or with one short block on each output lane.
 `timescale 1ns/1ps
 
 module xcheck_engine_tb;
@@ -7,25 +7,26 @@ module xcheck_engine_tb;
   localparam int  RESET_CYCLES = 8;
   localparam int  IDLE_CYCLES  = 300;    // past the 128-cycle dictionary clear
   localparam int  BLOCK_BYTES  = 100;
-  localparam int  BLOCK_LIMIT  = 3000;   // cycles for the block to come out
+  localparam int  BLOCKS       = 2;      // one a lane, since lanes take alternate blocks
+  localparam int  BLOCK_LIMIT  = 3000;   // cycles for both blocks to come out
   localparam logic [7:0] LEVEL = 8'h1C;  // fast, 4 KB window, margin 1
 
-  logic        clk = 1'b0;
-  logic        rst_n;
-  logic        in_valid;
-  logic [63:0] in_data;
-  logic [7:0]  in_keep;
-  logic        in_last;
-  logic [7:0]  in_level;
-  logic        in_ready;
-  logic        out_valid;
-  logic [63:0] out_data;
-  logic [7:0]  out_keep;
-  logic        out_last;
-  logic        out_ready;
-  logic        done_valid;
-  logic [12:0] done_size;
-  logic [15:0] scan_out;
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         in_valid;
+  logic [63:0]  in_data;
+  logic [7:0]   in_keep;
+  logic         in_last;
+  logic [7:0]   in_level;
+  logic         in_ready;
+  logic [1:0]   out_valid;
+  logic [127:0] out_data;
+  logic [15:0]  out_keep;
+  logic [1:0]   out_last;
+  logic [1:0]   out_ready;
+  logic         done_valid;
+  logic [12:0]  done_size;
+  logic [15:0]  scan_out;
 
   lz4_engine dut (
     .clk        (clk),
@@ -71,36 +72,41 @@ module xcheck_engine_tb;
   always @(negedge clk) begin
     if (checking) begin
       if ($isunknown(in_ready)) unknown("in_ready", $sformatf("%b", in_ready));
-      if ($isunknown(out_valid)) unknown("out_valid", $sformatf("%b", out_valid));
-      if ($isunknown(out_last)) unknown("out_last", $sformatf("%b", out_last));
-      if ($isunknown(out_keep)) unknown("out_keep", $sformatf("%b", out_keep));
+      for (int lane = 0; lane < 2; lane++) begin
+        if ($isunknown(out_valid[lane])) unknown($sformatf("out_valid[%0d]", lane), $sformatf("%b", out_valid[lane]));
+        if ($isunknown(out_last[lane])) unknown($sformatf("out_last[%0d]", lane), $sformatf("%b", out_last[lane]));
+        if ($isunknown(out_keep[8 * lane +: 8])) begin
+          unknown($sformatf("out_keep[%0d:%0d]", 8 * lane + 7, 8 * lane), $sformatf("%b", out_keep[8 * lane +: 8]));
+        end
+      end
       if ($isunknown(done_valid)) unknown("done_valid", $sformatf("%b", done_valid));
     end
   end
 
   // LINK MODELS
-  // The sender sends while its registered copy of in_ready is high; the
-  // receiver takes every word at once, so out_ready is high outside reset.
-  // Outputs of the design are read between edges, where a netlist's flops
-  // have settled.
+  // The sender sends while its registered copy of in_ready is high; each
+  // lane's receiver takes every word at once, so out_ready is high on both
+  // lanes outside reset. Outputs of the design are read between edges,
+  // where a netlist's flops have settled.
   logic [63:0] words[$];
   logic [7:0]  keeps[$];
+  logic        lasts[$];
   logic        ready_seen;
   logic        ready_copy;
   int          words_sent = 0;
-  int          words_taken = 0;
-  bit          last_taken = 1'b0;
-  bit          done_seen = 1'b0;
+  int          words_taken[2] = '{0, 0};
+  int          lasts_taken[2] = '{0, 0};
+  int          dones_seen = 0;
   bit          sending = 1'b0;
 
   always @(posedge clk) begin
     ready_copy <= rst_n && ready_seen;
-    out_ready <= rst_n;
+    out_ready <= {2{rst_n}};
     if (sending && (ready_copy === 1'b1) && (words_sent < words.size())) begin
       in_valid <= 1'b1;
       in_data <= words[words_sent];
       in_keep <= keeps[words_sent];
-      in_last <= (words_sent == words.size() - 1);
+      in_last <= lasts[words_sent];
       in_level <= LEVEL;
       words_sent <= words_sent + 1;
     end else begin
@@ -114,25 +120,27 @@ module xcheck_engine_tb;
 
   always @(negedge clk) begin
     ready_seen = (in_ready === 1'b1);
-    if (checking && (out_valid === 1'b1)) begin
-      words_taken++;
-      if (out_last === 1'b1) begin
-        last_taken = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (checking && (out_valid[lane] === 1'b1)) begin
+        words_taken[lane]++;
+        if (out_last[lane] === 1'b1) begin
+          lasts_taken[lane]++;
+        end
       end
     end
     if (checking && (done_valid === 1'b1)) begin
-      done_seen = 1'b1;
+      dones_seen++;
     end
   end
 
-  // Text with repeats, so that the block holds matches as well as literals
-  task automatic make_block();
+  // Text with repeats, so that each block holds matches as well as literals
+  task automatic make_block(input int start);
     string text;
     byte   data[];
     text = "the engine takes eight bytes a cycle; the engine takes eight bytes a cycle, then ends with literals.";
     data = new[BLOCK_BYTES];
     for (int i = 0; i < BLOCK_BYTES; i++) begin
-      data[i] = text[i % text.len()];
+      data[i] = text[(start + i) % text.len()];
     end
     for (int w = 0; w * 8 < BLOCK_BYTES; w++) begin
       logic [63:0] word;
@@ -147,6 +155,7 @@ module xcheck_engine_tb;
       end
       words.push_back(word);
       keeps.push_back(keep);
+      lasts.push_back((w + 1) * 8 >= BLOCK_BYTES);
     end
   endtask
 
@@ -163,7 +172,9 @@ module xcheck_engine_tb;
     out_ready = 1'b0;
     ready_seen = 1'b0;
     ready_copy = 1'b0;
-    make_block();
+    for (int block = 0; block < BLOCKS; block++) begin
+      make_block(13 * block);
+    end
 
     repeat (RESET_CYCLES) @(posedge clk);
     #(0.3 * PERIOD_NS);
@@ -173,22 +184,27 @@ module xcheck_engine_tb;
     phase = "idle after reset";
     repeat (IDLE_CYCLES) @(posedge clk);
 
-    phase = "one short block";
+    phase = "one short block on each lane";
     sending = 1'b1;
-    for (int waited = 0; !(last_taken && done_seen); waited++) begin
+    for (int waited = 0; (lasts_taken[0] + lasts_taken[1] < BLOCKS) || (dones_seen < BLOCKS); waited++) begin
       if (waited == BLOCK_LIMIT) begin
-        $display("XCHECK timeout: block of %0d bytes not finished after %0d cycles (%0d words sent, %0d taken, done %b)",
-                 BLOCK_BYTES, BLOCK_LIMIT, words_sent, words_taken, done_seen);
+        $display("XCHECK timeout: %0d blocks of %0d bytes not finished after %0d cycles (%0d words sent; lane 0 %0d words, %0d last; lane 1 %0d words, %0d last; %0d done)",
+                 BLOCKS, BLOCK_BYTES, BLOCK_LIMIT, words_sent, words_taken[0], lasts_taken[0], words_taken[1],
+                 lasts_taken[1], dones_seen);
         errors++;
         break;
       end
       @(posedge clk);
     end
-    phase = "idle after the block";
+    if ((lasts_taken[0] != 1) || (lasts_taken[1] != 1)) begin
+      $display("XCHECK lanes: a block should end on each lane (lane 0 %0d, lane 1 %0d)", lasts_taken[0], lasts_taken[1]);
+      errors++;
+    end
+    phase = "idle after the blocks";
     repeat (100) @(posedge clk);
 
-    $display("XCHECK lz4_engine: %0d cycles, %0d words in, %0d words out, %0d unknown control outputs",
-             cycle, words_sent, words_taken, errors);
+    $display("XCHECK lz4_engine: %0d cycles, %0d words in, %0d words out on lane 0 and %0d on lane 1, %0d errors",
+             cycle, words_sent, words_taken[0], words_taken[1], errors);
     if (errors == 0) begin
       $display("XCHECK PASS");
     end else begin
