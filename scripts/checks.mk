@@ -112,9 +112,9 @@ scanshift-%:
 
 # PORT TRACES
 # The top testbench's workload run, with every transfer at each engine's ports
-# written per engine. The traces in tests/cases/port_traces are the reference
-# that later changes of the engine must meet cycle for cycle.
-PORTTRACE_REFERENCE := tests/cases/port_traces
+# written per engine. The traces in tests/cases/port_traces_lanes are the
+# reference that later changes of the engine must meet cycle for cycle.
+PORTTRACE_REFERENCE := tests/cases/port_traces_lanes
 PORTTRACE_ENGINES := $(foreach index,0 1 2 3 4 5,u_engine$(index).trace)
 # The reference may be written from another tree, such as an export of a commit,
 # named in the traces by PORTTRACE_SOURCE
