@@ -90,17 +90,17 @@ LZ4 writes a literal run's length before its literals, so a run's literals can l
 
 - Block parity. Lane 0 carries the blocks with an even count since reset, lane 1 the odd ones. The engine toggles its lane at each block's first word, and the top toggles its bind parity for that engine at each bind. Only the core reset (``rst_n``) returns both sides to lane 0; the register-bus reset leaves them alone.
 - A lane takes a new block only once it has sent its previous block's last word. The top keeps, for each engine and lane, the block's tag and a busy bit, set at bind and cleared when that lane's ``out_last`` word is taken. Both lanes of an engine may clear in one cycle. An engine is idle when it is not receiving a block and the lane of its next parity is free. The engine also holds ``in_ready`` low at a block's first word until that block's lane has sent its previous block, so it keeps the rule with any sender.
-- One packer per lane, each as today's (8 bytes a cycle, a 16-byte store), with its own sequence queue of 32 entries. The reconciler's sequences go to the queue of the block's lane. A block's words and its ``out_last`` stay on its lane; ``done_valid`` stays in block order on its own port. An engine's blocks can therefore finish out of order across its two lanes; receivers already sort blocks by ``m_axis_tdest``.
-- A packer that starts a block takes the block's first ring word from a register of its lane, which the tail writes when that block's first beat arrives.
+- One packer per lane, each as the single packer was (8 bytes a cycle, a 16-byte store), with its own sequence queue of 32 entries. The reconciler's sequences go to the queue of the block's lane. The reconciler waits while its block's lane queue could overflow, and the extension results that arrive meanwhile wait in a 16-entry spill behind it. A check in front of the input would have to keep 16 entries free for the beats in flight, which left a 32-entry queue about 16 usable entries and put 16 of the 24 workload blocks over 528 cycles. A block's words and its ``out_last`` stay on its lane; ``done_valid`` stays in block order on its own port. An engine's blocks can therefore finish out of order across its two lanes; receivers already sort blocks by ``m_axis_tdest``.
+- Each packer takes its block's first ring word when the block's first beat arrives.
 - Ring reads: each history macro has one read port. Extension takes its macros first, as today; of the rest, each macro serves the older block's packer first and the younger's when the older does not ask.
-- Literal buffer of 32 words a packer (8 slots a macro, in place of 8 words), so that the next block may write up to 32 words ahead of the previous block's readout. At a block boundary the previous block's last run starts to leave only once its last sequence has closed, 12 to 15 cycles after the block's last word (the bench's done reports come 524 to 527 cycles after the first word), and the next block's first word enters after the 10-cycle sweep. With 8 words of read-ahead a stream of incompressible blocks was held back by about 11 cycles a block.
+- Literal buffer of 16 words a packer (4 slots a macro, in place of 8 words), so that the next block may write up to 16 words ahead of the previous block's readout. With 8 words the random run's incompressible blocks took up to 542 cycles; 16 and 32 words both give 527, and 32 cost about 4,200 cells more an engine. At a block boundary the previous block's last run starts to leave only once its last sequence has closed, 12 to 15 cycles after the block's last word (the bench's done reports come 524 to 527 cycles after the first word), and the next block's first word enters after the 10-cycle sweep. With 8 words of read-ahead a stream of incompressible blocks was held back by about 11 cycles a block.
 - Ring rule: a beat may overwrite only ring words that neither packer still needs. A packer needs the words from its free word to its block's last word; a word copied into its literal buffer counts as read. A lane's block starts to count when its first beat arrives, and the packer's free word moves to that block's first word only once it has read its previous block to the end. The input is held while the distance from the oldest needed word to the next word to be written, plus the beats in flight, would pass the 512 words of the ring. Words of the block still arriving are exempt, as today.
 - Each lane's link is registered at both ends, with the link rule of "Esterhazy-CMP interface". The engine's ``out_*`` ports become two lanes: ``out_valid[1:0]``, ``out_data[127:0]`` (lane 1 in bits 127:64), ``out_keep[15:0]``, ``out_last[1:0]`` and ``out_ready[1:0]``.
-- The sequencer sends the older block's lane of each engine ahead of the younger's (round-robin within each class), because the older lane's drain paces the engine's next block once that block is 32 words ahead.
+- The sequencer sends the older block's lane of each engine ahead of the younger's (round-robin within each class), because the older lane's drain paces the engine's next block once that block is 16 words ahead. The chosen beat is registered in the sequencer before the output slice, since the twelve-way select spans the sequencer's whole region.
 
 What it leaves:
 
-- Across blocks no sequence waits for another block's literals. The next block's input waits for the previous block's readout only once it is 32 words ahead of it, so it follows the older lane's drain, 8 bytes a cycle while ``m_axis`` can serve it. Six engines that each drain an incompressible block while their next blocks' output also leaves need more than the 64 bytes a cycle of ``m_axis``, and their input then slows with the drain.
+- Across blocks no sequence waits for another block's literals. The next block's input waits for the previous block's readout only once it is 16 words ahead of it, so it follows the older lane's drain, 8 bytes a cycle while ``m_axis`` can serve it. Six engines that each drain an incompressible block while their next blocks' output also leaves need more than the 64 bytes a cycle of ``m_axis``, and their input then slows with the drain.
 - Within one block, the sequences that close while one of the block's literal runs leaves wait in the lane's 32-entry queue, so a run of ``L`` bytes followed within about ``L/8`` cycles by more than 32 sequences holds the input. The directed bench cases ``drain_limit`` sit at that limit: a literal run of about 512 bytes followed by copies offset from the beat grid so that each closes one sequence, with 32 sequences in one case and 33 in the other, as the reference model counts them.
 - A lane takes no new block until its previous block has left, so after a long block on one lane and a short block on the other, the engine's third block waits for the first.
 
@@ -139,11 +139,11 @@ The die is about 2:1. Six engines stand in two rows of three with channels of at
 Derived outline
 ~~~~~~~~~~~~~~~
 
-The first full layouts (runs E12 and T17) give these sizes.
+The layouts of the two-lane design (runs E17 and T28) give these sizes.
 
-- Engine: the synthesized cells take 6,819 um2 with their scan flops and the 20 macros 5,618 um2, so 58% utilization needs a core of about 21,400 um2. With the macro pairs of 27 um on the west and east sides and a row of macro pairs along the south, a core of 172.8 x 125.3 um fits them, and the die is 175.0 x 127.4 um.
-- Top: three engines and two channels of 5.4 um make 536 um, and the west and east columns (8.6 and 10.4 um) and the core margin bring the die to 567.6 um. Two engine rows and a spine of 49.7 um make 306.7 um. The spine is taller than the first estimate of 30 um because its horizontal tracks, not its cell area, set its height.
-- The die is therefore 1.85 to 1. Reaching exactly 2:1 at this height would need about 45 um more of column width with nothing to place in it, about 14,000 um2 of empty area, so we keep 1.85 to 1.
+- Engine: with two output lanes the synthesized cells (52,845 with the macros) take 8,838 um2 with their scan flops and the 20 macros 5,618 um2, so 58% utilization needs a core of about 24,900 um2. With the macro pairs of 27 um on the west and east sides and a row of macro pairs along the south, a core of 186.2 x 133.9 um fits them, and the die is 188.4 x 136.1 um. The single-lane engine had 41,278 cells and a core of 172.8 x 125.3 um.
+- Top: 51,090 synthesized cells, about 10,000 more than with one lane, most of them in the sequencer's twelve beat assemblies and link FIFOs. Three engines and two channels of 5.4 um make 575.9 um. A channel of 5.4 um to each column, the west and east columns (16.0 and 19.9 um, sized by their cells at 58% over their 60 um span) and the core margin bring the die to 624.7 um. Two engine rows and a spine of 64.8 um make 339.1 um. The spine's horizontal tracks, not its cell area, set its height: with the second lanes a spine of 49.7 um left 2,211 gcell edges short of tracks in global routing, and 64.8 um left 9.
+- The die is therefore 1.84 to 1. Reaching exactly 2:1 at this height would need about 54 um more of column width with nothing to place in it, about 18,000 um2 of empty area, so we keep 1.84 to 1.
 
 Clocks
 ------
