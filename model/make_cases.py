@@ -635,6 +635,7 @@ def lanes_set():
 
 
 DRAIN_COPY = 16
+DRAIN_LIMIT = 36  # most sequences behind one literal run that leave the input running
 
 
 def drain_count(case):
@@ -648,11 +649,11 @@ def drain_count(case):
 
 
 def drain_case(rng, wanted):
-    """A literal run of about 512 random bytes, then copies of 16 of its bytes back to back, each
-    starting four bytes into a beat so that it is selected at its start, extended to its end and
-    closes one sequence; random bytes fill the rest of the block. The run grows by a copy's length
-    for each sequence beyond 32, so that the copy that ends the drain stays the last."""
-    run = 516 + DRAIN_COPY * (wanted - 32)
+    """A literal run of random bytes, then copies of 16 of its bytes back to back, each starting
+    four bytes into a beat so that it is selected at its start, extended to its end and closes one
+    sequence; random bytes fill the rest of the block. The run is as long as the copies that close
+    while it leaves, so that the last copy ends the drain."""
+    run = DRAIN_COPY * wanted + 4
     data = random_bytes(rng, 4096)
     for copy in range(wanted + 1):
         position = run + DRAIN_COPY * copy
@@ -672,7 +673,7 @@ def drain_case(rng, wanted):
 
 def drain_limit_set():
     rng = random.Random(1010)
-    return [drain_case(rng, 32), drain_case(rng, 33)]
+    return [drain_case(rng, DRAIN_LIMIT), drain_case(rng, DRAIN_LIMIT + 1)]
 
 
 # MAIN

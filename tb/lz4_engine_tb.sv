@@ -6,6 +6,7 @@ module lz4_engine_tb;
 
   localparam int BLOCK_CYCLES_LIMIT = 528;
   localparam int SEQUENCE_QUEUE = 32;        // entries of each lane's sequence queue
+  localparam int DRAIN_LIMIT = 36;           // sequences behind one literal run that leave the input running
   localparam int CLEAR_CYCLES = 128;
   localparam int LINK_FIFO_WORDS = 4;
   localparam int STALL_LIMIT = 20000;        // cycles without any progress
@@ -1054,28 +1055,28 @@ module lz4_engine_tb;
         $display("lanes: the ring rule held the next block on the other lane at each of 16 stops");
       end
       "drain_limit": begin
-        // A run of about 512 literals with 32 sequences closing while it leaves, which the lane's
-        // queue holds, and one with 33
+        // The most sequences closing while a literal run leaves that the engine stores without
+        // holding its input, and one more; only the first must meet the limit
         queue_set("drain_limit");
         finish_blocks();
         void'(check_block_cycles(1));
         foreach (run_blocks[i]) begin
           int words;
           words = (run_blocks[i].in_size + 7) / 8;
-          $display("drain_limit: block %0d, %0d sequences close while its run leaves: %0d cycles, words taken over %0d cycles",
+          $display("drain_limit: block %0d, %0d sequences close while its run leaves: %0d cycles, input held for %0d cycles",
                    i, drain_sequences(run_blocks[i].expected), block_cycles(i),
-                   run_blocks[i].last_cycle - run_blocks[i].first_cycle + 1);
+                   run_blocks[i].last_cycle - run_blocks[i].first_cycle + 1 - words);
         end
-        if (drain_sequences(run_blocks[0].expected) != SEQUENCE_QUEUE) begin
+        if (drain_sequences(run_blocks[0].expected) != DRAIN_LIMIT) begin
           fail($sformatf("the first drain_limit block closes %0d sequences while its run leaves, not %0d",
-                         drain_sequences(run_blocks[0].expected), SEQUENCE_QUEUE));
+                         drain_sequences(run_blocks[0].expected), DRAIN_LIMIT));
         end
         if (block_cycles(0) > BLOCK_CYCLES_LIMIT) begin
-          fail($sformatf("the block with %0d sequences took %0d cycles, the limit is %0d", SEQUENCE_QUEUE,
+          fail($sformatf("the block with %0d sequences took %0d cycles, the limit is %0d", DRAIN_LIMIT,
                          block_cycles(0), BLOCK_CYCLES_LIMIT));
         end
         if (run_blocks[0].last_cycle - run_blocks[0].first_cycle + 1 != (run_blocks[0].in_size + 7) / 8) begin
-          fail($sformatf("the input was held during the block with %0d sequences", SEQUENCE_QUEUE));
+          fail($sformatf("the input was held during the block with %0d sequences", DRAIN_LIMIT));
         end
       end
       "stalls": begin
