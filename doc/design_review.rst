@@ -195,7 +195,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - L8
      - low
      - The directed case with 16-byte copies right after a 512-byte run is not at the limit: copies on the beat grid close two sequences each, so about 50 to 63 sequences close during the drain, not 32.
-     - The copies are offset from the beat grid, and two cases close 32 and 33 sequences, as the reference model counts them.
+     - The copies are offset from the beat grid so that each closes one sequence. On variants, 36 sequences left the input running after runs of 292 to 2,020 bytes and 38 held it, and the two cases close 36 and 37, as the reference model counts them. The first takes 524 cycles with the input never held, the second 534 with the input held for 10.
      - engine bench ``drain_limit``
    * - L9
      - low

@@ -101,7 +101,8 @@ LZ4 writes a literal run's length before its literals, so a run's literals can l
 What it leaves:
 
 - Across blocks no sequence waits for another block's literals. The next block's input waits for the previous block's readout only once it is 16 words ahead of it, so it follows the older lane's drain, 8 bytes a cycle while ``m_axis`` can serve it. Six engines that each drain an incompressible block while their next blocks' output also leaves need more than the 64 bytes a cycle of ``m_axis``, and their input then slows with the drain.
-- Within one block, the sequences that close while one of the block's literal runs leaves wait in the lane's 32-entry queue, so a run of ``L`` bytes followed within about ``L/8`` cycles by more than 32 sequences holds the input. The directed bench cases ``drain_limit`` sit at that limit: a literal run of about 512 bytes followed by copies offset from the beat grid so that each closes one sequence, with 32 sequences in one case and 33 in the other, as the reference model counts them.
+- Within one block, the sequences that close while one of the block's literal runs leaves are stored in the lane's 32-entry queue, the packer's head and unit registers and the reconciler's spill. A run of ``L`` bytes followed within about ``L/8`` cycles by more than 36 sequences can hold the input until the run has left. The limit is a count and not a rate. In bench runs on variants of the directed cases, 36 sequences never held the input after runs of 292 to 2,020 bytes, and 38 always did. With 37 the input was held in 16 of 17 blocks of 16-byte copies and in neither of two blocks of 8-byte copies, which close one sequence a cycle. The hold grows with the run, from about 10 cycles after 596 bytes to 65 after 1,028 bytes and 190 after 2,020 bytes. A run still leaving when the block's last word arrives also delays ``done_valid``, because the reconciler's wait holds the block's last sequence too. After a run of 2,020 bytes, 34 and 36 sequences took 530 and 532 cycles with the input never held, and 32 took 524.
+- The directed bench cases ``drain_limit`` sit at the limit: a literal run of 580 bytes followed by 16-byte copies offset from the beat grid so that each closes one sequence, 36 of them while the run leaves, and a run of 596 bytes with 37, as the reference model counts them. The first takes 524 cycles with the input never held and the second 534 cycles, with the input held for 10.
 - A lane takes no new block until its previous block has left, so after a long block on one lane and a short block on the other, the engine's third block waits for the first.
 
 The candidates, judged by the bench's cycle counts and a synthesis cell count before layout, are in the run records: a single lane with a queue for a whole block's sequences (the cost reference), a single lane of 16 bytes a cycle with a deeper queue, and these two lanes. The comparison counts the top's share too: six more link FIFOs and beat assemblies, and about 450 more west-to-east wires in the spine. The engine's outline and the top's die are derived again from the new synthesis.
