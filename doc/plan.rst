@@ -172,7 +172,7 @@ Budgets
 - Engine links are registered on both sides. Of each 800 ps link path the top gets 550 ps and the engine 250 ps, so the engine's input and output delays are 550 ps. The budget is refined from the placed top.
 - Match selection closes in one cycle. From 800 ps we take 25 ps of uncertainty, 108 ps for an RVT scan flop's clock-to-output with derate and 44 ps of setup, and keep 5% for OCV on the logic, which leaves about 590 ps. The base loop is designed to about 470 ps with SLVT cells, which leaves room for the margin revision.
 - At the fast and normal levels the engine takes a word a cycle, so a 4 KB block takes 512 cycles, and the 16 remaining cycles of the 528 hold the pipeline fill, the 10-cycle sweep between blocks and the done report.
-- The 528 cycles hold for every block that does not put more than 32 of its own sequences behind one of its own literal runs while that run leaves (see "Output lanes"). A block never waits for the previous block's literals, which leave on the other lane.
+- The 528 cycles hold for every block that does not put more than 36 of its own sequences behind one of its own literal runs while that run leaves (see "Output lanes"). A block never waits for the previous block's literals, which leave on the other lane. A run of about 2 KB that is still leaving when the block's last word arrives delays the done report: 34 and 36 sequences behind such a run gave 530 and 532 cycles on the bench, without holding the input.
 - The line rate of 400 Gb/s at 1.25 GHz is 40 bytes a cycle. Six engines take 48 bytes a cycle, which leaves 20% for blocks at the deep level and for binding gaps.
 
 Margin revision
