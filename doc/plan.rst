@@ -158,6 +158,8 @@ Test
 
 Flops are swapped to ``SDFH*`` after the floorplan and the chains are stitched by location after global placement, one clock domain per chain. The engine has 16 chains. At the top each of the 16 ``clk`` chains runs through one chain of each engine in turn and then through the top's own flops, and the ``hclk`` flops form chain 16. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
 
+In ``func`` the constraints of both levels take setup to every scan data pin (``SI``) as a false path, inside ``clk``. This holds because ``func`` sets ``scan_en`` to 0, and the scan-shift check (``make scanshift``) traces the select pin (``SE``) of every scan flop in the layout netlist back to the ``scan_en`` port, not inverted, and fails otherwise. A scan flop with ``SE`` at 0 captures ``D``, so no value launched towards ``SI`` is ever captured in ``func``. Hold to ``SI`` stays timed, and ``shift`` times both.
+
 Power
 -----
 
