@@ -291,14 +291,14 @@ The window is the ``WINDOWS`` field of that level. The dispatcher sends the deci
 Engine binding and ordering
 ---------------------------
 
-When a slot's block starts, the dispatcher binds it to the lowest-numbered idle engine. The top keeps a bind parity for each engine, which names the lane of the engine's next block and changes at every binding to the engine, and for each engine and lane the tag of the block on that lane. An engine is idle when it is not receiving a block and the lane of its bind parity is free. A lane is busy from the binding of its block until the word with the block's ``out_last`` has been taken from the engine. When no engine is idle the slot waits, and its credits stop once its buffer is full. Two slots that start blocks in the same cycle are bound in slot order, the lower slot first.
+When a slot's block starts, the dispatcher binds it to the lowest-numbered idle engine. The top keeps a bind parity for each engine, which names the lane of the engine's next block and changes at every binding to the engine, and for each engine and lane the tag of the block on that lane. An engine is idle when it is not receiving a block and the lane of its bind parity is free. A lane is busy from the binding of its block until the word with the block's ``out_last`` has left the lane's link FIFO at the top, where it waits in the lane's beat assembly for its turn on ``m_axis``. When no engine is idle the slot waits, and its credits stop once its buffer is full. Two slots that start blocks in the same cycle are bound in slot order, the lower slot first.
 
 Each of a lane's beats carries the tag of the block bound to that lane in ``m_axis_tdest``. Since an engine's consecutive blocks drain on different lanes, a short block can end on ``m_axis`` well before the longer block that the same engine took before it, also when both come from one slot: a 64-byte block bound after a 4 KB incompressible block ends about 500 cycles before it. The engine is not idle again until the first block's last word has been taken, so a third block goes to another engine if one is idle first. Receivers sort blocks by ``m_axis_tdest``.
 
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are synchronized in their own domains, and every flop has a synchronous reset. After ``rst_n`` is released the engines clear their dictionaries (128 cycles), with ``in_ready`` low until then, and the top raises ``s_axis_tready`` and issues three credits per slot.
+``rst_n`` and ``hresetn`` are synchronized in their own domains, and every control flop has a synchronous reset. Data registers behind a valid bit or a clock gate have none. The kit's scan flop has no asynchronous reset, so each synchronizer samples its pin like a data input: a reset must be held low across at least one rising edge of its running clock. The domain's flops reset at the next rising edge (the engines' port flops ``in_ready`` and ``out_valid`` at that edge, their other flops one edge later), and they leave reset two edges after the pin has been sampled high again. After ``rst_n`` is released the engines clear their dictionaries (128 cycles), with ``in_ready`` low until then, and the top raises ``s_axis_tready`` and issues three credits per slot.
 
 .. list-table::
    :header-rows: 1
@@ -306,23 +306,72 @@ Resets
    * - reset
      - what it does
    * - ``rst_n`` alone
-     - Every block in flight is lost: slot buffers, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
+     - Every block in flight is lost: slot buffers, engine links, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. Counter reads return 0 from then until the first copy after the reset has arrived. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
    * - ``hresetn`` alone
      - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy from the new values arrives, within one round trip after the reset ends. Counter reads give the core's counters, which ``hresetn`` does not clear. Until the first copy after the reset has arrived, within one round trip, counter reads return 0.
    * - both
      - Everything returns to its reset state.
 
-While either reset is asserted both halves of each crossing are held in reset, so that the core and the register slave agree within one round trip after the later reset ends.
+While either reset is asserted both halves of each crossing are held in reset, so that the core and the register slave agree within one round trip after the later reset ends. The first credits wait for the first register copy after ``rst_n``, so while ``hresetn`` stays asserted the input gets no credit, even after ``rst_n`` has been released.
 
 Where requests meet
 -------------------
 
-- Two positions of one beat that hash to one bank: the lower position wins, as in "Compression rules of the engine".
-- Two slots starting blocks in one cycle: the lower slot is bound first.
-- Several lanes with whole output beats in one cycle: the sequencer takes one beat a cycle. The lane of an engine's older block goes ahead of the lane of its younger block, because the older block's drain paces the younger block's input. Among the older lanes, and among the younger ones when no older lane has a beat, it takes them round-robin over the twelve lanes, starting after the lane it took last.
-- Both lanes of one engine ending a block in one cycle: each lane is freed by its own last word, so both are free in the next cycle, and the engine may be bound again from then on.
-- A binding and the last word of the previous block on the same lane: the lane is free only in the cycle after that word has been taken, and the binding waits for it.
-- Lane parity and resets: ``rst_n`` returns the bind parity of every engine, and the engines' own lane choice, to lane 0 and frees every lane. ``hresetn`` leaves the parity, the lane tags and the blocks in flight alone.
+Each case below gives the outcome where two requests meet on one register, buffer, lane, port or cycle, or states that their order is free.
+
+Register bus
+~~~~~~~~~~~~
+
+- A write followed at once by a read of the same register returns the written value, because the register takes the write at the end of the write's data phase, which is the read's address phase. A read followed at once by a write returns the old value.
+- A byte or halfword write merges its lanes into the register's current value. A transfer of a word or more writes all four lanes.
+- Only ``ahb_htrans[1]`` is decoded, so NONSEQ and SEQ transfers are taken and IDLE and BUSY ones are not. An address phase is taken only while ``ahb_hready`` is high.
 - An AHB write to a threshold while a copy is crossing: the copy in flight carries either the old or the new value. The next copy, which starts within one round trip, carries the new value.
-- An AHB read of a counter while a copy is crossing: it returns the last complete copy.
+- Writes to different registers: a copy takes every register at one ``hclk`` edge, so the core sees two writes in the order in which they were made. Between their copies it may hold the first write without the second, and a block bound then uses that mix. Fields of one register, such as ``CONTROL.force`` and ``CONTROL.forced_level``, reach the core together.
+- A copy that changes no register leaves every decision as it is. A copy that changes any register, and the first copy after either reset, makes the level controller recompute the decisions of all six engines (see "Levels" below).
+- An AHB read of a counter while a copy is crossing returns the last complete copy. The six counters of one copy are taken in one ``clk`` cycle. A counter includes an event two cycles after it for ``BLOCKS_*`` and ``STALL_CYCLES``, and three cycles after it for ``IN_BYTES`` and ``OUT_BYTES``.
+- A transfer whose address phase falls in the first cycle after ``hresetn`` is released is taken, although the synchronized reset stays asserted for one more edge: the address phase has no reset, and a write in its data phase takes priority over the reset.
+
+Input, credits and binding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A beat on slot 6 or 7 is taken and dropped. It returns no credit and is not counted in ``IN_BYTES``.
+- A beat whose slot buffer is full (a beat sent without a credit) is not taken. It stays at the head of the input until its slot has room, ``s_axis_tready`` falls once the skid entry behind it has filled, and the beats of every other slot wait behind it.
+- The three initial credit pulses never coincide with a returned credit, because no beat can have left a slot buffer before the third pulse. Credits of different slots may pulse in the same cycle.
+- A credit returned while ``rst_n`` is asserted: ``s_axis_tready`` falls and every ``s_axis_credit`` bit goes to 0 at the same edge, one edge after ``rst_n`` was sampled low. A credit pulse in the cycle before is therefore followed by a low ``s_axis_tready``, and the sender discards it with its other credits. A beat taken in that cycle is lost with the blocks in flight.
+- One block is bound a cycle. Two slots that start blocks in one cycle are bound in slot order, the lower slot first and the other in a later cycle.
+- A slot whose next tag (slot and block count) still belongs to a block in flight waits, and later slots are bound past it. A tag can be bound again from the second cycle after its block's last beat has been taken on ``m_axis``.
+- An engine's ``in_level`` changes only at a binding to that engine, at the earliest in the cycle after the previous block's last word has been on the link. The engine reads it only with a block's first word.
+
+Levels
+~~~~~~
+
+- A block bound in the cycle of its engine's ``done_valid``, or in the two cycles after it, uses the decision held before that report. From the third cycle on, the decision counts that ``done_size`` and the ``dma_queue_depth`` that stood on the pin in the cycle of ``done_valid``.
+- Several engines' ``done_valid`` in one cycle: each engine's decision is recomputed on its own, in the same cycle.
+- A changed register copy and a ``done_valid`` in the same cycle or a few cycles apart: the decision after both counts both. Their order is free.
+- A change of ``dma_queue_depth`` alone changes no decision. The depth counts only when a ``done_valid`` or a changed register copy makes the controller recompute.
+
+Output and lanes
+~~~~~~~~~~~~~~~~
+
+- Several lanes with whole output beats in one cycle: the sequencer takes one beat a cycle. The lane of an engine's older block goes ahead of the lane of its younger block, because the older block's drain paces the younger block's input. Among the older lanes, and among the younger ones when no older lane has a beat, it takes them round-robin over the twelve lanes, starting after the lane it took last. Lanes with a beat that is not yet whole are not taken.
+- A beat never holds words of two blocks: the word with ``out_last`` ends its beat.
+- ``m_axis`` back-pressure, also while an engine moves to its other lane: the beat on ``m_axis`` stays, the output slice holds one more, and the sequencer holds its registered beat. Each lane then fills its beat assembly with one whole beat and its link FIFO, after which its ``out_ready`` falls and that lane of the engine waits. An engine's two lanes wait apart, so an engine starts its next block on the other lane whenever that lane is free, and only the full lane waits. Back-pressure never reorders a lane's beats.
+- Both lanes of one engine ending a block in one cycle: each lane is freed by its own last word, so both are free in the next cycle, and the engine may be bound again from then on.
+- A binding and the last word of the previous block on the same lane: the lane is free only in the cycle after that word has left the lane's link FIFO, and the binding waits for it. The block's tag stays in use until its last beat is taken on ``m_axis``.
+- ``STALL_CYCLES`` counts every cycle with ``m_axis_tvalid`` high and ``m_axis_tready`` low.
+- Lane parity and resets: ``rst_n`` returns the bind parity of every engine, and the engines' own lane choice, to lane 0 and frees every lane. ``hresetn`` leaves the parity, the lane tags and the blocks in flight alone.
+
+Engine
+~~~~~~
+
+- Two positions of one beat that hash to one bank: the lower position wins, as in "Compression rules of the engine".
 - A history write that would pass the oldest literal still to be read out: the engine holds ``in_ready`` low until the readout has moved on.
+- Reads of one history macro in one cycle: the extension read goes first, unless it is waiting for beats, then the packer of the older block, then the packer of the younger block.
+- A link word in flight when ``rst_n`` acts is dropped at both ends, since the top's ends of the links and the engines' port flops reset at the same edge.
+
+Scan and function
+~~~~~~~~~~~~~~~~~
+
+- ``scan_en`` is a static mode pin, 0 in functional mode and 1 in shift, and it is not synchronized. It opens every clock gate.
+- While ``scan_en`` is high every flop shifts, so the synchronous resets do not act and every output driven from a flop (``s_axis_tready``, ``s_axis_credit``, ``m_axis_*``, ``ahb_hrdata``) follows the chains' contents. The neighbouring blocks must ignore these ports in shift. ``ahb_hreadyout`` and ``ahb_hresp`` are constant in both modes.
+- After shift the state is whatever was shifted in. Both resets must be asserted, with both clocks running, before functional traffic, which then starts as after power-on.
