@@ -24,6 +24,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ir_spread/ir_spread.mk
+include scripts/port_budgets/port_budgets.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
 # placed DEF, the last netlist, the files that sign-off reads, its layouts from last
@@ -95,7 +96,8 @@ floorplan-check-%:
 # SIGN-OFF
 # Every level from its sources to GDS, the engine first, since the top reads its views.
 # Then the sign-off command and the project's own checks at each level: SLVT share,
-# equivalence, floorplan and scan, four-state simulation, scan shift and port traces.
+# equivalence, floorplan and scan, four-state simulation, scan shift, port traces
+# and the engine's port budgets at the top.
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-layouts signoff-runs signoff-checks
 
@@ -112,7 +114,7 @@ signoff-run-esterhazy_cmp: signoff-run-lz4_engine
 	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine/report.json build/lz4_engine/final.gds
 	signoff run signoff/esterhazy_cmp.toml -j $(THREADS)
 
-signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread
+signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
