@@ -47,7 +47,7 @@ The test command, which CI calls, is
 
     make ci
 
-It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count and the equivalence proof of the last netlist against the RTL. It ends with a line `N passed, M failed`. `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, and the static drop with the engines' current spread, which stands in for sign-off's ir at the top). `make -n signoff` lists the steps. `make handoff` gathers each level's hand-off views from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/base/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty.
+It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count and the equivalence proof of the last netlist against the RTL. It ends with a line `N passed, M failed`. `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). `make -n signoff` lists the steps. `make handoff` gathers each level's hand-off views from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/base/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 and the ASAP7 kit under `$PDK_ROOT` and `$FLOW_HOME`. Everything specific to those four tools lives in `tools/`.
 
@@ -59,8 +59,8 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 | `tests/cases/` | generated vectors and the engines' reference port traces |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout scripts per stage and per level, and their make rules |
-| `scripts/` | scan, floorplan, SLVT, four-state, scan-shift, port-trace, flat-timing and spread-drop checks |
+| `scripts/` | scan, floorplan, SLVT, four-state, scan-shift, port-trace, flat-timing, spread-drop and port-budget checks |
 | `signoff/` | sign-off configurations, locked limits and known misses |
-| `doc/` | plan, interface, compression rules, design review |
+| `doc/` | plan, interface, compression rules, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
 | `tools/` | tool-specific make include, synthesis script, versions |
