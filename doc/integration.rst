@@ -123,7 +123,7 @@ The T27 figures are from flat timing on T27 and E16 ("Top: static drop under six
 
 .. note::
 
-   Still to be measured: flat timing (``make flat``) on T28 with E17. Until it has run, the two-lane design has no flat figure for the insertion to every ``clk`` and ``hclk`` sink across both levels, for the skew across both levels, or for flat setup and hold. The sum above is an upper estimate and not a measurement.
+   Still to be measured: flat timing (``make flat``) on T28 with E17. Until it has run, the two-lane design has no flat figure for the insertion to every ``clk`` and ``hclk`` sink across both levels, for the skew across both levels, or for flat setup and hold. The sum above is an estimate and not a measurement.
 
 Resets
 ------
