@@ -676,6 +676,36 @@ def drain_limit_set():
     return [drain_case(rng, DRAIN_LIMIT), drain_case(rng, DRAIN_LIMIT + 1)]
 
 
+# INPUT PAUSES
+# Words sent one at a time with pauses between them. A word waits in the engine only for the
+# first bytes of the next, so a match that ends in word m closes once words m and m + 1 are in.
+
+PAUSE_BLOCK = 96
+# first match (start, length, offset) and level of each block
+PAUSE_MATCHES = [
+    (17, 14, 13, 0), (10, 37, 7, 0), (21, 24, 9, 0), (8, 16, 6, 0),
+    (15, 31, 10, 1), (16, 10, 6, 1), (12, 38, 8, 1),
+    (11, 34, 11, 2), (12, 35, 9, 2), (20, 21, 17, 2),
+]
+
+
+def pause_case(rng, start, length, offset, level):
+    """Random bytes with one copy at start whose match the model emits first as given."""
+    for _ in range(100):
+        data = random_bytes(rng, PAUSE_BLOCK)
+        for position in range(start, start + length):
+            data[position] = data[position - offset]
+        case = Case(data, field(level, 3), note="match at %d of %d bytes, offset %d" % (start, length, offset))
+        if case.emitted and case.emitted[0] == (start, offset, length):
+            return case
+    raise RuntimeError("no pause case for the match at %d" % start)
+
+
+def pause_set():
+    rng = random.Random(1111)
+    return [pause_case(rng, *match) for match in PAUSE_MATCHES]
+
+
 # MAIN
 
 def build_sets():
@@ -701,6 +731,7 @@ def build_sets():
     notes["extension"] = "%d extended matches that start inside the one before them" % sum(
         shortened_count(case) for case in sets["extension"])
     sets["lanes"] = lanes_set()
+    sets["pause"] = pause_set()
     sets["drain_limit"] = drain_limit_set()
     notes["drain_limit"] = "%s sequences close while the first run leaves" % " and ".join(
         str(drain_count(case)) for case in sets["drain_limit"])
