@@ -11,6 +11,7 @@ module lz4_engine_tb;
   localparam int LINK_FIFO_WORDS = 4;
   localparam int STALL_LIMIT = 20000;        // cycles without any progress
   localparam int MESSAGE_LIMIT = 20;
+  localparam int PAUSE_CYCLES = 40;          // between single words of the pause set
 
   // CLOCK
 
@@ -133,6 +134,8 @@ module lz4_engine_tb;
     int          lane;                       // block count since the last reset, modulo 2
     longint      output_last_cycle;          // its out_last word left the engine
     int          early_words;                // words taken while its lane still sent the block before
+    longint      word_cycles[$];             // cycle in which each input word was taken
+    longint      output_word_cycles[$];      // cycle in which each output word left the engine
   } run_block_t;
 
   vector_set  cases;
@@ -294,6 +297,7 @@ module lz4_engine_tb;
   endfunction
 
   function automatic void end_block_output(input int number, input int lane);
+    run_blocks[number].output_word_cycles = output_cycles[lane];
     output_bytes[lane].delete();
     output_cycles[lane].delete();
     run_blocks[number].output_seen = 1;
@@ -394,6 +398,7 @@ module lz4_engine_tb;
     if ((in_valid === 1'b1) && (rst_n === 1'b1) && (sent_block >= 0)) begin
       words_taken++;
       last_progress = cycle;
+      run_blocks[sent_block].word_cycles.push_back(cycle);
       if (sent_word == 0) begin
         run_blocks[sent_block].first_cycle = cycle;
       end
@@ -825,6 +830,53 @@ module lz4_engine_tb;
     return (best < 0) ? 0 : best;
   endfunction
 
+  // Words one at a time with pauses between them. A word waits in the engine only for the first
+  // bytes of the next one, whose lookups it needs, and the tracker closes a match that ends in word
+  // m once it has compared words m and m + 1. The first sequence's token and literals can then
+  // leave, while its offset waits for the next sequence. So their whole words must leave before
+  // word m + 3 is taken.
+  function automatic void check_pause_blocks(input int first);
+    for (int i = first; i < run_blocks.size(); i++) begin
+      byte_queue_t block;
+      int          position;
+      int          literals;
+      int          length;
+      int          extra;
+      int          end_word;
+      int          words;
+      block = run_blocks[i].expected;
+      literals = int'(block[0]) >> 4;
+      length = (int'(block[0]) & 15) + 4;
+      position = 1;
+      if (literals == 15) begin
+        do begin
+          extra = int'(block[position]);
+          position++;
+          literals += extra;
+        end while (extra == 255);
+      end
+      position += literals;
+      words = position / 8;
+      position += 2;
+      if (length == 19) begin
+        do begin
+          extra = int'(block[position]);
+          position++;
+          length += extra;
+        end while (extra == 255);
+      end
+      end_word = (literals + length) / 8;
+      if ((run_blocks[i].word_cycles.size() <= end_word + 3) || (run_blocks[i].output_word_cycles.size() < words)) begin
+        fail($sformatf("block %0d (%s): %0d input and %0d output words, too few for the pause check", i,
+                       run_blocks[i].label, run_blocks[i].word_cycles.size(), run_blocks[i].output_word_cycles.size()));
+      end else if (run_blocks[i].output_word_cycles[words - 1] >= run_blocks[i].word_cycles[end_word + 3]) begin
+        fail($sformatf("block %0d (%s): the first %0d output words left at cycle %0d, after input word %0d at cycle %0d (the first match ends in word %0d)",
+                       i, run_blocks[i].label, words, run_blocks[i].output_word_cycles[words - 1], end_word + 3,
+                       run_blocks[i].word_cycles[end_word + 3], end_word));
+      end
+    end
+  endfunction
+
   task automatic run_reset_test();
     int          repeated;
     int          drained;
@@ -1029,6 +1081,15 @@ module lz4_engine_tb;
         pause_cycles = 1;
         queue_set("extension");
         finish_blocks();
+        begin
+          int first;
+          first = run_blocks.size();
+          burst_words = 1;
+          pause_cycles = PAUSE_CYCLES;
+          queue_set("pause");
+          finish_blocks();
+          check_pause_blocks(first);
+        end
       end
       "lanes": begin
         // A long incompressible block on lane 0, a short one on lane 1 that finishes first, and a
