@@ -978,6 +978,20 @@ module lz4_engine_tb;
     finish_blocks();
   endtask
 
+  // MUTANTS LEFT STANDING
+  // In lane 0's packer, bit 0 of plan_following_count stuck at 1 where the following-glue mask
+  // is formed for store position 6. For an even count the mask then also takes position 6 when
+  // that is plan_after, the position right behind the chunk, and the store byte there gets a glue
+  // byte. A chunk covers at most eight bytes, so plan_after lies outside it. A chunk is placed only
+  // with store_fill at most 8, or 16 with a word leaving in the same cycle, so the only unsent byte
+  // that plan_after can reach is the first byte of a word, position 0 or 8. At position 6 it
+  // meets no unsent byte and lies in the word the chunk ends in, which cannot leave before its
+  // bytes 6 and 7 are placed. Within a block the next chunk starts at plan_after and places at
+  // least one byte from there, so it overwrites the byte before the word leaves. A block's last
+  // chunk pads its word and the next block starts on a new word, so there the byte is padding past
+  // out_keep. The mutant changes nothing but out_data bytes whose out_keep bit is low, which carry
+  // no defined value on the link.
+
   initial begin
     int seed;
     errors = 0;
