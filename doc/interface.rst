@@ -193,7 +193,9 @@ The engine takes a block's words at one a cycle at the fast and normal levels an
 
 Each block leaves on one output lane, all of its words and its ``out_last`` included. Lane 0 carries the blocks that the engine has received with an even count since ``rst_n``, lane 1 those with an odd count, so consecutive blocks of an engine use different lanes. The engine moves to the other lane at each block's first word. A lane takes a new block only after it has sent its previous block's last word, and the engine holds ``in_ready`` low at a block's first word until then. The engine reports ``done_valid`` in block order when the last sequence of a block has closed, which may be before the block's last literals have left on its lane. It takes the next block while the last one's literals are still leaving on the other lane.
 
-LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in the lane's queue of 32 entries and the storage in front of it, and while these are full the engine holds ``in_ready`` low. A block whose own literal run of ``L`` bytes is followed within about ``L/8`` cycles by more than 36 sequences can therefore take longer than 528 cycles. The next block does not wait for the previous block's literals, but its input follows their readout once it is 16 words ahead of it, which holds it to the rate at which the previous block's lane drains. The engine also holds ``in_ready`` low for a few cycles when its queue of beat records fills, which dense chains of extended matches can cause, and it bounds no output latency while the input pauses.
+LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in the lane's queue of 32 entries and the storage in front of it, and while these are full the engine holds ``in_ready`` low. A block whose own literal run of ``L`` bytes is followed within about ``L/8`` cycles by more than 36 sequences can therefore take longer than 528 cycles. The next block does not wait for the previous block's literals, but its input follows their readout once it is 16 words ahead of it, which holds it to the rate at which the previous block's lane drains. The engine also holds ``in_ready`` low for a few cycles when its queue of beat records fills, which dense chains of extended matches can cause.
+
+While the input pauses inside a block, the engine holds back the last word it has taken, whose lookups need the first bytes of the next word, and passes the words before it on to match extension and packing. Beyond this it bounds no output latency while the input pauses.
 
 Register map
 ------------
