@@ -325,4 +325,5 @@ Where requests meet
 - Lane parity and resets: ``rst_n`` returns the bind parity of every engine, and the engines' own lane choice, to lane 0 and frees every lane. ``hresetn`` leaves the parity, the lane tags and the blocks in flight alone.
 - An AHB write to a threshold while a copy is crossing: the copy in flight carries either the old or the new value. The next copy, which starts within one round trip, carries the new value.
 - An AHB read of a counter while a copy is crossing: it returns the last complete copy.
+- A threshold write whose address phase is on the first ``hclk`` edge at which ``hresetn`` is high, and the first copy after that reset: the copy starts only after the write has taken effect, so it carries the written value, and the core never uses the reset value that the write replaces.
 - A history write that would pass the oldest literal still to be read out: the engine holds ``in_ready`` low until the readout has moved on.
