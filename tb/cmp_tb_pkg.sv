@@ -1186,6 +1186,15 @@ package cmp_tb_pkg;
       other_ready = (waits_left == 0);
     endfunction
 
+    // Presents the next transfer at once, in the cycle in which the reset ends, so that its
+    // address phase is taken on the first hclk edge with the reset released
+    function void start_at_release();
+      if ((address_op == null) && (queue.size() != 0)) begin
+        address_op = queue.pop_front();
+      end
+      drive();
+    endfunction
+
     // One hclk edge: reset_n and hready as sampled at it
     function void clock(input bit reset_n, input bit hready, input logic [31:0] hrdata, input logic hresp,
                         input longint cycle);

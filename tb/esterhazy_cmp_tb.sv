@@ -1124,6 +1124,7 @@ module esterhazy_cmp_tb;
     check_traffic_counters("after hresetn");
 
     ahb_reset_between_lanes();
+    ahb_reset_first_edge();
   endtask
 
   // hresetn while both lanes of engine 0 hold words: a 4 KB literal run drains on one lane while
@@ -1176,6 +1177,72 @@ module esterhazy_cmp_tb;
     send_text_blocks(2, 1024);
     wait_drained(10000);
     check_traffic_counters("after hresetn between two lanes");
+  endtask
+
+  // hresetn ends while blocks are being bound, and the first transfer after it, with its address
+  // phase on the first hclk edge at which hresetn is high, writes CONTROL back to forced fast. The
+  // first copy after the reset carries that write, so no block may get the level of the reset
+  // values (normal at depth 0x100).
+  task automatic ahb_reset_first_edge();
+    cmp_ahb_op rewrite;
+    int        counts[3];
+    int        blocks;
+    int        bound_after;
+    longint    slot_bytes;
+    longint    release_cycle;
+    longint    copies_cycle;
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b0, 1'b0);
+    read_level_counters(counts);
+    blocks = 0;
+    slot_bytes = sender.accepted_bytes;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        void'(sender.add_block(i, text_data(random, 64 + 64 * ((b + i) % 3)), 1'b1));
+        blocks++;
+      end
+    end
+    while (sender.accepted_bytes < slot_bytes + 1024) begin
+      @(posedge clk);
+    end
+
+    @(posedge hclk);
+    #(0.4);
+    hresetn = 1'b0;
+    wait_hclk(6);
+    #(0.3);
+    hresetn = 1'b1;
+    release_cycle = cycle;
+    rewrite = new(1'b1, ADDRESS_CONTROL, 3'd2, 32'h0000_0001);
+    master.queue.push_back(rewrite);
+    master.start_at_release();
+    while (!rewrite.done) begin
+      @(posedge hclk);
+    end
+    settings.defaults();
+    settings.write(ADDRESS_CONTROL, 32'h0000_0001);
+    if (rewrite.address_cycle != hreset_release_edge) begin
+      board.error($sformatf("the write presented as hresetn rose took its address phase at hclk edge %0d, not %0d",
+                            rewrite.address_cycle, hreset_release_edge));
+    end
+
+    wait_drained(4000);
+    copies_cycle = release_cycle + longint'(2 * ROUND_TRIP_HCLK * 2.5 / period_ns);
+    bound_after = 0;
+    foreach (board.finished[i]) begin
+      if ((board.finished[i].bound_cycle > release_cycle) && (board.finished[i].bound_cycle <= copies_cycle)) begin
+        bound_after++;
+      end
+    end
+    $display("NOTE write on the first hclk edge after hresetn: %0d blocks bound within two round trips of the release",
+             bound_after);
+    if (bound_after == 0) begin
+      board.error("no block was bound within two round trips after hresetn ended");
+    end
+    expect_level_counts(counts, blocks, 0, 0, "CONTROL written on the first hclk edge after hresetn");
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0001, "written on the first hclk edge after hresetn");
+    ahb_expect(ADDRESS_DEPTH_FAST, 32'h0000_0800, "after hresetn with a write on its first edge");
   endtask
 
   // SHORT: short blocks behind an incompressible one, tdest on every beat
