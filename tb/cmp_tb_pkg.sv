@@ -718,6 +718,7 @@ package cmp_tb_pkg;
     longint      first_cycle;
     longint      last_cycle;
     longint      bound_cycle;     // its first beat left the slot buffer, or -1
+    longint      left_cycle;      // its latest beat left the slot buffer, or -1
     longint      output_first_cycle;
     longint      output_cycle;
     logic [7:0]  allowed[$];      // level fields the block may get
@@ -854,6 +855,7 @@ package cmp_tb_pkg;
         block.output_started = 1'b0;
         block.first_cycle = cycle;
         block.bound_cycle = -1;
+        block.left_cycle = -1;
         block.output_first_cycle = -1;
         block.allowed = allowed_fields;
         block.compressed_size = 0;
@@ -899,6 +901,7 @@ package cmp_tb_pkg;
       end
       block = queue.blocks.pop_front();
       first = queue.first.pop_front();
+      block.left_cycle = cycle;
       if (!first) begin
         return;
       end

@@ -17,6 +17,10 @@ module esterhazy_cmp_tb;
   // hclk rounds the crossings need: the specification's round trip is about 12
   localparam int ROUND_TRIP_HCLK = 16;
 
+  // cycles from a 4 KB block's last beat leaving its slot buffer to the next block's first on the
+  // same engine: the sweep of ten rounds less the three flops of the ready path
+  localparam int MIN_BOUNDARY_CYCLES = 7;
+
   // CLOCKS AND RESETS
 
   logic clk = 1'b0;
@@ -1427,6 +1431,37 @@ module esterhazy_cmp_tb;
     allow_current();
   endtask
 
+  // A block behind a 4 KB block on the same engine. The engine lowers in_ready ahead of the 512th
+  // word and keeps it low through its sweep of ten rounds, so a one-word block bound right behind
+  // leaves its slot buffer only near the sweep's end. Each slot's 4 KB literal run keeps the other
+  // lane of its engine busy, so the one-word block can only go to an engine that has just taken
+  // a 512th word.
+  task automatic one_word_after_4k();
+    int       long_sources[SLOTS];
+    int       word_sources[SLOTS];
+    cmp_block long_block;
+    cmp_block word_block;
+    longint   gap;
+    for (int i = 0; i < SLOTS; i++) begin
+      long_sources[i] = sender.add_block(i, random_data(random, 4096), 1'b1);
+      word_sources[i] = sender.add_block(i, text_data(random, 8), 1'b1);
+    end
+    wait_drained(4000);
+    for (int i = 0; i < SLOTS; i++) begin
+      long_block = source_block(long_sources[i], "one word after 4 KB");
+      word_block = source_block(word_sources[i], "one word after 4 KB");
+      if ((long_block == null) || (word_block == null)) begin
+        continue;
+      end
+      gap = word_block.bound_cycle - long_block.left_cycle;
+      $display("NOTE slot %0d: the one-word block left its slot buffer %0d cycles after the 4 KB block's last beat", i, gap);
+      if (gap < MIN_BOUNDARY_CYCLES) begin
+        board.error($sformatf("slot %0d: a one-word block left its slot buffer %0d cycles after the 4 KB block before it, while the engine's sweep keeps in_ready low for about 10",
+                              i, gap));
+      end
+    end
+  endtask
+
   task automatic test_short();
     int sizes[$];
     int waits_before;
@@ -1454,6 +1489,7 @@ module esterhazy_cmp_tb;
 
     younger_lanes();
     lane_queues_full();
+    one_word_after_4k();
 
     // sizes around the beat, the LZ4 end rules and the 4 KB cut, with m_axis stalls
     receiver.mode = READY_RANDOM;
