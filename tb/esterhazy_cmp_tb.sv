@@ -1929,42 +1929,34 @@ module esterhazy_cmp_tb;
   endtask
 
   // MUTANTS LEFT STANDING
-  // These mutants survive every run here, each for a reason that lies outside the ports'
-  // specified behaviour rather than in a missing check.
   //
-  // The test input of a clock gate stuck at 0: the gate differs only while scan_en is high, and
-  // scan_en is 0 outside scan shift. No functional port sequence, with scan_en low, tells the two
-  // apart; the shift itself is checked on the netlist, where the chains exist.
+  // The test input of a clock gate stuck at 0. The gate's enable is the OR of its functional
+  // enable and its test input, which is scan_en, and the specification holds scan_en at 0 outside
+  // scan shift. With scan_en at 0 the two gates give the same clock in every cycle, so no
+  // functional port sequence tells them apart. Shift itself is checked on the netlist.
   //
-  // A term of the engine's pipeline_busy (hash_valid, hash_sweep or arbiter_valid) stuck at 0:
-  // the terms keep the front's clock running for a word in E1 or E2 when no word is in E3 to E6,
-  // none is arriving and no sweep runs. The front then stops as a whole and resumes with the next
-  // word, so nothing is lost or changed and at most the time of the block's output moves. The
-  // dispatcher sends a block in beats of eight words back to back, and the engine lowers in_ready
-  // within a block only while its edge FIFO holds words, which keeps the clock on; at a block's end
-  // the held last word and the sweep keep it on. So the top's traffic never leaves a word alone
-  // in E1 or E2, and the mutant's ports equal the design's.
+  // In the engine's reconciliation, the clip term of a second direct match taken as false where
+  // it sets cover_length12. The term is verdict1.special or a known clip of the head result. A known
+  // clip means an extension end past N - 5 (N the block length), and head_flags holds clipped and
+  // length12 from the same bounds, so length12 is 0 there and the term changes nothing. A special
+  // selection is six bytes that end a block whose length is a multiple of 8, the last selection
+  // the block can have, since a position is looked up only when its six bytes lie in the block.
+  // Every branch of the register writes cover_length12 in every cycle, so the mutant's value lives
+  // for the one cycle after that step, and it is read only by emits0, emits1 and shortened_emits,
+  // each for an entry that starts below covered. In that cycle covered is 0 after a block end, or
+  // N - 5 with the block end pending, which takes the step without a read, or N - 5 with only the
+  // block's end marker left, which ends the block without a read. No output differs.
   //
-  // Bit 4 of the engine's count of a block's words stuck at 0: the count then never reaches the
-  // 512th word, so at the end of a 4 KB block in_ready falls on the last word at the pins, a cycle
-  // later, as it does behind every shorter block. At most one word of the next block then waits
-  // in the edge FIFO through the sweep, which the engine handles behind every short block, so the
-  // data on the ports is the same and at most the cycle in which the next block's first word is
-  // taken moves.
-  //
-  // In the engine's reconciliation, the clip of a second direct match taken as false where it
-  // sets cover_length12: a clipped extension (end past N - 5) never ends at or before N - 12, so
-  // the two differ only for a selection of six bytes that ends a block whose length is a multiple
-  // of 8. No later selection of that block exists, the flag is read only for a later entry of the
-  // same block that overlaps the cover, and at the block's end the cover returns to 0 and the flag
-  // is formed again. No output differs.
-  //
-  // The first stage of the hclk reset synchronizer stuck at 1: the bus half leaves reset one hclk
-  // edge earlier. The register slave takes the address phase from the pins without a reset and
-  // gives a write priority over the reset, so every access and register value is the same. The
-  // crossings' bus halves start one edge earlier, which moves the arrival of the first copies
-  // after hresetn by one hclk. The specification gives that arrival only as "within one round
-  // trip", so a test that told the two apart would fix a time that the specification leaves open.
+  // A term of the engine's pipeline_busy (hash_valid, hash_sweep and arbiter_valid) stuck at 0.
+  // This one is neither caught nor proved. The sweep term never acts alone, because the round
+  // before it is in E2. The other two keep the front's clock for a word in E1 or E2 when E3 to E6
+  // are empty, no word is at the pins or in the edge FIFO, and no last word, sweep or second round
+  // waits. The top's ports reach that state when a tail stall ends with one word left in the edge
+  // FIFO while the sender pauses the slot and m_axis stalls. The word issued then waits in E1 or
+  // E2 until the next word arrives, nothing is lost or reordered, and the slot's later credit
+  // pulses can move by a cycle. The specification leaves the time of a credit and the output
+  // latency while an engine's input pauses open, so no check derived from it fails the mutant,
+  // and no test here answers it.
 
   initial begin
     #(0.01);
