@@ -332,6 +332,7 @@ Register bus
 - A copy that changes no register leaves every decision as it is. A copy that changes any register, and the first copy after either reset, makes the level controller recompute the decisions of all six engines (see "Levels" below).
 - An AHB read of a counter while a copy is crossing returns the last complete copy. The six counters of one copy are taken in one ``clk`` cycle. A counter includes an event two cycles after it for ``BLOCKS_*`` and ``STALL_CYCLES``, and three cycles after it for ``IN_BYTES`` and ``OUT_BYTES``.
 - A transfer whose address phase falls in the first cycle after ``hresetn`` is released is taken, although the synchronized reset stays asserted for one more edge: the address phase has no reset, and a write in its data phase takes priority over the reset.
+- A threshold write whose address phase is on the first ``hclk`` edge at which ``hresetn`` is high, and the first copy after that reset: the copy starts only after the write has taken effect, so it carries the written value, and the core never uses the reset value that the write replaces.
 
 Input, credits and binding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

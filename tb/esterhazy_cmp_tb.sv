@@ -17,6 +17,10 @@ module esterhazy_cmp_tb;
   // hclk rounds the crossings need: the specification's round trip is about 12
   localparam int ROUND_TRIP_HCLK = 16;
 
+  // cycles from a 4 KB block's last beat leaving its slot buffer to the next block's first on the
+  // same engine: the sweep of ten rounds less the three flops of the ready path
+  localparam int MIN_BOUNDARY_CYCLES = 7;
+
   // CLOCKS AND RESETS
 
   logic clk = 1'b0;
@@ -1124,6 +1128,7 @@ module esterhazy_cmp_tb;
     check_traffic_counters("after hresetn");
 
     ahb_reset_between_lanes();
+    ahb_reset_first_edge();
   endtask
 
   // hresetn while both lanes of engine 0 hold words: a 4 KB literal run drains on one lane while
@@ -1176,6 +1181,72 @@ module esterhazy_cmp_tb;
     send_text_blocks(2, 1024);
     wait_drained(10000);
     check_traffic_counters("after hresetn between two lanes");
+  endtask
+
+  // hresetn ends while blocks are being bound, and the first transfer after it, with its address
+  // phase on the first hclk edge at which hresetn is high, writes CONTROL back to forced fast. The
+  // first copy after the reset carries that write, so no block may get the level of the reset
+  // values (normal at depth 0x100).
+  task automatic ahb_reset_first_edge();
+    cmp_ahb_op rewrite;
+    int        counts[3];
+    int        blocks;
+    int        bound_after;
+    longint    slot_bytes;
+    longint    release_cycle;
+    longint    copies_cycle;
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b0, 1'b0);
+    read_level_counters(counts);
+    blocks = 0;
+    slot_bytes = sender.accepted_bytes;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        void'(sender.add_block(i, text_data(random, 64 + 64 * ((b + i) % 3)), 1'b1));
+        blocks++;
+      end
+    end
+    while (sender.accepted_bytes < slot_bytes + 1024) begin
+      @(posedge clk);
+    end
+
+    @(posedge hclk);
+    #(0.4);
+    hresetn = 1'b0;
+    wait_hclk(6);
+    #(0.3);
+    hresetn = 1'b1;
+    release_cycle = cycle;
+    rewrite = new(1'b1, ADDRESS_CONTROL, 3'd2, 32'h0000_0001);
+    master.queue.push_back(rewrite);
+    master.start_at_release();
+    while (!rewrite.done) begin
+      @(posedge hclk);
+    end
+    settings.defaults();
+    settings.write(ADDRESS_CONTROL, 32'h0000_0001);
+    if (rewrite.address_cycle != hreset_release_edge) begin
+      board.error($sformatf("the write presented as hresetn rose took its address phase at hclk edge %0d, not %0d",
+                            rewrite.address_cycle, hreset_release_edge));
+    end
+
+    wait_drained(4000);
+    copies_cycle = release_cycle + longint'(2 * ROUND_TRIP_HCLK * 2.5 / period_ns);
+    bound_after = 0;
+    foreach (board.finished[i]) begin
+      if ((board.finished[i].bound_cycle > release_cycle) && (board.finished[i].bound_cycle <= copies_cycle)) begin
+        bound_after++;
+      end
+    end
+    $display("NOTE write on the first hclk edge after hresetn: %0d blocks bound within two round trips of the release",
+             bound_after);
+    if (bound_after == 0) begin
+      board.error("no block was bound within two round trips after hresetn ended");
+    end
+    expect_level_counts(counts, blocks, 0, 0, "CONTROL written on the first hclk edge after hresetn");
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0001, "written on the first hclk edge after hresetn");
+    ahb_expect(ADDRESS_DEPTH_FAST, 32'h0000_0800, "after hresetn with a write on its first edge");
   endtask
 
   // SHORT: short blocks behind an incompressible one, tdest on every beat
@@ -1360,6 +1431,37 @@ module esterhazy_cmp_tb;
     allow_current();
   endtask
 
+  // A block behind a 4 KB block on the same engine. The engine lowers in_ready ahead of the 512th
+  // word and keeps it low through its sweep of ten rounds, so a one-word block bound right behind
+  // leaves its slot buffer only near the sweep's end. Each slot's 4 KB literal run keeps the other
+  // lane of its engine busy, so the one-word block can only go to an engine that has just taken
+  // a 512th word.
+  task automatic one_word_after_4k();
+    int       long_sources[SLOTS];
+    int       word_sources[SLOTS];
+    cmp_block long_block;
+    cmp_block word_block;
+    longint   gap;
+    for (int i = 0; i < SLOTS; i++) begin
+      long_sources[i] = sender.add_block(i, random_data(random, 4096), 1'b1);
+      word_sources[i] = sender.add_block(i, text_data(random, 8), 1'b1);
+    end
+    wait_drained(4000);
+    for (int i = 0; i < SLOTS; i++) begin
+      long_block = source_block(long_sources[i], "one word after 4 KB");
+      word_block = source_block(word_sources[i], "one word after 4 KB");
+      if ((long_block == null) || (word_block == null)) begin
+        continue;
+      end
+      gap = word_block.bound_cycle - long_block.left_cycle;
+      $display("NOTE slot %0d: the one-word block left its slot buffer %0d cycles after the 4 KB block's last beat", i, gap);
+      if (gap < MIN_BOUNDARY_CYCLES) begin
+        board.error($sformatf("slot %0d: a one-word block left its slot buffer %0d cycles after the 4 KB block before it, while the engine's sweep keeps in_ready low for about 10",
+                              i, gap));
+      end
+    end
+  endtask
+
   task automatic test_short();
     int sizes[$];
     int waits_before;
@@ -1387,6 +1489,7 @@ module esterhazy_cmp_tb;
 
     younger_lanes();
     lane_queues_full();
+    one_word_after_4k();
 
     // sizes around the beat, the LZ4 end rules and the 4 KB cut, with m_axis stalls
     receiver.mode = READY_RANDOM;
@@ -1826,42 +1929,34 @@ module esterhazy_cmp_tb;
   endtask
 
   // MUTANTS LEFT STANDING
-  // These mutants survive every run here, each for a reason that lies outside the ports'
-  // specified behaviour rather than in a missing check.
   //
-  // The test input of a clock gate stuck at 0: the gate differs only while scan_en is high, and
-  // scan_en is 0 outside scan shift. No functional port sequence, with scan_en low, tells the two
-  // apart; the shift itself is checked on the netlist, where the chains exist.
+  // The test input of a clock gate stuck at 0. The gate's enable is the OR of its functional
+  // enable and its test input, which is scan_en, and the specification holds scan_en at 0 outside
+  // scan shift. With scan_en at 0 the two gates give the same clock in every cycle, so no
+  // functional port sequence tells them apart. Shift itself is checked on the netlist.
   //
-  // A term of the engine's pipeline_busy (hash_valid, hash_sweep or arbiter_valid) stuck at 0:
-  // the terms keep the front's clock running for a word in E1 or E2 when no word is in E3 to E6,
-  // none is arriving and no sweep runs. The front then stops as a whole and resumes with the next
-  // word, so nothing is lost or changed and at most the time of the block's output moves. The
-  // dispatcher sends a block in beats of eight words back to back, and the engine lowers in_ready
-  // within a block only while its edge FIFO holds words, which keeps the clock on; at a block's end
-  // the held last word and the sweep keep it on. So the top's traffic never leaves a word alone
-  // in E1 or E2, and the mutant's ports equal the design's.
+  // In the engine's reconciliation, the clip term of a second direct match taken as false where
+  // it sets cover_length12. The term is verdict1.special or a known clip of the head result. A known
+  // clip means an extension end past N - 5 (N the block length), and head_flags holds clipped and
+  // length12 from the same bounds, so length12 is 0 there and the term changes nothing. A special
+  // selection is six bytes that end a block whose length is a multiple of 8, the last selection
+  // the block can have, since a position is looked up only when its six bytes lie in the block.
+  // Every branch of the register writes cover_length12 in every cycle, so the mutant's value lives
+  // for the one cycle after that step, and it is read only by emits0, emits1 and shortened_emits,
+  // each for an entry that starts below covered. In that cycle covered is 0 after a block end, or
+  // N - 5 with the block end pending, which takes the step without a read, or N - 5 with only the
+  // block's end marker left, which ends the block without a read. No output differs.
   //
-  // Bit 4 of the engine's count of a block's words stuck at 0: the count then never reaches the
-  // 512th word, so at the end of a 4 KB block in_ready falls on the last word at the pins, a cycle
-  // later, as it does behind every shorter block. At most one word of the next block then waits
-  // in the edge FIFO through the sweep, which the engine handles behind every short block, so the
-  // data on the ports is the same and at most the cycle in which the next block's first word is
-  // taken moves.
-  //
-  // In the engine's reconciliation, the clip of a second direct match taken as false where it
-  // sets cover_length12: a clipped extension (end past N - 5) never ends at or before N - 12, so
-  // the two differ only for a selection of six bytes that ends a block whose length is a multiple
-  // of 8. No later selection of that block exists, the flag is read only for a later entry of the
-  // same block that overlaps the cover, and at the block's end the cover returns to 0 and the flag
-  // is formed again. No output differs.
-  //
-  // The first stage of the hclk reset synchronizer stuck at 1: the bus half leaves reset one hclk
-  // edge earlier. The register slave takes the address phase from the pins without a reset and
-  // gives a write priority over the reset, so every access and register value is the same. The
-  // crossings' bus halves start one edge earlier, which moves the arrival of the first copies
-  // after hresetn by one hclk. The specification gives that arrival only as "within one round
-  // trip", so a test that told the two apart would fix a time that the specification leaves open.
+  // A term of the engine's pipeline_busy (hash_valid, hash_sweep and arbiter_valid) stuck at 0.
+  // This one is neither caught nor proved. The sweep term never acts alone, because the round
+  // before it is in E2. The other two keep the front's clock for a word in E1 or E2 when E3 to E6
+  // are empty, no word is at the pins or in the edge FIFO, and no last word, sweep or second round
+  // waits. The top's ports reach that state when a tail stall ends with one word left in the edge
+  // FIFO while the sender pauses the slot and m_axis stalls. The word issued then waits in E1 or
+  // E2 until the next word arrives, nothing is lost or reordered, and the slot's later credit
+  // pulses can move by a cycle. The specification leaves the time of a credit and the output
+  // latency while an engine's input pauses open, so no check derived from it fails the mutant,
+  // and no test here answers it.
 
   initial begin
     #(0.01);
