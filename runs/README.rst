@@ -470,6 +470,26 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 81.8%, 56,501 cells
      - top_drop_and_m4.rst
+   * - E17
+     - engine (two output lanes, second freeze e015e0d)
+     - final
+     - 18.5
+     - 0
+     - 7.1
+     - 0 edges
+     - 0
+     - 61.8%, 61,442 cells
+     - lanes_closure.rst
+   * - T28
+     - top (E17 views, twelve lanes, spine 64.8 um, e015e0d)
+     - final
+     - 4.9
+     - 0
+     - 6.5
+     - 2 edges
+     - 0
+     - 80.3%, 71,918 cells
+     - lanes_closure.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 

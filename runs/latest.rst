@@ -1,14 +1,9 @@
-Latest runs: E12 and T17
+Latest runs: E17 and T28
 ========================
 
-These were the last runs in which both levels met timing; T20, after the chain
-reorder fix, is in top_output_ready.rst. Both levels from commit 2c19a99 on the RTL
-of that time, through every stage
-to GDS, with the views written one corner a session. E12 repeats E9 to E11
-exactly (the engine's netlist and flow did not change for it). Their netlists
-were later found to differ logically from synthesis because of the chain
-reorder fault described in signoff_engine_whole.rst, so they stand only for
-timing.
+Both levels from the second freeze (RTL at e015e0d, flow and constraints
+unchanged since), through every stage to GDS, with the engine's views written
+one corner a session. The record is lanes_closure.rst.
 
 .. list-table::
    :header-rows: 1
@@ -17,58 +12,60 @@ timing.
      - engine WNS / TNS / hold (ps)
      - top WNS / TNS / hold (ps)
    * - placement
-     - 14.2 / 0 / 0.3
-     - 49.8 / 0 / 3.2
+     - 4.6 / 0 / -5.5
+     - 45.7 / 0 / 3.0
    * - clock tree
-     - 7.0 / 0 / 5.2
-     - 8.1 / 0 / 5.3
+     - 3.1 / 0 / 5.9
+     - 4.6 / 0 / 5.6
    * - global route, repaired (estimate)
-     - 11.3 / 0 / 5.3
-     - -42.2 / -7,791 / 1.6 (hold repaired only)
+     - 9.3 / 0 / 7.1
+     - -27.0 / -2,381 / 3.0
    * - detailed route, extracted
-     - 16.7 / 0 / 5.3
-     - -10.3 / -22 / -4.4
+     - 18.6 / 0 / 6.4
+     - -4.8 / -5 / 3.6
    * - final, after the routed edit
-     - 16.7 / 0 / 5.3
-     - 1.3 / 0 / 5.2
+     - 18.5 / 0 / 7.1
+     - 4.9 / 0 / 6.5
+   * - sign-off (whole run)
+     - 24.3 / 0 / 6.9, SIGNOFF PASS
+     - 15.3 / 0 / 6.5, SIGNOFF OPEN on the listed ir rows
 
-Engine: die 175.0 x 127.4 um (core 172.8 x 125.3 um sized at 58%: cells 6,819
-um2 with their scan twins, macros 5,618 um2), 60.7% after repair, 47,589
-cells, 19.8% SLVT, 8,739 scan flops in 16 chains of 546 or 547. Global routing
-left no edge short of tracks; detailed routing closed with no violation.
+Engine: die 188.4 x 136.1 um (core 186.2 x 133.9 um, sized at 58%), 61.8%
+after repair, 61,442 cells, 17.0% SLVT, 1,179 hold cells, 11,701 scan flops in
+16 chains of 731 or 732. Global routing left no edge short of tracks; detailed
+routing closed with no violation.
 
-Top: die 567.6 x 306.7 um (1.85 to 1), columns 8.6 and 10.4 um, spine 49.7
-um, channels 5.4 um, 55,906 cells, 6.9% SLVT, 4,802 hold cells, 20,368 scan
-flops (1,251 in each core chain in front of the engines, 352 on chain 16).
-Global routing left no edge short of tracks beyond what it could share;
-detailed routing closed with no violation.
+Top: die 624.7 x 339.1 um (1.84 to 1), columns 16.0 and 19.9 um, spine
+64.8 um, channels 5.4 um, 71,918 cells, 6.9% SLVT, 8,733 hold cells, 26,366
+scan flops (1,625 or 1,626 in each core chain in front of the engines, 352 on
+chain 16). Global routing left 2 gcell edges short of tracks; detailed routing
+closed with no violation.
 
-Clock, slow corner, extracted, late arrival:
+Flat timing on both final netlists with their parasitics (``make flat``):
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks
-     - arrival (ps)
-     - limit (ps)
-   * - engine registers and macro clock pins, from the engine's pin
-     - 207 to 224
-     - 380
-   * - engine clock pins at the top
-     - 208 to 222
-     - 270
-   * - top registers (clk)
-     - 399 to 452
-     - 650
-   * - top registers (hclk)
-     - 200 to 204
-     - 650
+   * - run
+     - WNS (ps)
+     - clk insertion / skew (ps)
+     - hclk insertion / skew (ps)
+   * - func, slow, setup
+     - 9.2
+     - 496.4 / 44.6
+     - 177.7 / 2.8
+   * - func, fast, hold
+     - 3.6
+     - 335.7 / 45.6
+     - 114.9 / 3.0
+   * - shift, slow, setup
+     - 7,831.5
+     - 496.4 / 44.6
+     - 177.7 / 2.8
+   * - shift, fast, hold
+     - 3.6
+     - 335.7 / 45.6
+     - 114.9 / 3.0
 
-Added up across the levels, insertion to every clk sink is at most 452 ps and
-the spread 53 ps (limit 120); this is the sum of the two levels' reports, not
-flat timing.
-
-Sign-off on E11, whose layout E12 repeats (``--only placement,macros,grid,
-routing,slack,electrical,clocks,parasitics,corners``): all nine passed, setup
-slack +23.6 ps and hold +5.2 ps on sign-off's own extraction. The top's
-subset on T17 is in signoff_checks.rst.
+The limits are 0 ps of slack, 650 ps of insertion to every flop and macro
+clock pin, and 120 ps of skew.

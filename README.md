@@ -4,42 +4,44 @@ Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, impl
 
 ![Routed top level with its six engines](runs/esterhazy_cmp.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violation. The engine's whole sign-off run (E16) gives SIGNOFF OPEN, with every check passing but the listed block-cycle goal; the top's whole run (T27) gives SIGNOFF OPEN: 27 checks pass, DRC included, and the static IR drop (5.74% against 2.5%, a 'tool:' row: sign-off draws each engine's current on its centre line; the project's own estimate with the current spread reads 1.46% at worst) and levels (open while the engine is open) are listed. T27 meets timing flat at +6.6 / +0.3 ps. The open items are listed in `signoff/pending` and below.
+**Status.** The engine is signed off: its whole sign-off run on E17 gives SIGNOFF PASS. The top's whole run on T28 gives SIGNOFF OPEN, with 28 checks passing and only the two static IR drop rows open. Those rows are 'tool:' rows in `signoff/pending`: sign-off draws each engine's current in on the engine's centre line. The project's own estimate with the current spread over each engine stands in for them and passes (0.75% VDD and 0.94% VSS against 2.5%, 1.09% and 1.28% with the engine's own drop against 3%). Flat timing across both levels passes in `func` and `shift`. The top is therefore not signed off by the sign-off command. The margin revision (the functional ECO after the freeze) is open, see below.
+
+The RTL was frozen a second time at commit e015e0d. The first freeze (ef8dce2) missed the specification's 528 cycles a block after long literal runs (931 cycles in the workload run, design review row C2), and each engine now has two output lanes that take alternate blocks ("Output lanes" in the plan). The engines' port traces at the second freeze are the reference in `tests/cases/port_traces_lanes`; those of the first freeze stay in `tests/cases/port_traces`, and `runs/second_freeze_traces.rst` says where and why they differ.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: E16 and T27 are the last layout runs of both levels (table in `runs/README.rst`, record in `runs/top_drop_and_m4.rst`; earlier runs in `runs/signoff_engine_whole.rst`, `runs/top_output_ready.rst` and `runs/signoff_top_whole.rst`); "flat" is `make flat` on those layouts (`runs/flat_timing.rst` describes the script); "sign-off" is the sign-off command. The RTL was frozen at commit ef8dce2.
+Figures come from the runs named in the last column. E17 and T28 are the last layout runs of both levels, from the RTL of e015e0d (record `runs/lanes_closure.rst`, table in `runs/README.rst`, stages in `runs/latest.rst`). "Sign-off" is the sign-off command's whole run on those layouts at commit 8a88223, "flat" is `make flat` on them, and the bench figures come from the sign-off runs' bench checks.
 
 | target | limit | engine (`lz4_engine`) | top (`esterhazy_cmp`) | run |
 | --- | --- | --- | --- | --- |
-| setup slack at SS, func, 0.8 ns, after placement | about -40 ps or better | +14.2 ps | +49.8 ps | E12, T17 (placement stage) |
-| setup slack at SS, func, routed and extracted | >= 0 | +15.4 ps; sign-off +21.8 ps | +6.6 ps; sign-off +20.5 ps | E16, T27, sign-off on E16 and T27 |
-| hold slack at FF, routed | >= 0 | +5.2 ps; sign-off +5.2 ps | +7.1 ps; sign-off +7.0 ps | E16, T27, sign-off on E16 and T27 |
-| flat setup / hold across the hierarchy | >= 0 | | +6.6 / +0.3 ps | flat on E16 and T27 |
-| clock insertion to every flop and macro clock pin | <= 650 ps | 205 to 223 ps from the engine's pin (E14) | 471.4 ps | flat on E16 and T27 |
-| clock skew, flat | <= 120 ps | | 76.8 ps | flat on E16 and T27 |
-| block done within | <= 528 cycles | 931 (524 to 527 for the 21 blocks that follow no long literal run; listed miss) | | bench, workload run |
-| input rate | >= 40,000 B/kcycle | | 47,190 | bench, workload run |
-| cells (plan 42,000 / 30,000) | | 41,278 synthesized, 47,825 routed | 41,044 synthesized, 56,501 routed | synthesis, E16, T27 |
-| `POSITIONS` | 4 to 8 | 8, the only value that meets 528 cycles | | |
-| utilization | 58% at start | 58% (core 172.8 x 125.3 um), 60.8% routed | | E16 |
-| die aspect | about 2:1 | | 584.9 x 306.7 um, 1.91:1 (reason in the plan) | T27 |
-| channels between engines | <= 10 um | | 5.4 um | T17 |
-| router DRC | 0 | 0 | 0 | E16, T27 |
-| SLVT share | <= 32% | 18.2% | 6.9% | `make slvt` on E16 and T27 |
-| equivalence of the routed netlist | proved | sign-off equiv passes; own proof passes (38 s) | sign-off equiv passes; own proof passes (27 s) | sign-off on E16 and T27; `make equivalence` on E16 and T27 at 570901f |
-| whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass, the block-cycle goal is listed | OPEN: 27 checks pass; ir (tool: rows) and levels (the engine is open) are listed | sign-off on E16 and T27 |
-| static IR drop | 0.5% / 2.5% | 0.34% (estimate: typical-only macro view) | sign-off 5.74% (listed, tool: each engine's current drawn on its centre line); own estimate with the current spread 1.04% VDD, 1.46% VSS | sign-off on E16 and T27; `make ir-spread` on T27 |
-| mutants caught (all / control) | 26 of 30, 14 of 20 | 28 / 20 | 26 / 18 | sign-off mutants |
-| coverage | 90% of lines and branches | passes | passes | sign-off coverage |
+| setup slack at SS, func, after placement | about -40 ps or better | +4.6 ps | +45.7 ps | E17, T28 (placement stage) |
+| setup slack at SS, routed and extracted | >= 0 | +18.5 ps; sign-off +24.3 ps | +4.9 ps; sign-off +15.3 ps | E17, T28; sign-off |
+| hold slack at FF, routed | >= 0 | +7.1 ps; sign-off +6.9 ps | +6.5 ps; sign-off +6.5 ps | E17, T28; sign-off |
+| flat setup / hold across the hierarchy, func and shift | >= 0 | | +9.2 / +3.6 ps | flat on E17 and T28 |
+| clock insertion to every flop and macro clock pin | <= 650 ps | | 496.4 ps (clk), 177.7 ps (hclk) | flat on E17 and T28 |
+| clock skew, flat | <= 120 ps | | 44.6 ps | flat on E17 and T28 |
+| block done within, fast and normal | <= 528 cycles | 527 (workload and random runs) | | sign-off bench on E17 |
+| input rate | >= 40,000 B/kcycle | | 47,087 | sign-off bench on T28 |
+| cells | | 52,825 synthesized, 61,442 routed | 51,084 synthesized, 71,918 routed | synthesis, E17, T28 |
+| `POSITIONS` | 4 to 8 | 8 | | |
+| utilization | 58% at start | 58% (core 186.2 x 133.9 um), 61.8% routed | | E17 |
+| die aspect | about 2:1 | | 624.7 x 339.1 um, 1.84:1 (reason in the plan) | T28 |
+| channels between engines | <= 10 um | | 5.4 um | floorplan check on T28 |
+| router DRC | 0 | 0 | 0 | E17, T28 |
+| SLVT share | <= 32% | 17.0% | 6.9% | `make slvt` on E17 and T28 |
+| equivalence of the routed netlist | proved | sign-off equiv passes; own proof passes | sign-off equiv passes; own proof passes | sign-off; `make equivalence` on E17 and T28 |
+| whole sign-off | SIGNOFF PASS | PASS, 28 checks | OPEN: 28 checks pass, ir (tool: rows) listed | sign-off on E17 and T28 |
+| static IR drop | 0.5% / 2.5% | 0.34% (estimate: typical-only macro view) | sign-off 5.08% VDD, 5.14% VSS (listed, tool:); own estimate with the current spread 0.75% / 0.94%, with the engine 1.09% / 1.28% | sign-off; `make ir-spread` on T28 |
+| power | | 192.1 mW | 1,183.4 mW (each engine at its own run's figure) | sign-off |
+| mutants caught (all / control) | 26 of 30, 14 of 20 | 26 / 20 on E17's sign-off run; 27 / 20 after the pause run | 28 / 18 on T28's run; 29 / 19 after the new top steps | sign-off mutants; `--only ...,mutants` runs |
+| coverage | 90% of lines and branches | 99.6% / 98.5% | 99.5% / 98.9% | sign-off coverage |
 
 ## What is open
 
-- Block cycles: a block that follows a literal run of 256 bytes or more on the same engine waits for the run's literals to drain (design review row C2), so the workload's largest span is 931 cycles against 528. Storage for a whole block's sequences would cost more than the engine's logic.
-- The output slice was changed after the freeze (77dceb0) so that m_axis_tready only selects between prepared values; the top then met timing (T21 onwards).
-- Static IR drop at the top, a 'tool:' row in `signoff/pending`: sign-off draws each engine's 188 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.74% (VDD) and 4.94% (VSS) on T27. The project's own estimate stands in (`make ir-spread`, `scripts/ir_spread/`): the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that its current enters over its area, reads 1.04% (VDD) and 1.46% (VSS) on T27 against 2.5%, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`). It leaves out the engine's own grid (0.34% in the engine's sign-off).
-- Flat hold is thin: +0.3 ps on T27, on stream inputs into the ingress registers.
-- The margin revision (the functional ECO after the freeze) is not started.
+- Static IR drop at the top, the two 'tool:' rows in `signoff/pending`: sign-off draws each engine's 192 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.08% (VDD) and 5.14% (VSS) on T28. The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area. It reads 0.75% and 0.94% on T28, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`).
+- Flat hold is +3.6 ps, on `m_axis_tready` into the output slice.
+- Mutants left standing: engine 23 and 29, and 26, whose only difference is in bytes that `out_keep` does not mark (argued in the bench notes), and top 19, a pipeline-busy term whose only effect is on credit timing that the interface leaves free.
+- The margin revision is not yet laid out or signed off.
 
 ## Using the repository
 
