@@ -24,6 +24,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ir_spread/ir_spread.mk
+include eco/margin.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
 # placed DEF, the last netlist, the files that sign-off reads, its layouts from last
