@@ -449,6 +449,16 @@ def margin_sets():
     return with_margin, base
 
 
+# The top testbench forces the normal level and keeps the default window, so it needs the same
+# blocks at one level field for each margin
+def margin_top_set():
+    cases = []
+    for margin in range(1, 4):
+        for data in margin_blocks():
+            cases.append(Case(data, field(1, 3, margin), margin=margin, note="normal, margin %d" % margin))
+    return cases
+
+
 def zeros_set():
     rng = random.Random(707)
     cases = [
@@ -696,6 +706,11 @@ def build_sets():
     sets["margin"], sets["margin_base"] = margin_sets()
     differing = sum(a.compressed != b.compressed for a, b in zip(sets["margin"], sets["margin_base"]))
     notes["margin"] = "%d of %d blocks differ from the base margin" % (differing, len(sets["margin"]))
+    sets["margin_top"] = margin_top_set()
+    per_margin = len(sets["margin_top"]) // 3
+    notes["margin_top"] = "%d of %d blocks differ between all three margins" % (sum(
+        len({sets["margin_top"][index + per_margin * margin].compressed for margin in range(3)}) == 3
+        for index in range(per_margin)), per_margin)
     sets["zeros"] = zeros_set()
     sets["extension"] = extension_set()
     notes["extension"] = "%d extended matches that start inside the one before them" % sum(

@@ -9,7 +9,7 @@ import lz4_model as model
 
 MODEL = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(MODEL), "tests", "cases")
-SETS = ["smoke", "workload", "tags", "deep", "random", "margin", "margin_base", "zeros"]
+SETS = ["smoke", "workload", "tags", "deep", "random", "margin", "margin_base", "margin_top", "zeros"]
 
 FAST = 0x10
 NORMAL = 0x11
@@ -251,7 +251,7 @@ class VectorFileTest(unittest.TestCase):
                     compressed = self.unpack(outputs[output_word:output_word + out_words], out_size)
                     output_word += out_words
                     self.assertEqual(model.decompress(compressed), data)
-                    margin = model.field_margin(level_field) if name == "margin" else None
+                    margin = model.field_margin(level_field) if name in ("margin", "margin_top") else None
                     expected, selections, _ = model.compress_block(data, level_field, margin)
                     self.assertEqual(compressed, expected)
                     found = []
