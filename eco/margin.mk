@@ -1,11 +1,11 @@
 # MARGIN REVISION
-# The frozen RTL stays as it is. The margin revision is a copy of it in build/margin
-# with its patch applied, and the revision's design descriptions read
-# those copies. A patch that no longer applies exactly fails the copy.
+# The frozen RTL and the base testbench stay as they are. The margin revision is a copy
+# of each in build/margin with its patch applied, and the revision's design descriptions
+# read those copies. A patch that no longer applies exactly fails the copy.
 MARGIN_DIR := build/margin
 
 .PHONY: margin-rtl
-margin-rtl: $(MARGIN_DIR)/rtl.stamp
+margin-rtl: $(MARGIN_DIR)/rtl.stamp $(MARGIN_DIR)/tb.stamp
 
 # copy_patched FOLDER, PATCH
 define copy_patched
@@ -18,3 +18,6 @@ endef
 
 $(MARGIN_DIR)/rtl.stamp: $(wildcard rtl/*.sv) eco/margin.patch
 	$(call copy_patched,rtl,eco/margin.patch)
+
+$(MARGIN_DIR)/tb.stamp: $(wildcard tb/*.sv tb/models/*.sv) eco/margin_bench.patch
+	$(call copy_patched,tb,eco/margin_bench.patch)
