@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: xcheck scanshift porttraces porttraces-compare porttraces-trees
+.PHONY: xcheck scanshift porttraces porttraces-compare porttraces-margin porttraces-trees
 
 CHECKS_DIR := build/checks
 CHECK_TIMEOUT := 1800
@@ -120,13 +120,17 @@ PORTTRACE_ENGINES := $(foreach index,0 1 2 3 4 5,u_engine$(index).trace)
 # named in the traces by PORTTRACE_SOURCE
 PORTTRACE_TREE ?= .
 PORTTRACE_SOURCE ?= the working tree at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+# The comparison runs the sources of one design description, the base one unless
+# another is named, such as the margin revision's (make porttraces-margin)
+PORTTRACE_DESIGN ?= designs/esterhazy_cmp.json
+PORTTRACE_RUN ?= $(CHECKS_DIR)/porttraces/current
 
-# porttrace_run TREE, FOLDER, SOURCE NAME
+# porttrace_run TREE, FOLDER, SOURCE NAME, DESIGN DESCRIPTION
 define porttrace_run
 	$(call require_tool,$(SIM),port traces)
 	$(call require,$(KIT_CLOCK_GATE_MODEL) $(1)/$(MACRO_MODEL),port traces of $(1))
 	@rm -rf $(2) && mkdir -p $(2)
-	@python3 scripts/porttrace/sources.py $(1) > $(2)/sources.txt
+	@python3 scripts/porttrace/sources.py $(1) $(4) > $(2)/sources.txt
 	$(call run_check,port traces of the workload run in $(1),$(2),$(call check_sim,porttrace_tb,\
 	  $(abspath scripts/porttrace/porttrace_tb.sv scripts/porttrace/porttrace_port.sv $(1)/$(MACRO_MODEL)) \
 	  $(KIT_CLOCK_GATE_MODEL) $$(cat sources.txt) +test=workload +cases=$(abspath $(1))/tests/cases \
@@ -142,8 +146,13 @@ porttraces:
 
 porttraces-compare:
 	$(call require,$(addprefix $(PORTTRACE_REFERENCE)/,$(PORTTRACE_ENGINES)),port trace comparison)
-	$(call porttrace_run,.,$(CHECKS_DIR)/porttraces/current)
-	@python3 scripts/porttrace/compare_traces.py $(PORTTRACE_REFERENCE) $(CHECKS_DIR)/porttraces/current
+	$(call porttrace_run,.,$(PORTTRACE_RUN),,$(PORTTRACE_DESIGN))
+	@python3 scripts/porttrace/compare_traces.py $(PORTTRACE_REFERENCE) $(PORTTRACE_RUN)
+
+# The margin revision at its reset margin of 1 against the same reference
+porttraces-margin: margin-rtl
+	$(MAKE) --no-print-directory porttraces-compare PORTTRACE_DESIGN=designs/esterhazy_cmp_margin.json \
+	  PORTTRACE_RUN=$(CHECKS_DIR)/porttraces/margin
 
 # Two source trees, such as the base RTL and the margin revision's patched copy
 porttraces-trees:

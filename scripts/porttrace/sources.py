@@ -1,17 +1,19 @@
 #!/usr/bin/env python3
 """Prints the absolute paths of the top's RTL and testbench files in a source tree.
 
-    sources.py TREE
+    sources.py TREE [DESIGN]
+
+DESIGN is the design description in the tree, designs/esterhazy_cmp.json unless given.
 """
 
 import json
 import os
 import sys
 
-if len(sys.argv) != 2:
-    sys.exit("usage: sources.py TREE")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: sources.py TREE [DESIGN]")
 tree = os.path.abspath(sys.argv[1])
-description = os.path.join(tree, "designs", "esterhazy_cmp.json")
+description = os.path.join(tree, sys.argv[2] if len(sys.argv) == 3 else os.path.join("designs", "esterhazy_cmp.json"))
 try:
     design = json.load(open(description))
     files = design["files"] + design["bench"]["files"]
