@@ -34,6 +34,17 @@ build/%/synth.v: build/%/synth.stamp
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@python3 scripts/slvt_share.py $@ --limit 100
 
+# The margin revision's synthesis: the same script on the patched copy in build/margin.
+# The top takes the revision's engine as a black box, with its slow view once one exists.
+MARGIN_ENGINE_SLOW_LIB ?= build/margin/lz4_engine/lz4_engine_slow.lib
+build/margin/%/synth.v: build/margin/rtl.stamp tools/synth.tcl constraints/%.sdc constraints/%.func.sdc
+	@mkdir -p $(@D)
+	@echo "synthesis of the margin revision of $*"
+	@$(SYNTH) tools/synth.tcl $* $(@D) $(addprefix -blackbox ,$(BOXES_$*)) \
+	  $(if $(BOXES_$*),$(addprefix -lib ,$(wildcard $(MARGIN_ENGINE_SLOW_LIB)))) $(call design_files,$*_margin) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
 # EQUIVALENCE
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below. Scan outputs are
