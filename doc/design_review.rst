@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A base dispatcher driving ``in_level[5:4]`` as 00 makes every first word differ from the margin revision at margin 1.
      - Base drives 01.
-     - port-trace comparison between the frozen RTL and the margin revision
+     - ``make porttraces-margin``: the margin revision at margin 1 against the reference port traces
    * - R12
      - medium
      - An IR split of 1% and 2% leaves the top at 2.0% to 4.1% against 2%.
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The margin values 0 and 3 have no defined effect.
      - 0 counts as 1, and 3 never defers because lengths saturate at 6.
-     - engine bench ``margin`` (base ignores the field), margin revision bench at margins 0 to 3
+     - engine bench ``margin`` (base ignores the field); the margin revision's engine bench ``margin`` at margins 0 to 3 and top bench ``margin`` at margins 1 to 3
    * - S1
      - high
      - With 9 indices per block the sweep clears 126 of 128 indices before a tag returns, and an old way 0 entry read before the sweep and moved to way 1 afterwards escapes it.

@@ -180,7 +180,7 @@ Engine ports
      - in, in, out
      - scan; ``scan_out`` is 0 until chains are stitched
 
-``in_level`` bits 1:0 hold the level (0 fast, 1 normal, 2 deep, 3 deep), bits 3:2 the window (1 to 4 KB), bits 5:4 the lazy margin (driven as 01, unread in the base design), bits 7:6 are reserved and driven as 0. ``in_keep`` is all ones on every word but a block's last, where it is contiguous from bit 0 and not zero. Each lane's ``out_keep`` follows the same rule. Bytes are little-endian within a word: the first byte of the stream is in bits 7:0. Bytes that the keep bits do not mark carry no defined value, on the engine links and on ``m_axis_tdata`` alike.
+``in_level`` bits 1:0 hold the level (0 fast, 1 normal, 2 deep, 3 deep), bits 3:2 the window (1 to 4 KB), bits 5:4 the lazy margin (driven as 01 and unread in the base design, driven from ``MARGIN`` and read in the margin revision, see "Lazy margin"), bits 7:6 are reserved and driven as 0. ``in_keep`` is all ones on every word but a block's last, where it is contiguous from bit 0 and not zero. Each lane's ``out_keep`` follows the same rule. Bytes are little-endian within a word: the first byte of the stream is in bits 7:0. Bytes that the keep bits do not mark carry no defined value, on the engine links and on ``m_axis_tdata`` alike.
 
 Links
 -----
@@ -243,6 +243,11 @@ The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, 
      - RW
      - 0x0000_003C
      - window code per level: bits 1:0 fast, 3:2 normal, 5:4 deep (code ``c`` gives ``1024 * (c + 1)`` bytes)
+   * - 0x01C
+     - ``MARGIN``
+     - RW
+     - 0x0000_0001
+     - margin revision only: bits 1:0 ``margin``, the lazy margin in bytes sent with every block (0 counts as 1)
    * - 0x020
      - ``BLOCKS_FAST``
      - RO
@@ -286,7 +291,26 @@ The level controller keeps, for every engine, the decision for that engine's nex
 3. Else if the depth is at most ``DEPTH_DEEP`` and the last size is at most ``SIZE_GOOD``, the level is deep.
 4. Else the level is normal.
 
-The window is the ``WINDOWS`` field of that level. The dispatcher sends the decision in ``in_level`` with the block's first word, with the margin bits as 01.
+The window is the ``WINDOWS`` field of that level. The dispatcher sends the decision in ``in_level`` with the block's first word. The margin bits are 01 in the base design and the core's copy of ``MARGIN`` in the margin revision.
+
+Lazy margin
+-----------
+
+The margin revision adds the ``MARGIN`` register. At the normal and deep levels the engine defers a match only when the next position's candidate is longer by at least the margin, as "Compression rules of the engine" states, and a margin of 0 counts as 1. The reset value of 1 gives the base design's output. In the base design address 0x01C is unmapped and reads 0, and every block has a margin of 1.
+
+``MARGIN`` is copied to ``clk`` with the other RW registers. The dispatcher takes the core's copy when it binds a block and sends it in ``in_level[5:4]`` of the block's first word, and the engine keeps it for the whole block. A write therefore applies to the blocks bound after the new value has reached the core, within one round trip of the write. A block bound within that round trip gets the old or the new margin. A write while a block is being received or compressed does not change that block. Because the margin travels in the same copy as the thresholds, a write that changes ``MARGIN`` also counts as a change of the thresholds, and the level controller recomputes every engine's decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on ``MARGIN``
+   * - ``hresetn`` alone
+     - ``MARGIN`` returns to 1. The core keeps its copy of the old value until the first copy after the reset arrives, within one round trip after the reset ends, so blocks bound until then get the old margin. A write in the first ``hclk`` cycle after the reset ends is taken, and blocks bound from one round trip after the write get the written margin.
+   * - ``rst_n`` alone
+     - ``MARGIN`` keeps its value. The core's copy returns to 1, but no block is bound before the first copy after the reset has arrived, so every block after the reset gets the register's value. A write during the reset, or in the first ``hclk`` cycle after it ends, applies from one round trip after the write. A block bound earlier gets the old or the new margin.
+   * - both
+     - ``MARGIN`` returns to 1, and so does every block's margin.
 
 Engine binding and ordering
 ---------------------------
@@ -324,5 +348,6 @@ Where requests meet
 - A binding and the last word of the previous block on the same lane: the lane is free only in the cycle after that word has been taken, and the binding waits for it.
 - Lane parity and resets: ``rst_n`` returns the bind parity of every engine, and the engines' own lane choice, to lane 0 and frees every lane. ``hresetn`` leaves the parity, the lane tags and the blocks in flight alone.
 - An AHB write to a threshold while a copy is crossing: the copy in flight carries either the old or the new value. The next copy, which starts within one round trip, carries the new value.
+- A ``MARGIN`` write and a binding within one round trip of it: the block gets the old or the new margin, and keeps it to its end.
 - An AHB read of a counter while a copy is crossing: it returns the last complete copy.
 - A history write that would pass the oldest literal still to be read out: the engine holds ``in_ready`` low until the readout has moved on.

@@ -178,4 +178,33 @@ Budgets
 Margin revision
 ---------------
 
-After the netlist freeze a revision adds a 2-bit register field, reset to 1, that the dispatcher sends in ``in_level[5:4]`` in place of the constant 01. The engine then sets the lazy threshold in E5 to the length plus the margin in place of the length plus one, with 0 taken as 1. Lengths saturate at 6, so a margin of 3 never defers. It is applied as a script on the frozen databases with the RTL change as a patch, and both revisions ship.
+After the netlist freeze a revision adds the ``MARGIN`` register (0x01C, bits 1:0, reset 1), whose core copy the dispatcher sends in ``in_level[5:4]`` in place of the constant 01. The engine sets the lazy threshold in E5 to the length plus the margin in place of the length plus one, with 0 taken as 1. Lengths saturate at 6, so a margin of 3 never defers once a candidate has 4 bytes. Both revisions ship. The frozen RTL stays as it is. The change is ``eco/margin.patch``, which ``make margin-rtl`` applies to a copy in ``build/margin``, and it reaches the frozen layouts as an ECO. The register's behaviour, with each reset, is in "Esterhazy-CMP interface".
+
+What the patch adds:
+
+- Top: the register's two flops on ``hclk``, and one more flop per bit on each side of the threshold crossing (held on ``hclk``, copied on ``clk``), because the field crosses to ``clk`` with the thresholds. That is six new flops where two were planned. The dispatcher's twelve ``in_level[5:4]`` flops are in the frozen netlist already, since synthesis keeps constant registers, and only their data input changes from the constant to ``u_cdc.core_thresholds[68:67]``.
+- Engine: the margin bits travel with the level and window through the four entries of the edge FIFO and the beat hold, and are kept for the block beside its level in ``u_input.block_margin``, where one gate takes 0 as 1. These are twelve new flops, ten of them behind the entry and hold clock gates.
+- E5: the threshold is ``(length | 4) + margin``, and any threshold of 7 or more is sent as 7, which no length reaches. A lane without a candidate never selects, so its threshold is free, and forming it as for 4 bytes leaves a small adder on the path into ``u_compare.defer_length``. The E6 loop is unchanged, since it only compares the next lane's length with that registered threshold.
+
+Synthesis of both copies at commit 2145859 (``make build/LEVEL/synth.v build/margin/LEVEL/synth.v``) gives the counts below. The registers differ by the new flops alone. The other cells move with resynthesis and say nothing about the ECO, which adds its cells to the frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base cells
+     - base registers
+     - revision cells
+     - revision registers
+   * - ``lz4_engine``
+     - 52,845
+     - 11,701
+     - 52,689
+     - 11,713
+   * - ``esterhazy_cmp``
+     - 51,512
+     - 26,366
+     - 51,562
+     - 26,372
+
+The revision's testbenches are the base ones with ``eco/margin_bench.patch``. Its sign-off configurations (``signoff/lz4_engine_margin.toml``, ``signoff/esterhazy_cmp_margin.toml``) take the base limits, hold the clock trees, ports, pins and outline to the base layouts with the new flops excepted, and bound the cells added or moved at 2%. At margin 1 the revision's port traces equal the reference (``make porttraces-margin``).
