@@ -142,7 +142,7 @@
    endtask
  
    // LEVELS: the decision of every block, one block at a time on the first idle engine
-@@ -1825,6 +1828,230 @@
+@@ -1825,6 +1828,265 @@
      end
    endtask
  
@@ -234,6 +234,10 @@
 +    longint    change;
 +    longint    settled;
 +    longint    release_edge;
++    longint    release_cycle;
++    longint    write_cycle;
++    int        bound_early;
++    byte_queue_t expected;
 +    max_cycles = 30000;
 +    margin_blocks = load_set("margin_top");
 +    if (margin_blocks == null) begin
@@ -317,7 +321,10 @@
 +    wait_drained(8000);
 +    check_margins("MARGIN written in the first cycle after hresetn", first_block, 3, change, 2, settled, 1'b1);
 +
-+    // rst_n alone in mid-traffic: MARGIN keeps its value, and every block after the reset gets it
++    // rst_n alone in mid-traffic: MARGIN keeps its value, and the blocks after the reset get it.
++    // After the reset every engine is idle, so a block is bound as soon as its first beat is in
++    // its slot buffer, while the engines clear their dictionaries with in_ready low. A write made
++    // then reaches the core before those blocks' first words leave, and must not change them.
 +    ahb_write(ADDRESS_CONTROL, 32'h3);
 +    ahb_write(ADDRESS_MARGIN, 32'h3);
 +    wait_round_trip();
@@ -325,11 +332,39 @@
 +    queue_margin_round();
 +    queue_margin_round();
 +    wait_finished_blocks(first_block + 2);
++    change = cycle;
 +    core_reset_pulse(40);
++    release_cycle = cycle;
 +    wait_for_tready();
++    while (board.pending.size() < SLOTS) begin
++      @(posedge clk);
++    end
++    wait_cycles(16);
 +    ahb_expect(ADDRESS_MARGIN, 32'h3, "after rst_n in mid-traffic");
++    write_cycle = cycle;
++    ahb_write(ADDRESS_MARGIN, 32'h2);
++    settled = cycle + ROUND_TRIP_CYCLES;
 +    wait_drained(8000);
-+    check_margins("rst_n in mid-traffic", first_block, 3, 0, 3, 0, 1'b0);
++    check_margins("rst_n in mid-traffic", first_block, 3, change, 2, settled, 1'b1);
++    bound_early = 0;
++    foreach (board.finished[i]) begin
++      if ((i >= first_block) && (board.finished[i].first_cycle > release_cycle)
++          && (board.finished[i].first_cycle < write_cycle)) begin
++        bound_early++;
++        if (board.finished[i].bound_cycle - 8 <= settled) begin
++          board.error($sformatf("%s left its first word at cycle %0d, before MARGIN's new value had surely reached the core at cycle %0d",
++                                board.block_name(board.finished[i]), board.finished[i].bound_cycle - 8, settled));
++        end
++        if (!reference.lookup(board.finished[i].data, margin_field(3), expected)
++            || (first_difference(expected, board.finished[i].compressed) >= 0)) begin
++          board.error($sformatf("%s was bound before MARGIN was written, but differs from the model at margin 3",
++                                board.block_name(board.finished[i])));
++        end
++      end
++    end
++    if (bound_early != SLOTS) begin
++      board.error($sformatf("%0d blocks were bound during the dictionary clear, expected %0d", bound_early, SLOTS));
++    end
 +
 +    // a write in the first cycle after rst_n ends: the write's address phase is driven before the
 +    // release and taken at the first hclk edge after it
@@ -346,7 +381,7 @@
 +    change = cycle;
 +    $display("NOTE rst_n asserted at cycle %0d", cycle);
 +    wait_cycles(40);
-+    first = new(1'b1, ADDRESS_MARGIN, 3'd2, 32'h2);
++    first = new(1'b1, ADDRESS_MARGIN, 3'd2, 32'h3);
 +    @(posedge hclk);
 +    #(0.1);
 +    master.queue.push_back(first);
@@ -359,21 +394,21 @@
 +      @(posedge hclk);
 +    end
 +    settled = cycle + ROUND_TRIP_CYCLES;
-+    settings.write(ADDRESS_MARGIN, 32'h2);
++    settings.write(ADDRESS_MARGIN, 32'h3);
 +    if (first.address_cycle != release_edge + 1) begin
 +      board.error($sformatf("the MARGIN write after rst_n took its address phase at hclk edge %0d, not %0d",
 +                            first.address_cycle, release_edge + 1));
 +    end
 +    wait_for_tready();
 +    wait_drained(8000);
-+    ahb_expect(ADDRESS_MARGIN, 32'h2, "after a write in the first cycle after rst_n");
-+    check_margins("MARGIN written in the first cycle after rst_n", first_block, 3, change, 2, settled, 1'b1);
++    ahb_expect(ADDRESS_MARGIN, 32'h3, "after a write in the first cycle after rst_n");
++    check_margins("MARGIN written in the first cycle after rst_n", first_block, 2, change, 3, settled, 1'b1);
 +  endtask
 +
    // MUTANTS LEFT STANDING
    // These mutants survive every run here, each for a reason that lies outside the ports'
    // specified behaviour rather than in a missing check.
-@@ -1876,6 +2103,7 @@
+@@ -1876,6 +2138,7 @@
        "short":      test_short();
        "regs":       test_regs();
        "levels":     test_levels();
