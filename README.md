@@ -39,7 +39,7 @@ Figures come from the runs named in the last column: E16 and T27 are the last la
 - The output slice was changed after the freeze (77dceb0) so that m_axis_tready only selects between prepared values; the top then met timing (T21 onwards).
 - Static IR drop at the top, a 'tool:' row in `signoff/pending`: sign-off draws each engine's 188 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.74% (VDD) and 4.94% (VSS) on T27. The project's own estimate stands in (`make ir-spread`, `scripts/ir_spread/`): the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that its current enters over its area, reads 1.04% (VDD) and 1.46% (VSS) on T27 against 2.5%, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`). It leaves out the engine's own grid (0.34% in the engine's sign-off).
 - Flat hold is thin: +0.3 ps on T27, on stream inputs into the ingress registers.
-- The margin revision (the functional ECO after the freeze) is not started.
+- The margin revision (the functional ECO after the freeze) has its RTL and testbench patches in `eco/`, applied by `make margin-rtl` to a copy in `build/margin`, its design descriptions and sign-off configurations (`signoff/*_margin.toml`), and passes its benches and the port-trace comparison at margin 1 (record `runs/margin_revision.rst`). Its ECO on the frozen layouts is not started, so its layout checks and whole sign-off runs are still to come.
 
 ## Using the repository
 
