@@ -142,13 +142,16 @@
    endtask
  
    // LEVELS: the decision of every block, one block at a time on the first idle engine
-@@ -1825,6 +1828,265 @@
+@@ -1825,6 +1828,268 @@
      end
    endtask
  
 +  // MARGIN: the lazy margin that each block is bound with, across writes and both resets
 +
-+  localparam int ROUND_TRIP_CYCLES = 50;     // ROUND_TRIP_HCLK in cycles of clk
++  // ROUND_TRIP_HCLK in cycles of clk
++  function automatic longint round_trip_cycles();
++    return longint'(ROUND_TRIP_HCLK * 2.5 / period_ns) + 1;
++  endfunction
 +
 +  vector_set margin_blocks;
 +
@@ -270,7 +273,7 @@
 +    ahb_write(ADDRESS_MARGIN, 32'h3);
 +    change = cycle;
 +    wait_drained(8000);
-+    check_margins("MARGIN written in mid-traffic", first_block, 2, change, 3, change + ROUND_TRIP_CYCLES, 1'b1);
++    check_margins("MARGIN written in mid-traffic", first_block, 2, change, 3, change + round_trip_cycles(), 1'b1);
 +
 +    // hresetn alone in mid-traffic: MARGIN returns to 1 and reaches the core within a round trip
 +    first_block = board.finished.size();
@@ -284,7 +287,7 @@
 +    wait_hclk(8);
 +    #(0.3);
 +    hresetn = 1'b1;
-+    settled = cycle + ROUND_TRIP_CYCLES + 1;
++    settled = cycle + round_trip_cycles();
 +    settings.defaults();
 +    ahb_expect(ADDRESS_MARGIN, 32'h1, "after hresetn in mid-traffic");
 +    wait_drained(8000);
@@ -310,7 +313,7 @@
 +    while (!first.done) begin
 +      @(posedge hclk);
 +    end
-+    settled = cycle + ROUND_TRIP_CYCLES;
++    settled = cycle + round_trip_cycles();
 +    settings.defaults();
 +    settings.write(ADDRESS_MARGIN, 32'h2);
 +    if (first.address_cycle != hreset_release_edge + 1) begin
@@ -343,7 +346,7 @@
 +    ahb_expect(ADDRESS_MARGIN, 32'h3, "after rst_n in mid-traffic");
 +    write_cycle = cycle;
 +    ahb_write(ADDRESS_MARGIN, 32'h2);
-+    settled = cycle + ROUND_TRIP_CYCLES;
++    settled = cycle + round_trip_cycles();
 +    wait_drained(8000);
 +    check_margins("rst_n in mid-traffic", first_block, 3, change, 2, settled, 1'b1);
 +    bound_early = 0;
@@ -393,7 +396,7 @@
 +    while (!first.done) begin
 +      @(posedge hclk);
 +    end
-+    settled = cycle + ROUND_TRIP_CYCLES;
++    settled = cycle + round_trip_cycles();
 +    settings.write(ADDRESS_MARGIN, 32'h3);
 +    if (first.address_cycle != release_edge + 1) begin
 +      board.error($sformatf("the MARGIN write after rst_n took its address phase at hclk edge %0d, not %0d",
@@ -408,7 +411,7 @@
    // MUTANTS LEFT STANDING
    // These mutants survive every run here, each for a reason that lies outside the ports'
    // specified behaviour rather than in a missing check.
-@@ -1876,6 +2138,7 @@
+@@ -1876,6 +2141,7 @@
        "short":      test_short();
        "regs":       test_regs();
        "levels":     test_levels();
