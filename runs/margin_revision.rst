@@ -52,8 +52,8 @@ Runs
      - PASS: lines 99.6%, branches 98.5%, mutants 27 of 30 and 20 of 20 (at 8301acb)
      - ``build/margin_engine_mutants``
    * - margin top, function
-     - ``signoff run signoff/esterhazy_cmp_margin.toml -j 1 --only lock,design,bench``
-     - PASS, 13 of 13 runs, ``bench_input_bytes_per_kcycle`` 47,087 (at 1ed4453)
+     - ``signoff run signoff/esterhazy_cmp_margin.toml -j 3 --only lock,design,bench``
+     - PASS, 13 of 13 runs, ``bench_input_bytes_per_kcycle`` 47,087 (at 65feaf3)
      - ``build/margin_top_bench``
    * - margin top, with coverage and mutants
      - the same with ``coverage,mutants`` (-j 3)
