@@ -69,7 +69,7 @@ Runs
      - ``build/base_engine_mutants``
    * - port traces of the revision at margin 1
      - ``make porttraces-margin``
-     - ``PORT TRACES EQUAL: 22185 transfers of 6 engines, cycle for cycle`` against ``tests/cases/port_traces_lanes`` (sources of 4f9210a)
+     - ``PORT TRACES EQUAL: 22185 transfers of 6 engines, cycle for cycle`` against ``tests/cases/port_traces_lanes`` (at 16269f3)
      - ``build/checks/porttraces/margin``
    * - four-state check of the revision
      - ``make xcheck-LEVEL-rtl XCHECK_ROOT=build/margin``, and ``xcheck-LEVEL-synth`` with ``XCHECK_NETLISTS_LEVEL`` set to the revision's netlists
