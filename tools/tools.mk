@@ -61,21 +61,29 @@ build/margin/%/synth.v: build/margin/rtl.stamp tools/synth.tcl constraints/%.sdc
 # dont_care); under free the engine's proof stayed open at those points.
 EQ_TIES_esterhazy_cmp := lz4_engine.scan_in=16
 
-EQ_DIR = $(realpath build)/$*/equivalence
-build/%/equivalence.pass: build/%/equivalence.stamp
-	@rm -rf $(EQ_DIR) $@
-	@mkdir -p $(EQ_DIR)/in
-	@echo "equivalence of $(EQ_NETLIST_$*) with the RTL"
-	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BOXES_$*)) \
-	  --remove-port scan_out --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/ref_whole.v $(RTL_$*) > $(EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	@mv $(EQ_DIR)/ref_whole.v.boxes $(EQ_DIR)/in/ref.v.boxes
-	@python3 tools/eqcheck/drop_ports.py $(EQ_DIR)/ref_whole.v $(EQ_TIES_$*) > $(EQ_DIR)/in/ref.v
-	@python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST_$*) scan_out $(EQ_TIES_$*) > $(EQ_DIR)/in/net.v
-	@cp -r build/$*/stages $(EQ_DIR)/in/stages
-	@for stage in $(EQ_DIR)/in/stages/*.v; do [ ! -f $$stage ] || cat $(EQ_DIR)/in/ref.v.boxes >> $$stage; done
-	@for stage in $(EQ_DIR)/in/stages/*.v.gz; do [ ! -f $$stage ] || gzip -c $(EQ_DIR)/in/ref.v.boxes >> $$stage; done
-	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$*.yaml > $(EQ_DIR)/job.yaml
-	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
-	@tail -3 $(EQ_DIR)/eqcheck.out
+# eq_run FOLDER, LEVEL, RTL, NETLIST, STAGES
+define eq_run
+	@rm -rf $(1) $@
+	@mkdir -p $(1)/in
+	@echo "equivalence of $(4) with the RTL"
+	@$(SYNTH) ref --top $(2) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BOXES_$(2))) \
+	  --remove-port scan_out --findings $(1)/findings.txt -o $(1)/ref_whole.v $(3) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	@mv $(1)/ref_whole.v.boxes $(1)/in/ref.v.boxes
+	@python3 tools/eqcheck/drop_ports.py $(1)/ref_whole.v $(EQ_TIES_$(2)) > $(1)/in/ref.v
+	@python3 tools/eqcheck/drop_ports.py $(4) scan_out $(EQ_TIES_$(2)) > $(1)/in/net.v
+	@cp -r $(5) $(1)/in/stages
+	@for stage in $(1)/in/stages/*.v; do [ ! -f $$$$stage ] || cat $(1)/in/ref.v.boxes >> $$$$stage; done
+	@for stage in $(1)/in/stages/*.v.gz; do [ ! -f $$$$stage ] || gzip -c $(1)/in/ref.v.boxes >> $$$$stage; done
+	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$(2).yaml > $(1)/job.yaml
+	@cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
+	@tail -3 $(1)/eqcheck.out
 	@touch $@
+endef
+
+build/%/equivalence.pass: build/%/equivalence.stamp
+	$(call eq_run,$(realpath build)/$*/equivalence,$*,$(RTL_$*),$(EQ_NETLIST_$*),build/$*/stages)
+
+# The margin revision's last netlist against its patched RTL
+build/margin/%/equivalence.pass: build/margin/%/5_final.v build/margin/rtl.stamp tools/eqcheck/%.yaml tools/eqcheck/drop_ports.py
+	$(call eq_run,$(realpath build)/margin/$*/equivalence,$*,$(call design_files,$*_margin),build/margin/$*/5_final.v,build/margin/$*/stages)
