@@ -20,6 +20,7 @@ RTL_esterhazy_cmp := $(call design_files,esterhazy_cmp)
 # TOOLS, LAYOUT AND THE PROJECT'S OWN CHECKS
 include tools/tools.mk
 include flow/flow.mk
+include flow/margin.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/flat.mk
