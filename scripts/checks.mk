@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: xcheck scanshift porttraces porttraces-compare porttraces-margin porttraces-trees
+.PHONY: xcheck scanshift scanshift-margin porttraces porttraces-compare porttraces-margin porttraces-trees
 
 CHECKS_DIR := build/checks
 CHECK_TIMEOUT := 1800
@@ -160,3 +160,9 @@ porttraces-trees:
 	$(call porttrace_run,$(TREE_A),$(CHECKS_DIR)/porttraces/tree_a)
 	$(call porttrace_run,$(TREE_B),$(CHECKS_DIR)/porttraces/tree_b)
 	@python3 scripts/porttrace/compare_traces.py $(CHECKS_DIR)/porttraces/tree_a $(CHECKS_DIR)/porttraces/tree_b
+
+# The margin revision's layout netlists, through the same chains
+scanshift-margin:
+	$(MAKE) --no-print-directory scanshift SCAN_DIR=$(CHECKS_DIR)/scanshift_margin \
+	  SCAN_DEF_lz4_engine=build/margin/lz4_engine/5_final.def SCAN_DEF_esterhazy_cmp=build/margin/esterhazy_cmp/5_final.def \
+	  SCAN_BLOCK_LEFS_esterhazy_cmp=build/margin/lz4_engine/lz4_engine.lef
