@@ -62,3 +62,12 @@ build/margin/esterhazy_cmp/final.gds: build/margin/lz4_engine/final.gds
 .PHONY: margin-layout
 margin-layout: $(MARGIN_ENGINE_VIEWS) build/margin/lz4_engine/final.gds build/margin/lz4_engine/eco_changes.txt \
   build/margin/esterhazy_cmp/final.gds build/margin/esterhazy_cmp/eco_changes.txt
+
+# The engine's loop margin before and after the ECO
+ENGINE_LOOP_REPORTS := build/lz4_engine/loop_margin.txt build/margin/lz4_engine/loop_margin.txt
+$(ENGINE_LOOP_REPORTS): %/loop_margin.txt: %/5_final.odb scripts/eco/loop_margin.tcl
+	LOOP_REPORT=$@ BLOCK=lz4_engine BLOCK_BUILD=$* SDC=constraints/lz4_engine.func.sdc THREADS=$(PNR_THREADS) PARTITIONS="" \
+	  $(PNR) $(PNR_OPTIONS) scripts/eco/loop_margin.tcl > $*/logs/loop_margin.log 2>&1 || { tail -20 $*/logs/loop_margin.log; exit 1; }
+	@cat $@
+.PHONY: margin-loop
+margin-loop: $(ENGINE_LOOP_REPORTS)
