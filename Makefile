@@ -20,11 +20,13 @@ RTL_esterhazy_cmp := $(call design_files,esterhazy_cmp)
 # TOOLS, LAYOUT AND THE PROJECT'S OWN CHECKS
 include tools/tools.mk
 include flow/flow.mk
+include flow/margin.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ir_spread/ir_spread.mk
 include scripts/port_budgets/port_budgets.mk
+include eco/margin.mk
 
 # What the layout's include gives for each level: the target of its last stage, the
 # placed DEF, the last netlist, the files that sign-off reads, its layouts from last

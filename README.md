@@ -41,7 +41,7 @@ Figures come from the runs named in the last column. E17 and T28 are the last la
 - Static IR drop at the top, the two 'tool:' rows in `signoff/pending`: sign-off draws each engine's 192 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.08% (VDD) and 5.14% (VSS) on T28. The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area. It reads 0.75% and 0.94% on T28, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`).
 - Flat hold is +3.6 ps, on `m_axis_tready` into the output slice.
 - Mutants left standing: engine 23 and 29, and 26, whose only difference is in bytes that `out_keep` does not mark (argued in the bench notes), and top 19, a pipeline-busy term whose only effect is on credit timing that the interface leaves free.
-- The margin revision is not yet laid out or signed off.
+- The margin revision (the functional ECO after the freeze) has its RTL and testbench patches in `eco/`, applied by `make margin-rtl` to a copy in `build/margin`, its design descriptions and sign-off configurations (`signoff/*_margin.toml`), and passes its benches and the port-trace comparison at margin 1 (record `runs/margin_revision.rst`). Its layouts come from a scripted ECO on the frozen layouts (`make margin-layout`); their whole sign-off runs are still to come.
 
 ## Using the repository
 
