@@ -73,8 +73,8 @@ define eq_run
 	@python3 tools/eqcheck/drop_ports.py $(1)/ref_whole.v $(EQ_TIES_$(2)) > $(1)/in/ref.v
 	@python3 tools/eqcheck/drop_ports.py $(4) scan_out $(EQ_TIES_$(2)) > $(1)/in/net.v
 	@cp -r $(5) $(1)/in/stages
-	@for stage in $(1)/in/stages/*.v; do [ ! -f $$$$stage ] || cat $(1)/in/ref.v.boxes >> $$$$stage; done
-	@for stage in $(1)/in/stages/*.v.gz; do [ ! -f $$$$stage ] || gzip -c $(1)/in/ref.v.boxes >> $$$$stage; done
+	@for stage in $(1)/in/stages/*.v; do [ ! -f $$stage ] || cat $(1)/in/ref.v.boxes >> $$stage; done
+	@for stage in $(1)/in/stages/*.v.gz; do [ ! -f $$stage ] || gzip -c $(1)/in/ref.v.boxes >> $$stage; done
 	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$(2).yaml > $(1)/job.yaml
 	@cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
 	@tail -3 $(1)/eqcheck.out
