@@ -6,7 +6,7 @@
 
 include tools/handoff.mk
 
-HANDOFF_REVISIONS := base
+HANDOFF_REVISIONS := base margin
 HANDOFF_LEVELS := lz4_engine esterhazy_cmp
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
