@@ -78,7 +78,8 @@ proc eco_register {name cell sibling_name} {
   if {$sibling eq "NULL"} {
     error "eco: no sibling register $sibling_name"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  # The base keeps the brackets of register names escaped, as the layout's netlist reads them
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
   lassign [$sibling getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
