@@ -105,8 +105,9 @@ signoff:
 
 signoff-layouts: $(foreach level,$(LEVELS),layout-$(level))
 	$(MAKE) $(foreach level,$(LEVELS),$(SIGNOFF_FILES_$(level)))
+	$(MAKE) margin-layout
 
-signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
+signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level) signoff-run-$(level)-margin)
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
@@ -116,7 +117,18 @@ signoff-run-esterhazy_cmp: signoff-run-lz4_engine
 	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine/report.json build/lz4_engine/final.gds
 	signoff run signoff/esterhazy_cmp.toml -j $(THREADS)
 
-signoff-checks: bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets
+# The margin revision's runs follow the base's, one whole run at a time, and
+# its top reads its own engine's run
+signoff-run-lz4_engine-margin: signoff-run-esterhazy_cmp
+	signoff run signoff/lz4_engine_margin.toml -j $(THREADS)
+signoff-run-esterhazy_cmp-margin: signoff-run-lz4_engine-margin
+	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine-margin/report.json build/margin/lz4_engine/final.gds
+	signoff run signoff/esterhazy_cmp_margin.toml -j $(THREADS)
+
+signoff-checks: margin-checks bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets
+
+.PHONY: margin-checks
+margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) scanshift-margin porttraces-margin margin-loop
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
