@@ -490,6 +490,26 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 80.3%, 71,918 cells
      - lanes_closure.rst
+   * - E17-M
+     - engine, margin revision: ECO on E17 (0.48% of cells added or removed)
+     - final
+     - 8.2
+     - 0
+     - 7.1
+     - 
+     - 0
+     - 61.9%, 61,646 cells
+     - margin_revision.rst
+   * - T28-M
+     - top, margin revision: ECO on T28 with E17-M's views (1.00%)
+     - final
+     - 2.6
+     - 0
+     - 6.5
+     - 
+     - 0
+     - 80.3%, 72,418 cells
+     - margin_revision.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 

@@ -1,10 +1,10 @@
-Margin revision: RTL, benches and port traces
-=============================================
+Margin revision: RTL, benches, ECO layouts and sign-off
+=======================================================
 
 The margin revision's RTL and bench changes are patches on the frozen sources
 (``eco/margin.patch``, ``eco/margin_bench.patch``), applied by ``make margin-rtl``
-to copies in ``build/margin``. No layout of the revision exists yet, so these runs
-cover its function only. Each row names the commit that it ran on.
+to copies in ``build/margin``. The function runs below name the commit that
+each ran on; the ECO layouts and their checks follow.
 
 The E5 threshold
 ----------------
@@ -121,9 +121,83 @@ extension tracker's window count, one bit of a packer's following count) are
 survivors of the base engine run on the same commit as well, where one more
 packer bit survives. The revision does not touch those modules.
 
+ECO layouts: E17-M and T28-M
+----------------------------
+
+Each level's revision is a scripted ECO on the routed base (E17, T28), made by
+``make margin-layout`` with 8 threads (``flow/stages/eco.tcl``, plan by
+``scripts/eco/eco_plan.py``; the method is in the plan's "Margin revision").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine, E17-M
+     - top, T28-M (on E17-M's views)
+   * - new registers, changed registers, cone cells
+     - 12, 21 (``defer_length``), 235
+     - 6, 13 (12 ``in_level`` bits and the crossing's change flag) and ``ahb_hrdata[1:0]``, 576
+   * - base logic left without loads and removed
+     - 47 cells
+     - 110 cells
+   * - placed, estimate: WNS / TNS / hold (ps)
+     - -89.5 / -313 / -17.7
+     - -489.2 / -19,247 / 5.9
+   * - routed and extracted, before repair
+     - -46.5 / -192 / -19.8
+     - -347.1 / -1,708 / 6.5
+   * - repair of the new cells
+     - 30 resized, 4 hold buffers
+     - 39 resized, 28 buffers
+   * - final: WNS / TNS / hold (ps)
+     - +8.2 / 0 / +7.1
+     - +2.6 / 0 / +6.5
+   * - router violations
+     - 0
+     - 0
+   * - cells added, removed, moved, resized (``eco_changes.txt``, limit 2%)
+     - 251, 47, 0, 0: 0.48%
+     - 610, 110, 0, 0: 1.00%
+   * - SLVT share
+     - 17.0%
+     - 7.0%
+
+The top's new cones pull from registers across the spine (the crossing's
+change flag compares all 69 held bits), so its new cells started far apart and
+35 of them were legalized more than 12 rows from their first spot. Repair on
+the extracted wires closed them with buffers on the new nets alone. The top's
+worst path after the ECO ends at the new data input of ``u_dispatcher.in_level[29]``
+(+2.6 ps).
+
+The engine's loop margin at the slow corner on extracted wires
+(``make margin-loop``): the match-selection loop (registers of ``u_select``) has
++54.4 ps on E17 and +49.2 ps on E17-M. The new gates stand in E5, ahead of
+``u_compare``'s registers, whose worst path went from +76.3 ps to +10.2 ps.
+
+Checks on the ECO layouts: ``make build/margin/LEVEL/equivalence.pass``
+EQUIVALENT at both levels against the patched RTL; ``make scanshift-margin``
+SCANSHIFT PASS (engine 16 chains, 996 shift cycles; top 17 chains, 6,322 shift
+cycles, with 74 more flops on the ``clk`` chains and 4 on the ``hclk`` chain);
+router DRC report empty at both levels; ``make handoff`` wrote the views of
+both revisions.
+
+Two first attempts failed and were changed:
+
+- With ``repair_design`` free on the whole top, the routed edit buffered 827
+  base nets against slew and resized 609 base cells: 2.99% of the cells changed
+  (limit 2%), and a base output path lost 7 ps. Repair now may change only the
+  new cells and their nets (the rest is held by don't-touch), which gave 1.00%.
+- The first E17-M named its new registers with plain brackets where the base
+  escapes them. Sign-off's parasitics check then found 33 chain nets with
+  partial parasitics (``_009178_`` and 32 more), all ending at a new flop's
+  ``SI``. The new registers now take the escaped form.
+
+Checks seen to fail: ``scripts/eco/eco_changes.py`` with ``--limit 0.1`` on
+E17-M (``ECO CHANGES FAIL: 0.50% against 0.1%``, exit 1); the equivalence
+recipe with the base engine's netlist against the patched RTL ends
+``INCONCLUSIVE (exit 2)``, so the target fails.
+
 Not run
 -------
 
-Gate-level simulation, equivalence, structure, crossings, the frozen table,
-layout, timing and decks of the revision wait for its ECO layout, and so does
-the scan shift through its chains.
+The whole sign-off runs of the revision are recorded below when they end.
