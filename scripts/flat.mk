@@ -52,3 +52,10 @@ flat:
 	done; \
 	tclsh scripts/flat/summary.tcl $(FLAT_DIR) $(FLAT_TOP) $(FLAT_RUNS) || status=1; \
 	exit $$status
+
+# The margin revision's layouts, in a folder of their own
+.PHONY: flat-margin
+flat-margin:
+	$(MAKE) --no-print-directory flat FLAT_DIR=build/flat_margin \
+	  $(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),FLAT_NETLIST_$(level)=build/margin/$(level)/5_final.v \
+	  FLAT_SPEF_$(level)=build/margin/$(level)/5_final.spef)
