@@ -58,9 +58,9 @@ build/margin/%/final.gds: build/margin/%/final.def scripts/def_to_gds.py
 	  { tail -5 build/margin/$*/logs/gds.log; exit 1; }
 build/margin/esterhazy_cmp/final.gds: build/margin/lz4_engine/final.gds
 
-.SECONDARY: $(foreach level,lz4_engine esterhazy_cmp,build/margin/$(level)/eco_plan.tcl build/margin/$(level)/4_route.odb build/margin/$(level)/5_final.odb)
+.SECONDARY: $(foreach level,lz4_engine esterhazy_cmp,build/margin/$(level)/eco_plan.tcl build/margin/$(level)/4_route.odb build/margin/$(level)/5_final.odb build/margin/$(level)/final.def)
 .PHONY: margin-layout
-margin-layout: $(MARGIN_ENGINE_VIEWS) build/margin/lz4_engine/final.gds build/margin/lz4_engine/eco_changes.txt \
+margin-layout: margin-rtl $(MARGIN_ENGINE_VIEWS) build/margin/lz4_engine/final.gds build/margin/lz4_engine/eco_changes.txt \
   build/margin/esterhazy_cmp/final.gds build/margin/esterhazy_cmp/eco_changes.txt
 
 # The engine's loop margin before and after the ECO
