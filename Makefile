@@ -136,12 +136,16 @@ margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass)
 # failures are all pending rows (open): both are reported and do not fail the run.
 # Mutants joined the bench checks once both benches passed, and coverage after them.
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) \
+CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) $(foreach level,$(LEVELS),bench_margin_$(level)) \
   $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
     floorplan_$(level) equivalence_$(level) slvt_$(level)) bumps
 
 ci-bench_%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS)
+# The margin revision's patches must apply to the frozen sources, and its benches pass
+ci-bench_margin_%:
+	$(MAKE) margin-rtl
+	signoff run signoff/$*_margin.toml -j $(THREADS) --only lock,design,bench
 ci-synth_%:
 	$(MAKE) build/$*/synth.v
 ci-layout_%:
