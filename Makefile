@@ -128,7 +128,7 @@ signoff-run-esterhazy_cmp-margin: signoff-run-lz4_engine-margin
 signoff-checks: margin-checks bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets
 
 .PHONY: margin-checks
-margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) scanshift-margin porttraces-margin margin-loop flat-margin
+margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) scanshift-margin porttraces-margin margin-loop flat-margin ir-spread-margin
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
