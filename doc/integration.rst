@@ -3,7 +3,7 @@ Esterhazy-CMP integration notes
 
 Esterhazy-CMP compresses the receive stream of a 400 GbE SmartNIC into LZ4 blocks. It is delivered as one hard block, ``esterhazy_cmp``, in ASAP7 at 1.25 GHz. The block takes a 512-bit AXI4-Stream of up to six interleaved slots on its west edge, cuts it into blocks of up to 4 KB, and hands each block to one of six placements of the hardened engine ``lz4_engine``. The compressed blocks leave on a 512-bit AXI4-Stream on the east edge, each beat tagged with its block in ``m_axis_tdest``. A level controller on the north edge reads the DMA queue depth, and an AHB-Lite slave on its own 400 MHz clock holds the thresholds and counters. The ports and their protocols are specified in "Esterhazy-CMP interface", and the targets, floorplan and clocking in "Esterhazy-CMP implementation plan".
 
-These notes describe the two-lane design at RTL commit e015e0d, laid out as run E17 (engine) and run T28 (top, on E17's views). Figures name the run they come from. The runs E16 and T27 are the last ones with a run record and belong to the single-lane design that came before. Figures of E17 and T28 come from the flow's final reports of those runs and from the engine's whole sign-off run on E17.
+These notes describe the two-lane design at RTL commit e015e0d, laid out as run E17 (engine) and run T28 (top, on E17's views), and its margin revision, laid out as ECOs of those runs (E17-M, T28-M). Figures name the run they come from.
 
 Pins and their edges
 --------------------
@@ -95,35 +95,27 @@ The specification allows at most 650 ps of insertion to every flop and macro clo
    :header-rows: 1
 
    * - sinks (slow corner, late arrival)
-     - T27 on E16, flat (one lane)
-     - T28 on E17, each level's report (two lanes)
+     - T28 on E17, each level's report
+     - T28 on E17, flat
      - limit
    * - engine registers and macros, from the engine's clock pin
-     -
      - 226.7 to 251.8 ps (E17), macro clock pins from 224.0 ps
+     -
      - 380 ps
    * - engine clock pins at the top
-     -
      - 243.5 to 248.8 ps
+     -
      - 270 ps
-   * - top registers on ``clk``
-     -
-     - 460.0 to 496.4 ps
-     -
    * - every ``clk`` sink of both levels
-     - 471.4 ps, skew 76.8 ps
-     - at most 500.6 ps as the sum of the two reports
+     -
+     - at most 496.4 ps, skew 44.6 ps
      - 650 ps, skew 120 ps
    * - ``hclk`` registers
-     - 205.1 ps, skew 3.2 ps
      - 175.0 to 177.7 ps
+     - at most 177.7 ps, skew 2.8 ps
      - 650 ps
 
-The T27 figures are from flat timing on T27 and E16 ("Top: static drop under six engines, and M4 rules over the register files", section "Layouts"). The T28 and E17 figures are the flows' own final reports. The engine's whole sign-off run on E17 reads its clock latency at 215.8 ps and its skew at 23.8 ps.
-
-.. note::
-
-   Still to be measured: flat timing (``make flat``) on T28 with E17. Until it has run, the two-lane design has no flat figure for the insertion to every ``clk`` and ``hclk`` sink across both levels, for the skew across both levels, or for flat setup and hold. The sum above is an estimate and not a measurement.
+The flat figures are from ``make flat`` on T28 and E17 ("Two output lanes: E17 and T28 at the second freeze"), which also reads setup +9.2 ps and hold +3.6 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T28-M on E17-M) it reads at most 496.9 ps of insertion, 44.8 ps of skew, setup +2.6 ps and hold +4.7 ps. The engine's whole sign-off run on E17 reads its clock latency at 215.8 ps and its skew at 23.8 ps.
 
 Resets
 ------
@@ -180,10 +172,10 @@ The specification allows a static drop of 3% per rail across the hierarchy, with
      - T27 ("Top: static drop under six engines, and M4 rules over the register files", section "Static drop")
    * - top grid, two lanes
      - 2.5%
-     - not run
-     - T28
+     - sign-off 5.08% ``VDD``, 5.14% ``VSS`` (listed miss); own estimate 0.75% ``VDD``, 0.94% ``VSS``
+     - T28 with E17's power, whole sign-off run and ``make ir-spread``
 
-Sign-off draws each engine's whole current in at the middle of each of its M6 supply pin shapes, all on the engine's centre line, where the engine's cells draw it over their whole area, so its top-level figure counts the current as if it flowed along that line. The project's estimate (``make ir-spread``) cuts the engine's pins into 5.4 um pieces, and with the pins whole it gives sign-off's figure within 1 mV. Added up, the estimate for T27 and E16 is 1.46% + 0.34% = 1.80% on the worse rail, against 3%. Both levels' figures rest on the register file's typical-only view and are estimates.
+Sign-off draws each engine's whole current in at the middle of each of its M6 supply pin shapes, all on the engine's centre line, where the engine's cells draw it over their whole area, so its top-level figure counts the current as if it flowed along that line. The project's estimate (``make ir-spread``) cuts the engine's pins into 5.4 um pieces, and with the pins whole it gives sign-off's figure within 1 mV. Added up, the estimate for T28 and E17 is 0.94% + 0.34% = 1.28% on the worse rail, against 3%. Both levels' figures rest on the register file's typical-only view and are estimates.
 
 Port budgets of the engine
 --------------------------
@@ -269,7 +261,7 @@ The run read the top's database and SPEF of 04:44 (SHA-256 fa0e51cf and b8c9e507
 Hand-off views and corners
 --------------------------
 
-``make handoff`` gathers each level's views from the routed databases into ``build/handoff/base/LEVEL/``, with a ``manifest.tsv`` that lists for every file its view, corner, mode, size, SHA-256, source, the source's time and the commit. It builds no layout, and it fails where an input is missing or empty.
+``make handoff`` gathers each level's views of each revision from the routed databases into ``build/handoff/REVISION/LEVEL/`` (``base`` and ``margin``), with a ``manifest.tsv`` that lists for every file its view, corner, mode, size, SHA-256, source, the source's time and the commit. It builds no layout, and it fails where an input is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -296,16 +288,15 @@ Hand-off views and corners
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``, ``constraints/LEVEL.sdc``
      - the mode files source the shared file and, through it, the sign-off command's SDC helper, which the manifest lists where it is installed
 
-The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` has not been run on E17 and T28.
+The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M.
 
 Known limits and listed misses
 ------------------------------
 
-The block is not signed off. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
+The engine is signed off (SIGNOFF PASS on E17). The top is not: its whole run on T28 is open on the two drop rows alone. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
 
-- Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off read 5.74% and 4.94% on T27, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 1.04% and 1.46%. Neither has been run on T28.
-- T28's final report lists five pins over the 320 ps slew limit, the worst at 346.3 ps (``load_slew10325/A``). Sign-off's electrical check has not been run on T28.
-- The sign-off source points in ``signoff/esterhazy_cmp.bumps.toml`` are T27's (1,360 ``VDD`` and 980 ``VSS`` points on a die of 584.9 x 306.7 um). T28's floorplan writes 1,376 and 1,360, so ``make bumps-check`` fails until ``make bumps`` renews the copy, and a sign-off run of T28 before that feeds the grid at T27's points.
-- Flat timing of the two-lane design (see the note under "Clocks and insertion delay").
-- The margin revision, the functional change after the freeze that makes the lazy margin a register field, is not started.
+- Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 5.08% and 5.14% on T28, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.75% and 0.94%.
+- Flat hold is +3.6 ps on T28 and +4.7 ps on T28-M, on ``m_axis_tready`` into the output slice.
+- T28's final flow report lists five pins over 320 ps of slew on the flow's own extraction, the worst at 346.3 ps (``load_slew10325/A``). Sign-off's electrical check on T28 passes.
 - Every figure that passes through the register file rests on its typical-only view and is an estimate.
+- The margin revision's layouts are ECOs of E17 and T28 (E17-M, T28-M). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.
