@@ -103,7 +103,7 @@
  
 --- a/tb/esterhazy_cmp_tb.sv
 +++ b/tb/esterhazy_cmp_tb.sv
-@@ -1000,6 +1000,7 @@
+@@ -1004,6 +1004,7 @@
      ahb_expect(ADDRESS_SIZE_POOR, 32'hF00, "after rst_n");
      ahb_expect(ADDRESS_SIZE_GOOD, 32'h800, "after rst_n");
      ahb_expect(ADDRESS_WINDOWS, 32'h3C, "after rst_n");
@@ -111,7 +111,7 @@
  
      // DEPTH_FAST written during the reset: depth 0x100 gives fast
      allow_levels(1'b1, 1'b0, 1'b0);
-@@ -1092,6 +1093,7 @@
+@@ -1096,6 +1097,7 @@
      ahb_expect(ADDRESS_SIZE_POOR, 32'hF00, "after hresetn");
      ahb_expect(ADDRESS_SIZE_GOOD, 32'h800, "after hresetn");
      ahb_expect(ADDRESS_WINDOWS, 32'h3C, "after hresetn");
@@ -119,7 +119,7 @@
      settings.defaults();
  
      // blocks that start a round trip after the release get the defaults: normal at depth 0x100
-@@ -1512,11 +1514,11 @@
+@@ -1615,11 +1617,11 @@
      int          counted[4] = '{0, 1, 3, 6};
      max_cycles = 30000;
      rw = '{ADDRESS_CONTROL, ADDRESS_DEPTH_FAST, ADDRESS_DEPTH_DEEP, ADDRESS_SIZE_POOR, ADDRESS_SIZE_GOOD,
@@ -134,7 +134,7 @@
  
      // reset values
      foreach (all[i]) begin
-@@ -1663,6 +1665,7 @@
+@@ -1766,6 +1768,7 @@
      ahb_write(ADDRESS_SIZE_POOR, 32'hF00);
      ahb_write(ADDRESS_SIZE_GOOD, 32'h800);
      ahb_write(ADDRESS_WINDOWS, 32'h3C);
@@ -142,7 +142,7 @@
    endtask
  
    // LEVELS: the decision of every block, one block at a time on the first idle engine
-@@ -1825,6 +1828,268 @@
+@@ -1928,6 +1931,268 @@
      end
    endtask
  
@@ -409,9 +409,9 @@
 +  endtask
 +
    // MUTANTS LEFT STANDING
-   // These mutants survive every run here, each for a reason that lies outside the ports'
-   // specified behaviour rather than in a missing check.
-@@ -1876,6 +2141,7 @@
+   //
+   // The test input of a clock gate stuck at 0. The gate's enable is the OR of its functional
+@@ -1971,6 +2236,7 @@
        "short":      test_short();
        "regs":       test_regs();
        "levels":     test_levels();
@@ -421,7 +421,7 @@
        end
 --- a/tb/lz4_engine_tb.sv
 +++ b/tb/lz4_engine_tb.sv
-@@ -1015,7 +1015,7 @@
+@@ -1081,7 +1081,7 @@
          finish_blocks();
        end
        "margin": begin
