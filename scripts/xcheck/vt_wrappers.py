@@ -3,7 +3,8 @@
 
 The kit ships simulation models of its RVT cells only. Every other threshold
 has the same function, so each _L or _SL cell that a netlist uses becomes a
-module of its own name around the RVT model, pin for pin.
+module of its own name around the RVT model, pin for pin. Fill, decap and
+tap cells have empty models without ports, and so do their wrappers.
 
     vt_wrappers.py OUT.v MODEL.v... -- NETLIST.v...
 """
@@ -12,7 +13,7 @@ import re
 import sys
 
 CELL = re.compile(r"\b([A-Za-z0-9]+_ASAP7_75t_)(L|SL)\b")
-MODULE = re.compile(r"^\s*module\s+(\w+)\s*\(([^)]*)\)\s*;", re.M)
+MODULE = re.compile(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.M)
 DIRECTION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.M)
 
 
@@ -30,7 +31,7 @@ def model_ports(paths):
             fail(f"cannot read model {path}: {error}")
         for match in MODULE.finditer(text):
             name = match.group(1)
-            ports = [port.strip() for port in match.group(2).split(",") if port.strip()]
+            ports = [port.strip() for port in (match.group(2) or "").split(",") if port.strip()]
             end = text.find("endmodule", match.end())
             if end < 0:
                 fail(f"{path}: module {name} has no endmodule")
