@@ -16,6 +16,17 @@ module porttrace_tb;
     $asserton;
   end
 
+  // SCAN
+  // Every engine must take its functional inputs, so scan_en stays low from the start. Engines 1
+  // to 5 take scan_in from the engine before them, which is not selected then.
+  always @(negedge u_bench.clk) begin
+    if ({u_bench.dut.u_engine0.scan_en, u_bench.dut.u_engine1.scan_en, u_bench.dut.u_engine2.scan_en,
+         u_bench.dut.u_engine3.scan_en, u_bench.dut.u_engine4.scan_en, u_bench.dut.u_engine5.scan_en} !== 6'b0 ||
+        u_bench.dut.u_engine0.scan_in !== 16'h0) begin
+      $error("port trace: scan_en or the first engine's scan_in is not low");
+    end
+  end
+
   porttrace_port #(.INDEX(0)) u_trace0 (
     .clk        (u_bench.clk),
     .active     (active),
