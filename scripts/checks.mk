@@ -4,7 +4,8 @@
 
 include tools/checks.mk
 
-.PHONY: xcheck scanshift scanshift-margin porttraces porttraces-compare porttraces-margin porttraces-trees
+.PHONY: xcheck scanshift scanshift-margin porttraces porttraces-compare porttraces-margin porttraces-trees \
+  porttraces-netlist porttraces-netlist-margin
 
 CHECKS_DIR := build/checks
 CHECK_TIMEOUT := 1800
@@ -16,6 +17,7 @@ KIT_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120
   OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)))
 MACRO_LIBERTY := $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
 MACRO_MODEL := tb/models/fakeregfile_128x64.sv
+KIT_FILL_MODEL := $(CHECK_KIT)/verilog/stdcell/empty.v
 
 # require FILES, CHECK
 require = @missing=0; for file in $(1); do [ -e "$$file" ] || { echo "$(2): missing $$file"; missing=1; }; done; \
@@ -125,16 +127,19 @@ PORTTRACE_SOURCE ?= the working tree at commit $(shell git rev-parse --short HEA
 PORTTRACE_DESIGN ?= designs/esterhazy_cmp.json
 PORTTRACE_RUN ?= $(CHECKS_DIR)/porttraces/current
 
-# porttrace_run TREE, FOLDER, SOURCE NAME, DESIGN DESCRIPTION
+# porttrace_run TREE, FOLDER, SOURCE NAME, DESIGN DESCRIPTION, ENGINE NETLIST
+# With an engine netlist the six engines are its gates, on the kit's cell models
 define porttrace_run
 	$(call require_tool,$(SIM),port traces)
-	$(call require,$(KIT_CLOCK_GATE_MODEL) $(1)/$(MACRO_MODEL),port traces of $(1))
+	$(call require,$(KIT_CLOCK_GATE_MODEL) $(1)/$(MACRO_MODEL) $(if $(5),$(5) $(KIT_MODELS) $(KIT_FILL_MODEL)),port traces of $(1))
 	@rm -rf $(2) && mkdir -p $(2)
-	@python3 scripts/porttrace/sources.py $(1) $(4) > $(2)/sources.txt
-	$(call run_check,port traces of the workload run in $(1),$(2),$(call check_sim,porttrace_tb,\
+	@python3 scripts/porttrace/sources.py $(1) $(4) $(if $(5),--netlist lz4_engine=$(5)) > $(2)/sources.txt
+	$(if $(5),@python3 scripts/xcheck/vt_wrappers.py $(2)/vt_cells.v $(KIT_MODELS) $(KIT_FILL_MODEL) -- $(5))
+	$(call run_check,port traces of the workload run in $(1)$(if $(5), with the engine netlist $(5)),$(2),\
+	  $(call check_sim,porttrace_tb,\
 	  $(abspath scripts/porttrace/porttrace_tb.sv scripts/porttrace/porttrace_port.sv $(1)/$(MACRO_MODEL)) \
-	  $(KIT_CLOCK_GATE_MODEL) $$(cat sources.txt) +test=workload +cases=$(abspath $(1))/tests/cases \
-	  +trace_dir=$(abspath $(2)) $(if $(3),'+trace_source=$(3)')),BENCH PASS)
+	  $(if $(5),vt_cells.v $(KIT_MODELS) $(KIT_FILL_MODEL),$(KIT_CLOCK_GATE_MODEL)) $$(cat sources.txt) \
+	  +test=workload +cases=$(abspath $(1))/tests/cases +trace_dir=$(abspath $(2)) $(if $(3),'+trace_source=$(3)')),BENCH PASS)
 endef
 
 porttraces:
@@ -153,6 +158,22 @@ porttraces-compare:
 porttraces-margin: margin-rtl
 	$(MAKE) --no-print-directory porttraces-compare PORTTRACE_DESIGN=designs/esterhazy_cmp_margin.json \
 	  PORTTRACE_RUN=$(CHECKS_DIR)/porttraces/margin
+
+# The top's RTL with the six engines as a final layout netlist, against the same
+# reference. The netlist's ports must equal the RTL engine's.
+PORTTRACE_NETLIST ?= build/lz4_engine/5_final.v
+PORTTRACE_NETLIST_RUN ?= $(CHECKS_DIR)/porttraces/netlist
+PORTTRACE_MARGIN_NETLIST ?= build/margin/lz4_engine/5_final.v
+
+porttraces-netlist:
+	$(call require,$(addprefix $(PORTTRACE_REFERENCE)/,$(PORTTRACE_ENGINES)),port trace comparison)
+	$(call porttrace_run,.,$(PORTTRACE_NETLIST_RUN),$(PORTTRACE_SOURCE) with the engine netlist $(PORTTRACE_NETLIST),\
+	  $(PORTTRACE_DESIGN),$(PORTTRACE_NETLIST))
+	@python3 scripts/porttrace/compare_traces.py $(PORTTRACE_REFERENCE) $(PORTTRACE_NETLIST_RUN)
+
+porttraces-netlist-margin: margin-rtl
+	$(MAKE) --no-print-directory porttraces-netlist PORTTRACE_DESIGN=designs/esterhazy_cmp_margin.json \
+	  PORTTRACE_NETLIST=$(PORTTRACE_MARGIN_NETLIST) PORTTRACE_NETLIST_RUN=$(CHECKS_DIR)/porttraces/netlist_margin
 
 # Two source trees, such as the base RTL and the margin revision's patched copy
 porttraces-trees:
