@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A base dispatcher driving ``in_level[5:4]`` as 00 makes every first word differ from the margin revision at margin 1.
      - Base drives 01.
-     - ``make porttraces-margin``: the margin revision at margin 1 against the reference port traces
+     - ``make porttraces-margin`` and ``make porttraces-netlist-margin``: the margin revision at margin 1 against the reference port traces, on its RTL and with its final engine netlist
    * - R12
      - medium
      - An IR split of 1% and 2% leaves the top at 2.0% to 4.1% against 2%.

@@ -209,4 +209,4 @@ Synthesis of both copies at commit 2145859 (``make build/LEVEL/synth.v build/mar
      - 51,562
      - 26,372
 
-The revision's testbenches are the base ones with ``eco/margin_bench.patch``. Its sign-off configurations (``signoff/lz4_engine_margin.toml``, ``signoff/esterhazy_cmp_margin.toml``) take the base limits, hold the clock trees, ports, pins and outline to the base layouts with the new flops excepted, and bound the cells added or moved at 2%. At margin 1 the revision's port traces equal the reference (``make porttraces-margin``).
+The revision's testbenches are the base ones with ``eco/margin_bench.patch``. Its sign-off configurations (``signoff/lz4_engine_margin.toml``, ``signoff/esterhazy_cmp_margin.toml``) take the base limits, hold the clock trees, ports, pins and outline to the base layouts with the new flops excepted, and bound the cells added or moved at 2%. At margin 1 the revision's port traces equal the reference, on its RTL (``make porttraces-margin``) and with its final engine netlist (``make porttraces-netlist-margin``).
