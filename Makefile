@@ -125,10 +125,10 @@ signoff-run-esterhazy_cmp-margin: signoff-run-lz4_engine-margin
 	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine-margin/report.json build/margin/lz4_engine/final.gds
 	signoff run signoff/esterhazy_cmp_margin.toml -j $(THREADS)
 
-signoff-checks: margin-checks bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets
+signoff-checks: margin-checks bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets porttraces-netlist
 
 .PHONY: margin-checks
-margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) scanshift-margin porttraces-margin margin-loop flat-margin ir-spread-margin
+margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) scanshift-margin porttraces-margin margin-loop flat-margin ir-spread-margin porttraces-netlist-margin
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
