@@ -97,6 +97,12 @@ build/%/layout.png: build/%/5_final.def scripts/layout_image.tcl
 	DEF=$< IMAGE=$@ BLOCK_LEFS="$(if $(PARTITIONS_$*),build/lz4_engine/lz4_engine.lef)" \
 	  $(LAYOUT_VIEWER) scripts/layout_image.tcl > build/$*/logs/layout_image.log 2>&1
 
+# A small picture for the README, at 0.6 um a pixel
+build/%/layout_small.png: build/%/5_final.def scripts/layout_image.tcl
+	@mkdir -p build/$*/logs
+	DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.6 BLOCK_LEFS="$(if $(PARTITIONS_$*),build/lz4_engine/lz4_engine.lef)" \
+	  $(LAYOUT_VIEWER) scripts/layout_image.tcl > build/$*/logs/layout_small.log 2>&1
+
 .PHONY: $(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(block)-$(stage))) lz4_engine-views
 
 # POWER SOURCES FOR SIGN-OFF

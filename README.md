@@ -2,7 +2,7 @@
 
 Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, implemented in ASAP7 at 1.25 GHz. A top level (`esterhazy_cmp`) cuts a 512-bit AXI4-Stream of up to six interleaved input slots into blocks of up to 4 KB, chooses each block's level (fast, normal or deep) from the DMA queue depth and the engine's last compressed size, and hands the block to one of six placements of a hardened engine partition (`lz4_engine`). Each engine hashes eight positions a cycle into a 16-macro dictionary, selects matches in a one-cycle loop, extends them against a 4 KB history ring and writes the LZ4 block format. An output sequencer merges the engines' blocks onto a 512-bit AXI4-Stream tagged with `m_axis_tdest`, and an AHB-Lite slave on its own clock holds the thresholds and counters.
 
-![Routed top level with its six engines](runs/esterhazy_cmp.png)
+![Routed top level (T28) with its six engines](runs/esterhazy_cmp_small.png)
 
 **Status.** The engine is signed off: its whole sign-off run on E17 gives SIGNOFF PASS. The top's whole run on T28 gives SIGNOFF OPEN, with 28 checks passing and only the two static IR drop rows open. Those rows are 'tool:' rows in `signoff/pending`: sign-off draws each engine's current in on the engine's centre line. The project's own estimate with the current spread over each engine stands in for them and passes (0.75% VDD and 0.94% VSS against 2.5%, 1.09% and 1.28% with the engine's own drop against 3%). Flat timing across both levels passes in `func` and `shift`. The top is therefore not signed off by the sign-off command. The margin revision (the functional ECO after the freeze) is open, see below.
 
