@@ -706,6 +706,79 @@ def pause_set():
     return [pause_case(rng, *match) for match in PAUSE_MATCHES]
 
 
+# READ-AHEAD
+# Two long copies close behind each other move a packer's oldest literal word twice within a few
+# cycles, the second time to the word where the last match ends. The bench stops the input right
+# after the words that close that match, so the words behind it are not in the ring yet.
+
+def two_copies_case(rng, lead, first, gap, second, tail, level):
+    """Random bytes with two copies of earlier bytes, gap random bytes apart. first and second
+    give each copy's length and offset."""
+    first_length, first_offset = first
+    second_length, second_offset = second
+    first_end = lead + first_length
+    second_end = first_end + gap + second_length
+    for _ in range(100):
+        data = random_bytes(rng, lead)
+        for _ in range(first_length):
+            data.append(data[-first_offset])
+        data += random_bytes(rng, gap)
+        for _ in range(second_length):
+            data.append(data[-second_offset])
+        data += random_bytes(rng, tail)
+        case = Case(data, field(level, 3), note="copies ending at %d and %d" % (first_end, second_end))
+        if [start + length for start, offset, length in case.emitted] == [first_end, second_end]:
+            return case
+    raise RuntimeError("no two-copy case ending at %d and %d" % (first_end, second_end))
+
+
+def readahead_set():
+    rng = random.Random(1212)
+    return [
+        Case(random_bytes(rng, 259), field(0, 3), note="259 random bytes, which place the next block's words"),
+        two_copies_case(rng, 164, (104, 77), 7, (149, 76), 108, 1),
+    ]
+
+
+# PORT TIMING
+# A block whose last match is found by the tracker's search a beat late, in the beat before the
+# block's last, while the last beat is in its window. The bench sends it in bursts and compares
+# the cycle of every transfer at its ports with a reference trace.
+
+def late_start_case(rng, body, count, shift, lane, offset, stop_lane, stop_length, stop_offset, level):
+    """Text, then a copy that stops in beat L, random bytes, and a copy that starts two beats on at
+    the given lane plus 10 and runs to the block's end in beat L + 3, whose last beat holds count
+    bytes. The second copy's offset is offset * 8 + shift."""
+    data = text_bytes(rng, body)
+    last = len(data) // 8 + 4
+    end = 8 * (last + 3) + count
+    start = 8 * last + 10 + lane
+    stop = 8 * last + stop_lane
+    distance = 8 * offset + shift
+    if distance >= start or stop_offset > stop - stop_length:
+        raise ValueError("a copy reaches before the block's start")
+    while len(data) < end:
+        data.append(rng.getrandbits(8))
+    for position in range(stop - stop_length, stop):
+        data[position] = data[position - stop_offset]
+    while data[stop] == data[stop - stop_offset]:
+        data[stop] = rng.getrandbits(8)
+    for position in range(start, end):
+        data[position] = data[position - distance]
+    while data[start - 1] == data[start - 1 - distance]:
+        data[start - 1] = rng.getrandbits(8)
+    return Case(data, field(level, 3), note="copy from %d to the end at %d, offset %d" % (start, end, distance))
+
+
+def timing_set():
+    rng = random.Random(1313)
+    return [
+        late_start_case(rng, 214, 2, 2, 1, 22, 6, 31, 22, 1),
+        late_start_case(rng, 214, 3, 3, 0, 6, 7, 21, 85, 0),
+        late_start_case(rng, 368, 2, 2, 1, 8, 7, 27, 79, 1),
+    ]
+
+
 # MAIN
 
 def build_sets():
@@ -732,6 +805,8 @@ def build_sets():
         shortened_count(case) for case in sets["extension"])
     sets["lanes"] = lanes_set()
     sets["pause"] = pause_set()
+    sets["readahead"] = readahead_set()
+    sets["timing"] = timing_set()
     sets["drain_limit"] = drain_limit_set()
     notes["drain_limit"] = "%s sequences close while the first run leaves" % " and ".join(
         str(drain_count(case)) for case in sets["drain_limit"])
