@@ -12,6 +12,7 @@ module lz4_engine_tb;
   localparam int STALL_LIMIT = 20000;        // cycles without any progress
   localparam int MESSAGE_LIMIT = 20;
   localparam int PAUSE_CYCLES = 40;          // between single words of the pause set
+  localparam int STOP_CYCLES = 200;          // input stop of the read-ahead set
 
   // CLOCK
 
@@ -140,6 +141,8 @@ module lz4_engine_tb;
 
   vector_set  cases;
   run_block_t run_blocks[$];
+  bit         timing_record;                 // the port timing run is on
+  word_queue_t timing_events;                // {kind, value, cycle after the reset}
   int         next_done_block;               // block that the next done_valid reports
   int         lane_search[2];                // no block of the lane before this one is still to come out
   int         outputs_finished;              // blocks after the last reset whose output has ended
@@ -164,6 +167,8 @@ module lz4_engine_tb;
   int         burst_words;                   // words of a block between pauses, 0 for none
   int         pause_cycles;
   int         burst_count;
+  int         stop_block;                    // the sender waits before this block's word stop_word
+  int         stop_word;
   bit         garbage_in_reset;              // present words while rst_n is low
   int         sent_block;                    // block of the word presented
   int         open_block;                    // block whose last word is still to be sent
@@ -357,6 +362,12 @@ module lz4_engine_tb;
     return {32'(value * 32'h9e3779b9), 32'(value ^ 32'h5bd1e995)};
   endfunction
 
+  function automatic void record_timing(input logic [7:0] kind, input logic [23:0] value);
+    if (timing_record) begin
+      timing_events.push_back({kind, value, 32'(cycle - release_cycle)});
+    end
+  endfunction
+
   always @(posedge clk) begin
     receive_word_t word;
     send_word_t    next;
@@ -399,6 +410,7 @@ module lz4_engine_tb;
       words_taken++;
       last_progress = cycle;
       run_blocks[sent_block].word_cycles.push_back(cycle);
+      record_timing(8'h01, 24'(sent_word));
       if (sent_word == 0) begin
         run_blocks[sent_block].first_cycle = cycle;
       end
@@ -416,6 +428,7 @@ module lz4_engine_tb;
     // show any value before it
     if (reset_acted && (done_valid === 1'b1) && (rst_n_last === 1'b1)) begin
       last_progress = cycle;
+      record_timing(8'h20, 24'(done_size));
       if ((next_done_block >= run_blocks.size()) || (run_blocks[next_done_block].last_cycle < 0)) begin
         fail("done_valid before the last word of its block was taken");
       end else begin
@@ -457,6 +470,7 @@ module lz4_engine_tb;
       // output word arriving in this cycle
       if (reset_acted && (rst_n === 1'b1) && (out_valid[lane] === 1'b1)) begin
         last_progress = cycle;
+        record_timing(8'(8'h10 + lane), {15'd0, out_last[lane], out_keep[8 * lane +: 8]});
         // bytes past out_keep carry no data and may be unknown
         if ($isunknown({out_keep[8 * lane +: 8], out_last[lane]})) begin
           fail($sformatf("lane %0d: out_keep %b or out_last %b is unknown with out_valid", lane,
@@ -496,6 +510,11 @@ module lz4_engine_tb;
       gap_remaining = random_range(1, 40);
     end else if ((in_ready_copy === 1'b1) && (send_queue.size() != 0) && !chance(gap_percent)) begin
       send = 1;
+    end
+    if (send && (send_queue[0].block == stop_block) && (send_queue[0].word == stop_word)) begin
+      send = 0;
+      stop_block = -1;
+      gap_remaining = STOP_CYCLES;
     end
 
     // bursts count from each block's first word
@@ -877,6 +896,124 @@ module lz4_engine_tb;
     end
   endfunction
 
+  // The decoded position where a block's last match ends, or -1 for a block of literals
+  function automatic int last_match_end(input byte_queue_t block);
+    int position;
+    int written;
+    int token;
+    int count;
+    int extra;
+    int ending;
+    position = 0;
+    written = 0;
+    ending = -1;
+    while (position < block.size()) begin
+      token = int'(block[position]);
+      position++;
+      count = token >> 4;
+      if (count == 15) begin
+        do begin
+          extra = int'(block[position]);
+          position++;
+          count += extra;
+        end while ((extra == 255) && (position < block.size()));
+      end
+      position += count;
+      written += count;
+      if (position >= block.size()) begin
+        break;
+      end
+      position += 2;
+      count = (token & 15) + 4;
+      if ((token & 15) == 15) begin
+        do begin
+          extra = int'(block[position]);
+          position++;
+          count += extra;
+        end while ((extra == 255) && (position < block.size()));
+      end
+      written += count;
+      ending = written;
+    end
+    return ending;
+  endfunction
+
+  // Two long copies close behind each other move lane 1's oldest literal word twice within a few
+  // cycles: the literal pointers start again behind the first copy, and the second jump lands on the
+  // word where the last match ends. The input stops once the two words that close that match are
+  // taken, so the words behind it are not in the ring, and reading one of them early would put a
+  // stale word into the literal buffer. A reset first puts the filler block at ring word 0.
+  task automatic run_readahead();
+    int first;
+    int ending;
+    reset_engine(4);
+    burst_words = 0;
+    first = run_blocks.size();
+    queue_set("readahead");
+    if (errors != 0) begin
+      finish_run();
+    end
+    ending = last_match_end(run_blocks[first + 1].expected);
+    stop_block = first + 1;
+    stop_word = ending / 8 + 2;
+    finish_blocks();
+    if (stop_block >= 0) begin
+      fail($sformatf("the input stop before word %0d of block %0d was not reached", stop_word, first + 1));
+    end
+    $display("readahead: the input stopped for %0d cycles before word %0d of block %0d, its last match ending at byte %0d",
+             STOP_CYCLES, stop_word, first + 1, ending);
+  endtask
+
+  // The cycle of every transfer at the ports, counted from the reset's release, against the
+  // reference in timing_trace.hex, which make bench-timing writes from this run. Each block's last
+  // match is found by the tracker's search a beat late, while the block's last beat is already in
+  // the window, and the time of its done_valid rests on that beat's count. With +timing_trace the
+  // run prints its trace instead of comparing it.
+  task automatic run_timing();
+    word_queue_t reference;
+    string       directory;
+    string       message;
+    int          length;
+    reset_engine(4);
+    burst_words = 4;
+    pause_cycles = 1;
+    timing_events.delete();
+    timing_record = 1;
+    queue_set("timing");
+    finish_blocks();
+    timing_record = 0;
+    burst_words = 0;
+    pause_cycles = 0;
+    if ($test$plusargs("timing_trace")) begin
+      foreach (timing_events[i]) begin
+        $display("TIMING %016h", timing_events[i]);
+      end
+      $display("timing: %0d transfers printed, not compared", timing_events.size());
+      return;
+    end
+    if (!$value$plusargs("cases=%s", directory)) begin
+      directory = "tests/cases";
+    end
+    message = read_hex_file({directory, "/timing_trace.hex"}, reference);
+    if (message != "") begin
+      fail(message);
+      return;
+    end
+    length = (reference.size() < timing_events.size()) ? reference.size() : timing_events.size();
+    for (int i = 0; i < length; i++) begin
+      if (timing_events[i] != reference[i]) begin
+        fail($sformatf("timing: transfer %0d is %016h, the reference holds %016h (kind, value, cycle after the reset)",
+                       i, timing_events[i], reference[i]));
+        return;
+      end
+    end
+    if (reference.size() != timing_events.size()) begin
+      fail($sformatf("timing: %0d transfers, the reference holds %0d", timing_events.size(), reference.size()));
+      return;
+    end
+    $display("timing: %0d transfers at the reference's cycles", timing_events.size());
+  endtask
+
   task automatic run_reset_test();
     int          repeated;
     int          drained;
@@ -1025,6 +1162,9 @@ module lz4_engine_tb;
     burst_words = 0;
     pause_cycles = 0;
     burst_count = 0;
+    stop_block = -1;
+    stop_word = 0;
+    timing_record = 0;
     garbage_in_reset = 0;
     consume_percent = 100;
     stall_percent = 0;
@@ -1104,6 +1244,8 @@ module lz4_engine_tb;
           finish_blocks();
           check_pause_blocks(first);
         end
+        run_readahead();
+        run_timing();
       end
       "lanes": begin
         // A long incompressible block on lane 0, a short one on lane 1 that finishes first, and a
