@@ -197,7 +197,30 @@ E17-M (``ECO CHANGES FAIL: 0.50% against 0.1%``, exit 1); the equivalence
 recipe with the base engine's netlist against the patched RTL ends
 ``INCONCLUSIVE (exit 2)``, so the target fails.
 
+Whole sign-off of the revision
+------------------------------
+
+The margin engine's whole run (``signoff run signoff/lz4_engine_margin.toml -j 4
+--record``, 24 minutes) on E17-M, with the RTL and bench patches as they stood at
+commit a00c1b0::
+
+    PASS  frozen       6 of 6 items passed, 181 s
+    PASS  equiv        6 of 6 items passed, 508 s
+    PASS  slack        36 of 36 items passed, 499 s
+    PASS  drc          3 of 3 items passed, 1373 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_block_cycles=527 synth_cells=52669 ... power_mw=192.15 setup_slack_ns=0.024283 hold_slack_ns=0.006945 ... eco_cells_pct=0.40716
+    SIGNOFF PASS lz4_engine-margin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its mutant check left three survivors (23, 27 and the packer's following-count
+bit, the same lines as the base engine's 23, 26 and 29 of that time); the base
+bench gained the runs that kill two of them after this run. An earlier attempt
+of the same run failed at once, because ``build/margin/lz4_engine/final.def`` had
+been removed by make as an intermediate file and the bench patch no longer
+applied to the testbench; both were fixed before this run (final DEFs kept,
+bench patch made again).
+
 Not run
 -------
 
-The whole sign-off runs of the revision are recorded below when they end.
+The top's whole run of the revision is recorded here when it ends.

@@ -28,3 +28,17 @@ lz4_engine,setup_slack_ns,0.024283
 lz4_engine,synth_cells,52825
 lz4_engine,timed_endpoints,38935
 lz4_engine,wire_length_um,578133
+lz4_engine-margin,bench_block_cycles,527
+lz4_engine-margin,cell_area_um2,9643.45
+lz4_engine-margin,core_area_um2,24934.8
+lz4_engine-margin,die_area_um2,25630.9
+lz4_engine-margin,eco_cells_pct,0.407163
+lz4_engine-margin,excepted_endpoints,11713
+lz4_engine-margin,exceptions,2
+lz4_engine-margin,hold_slack_ns,0.006945
+lz4_engine-margin,period_ns,0.8
+lz4_engine-margin,power_mw,192.15
+lz4_engine-margin,setup_slack_ns,0.024283
+lz4_engine-margin,synth_cells,52669
+lz4_engine-margin,timed_endpoints,38971
+lz4_engine-margin,wire_length_um,581412
