@@ -212,9 +212,10 @@ commit a00c1b0::
     figures: bench_block_cycles=527 synth_cells=52669 ... power_mw=192.15 setup_slack_ns=0.024283 hold_slack_ns=0.006945 ... eco_cells_pct=0.40716
     SIGNOFF PASS lz4_engine-margin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its mutant check left three survivors (23, 27 and the packer's following-count
-bit, the same lines as the base engine's 23, 26 and 29 of that time); the base
-bench gained the runs that kill two of them after this run. An earlier attempt
+Its mutant check left two survivors: 23 (the extension tracker's window count in
+``lz4_extend.sv``, line 566) and 27 (the packer's following mask in
+``lz4_packer.sv``, line 477), the same lines as the base engine's 23 and 26. The
+bench's timing reference, which kills 23, came after this run. An earlier attempt
 of the same run failed at once, because ``build/margin/lz4_engine/final.def`` had
 been removed by make as an intermediate file and the bench patch no longer
 applied to the testbench; both were fixed before this run (final DEFs kept,
