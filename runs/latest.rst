@@ -69,3 +69,15 @@ Flat timing on both final netlists with their parasitics (``make flat``):
 
 The limits are 0 ps of slack, 650 ps of insertion to every flop and macro
 clock pin, and 120 ps of skew.
+
+Margin revision: E17-M and T28-M
+--------------------------------
+
+The margin revision's layouts are ECOs of E17 and T28 (``make margin-layout``,
+record margin_revision.rst). E17-M: setup +8.2 ps, hold +7.1 ps, 61,646 cells,
+0.48% of the cells changed. T28-M, on E17-M's views: setup +2.6 ps, hold
++6.5 ps, 72,418 cells, 1.00% changed. Both routed with no violation. Flat timing
+on both (``make flat-margin``): setup +2.6 ps, hold +4.7 ps, clk insertion
+496.9 ps and skew 44.8 ps, hclk 179.5 ps and 4.0 ps, FLAT PASS. The spread
+estimate of the top's drop (``make ir-spread-margin``) reads 0.75% VDD and
+0.94% VSS, 1.09% and 1.28% with the engine's own 0.34%.
