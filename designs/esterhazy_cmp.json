@@ -75,7 +75,8 @@
       "+test=ahb_reset",
       "+test=short",
       "+test=regs",
-      "+test=levels"
+      "+test=levels",
+      "+test=timing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -194,6 +194,9 @@ module esterhazy_cmp_tb;
   int     slow_hold = 0;
   int     slow_waited = 0;
   bit     hold_output = 1'b0;      // m_axis_tready stays low
+  bit     timing_record = 1'b0;    // port transfers go to timing_events
+  longint timing_start = 0;
+  word_queue_t timing_events;      // {kind, value, cycle after timing_start}
 
   function automatic void core_checks();
     bit in_reset;
@@ -323,6 +326,12 @@ module esterhazy_cmp_tb;
     out_last_before = m_axis_tlast;
   endfunction
 
+  function automatic void record_timing(input logic [7:0] kind, input logic [23:0] value);
+    if (timing_record) begin
+      timing_events.push_back({kind, value, 32'(cycle - timing_start)});
+    end
+  endfunction
+
   always @(posedge clk) begin : core_edge
     stream_beat_t beat;
     cycle++;
@@ -330,7 +339,16 @@ module esterhazy_cmp_tb;
       reset_low_edges++;
     end
     core_checks();
+    for (int i = 0; i < SLOTS; i++) begin
+      if (s_axis_credit[i] === 1'b1) begin
+        record_timing(8'h01, 24'(i));
+      end
+    end
+    if ((m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b1)) begin
+      record_timing(8'h03, {7'd0, m_axis_tlast, 8'($countones(m_axis_tkeep)), m_axis_tdest});
+    end
     if (sender.clock(s_axis_tready === 1'b1, s_axis_credit, beat)) begin
+      record_timing(8'h02, {8'(beat.beat), 13'd0, beat.slot});
       if (!core_reset_window && !protocol_error) begin
         board.input_beat(beat, cycle);
         accepted_bytes_slot[beat.slot] += $countones(beat.keep);
@@ -1928,6 +1946,100 @@ module esterhazy_cmp_tb;
     end
   endtask
 
+  // TIMING: slots paused at random while m_axis stalls, every port transfer held to its cycle
+
+  localparam longint TIMING_SEED = 38;
+
+  bit pausing = 1'b0;
+
+  // Each slot alternates runs of sending and of pausing, their lengths drawn from its own source
+  task automatic pause_slots(cmp_random pause_random, input int longest_run, input int longest_pause);
+    int remaining[SLOTS];
+    for (int i = 0; i < SLOTS; i++) begin
+      remaining[i] = pause_random.range(1, longest_run);
+    end
+    while (pausing) begin
+      @(posedge clk);
+      for (int i = 0; i < SLOTS; i++) begin
+        remaining[i]--;
+        if (remaining[i] <= 0) begin
+          sender.slot_enabled[i] = !sender.slot_enabled[i];
+          remaining[i] = sender.slot_enabled[i] ? pause_random.range(1, longest_run)
+                                                : pause_random.range(1, longest_pause);
+        end
+      end
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      sender.slot_enabled[i] = 1'b1;
+    end
+  endtask
+
+  // Three blocks on every slot, 1 to 4 KB, text or random bytes. The sources have a fixed seed,
+  // so that the trace does not follow +seed.
+  task automatic test_timing();
+    cmp_random   data_random;
+    cmp_random   pause_random;
+    word_queue_t reference;
+    string       message;
+    int          length;
+    int          size;
+    max_cycles = 12000;
+    allow_current();
+    data_random = new(TIMING_SEED);
+    pause_random = new(TIMING_SEED + 4000);
+    receiver.random = new(TIMING_SEED + 2000);
+    receiver.mode = READY_STALLS;
+    timing_events.delete();
+    timing_start = cycle;
+    timing_record = 1'b1;
+    for (int b = 0; b < 3; b++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (data_random.chance(30)) begin
+          size = data_random.range(1024, 4096);
+          void'(sender.add_block(i, random_data(data_random, size), 1'b1));
+        end else begin
+          size = data_random.range(1024, 4096);
+          void'(sender.add_block(i, text_data(data_random, size), 1'b1));
+        end
+      end
+    end
+    pausing = 1'b1;
+    fork
+      pause_slots(pause_random, 30, 60);
+    join_none
+    wait_drained(10000);
+    pausing = 1'b0;
+    receiver.mode = READY_ALWAYS;
+    wait_cycles(4);
+    timing_record = 1'b0;
+    if ($test$plusargs("timing_trace")) begin
+      foreach (timing_events[i]) begin
+        $display("TIMING %016h", timing_events[i]);
+      end
+      $display("NOTE timing: %0d transfers printed, not compared", timing_events.size());
+      return;
+    end
+
+    message = read_hex_file({cases_directory, "/top_timing_trace.hex"}, reference);
+    if (message != "") begin
+      board.error($sformatf("timing: %s", message));
+      return;
+    end
+    length = (reference.size() < timing_events.size()) ? reference.size() : timing_events.size();
+    for (int i = 0; i < length; i++) begin
+      if (timing_events[i] != reference[i]) begin
+        board.error($sformatf("timing: transfer %0d is %016h, the reference holds %016h (kind, value, cycle)",
+                              i, timing_events[i], reference[i]));
+        return;
+      end
+    end
+    if (reference.size() != timing_events.size()) begin
+      board.error($sformatf("timing: %0d transfers, the reference holds %0d", timing_events.size(), reference.size()));
+      return;
+    end
+    $display("NOTE timing: %0d transfers at the reference's cycles", timing_events.size());
+  endtask
+
   // MUTANTS LEFT STANDING
   //
   // The test input of a clock gate stuck at 0. The gate's enable is the OR of its functional
@@ -1946,17 +2058,21 @@ module esterhazy_cmp_tb;
   // each for an entry that starts below covered. In that cycle covered is 0 after a block end, or
   // N - 5 with the block end pending, which takes the step without a read, or N - 5 with only the
   // block's end marker left, which ends the block without a read. No output differs.
+
+  // MUTANTS CAUGHT ONLY BY THE TIMING RUN
   //
   // A term of the engine's pipeline_busy (hash_valid, hash_sweep and arbiter_valid) stuck at 0.
-  // This one is neither caught nor proved. The sweep term never acts alone, because the round
-  // before it is in E2. The other two keep the front's clock for a word in E1 or E2 when E3 to E6
-  // are empty, no word is at the pins or in the edge FIFO, and no last word, sweep or second round
-  // waits. The top's ports reach that state when a tail stall ends with one word left in the edge
-  // FIFO while the sender pauses the slot and m_axis stalls. The word issued then waits in E1 or
-  // E2 until the next word arrives, nothing is lost or reordered, and the slot's later credit
-  // pulses can move by a cycle. The specification leaves the time of a credit and the output
-  // latency while an engine's input pauses open, so no check derived from it fails the mutant,
-  // and no test here answers it.
+  // The sweep term never acts alone, because the round before it is in E2. The other two keep the
+  // front's clock for a word in E1 or E2 when E3 to E6 are empty, no word is at the pins or in the
+  // edge FIFO, and no last word, sweep or second round waits. The top's ports reach that state when
+  // a tail stall ends with one word left in the edge FIFO while the sender pauses the slot and m_axis
+  // stalls. The word issued then waits in E1 or E2 until the next word arrives, nothing is lost or
+  // reordered, and the slot's later credit pulses can move by a cycle. The specification leaves the
+  // time of a credit open, so no check derived from it fails the mutant. The timing run holds every
+  // credit pulse and beat to the cycles in top_timing_trace.hex instead. With the term stuck in
+  // engine 2 the run reaches the state once, and two credit pulses of slot 5 about 5400 cycles
+  // into the run come a cycle early, so the run fails at transfer 1783 of 1953. After a change
+  // that moves the top's port timing on purpose, make top-bench-timing writes the reference again.
 
   initial begin
     #(0.01);
@@ -1971,6 +2087,7 @@ module esterhazy_cmp_tb;
       "short":      test_short();
       "regs":       test_regs();
       "levels":     test_levels();
+      "timing":     test_timing();
       default: begin
         board.error($sformatf("unknown test %s", test_name));
       end
