@@ -1,3 +1,4 @@
+diff -ruN a/tb/cmp_tb_pkg.sv b/tb/cmp_tb_pkg.sv
 --- a/tb/cmp_tb_pkg.sv
 +++ b/tb/cmp_tb_pkg.sv
 @@ -20,6 +20,7 @@
@@ -101,9 +102,10 @@
        return result;
      endfunction
  
+diff -ruN a/tb/esterhazy_cmp_tb.sv b/tb/esterhazy_cmp_tb.sv
 --- a/tb/esterhazy_cmp_tb.sv
 +++ b/tb/esterhazy_cmp_tb.sv
-@@ -1004,6 +1004,7 @@
+@@ -1022,6 +1022,7 @@
      ahb_expect(ADDRESS_SIZE_POOR, 32'hF00, "after rst_n");
      ahb_expect(ADDRESS_SIZE_GOOD, 32'h800, "after rst_n");
      ahb_expect(ADDRESS_WINDOWS, 32'h3C, "after rst_n");
@@ -111,7 +113,7 @@
  
      // DEPTH_FAST written during the reset: depth 0x100 gives fast
      allow_levels(1'b1, 1'b0, 1'b0);
-@@ -1096,6 +1097,7 @@
+@@ -1114,6 +1115,7 @@
      ahb_expect(ADDRESS_SIZE_POOR, 32'hF00, "after hresetn");
      ahb_expect(ADDRESS_SIZE_GOOD, 32'h800, "after hresetn");
      ahb_expect(ADDRESS_WINDOWS, 32'h3C, "after hresetn");
@@ -119,7 +121,7 @@
      settings.defaults();
  
      // blocks that start a round trip after the release get the defaults: normal at depth 0x100
-@@ -1615,11 +1617,11 @@
+@@ -1633,11 +1635,11 @@
      int          counted[4] = '{0, 1, 3, 6};
      max_cycles = 30000;
      rw = '{ADDRESS_CONTROL, ADDRESS_DEPTH_FAST, ADDRESS_DEPTH_DEEP, ADDRESS_SIZE_POOR, ADDRESS_SIZE_GOOD,
@@ -134,7 +136,7 @@
  
      // reset values
      foreach (all[i]) begin
-@@ -1766,6 +1768,7 @@
+@@ -1784,6 +1786,7 @@
      ahb_write(ADDRESS_SIZE_POOR, 32'hF00);
      ahb_write(ADDRESS_SIZE_GOOD, 32'h800);
      ahb_write(ADDRESS_WINDOWS, 32'h3C);
@@ -142,8 +144,8 @@
    endtask
  
    // LEVELS: the decision of every block, one block at a time on the first idle engine
-@@ -1928,6 +1931,268 @@
-     end
+@@ -2040,6 +2043,268 @@
+     $display("NOTE timing: %0d transfers at the reference's cycles", timing_events.size());
    endtask
  
 +  // MARGIN: the lazy margin that each block is bound with, across writes and both resets
@@ -411,17 +413,18 @@
    // MUTANTS LEFT STANDING
    //
    // The test input of a clock gate stuck at 0. The gate's enable is the OR of its functional
-@@ -1971,6 +2236,7 @@
-       "short":      test_short();
+@@ -2088,6 +2353,7 @@
        "regs":       test_regs();
        "levels":     test_levels();
+       "timing":     test_timing();
 +      "margin":     test_margin();
        default: begin
          board.error($sformatf("unknown test %s", test_name));
        end
+diff -ruN a/tb/lz4_engine_tb.sv b/tb/lz4_engine_tb.sv
 --- a/tb/lz4_engine_tb.sv
 +++ b/tb/lz4_engine_tb.sv
-@@ -1081,7 +1081,7 @@
+@@ -1221,7 +1221,7 @@
          finish_blocks();
        end
        "margin": begin
