@@ -76,6 +76,7 @@
       "+test=short",
       "+test=regs",
       "+test=levels",
+      "+test=timing",
       "+test=margin"
     ]
   },
