@@ -501,7 +501,7 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 61.9%, 61,646 cells
      - margin_revision.rst
    * - T28-M
-     - top, margin revision: ECO on T28 with E17-M's views (1.00%)
+     - top, margin revision: ECO on T28 with E17-M's views (1.00% of cells added or removed)
      - final
      - 2.6
      - 0

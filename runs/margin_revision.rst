@@ -224,4 +224,28 @@ bench patch made again).
 Not run
 -------
 
-The top's whole run of the revision is recorded here when it ends.
+The top's whole run (``signoff run signoff/esterhazy_cmp_margin.toml -j 8
+--record``, 60 minutes) on T28-M, after the margin engine's, at commit cc45803::
+
+    PASS  frozen       6 of 6 items passed, 375 s
+    PASS  slack        36 of 36 items passed, 374 s
+    OPEN  ir           0 of 2 items passed, 1804 s
+            fail drop/VDD: 5.0851 % (at most 2.5), 35.6 mV at u_engine2 (504.144, 67.844) [open: tool: ...]
+            fail drop/VSS: 5.1406 % (at most 2.5), 36 mV at u_engine2 (504.144, 67.46) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 3053 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_input_bytes_per_kcycle=47087 synth_cells=51421 ... power_mw=1183.9 setup_slack_ns=0.014671 hold_slack_ns=0.006508 ... eco_cells_pct=0.84233
+    SIGNOFF OPEN esterhazy_cmp-margin (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The first attempt of this run failed on ir, because the drop rows in
+``signoff/pending`` named the base configuration alone; it was stopped during
+drc, the revision's own two 'tool:' rows were added (cc45803), and the run was
+made again. ``make ir-spread-margin`` with E17-M's power reads 0.75% VDD and
+0.94% VSS, 1.09% and 1.28% with the engine's own 0.34%, IR SPREAD PASS.
+
+Its mutant check left 19 (the engine's ``pipeline_busy`` term) and 109 (the
+reconciler's clip flag, proved in the bench notes) standing. The revision's
+top bench took the timing run that catches 19 only after this run (d4c9da9),
+and passes with it (14 of 14 bench items, ``--only lock,design,bench``).
+
