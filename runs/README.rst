@@ -513,4 +513,4 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 
-Pictures: lz4_engine.png and esterhazy_cmp.png (routed, supply nets hidden).
+Pictures: lz4_engine.png (E17) and esterhazy_cmp.png (T28), routed, supply nets hidden; esterhazy_cmp_small.png is T28 at 0.6 um a pixel for the README.
