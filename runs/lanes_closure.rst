@@ -158,8 +158,11 @@ Not checked or thin
   top.
 - The register files have a typical view only, so power and drop are
   estimates.
-- The engine's whole run took the bench as it stood at bf5dbef. The pause run
-  and the top bench's new steps were added after it and ran only under
+- The engine's first whole run took the bench as it stood at bf5dbef. A second
+  whole run on E17 at b3a74fe, with the pause, read-ahead and timing runs in the
+  bench (``-j 8 --record``, 14 minutes), gave SIGNOFF PASS again with the same
+  figures and one standing mutant (26, 29 of 30 caught). The top's whole run
+  took the top bench as it stood at 2cebd4b; its later steps ran only under
   ``--only lock,design,bench,coverage,mutants``.
 - Mutants left standing after these runs: engine 23 and 29 (26 is argued in
   the bench notes), top 19 (a pipeline-busy term, which moves only credit

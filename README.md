@@ -38,7 +38,7 @@ Figures come from the runs named in the last column. E17 and T28 are the last la
 | power | | 192.1 mW | 192.1 mW | 1,183.4 mW | 1,183.9 mW | sign-off |
 | engine loop margin, slow corner | >= 0 | +54.4 ps | +49.2 ps (E5 ahead of it: +76.3 to +10.2 ps) | | | `make margin-loop` |
 | port traces against the second freeze | equal | equal on RTL and final netlist | equal at margin 1 on RTL and final netlist | | | `make porttraces-compare`, `-margin`, `-netlist`, `-netlist-margin` |
-| mutants caught (all / control) | 26 of 30, 14 of 20 | 26 / 20 (E17's run); 29 / 20 after the pause, read-ahead and timing runs (`--only` at bde4c32) | 28 / 20 (E17-M's run) | 28 / 18 (T28's run); 30 / 19 after the new top steps and the timing run (`--only` at 1b15697) | 29 / 19 (T28-M's run, before its bench took the timing run) | sign-off mutants |
+| mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 (E17's second whole run at b3a74fe, with the pause, read-ahead and timing runs) | 28 / 20 (E17-M's run) | 28 / 18 (T28's run); 30 / 19 after the new top steps and the timing run (`--only` at 1b15697) | 29 / 19 (T28-M's run, before its bench took the timing run) | sign-off mutants |
 | coverage, lines / branches | 90% | 99.6% / 98.8% | 99.6% / 98.5% | 99.5% / 98.9% | 99.5% / 98.8% | sign-off coverage |
 
 ## What is open
@@ -46,7 +46,7 @@ Figures come from the runs named in the last column. E17 and T28 are the last la
 - Static IR drop at the top, the 'tool:' rows of both revisions in `signoff/pending`: sign-off draws each engine's 192 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.08% (VDD) and 5.14% (VSS) on T28, 5.09% and 5.14% on T28-M. The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area. It reads 0.75% and 0.94% on T28, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`).
 - Flat hold is +3.6 ps on T28 and +4.7 ps on T28-M, on `m_axis_tready` into the output slice. The margin top's setup is +2.6 ps in its flow and in flat timing, at the new data input of the dispatcher's `in_level` flops.
 - Mutants left standing: engine 26, whose only difference is in output bytes that `out_keep` does not mark (argued in the bench notes, not a proof over every port bit), and top 108 (control draw), proved step by step in the top bench's notes. Two timing-only mutants (engine 23, top 19) are caught only by cycle-exact reference traces (`make bench-timing`, `make top-bench-timing`), which any intended change of port timing must write again.
-- The whole sign-off runs took the benches as they stood at their commits; the runs added to the benches afterwards (engine pause, read-ahead and timing runs, the top's reset, block-boundary and timing steps) passed under `--only lock,design,bench,coverage,mutants`.
+- The engine's second whole run on E17 (b3a74fe) took today's bench; the other whole runs took the benches as they stood at their commits, and the runs added to the benches afterwards (engine pause, read-ahead and timing runs, the top's reset, block-boundary and timing steps) passed under `--only lock,design,bench,coverage,mutants`.
 - Release 1.0: `make signoff` from a clean checkout, which lays out and signs off both levels of both revisions one after the other (about four hours on this machine), has not been run after the last change, so the release is not tagged.
 
 ## Using the repository
