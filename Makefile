@@ -46,9 +46,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
 
 # The top takes the engine as a black box, with its slow timing view once the layout has written one.
+# The view is looked for when a recipe runs, not when make starts: in one make
+# that lays out the engine first (make signoff), a look at the start would find
+# none, and the stamp would then call for the top's synthesis again without it.
 ENGINE_SLOW_LIB ?= build/lz4_engine/lz4_engine_slow.lib
 BOXES_esterhazy_cmp := lz4_engine
-BOX_LIBS_esterhazy_cmp := $(wildcard $(ENGINE_SLOW_LIB))
+BOX_LIBS_esterhazy_cmp = $(wildcard $(ENGINE_SLOW_LIB))
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: its stamp

@@ -50,6 +50,8 @@ build/margin/lz4_engine/lz4_engine.lef: build/margin/lz4_engine/lz4_engine_slow.
 MARGIN_ENGINE_VIEWS := $(subst build/,build/margin/,$(ENGINE_VIEWS))
 
 build/margin/esterhazy_cmp/eco_plan.tcl: $(MARGIN_ENGINE_VIEWS)
+# The top's synthesis reads its engine's slow view, so that view comes first
+build/margin/esterhazy_cmp/synth.v: build/margin/lz4_engine/lz4_engine_slow.lib
 
 build/margin/%/final.gds: build/margin/%/final.def scripts/def_to_gds.py
 	klayout -zz -r scripts/def_to_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd def=$< -rd out=$@ \
@@ -58,7 +60,7 @@ build/margin/%/final.gds: build/margin/%/final.def scripts/def_to_gds.py
 	  { tail -5 build/margin/$*/logs/gds.log; exit 1; }
 build/margin/esterhazy_cmp/final.gds: build/margin/lz4_engine/final.gds
 
-.SECONDARY: $(foreach level,lz4_engine esterhazy_cmp,build/margin/$(level)/eco_plan.tcl build/margin/$(level)/4_route.odb build/margin/$(level)/5_final.odb build/margin/$(level)/final.def)
+.SECONDARY: $(foreach level,lz4_engine esterhazy_cmp,build/margin/$(level)/synth.v build/margin/$(level)/eco_plan.tcl build/margin/$(level)/4_route.odb build/margin/$(level)/5_final.odb build/margin/$(level)/final.def)
 .PHONY: margin-layout
 margin-layout: margin-rtl $(MARGIN_ENGINE_VIEWS) build/margin/lz4_engine/final.gds build/margin/lz4_engine/eco_changes.txt \
   build/margin/esterhazy_cmp/final.gds build/margin/esterhazy_cmp/eco_changes.txt
