@@ -21,6 +21,7 @@ global_route -start_incremental
 # EDITS
 set new_cells {}
 set touched_nets {}
+set tapped_nets {}
 set old_nets {}
 set chain_siblings {}
 
@@ -57,6 +58,8 @@ proc eco_net {kind args} {
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block eco_margin_[string map {. _ [ _ ] _ $ _} $inst_name]_$pin]
         $iterm connect $net
+      } else {
+        dict set ::tapped_nets [$net getName] 1
       }
     }
     default {
@@ -307,38 +310,131 @@ foreach inst $new_cells {
 }
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
     lappend kept_insts $inst
   }
 }
 foreach net [$block getNets] {
   if {![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 1
     lappend kept_nets $net
   }
 }
-repair_design
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $routed_hold_margin
+
+proc hold_base {hold} {
+  foreach inst $::kept_insts {
+    $inst setDoNotTouch $hold
+  }
+  foreach net $::kept_nets {
+    $net setDoNotTouch $hold
+  }
+}
+
+# New and repaired cells are legalized with the base locked
+proc legalize_new {} {
+  set locked {}
+  foreach inst $::kept_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc repair_new {} {
+  global input_allowance eco_setup_margin routed_hold_margin
+  hold_base 1
+  repair_design
+  repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $routed_hold_margin
+  hold_base 0
+}
+
+# A new load on a base net slows the base paths through that net, and the
+# repair can change neither the net's driver nor its old loads. Each such net on
+# a path that misses gets a new buffer beside its driver, which takes over
+# every load that the ECO added.
+proc tapped_nets_on_misses {} {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set name [[$iterm getNet] getName]
+      if {[dict exists $::tapped_nets $name] && ![dict exists $::isolated_nets $name]} {
+        dict set nets $name 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+set kept_names {}
+foreach inst $kept_insts {
+  dict set kept_names [$inst getName] 1
+}
+set isolated_nets {}
+proc isolate_new_loads {name} {
+  global block db
+  set net [$block findNet $name]
+  set driver NULL
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![dict exists $::kept_names [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $new_loads] == 0} {
+    return
+  }
+  set index [dict size $::isolated_nets]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_margin_isolate_$index]
+  set branch [odb::dbNet_create $block eco_margin_isolate_${index}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::new_cells $buffer
+  dict set ::isolated_nets $name 1
+  foreach changed [list $net $branch] {
+    set wire [$changed getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# The misses are read on the repair's own parasitics (extracted before the
+# edits, estimated on what changed), before the one detailed route: the extractor
+# drops the router's patches from the database.
+repair_new
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [tapped_nets_on_misses]
+  puts "eco: round $round, [llength $nets] tapped base nets on paths that miss"
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach name $nets {
+    isolate_new_loads $name
+  }
+  legalize_new
+  repair_new
+}
+puts "eco: [dict size $isolated_nets] tapped base nets isolated behind new buffers"
 if {[llength $input_allowance]} {
   set_input_delay {*}[lindex $input_allowance 0] -min 0 [lindex $input_allowance 1]
 }
-foreach inst $kept_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $kept_nets {
-  $net setDoNotTouch 0
-}
-set locked {}
-foreach inst $kept_insts {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 write_db $out/4_route.odb
