@@ -128,11 +128,13 @@ signoff-run-esterhazy_cmp-margin: signoff-run-lz4_engine-margin
 	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine-margin/report.json build/margin/lz4_engine/final.gds
 	signoff run signoff/esterhazy_cmp_margin.toml -j $(THREADS)
 
-# The whole runs' verdicts and figures, written to runs/signoff.csv for the
-# records after make signoff (stops where a run is missing or not whole)
+# The whole runs' verdicts and figures, written to runs/signoff_runs.csv for the
+# records after make signoff (stops where a run is missing or not whole).
+# runs/signoff.csv is the sign-off command's own record (written by --record),
+# which its record check compares with; this table stays apart from it.
 SIGNOFF_NAMES := lz4_engine esterhazy_cmp lz4_engine-margin esterhazy_cmp-margin
 signoff-figures:
-	python3 scripts/records/signoff_figures.py runs/signoff.csv $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(name)/report.json)
+	python3 scripts/records/signoff_figures.py runs/signoff_runs.csv $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(name)/report.json)
 
 signoff-checks: margin-checks bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets porttraces-netlist
 
