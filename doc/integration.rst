@@ -3,7 +3,7 @@ Esterhazy-CMP integration notes
 
 Esterhazy-CMP compresses the receive stream of a 400 GbE SmartNIC into LZ4 blocks. It is delivered as one hard block, ``esterhazy_cmp``, in ASAP7 at 1.25 GHz. The block takes a 512-bit AXI4-Stream of up to six interleaved slots on its west edge, cuts it into blocks of up to 4 KB, and hands each block to one of six placements of the hardened engine ``lz4_engine``. The compressed blocks leave on a 512-bit AXI4-Stream on the east edge, each beat tagged with its block in ``m_axis_tdest``. A level controller on the north edge reads the DMA queue depth, and an AHB-Lite slave on its own 400 MHz clock holds the thresholds and counters. The ports and their protocols are specified in "Esterhazy-CMP interface", and the targets, floorplan and clocking in "Esterhazy-CMP implementation plan".
 
-These notes describe the two-lane design at RTL commit e015e0d, laid out as run E17 (engine) and run T28 (top, on E17's views), and its margin revision, laid out as ECOs of those runs (E17-M, T28-M). Figures name the run they come from.
+These notes describe the two-lane design at RTL commit e015e0d, laid out as run E17 (engine) and run T28 (top, on E17's views), and its margin revision, laid out as ECOs of those runs (E17-M, T28-M2). Figures name the run they come from.
 
 Pins and their edges
 --------------------
@@ -115,7 +115,7 @@ The specification allows at most 650 ps of insertion to every flop and macro clo
      - at most 177.7 ps, skew 2.8 ps
      - 650 ps
 
-The flat figures are from ``make flat`` on T28 and E17 ("Two output lanes: E17 and T28 at the second freeze"), which also reads setup +9.2 ps and hold +3.6 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T28-M on E17-M) it reads at most 496.9 ps of insertion, 44.8 ps of skew, setup +2.6 ps and hold +4.7 ps. The engine's whole sign-off run on E17 reads its clock latency at 215.8 ps and its skew at 23.8 ps.
+The flat figures are from ``make flat`` on T28 and E17 ("Two output lanes: E17 and T28 at the second freeze"), which also reads setup +9.2 ps and hold +3.6 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T28-M2 on E17-M, ``make flat-margin`` in the release run at commit 2044ed9) it reads at most 496.9 ps of insertion, 44.7 ps of skew, setup +9.2 ps and hold +5.5 ps. The engine's whole sign-off run on E17 reads its clock latency at 215.8 ps and its skew at 23.8 ps.
 
 Resets
 ------
@@ -288,15 +288,15 @@ Hand-off views and corners
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``, ``constraints/LEVEL.sdc``
      - the mode files source the shared file and, through it, the sign-off command's SDC helper, which the manifest lists where it is installed
 
-The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M.
+The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M2 (after the release run, in its build at commit 2044ed9).
 
 Known limits and listed misses
 ------------------------------
 
-The engine is signed off (SIGNOFF PASS on E17). The top is not: its whole run on T28 is open on the two drop rows alone. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
+The engine is signed off (SIGNOFF PASS on E17 and on E17-M). The top is not: its whole runs on T28 and T28-M2 are open on the two drop rows alone. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
 
 - Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 5.08% and 5.14% on T28, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.75% and 0.94%.
-- Flat hold is +3.6 ps on T28 and +4.7 ps on T28-M, on ``m_axis_tready`` into the output slice.
+- Flat hold is +3.6 ps on T28 and +5.5 ps on T28-M2, on ``m_axis_tready`` into the output slice.
 - T28's final flow report lists five pins over 320 ps of slew on the flow's own extraction, the worst at 346.3 ps (``load_slew10325/A``). Sign-off's electrical check on T28 passes.
 - Every figure that passes through the register file rests on its typical-only view and is an estimate.
-- The margin revision's layouts are ECOs of E17 and T28 (E17-M, T28-M). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.
+- The margin revision's layouts are ECOs of E17 and T28 (E17-M, T28-M2). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.

@@ -510,6 +510,16 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 80.3%, 72,418 cells
      - margin_revision.rst
+   * - T28-M2
+     - top, margin revision: T28-M's ECO made again on E17-M's current views, with one tapped base net isolated behind a new buffer (1.06% of cells added, removed or moved)
+     - final
+     - 4.9
+     - 0
+     - 6.5
+     - 
+     - 0
+     - 80.3%, 72,459 cells
+     - margin_revision.rst, release_1.0.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 

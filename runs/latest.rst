@@ -70,14 +70,21 @@ Flat timing on both final netlists with their parasitics (``make flat``):
 The limits are 0 ps of slack, 650 ps of insertion to every flop and macro
 clock pin, and 120 ps of skew.
 
-Margin revision: E17-M and T28-M
---------------------------------
+Margin revision: E17-M and T28-M2
+---------------------------------
 
 The margin revision's layouts are ECOs of E17 and T28 (``make margin-layout``,
 record margin_revision.rst). E17-M: setup +8.2 ps, hold +7.1 ps, 61,646 cells,
-0.48% of the cells changed. T28-M, on E17-M's views: setup +2.6 ps, hold
-+6.5 ps, 72,418 cells, 1.00% changed. Both routed with no violation. Flat timing
-on both (``make flat-margin``): setup +2.6 ps, hold +4.7 ps, clk insertion
-496.9 ps and skew 44.8 ps, hclk 179.5 ps and 4.0 ps, FLAT PASS. The spread
-estimate of the top's drop (``make ir-spread-margin``) reads 0.75% VDD and
-0.94% VSS, 1.09% and 1.28% with the engine's own 0.34%.
+0.48% of the cells changed. T28-M2, on E17-M's views, with one tapped base net
+isolated behind a new buffer: setup +4.9 ps, hold +6.5 ps, 72,459 cells, 1.06%
+changed. Both routed with no violation. Flat timing on both (``make
+flat-margin``): setup +9.2 ps, hold +5.5 ps, clk insertion 496.9 ps and skew
+44.7 ps, hclk 179.3 ps and 3.9 ps, FLAT PASS. The spread estimate of the top's
+drop (``make ir-spread-margin``) reads 0.75% VDD and 0.94% VSS, 1.09% and 1.28%
+with the engine's own 0.34%.
+
+Release run
+-----------
+
+All four layouts and every check above were made again by ``make signoff`` on a
+clean clone at commit 2044ed9 with the same results (record release_1.0.rst).
