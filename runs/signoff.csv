@@ -18,20 +18,20 @@ esterhazy_cmp,wire_length_um,1.06716e+06
 esterhazy_cmp-margin,bench_deep_slot_bytes_per_kcycle,3607
 esterhazy_cmp-margin,bench_fast_slots_bytes_per_kcycle,39615
 esterhazy_cmp-margin,bench_input_bytes_per_kcycle,47087
-esterhazy_cmp-margin,cell_area_um2,14348.3
+esterhazy_cmp-margin,cell_area_um2,14352.5
 esterhazy_cmp-margin,core_area_um2,209762
 esterhazy_cmp-margin,die_area_um2,211839
-esterhazy_cmp-margin,eco_cells_pct,0.842332
+esterhazy_cmp-margin,eco_cells_pct,0.899819
 esterhazy_cmp-margin,excepted_endpoints,27468
 esterhazy_cmp-margin,exceptions,8
 esterhazy_cmp-margin,hold_slack_ns,0.006508
 esterhazy_cmp-margin,max_delays_ns,10.8
 esterhazy_cmp-margin,period_ns,0.8
-esterhazy_cmp-margin,power_mw,1183.94
-esterhazy_cmp-margin,setup_slack_ns,0.014671
-esterhazy_cmp-margin,synth_cells,51421
+esterhazy_cmp-margin,power_mw,1183.95
+esterhazy_cmp-margin,setup_slack_ns,0.015025
+esterhazy_cmp-margin,synth_cells,51002
 esterhazy_cmp-margin,timed_endpoints,81918
-esterhazy_cmp-margin,wire_length_um,1.07556e+06
+esterhazy_cmp-margin,wire_length_um,1.0757e+06
 lz4_engine,bench_block_cycles,527
 lz4_engine,cell_area_um2,9621.59
 lz4_engine,core_area_um2,24934.8
