@@ -221,8 +221,8 @@ been removed by make as an intermediate file and the bench patch no longer
 applied to the testbench; both were fixed before this run (final DEFs kept,
 bench patch made again).
 
-Not run
--------
+The top's whole run on T28-M
+----------------------------
 
 The top's whole run (``signoff run signoff/esterhazy_cmp_margin.toml -j 8
 --record``, 60 minutes) on T28-M, after the margin engine's, at commit cc45803::
@@ -249,3 +249,62 @@ reconciler's clip flag, proved in the bench notes) standing. The revision's
 top bench took the timing run that catches 19 only after this run (d4c9da9),
 and passes with it (14 of 14 bench items, ``--only lock,design,bench``).
 
+
+T28-M2: the top's ECO with load isolation
+-----------------------------------------
+
+T28-M's synthesis had read an earlier view of E17-M. On E17-M's current view
+the margin top synthesizes to 51,008 cells (51,427 in T28-M), and its ECO, made
+again in the first attempt of the release run ("Release 1.0: make signoff from
+a clean checkout"), ended at -4.1 ps setup: a cell of the new cone loaded
+``u_sequencer.lane_busy[3]``'s output, whose base path to a word clock gate's
+enable then missed, and the repair may change neither that driver nor its old
+loads. The ECO stage now isolates such a net (commit 452cbb3, plan "Margin
+revision"): a new buffer beside the driver takes over the loads that the ECO
+added. T28-M2 is the result, made by ``make margin-layout`` in the release run
+at commit 2044ed9 with 8 threads; the same stage in a separate build at 452cbb3
+gave the same final DEF (SHA-256 ae6dab14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top, T28-M2 (on E17-M's views)
+   * - cells added by the plan, base cells removed
+     - 580, 110
+   * - placed, estimate: WNS / TNS / hold (ps)
+     - -521.6 / -4,788 / 5.9
+   * - routed and extracted, before repair
+     - -358.7 / -986 / 6.5
+   * - repair round 1
+     - 22 resized and 28 buffers against slew; 41 buffers and 91 resized for setup, which left paths missing
+   * - isolated base nets
+     - 1 (``u_sequencer.lane_busy[3]``, tapped by ``eco_margin_054571``), then repair round 2
+   * - router violations after the incremental routing
+     - 0
+   * - final: WNS / TNS / hold (ps)
+     - +4.9 / 0 / +6.5
+   * - cells added, removed, moved, resized (``eco_changes.txt``, limit 2%)
+     - 651, 110, 1 (``rebuffer8100``), 0: 762 cells, 1.06%
+   * - cells, utilization, SLVT share
+     - 72,459, 80.3%, 7.1%
+
+Its whole sign-off run in the release run (record "Release 1.0: make signoff
+from a clean checkout") failed on the record check alone: ``eco_cells_pct``
+0.90 against the 0.84 recorded for T28-M. Made again on the same build with
+``--record``, it gave::
+
+    PASS  frozen       6 of 6 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 5.0851 % (at most 2.5), 35.6 mV at u_engine2 (504.144, 67.844) [open: tool: ...]
+            fail drop/VSS: 5.1406 % (at most 2.5), 36 mV at u_engine2 (504.144, 67.46) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed (30 of 30; control 19 of 20, survivor 109)
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF OPEN esterhazy_cmp-margin (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup +15.0 ps, hold +6.5 ps, 1,183.9 mW, 51,002 synthesized cells by
+sign-off's count, 0.90% of the cells changed by its count. In the release run
+``make flat-margin`` gave FLAT PASS (setup +9.2 ps, hold +5.5 ps, clk
+insertion 496.9 ps and skew 44.7 ps, hclk 179.3 ps and 3.9 ps) and ``make
+ir-spread-margin`` IR SPREAD PASS (0.75% and 0.94%).
