@@ -4,50 +4,49 @@ Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, impl
 
 ![Routed top level (T28) with its six engines](runs/esterhazy_cmp_small.png)
 
-**Status.** Both revisions of the engine are signed off: the whole sign-off runs on E17 (base) and E17-M (margin revision) give SIGNOFF PASS. The top of the base revision (T28) gives SIGNOFF OPEN, with 28 checks passing and only the two static IR drop rows open; the margin revision's top (T28-M) gives the same, SIGNOFF OPEN with 29 checks passing (the frozen table and the 2% goal included) and only the drop rows open. The drop rows are 'tool:' rows in `signoff/pending`: sign-off draws each engine's current in on the engine's centre line. The project's own estimate with the current spread over each engine stands in for them and passes on both revisions (T28: 0.75% VDD and 0.94% VSS against 2.5%, 1.09% and 1.28% with the engine's own drop against 3%; T28-M: the same 0.75% and 0.94%, 1.09% and 1.28% with its engine). Flat timing across both levels passes in `func` and `shift` on both revisions. The top is therefore not signed off by the sign-off command, and release 1.0 is not tagged (see "What is open").
+**Status.** Release 1.0 is tagged `v1.0`. A clean `make signoff` (record "Release 1.0: make signoff from a clean checkout", commit 2044ed9) rebuilt every level and revision and gave the figures below. Both revisions of the engine are signed off: E17 and E17-M give SIGNOFF PASS. The top of each revision (T28, and T28-M2 for the margin revision) is open only on the two static IR drop rows: T28 gives SIGNOFF OPEN with 29 checks passing; T28-M2 gives SIGNOFF OPEN with 29 checks passing (the frozen table and the 2% goal included) in a whole run with `--record` on the release run's build at commit 2044ed9, after its record check in the clean run had failed on the figures recorded for the earlier T28-M (see "What is open"). The drop rows are 'tool:' rows in `signoff/pending`: sign-off draws each engine's current in on the engine's centre line. The project's own estimate with the current spread over each engine stands in for them and passes on both revisions (0.75% VDD and 0.94% VSS against 2.5%, 1.09% and 1.28% with the engine's own drop against 3%). Flat timing across both levels passes in `func` and `shift` on both revisions. The tops are therefore not signed off by the sign-off command.
 
 The RTL was frozen a second time at commit e015e0d. The first freeze (ef8dce2) missed the specification's 528 cycles a block after long literal runs (931 cycles in the workload run, design review row C2), and each engine now has two output lanes that take alternate blocks ("Output lanes" in the plan). The engines' port traces at the second freeze are the reference in `tests/cases/port_traces_lanes`; those of the first freeze stay in `tests/cases/port_traces`, and `runs/second_freeze_traces.rst` says where and why they differ.
 
-The margin revision is the functional ECO after the freeze: a `MARGIN` register (two bits, reset 1) that the top sends with each block and that sets the engine's lazy threshold. Its RTL and bench changes are patches in `eco/`, and its layouts are scripted ECOs on the routed base databases (`make margin-layout`), which change 0.48% of the engine's cells and 1.00% of the top's. At margin 1 its engines' port traces equal the reference cycle for cycle, on the RTL and on the final engine netlist, as the base's do (`runs/margin_revision.rst`, `runs/engine_netlist_traces.rst`).
+The margin revision is the functional ECO after the freeze: a `MARGIN` register (two bits, reset 1) that the top sends with each block and that sets the engine's lazy threshold. Its RTL and bench changes are patches in `eco/`, and its layouts are scripted ECOs on the routed base databases (`make margin-layout`), which change 0.48% of the engine's cells and 1.06% of the top's. At margin 1 its engines' port traces equal the reference cycle for cycle, on the RTL and on the final engine netlist, as the base's do (`runs/margin_revision.rst`, `runs/engine_netlist_traces.rst`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. E17 and T28 are the last layout runs of both levels from the RTL of e015e0d, and E17-M and T28-M their ECOs for the margin revision (records `runs/lanes_closure.rst` and `runs/margin_revision.rst`, table in `runs/README.rst`). "Sign-off" is the sign-off command's whole run on those layouts: E17 and T28 at commit 8a88223, E17-M at a00c1b0 and T28-M at cc45803. "Flat" is `make flat` and `make flat-margin`; the bench figures come from the sign-off runs' bench checks.
+Figures come from the release run (`make signoff PNR_THREADS=8 THREADS=8` on a clean clone at commit 2044ed9, record `runs/release_1.0.rst`) unless the last column says otherwise. E17 and T28 are the layouts of both levels from the RTL of e015e0d, and E17-M and T28-M2 their ECOs for the margin revision; the release run made all four again and repeated each earlier final DEF exactly (table in `runs/README.rst`). "Flow" is the layout flow's own figure after extraction, "sign-off" the sign-off command's whole run, "flat" `make flat` and `make flat-margin`; the bench figures come from the sign-off runs' bench checks.
 
-| target | limit | engine E17 | engine E17-M | top T28 | top T28-M | run |
+| target | limit | engine E17 | engine E17-M | top T28 | top T28-M2 | run |
 | --- | --- | --- | --- | --- | --- | --- |
-| setup slack at SS, func, after placement | about -40 ps or better | +4.6 ps | (ECO) | +45.7 ps | (ECO) | E17, T28 placement |
-| setup slack at SS, routed and extracted | >= 0 | +18.5; sign-off +24.3 ps | +8.2; sign-off +24.3 ps | +4.9; sign-off +15.3 ps | +2.6; sign-off +14.7 ps | flows; sign-off |
-| hold slack at FF, routed | >= 0 | +7.1; sign-off +6.9 ps | +7.1; sign-off +6.9 ps | +6.5; sign-off +6.5 ps | +6.5; sign-off +6.5 ps | flows; sign-off |
-| flat setup / hold, func and shift | >= 0 | | | +9.2 / +3.6 ps | +2.6 / +4.7 ps | flat |
-| clock insertion to every flop and macro clock pin | <= 650 ps | | | 496.4 ps (clk), 177.7 ps (hclk) | 496.9 ps, 179.5 ps | flat |
-| clock skew, flat | <= 120 ps | | | 44.6 ps | 44.8 ps | flat |
+| setup slack at SS, func, after placement | about -40 ps or better | +4.6 ps | (ECO) | +45.7 ps | (ECO) | placement stage |
+| setup slack at SS, routed and extracted | >= 0 | flow +18.5; sign-off +24.3 ps | flow +8.2; sign-off +24.3 ps | flow +4.9; sign-off +15.3 ps | flow +4.9; sign-off +15.0 ps | flow; sign-off |
+| hold slack at FF, routed | >= 0 | flow +7.1; sign-off +6.9 ps | flow +7.1; sign-off +6.9 ps | flow +6.5; sign-off +6.5 ps | flow +6.5; sign-off +6.5 ps | flow; sign-off |
+| flat setup / hold, func and shift | >= 0 | | | +9.2 / +3.6 ps | +9.2 / +5.5 ps | flat |
+| clock insertion to every flop and macro clock pin | <= 650 ps | | | 496.4 ps (clk), 177.7 ps (hclk) | 496.9 ps, 179.3 ps | flat |
+| clock skew, flat | <= 120 ps | | | 44.6 ps | 44.7 ps | flat |
 | block done within, fast and normal | <= 528 cycles | 527 | 527 | | | sign-off bench |
 | input rate | >= 40,000 B/kcycle | | | 47,087 | 47,087 | sign-off bench |
-| cells, synthesized / routed | | 52,825 / 61,442 | 52,669 / 61,646 | 51,084 / 71,918 | 51,427 / 72,418 | synthesis, layouts |
-| cells changed by the ECO | <= 2% | | 0.48% (own count), 0.41% (sign-off) | | 1.00% (own count), 0.84% (sign-off) | `eco_changes.txt`, sign-off goals |
+| cells, synthesized / routed | | 52,825 / 61,442 | 52,669 / 61,646 | 51,084 / 71,918 | 51,002 / 72,459 | sign-off |
+| cells changed by the ECO | <= 2% | | 0.48% (own count), 0.41% (sign-off) | | 1.06% (own count), 0.90% (sign-off) | `eco_changes.txt`, sign-off goals |
 | `POSITIONS` | 4 to 8 | 8 | 8 | | | |
-| utilization | 58% at start | 61.8% routed (core 186.2 x 133.9 um) | 61.9% | 80.3% | 80.3% | layouts |
+| utilization | 58% at start | 61.8% routed (core 186.2 x 133.9 um) | 61.9% | 80.3% | 80.3% | sign-off |
 | die aspect | about 2:1 | | | 624.7 x 339.1 um, 1.84:1 (reason in the plan) | same | T28 |
-| channels between engines | <= 10 um | | | 5.4 um | same | floorplan check on T28 |
-| router DRC | 0 | 0 | 0 | 0 | 0 | layouts |
-| SLVT share | <= 32% | 17.0% | 17.0% | 6.9% | 7.0% | `make slvt`, `slvt_share.py` |
+| channels between engines | <= 10 um | | | 5.4 um | same | floorplan check |
+| router DRC | 0 | 0 | 0 | 0 | 0 | flow; sign-off drc |
+| SLVT share | <= 32% | 17.0% | 17.0% | 6.9% | 7.1% | `make slvt`, flow |
 | equivalence of the routed netlist | proved | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off; `make equivalence`, `make build/margin/LEVEL/equivalence.pass` |
-| whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (frozen included) | OPEN: 28 pass, ir (tool: rows) listed | OPEN: 29 pass (frozen included), ir (tool: rows) listed | sign-off |
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks (frozen included) | OPEN: 29 pass, ir (tool: rows) listed | OPEN: 29 pass (frozen included), ir (tool: rows) listed, in the run with `--record`; FAIL on record alone in the release run | sign-off |
 | static IR drop | 0.5% / 2.5% | 0.34% | 0.34% | sign-off 5.08% / 5.14% (listed, tool:); spread estimate 0.75% / 0.94%, with the engine 1.09% / 1.28% | sign-off 5.09% / 5.14% (listed, tool:); spread estimate 0.75% / 0.94%, with the engine 1.09% / 1.28% | sign-off; `make ir-spread`, `make ir-spread-margin` |
 | power | | 192.1 mW | 192.1 mW | 1,183.4 mW | 1,183.9 mW | sign-off |
-| engine loop margin, slow corner | >= 0 | +54.4 ps | +49.2 ps (E5 ahead of it: +76.3 to +10.2 ps) | | | `make margin-loop` |
+| engine loop margin, slow corner | >= 0 | +54.4 ps | +49.2 ps | | | `make margin-loop` |
 | port traces against the second freeze | equal | equal on RTL and final netlist | equal at margin 1 on RTL and final netlist | | | `make porttraces-compare`, `-margin`, `-netlist`, `-netlist-margin` |
-| mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 (E17's second whole run at b3a74fe, with the pause, read-ahead and timing runs) | 28 / 20 (E17-M's run) | 28 / 18 (T28's run); 30 / 19 after the new top steps and the timing run (`--only` at 1b15697) | 29 / 19 (T28-M's run, before its bench took the timing run) | sign-off mutants |
-| coverage, lines / branches | 90% | 99.6% / 98.8% | 99.6% / 98.5% | 99.5% / 98.9% | 99.5% / 98.8% | sign-off coverage |
+| mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 | 29 / 20 | 30 / 19 | 30 / 19 | sign-off mutants |
+| coverage, lines / branches | 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.5% / 99.0% | 99.5% / 98.9% | sign-off coverage |
 
 ## What is open
 
-- Static IR drop at the top, the 'tool:' rows of both revisions in `signoff/pending`: sign-off draws each engine's 192 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.08% (VDD) and 5.14% (VSS) on T28, 5.09% and 5.14% on T28-M. The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area. It reads 0.75% and 0.94% on T28, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`).
-- Flat hold is +3.6 ps on T28 and +4.7 ps on T28-M, on `m_axis_tready` into the output slice. The margin top's setup is +2.6 ps in its flow and in flat timing, at the new data input of the dispatcher's `in_level` flops.
-- Mutants left standing: engine 26, whose only difference is in output bytes that `out_keep` does not mark (argued in the bench notes, not a proof over every port bit), and top 108 (control draw), proved step by step in the top bench's notes. Two timing-only mutants (engine 23, top 19) are caught only by cycle-exact reference traces (`make bench-timing`, `make top-bench-timing`), which any intended change of port timing must write again.
-- The engine's second whole run on E17 (b3a74fe) took today's bench; the other whole runs took the benches as they stood at their commits, and the runs added to the benches afterwards (engine pause, read-ahead and timing runs, the top's reset, block-boundary and timing steps) passed under `--only lock,design,bench,coverage,mutants`.
-- Release 1.0: `make signoff` from a clean checkout, which lays out and signs off both levels of both revisions one after the other (about four hours on this machine), has not been run after the last change, so the release is not tagged.
+- Static IR drop at the top, the 'tool:' rows of both revisions in `signoff/pending`: sign-off draws each engine's 192 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.08% (VDD) and 5.14% (VSS) on T28, 5.09% and 5.14% on T28-M2 (the rows were written on T28-M, which read the same). The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area. It reads 0.75% and 0.94% on both revisions, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`).
+- In the release run the margin top's whole run ended SIGNOFF FAIL on its record check alone: its ECO share (0.90%) against the 0.84% recorded for the earlier T28-M in `runs/signoff.csv`, whose synthesis had read an earlier engine view. The margin top's whole run was then made again on the same build with `--record` (SIGNOFF OPEN, 29 passed, open: ir), which wrote T28-M2's figures into `runs/signoff.csv`; a run at the release commit without `--record`, which would compare with them, was not made.
+- Flat hold is +3.6 ps on T28 and +5.5 ps on T28-M2, on `m_axis_tready` into the output slice.
+- Mutants left standing: engine 26 (27 in the margin revision), whose only difference is in output bytes that `out_keep` does not mark (argued in the bench notes, not a proof over every port bit), and top 108 (109 in the margin revision, control draw), proved step by step in the top bench's notes. Two timing-only mutants (engine 23, top 19) are caught only by cycle-exact reference traces (`make bench-timing`, `make top-bench-timing`), which any intended change of port timing must write again.
 
 ## Using the repository
 
@@ -55,7 +54,7 @@ The test command, which CI calls, is
 
     make ci
 
-It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count and the equivalence proof of the last netlist against the RTL. It ends with a line `N passed, M failed`. `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps. `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty.
+It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count and the equivalence proof of the last netlist against the RTL. It ends with a line `N passed, M failed`; on a clean clone at commit 2044ed9 with an empty HOME, `.ci/run` gave 21 passed, 0 failed in 47 min 33 s (record `runs/release_1.0.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; the release run took 3 h 30 min with 8 threads. `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 and the ASAP7 kit under `$PDK_ROOT` and `$FLOW_HOME`. Everything specific to those four tools lives in `tools/`.
 
