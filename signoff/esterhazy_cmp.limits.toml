@@ -63,3 +63,7 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_input_bytes_per_kcycle"
 min = 40000
+
+[[goal]]
+figure = "die_area_um2"
+max = 212000

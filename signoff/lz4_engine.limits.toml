@@ -26,3 +26,7 @@ macro_mw = { fakeregfile_128x64 = 1.5 }
 [[goal]]
 figure = "bench_block_cycles"
 max = 528
+
+[[goal]]
+figure = "die_area_um2"
+max = 25700
