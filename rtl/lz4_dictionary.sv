@@ -2,6 +2,7 @@
 module lz4_dictionary (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic [3:0]  block_tag,
   input  logic        arbiter_valid,
   input  logic        arbiter_sweep,
@@ -132,9 +133,13 @@ module lz4_dictionary (
   end
 
   // MACROS
+  // Way 0 reads and writes one word in the same cycle and needs the old entry, so both of its
+  // ports take one gate. A way 1 read of the word being written is replaced by the bypass.
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    cmp_sram_128x64 u_way0 (
+    cmp_sram_128x64 #(.SHARED_GATE(1'b1)) u_way0 (
       .clk           (clk),
+      .reset_n       (reset_n),
+      .test_enable   (test_enable),
       .read_enable   (arbiter_bank_read[b]),
       .read_address  (arbiter_bank_index[b]),
       .read_data     (read_way0[b]),
@@ -145,6 +150,8 @@ module lz4_dictionary (
 
     cmp_sram_128x64 u_way1 (
       .clk           (clk),
+      .reset_n       (reset_n),
+      .test_enable   (test_enable),
       .read_enable   (arbiter_bank_read[b]),
       .read_address  (arbiter_bank_index[b]),
       .read_data     (read_way1[b]),

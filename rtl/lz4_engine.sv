@@ -1,6 +1,7 @@
 // LZ4 compression engine partition: match-finding front and the sequence tail.
 module lz4_engine #(
-  // Positions hashed per cycle. Only 8 meets the 528-cycle block target, and the front is built for 8.
+  // Positions hashed per cycle. Only 8 meets the 528-cycle block target, and the front is built
+  // for 8: elaboration stops on any other value.
   parameter int POSITIONS = 8
 ) (
   input  logic         clk,
@@ -22,6 +23,10 @@ module lz4_engine #(
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out
 );
+
+  if (POSITIONS != 8) begin : g_positions
+    $error("lz4_engine: POSITIONS is %0d, and the engine is built only for 8", POSITIONS);
+  end
 
   // RESET
   // The synchronized reset is registered once at the edge before it fans out.
@@ -206,6 +211,7 @@ module lz4_engine #(
   lz4_dictionary u_dictionary (
     .clk                    (front_clk),
     .reset_n                (reset_n),
+    .test_enable            (scan_en),
     .block_tag              (block_tag),
     .arbiter_valid          (arbiter_valid),
     .arbiter_sweep          (arbiter_sweep),

@@ -276,6 +276,8 @@ module lz4_tail #(
 
   lz4_history u_history (
     .clk          (clk),
+    .reset_n      (reset_n),
+    .test_enable  (test_enable),
     .write_enable (ring_write_valid),
     .write_word   (ring_write_word[8:0]),
     .write_data   (ring_write_data),
