@@ -61,29 +61,45 @@ build/margin/%/synth.v: build/margin/rtl.stamp tools/synth.tcl constraints/%.sdc
 # dont_care); under free the engine's proof stayed open at those points.
 EQ_TIES_esterhazy_cmp := lz4_engine.scan_in=16
 
-# eq_run FOLDER, LEVEL, RTL, NETLIST, STAGES
+# The proof runs in two steps where the netlist is a layout's: the RTL against
+# the synthesized netlist, guided by the stages, then the synthesized netlist
+# against the layout's. Both are in mode replace, so together they say what one
+# proof of the layout against the RTL says. From release 1.1 on, the engine's
+# layout against its RTL in one step found no relation between the registers
+# in 1,500 s, where each step alone proves in a few minutes.
+# eq_job FOLDER, LEVEL, GOLDEN, CANDIDATE, STAGES (empty: no hints)
+define eq_job
+	@mkdir -p $(1)/in
+	@cp $(3) $(1)/in/ref.v
+	@python3 tools/eqcheck/drop_ports.py $(4) scan_out $(EQ_TIES_$(2)) > $(1)/in/net.v
+	@$(if $(5),cp -r $(5) $(1)/in/stages)
+	@$(if $(5),for stage in $(1)/in/stages/*.v; do [ ! -f $$stage ] || cat $(1)/in/ref.v.boxes >> $$stage; done)
+	@$(if $(5),for stage in $(1)/in/stages/*.v.gz; do [ ! -f $$stage ] || gzip -c $(1)/in/ref.v.boxes >> $$stage; done)
+	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" $(if $(5),,-e "/^hints:/d") tools/eqcheck/$(2).yaml > $(1)/job.yaml
+	@cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
+	@tail -1 $(1)/eqcheck.out
+endef
+
+# eq_run FOLDER, LEVEL, RTL, NETLIST, STAGES, SYNTHESIZED NETLIST
 define eq_run
 	@rm -rf $(1) $@
 	@mkdir -p $(1)/in
-	@echo "equivalence of $(4) with the RTL"
+	@echo "equivalence of $(4) with the RTL$(if $(filter-out $(6),$(4)), through $(6))"
 	@$(SYNTH) ref --top $(2) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BOXES_$(2))) \
 	  --remove-port scan_out --findings $(1)/findings.txt -o $(1)/ref_whole.v $(3) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	@mv $(1)/ref_whole.v.boxes $(1)/in/ref.v.boxes
-	@python3 tools/eqcheck/drop_ports.py $(1)/ref_whole.v $(EQ_TIES_$(2)) > $(1)/in/ref.v
-	@python3 tools/eqcheck/drop_ports.py $(4) scan_out $(EQ_TIES_$(2)) > $(1)/in/net.v
-	@cp -r $(5) $(1)/in/stages
-	@for stage in $(1)/in/stages/*.v; do [ ! -f $$stage ] || cat $(1)/in/ref.v.boxes >> $$stage; done
-	@for stage in $(1)/in/stages/*.v.gz; do [ ! -f $$stage ] || gzip -c $(1)/in/ref.v.boxes >> $$stage; done
-	@sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/$(2).yaml > $(1)/job.yaml
-	@cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
-	@tail -3 $(1)/eqcheck.out
+	@python3 tools/eqcheck/drop_ports.py $(1)/ref_whole.v $(EQ_TIES_$(2)) > $(1)/ref_tied.v
+	$(call eq_job,$(1),$(2),$(1)/ref_tied.v,$(6),$(5))
+	@$(if $(filter-out $(6),$(4)),mkdir -p $(1)/layout/in && cp $(1)/in/ref.v.boxes $(1)/layout/in/)
+	@$(if $(filter-out $(6),$(4)),python3 tools/eqcheck/drop_ports.py $(6) scan_out $(EQ_TIES_$(2)) > $(1)/synth_tied.v)
+	$(if $(filter-out $(6),$(4)),$(call eq_job,$(1)/layout,$(2),$(1)/synth_tied.v,$(4),))
 	@touch $@
 endef
 
 build/%/equivalence.pass: build/%/equivalence.stamp
-	$(call eq_run,$(realpath build)/$*/equivalence,$*,$(RTL_$*),$(EQ_NETLIST_$*),build/$*/stages)
+	$(call eq_run,$(realpath build)/$*/equivalence,$*,$(RTL_$*),$(EQ_NETLIST_$*),build/$*/stages,build/$*/synth.v)
 
 # The margin revision's last netlist against its patched RTL
 build/margin/%/equivalence.pass: build/margin/%/5_final.v build/margin/rtl.stamp tools/eqcheck/%.yaml tools/eqcheck/drop_ports.py
-	$(call eq_run,$(realpath build)/margin/$*/equivalence,$*,$(call design_files,$*_margin),build/margin/$*/5_final.v,build/margin/$*/stages)
+	$(call eq_run,$(realpath build)/margin/$*/equivalence,$*,$(call design_files,$*_margin),build/margin/$*/5_final.v,build/margin/$*/stages,build/margin/$*/synth.v)
