@@ -32,3 +32,43 @@ proc report_clock_arrivals {report} {
   }
   close $channel
 }
+
+# The tree builder gives each clock pin of a macro a leaf of its own, also where
+# both pins hang on one gate. For the macros that match, the write pin moves to
+# the read pin's leaf and its own leaf buffer goes, so both edges come together.
+proc join_clock_pins {pattern} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp -- $pattern [$inst getName]]} {
+      lappend macros $inst
+    }
+  }
+  set joined 0
+  foreach inst $macros {
+    set read_pin [$inst findITerm rclk]
+    set write_pin [$inst findITerm wclk]
+    set read_net [$read_pin getNet]
+    set write_net [$write_pin getNet]
+    if {$read_net eq $write_net} {
+      continue
+    }
+    set write_leaf {}
+    foreach iterm [$write_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set write_leaf [$iterm getInst]
+      } elseif {$iterm ne $write_pin} {
+        error "clock: [$write_net getName] at [$inst getName]/wclk has other loads"
+      }
+    }
+    if {$write_leaf eq "" || ![string match BUF* [[$write_leaf getMaster] getName]]} {
+      error "clock: [$inst getName]/wclk is not driven by a leaf buffer of its own"
+    }
+    $write_pin disconnect
+    $write_pin connect $read_net
+    odb::dbInst_destroy $write_leaf
+    odb::dbNet_destroy $write_net
+    incr joined
+  }
+  puts "clock: joined the clock pins of $joined macros"
+}

@@ -45,6 +45,11 @@ for {set round 0} {$round < 4} {incr round} {
 set west_width [snap_up $west_width 0.432]
 set east_width [snap_up $east_width 0.432]
 set spine_height [snap_up $spine_height 2.16]
+if {[info exists region_outline]} {
+  # The plan's derived outline, which the outline goal holds
+  puts [format "top: derived from the cells: columns %.3f and %.3f um, spine %.2f um" $west_width $east_width $spine_height]
+  lassign $region_outline west_width east_width spine_height
+}
 set core_width [expr {$west_width + $east_width + $engines_width + 2 * $engine_channel}]
 set core_height [expr {2 * $engine_height + $spine_height}]
 set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.432]

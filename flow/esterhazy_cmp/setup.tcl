@@ -25,6 +25,12 @@ set spine_least_height 64.8
 # as large again as its registers); never narrower than the pins' repeaters need.
 set column_least_width 8.64
 
+# The derived outline of the plan: west and east columns of 15.984 and 19.872
+# um and a spine of 64.8 um, which with the engine's outline make a die of
+# 624.672 x 339.12 um, held by the outline goal. Without this line the
+# floorplan derives the columns and spine again from the cells.
+set region_outline {15.984 19.872 64.8}
+
 # The columns' regions and their pins keep to 60 um of height around the
 # spine, where the input pins, the skid buffer and the dispatcher's west end
 # meet, and the output slice meets the sequencer. Over the full height

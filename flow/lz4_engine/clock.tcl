@@ -8,3 +8,7 @@ set cts_arguments [list \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 \
   -max_skew $clock_skew_limit]
+
+# Way 0 of a bank reads and writes one word in the same cycle and needs the old
+# entry, so its two clock pins share one gate and one leaf
+set shared_clock_macros {way\D*0}

@@ -14,3 +14,14 @@ set spare_cells {
   BUFx2_ASAP7_75t_SL 2
 }
 set spare_tie TIELOx1_ASAP7_75t_SL
+
+# A small group of spare gates every 30 um over the core, away from the
+# cluster above, for a metal change elsewhere
+set spare_grid_pitch 30
+set spare_grid_cells {
+  NAND2x1_ASAP7_75t_SL 1
+  NOR2x1_ASAP7_75t_SL 1
+  AOI22x1_ASAP7_75t_SL 1
+  INVx2_ASAP7_75t_SL 1
+  BUFx2_ASAP7_75t_SL 1
+}

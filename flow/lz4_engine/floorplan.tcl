@@ -16,11 +16,17 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] $macro_step_x]
-set core_height [snap_up [expr {$core_area / $core_width}] $macro_step_y]
+if {[info exists core_outline]} {
+  # The plan's derived outline, which the outline goal holds
+  lassign $core_outline core_width core_height
+} else {
+  set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] $macro_step_x]
+  set core_height [snap_up [expr {$core_area / $core_width}] $macro_step_y]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "core %.2f x %.2f um: cells %.0f um2, macros %.0f um2" $core_width $core_height $cell_area $macro_area]
+puts [format "core %.2f x %.2f um: cells %.0f um2, macros %.0f um2, %.1f%% of the core" $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

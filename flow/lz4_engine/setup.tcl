@@ -9,6 +9,11 @@ set core_aspect [expr {118.0 / 164.0}]
 # Four rows between core and die edge, for the pins' wires into the core
 set core_margin 1.08
 
+# The derived outline of the plan (core 186.192 x 133.92 um, die 188.352 x
+# 136.08 um), which the outline goal holds; 58% of the cells and macros gives
+# it, and without this line the floorplan derives it again from the cells
+set core_outline {186.192 133.92}
+
 # Register file macros by instance name
 set bank_pattern {bank\D*(\d+)}
 set way_pattern {way\D*(\d+)}

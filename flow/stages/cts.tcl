@@ -11,6 +11,16 @@ source flow/$block_name/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 clock_tree_synthesis {*}$cts_arguments
+if {[info exists shared_clock_macros]} {
+  join_clock_pins $shared_clock_macros
+}
+# A level may delay its partitions' clock pins by one buffer past the tree
+if {[info exists partition_clock_delay_cell]} {
+  foreach pin [get_pins $partition_clock_pins] {
+    set name [string map {/ _} [get_full_name $pin]]_delay
+    insert_buffer -buffer_cell $partition_clock_delay_cell -load_pins $pin -buffer_name $name -net_name $name
+  }
+}
 source scripts/scan_reorder.tcl
 # The reordered chains bring new scan wires, some long, which need buffers
 estimate_parasitics -placement

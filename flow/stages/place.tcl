@@ -18,6 +18,7 @@ source scripts/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 drop_regions
 place_spares $spare_anchor $spare_cells $spare_tie spare
+place_spare_grid $spare_grid_pitch $spare_grid_cells $spare_tie spare_grid
 
 # Every port that switches meets a buffer first, which repair keeps
 buffer_ports -inputs -outputs
