@@ -111,22 +111,25 @@ signoff-layouts: $(foreach level,$(LEVELS),layout-$(level))
 	$(MAKE) margin-layout
 
 signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level) signoff-run-$(level)-margin)
+# SIGNOFF_ARGS=--record writes each whole run's figures into runs/signoff.csv,
+# the record that the runs without it compare with
+SIGNOFF_ARGS ?=
 signoff-run-%:
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The top's power counts each engine at its own whole run's figure, and at 0 W
 # without one: the top runs after the engine and only on the engine's current layout.
 signoff-run-esterhazy_cmp: signoff-run-lz4_engine
 	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine/report.json build/lz4_engine/final.gds
-	signoff run signoff/esterhazy_cmp.toml -j $(THREADS)
+	signoff run signoff/esterhazy_cmp.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The margin revision's runs follow the base's, one whole run at a time, and
 # its top reads its own engine's run
 signoff-run-lz4_engine-margin: signoff-run-esterhazy_cmp
-	signoff run signoff/lz4_engine_margin.toml -j $(THREADS)
+	signoff run signoff/lz4_engine_margin.toml -j $(THREADS) $(SIGNOFF_ARGS)
 signoff-run-esterhazy_cmp-margin: signoff-run-lz4_engine-margin
 	python3 scripts/signoff_order/engine_run_ready.py build/signoff/lz4_engine-margin/report.json build/margin/lz4_engine/final.gds
-	signoff run signoff/esterhazy_cmp_margin.toml -j $(THREADS)
+	signoff run signoff/esterhazy_cmp_margin.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The whole runs' verdicts and figures, written to runs/signoff_runs.csv for the
 # records after make signoff (stops where a run is missing or not whole).
@@ -136,10 +139,10 @@ SIGNOFF_NAMES := lz4_engine esterhazy_cmp lz4_engine-margin esterhazy_cmp-margin
 signoff-figures:
 	python3 scripts/records/signoff_figures.py runs/signoff_runs.csv $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(name)/report.json)
 
-signoff-checks: margin-checks bumps-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets porttraces-netlist
+signoff-checks: margin-checks bumps-check macro-clocks-check positions-check gate-reset-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets porttraces-netlist
 
 .PHONY: margin-checks
-margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) scanshift-margin porttraces-margin margin-loop flat-margin ir-spread-margin porttraces-netlist-margin
+margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) macro-clocks-check-margin scanshift-margin porttraces-margin margin-loop flat-margin ir-spread-margin porttraces-netlist-margin
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and is judged alone. A failed step whose name stands
@@ -149,7 +152,7 @@ margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass)
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) $(foreach level,$(LEVELS),bench_margin_$(level)) \
   $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
-    floorplan_$(level) equivalence_$(level) slvt_$(level)) bumps
+    floorplan_$(level) equivalence_$(level) slvt_$(level)) bumps positions macro_clocks gate_reset
 
 ci-bench_%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS)
@@ -185,6 +188,12 @@ ci-slvt_%:
 	$(MAKE) slvt-$*
 ci-bumps:
 	$(MAKE) bumps-check
+ci-positions:
+	$(MAKE) positions-check
+ci-macro_clocks:
+	$(MAKE) macro-clocks-check
+ci-gate_reset:
+	$(MAKE) gate-reset-check
 
 ci:
 	@mkdir -p build/ci

@@ -34,7 +34,7 @@ define run_check
 	  if [ $$status -ne 0 ] || ! grep -q '^$(4)' $(2)/run.log; then \
 	    grep -v '^ ' $(2)/run.log | tail -20; echo "$(1): FAIL (exit $$status), see $(2)/run.log"; exit 1; \
 	  fi
-	@grep -E '^(XCHECK|SCANSHIFT|SUMMARY|BENCH|chain [0-9]+: .*wrong)' $(2)/run.log | tail -4
+	@grep -E '^(XCHECK|SCANSHIFT|SUMMARY|BENCH|GATE RESET|chain [0-9]+: .*wrong)' $(2)/run.log | tail -4
 endef
 
 # FOUR-STATE CHECK
@@ -229,3 +229,48 @@ top-bench-timing:
 	    echo "// kind (01 credit pulse of a slot, 02 s_axis beat: beat number and slot, 03 m_axis beat: tlast, kept bytes and tdest), value, cycle after the run's start"; \
 	    sed -n 's/^TIMING //p' $(TOP_BENCH_TIMING_DIR)/run.log; } > $(TOP_BENCH_TIMING_REFERENCE); \
 	  echo "top bench timing reference: $$count transfers written to $(TOP_BENCH_TIMING_REFERENCE)"
+
+# POSITIONS
+# The engine is built for 8 positions a cycle: elaboration must pass at 8 and
+# stop at every other value of the specification's range.
+.PHONY: positions-check
+POSITIONS_LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR --top-module lz4_engine \
+  $(RTL_lz4_engine) $(MACRO_MODEL) $(KIT_CLOCK_GATE_MODEL)
+
+positions-check:
+	$(call require_tool,verilator,positions check)
+	$(call require,$(RTL_lz4_engine) $(MACRO_MODEL) $(KIT_CLOCK_GATE_MODEL),positions check)
+	@mkdir -p $(CHECKS_DIR)/positions
+	@for positions in 4 5 6 7 8; do \
+	  log=$(CHECKS_DIR)/positions/lint_$$positions.log; \
+	  status=0; timeout 600 $(POSITIONS_LINT) -GPOSITIONS=$$positions > $$log 2>&1 || status=$$?; \
+	  if [ $$positions -eq 8 ]; then \
+	    [ $$status -eq 0 ] || { tail -5 $$log; echo "POSITIONS CHECK FAIL: 8 does not elaborate (exit $$status)"; exit 1; }; \
+	  elif [ $$status -eq 0 ] || ! grep -q "POSITIONS is $$positions" $$log; then \
+	    tail -5 $$log; echo "POSITIONS CHECK FAIL: $$positions was not refused (exit $$status)"; exit 1; \
+	  fi; \
+	done; \
+	echo "POSITIONS CHECK PASS: 8 elaborates, 4 to 7 are refused"
+
+# SHARED MACRO CLOCKS
+# The macros that the engine's clock settings name (way 0 of each bank) keep
+# both clock pins on one net of the routed layout.
+.PHONY: macro-clocks-check macro-clocks-check-margin
+macro_clocks_check = BLOCK=lz4_engine CHECK_DB=$(1) THREADS=$(PNR_THREADS) \
+  $(PNR) $(PNR_OPTIONS) scripts/check_macro_clocks.tcl
+
+macro-clocks-check: build/lz4_engine/5_final.odb
+	@$(call macro_clocks_check,$<) | grep '^MACRO CLOCKS'
+macro-clocks-check-margin: build/margin/lz4_engine/5_final.odb
+	@$(call macro_clocks_check,$<) | grep '^MACRO CLOCKS'
+
+# MACRO CLOCK GATES IN RESET
+# Every register-file clock gate of the engine is open while the reset is
+# asserted (the reset rule of every functional gate), on the RTL.
+.PHONY: gate-reset-check
+gate-reset-check:
+	$(call require_tool,$(SIM),gate reset check)
+	$(call require,$(RTL_lz4_engine) $(MACRO_MODEL) $(KIT_CLOCK_GATE_MODEL),gate reset check)
+	@rm -rf $(CHECKS_DIR)/gate_reset && mkdir -p $(CHECKS_DIR)/gate_reset
+	$(call run_check,gate reset check of lz4_engine,$(CHECKS_DIR)/gate_reset,$(call check_sim,gate_reset_tb,\
+	  $(abspath scripts/gate_reset/gate_reset_tb.sv $(RTL_lz4_engine) $(MACRO_MODEL)) $(KIT_CLOCK_GATE_MODEL)),GATE RESET PASS)
