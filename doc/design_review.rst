@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). Its fixes changed the architecture: match selection no longer waits for extension, the sweep runs between blocks, and binding and credits got new rules. The changed plan was then reviewed again in the same way by a reviewer who had no part in it (rows C1 to C10). Row C2 later led to two output lanes for each engine, and that change was reviewed in the same way (rows L1 to L10). The plan and the specification carry every fix below, and a row without a fix says why. The last column names the bench run or layout run that covers the case. Its result is in the run records.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). Its fixes changed the architecture: match selection no longer waits for extension, the sweep runs between blocks, and binding and credits got new rules. The changed plan was then reviewed again in the same way by a reviewer who had no part in it (rows C1 to C10). Row C2 later led to two output lanes for each engine, and that change was reviewed in the same way (rows L1 to L10). Release 1.1 gives every macro clock pin a clock gate for power, and that change was reviewed in the same way on its first engine layout, E18, with the requirements and the changed plan (rows G1 to G11; cases that showed no fault are kept as rows too). The plan and the specification carry every fix below, and a row without a fix says why. The last column names the bench run or layout run that covers the case. Its result is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R7
      - high
      - Per-macro clock gates after the register leaves give 647 to 711 ps of insertion against 650.
-     - No per-macro gates, macro clock pins on register leaves, trunk at most 270 ps, engine at most 380 ps.
-     - flat insertion and skew script on the routed levels
+     - No per-macro gates in release 1.0, macro clock pins on register leaves, trunk at most 270 ps, engine at most 380 ps. Release 1.1 adds a gate for each macro port (way 0 of a bank: one for both ports). The tree builder places the gates ahead of the register leaves and balances the macro pins with the registers, so the gates cost enable-path time and hold cells, not insertion (rows G2 to G4).
+     - flat insertion and skew script on the routed levels (``make flat``)
    * - R8
      - high
      - After an even number of threshold writes the toggles are equal, so a reset of one domain alone leaves the two copies disagreeing.
@@ -207,3 +207,58 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A 64-byte block bound after a 4 KB incompressible block of the same slot on the same engine now finishes about 480 cycles earlier, against the interface's promise of input order per engine.
      - The interface states that an engine's blocks may finish out of order across its lanes. Receivers sort by ``m_axis_tdest``.
      - top bench ``short``
+   * - G1
+     - medium
+     - Way 0 of a bank reads and writes one word in every lookup round and needs the old entry, which then moves to way 1. With a gate for each port, the two clock pins of a way 0 macro had separate gates, leaf buffers and wires, and on E18 ``wclk`` of bank 6 way 0 arrived 0.3 ps before ``rclk`` at SS (0.2 ps at FF). The macro model then returns the new word, and the macro's view has no check between its two clocks. History macros had ``wclk`` up to 6.8 ps ahead, with no showing either way that a read meets the word being written.
+     - Way 0 macros take one gate for both ports, enabled by either enable, and the flow joins their two clock pins on one leaf after the tree (``SHARED_GATE``, ``join_clock_pins``). A way 1 read of the word being written is replaced by the write bypass. The history asserts that no read meets the word being written in the same cycle.
+     - ``make macro-clocks-check`` on the routed engine (8 of 20 macros on one net); assertion ``read_not_on_written_word`` in every engine bench run; engine bench ``tags``
+   * - G2
+     - low
+     - The plan said that each gate drives its pin and the macro pins sit one gate's delay behind the register leaves. On E18 each gate drove a BUFx12f leaf, the gates' clock pins arrived 30 to 86 ps ahead of the registers (166.5 to 190.9 ps) and the macro pins at 235.5 to 249.6 ps, within the registers' 220.9 to 252.9 ps. The cost moved to the enable paths and to hold cells (1,323 against 1,179 on E17), which the plan did not state.
+     - The plan describes the tree as built and gives the enable paths' budget against a gate clock up to about 80 ps ahead of the macro pin.
+     - engine layout's clock report; sign-off ``slack`` on the engine
+   * - G3
+     - low
+     - The plan cited a record of the derived clock split that did not exist yet. The engine's internal latency rose to 252.9 ps against 204 to 220 ps in earlier records, and with the top unchanged flat insertion would be about 530 ps (estimate).
+     - The split is derived again from ``make flat`` on the routed levels of release 1.1 and written in its run record.
+     - ``make flat`` and ``make flat-margin``
+   * - G4
+     - none
+     - Insertion inside the engine on E18 at SS: dictionary front gate clock pin at 63.7 ps, macro gates at 169.8 to 179.8 ps, macro pins at 235.5 to 247.6 ps; history gates at 166.5 to 190.9 ps, macro pins at 242.8 to 249.6 ps; all sinks within 220.9 to 252.9 ps against the engine's 380 ps.
+     - No fault.
+     - engine layout's clock report, ``make flat``
+   * - G5
+     - none
+     - Enable timing into the gates at SS on E18: the history read gates' enables are combinational from history read data through 16 cells of the extension's read choice, worst slack +34.6 ps with the gate's clock about 60 to 80 ps ahead of the macro pin. Dictionary enables are registered or one OR away (+172.2 ps), history write enables +183.0 ps, the reset term +179.6 ps or more.
+     - No fault.
+     - sign-off ``slack`` on both revisions of the engine
+   * - G6
+     - none
+     - Hold at FF on the gated leaves on E18: worst macro input +18.6 ps (``raddr_in[1]`` of bank 3 way 0, with the macro's 50 ps hold), worst gate enable +108.7 ps.
+     - No fault.
+     - sign-off ``slack`` at the fast corner
+   * - G7
+     - none
+     - Scan shift: ``scan_en`` opens every gate, and the macros are written with chain data in shift as before. ``make scanshift-lz4_engine`` on E18 passed through 16 chains in 988 shift cycles.
+     - No fault.
+     - ``make scanshift``, ``make scanshift-margin``
+   * - G8
+     - none
+     - First cycle after reset: the gates are open while the reset is asserted, and the sweep's writes open the write gates after it. An unknown enable before the first edge gives no read and no write, as before. The four-state check passed on the RTL and the synthesized netlist (469 cycles, 0 errors).
+     - No fault.
+     - ``make xcheck``
+   * - G9
+     - none
+     - The margin revision's new engine flops join entry and hold gates or registers beside them, never a macro gate, whose outputs clock no register. The margin patch applies to the changed RTL and its port traces at margin 1 equal the reference (22,185 transfers).
+     - No fault. The margin revision's ECO runs again on the new base layouts.
+     - ``make margin-layout``, ``make porttraces-margin``, ``make porttraces-netlist-margin``
+   * - G10
+     - none
+     - The gates change no port: a macro reads and writes only in a cycle whose enable is high and holds its read data until the next read. The port traces of the changed RTL equal the reference (22,185 transfers of six engines). The gates are latch-based, their enables timed at both corners, and ``scan_en`` is held at 0 in ``func``.
+     - No fault.
+     - ``make porttraces-compare``, ``make porttraces-netlist``
+   * - G11
+     - none
+     - The view charges 1.345 pJ an edge, 3.36 mW a clock pin at full rate. With the workload's enable activity the saving is 43.7 to 66.3 mW an engine, against the plan's "about 60 mW".
+     - No fault.
+     - sign-off ``power`` on both levels

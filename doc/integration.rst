@@ -3,12 +3,12 @@ Esterhazy-CMP integration notes
 
 Esterhazy-CMP compresses the receive stream of a 400 GbE SmartNIC into LZ4 blocks. It is delivered as one hard block, ``esterhazy_cmp``, in ASAP7 at 1.25 GHz. The block takes a 512-bit AXI4-Stream of up to six interleaved slots on its west edge, cuts it into blocks of up to 4 KB, and hands each block to one of six placements of the hardened engine ``lz4_engine``. The compressed blocks leave on a 512-bit AXI4-Stream on the east edge, each beat tagged with its block in ``m_axis_tdest``. A level controller on the north edge reads the DMA queue depth, and an AHB-Lite slave on its own 400 MHz clock holds the thresholds and counters. The ports and their protocols are specified in "Esterhazy-CMP interface", and the targets, floorplan and clocking in "Esterhazy-CMP implementation plan".
 
-These notes describe the two-lane design at RTL commit e015e0d, laid out as run E17 (engine) and run T28 (top, on E17's views), and its margin revision, laid out as ECOs of those runs (E17-M, T28-M2). Figures name the run they come from.
+These notes describe release 1.1: the two-lane design with a clock gate on every register-file clock pin, frozen a third time at RTL commit ecfd977, laid out as run E20 (engine) and run T31 (top, on E20's views), and its margin revision, laid out as ECOs of those runs (E20-M, T31-M). Figures name the run they come from. The engine's ports behave cycle for cycle as in release 1.0 (E17, T28), whose figures the run records keep.
 
 Pins and their edges
 --------------------
 
-The die is 624.7 x 339.1 um (T28). The pin places are set by rule in the top's floorplan settings and found again in T28's final DEF. Every pin on the west and east edges is on M4 or M6, every pin on the north and south edges on M5 or M7. The budgets are those of the top's functional SDC. Each is counted from the clock's mean arrival at the top's registers, which assumes that the neighbouring blocks' clocks are balanced with this block's insertion delay.
+The die is 624.7 x 339.1 um (T31, as T28). The pin places are set by rule in the top's floorplan settings and found again in T31's final DEF. Every pin on the west and east edges is on M4 or M6, every pin on the north and south edges on M5 or M7. The budgets are those of the top's functional SDC. Each is counted from the clock's mean arrival at the top's registers, which assumes that the neighbouring blocks' clocks are balanced with this block's insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -89,33 +89,33 @@ Clocks and insertion delay
 
 The two clocks are asynchronous. Every path between them is a held word or a toggle into a two-flop synchronizer, bounded by one ``clk`` period with the clock latency ignored, and has no hold check.
 
-The specification allows at most 650 ps of insertion to every flop and macro clock pin on ``clk``, so that the block balances with the DMA and crypto blocks on this clock, and at most 120 ps of skew. The plan gives 270 ps of it to the top's trunk, up to the engines' clock pins, and 380 ps to each engine from its clock pin to its sinks. The top's tree reaches the engines' clock pins early, by the engines' internal latency from their views, and its own registers late, so that both levels' sinks line up. The macro clock pins hang on register leaves with no gate of their own.
+The specification allows at most 650 ps of insertion to every flop and macro clock pin on ``clk``, so that the block balances with the DMA and crypto blocks on this clock, and at most 120 ps of skew. The plan gives 270 ps of it to the top's trunk, up to the engines' clock pins, and 380 ps to each engine from its clock pin to its sinks. The top's tree reaches the engines' clock pins early, by the engines' internal latency from their views, and its own registers late, so that both levels' sinks line up. A buffer after the tree in front of each engine's clock pin moves the engines a few picoseconds later, so that the top's link registers stay within the engines' output hold budget. Inside the engine each register-file port has a clock gate of its own (way 0 of each bank one for both ports), placed ahead of the register leaves, so that the macro pins line up with the registers.
 
 .. list-table::
    :header-rows: 1
 
    * - sinks (slow corner, late arrival)
-     - T28 on E17, each level's report
-     - T28 on E17, flat
+     - T31 on E20, each level's report
+     - T31 on E20, flat
      - limit
    * - engine registers and macros, from the engine's clock pin
-     - 226.7 to 251.8 ps (E17), macro clock pins from 224.0 ps
+     - 227.7 to 258.6 ps (E20), macro clock pins 225.2 to 249.3 ps, macro clock gates 170.4 to 213.0 ps
      -
      - 380 ps
    * - engine clock pins at the top
-     - 243.5 to 248.8 ps
+     - 254.3 to 262.0 ps
      -
      - 270 ps
    * - every ``clk`` sink of both levels
      -
-     - at most 496.4 ps, skew 44.6 ps
+     - at most 502.0 ps, skew 46.1 ps
      - 650 ps, skew 120 ps
    * - ``hclk`` registers
-     - 175.0 to 177.7 ps
-     - at most 177.7 ps, skew 2.8 ps
+     - 190.3 to 193.0 ps
+     - at most 193.0 ps, skew 2.7 ps
      - 650 ps
 
-The flat figures are from ``make flat`` on T28 and E17 ("Two output lanes: E17 and T28 at the second freeze"), which also reads setup +9.2 ps and hold +3.6 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T28-M2 on E17-M, ``make flat-margin`` in the release run at commit 2044ed9) it reads at most 496.9 ps of insertion, 44.7 ps of skew, setup +9.2 ps and hold +5.5 ps. The engine's whole sign-off run on E17 reads its clock latency at 215.8 ps and its skew at 23.8 ps.
+The flat figures are from ``make flat`` on T31 and E20 (record "Release 1.1: macro clock gates"), which also reads setup +4.5 ps and hold +5.3 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T31-M on E20-M, ``make flat-margin``) it reads at most 502.7 ps of insertion, 45.8 ps of skew, setup +1.8 ps and hold +5.2 ps. The engine's whole sign-off run on E20 reads its clock latency at 220.1 ps and its skew at 27.7 ps (215.8 ps and 23.8 ps on E17).
 
 Resets
 ------
@@ -128,8 +128,8 @@ Scan and test modes
 The block has two modes, functional (``scan_en`` low) and shift (``scan_en`` high), with one SDC each. There is no separate test-mode pin: ``scan_en`` is both the scan enable of every scan flop and the test enable of every clock gate, so every gate is open in shift. Shift runs at 100 MHz on both clocks with the functional port budgets. No capture mode is constrained and no test patterns are delivered.
 
 - Flops are swapped to ``SDFH*`` after the floorplan and stitched by location after the first global placement, one clock domain to a chain. ``SDFH`` has only a ``QN`` output, so every flop inverts the shifted bit.
-- The engine has 16 chains on ``clk``. In E17 its 11,701 scan flops make chains of 731 or 732.
-- The top has 17 chains. Chain ``c`` of 0 to 15 runs from ``scan_in[c]`` through the top's own ``clk`` flops, then through chain ``c`` of ``u_engine0`` to ``u_engine5`` in turn, to ``scan_out[c]``. In T28 each of these chains holds 1,625 or 1,626 top flops ahead of the engines, so 6,011 to 6,018 flops in all. Chain 16 holds the 352 ``hclk`` flops and touches no engine.
+- The engine has 16 chains on ``clk``. In E20, as in E17, its 11,701 scan flops make chains of 731 or 732.
+- The top has 17 chains. Chain ``c`` of 0 to 15 runs from ``scan_in[c]`` through the top's own ``clk`` flops, then through chain ``c`` of ``u_engine0`` to ``u_engine5`` in turn, to ``scan_out[c]``. In T31, as in T28, each of these chains holds 1,625 or 1,626 top flops ahead of the engines, so 6,011 to 6,018 flops in all. Chain 16 holds the 352 ``hclk`` flops and touches no engine.
 - No chain ends on the first stage of a synchronizer.
 - ``make scanshift`` traces every chain of both routed levels and shifts patterns through them in simulation.
 
@@ -174,8 +174,16 @@ The specification allows a static drop of 3% per rail across the hierarchy, with
      - 2.5%
      - sign-off 5.08% ``VDD``, 5.14% ``VSS`` (listed miss); own estimate 0.75% ``VDD``, 0.94% ``VSS``
      - T28 with E17's power, whole sign-off run and ``make ir-spread``
+   * - engine, release 1.1
+     - 0.5%
+     - 0.25%, 1.76 mV (sign-off, 135.1 mW)
+     - E20, whole sign-off run of the release 1.1 run
+   * - top grid, release 1.1
+     - 2.5%
+     - sign-off 3.58% ``VDD``, 3.61% ``VSS`` (listed miss); own estimate 0.82% ``VDD``, 0.95% ``VSS``
+     - T31 with E20's power, whole sign-off run and ``make ir-spread`` of the release 1.1 run
 
-Sign-off draws each engine's whole current in at the middle of each of its M6 supply pin shapes, all on the engine's centre line, where the engine's cells draw it over their whole area, so its top-level figure counts the current as if it flowed along that line. The project's estimate (``make ir-spread``) cuts the engine's pins into 5.4 um pieces, and with the pins whole it gives sign-off's figure within 1 mV. Added up, the estimate for T28 and E17 is 0.94% + 0.34% = 1.28% on the worse rail, against 3%. Both levels' figures rest on the register file's typical-only view and are estimates.
+Sign-off draws each engine's whole current in at the middle of each of its M6 supply pin shapes, all on the engine's centre line, where the engine's cells draw it over their whole area, so its top-level figure counts the current as if it flowed along that line. The project's estimate (``make ir-spread``) cuts the engine's pins into 5.4 um pieces, and with the pins whole it gives sign-off's figure within 1 mV. Added up, the estimate for T31 and E20 is 0.95% + 0.25% = 1.20% on the worse rail, against 3% (1.28% for T28 and E17). Both levels' figures rest on the register file's typical-only view and are estimates.
 
 Port budgets of the engine
 --------------------------
@@ -184,10 +192,10 @@ Each link between the top and an engine is registered at both ends. Of each 800 
 
 - The top's final database is timed with its own SPEF, the engine's abstract and timing views and the top's functional SDC, at the slow corner for the high budget and at the fast corner for the low one.
 - Input budgets come from the latest and earliest data arrival at each engine input. Output budgets come from the time by which the top needs each engine output (setup) and the time after which it may change (hold).
-- The engine's constraints count their budgets from the mean clock arrival at the engine's registers. A session on the engine's own final database measures that latency (slow corner 181.6 ps early and 215.6 ps late, fast corner 108.2 and 126.8 ps on E17). The top's clock arrival at each engine's clock pin plus that latency is the engine's reference, and each budget is counted from it as the engine's SDC counts it.
+- The engine's constraints count their budgets from the mean clock arrival at the engine's registers. A session on the engine's own final database measures that latency (slow corner 182.2 ps early and 217.0 ps late, fast corner 109.4 and 128.7 ps on E20). The top's clock arrival at each engine's clock pin plus that latency is the engine's reference, and each budget is counted from it as the engine's SDC counts it.
 - A group passes when the top uses no more than its high budget and its earliest side stays at or after the low one.
 
-Result on T28 at e015e0d with E17's views, worst of the six engines (``build/port_budgets/summary.txt`` lists every engine):
+Result on T31 at ecfd977 with E20's views, worst of the six engines (``build/port_budgets/summary.txt`` lists every engine):
 
 .. list-table::
    :header-rows: 1
@@ -202,61 +210,61 @@ Result on T28 at e015e0d with E17's views, worst of the six engines (``build/por
    * - ``in_*``
      - in
      - 0 to 550
-     - 447.3 (``u_engine2/in_data[48]``)
-     - 102.7
-     - 75.7 (``u_engine3/in_data[57]``)
+     - 402.4 (``u_engine5/in_data[62]``)
+     - 147.6
+     - 59.7 (``u_engine1/in_level[3]``)
      - PASS
    * - ``in_ready``
      - out
      - 0 to 550
-     - 218.9 (``u_engine2``)
-     - 331.1
-     - 48.9 (``u_engine4``)
+     - 194.6 (``u_engine3``)
+     - 355.4
+     - 22.4 (``u_engine1``)
      - PASS
    * - ``out_*``
      - out
      - 0 to 550
-     - 453.7 (``u_engine5/out_valid[1]``)
-     - 96.3
-     - 4.9 (``u_engine2/out_data[16]``)
+     - 425.1 (``u_engine3/out_valid[1]``)
+     - 124.9
+     - 6.3 (``u_engine1/out_keep[14]``)
      - PASS
    * - ``out_ready``
      - in
      - 0 to 550
-     - 382.6 (``u_engine3/out_ready[0]``)
-     - 167.4
-     - 85.0 (``u_engine1/out_ready[1]``)
+     - 385.8 (``u_engine0/out_ready[0]``)
+     - 164.2
+     - 67.5 (``u_engine1/out_ready[1]``)
      - PASS
    * - ``done_*``
      - out
      - 0 to 550
-     - 435.5 (``u_engine2/done_valid``)
-     - 114.5
-     - 9.4 (``u_engine1/done_size[8]``)
+     - 347.5 (``u_engine3/done_valid``)
+     - 202.5
+     - 20.6 (``u_engine4/done_size[1]``)
      - PASS
    * - ``rst_n``
      - in
      - 0 to 550
-     - 358.0 (``u_engine0``)
-     - 192.0
-     - 132.6 (``u_engine1``)
+     - 439.0 (``u_engine3``)
+     - 111.0
+     - 89.6 (``u_engine1``)
      - PASS
    * - ``scan_in*``
      - in
      - 0 to 550
-     - 435.5 (``u_engine3/scan_in[7]``)
-     - 114.5
-     - 76.9 (``u_engine0/scan_in[1]``)
+     - 433.7 (``u_engine0/scan_in[9]``)
+     - 116.3
+     - 61.3 (``u_engine0/scan_in[1]``)
      - PASS
    * - ``scan_out*``
      - out
      - 0 to 550
-     - 502.6 (``u_engine5/scan_out[7]``)
-     - 47.4
-     - 83.7 (``u_engine5/scan_out[15]``)
+     - 491.1 (``u_engine5/scan_out[13]``)
+     - 58.9
+     - 94.4 (``u_engine5/scan_out[11]``)
      - PASS
 
-The run read the top's database and SPEF of 04:44 (SHA-256 fa0e51cf and b8c9e507) and the engine's of 04:33 (09e10e72 and 4d750819), with its slow and fast views of 04:34. ``in_level[7:4]``, which no register of the engine reads and whose view therefore has no check, and ``scan_en``, which is constant in function, have no budget. The thinnest margins are the hold side of ``out_data`` (4.9 ps on ``u_engine2``) and ``done_size`` (9.4 ps), and the setup side of the scan hop from ``u_engine5`` to the top's ``scan_out`` (47.4 ps). The check was seen to fail on bad inputs: with ``in_*`` at 0 to 300 ps five engines fail, with ``out_*`` at 20 to 550 ps four fail on their hold side, and a configuration line it cannot read, a missing top SPEF, a top SPEF without the engines' nets and engine views newer than the top's floorplan each stop it.
+The run is ``make port-budgets`` on the build of the release 1.1 layouts (T31's and E20's final databases and SPEF, E20's slow and fast views). The engine's mean register latency is 182.2 ps early and 217.0 ps late at the slow corner, 109.4 and 128.7 ps at the fast one. ``in_level[7:4]``, which no register of the engine reads and whose view therefore has no check, and ``scan_en``, which is constant in function, have no budget. The thinnest margins are the hold side of ``out_*`` (6.3 ps on ``u_engine1/out_keep[14]``) and of ``done_*``, and the setup side of the scan hop from an engine to the top's ``scan_out``. On T30, laid out without the buffers in front of the engines' clock pins, the hold side of ``u_engine1/out_data[57]`` read -2.8 ps, and the check failed. In release 1.0 (T28 on E17) the thinnest margin was 4.9 ps on ``u_engine2/out_data[16]``. The check was seen to fail on bad inputs: with ``in_*`` at 0 to 300 ps five engines fail, with ``out_*`` at 20 to 550 ps four fail on their hold side, and a configuration line it cannot read, a missing top SPEF, a top SPEF without the engines' nets and engine views newer than the top's floorplan each stop it.
 
 Hand-off views and corners
 --------------------------
@@ -288,15 +296,15 @@ Hand-off views and corners
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``, ``constraints/LEVEL.sdc``
      - the mode files source the shared file and, through it, the sign-off command's SDC helper, which the manifest lists where it is installed
 
-The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M2 (after the release run, in its build at commit 2044ed9).
+The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M2 after the release 1.0 run, in its build at commit 2044ed9; for release 1.1 (E20, T31, E20-M, T31-M) it was not run.
 
 Known limits and listed misses
 ------------------------------
 
-The engine is signed off (SIGNOFF PASS on E17 and on E17-M). The top is not: its whole runs on T28 and T28-M2 are open on the two drop rows alone. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
+The engine is signed off (SIGNOFF PASS on E20 and on E20-M in the release 1.1 run, as on E17 and E17-M). The top is not: its whole run on T31 is open on the two drop rows alone, and on T31-M also on the transition at two engine pins. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
 
-- Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 5.08% and 5.14% on T28, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.75% and 0.94%.
-- Flat hold is +3.6 ps on T28 and +5.5 ps on T28-M2, on ``m_axis_tready`` into the output slice.
-- T28's final flow report lists five pins over 320 ps of slew on the flow's own extraction, the worst at 346.3 ps (``load_slew10325/A``). Sign-off's electrical check on T28 passes.
+- Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 3.58% and 3.61% on T31, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.82% and 0.95%.
+- On T31-M, ``u_engine4/in_level[4]`` and ``u_engine1/in_level[4]`` reach 335.1 ps and 319.9 ps of transition against the 286.0 ps that E20-M's view allows. The margin engine's ECO hangs the new loads of ``in_level[5:4]`` (16.3 fF) on pins that the base leaves unread.
+- Flat hold is +5.3 ps on T31 and +5.2 ps on T31-M, and flat setup +1.8 ps on T31-M.
 - Every figure that passes through the register file rests on its typical-only view and is an estimate.
-- The margin revision's layouts are ECOs of E17 and T28 (E17-M, T28-M2). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.
+- The margin revision's layouts are ECOs of E20 and T31 (E20-M, T31-M; in release 1.0 of E17 and T28). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.

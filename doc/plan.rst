@@ -128,7 +128,7 @@ Six engines hold 120 ``fakeregfile_128x64`` macros, each behind ``cmp_sram_128x6
 Sizing
 ------
 
-``POSITIONS`` is the number of positions hashed per cycle. The block budget of 528 cycles for 4,096 bytes allows 16 cycles of pipeline fill and sweep over 512 beats, which needs 8 positions a cycle. Any smaller value misses the throughput target, so the engine is built for 8. The cell counts of the first synthesis are in the run records.
+``POSITIONS`` is the number of positions hashed per cycle. The block budget of 528 cycles for 4,096 bytes allows 16 cycles of pipeline fill and sweep over 512 beats, which needs 8 positions a cycle. Any smaller value misses the throughput target, so the engine is built for 8, and elaboration stops with an error on any other value. The cell counts of the first synthesis are in the run records.
 
 Floorplan
 ---------
@@ -146,10 +146,24 @@ The layouts of the two-lane design (runs E17 and T28) give these sizes.
 - Top: 51,090 synthesized cells, about 10,000 more than with one lane, most of them in the sequencer's twelve beat assemblies and link FIFOs. Three engines and two channels of 5.4 um make 575.9 um. A channel of 5.4 um to each column, the west and east columns (16.0 and 19.9 um, sized by their cells at 58% over their 60 um span) and the core margin bring the die to 624.7 um. Two engine rows and a spine of 64.8 um make 339.1 um. The spine's horizontal tracks, not its cell area, set its height: with the second lanes a spine of 49.7 um left 2,211 gcell edges short of tracks in global routing, and 64.8 um left 9.
 - The die is therefore 1.84 to 1. Reaching exactly 2:1 at this height would need about 54 um more of column width with nothing to place in it, about 18,000 um2 of empty area, so we keep 1.84 to 1.
 
+From release 1.1 on this outline is fixed in the floorplan settings of both levels (engine core 186.192 x 133.92 um, die 188.352 x 136.08 um or 25,631 um2; top columns 15.984 and 19.872 um, spine 64.8 um, die 624.672 x 339.12 um or 211,839 um2), and the specification's outline goals hold it (at most 25,700 um2 and 212,000 um2). Synthesis no longer moves it: with the macro clock gates the engine's cells take 8,826 um2, 57.9% of the fixed core with the macros.
+
+Spare gates
+~~~~~~~~~~~
+
+Each level carries spare gates for a later metal change, with their inputs on a tie-low cell and their outputs open, kept from repair. A cluster stands at the centre of the registers that the planned margin change touches: 40 gates (NAND2, NOR2, AOI22, OAI22, AO21, XNOR2, INV and BUF) beside the engine's match-selection registers and 32 beside the top's register slave. Groups of five gates (NAND2, NOR2, AOI22, INV and BUF) with a tie cell of their own stand on a square grid over the rest of each core, 30 um apart in the engine and 40 um apart at the top, so that no point of a core lies more than about 21 um (engine) or 28 um (top) from a group. A grid point on a macro or an engine gets no group: E20 has 19 groups (5 points on macros) and T31 38 groups (90 points on engines).
+
 Clocks
 ------
 
-``clk`` enters on the west edge at the spine. The top's trunk runs along the spine to the six engine clock pins and to its own leaves. The 650 ps insertion limit is split into at most 270 ps for the top's trunk and at most 380 ps from an engine's clock pin to any sink. The engine's clock wires are on M5. The macro clock pins hang on register leaves with no gate of their own, because ``ren_in`` and ``wen_in`` already stop the array and a gate per macro would cost 50 to 75 ps of the limit. The top delays its own leaves by the engines' internal latency from their timing views. ``hclk`` has a small tree of its own in the middle of the spine.
+``clk`` enters on the west edge at the spine. The top's trunk runs along the spine to the six engine clock pins and to its own leaves. The 650 ps insertion limit is split into at most 270 ps for the top's trunk and at most 380 ps from an engine's clock pin to any sink. The engine's clock wires are on M5. The top delays its own leaves by the engines' internal latency from their timing views. ``hclk`` has a small tree of its own in the middle of the spine.
+
+Each macro's clock pins sit behind clock gates of their own inside ``cmp_sram_128x64``. The macros' timing view charges a macro's energy on every edge of ``rclk`` and ``wclk``, and on the sustained workload both clocks of a dictionary macro ran in 95% of cycles (behind the front gate) and those of a history macro in every cycle, while a dictionary macro is read in 50 to 71% of cycles and written in 53 to 74%, and a history macro read in 32% and written in 23%. A gate opens only in the cycles of its port's access, ORed with the synchronized reset (``reset_n``, as every functional gate, review row R9), and ``scan_en`` opens it in shift. The gates change no port: a macro reads and writes only in a cycle whose enable is high and holds its read data until the next read.
+
+- History macros and way 1 of each bank have a read gate and a write gate. A way 1 read of the word being written in the same cycle is replaced by the write bypass, and the history never reads the word being written (an assertion in ``lz4_history`` holds this in every bench run), so the order of the two clock edges does not matter there.
+- Way 0 of each bank reads and writes one word in every lookup round and needs the old entry. Its two ports share one gate, enabled by either enable, and the layout keeps both pins on one leaf of the tree (the clock stage joins the leaves that the tree builder makes for them, and ``make macro-clocks-check`` holds the routed layout to it). Since every way 0 read comes with a write, the shared gate opens no more often than the write gate alone would.
+
+A dictionary macro's clock therefore passes two gates (the front gate and its own) and a history macro's one. The tree builder places the macro gates ahead of the register leaves and balances the macro pins with the registers: on the routed engine E20 the gates' clock pins arrive at 170 to 213 ps at SS, the macro pins at 225 to 249 ps and the registers at 228 to 259 ps. The gates therefore cost no insertion. They cost enable-path time, since a gate's enable is checked against a clock up to about 80 ps earlier than the macro pin's, and some hold repair at the macro inputs. The tightest enable is the history read enable, which comes from history read data through the extension's read choice (+17.5 ps at the flow's last stage on E20). The earlier plan had no gate per macro, estimated at 50 to 75 ps of insertion (row R7). The split of the 650 ps insertion limit stays at most 270 ps for the top's trunk and at most 380 ps inside the engine, and is checked on the routed levels in the run record "Release 1.1: macro clock gates".
 
 One clock gate per engine stops the front pipeline when no block is in flight, the sweep and the clear after reset included. Its enable is ORed with the synchronized reset, so every flop behind it sees the reset. Storage that is written by entry (the edge FIFO, the tail's sequence queue, record queue, literal buffer and beat window, and the top's slot buffers and link FIFOs) has a clock gate per entry in place of a hold multiplexer, which took the engine from about 48,000 to about 39,000 cells in trial synthesis. The data flops behind these gates have no reset, since a valid bit with a reset guards each entry. Every gate's test enable is ``scan_en``, so every gate is open in ``shift``.
 
