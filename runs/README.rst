@@ -520,7 +520,87 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 80.3%, 72,459 cells
      - margin_revision.rst, release_1.0.rst
+   * - E18
+     - engine, a read gate and a write gate on every macro (release 1.1 trial)
+     - final
+     - 16.6
+     - 0
+     - 6.7
+     - 
+     - 
+     - 61.9%, 61,642 cells
+     - release_1.1.rst
+   * - T29
+     - top on E18's views (release 1.1 trial)
+     - final
+     - 12.7
+     - 0
+     - 6.2
+     - 
+     - 
+     - 80.4%, 73,413 cells
+     - release_1.1.rst
+   * - E19
+     - engine, one gate for both ports of way 0; their pins left on two leaves
+     - final
+     - 13.0
+     - 0
+     - 6.0
+     - 
+     - 
+     - 61.9%, 61,423 cells
+     - release_1.1.rst
+   * - E20
+     - engine, third freeze: macro clock gates, way 0 pins joined on one leaf
+     - final
+     - 11.2
+     - 0
+     - 5.3
+     - 0 edges
+     - 0
+     - 61.8%, 61,642 cells
+     - release_1.1.rst
+   * - T30
+     - top on E20's views
+     - final
+     - 4.3
+     - 0
+     - 6.8
+     - 
+     - 0
+     - 80.3%, 72,177 cells
+     - release_1.1.rst
+   * - T31
+     - top on E20's views, a buffer in front of each engine's clock pin
+     - final
+     - 10.2
+     - 0
+     - 7.1
+     - 2 edges
+     - 0
+     - 80.2%, 70,683 cells
+     - release_1.1.rst
+   * - E20-M
+     - engine, margin revision: ECO on E20 (0.48% of cells added or removed)
+     - final
+     - 11.0
+     - 0
+     - 5.2
+     - 
+     - 0
+     - 61.9%, 61,847 cells
+     - release_1.1.rst
+   * - T31-M
+     - top, margin revision: ECO on T31 with E20-M's views (1.10% of cells added or removed)
+     - final
+     - 1.8
+     - 0
+     - 7.1
+     - 
+     - 0
+     - 80.3%, 71,245 cells
+     - release_1.1.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 
-Pictures: lz4_engine.png (E17) and esterhazy_cmp.png (T28), routed, supply nets hidden; esterhazy_cmp_small.png is T28 at 0.6 um a pixel for the README.
+Pictures: lz4_engine.png (E20) and esterhazy_cmp.png (T31), routed, supply nets hidden; esterhazy_cmp_small.png is T31 at 0.6 um a pixel for the README. Runs E18, T29, E19 and T30 kept their stage figures only; their overflow counts were not kept.

@@ -2,60 +2,60 @@ name,figure,value
 esterhazy_cmp,bench_deep_slot_bytes_per_kcycle,3607
 esterhazy_cmp,bench_fast_slots_bytes_per_kcycle,39615
 esterhazy_cmp,bench_input_bytes_per_kcycle,47087
-esterhazy_cmp,cell_area_um2,14304.7
+esterhazy_cmp,cell_area_um2,14202
 esterhazy_cmp,core_area_um2,209762
 esterhazy_cmp,die_area_um2,211839
 esterhazy_cmp,excepted_endpoints,27454
 esterhazy_cmp,exceptions,8
-esterhazy_cmp,hold_slack_ns,0.006508
+esterhazy_cmp,hold_slack_ns,0.00698
 esterhazy_cmp,max_delays_ns,10.8
 esterhazy_cmp,period_ns,0.8
-esterhazy_cmp,power_mw,1183.38
-esterhazy_cmp,setup_slack_ns,0.015339
-esterhazy_cmp,synth_cells,51084
+esterhazy_cmp,power_mw,841.193
+esterhazy_cmp,setup_slack_ns,0.015259
+esterhazy_cmp,synth_cells,51414
 esterhazy_cmp,timed_endpoints,81876
-esterhazy_cmp,wire_length_um,1.06716e+06
+esterhazy_cmp,wire_length_um,1.05233e+06
 esterhazy_cmp-margin,bench_deep_slot_bytes_per_kcycle,3607
 esterhazy_cmp-margin,bench_fast_slots_bytes_per_kcycle,39615
 esterhazy_cmp-margin,bench_input_bytes_per_kcycle,47087
-esterhazy_cmp-margin,cell_area_um2,14352.5
+esterhazy_cmp-margin,cell_area_um2,14251.4
 esterhazy_cmp-margin,core_area_um2,209762
 esterhazy_cmp-margin,die_area_um2,211839
-esterhazy_cmp-margin,eco_cells_pct,0.899819
+esterhazy_cmp-margin,eco_cells_pct,0.940417
 esterhazy_cmp-margin,excepted_endpoints,27468
 esterhazy_cmp-margin,exceptions,8
-esterhazy_cmp-margin,hold_slack_ns,0.006508
+esterhazy_cmp-margin,hold_slack_ns,0.00709
 esterhazy_cmp-margin,max_delays_ns,10.8
 esterhazy_cmp-margin,period_ns,0.8
-esterhazy_cmp-margin,power_mw,1183.95
-esterhazy_cmp-margin,setup_slack_ns,0.015025
-esterhazy_cmp-margin,synth_cells,51002
+esterhazy_cmp-margin,power_mw,841.707
+esterhazy_cmp-margin,setup_slack_ns,0.012883
+esterhazy_cmp-margin,synth_cells,51380
 esterhazy_cmp-margin,timed_endpoints,81918
-esterhazy_cmp-margin,wire_length_um,1.0757e+06
+esterhazy_cmp-margin,wire_length_um,1.06113e+06
 lz4_engine,bench_block_cycles,527
-lz4_engine,cell_area_um2,9621.59
+lz4_engine,cell_area_um2,9633.95
 lz4_engine,core_area_um2,24934.8
 lz4_engine,die_area_um2,25630.9
 lz4_engine,excepted_endpoints,11701
 lz4_engine,exceptions,2
-lz4_engine,hold_slack_ns,0.006945
+lz4_engine,hold_slack_ns,0.00519
 lz4_engine,period_ns,0.8
-lz4_engine,power_mw,192.06
-lz4_engine,setup_slack_ns,0.024283
-lz4_engine,synth_cells,52825
-lz4_engine,timed_endpoints,38935
-lz4_engine,wire_length_um,578133
+lz4_engine,power_mw,135.1
+lz4_engine,setup_slack_ns,0.009435
+lz4_engine,synth_cells,53068
+lz4_engine,timed_endpoints,38999
+lz4_engine,wire_length_um,592539
 lz4_engine-margin,bench_block_cycles,527
-lz4_engine-margin,cell_area_um2,9643.45
+lz4_engine-margin,cell_area_um2,9655.97
 lz4_engine-margin,core_area_um2,24934.8
 lz4_engine-margin,die_area_um2,25630.9
-lz4_engine-margin,eco_cells_pct,0.407163
+lz4_engine-margin,eco_cells_pct,0.40584
 lz4_engine-margin,excepted_endpoints,11713
 lz4_engine-margin,exceptions,2
-lz4_engine-margin,hold_slack_ns,0.006945
+lz4_engine-margin,hold_slack_ns,0.005137
 lz4_engine-margin,period_ns,0.8
-lz4_engine-margin,power_mw,192.15
-lz4_engine-margin,setup_slack_ns,0.024283
-lz4_engine-margin,synth_cells,52669
-lz4_engine-margin,timed_endpoints,38971
-lz4_engine-margin,wire_length_um,581412
+lz4_engine-margin,power_mw,135.181
+lz4_engine-margin,setup_slack_ns,0.008687
+lz4_engine-margin,synth_cells,52943
+lz4_engine-margin,timed_endpoints,39035
+lz4_engine-margin,wire_length_um,595411

@@ -2,51 +2,64 @@
 
 Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, implemented in ASAP7 at 1.25 GHz. A top level (`esterhazy_cmp`) cuts a 512-bit AXI4-Stream of up to six interleaved input slots into blocks of up to 4 KB, chooses each block's level (fast, normal or deep) from the DMA queue depth and the engine's last compressed size, and hands the block to one of six placements of a hardened engine partition (`lz4_engine`). Each engine hashes eight positions a cycle into a 16-macro dictionary, selects matches in a one-cycle loop, extends them against a 4 KB history ring and writes the LZ4 block format. An output sequencer merges the engines' blocks onto a 512-bit AXI4-Stream tagged with `m_axis_tdest`, and an AHB-Lite slave on its own clock holds the thresholds and counters.
 
-![Routed top level (T28) with its six engines](runs/esterhazy_cmp_small.png)
+![Routed top level (T31) with its six engines](runs/esterhazy_cmp_small.png)
 
-**Status.** Release 1.0 is tagged `v1.0`. A clean `make signoff` (record "Release 1.0: make signoff from a clean checkout", commit 2044ed9) rebuilt every level and revision and gave the figures below. Both revisions of the engine are signed off: E17 and E17-M give SIGNOFF PASS. The top of each revision (T28, and T28-M2 for the margin revision) is open only on the two static IR drop rows: T28 gives SIGNOFF OPEN with 29 checks passing; T28-M2 gives SIGNOFF OPEN with 29 checks passing (the frozen table and the 2% goal included) in a whole run with `--record` on the release run's build at commit 2044ed9, after its record check in the clean run had failed on the figures recorded for the earlier T28-M (see "What is open"). The drop rows are 'tool:' rows in `signoff/pending`: sign-off draws each engine's current in on the engine's centre line. The project's own estimate with the current spread over each engine stands in for them and passes on both revisions (0.75% VDD and 0.94% VSS against 2.5%, 1.09% and 1.28% with the engine's own drop against 3%). Flat timing across both levels passes in `func` and `shift` on both revisions. The tops are therefore not signed off by the sign-off command.
+## Releases
 
-The RTL was frozen a second time at commit e015e0d. The first freeze (ef8dce2) missed the specification's 528 cycles a block after long literal runs (931 cycles in the workload run, design review row C2), and each engine now has two output lanes that take alternate blocks ("Output lanes" in the plan). The engines' port traces at the second freeze are the reference in `tests/cases/port_traces_lanes`; those of the first freeze stay in `tests/cases/port_traces`, and `runs/second_freeze_traces.rst` says where and why they differ.
+| release | commit of the layouts and sign-off runs | record | engine | top |
+| --- | --- | --- | --- | --- |
+| 1.1 | 67c43b9 (the margin top's second whole run and the project's checks at 18be1c8) | `runs/release_1.1.rst` | E20 and E20-M: SIGNOFF PASS | T31 and T31-M: SIGNOFF OPEN: T31 on the two static drop rows, T31-M on those and on the listed slew at two engine pins |
+| 1.0 | 2044ed9 (README and records at 432e585) | `runs/release_1.0.rst` | E17 and E17-M: SIGNOFF PASS | T28 and T28-M2: SIGNOFF OPEN on the two static drop rows |
 
-The margin revision is the functional ECO after the freeze: a `MARGIN` register (two bits, reset 1) that the top sends with each block and that sets the engine's lazy threshold. Its RTL and bench changes are patches in `eco/`, and its layouts are scripted ECOs on the routed base databases (`make margin-layout`), which change 0.48% of the engine's cells and 1.06% of the top's. At margin 1 its engines' port traces equal the reference cycle for cycle, on the RTL and on the final engine netlist, as the base's do (`runs/margin_revision.rst`, `runs/engine_netlist_traces.rst`).
+A release is named by its commit. The commits after release 1.0's run change only records and documents; those after 67c43b9 also add the gate reset check (`scripts/gate_reset/`, the Makefile) and change `signoff/pending`, and no source, layout script or sign-off configuration; the tags `v1.0` (432e585) and `v1.1` mark the commits that hold each release's records, where a clone carries tags.
+
+**Status of release 1.1.** Every register-file clock pin now has a clock gate (plan, "Clocks"), which takes engine power on the sustained workload from 192.1 to 135.1 mW (-29.7%) and the top's from 1,183.4 to 841.2 mW (-28.9%), against the release's targets of 153.7 and 946.7 mW. The RTL was frozen a third time at commit ecfd977 (the first freeze was ef8dce2, the second e015e0d), and the engines' port traces equal the second freeze's reference in `tests/cases/port_traces_lanes` cycle for cycle, on the RTL and on the final engine netlists of both revisions. A clean `make signoff PNR_THREADS=8 THREADS=8 SIGNOFF_ARGS=--record` at commit 67c43b9 rebuilt every level and revision; the margin top's whole run there failed on the transition at two engine pins, and after that miss was listed (commit 18be1c8) the margin top's whole run and all of the project's checks were made again in the same build (record "Release 1.1: macro clock gates", which also lists what was tried and failed). Both revisions of the engine are signed off (SIGNOFF PASS on E20 and E20-M). T31 is open only on the two static IR drop rows, which `signoff/pending` lists as faults of the tool: sign-off draws each engine's current in on the engine's centre line and reads 3.58% and 3.61% (5.08% and 5.14% on T28). The project's own estimate with the current spread over each engine stands in for them and passes (0.82% VDD and 0.95% VSS against 2.5%, 1.08% and 1.20% with the engine's own drop against 3%, on both revisions). T31-M is open on those rows and on the listed transition miss (see "What is closed and what is open"). The tops are therefore not signed off by the sign-off command. The runs wrote their figures into `runs/signoff.csv` (`--record`), so their record checks did not compare; a `make signoff` after those commits compares with them and was not run.
+
+The margin revision is the functional ECO after the freeze: a `MARGIN` register (two bits, reset 1) that the top sends with each block and that sets the engine's lazy threshold. Its RTL and bench changes are patches in `eco/`, and its layouts are scripted ECOs on the routed base databases (`make margin-layout`), which change 0.48% of the engine's cells and 1.10% of the top's by the project's count. At margin 1 its engines' port traces equal the reference cycle for cycle, on the RTL and on the final engine netlist, as the base's do.
 
 ## Targets and results
 
-Figures come from the release run (`make signoff PNR_THREADS=8 THREADS=8` on a clean clone at commit 2044ed9, record `runs/release_1.0.rst`) unless the last column says otherwise. E17 and T28 are the layouts of both levels from the RTL of e015e0d, and E17-M and T28-M2 their ECOs for the margin revision; the release run made all four again and repeated each earlier final DEF exactly (table in `runs/README.rst`). "Flow" is the layout flow's own figure after extraction, "sign-off" the sign-off command's whole run, "flat" `make flat` and `make flat-margin`; the bench figures come from the sign-off runs' bench checks.
+Figures come from the release 1.1 run (`make signoff` on a clean clone at commit 67c43b9; the margin top's whole run and the project's checks in the same build at 18be1c8) unless the last column says otherwise. E20 and T31 are the layouts of both levels from the RTL of ecfd977, and E20-M and T31-M their ECOs for the margin revision. "Flow" is the layout flow's own figure after extraction, "sign-off" the sign-off command's whole run, "flat" `make flat` and `make flat-margin`; the bench figures come from the sign-off runs' bench checks. Release 1.0's figures are in `runs/release_1.0.rst`.
 
-| target | limit | engine E17 | engine E17-M | top T28 | top T28-M2 | run |
+| target | limit | engine E20 | engine E20-M | top T31 | top T31-M | run |
 | --- | --- | --- | --- | --- | --- | --- |
-| setup slack at SS, func, after placement | about -40 ps or better | +4.6 ps | (ECO) | +45.7 ps | (ECO) | placement stage |
-| setup slack at SS, routed and extracted | >= 0 | flow +18.5; sign-off +24.3 ps | flow +8.2; sign-off +24.3 ps | flow +4.9; sign-off +15.3 ps | flow +4.9; sign-off +15.0 ps | flow; sign-off |
-| hold slack at FF, routed | >= 0 | flow +7.1; sign-off +6.9 ps | flow +7.1; sign-off +6.9 ps | flow +6.5; sign-off +6.5 ps | flow +6.5; sign-off +6.5 ps | flow; sign-off |
-| flat setup / hold, func and shift | >= 0 | | | +9.2 / +3.6 ps | +9.2 / +5.5 ps | flat |
-| clock insertion to every flop and macro clock pin | <= 650 ps | | | 496.4 ps (clk), 177.7 ps (hclk) | 496.9 ps, 179.3 ps | flat |
-| clock skew, flat | <= 120 ps | | | 44.6 ps | 44.7 ps | flat |
+| power on the sustained workload | engine <= 153.7 mW, top <= 946.7 mW | 135.1 mW (E17: 192.1) | 135.2 mW | 841.2 mW (T28: 1,183.4) | 841.7 mW | sign-off |
+| setup slack at SS, routed and extracted | >= 0 | flow +11.2; sign-off +9.4 ps | flow +11.0; sign-off +8.7 ps | flow +10.2; sign-off +15.3 ps | flow +1.8; sign-off +12.9 ps | flow; sign-off |
+| hold slack at FF, routed | >= 0 | flow +5.3; sign-off +5.2 ps | flow +5.2; sign-off +5.1 ps | flow +7.1; sign-off +7.0 ps | flow +7.1; sign-off +7.1 ps | flow; sign-off |
+| flat setup / hold, func and shift | >= 0 | | | +4.5 / +5.3 ps | +1.8 / +5.2 ps | flat |
+| clock insertion to every flop and macro clock pin | <= 650 ps | 258.6 ps from the engine's clock pin (share 380) | | 502.0 ps (clk), 193.0 ps (hclk); engine clock pins 262.0 ps (share 270) | 502.7 ps, 193.5 ps | flat; level reports |
+| clock skew, flat | <= 120 ps | | | 46.1 ps | 45.8 ps | flat |
 | block done within, fast and normal | <= 528 cycles | 527 | 527 | | | sign-off bench |
 | input rate | >= 40,000 B/kcycle | | | 47,087 | 47,087 | sign-off bench |
-| cells, synthesized / routed | | 52,825 / 61,442 | 52,669 / 61,646 | 51,084 / 71,918 | 51,002 / 72,459 | sign-off |
-| cells changed by the ECO | <= 2% | | 0.48% (own count), 0.41% (sign-off) | | 1.06% (own count), 0.90% (sign-off) | `eco_changes.txt`, sign-off goals |
-| `POSITIONS` | 4 to 8 | 8 | 8 | | | |
-| utilization | 58% at start | 61.8% routed (core 186.2 x 133.9 um) | 61.9% | 80.3% | 80.3% | sign-off |
-| die aspect | about 2:1 | | | 624.7 x 339.1 um, 1.84:1 (reason in the plan) | same | T28 |
+| cells, synthesized / routed | | 53,068 / 61,642 | 52,943 / 61,847 | 51,414 / 70,683 | 51,380 / 71,245 | sign-off |
+| cells changed by the ECO | <= 2% | | 0.48% (own count), 0.41% (sign-off) | | 1.10% (own count), 0.94% (sign-off) | `eco_changes.txt`, sign-off goals |
+| die area (outline goal) | engine <= 25,700 um2, top <= 212,000 um2 | 25,631 um2 (188.4 x 136.1 um) | same | 211,839 um2 (624.7 x 339.1 um) | same | sign-off goals |
+| `POSITIONS` | 8 (elaboration refuses any other value) | 8 | 8 | | | `make positions-check` |
+| utilization | 58% at start | 61.8% routed (core 186.2 x 133.9 um) | 61.9% | 80.2% | 80.3% | sign-off |
+| die aspect | about 2:1 | | | 1.84:1 (reason in the plan) | same | T31 |
 | channels between engines | <= 10 um | | | 5.4 um | same | floorplan check |
 | router DRC | 0 | 0 | 0 | 0 | 0 | flow; sign-off drc |
-| SLVT share | <= 32% | 17.0% | 17.0% | 6.9% | 7.1% | `make slvt`, flow |
-| equivalence of the routed netlist | proved | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off; `make equivalence`, `make build/margin/LEVEL/equivalence.pass` |
-| whole sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks (frozen included) | OPEN: 29 pass, ir (tool: rows) listed | OPEN: 29 pass (frozen included), ir (tool: rows) listed, in the run with `--record`; FAIL on record alone in the release run | sign-off |
-| static IR drop | 0.5% / 2.5% | 0.34% | 0.34% | sign-off 5.08% / 5.14% (listed, tool:); spread estimate 0.75% / 0.94%, with the engine 1.09% / 1.28% | sign-off 5.09% / 5.14% (listed, tool:); spread estimate 0.75% / 0.94%, with the engine 1.09% / 1.28% | sign-off; `make ir-spread`, `make ir-spread-margin` |
-| power | | 192.1 mW | 192.1 mW | 1,183.4 mW | 1,183.9 mW | sign-off |
-| engine loop margin, slow corner | >= 0 | +54.4 ps | +49.2 ps | | | `make margin-loop` |
+| SLVT share | <= 32% | 16.4% | 16.4% | 6.9% | 7.1% | `make slvt`, flow |
+| equivalence of the routed netlist | proved | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off; `make equivalence`, `make margin-checks` |
+| whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (frozen included) | OPEN: 28 pass, ir (tool: rows) listed | OPEN: 28 pass (frozen included), ir (tool: rows) and electrical (slew at two engine pins) listed | sign-off |
+| static IR drop | 0.5% / 2.5% | 0.25% | 0.25% | sign-off 3.58% / 3.61% (listed, tool:); spread estimate 0.82% / 0.95%, with the engine 1.08% / 1.20% | sign-off 3.58% / 3.62% (listed, tool:); spread estimate 0.82% / 0.95%, with the engine 1.08% / 1.20% | sign-off; `make ir-spread`, `make ir-spread-margin` |
+| engine loop margin, slow corner | >= 0 | +34.8 ps (E17: +54.4) | +34.9 ps | | | `make margin-loop` |
+| engine port budgets at the top | inside the engine's budgets | | | thinnest 6.3 ps (hold side of `u_engine1/out_keep[14]`) | | `make port-budgets` |
 | port traces against the second freeze | equal | equal on RTL and final netlist | equal at margin 1 on RTL and final netlist | | | `make porttraces-compare`, `-margin`, `-netlist`, `-netlist-margin` |
-| mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 | 29 / 20 | 30 / 19 | 30 / 19 | sign-off mutants |
+| mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 | 29 / 20 | 29 / 19 | 29 / 20 | sign-off mutants |
 | coverage, lines / branches | 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.5% / 99.0% | 99.5% / 98.9% | sign-off coverage |
 
-## What is open
+## What is closed and what is open
 
-- Static IR drop at the top, the 'tool:' rows of both revisions in `signoff/pending`: sign-off draws each engine's 192 mW in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 5.08% (VDD) and 5.14% (VSS) on T28, 5.09% and 5.14% on T28-M2 (the rows were written on T28-M, which read the same). The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area. It reads 0.75% and 0.94% on both revisions, and with the pins whole it gives sign-off's figure within 1 mV (record `runs/top_drop_and_m4.rst`).
-- In the release run the margin top's whole run ended SIGNOFF FAIL on its record check alone: its ECO share (0.90%) against the 0.84% recorded for the earlier T28-M in `runs/signoff.csv`, whose synthesis had read an earlier engine view. The margin top's whole run was then made again on the same build with `--record` (SIGNOFF OPEN, 29 passed, open: ir), which wrote T28-M2's figures into `runs/signoff.csv`; a run at the release commit without `--record`, which would compare with them, was not made.
-- Flat hold is +3.6 ps on T28 and +5.5 ps on T28-M2, on `m_axis_tready` into the output slice.
-- Mutants left standing: engine 26 (27 in the margin revision), whose only difference is in output bytes that `out_keep` does not mark (argued in the bench notes, not a proof over every port bit), and top 108 (109 in the margin revision, control draw), proved step by step in the top bench's notes. Two timing-only mutants (engine 23, top 19) are caught only by cycle-exact reference traces (`make bench-timing`, `make top-bench-timing`), which any intended change of port timing must write again.
+Closed in release 1.1: the power targets of both levels and revisions; the macro clock gates with their design review (rows G1 to G11 in `doc/design_review.rst`); the third freeze with equal port traces; every release 1.0 target at both levels and revisions, none relaxed, but the margin top's transition at two engine pins (below); the outline goals; `POSITIONS` refused at elaboration unless 8; spare gate groups over each core besides the cluster by the loop; the releases named by commit; the pending rows naming their layouts and runs.
+
+Open:
+
+- Static IR drop at the top, the 'tool:' rows of both revisions in `signoff/pending`: sign-off draws each engine's current (135.1 mW) in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 3.58% and 3.61% on T31 and 3.58% and 3.62% on T31-M. The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area, and passes (record `runs/top_drop_and_m4.rst` for the method).
+- Transition at two engine pins of the margin top, listed as a miss in `signoff/pending`: on T31-M, `u_engine4/in_level[4]` reaches 335.1 ps and `u_engine1/in_level[4]` 319.9 ps against the 286.0 ps limit of E20-M's view. The margin engine's ECO hangs the new loads of `in_level[5:4]` (16.3 fF) on pins that the base leaves unread, and the top's ECO may not change the base wires that drive them. A buffer at those pins in the engine's ECO cleared them, but the top's ECO then missed setup by 12 to 14 ps and was not kept (record `runs/release_1.1.rst`). The margin top is therefore open on more than the 'tool:' rows.
+- Flat hold is +5.3 ps on T31 and +5.2 ps on T31-M, flat setup +1.8 ps on T31-M: both pass, with little margin.
+- Mutants left standing: engine 26 (27 in the margin revision), whose only difference is in output bytes that `out_keep` does not mark (argued in the bench notes, not a proof over every port bit); top 109 (control draw, in the base only), proved step by step in the top bench's notes; and top 5, new in release 1.1, which takes the reset term out of a way 1 read gate's enable. No port shows mutant 5, since a macro that is not read gives the same data whether its clock runs or not, and the locked testbench cannot look inside. `make gate-reset-check` (an RTL run of the project's own that holds every register-file clock gate open in reset) fails on it. Two timing-only mutants (engine 23, top 19) are caught only by cycle-exact reference traces (`make bench-timing`, `make top-bench-timing`), which any intended change of port timing must write again.
+- The project's own equivalence proof of a layout now runs through the synthesized netlist, in two steps: in one step the gated engine's search found no relation between the registers, and why was not found.
 
 ## Using the repository
 
@@ -54,7 +67,7 @@ The test command, which CI calls, is
 
     make ci
 
-It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count and the equivalence proof of the last netlist against the RTL. It ends with a line `N passed, M failed`; on a clean clone at commit 2044ed9 with an empty HOME, `.ci/run` gave 21 passed, 0 failed in 47 min 33 s (record `runs/release_1.0.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; the release run took 3 h 30 min with 8 threads. `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty.
+It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count, the equivalence proof of the last netlist against the RTL, the `POSITIONS` check (elaboration passes at 8 and stops at 4 to 7), the shared clock pins of the engine's way 0 macros in the routed layout and the gate reset check (every register-file clock gate open in reset). It ends with a line `N passed, M failed`; on a clean clone at commit eb62729 with an empty HOME, `.ci/run` gave 23 passed, 0 failed in 36 min 36 s, before the gate reset step was added (record `runs/release_1.1.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; `make signoff SIGNOFF_ARGS=--record` also writes the whole runs' figures into `runs/signoff.csv`, which the runs without it compare with. The release 1.1 run took about 2 h 15 min with 8 threads up to the margin top's whole run, which took about an hour more. `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 and the ASAP7 kit under `$PDK_ROOT` and `$FLOW_HOME`. Everything specific to those four tools lives in `tools/`.
 
