@@ -202,7 +202,7 @@ What the patch adds:
 - Engine: the margin bits travel with the level and window through the four entries of the edge FIFO and the beat hold, and are kept for the block beside its level in ``u_input.block_margin``, where one gate takes 0 as 1. These are twelve new flops, ten of them behind the entry and hold clock gates.
 - E5: the threshold is ``(length | 4) + margin``, and any threshold of 7 or more is sent as 7, which no length reaches. A lane without a candidate never selects, so its threshold is free, and forming it as for 4 bytes leaves a small adder on the path into ``u_compare.defer_length``. The E6 loop is unchanged, since it only compares the next lane's length with that registered threshold.
 
-The ECO is a stage of its own on each level's routed base database (``make margin-layout``). A script reads the revision's synthesized netlist and takes the data cones of the new registers, of the changed ones (the engine's ``u_compare.defer_length``, the dispatcher's twelve ``in_level[5:4]`` flops and the crossing's change flag) and of ``ahb_hrdata[1:0]``, back to registers and ports. The stage adds those cells to the base, removes the logic that fed only the replaced inputs, and places the new cells at their neighbours with the base's cells locked. A new flop is the scan twin of its synthesized cell. It takes the clock leaf and scan enable of a base register on the same clock gate and enters that register's chain just ahead of it. Incremental global and detailed routing follow, then repair of setup and hold on the extracted wires, in which only the new cells and their nets may change. A new load on a base net also slows the base paths through that net, and the repair can change neither the net's driver nor its old loads. So where a path still misses after the repair, each base net on it that the ECO tapped gets a new buffer beside its driver, which takes over the loads that the ECO added, and the repair runs again (at most three rounds). On the engine the repair meets timing and no net is isolated; on the top one is (``u_sequencer.lane_busy[3]``, see the run record "Release 1.0: make signoff from a clean checkout"). The level's finish stage, views and GDS then run on the result as on the base. ``scripts/eco/eco_changes.py`` counts the cells added, removed, moved or resized between the two layouts and fails above 2%.
+The ECO is a stage of its own on each level's routed base database (``make margin-layout``). A script reads the revision's synthesized netlist and takes the data cones of the new registers, of the changed ones (the engine's ``u_compare.defer_length``, the dispatcher's twelve ``in_level[5:4]`` flops and the crossing's change flag) and of ``ahb_hrdata[1:0]``, back to registers and ports. The stage adds those cells to the base, removes the logic that fed only the replaced inputs, and places the new cells at their neighbours with the base's cells locked. A new flop is the scan twin of its synthesized cell. It takes the clock leaf and scan enable of a base register on the same clock gate and enters that register's chain just ahead of it. Incremental global and detailed routing follow, then repair of setup and hold on the extracted wires, in which only the new cells and their nets may change. A new load on a base net also slows the base paths through that net, and the repair can change neither the net's driver nor its old loads. So where a path still misses after the repair, each base net on it that the ECO tapped gets a new buffer beside its driver, which takes over the loads that the ECO added, and the repair runs again (at most three rounds). On the engine the repair meets timing and no net is isolated; on the top one is (``u_sequencer.lane_busy[3]``, see the run record "Release 1.0: make signoff from a clean checkout"). The revision's partition views can also load a base net more than the base's did: a partition pin that the base left unread, and so unbuffered, now drives new logic inside. After the rounds, each base net that breaks a slew or capacitance limit is released alone to one more design repair, which buffers it without changing its driver or old loads, and the repair of setup and hold runs again. On the margin top these are the nets into ``in_level[4]`` of ``u_engine1`` and ``u_engine4`` (record "Release 1.1: macro clock gates"); on the engine there are none. The level's finish stage, views and GDS then run on the result as on the base. ``scripts/eco/eco_changes.py`` counts the cells added, removed, moved or resized between the two layouts and fails above 2%.
 
 Synthesis of both copies at commit 2145859 (``make build/LEVEL/synth.v build/margin/LEVEL/synth.v``) gives the counts below. The registers differ by the new flops alone. The other cells move with resynthesis and say nothing about the ECO, which adds its cells to the frozen netlist.
 

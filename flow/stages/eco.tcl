@@ -431,6 +431,57 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_new
 }
 puts "eco: [dict size $isolated_nets] tapped base nets isolated behind new buffers"
+
+# The revision's partition views can load a base net more than the base's did:
+# a partition pin that the base left unread now drives new logic inside. Each
+# base net that then breaks a slew or capacitance limit is released, alone, to
+# one more repair; its driver and old loads stay as they are.
+proc limit_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![string match {*VIOLATED*} $line]} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "eco: limit report names no pin: $line"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict set names [[$iterm getNet] getName] 1
+  }
+  return [dict keys $names]
+}
+set released {}
+foreach name [limit_violator_nets] {
+  set net [$block findNet $name]
+  if {[$net isDoNotTouch] || [dict exists $eco_nets $name]} {
+    continue
+  }
+  lappend released $net
+}
+set released_names {}
+foreach net $released {
+  lappend released_names [$net getName]
+}
+puts "eco: [llength $released] base nets over a slew or capacitance limit released to the repair: $released_names"
+if {[llength $released]} {
+  hold_base 1
+  foreach net $released {
+    $net setDoNotTouch 0
+  }
+  repair_design
+  hold_base 0
+  legalize_new
+  repair_new
+  set left [limit_violator_nets]
+  puts "eco: [llength $left] nets over a slew or capacitance limit after the release"
+}
 if {[llength $input_allowance]} {
   set_input_delay {*}[lindex $input_allowance 0] -min 0 [lindex $input_allowance 1]
 }
