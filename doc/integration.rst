@@ -3,7 +3,7 @@ Esterhazy-CMP integration notes
 
 Esterhazy-CMP compresses the receive stream of a 400 GbE SmartNIC into LZ4 blocks. It is delivered as one hard block, ``esterhazy_cmp``, in ASAP7 at 1.25 GHz. The block takes a 512-bit AXI4-Stream of up to six interleaved slots on its west edge, cuts it into blocks of up to 4 KB, and hands each block to one of six placements of the hardened engine ``lz4_engine``. The compressed blocks leave on a 512-bit AXI4-Stream on the east edge, each beat tagged with its block in ``m_axis_tdest``. A level controller on the north edge reads the DMA queue depth, and an AHB-Lite slave on its own 400 MHz clock holds the thresholds and counters. The ports and their protocols are specified in "Esterhazy-CMP interface", and the targets, floorplan and clocking in "Esterhazy-CMP implementation plan".
 
-These notes describe release 1.1: the two-lane design with a clock gate on every register-file clock pin, frozen a third time at RTL commit ecfd977, laid out as run E20 (engine) and run T31 (top, on E20's views), and its margin revision, laid out as ECOs of those runs (E20-M, T31-M). Figures name the run they come from. The engine's ports behave cycle for cycle as in release 1.0 (E17, T28), whose figures the run records keep.
+These notes describe release 1.1: the two-lane design with a clock gate on every register-file clock pin, frozen a third time at RTL commit 7dee950, laid out as run E20 (engine) and run T31 (top, on E20's views), and its margin revision, laid out as ECOs of those runs (E20-M, T33-M). Figures name the run they come from. The engine's ports behave cycle for cycle as in release 1.0 (E17, T28), whose figures the run records keep.
 
 Pins and their edges
 --------------------
@@ -115,7 +115,7 @@ The specification allows at most 650 ps of insertion to every flop and macro clo
      - at most 193.0 ps, skew 2.7 ps
      - 650 ps
 
-The flat figures are from ``make flat`` on T31 and E20 (record "Release 1.1: macro clock gates"), which also reads setup +4.5 ps and hold +5.3 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T31-M on E20-M, ``make flat-margin``) it reads at most 502.7 ps of insertion, 45.8 ps of skew, setup +1.8 ps and hold +5.2 ps. The engine's whole sign-off run on E20 reads its clock latency at 220.1 ps and its skew at 27.7 ps (215.8 ps and 23.8 ps on E17).
+The flat figures are from ``make flat`` on T31 and E20 (record "Release 1.1: macro clock gates"), which also reads setup +4.5 ps and hold +5.3 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T33-M on E20-M, ``make flat-margin``) it reads at most 502.7 ps of insertion, 45.8 ps of skew, setup +1.8 ps and hold +5.2 ps. The engine's whole sign-off run on E20 reads its clock latency at 220.1 ps and its skew at 27.7 ps (215.8 ps and 23.8 ps on E17).
 
 Resets
 ------
@@ -195,7 +195,7 @@ Each link between the top and an engine is registered at both ends. Of each 800 
 - The engine's constraints count their budgets from the mean clock arrival at the engine's registers. A session on the engine's own final database measures that latency (slow corner 182.2 ps early and 217.0 ps late, fast corner 109.4 and 128.7 ps on E20). The top's clock arrival at each engine's clock pin plus that latency is the engine's reference, and each budget is counted from it as the engine's SDC counts it.
 - A group passes when the top uses no more than its high budget and its earliest side stays at or after the low one.
 
-Result on T31 at ecfd977 with E20's views, worst of the six engines (``build/port_budgets/summary.txt`` lists every engine):
+Result on T31 at 7dee950 with E20's views, worst of the six engines (``build/port_budgets/summary.txt`` lists every engine):
 
 .. list-table::
    :header-rows: 1
@@ -296,15 +296,15 @@ Hand-off views and corners
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``, ``constraints/LEVEL.sdc``
      - the mode files source the shared file and, through it, the sign-off command's SDC helper, which the manifest lists where it is installed
 
-The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M2 after the release 1.0 run, in its build at commit 2044ed9; for release 1.1 (E20, T31, E20-M, T31-M) it was not run.
+The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M2 after the release 1.0 run, in its build at commit 2044ed9; for release 1.1 it wrote those of E20, T31, E20-M and T33-M in the release run's build at commit e7093e0 (13 files a level and revision).
 
 Known limits and listed misses
 ------------------------------
 
-The engine is signed off (SIGNOFF PASS on E20 and on E20-M in the release 1.1 run, as on E17 and E17-M). The top is not: its whole run on T31 is open on the two drop rows alone, and on T31-M also on the transition at two engine pins. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
+The engine is signed off (SIGNOFF PASS on E20 and on E20-M in the release 1.1 run, as on E17 and E17-M). The top is not: its whole runs on T31 and T33-M are open on the two drop rows alone. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
 
 - Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 3.58% and 3.61% on T31, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.82% and 0.95%.
-- On T31-M, ``u_engine4/in_level[4]`` and ``u_engine1/in_level[4]`` reach 335.1 ps and 319.9 ps of transition against the 286.0 ps that E20-M's view allows. The margin engine's ECO hangs the new loads of ``in_level[5:4]`` (16.3 fF) on pins that the base leaves unread.
-- Flat hold is +5.3 ps on T31 and +5.2 ps on T31-M, and flat setup +1.8 ps on T31-M.
+- The margin engine's ECO hangs new loads (16.3 fF) on ``in_level[5:4]``, which the base engine leaves unread. An integrator who drives these pins must meet the margin view's transition limit (286.0 to 294.6 ps at SS); on T33-M the top's ECO buffers the two nets that missed it before (worst now 257.2 ps at ``u_engine1/in_level[5]``).
+- Flat hold is +5.3 ps on T31 and +5.2 ps on T33-M, and flat setup +1.8 ps on T33-M.
 - Every figure that passes through the register file rests on its typical-only view and is an estimate.
-- The margin revision's layouts are ECOs of E20 and T31 (E20-M, T31-M; in release 1.0 of E17 and T28). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.
+- The margin revision's layouts are ECOs of E20 and T31 (E20-M, T33-M; in release 1.0 of E17 and T28). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.

@@ -600,6 +600,16 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 80.3%, 71,245 cells
      - release_1.1.rst
+   * - T33-M
+     - top, margin revision: ECO on T31 with E20-M's views, base nets over a slew limit released to the repair (1.10% of cells added or removed)
+     - final
+     - 1.8
+     - 0
+     - 7.1
+     - 
+     - 0
+     - 80.3%, 71,248 cells
+     - release_1.1.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 

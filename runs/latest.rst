@@ -1,7 +1,7 @@
 Latest runs: E20 and T31
 ========================
 
-Both levels from the third freeze (RTL at ecfd977, with the macro clock gates),
+Both levels from the third freeze (RTL at 7dee950, with the macro clock gates),
 through every stage to GDS, with the engine's views written one corner a
 session. The record is release_1.1.rst.
 
@@ -72,13 +72,15 @@ Flat timing on both final netlists with their parasitics (``make flat``):
 The limits are 0 ps of slack, 650 ps of insertion to every flop and macro
 clock pin, and 120 ps of skew.
 
-Margin revision: E20-M and T31-M
+Margin revision: E20-M and T33-M
 --------------------------------
 
 The margin revision's layouts are ECOs of E20 and T31 (``make
 margin-layout``). E20-M: setup +11.0 ps, hold +5.2 ps, 61,847 cells, 0.48% of
-the cells changed. T31-M, on E20-M's views, with no tapped base net isolated:
-setup +1.8 ps, hold +7.1 ps, 71,245 cells, 1.10% changed. Both routed with no
+the cells changed. T33-M, on E20-M's views, with no tapped base net isolated
+and the two nets into ``in_level[4]`` of ``u_engine1`` and ``u_engine4``
+released to the repair for their transition: setup +1.8 ps, hold +7.1 ps,
+71,248 cells, 1.10% changed. Both routed with no
 violation. Flat timing on both (``make flat-margin``): setup +1.8 ps, hold
 +5.2 ps, clk insertion 502.7 ps and skew 45.8 ps, hclk 193.5 ps and 3.5 ps,
 FLAT PASS.
@@ -87,5 +89,5 @@ Release run
 -----------
 
 All four layouts and every check above were made again by ``make signoff`` on
-a clean clone at commit 67c43b9 with the same final DEFs (record
-release_1.1.rst).
+a clean clone at commit e7093e0, with the same final DEFs for E20, T31 and
+E20-M as the first release run (record release_1.1.rst).

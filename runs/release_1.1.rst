@@ -82,7 +82,7 @@ cells alone. Leakage is part of each group's figure and is also given alone.
      -
      - 946.7
 
-The margin revision reads 135.18 mW on E20-M (register files 107.07, sequential 11.21, combinational 11.28, clock tree 5.63, leakage 2.73) and 841.71 mW on T31-M (the top's own cells 30.62, six engines 811.08).
+The margin revision reads 135.18 mW on E20-M (register files 107.07, sequential 11.21, combinational 11.28, clock tree 5.63, leakage 2.73) and 841.71 mW on T33-M (the top's own cells 30.62, six engines 811.08), as on T31-M in the first release run.
 
 Per engine the register files fall from 163.80 to 107.07 mW; 30.0 mW of
 each figure is the 1.5 mW a macro that the specification assumes, which no
@@ -135,8 +135,9 @@ What was tried
      - the margin revision's ECO on E20 and T31
      - E20-M +11.0 / 0 / +5.2 ps, 61,847 cells, 0.48% of the cells changed
        (251 added, 46 removed); T31-M +1.8 / 0 / +7.1 ps, 71,245 cells, 1.10%
-       changed (670 added, 108 removed), no tapped net isolated. Kept. The
-       margin top's whole run then failed ``electrical`` (see below).
+       changed (670 added, 108 removed), no tapped net isolated. E20-M kept.
+       The margin top's whole run then failed ``electrical`` (see below);
+       T31-M replaced by T33-M.
    * - E21-M, T32-M
      - the engine's ECO puts a buffer at each input that the base leaves
        unread (``in_level[5:4]``), for the new loads
@@ -145,7 +146,13 @@ What was tried
        top's ECO had also buffered ``ahb_hwdata[1:0]`` in a first version,
        -12.2 ps), -13.9 ps with 6 rounds and a BUFx4f as the isolating
        buffer, all on ``u_sequencer.lane_busy[4]`` to ``assembly_dest[77]``.
-       Not kept: the ECO stage is as in the release run.
+       Not kept.
+   * - T33-M
+     - the top's ECO releases each base net over a slew or capacitance
+       limit to one more design repair (below)
+     - +1.8 / 0 / +7.1 ps, 71,248 cells, 1.10% changed (673 added, 108
+       removed); 2 nets released, 3 buffers. Kept: SIGNOFF OPEN only on the
+       'tool:' drop rows.
 
 The project's own equivalence proof of E20 against the RTL in one step ended
 undecided twice (600 s with 4 threads, 1,500 s with 8: "no relation between
@@ -180,7 +187,7 @@ macro pin's.
 Margin top: transition at the engines' new pins
 -----------------------------------------------
 
-The margin top's whole run on T31-M failed ``electrical``::
+The first release run's whole run on T31-M failed ``electrical``::
 
     FAIL  electrical   11 of 13 items passed, 387 s
             fail slew/func/SS: 3 pins over; worst u_engine4/in_level[4] 0.3351 ns (at most 0.2861), u_engine1/in_level[4] 0.3199 ns (at most 0.2861)
@@ -190,19 +197,33 @@ The base engine reads no bit of ``in_level[7:4]``, so its view gives those
 pins 0.01 fF and the default 320 ps limit, and the base flow gives them no
 port buffer. The margin engine's ECO hangs the new edge FIFO flops on
 ``in_level[5:4]`` directly: E20-M's view gives ``in_level[4]`` 16.3 fF and the
-286.0 ps limit of those loads. The top's ECO may change neither the base nets
-from the dispatcher's ``in_level[5:4]`` flops nor their drivers, and on T31-M
-those wires give up to 335.1 ps. On T28-M2 in release 1.0 the same pins passed.
-The fix that was tried (E21-M, T32-M above) cleared the pins but cost the
-margin top 12 to 14 ps of setup, so the miss is listed in ``signoff/pending``
-with its figures, and the margin top's whole run was made again with that
-row (below). A fix that keeps both would buffer the base nets into the
-engines' ``in_level[5:4]`` at the top's ECO as well; it was not tried.
+286.0 ps limit of those loads. The top's ECO held every base net and cell
+fixed during its repair, and on T31-M the base wires from the dispatcher's
+``in_level[5:4]`` flops gave up to 335.1 ps. On T28-M2 in release 1.0 the
+same pins passed. A buffer at those pins in the engine's ECO (E21-M, T32-M
+above) cleared them but cost the margin top 12 to 14 ps of setup, so the miss
+was listed in ``signoff/pending`` for the first release run.
+
+T33-M keeps E20-M and buffers at the top instead. After its repair rounds the
+ECO stage reads the slew and capacitance limits and releases each base net
+that breaks one, alone, to one more design repair, which may buffer that net
+but change neither its driver nor its old loads; the setup and hold repair of
+the new cells then runs again (plan, "Margin revision"). On the margin top it
+released the nets into ``in_level[4]`` of ``u_engine4`` and ``u_engine1``
+(``_027907_``, ``_028159_``), and the repair put 3 buffers on them; no net
+broke a limit afterwards. On the engine it released none, and E20-M's DEF is
+unchanged (SHA-256 ede696f6). T33-M: flow setup +1.8 ps, hold +7.1 ps, 71,248
+cells, 1.10% changed (673 added, 108 removed), DEF SHA-256 83be03fa. A trial
+``signoff run signoff/esterhazy_cmp_margin.toml --only electrical,timing`` on
+it in the working build passed ``electrical`` (13 of 13 items; it failed only
+on the two slew rows, which then had nothing under them), ``slack`` and every
+timing check, setup +12.884 ps and hold +7.09 ps. The rows were removed, and
+the second release run below signed T33-M off as a whole.
 
 Third freeze
 ------------
 
-The RTL was frozen a third time at commit ecfd977 (``rtl/`` has not changed
+The RTL was frozen a third time at commit 7dee950 (``rtl/`` has not changed
 since). Its change against the second freeze is the macro clock gates with
 their wrapper parameter, the history assertion and the ``POSITIONS`` check.
 The engines' port traces on the sustained workload equal the second freeze's
@@ -211,68 +232,77 @@ transfers of six engines on the RTL (``make porttraces-compare``) and on
 E20's final netlist (``make porttraces-netlist``), and at margin 1 on the
 margin revision's RTL and E20-M's final netlist.
 
-Release run
------------
+Release runs
+------------
 
-``make signoff PNR_THREADS=8 THREADS=8 SIGNOFF_ARGS=--record`` on a fresh
-clone at commit 67c43b9 with an empty build folder, started at 02:04 UTC. The
-four final DEFs equal those of the working build (SHA-256 776c55b1 E20,
-d0a4fe9c T31, ede696f6 E20-M, d94569a5 T31-M). Layouts took until about
-02:20, the engine's whole run until 02:34, the top's until 03:25 and the
-margin engine's until 03:39. The margin top's whole run failed
-``electrical`` (above), and the make was stopped at 04:00 during that run's
-last checks. In the same clone, after ``git pull`` to commit 18be1c8, which
-adds the slew rows to ``signoff/pending`` and changes no source, layout
-script or sign-off configuration beyond that, the margin top's whole run was
-made again (``signoff run signoff/esterhazy_cmp_margin.toml -j 8 --record``,
-04:22 to 05:21) and ``make -k signoff-checks THREADS=6 PNR_THREADS=6`` ran
-beside it (04:23 to 04:52). A ``make signoff`` from a clean checkout of
-a commit after 18be1c8 was not run.
+First release run. ``make signoff PNR_THREADS=8 THREADS=8 SIGNOFF_ARGS=--record``
+on a fresh clone with an empty build folder, on sources equal to those of
+commit 8ddc080 but for the gate reset check and ``signoff/pending`` (the
+commit it ran at is not in the history, whose commits of this release were
+made again with the same files). Layouts about 16 minutes, the engine's whole
+run 14, the top's 51, the margin engine's 14. The margin top's whole run on
+T31-M failed ``electrical`` (above); with the slew rows listed it was made
+again in the same build with ``--record``: SIGNOFF OPEN on ``ir`` and
+``electrical``, setup +12.9 ps, hold +7.1 ps, 841.7 mW, ``eco_cells_pct``
+0.94. Its figures stand in ``runs/signoff.csv``, which the second run's
+record checks compared with.
 
-Whole sign-off runs, 8 threads each, with ``--record`` (figures in
-``runs/signoff.csv``, written by these runs, and in ``runs/signoff_runs.csv``,
-``make signoff-figures``)::
+Second release run. ``make signoff PNR_THREADS=8 THREADS=8`` (no
+``--record``) on a fresh clone at commit e7093e0 with an empty build folder,
+07:31 to 10:37 UTC (3 h 6 min 44 s, exit 0), after the ECO stage's release of
+the nets over a limit and the removal of the slew rows. The four final DEFs
+are E20 776c55b1, T31 d0a4fe9c and E20-M ede696f6, equal to the first run's,
+and T33-M 83be03fa. Layouts took until about 07:47, the engine's whole run
+until 08:03, the top's until 08:54, the margin engine's until 09:11 and the
+margin top's until 10:07 (times of the final GDS and reports); the project's
+checks took the last half hour. Every whole run's
+record check passed against ``runs/signoff.csv``, and the runs left it
+unchanged::
 
-    SIGNOFF PASS lz4_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lz4_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
       setup +9.4 ps, hold +5.2 ps, 135.1 mW, drop 0.25%, mutants 29 of 30 (survivor 26), control 20 of 20
-    SIGNOFF OPEN esterhazy_cmp (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN esterhazy_cmp (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
       OPEN ir: drop/VDD 3.5759 %, drop/VSS 3.6146 % (at most 2.5), at u_engine2 [open: tool: ...]
       setup +15.3 ps, hold +7.0 ps, 841.2 mW, mutants 29 of 30 (survivor 5), control 19 of 20 (survivor 109)
-    SIGNOFF PASS lz4_engine-margin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lz4_engine-margin: 30 passed; not applicable: antenna, rebuilt, levels, faults
       setup +8.7 ps, hold +5.1 ps, 135.2 mW, eco_cells_pct 0.41, mutants 29 of 30 (survivor 27), control 20 of 20
-    SIGNOFF OPEN esterhazy_cmp-margin (not signed off): 28 passed; open: ir, electrical; not applicable: antenna, rebuilt, faults, record
-      OPEN electrical: slew/func/SS and slew/shift/SS, 3 pins over, worst u_engine4/in_level[4] 0.3351 ns (at most 0.2861) [open: miss: ...]
+    SIGNOFF OPEN esterhazy_cmp-margin (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
       OPEN ir: drop/VDD 3.578 %, drop/VSS 3.6169 % (at most 2.5), at u_engine2 [open: tool: ...]
-      setup +12.9 ps, hold +7.1 ps, 841.7 mW, eco_cells_pct 0.94, mutants 29 of 30 (survivor 5), control 20 of 20
+      PASS electrical: 0 pins over; worst slew u_engine1/in_level[5] 0.2572 ns (at most 0.2946) at SS
+      setup +12.9 ps, hold +7.1 ps, 841.7 mW, eco_cells_pct 0.94, 71,248 cells, mutants 29 of 30 (survivor 5), control 20 of 20
+
+The top's drop rows were tried again with the sign-off command of this
+release run (1.6d) before it: ``--only ir`` on T31 in the working build read
+3.5759% and 3.6146%, as before, so the 'tool:' rows stay.
 
 Mutant 5 of the top takes the reset term out of the enable of
 ``u_engine4.u_dictionary.g_bank[6].u_way1``'s read gate. No port shows it: a
 macro that is not read gives the same data whether its clock runs or not, so
 the gate's state in reset is seen only inside, where the locked testbench
-does not look. ``make gate-reset-check`` (``scripts/gate_reset/``, added
-after the run) holds every register-file clock gate of the engine open while
-the reset is asserted. It passes on the RTL and fails on the mutant (way 1
-read and history read gates closed in all 8 cycles of reset, exit 1).
+does not look. ``make gate-reset-check`` (``scripts/gate_reset/``) holds
+every register-file clock gate of the engine open while the reset is
+asserted. It passes on the RTL (32 gates open in 8 cycles of reset) and fails
+on the mutant (way 1 read and history read gates closed in all 8 cycles of
+reset, exit 1).
 
-The project's checks in the release build (``make -k signoff-checks``, at
-18be1c8, exit 0) all passed: both levels' own equivalence proofs in two steps
+The project's checks of the second run (``make -k signoff-checks`` within
+``make signoff``) all passed: both levels' own equivalence proofs in two steps
 (base and margin, EQUIVALENT); scan shift (engine 16 chains in 988 shift
 cycles, top 17 chains in 6,274; margin 999 and 6,340); the four-state check
 of both levels on RTL and netlist; port traces on RTL and final engine
 netlist of both revisions (22,185 transfers equal); floorplan checks of both
 levels; bumps; SLVT 16.4% and 6.9%; ``make positions-check``; ``make
 macro-clocks-check`` on both engine revisions (8 of 20 macros on one net);
-loop margin +34.8 ps (E20) and +34.9 ps (E20-M); ``make flat`` (setup
-+4.5 ps, hold +5.3 ps, clk 502.0 / 46.1 ps, hclk 193.0 / 2.7 ps) and ``make
-flat-margin`` (+1.8 / +5.2 ps, 502.7 / 45.8 ps); ``make ir-spread`` and
-``make ir-spread-margin`` (0.82% VDD, 0.95% VSS; 1.08% and 1.20% with the
-engine's 0.25%); ``make port-budgets`` (thinnest 6.3 ps, hold side of
-``u_engine1/out_keep[14]``). ``make gate-reset-check`` was part of that
-make as well (GATE RESET PASS).
+``make gate-reset-check``; loop margin +34.8 ps (E20) and +34.9 ps (E20-M);
+``make flat`` (setup +4.5 ps, hold +5.3 ps, clk 502.0 / 46.1 ps, hclk 193.0 /
+2.7 ps) and ``make flat-margin`` on T33-M (+1.8 / +5.2 ps, 502.7 / 45.8 ps,
+hclk 193.5 / 3.5 ps); ``make ir-spread`` and ``make ir-spread-margin`` (0.82%
+VDD, 0.95% VSS; 1.08% and 1.20% with the engine's 0.25%); ``make
+port-budgets`` (thinnest 6.3 ps, hold side of ``u_engine1/out_keep[14]``).
 
 CI
 --
 
-``.ci/run`` on another clean clone at commit eb62729, as root with an empty
-HOME, beside the release run: ``23 passed, 0 failed``, 36 min 36 s, exit 0.
-The gate reset step came after it.
+``.ci/run`` on another clean clone at commit e7093e0, as root with an empty
+HOME, beside the second release run: ``24 passed, 0 failed``, 38 min 47 s,
+exit 0.
