@@ -306,3 +306,30 @@ CI
 ``.ci/run`` on another clean clone at commit e7093e0, as root with an empty
 HOME, beside the second release run: ``24 passed, 0 failed``, 38 min 47 s,
 exit 0.
+
+Third release run
+-----------------
+
+``make signoff PNR_THREADS=8 THREADS=8`` (no ``--record``) on a fresh clone at
+commit 03506bf (records only after e7093e0) with an empty build folder, on
+another build machine (15 cores, 47 GB), 14:04 to 18:32 UTC (4 h 27 min, exit
+0); ``.ci/run`` ran beside it for its first 54 minutes. The four final DEFs
+equal the second run's (E20 776c55b1, T31 d0a4fe9c, E20-M ede696f6, T33-M
+83be03fa), and so does every figure below the second run's summary above:
+E20 and E20-M SIGNOFF PASS (29 and 30 checks; setup +9.4 and +8.7 ps, hold
++5.2 and +5.1 ps, 135.1 and 135.2 mW, eco 0.41%), T31 and T33-M SIGNOFF OPEN
+on ``ir`` alone (drop 3.5759% / 3.6146% and 3.578% / 3.6169%, the 'tool:'
+rows; setup +15.3 and +12.9 ps, hold +7.0 and +7.1 ps, 841.2 and 841.7 mW,
+eco 0.94%, ``electrical`` 13 of 13). Every record check passed against
+``runs/signoff.csv``, which the run left unchanged. The project's checks all
+passed with the second run's figures: flat +4.5 / +5.3 ps (T31) and +1.8 /
++5.2 ps (T33-M), insertion 502.0 and 502.7 ps, skew 46.1 and 45.8 ps; spread
+drop 0.82% / 0.95%; port budgets thinnest 6.3 ps (``u_engine1/out_keep[14]``);
+loop margin +34.8 / +34.9 ps; port traces 22,185 transfers equal on RTL and
+final engine netlists of both revisions; equivalence in two steps EQUIVALENT
+at both levels and revisions. ``make handoff`` afterwards wrote 13 files for
+each of the four level-revision pairs.
+
+CI on that machine: ``.ci/run`` on another clean clone at commit 03506bf, as
+root with an empty HOME, beside the third release run: ``24 passed, 0
+failed``, 53 min 56 s, exit 0.
