@@ -333,3 +333,33 @@ each of the four level-revision pairs.
 CI on that machine: ``.ci/run`` on another clean clone at commit 03506bf, as
 root with an empty HOME, beside the third release run: ``24 passed, 0
 failed``, 53 min 56 s, exit 0.
+
+Fourth release run, cut short
+-----------------------------
+
+``make signoff PNR_THREADS=8 THREADS=8`` (no ``--record``) on a fresh clone at
+commit 93a6c4c (records only after e7093e0) with an empty build folder, on a
+new build machine of the same kind (15 cores, 47 GB), from 19:55 UTC;
+``.ci/run`` ran beside it for its first 78 minutes. It was made to try the
+'tool:' drop rows again with the sign-off command on this machine (signoff
+1.6d, as in the second and third runs). The four final DEFs equal the second
+and third runs' (E20 776c55b1, T31 d0a4fe9c, E20-M ede696f6, T33-M 83be03fa).
+Three of the four whole runs finished, with the third run's figures:
+
+- E20 (20:28 to 21:00): SIGNOFF PASS, 29 checks; setup +9.4 ps, hold +5.2 ps,
+  135.1 mW, drop 0.25%, 61,642 cells routed; record check passed.
+- T31 (21:00 to 23:12): SIGNOFF OPEN, 29 pass, open only on ``ir``: drop/VDD
+  3.5759% (25.0 mV) and drop/VSS 3.6146% (25.3 mV), both at u_engine2's
+  centre, the same figures as before; setup +15.3 ps, hold +7.0 ps,
+  841.2 mW; record check passed.
+- E20-M (23:13 to 23:50): SIGNOFF PASS, 30 checks; setup +8.7 ps, hold
+  +5.1 ps, 135.2 mW, eco 0.41%; record check passed.
+
+The margin top's whole run (T33-M) started at 23:51 and was stopped at the
+end of the working session, before its verdict, with the project's checks
+that follow it; on the third run's pace it needed about two more hours. Its
+figures stand on the second and third runs above.
+
+CI on that machine: ``.ci/run`` on another clean clone at commit 93a6c4c, as
+root with an empty HOME, beside the fourth release run: ``24 passed, 0
+failed``, 77 min 52 s, exit 0.

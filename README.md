@@ -13,7 +13,7 @@ Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, impl
 
 A release is named by the commit at which its `make signoff` from a clean checkout ran. The commits after each release's run change only records, documents and the reasons written in `signoff/pending`; the tags `v1.0` (432e585) and `v1.1` mark the commits that hold each release's records, where a clone carries tags.
 
-**Status of release 1.1.** Every register-file clock pin now has a clock gate (plan, "Clocks"), which takes engine power on the sustained workload from 192.1 to 135.1 mW (-29.7%) and the top's from 1,183.4 to 841.2 mW (-28.9%), against the release's targets of 153.7 and 946.7 mW. The RTL was frozen a third time at commit 7dee950 (the first freeze was ef8dce2, the second e015e0d), and the engines' port traces equal the second freeze's reference in `tests/cases/port_traces_lanes` cycle for cycle, on the RTL and on the final engine netlists of both revisions. A clean `make signoff PNR_THREADS=8 THREADS=8` at commit e7093e0 rebuilt every level and revision from the committed files in 3 h 7 min, and every whole run's record check passed against `runs/signoff.csv`; a third run at 03506bf (records only after e7093e0) on another build machine gave the same four final DEFs and every figure again (record "Release 1.1: macro clock gates", which also gives the first release run and what was tried and failed). Both revisions of the engine are signed off (SIGNOFF PASS on E20 and E20-M). Both tops, T31 and the margin revision's T33-M, are open only on the two static IR drop rows, which `signoff/pending` lists as faults of the tool: sign-off draws each engine's current in on the engine's centre line and reads 3.58% and 3.61% (5.08% and 5.14% on T28 in release 1.0); tried again with this release's sign-off command, it reads the same. The project's own estimate with the current spread over each engine stands in for them and passes (0.82% VDD and 0.95% VSS against 2.5%, 1.08% and 1.20% with the engine's own drop against 3%, on both revisions). The tops are therefore not signed off by the sign-off command. In the first release run the margin top (T31-M) also missed the transition limit at two engine pins that the base leaves unread; the ECO stage now buffers such nets (T33-M), and the whole run passes `electrical`.
+**Status of release 1.1.** Every register-file clock pin now has a clock gate (plan, "Clocks"), which takes engine power on the sustained workload from 192.1 to 135.1 mW (-29.7%) and the top's from 1,183.4 to 841.2 mW (-28.9%), against the release's targets of 153.7 and 946.7 mW. The RTL was frozen a third time at commit 7dee950 (the first freeze was ef8dce2, the second e015e0d), and the engines' port traces equal the second freeze's reference in `tests/cases/port_traces_lanes` cycle for cycle, on the RTL and on the final engine netlists of both revisions. A clean `make signoff PNR_THREADS=8 THREADS=8` at commit e7093e0 rebuilt every level and revision from the committed files in 3 h 7 min, and every whole run's record check passed against `runs/signoff.csv`; a third run at 03506bf (records only after e7093e0) on another build machine gave the same four final DEFs and every figure again, and a fourth at 93a6c4c on a new machine gave the same DEFs and the same figures in the three whole runs it finished (E20, T31, E20-M) before it was stopped during the margin top's run (record "Release 1.1: macro clock gates", which also gives the first release run and what was tried and failed). Both revisions of the engine are signed off (SIGNOFF PASS on E20 and E20-M). Both tops, T31 and the margin revision's T33-M, are open only on the two static IR drop rows, which `signoff/pending` lists as faults of the tool: sign-off draws each engine's current in on the engine's centre line and reads 3.58% and 3.61% (5.08% and 5.14% on T28 in release 1.0); tried again with this release's sign-off command, most recently in the fourth run, it reads the same. The project's own estimate with the current spread over each engine stands in for them and passes (0.82% VDD and 0.95% VSS against 2.5%, 1.08% and 1.20% with the engine's own drop against 3%, on both revisions). The tops are therefore not signed off by the sign-off command. In the first release run the margin top (T31-M) also missed the transition limit at two engine pins that the base leaves unread; the ECO stage now buffers such nets (T33-M), and the whole run passes `electrical`.
 
 The margin revision is the functional ECO after the freeze: a `MARGIN` register (two bits, reset 1) that the top sends with each block and that sets the engine's lazy threshold. Its RTL and bench changes are patches in `eco/`, and its layouts are scripted ECOs on the routed base databases (`make margin-layout`), which change 0.48% of the engine's cells and 1.10% of the top's by the project's count. At margin 1 its engines' port traces equal the reference cycle for cycle, on the RTL and on the final engine netlist, as the base's do.
 
@@ -66,7 +66,7 @@ The test command, which CI calls, is
 
     make ci
 
-It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count, the equivalence proof of the last netlist against the RTL, the `POSITIONS` check (elaboration passes at 8 and stops at 4 to 7), the shared clock pins of the engine's way 0 macros in the routed layout and the gate reset check (every register-file clock gate open in reset). It ends with a line `N passed, M failed`; on a clean clone at commit e7093e0 with an empty HOME, `.ci/run` gave 24 passed, 0 failed in 38 min 47 s, and at 03506bf on another build machine, beside a release run, in 53 min 56 s (record `runs/release_1.1.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; `make signoff SIGNOFF_ARGS=--record` also writes the whole runs' figures into `runs/signoff.csv`, which the runs without it compare with. The release 1.1 run at e7093e0 took 3 h 7 min with 8 threads (layouts about 16 min, the four whole runs 2 h 20 min, the project's checks half an hour). `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty. In the release 1.1 run's build it wrote 13 files for each of the four level-revision pairs.
+It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count, the equivalence proof of the last netlist against the RTL, the `POSITIONS` check (elaboration passes at 8 and stops at 4 to 7), the shared clock pins of the engine's way 0 macros in the routed layout and the gate reset check (every register-file clock gate open in reset). It ends with a line `N passed, M failed`; on a clean clone at commit e7093e0 with an empty HOME, `.ci/run` gave 24 passed, 0 failed in 38 min 47 s, at 03506bf on another build machine, beside a release run, in 53 min 56 s, and at 93a6c4c on a new machine, beside a release run, in 77 min 52 s (record `runs/release_1.1.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; `make signoff SIGNOFF_ARGS=--record` also writes the whole runs' figures into `runs/signoff.csv`, which the runs without it compare with. The release 1.1 run at e7093e0 took 3 h 7 min with 8 threads (layouts about 16 min, the four whole runs 2 h 20 min, the project's checks half an hour). `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty. In the release 1.1 run's build it wrote 13 files for each of the four level-revision pairs.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 and the ASAP7 kit under `$PDK_ROOT` and `$FLOW_HOME`. Everything specific to those four tools lives in `tools/`.
 
