@@ -30,3 +30,7 @@ max = 528
 [[goal]]
 figure = "die_area_um2"
 max = 25700
+
+[[goal]]
+figure = "bench_max_block_cycles"
+max = 528
