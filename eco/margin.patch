@@ -8,8 +8,8 @@
  ) (
    input  logic          clk,
    input  logic          core_reset_n,         // rst_n synchronized to clk
-@@ -10,8 +10,8 @@
-   input  logic          hresetn,
+@@ -8,8 +8,8 @@
+   input  logic          bus_reset_n,          // hresetn synchronized to hclk
  
    // THRESHOLDS
 -  input  logic [66:0]   bus_thresholds,
@@ -19,7 +19,7 @@
    output logic          core_thresholds_changed,
    output logic          core_thresholds_valid,  // a copy has arrived since rst_n
  
-@@ -31,7 +31,7 @@
+@@ -33,7 +33,7 @@
    logic         threshold_acknowledge_bus;
    logic         threshold_start;
    logic         threshold_first;          // the first copy after a reset always counts as a change
@@ -144,10 +144,10 @@
      .blocks_fast   (bus_counters[31:0]),
      .blocks_normal (bus_counters[63:32]),
      .blocks_deep   (bus_counters[95:64]),
-@@ -267,7 +272,7 @@
+@@ -265,7 +270,7 @@
+     .core_reset_n            (core_reset_n),
+     .hclk                    (hclk),
      .bus_reset_n             (bus_reset_n),
-     .rst_n                   (rst_n),
-     .hresetn                 (hresetn),
 -    .bus_thresholds          ({bus_windows, bus_size_good, bus_size_poor, bus_depth_deep, bus_depth_fast, bus_control}),
 +    .bus_thresholds          ({bus_margin, bus_windows, bus_size_good, bus_size_poor, bus_depth_deep, bus_depth_fast, bus_control}),
      .core_thresholds         (core_thresholds),
@@ -193,7 +193,7 @@
    end
 --- a/rtl/lz4_engine.sv
 +++ b/rtl/lz4_engine.sv
-@@ -61,6 +61,7 @@
+@@ -66,6 +66,7 @@
    logic [47:0] issue_next;
    logic [1:0]  block_level;
    logic [1:0]  block_window;
@@ -201,7 +201,7 @@
    logic [3:0]  block_tag;
  
    lz4_input u_input (
-@@ -72,7 +73,7 @@
+@@ -77,7 +78,7 @@
      .in_data         (in_data),
      .in_keep         (in_keep),
      .in_last         (in_last),
@@ -210,7 +210,7 @@
      .in_ready        (in_ready),
      .tail_ready      (tail_ready),
      .lane_sent       (lane_sent),
-@@ -91,6 +92,7 @@
+@@ -96,6 +97,7 @@
      .issue_next      (issue_next),
      .block_level     (block_level),
      .block_window    (block_window),
@@ -218,7 +218,7 @@
      .block_tag       (block_tag)
    );
  
-@@ -309,6 +311,7 @@
+@@ -315,6 +317,7 @@
      .clk              (front_clk),
      .reset_n          (reset_n),
      .block_level      (block_level),
@@ -245,16 +245,16 @@
    output logic [3:0]  block_tag
  );
  
-@@ -38,7 +39,7 @@
-   // EDGE FIFO
-   logic [63:0] fifo_data [4];
-   logic [7:0]  fifo_keep [4];
--  logic [3:0]  fifo_level [4];
-+  logic [5:0]  fifo_level [4];
-   logic [3:0]  fifo_last;
-   logic [3:0]  fifo_valid;
-   logic [1:0]  write_pointer;
-@@ -52,7 +53,7 @@
+@@ -42,7 +43,7 @@
+   // run empty once every four words.
+   logic [63:0] fifo_data [FIFO_WORDS];
+   logic [7:0]  fifo_keep [FIFO_WORDS];
+-  logic [3:0]  fifo_level [FIFO_WORDS];
++  logic [5:0]  fifo_level [FIFO_WORDS];
+   logic [FIFO_WORDS-1:0] fifo_last;
+   logic [FIFO_WORDS-1:0] fifo_valid;
+   logic [2:0]  write_pointer;
+@@ -56,7 +57,7 @@
      logic        entry_clk;
      logic [63:0] entry_data;
      logic [7:0]  entry_keep;
@@ -263,7 +263,7 @@
      logic        entry_last;
  
      cmp_clock_gate u_entry_gate (
-@@ -108,7 +109,7 @@
+@@ -112,7 +113,7 @@
    logic        hold_last;
    logic [63:0] hold_data;
    logic [7:0]  hold_keep;
@@ -272,7 +272,7 @@
    logic        hold_free;
  
    logic hold_clk;
-@@ -197,11 +198,13 @@
+@@ -201,11 +202,13 @@
        beat_number <= '0;
        block_level <= '0;
        block_window <= '0;

@@ -6,8 +6,6 @@ module cmp_cdc #(
   input  logic          core_reset_n,         // rst_n synchronized to clk
   input  logic          hclk,
   input  logic          bus_reset_n,          // hresetn synchronized to hclk
-  input  logic          rst_n,
-  input  logic          hresetn,
 
   // THRESHOLDS
   input  logic [66:0]   bus_thresholds,
@@ -21,8 +19,12 @@ module cmp_cdc #(
 );
 
   // RESETS OF THE HANDSHAKES
-  logic         bus_reset_in_core_n;
-  logic         core_reset_in_bus_n;
+  logic         core_reset_hold;          // rst_n seen on clk, held until the hclk half has seen it
+  logic         core_reset_hold_bus;
+  logic         core_reset_seen;
+  logic         bus_reset_hold;           // hresetn seen on hclk, held until the clk half has seen it
+  logic         bus_reset_hold_core;
+  logic         bus_reset_seen;
   logic         core_side_reset_n;
   logic         bus_side_reset_n;
 
@@ -50,21 +52,57 @@ module cmp_cdc #(
 
   // RESETS
   // Each half of a handshake is held in reset while either reset is asserted, so that the
-  // request and acknowledge toggles always start again from the same state.
-  cmp_reset_sync u_bus_reset_in_core (
-    .clk          (clk),
-    .reset_pin_n  (hresetn),
-    .reset_sync_n (bus_reset_in_core_n)
+  // request and acknowledge toggles always start again from the same state. A reset pulse may
+  // span edges of its own clock and none of the other, so each domain holds its reset as a level
+  // until the other half has seen it. The returning synchronizer is cleared by the reset itself,
+  // so only a sighting made after the reset began can end the hold. The domain that reset also
+  // stays in reset until the other half has left it.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      core_reset_hold <= 1'b1;
+    end else if (core_reset_seen) begin
+      core_reset_hold <= 1'b0;
+    end
+  end
+
+  cmp_sync u_core_reset_hold_sync (
+    .clk      (hclk),
+    .reset_n  (1'b1),
+    .async_in (core_reset_hold),
+    .sync_out (core_reset_hold_bus)
   );
 
-  cmp_reset_sync u_core_reset_in_bus (
-    .clk          (hclk),
-    .reset_pin_n  (rst_n),
-    .reset_sync_n (core_reset_in_bus_n)
+  cmp_sync u_core_reset_seen_sync (
+    .clk      (clk),
+    .reset_n  (core_reset_n),
+    .async_in (core_reset_hold_bus),
+    .sync_out (core_reset_seen)
   );
 
-  assign core_side_reset_n = core_reset_n && bus_reset_in_core_n;
-  assign bus_side_reset_n  = bus_reset_n && core_reset_in_bus_n;
+  always_ff @(posedge hclk) begin
+    if (!bus_reset_n) begin
+      bus_reset_hold <= 1'b1;
+    end else if (bus_reset_seen) begin
+      bus_reset_hold <= 1'b0;
+    end
+  end
+
+  cmp_sync u_bus_reset_hold_sync (
+    .clk      (clk),
+    .reset_n  (1'b1),
+    .async_in (bus_reset_hold),
+    .sync_out (bus_reset_hold_core)
+  );
+
+  cmp_sync u_bus_reset_seen_sync (
+    .clk      (hclk),
+    .reset_n  (bus_reset_n),
+    .async_in (bus_reset_hold_core),
+    .sync_out (bus_reset_seen)
+  );
+
+  assign core_side_reset_n = core_reset_n && !core_reset_hold && !core_reset_seen && !bus_reset_hold_core;
+  assign bus_side_reset_n  = bus_reset_n && !bus_reset_hold && !bus_reset_seen && !core_reset_hold_bus;
 
   // THRESHOLDS, HCLK SIDE
 

@@ -710,16 +710,18 @@ module lz4_extend (
   endproperty
   assert property (window_holds_step);
 
-  // A reference read never meets a word that a later beat has overwritten.
+  // A reference read never meets a word that a later beat has overwritten. The ring writes word
+  // newest in this cycle and word r + 512 lands on word r, so a read now finds word r intact while
+  // newest - r < 512. The count runs on into the next block, whose beats would break the bound.
   property reference_current;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      (active && !end_stream && !stream_small) |-> ((newest - reference_word) < 10'd509);
+      (active && !end_stream && !stream_small) |-> ((newest - reference_word) < 10'd512);
   endproperty
   assert property (reference_current);
 
   property start_reference_current;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      (start_stream && !stream_new.near_reference) |-> ((newest - stream_new.reference_word) < 10'd510);
+      (start_stream && !stream_new.near_reference) |-> ((newest - stream_new.reference_word) < 10'd512);
   endproperty
   assert property (start_reference_current);
 

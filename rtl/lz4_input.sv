@@ -34,21 +34,25 @@ module lz4_input (
   localparam int CLEAR_ROUNDS = 128;
   localparam int RESUME_ROUNDS = 5;
   localparam int BLOCK_WORDS = 512;
+  localparam int FIFO_WORDS = 5;
 
   // EDGE FIFO
-  logic [63:0] fifo_data [4];
-  logic [7:0]  fifo_keep [4];
-  logic [3:0]  fifo_level [4];
-  logic [3:0]  fifo_last;
-  logic [3:0]  fifo_valid;
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
+  // The fifth entry serves the deep level alone. There a beat stays two cycles in the hold while
+  // its successor waits at the head, and with four entries the three-cycle link lets the FIFO
+  // run empty once every four words.
+  logic [63:0] fifo_data [FIFO_WORDS];
+  logic [7:0]  fifo_keep [FIFO_WORDS];
+  logic [3:0]  fifo_level [FIFO_WORDS];
+  logic [FIFO_WORDS-1:0] fifo_last;
+  logic [FIFO_WORDS-1:0] fifo_valid;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
   logic        pop;
 
   // The free entry takes the pins in every cycle, so in_valid only moves the pointer. When all
   // entries are full no word can arrive, and the head must not be overwritten. Each entry has a
   // clock gate in place of an enable on its data flops.
-  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+  for (genvar entry = 0; entry < FIFO_WORDS; entry++) begin : g_entry
     logic        entry_clk;
     logic [63:0] entry_data;
     logic [7:0]  entry_keep;
@@ -57,7 +61,7 @@ module lz4_input (
 
     cmp_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (!(&fifo_valid) && (write_pointer == 2'(entry))),
+      .enable      (!(&fifo_valid) && (write_pointer == 3'(entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -81,14 +85,14 @@ module lz4_input (
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        fifo_valid[i] <= (in_valid && write_pointer == 2'(i)) || (fifo_valid[i] && !(pop && read_pointer == 2'(i)));
+      for (int i = 0; i < FIFO_WORDS; i++) begin
+        fifo_valid[i] <= (in_valid && write_pointer == 3'(i)) || (fifo_valid[i] && !(pop && read_pointer == 3'(i)));
       end
       if (in_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 3'(FIFO_WORDS - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 3'(FIFO_WORDS - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
     end
   end
@@ -249,7 +253,9 @@ module lz4_input (
 
   // READY
   // Three words can still come after ready falls, so ready needs three free entries after this
-  // cycle's pop and this cycle's arrival. The word count also takes the arriving word, so the link
+  // cycle's pop and this cycle's arrival. Fast and normal blocks use four entries and deep blocks
+  // all five, by the level of the last word that arrived; the five-entry rule also holds for the
+  // first words of a block after a block of the other kind. The word count also takes the arriving word, so the link
   // closes right behind the 512th word of a block and the next block's first word is not taken
   // before the sweep. Both counts are formed from flops and in_valid only selects between them,
   // so in_valid passes one gate to the ready flop. Ready opens again with five sweep rounds left:
@@ -259,6 +265,7 @@ module lz4_input (
   // Ready also stays low while a block's first word waits for its lane.
   logic       arrival;
   logic       arrival_last;
+  logic       arrival_deep;
   logic [8:0] block_words;
   logic       ready_previous;
   logic [2:0] occupancy;
@@ -284,6 +291,14 @@ module lz4_input (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      arrival_deep <= 1'b0;
+    end else if (in_valid) begin
+      arrival_deep <= in_level[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       block_words <= '0;
     end else if (arrival) begin
       block_words <= arrival_last ? 9'd0 : block_words + 9'd1;
@@ -292,9 +307,10 @@ module lz4_input (
 
   // Words of the block up to the one that ready in this cycle lets in, less this cycle's arrival
   assign words_coming = 10'(block_words) + 10'(arrival) + 10'(ready_previous) + 10'(in_ready);
-  assign occupancy = 3'(fifo_valid[0]) + 3'(fifo_valid[1]) + 3'(fifo_valid[2]) + 3'(fifo_valid[3]);
-  assign fifo_room = occupancy <= 3'd1 + 3'(pop);
-  assign fifo_room_arrival = occupancy <= 3'(pop);
+  assign occupancy = 3'(fifo_valid[0]) + 3'(fifo_valid[1]) + 3'(fifo_valid[2]) + 3'(fifo_valid[3])
+                     + 3'(fifo_valid[4]);
+  assign fifo_room = occupancy <= 3'd1 + 3'(arrival_deep) + 3'(pop);
+  assign fifo_room_arrival = occupancy <= 3'(arrival_deep) + 3'(pop);
   assign words_room = words_coming < 10'(BLOCK_WORDS);
   assign words_room_arrival = words_coming < 10'(BLOCK_WORDS - 1);
   assign end_waiting = (|(fifo_valid & fifo_last)) || (hold_valid && hold_last);
