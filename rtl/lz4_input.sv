@@ -254,18 +254,20 @@ module lz4_input (
   // READY
   // Three words can still come after ready falls, so ready needs three free entries after this
   // cycle's pop and this cycle's arrival. Fast and normal blocks use four entries and deep blocks
-  // all five, by the level of the last word that arrived; the five-entry rule also holds for the
-  // first words of a block after a block of the other kind. The word count also takes the arriving word, so the link
-  // closes right behind the 512th word of a block and the next block's first word is not taken
-  // before the sweep. Both counts are formed from flops and in_valid only selects between them,
-  // so in_valid passes one gate to the ready flop. Ready opens again with five sweep rounds left:
-  // the first word then reaches the beat hold in the last sweep round and the second word arrives
-  // behind it, so the first lookup follows the sweep at once and no word waits. A last word at the
-  // pins closes the link at once, so at most one word of the next block waits behind a short block.
-  // Ready also stays low while a block's first word waits for its lane.
+  // all five, by the level on the first word of the block that arrives; in_level carries no level
+  // on a block's other words. The five-entry rule also holds for the first words of a block after a
+  // block of the other kind. The word count also takes the arriving word, so the link closes right
+  // behind the 512th word of a block and the next block's first word is not taken before the sweep.
+  // Both counts are formed from flops and in_valid only selects between them, so in_valid passes
+  // one gate to the ready flop. Ready opens again with five sweep rounds left: the first word then
+  // reaches the beat hold in the last sweep round and the second word arrives behind it, so the
+  // first lookup follows the sweep at once and no word waits. A last word at the pins closes the
+  // link at once, so at most one word of the next block waits behind a short block. Ready also
+  // stays low while a block's first word waits for its lane.
   logic       arrival;
   logic       arrival_last;
   logic       arrival_deep;
+  logic       arrival_first;              // the next word to arrive starts a block
   logic [8:0] block_words;
   logic       ready_previous;
   logic [2:0] occupancy;
@@ -291,9 +293,13 @@ module lz4_input (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      arrival_first <= 1'b1;
       arrival_deep <= 1'b0;
     end else if (in_valid) begin
-      arrival_deep <= in_level[1];
+      arrival_first <= in_last;
+      if (arrival_first) begin
+        arrival_deep <= in_level[1];
+      end
     end
   end
 
