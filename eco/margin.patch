@@ -8,8 +8,8 @@
  ) (
    input  logic          clk,
    input  logic          core_reset_n,         // rst_n synchronized to clk
-@@ -8,8 +8,8 @@
-   input  logic          bus_reset_n,          // hresetn synchronized to hclk
+@@ -10,8 +10,8 @@
+   input  logic          hresetn,
  
    // THRESHOLDS
 -  input  logic [66:0]   bus_thresholds,
@@ -19,7 +19,7 @@
    output logic          core_thresholds_changed,
    output logic          core_thresholds_valid,  // a copy has arrived since rst_n
  
-@@ -33,7 +33,7 @@
+@@ -47,7 +47,7 @@
    logic         threshold_acknowledge_bus;
    logic         threshold_start;
    logic         threshold_first;          // the first copy after a reset always counts as a change
@@ -144,10 +144,10 @@
      .blocks_fast   (bus_counters[31:0]),
      .blocks_normal (bus_counters[63:32]),
      .blocks_deep   (bus_counters[95:64]),
-@@ -265,7 +270,7 @@
-     .core_reset_n            (core_reset_n),
-     .hclk                    (hclk),
+@@ -267,7 +272,7 @@
      .bus_reset_n             (bus_reset_n),
+     .rst_n                   (rst_n),
+     .hresetn                 (hresetn),
 -    .bus_thresholds          ({bus_windows, bus_size_good, bus_size_poor, bus_depth_deep, bus_depth_fast, bus_control}),
 +    .bus_thresholds          ({bus_margin, bus_windows, bus_size_good, bus_size_poor, bus_depth_deep, bus_depth_fast, bus_control}),
      .core_thresholds         (core_thresholds),

@@ -6,6 +6,8 @@ module cmp_cdc #(
   input  logic          core_reset_n,         // rst_n synchronized to clk
   input  logic          hclk,
   input  logic          bus_reset_n,          // hresetn synchronized to hclk
+  input  logic          rst_n,
+  input  logic          hresetn,
 
   // THRESHOLDS
   input  logic [66:0]   bus_thresholds,
@@ -19,11 +21,23 @@ module cmp_cdc #(
 );
 
   // RESETS OF THE HANDSHAKES
-  logic         core_reset_hold;          // rst_n seen on clk, held until the hclk half has seen it
-  logic         core_reset_hold_bus;
+  logic         bus_reset_in_core_n;
+  logic         core_reset_in_bus_n;
+  logic         core_both_reset;
+  logic         bus_both_reset;
+  logic         core_reset_due;
+  logic         core_reset_owed;          // a reset of rst_n has yet to raise its request
+  logic         core_reset_claimed;       // this reset of rst_n has raised its request
+  logic         core_reset_raise;
+  logic         core_reset_request;       // the hclk half is held in reset until it answers
+  logic         core_reset_request_bus;
   logic         core_reset_seen;
-  logic         bus_reset_hold;           // hresetn seen on hclk, held until the clk half has seen it
-  logic         bus_reset_hold_core;
+  logic         bus_reset_due;
+  logic         bus_reset_owed;
+  logic         bus_reset_claimed;
+  logic         bus_reset_raise;
+  logic         bus_reset_request;
+  logic         bus_reset_request_core;
   logic         bus_reset_seen;
   logic         core_side_reset_n;
   logic         bus_side_reset_n;
@@ -52,57 +66,92 @@ module cmp_cdc #(
 
   // RESETS
   // Each half of a handshake is held in reset while either reset is asserted, so that the
-  // request and acknowledge toggles always start again from the same state. A reset pulse may
-  // span edges of its own clock and none of the other, so each domain holds its reset as a level
-  // until the other half has seen it. The returning synchronizer is cleared by the reset itself,
-  // so only a sighting made after the reset began can end the hold. The domain that reset also
-  // stays in reset until the other half has left it.
+  // request and acknowledge toggles always start again from the same state. Each reset pin is
+  // also synchronized into the other domain.
+  cmp_reset_sync u_bus_reset_in_core (
+    .clk          (clk),
+    .reset_pin_n  (hresetn),
+    .reset_sync_n (bus_reset_in_core_n)
+  );
+
+  cmp_reset_sync u_core_reset_in_bus (
+    .clk          (hclk),
+    .reset_pin_n  (rst_n),
+    .reset_sync_n (core_reset_in_bus_n)
+  );
+
+  assign core_both_reset = !core_reset_n && !bus_reset_in_core_n;
+  assign bus_both_reset = !bus_reset_n && !core_reset_in_bus_n;
+
+  // RESET REQUESTS
+  // A pulse may span edges of its own clock and none of the other, which the pin synchronizer
+  // then misses. So each reset also raises a request, once per reset and only from an idle
+  // handshake, which holds the other half in reset until that half has answered, and its own
+  // half until the answer is back. A reset that lasts the round trip ends its request inside
+  // the reset and delays nothing. While both domains are in reset each half is held by its own
+  // reset, and the requests return to idle.
+  assign core_reset_due = !core_reset_n && !core_reset_claimed;
+  assign core_reset_raise = (core_reset_owed || core_reset_due) && !core_reset_request && !core_reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      core_reset_hold <= 1'b1;
-    end else if (core_reset_seen) begin
-      core_reset_hold <= 1'b0;
+    if (core_both_reset) begin
+      core_reset_owed <= 1'b0;
+      core_reset_claimed <= 1'b1;
+      core_reset_request <= 1'b0;
+    end else begin
+      core_reset_owed <= (core_reset_owed || core_reset_due) && !core_reset_raise;
+      core_reset_claimed <= !core_reset_n && (core_reset_claimed || core_reset_raise);
+      core_reset_request <= core_reset_raise || (core_reset_request && !core_reset_seen);
     end
   end
 
-  cmp_sync u_core_reset_hold_sync (
+  cmp_sync u_core_reset_request_sync (
     .clk      (hclk),
-    .reset_n  (1'b1),
-    .async_in (core_reset_hold),
-    .sync_out (core_reset_hold_bus)
+    .reset_n  (!bus_both_reset),
+    .async_in (core_reset_request),
+    .sync_out (core_reset_request_bus)
   );
 
   cmp_sync u_core_reset_seen_sync (
     .clk      (clk),
-    .reset_n  (core_reset_n),
-    .async_in (core_reset_hold_bus),
+    .reset_n  (!core_both_reset),
+    .async_in (core_reset_request_bus),
     .sync_out (core_reset_seen)
   );
 
+  assign bus_reset_due = !bus_reset_n && !bus_reset_claimed;
+  assign bus_reset_raise = (bus_reset_owed || bus_reset_due) && !bus_reset_request && !bus_reset_seen;
+
   always_ff @(posedge hclk) begin
-    if (!bus_reset_n) begin
-      bus_reset_hold <= 1'b1;
-    end else if (bus_reset_seen) begin
-      bus_reset_hold <= 1'b0;
+    if (bus_both_reset) begin
+      bus_reset_owed <= 1'b0;
+      bus_reset_claimed <= 1'b1;
+      bus_reset_request <= 1'b0;
+    end else begin
+      bus_reset_owed <= (bus_reset_owed || bus_reset_due) && !bus_reset_raise;
+      bus_reset_claimed <= !bus_reset_n && (bus_reset_claimed || bus_reset_raise);
+      bus_reset_request <= bus_reset_raise || (bus_reset_request && !bus_reset_seen);
     end
   end
 
-  cmp_sync u_bus_reset_hold_sync (
+  cmp_sync u_bus_reset_request_sync (
     .clk      (clk),
-    .reset_n  (1'b1),
-    .async_in (bus_reset_hold),
-    .sync_out (bus_reset_hold_core)
+    .reset_n  (!core_both_reset),
+    .async_in (bus_reset_request),
+    .sync_out (bus_reset_request_core)
   );
 
   cmp_sync u_bus_reset_seen_sync (
     .clk      (hclk),
-    .reset_n  (bus_reset_n),
-    .async_in (bus_reset_hold_core),
+    .reset_n  (!bus_both_reset),
+    .async_in (bus_reset_request_core),
     .sync_out (bus_reset_seen)
   );
 
-  assign core_side_reset_n = core_reset_n && !core_reset_hold && !core_reset_seen && !bus_reset_hold_core;
-  assign bus_side_reset_n  = bus_reset_n && !bus_reset_hold && !bus_reset_seen && !core_reset_hold_bus;
+  assign core_side_reset_n = core_reset_n && bus_reset_in_core_n && !bus_reset_request_core
+                             && !core_reset_owed && !core_reset_request;
+  assign bus_side_reset_n = bus_reset_n && core_reset_in_bus_n && !core_reset_request_bus
+                            && !bus_reset_owed && !bus_reset_request;
 
   // THRESHOLDS, HCLK SIDE
 

@@ -265,6 +265,8 @@ module esterhazy_cmp (
     .core_reset_n            (core_reset_n),
     .hclk                    (hclk),
     .bus_reset_n             (bus_reset_n),
+    .rst_n                   (rst_n),
+    .hresetn                 (hresetn),
     .bus_thresholds          ({bus_windows, bus_size_good, bus_size_poor, bus_depth_deep, bus_depth_fast, bus_control}),
     .core_thresholds         (core_thresholds),
     .core_thresholds_changed (core_thresholds_changed),

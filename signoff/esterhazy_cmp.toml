@@ -73,7 +73,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "both reset pins are asserted asynchronously and each reaches only the two-flop reset synchronizer of its own clock domain"
+reason = "both reset pins are asserted asynchronously and each reaches only two-flop reset synchronizers, one in each clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,8 +82,8 @@ reason = "request and acknowledge toggles of the two handshakes, each into a two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.core_reset_hold*", "u_cdc.bus_reset_hold*", "u_cdc.u_core_reset_hold_sync.*", "u_cdc.u_bus_reset_hold_sync.*"]
-reason = "each domain's reset, held as a level until the other domain has seen it, and that domain's sighting sent back, each into a two-flop synchronizer"
+from = ["u_cdc.core_reset_request*", "u_cdc.bus_reset_request*", "u_cdc.u_core_reset_request_sync.*", "u_cdc.u_bus_reset_request_sync.*"]
+reason = "each reset's request, held until the other domain has seen it, and that domain's sighting sent back, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
