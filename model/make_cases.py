@@ -394,6 +394,19 @@ def bank_conflict_counts(cases):
     return double, triple
 
 
+def deep_rate_set():
+    """Whole blocks at the deep level, random bytes and text in turn, for the input rate."""
+    rng = random.Random(1515)
+    cases = []
+    for index in range(6):
+        level = 2 + (index // 2) % 2
+        if index % 2 == 0:
+            cases.append(Case(random_bytes(rng, 4096), field(level, 3), note="deep, random"))
+        else:
+            cases.append(Case(text_bytes(rng, 4096), field(level, index % 4), note="deep, text"))
+    return cases
+
+
 def copies_block(rng, size):
     data = random_bytes(rng, 256)
     while len(data) < size:
@@ -646,6 +659,7 @@ def lanes_set():
 
 DRAIN_COPY = 16
 DRAIN_LIMIT = 36  # most sequences behind one literal run that leave the input running
+DRAIN_LONG_RUN = 2020
 
 
 def drain_count(case):
@@ -658,12 +672,13 @@ def drain_count(case):
     return sum(1 for s, o, l in case.emitted[1:] if s + l <= close + leaving)
 
 
-def drain_case(rng, wanted):
+def drain_case(rng, wanted, run=None):
     """A literal run of random bytes, then copies of 16 of its bytes back to back, each starting
     four bytes into a beat so that it is selected at its start, extended to its end and closes one
-    sequence; random bytes fill the rest of the block. The run is as long as the copies that close
-    while it leaves, so that the last copy ends the drain."""
-    run = DRAIN_COPY * wanted + 4
+    sequence; random bytes fill the rest of the block. By default the run is as long as the copies
+    that close while it leaves, so that the last copy ends the drain."""
+    if run is None:
+        run = DRAIN_COPY * wanted + 4
     data = random_bytes(rng, 4096)
     for copy in range(wanted + 1):
         position = run + DRAIN_COPY * copy
@@ -684,6 +699,49 @@ def drain_case(rng, wanted):
 def drain_limit_set():
     rng = random.Random(1010)
     return [drain_case(rng, DRAIN_LIMIT), drain_case(rng, DRAIN_LIMIT + 1)]
+
+
+def drain_long_set():
+    """The same behind a run that is still leaving when the block's last word arrives."""
+    rng = random.Random(1616)
+    counts = (32, 34, DRAIN_LIMIT, DRAIN_LIMIT + 1, DRAIN_LIMIT + 2)
+    return [drain_case(rng, wanted, run=DRAIN_LONG_RUN) for wanted in counts]
+
+
+# FAR MATCHES
+# A match from the far end of a 4 KB window reads a ring word 507 to 511 words behind the newest.
+
+FAR_DISTANCES = range(4059, 4085)
+FAR_COPY = 16
+
+
+def far_case(rng, distance, level):
+    """Random bytes whose first 16 bytes come again at the given distance, cut at the block's end.
+    The other bytes are changed where they would hash into a slot of the first bytes, so that their
+    entries stay in the dictionary, and the model must emit the match at that distance."""
+    size = 4096
+    length = min(FAR_COPY, size - distance)
+    for _ in range(100):
+        data = random_bytes(rng, size)
+        protected = [False] * size
+        for position in range(FAR_COPY):
+            protected[position] = True
+        for position in range(distance, distance + length):
+            data[position] = data[position - distance]
+            protected[position] = True
+        avoid_slots(data, protected, slots_of(bytes(data[:FAR_COPY])), rng)
+        note = "match %d bytes back, %s" % (distance, ("fast", "normal")[level])
+        case = Case(data, field(level, 3), note=note)
+        if any(match[1] == distance for match in case.emitted):
+            return case
+    raise RuntimeError("no far case at distance %d" % distance)
+
+
+def far_set():
+    rng = random.Random(1414)
+    cases = [far_case(rng, distance, 1) for distance in FAR_DISTANCES]
+    cases += [far_case(rng, distance, 0) for distance in FAR_DISTANCES[::2]]
+    return cases
 
 
 # INPUT PAUSES
@@ -822,9 +880,15 @@ def build_sets():
     sets["pause"] = pause_set()
     sets["readahead"] = readahead_set()
     sets["timing"] = timing_set()
+    sets["deep_rate"] = deep_rate_set()
+    sets["far"] = far_set()
+    notes["far"] = "matches %d to %d bytes back" % (min(FAR_DISTANCES), max(FAR_DISTANCES))
     sets["drain_limit"] = drain_limit_set()
     notes["drain_limit"] = "%s sequences close while the first run leaves" % " and ".join(
         str(drain_count(case)) for case in sets["drain_limit"])
+    sets["drain_long"] = drain_long_set()
+    notes["drain_long"] = "%s sequences close while the first run leaves" % ", ".join(
+        str(drain_count(case)) for case in sets["drain_long"])
     return sets, notes
 
 

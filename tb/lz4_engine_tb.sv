@@ -5,6 +5,7 @@ module lz4_engine_tb;
   import lz4_tb_pkg::*;
 
   localparam int BLOCK_CYCLES_LIMIT = 528;
+  localparam int DEEP_BOUNDARY = 20;         // cycles a deep block may take beyond two a word
   localparam int SEQUENCE_QUEUE = 32;        // entries of each lane's sequence queue
   localparam int DRAIN_LIMIT = 36;           // sequences behind one literal run that leave the input running
   localparam int CLEAR_CYCLES = 128;
@@ -135,6 +136,9 @@ module lz4_engine_tb;
     int          lane;                       // block count since the last reset, modulo 2
     longint      output_last_cycle;          // its out_last word left the engine
     int          early_words;                // words taken while its lane still sent the block before
+    longint      queued_cycle;               // handed to the sender
+    bit          timed;                      // queued with sender and receivers running free
+    bit          after_reset;                // first block since the last reset
     longint      word_cycles[$];             // cycle in which each input word was taken
     longint      output_word_cycles[$];      // cycle in which each output word left the engine
   } run_block_t;
@@ -197,6 +201,9 @@ module lz4_engine_tb;
     block.lane = (run_blocks.size() - first_live_block) % 2;
     block.output_last_cycle = -1;
     block.early_words = 0;
+    block.queued_cycle = cycle;
+    block.timed = running_free();
+    block.after_reset = (run_blocks.size() == first_live_block);
     words = (data.size() + 7) / 8;
     for (int i = 0; i < words; i++) begin
       word.data = '0;
@@ -242,6 +249,13 @@ module lz4_engine_tb;
   byte_queue_t   output_bytes[2];
   longint        output_cycles[2][$];        // arrival of each output word of the lane's block
   longint        output_words;
+
+  // Block time is judged only on blocks sent and drained without pauses or stops
+  function automatic bit running_free();
+    return (gap_percent == 0) && (long_gap_percent == 0) && (burst_words == 0) && (stop_block < 0)
+           && (consume_percent == 100) && (stall_percent == 0) && (hold_percent == 0)
+           && !lane_stopped[0] && !lane_stopped[1];
+  endfunction
 
   function automatic string hex_byte(input byte_queue_t bytes, input int index);
     if (index < bytes.size()) begin
@@ -632,11 +646,14 @@ module lz4_engine_tb;
     end
   endtask
 
-  // Cycles per block: from its first word to its done_valid and to the next block's first word
+  // Cycles per block: from its first word to its done_valid and to the next block's first word. The
+  // next block counts only when it was already queued as this block started, not when the test
+  // queued it later.
   function automatic int block_cycles(input int number);
     longint span;
     span = run_blocks[number].done_cycle - run_blocks[number].first_cycle;
-    if ((number + 1 < run_blocks.size()) && (run_blocks[number + 1].first_cycle >= 0)) begin
+    if ((number + 1 < run_blocks.size()) && (run_blocks[number + 1].first_cycle >= 0)
+        && (run_blocks[number + 1].queued_cycle <= run_blocks[number].first_cycle)) begin
       if (run_blocks[number + 1].first_cycle - run_blocks[number].first_cycle > span) begin
         span = run_blocks[number + 1].first_cycle - run_blocks[number].first_cycle;
       end
@@ -644,27 +661,40 @@ module lz4_engine_tb;
     return int'(span);
   endfunction
 
-  function automatic int check_block_cycles(input bit print);
-    int largest;
-    int span;
-    largest = 0;
+  // Every fast or normal 4 KB block that was sent and drained freely and finished
+  function automatic bit block_timed(input int number);
+    return run_blocks[number].timed && run_blocks[number].done_seen && !level_is_deep(run_blocks[number].level)
+           && (run_blocks[number].in_size == 4096);
+  endfunction
+
+  function automatic void print_block_cycles();
     for (int i = first_live_block; i < run_blocks.size(); i++) begin
-      if (level_is_deep(run_blocks[i].level)) begin
-        continue;
-      end
-      span = block_cycles(i);
-      if (print) begin
+      if (!level_is_deep(run_blocks[i].level)) begin
         $display("block %0d %s %0d bytes: done after %0d cycles, next block after %0d, in_ready low for %0d, %0d bytes out",
                  i, level_name(run_blocks[i].level), run_blocks[i].in_size,
                  run_blocks[i].done_cycle - run_blocks[i].first_cycle,
                  (i + 1 < run_blocks.size()) ? run_blocks[i + 1].first_cycle - run_blocks[i].first_cycle : 0,
                  run_blocks[i].ready_low, run_blocks[i].output_size);
       end
-      // The limit is judged on the printed figure, so that a slow block leaves the functional
-      // checks and the mutant runs standing
+    end
+  endfunction
+
+  // The largest block time of the run, or -1 when it has no such block. A block over the limit is
+  // listed but does not fail the run, so that the functional checks and the mutant runs stand. The
+  // sign-off goal on the largest figure over all runs judges it.
+  function automatic int largest_block_cycles();
+    int largest;
+    int span;
+    largest = -1;
+    foreach (run_blocks[i]) begin
+      if (!block_timed(i)) begin
+        continue;
+      end
+      span = block_cycles(i);
       if (span > BLOCK_CYCLES_LIMIT) begin
-        $display("OVER block %0d (%s, %0d bytes) took %0d cycles, the limit is %0d",
-                 i, level_name(run_blocks[i].level), run_blocks[i].in_size, span, BLOCK_CYCLES_LIMIT);
+        $display("OVER block %0d (%s, %s, %0d bytes) took %0d cycles, the limit is %0d",
+                 i, run_blocks[i].label, level_name(run_blocks[i].level), run_blocks[i].in_size, span,
+                 BLOCK_CYCLES_LIMIT);
       end
       if (span > largest) begin
         largest = span;
@@ -735,15 +765,32 @@ module lz4_engine_tb;
     return most;
   endfunction
 
-  // A 4 KB block at the fast and normal levels takes at most 528 cycles unless more sequences close
-  // while one of its own literal runs leaves than its lane's queue holds. The block before it leaves
-  // on the other lane.
+  // The block starts on an idle engine, or behind a 4 KB block at the fast or normal level, whose
+  // 512th word closes in_ready before the next block's words. Behind a shorter or a deep block the
+  // words in flight as in_ready falls wait through the sweep, and the block's time counts from them.
+  function automatic bit starts_clean(input int number);
+    if (run_blocks[number].after_reset) begin
+      return 1;
+    end
+    if ((run_blocks[number - 1].done_cycle >= 0)
+        && (run_blocks[number].queued_cycle > run_blocks[number - 1].done_cycle)) begin
+      return 1;
+    end
+    return !level_is_deep(run_blocks[number - 1].level) && (run_blocks[number - 1].in_size == 4096);
+  endfunction
+
+  // A 4 KB block at the fast and normal levels takes at most 528 cycles when it starts clean, its
+  // lane has sent the lane's previous block as it starts, and no more sequences close while one of
+  // its own literal runs leaves than its lane's queue holds. The block before it leaves on the other
+  // lane.
   function automatic void check_rate();
     int closing;
-    for (int i = first_live_block; i < run_blocks.size(); i++) begin
+    foreach (run_blocks[i]) begin
+      if (!block_timed(i) || !starts_clean(i) || (run_blocks[i].early_words != 0)) begin
+        continue;
+      end
       closing = run_blocks[i].has_expected ? drain_sequences(run_blocks[i].expected) : SEQUENCE_QUEUE + 1;
-      if (!level_is_deep(run_blocks[i].level) && (run_blocks[i].in_size == 4096) && (closing <= SEQUENCE_QUEUE)
-          && (block_cycles(i) > BLOCK_CYCLES_LIMIT)) begin
+      if ((closing <= SEQUENCE_QUEUE) && (block_cycles(i) > BLOCK_CYCLES_LIMIT)) begin
         fail($sformatf("block %0d (%s, %0d bytes) took %0d cycles with at most %0d sequences closing while a literal run leaves, the limit is %0d",
                        i, level_name(run_blocks[i].level), run_blocks[i].in_size, block_cycles(i), closing,
                        BLOCK_CYCLES_LIMIT));
@@ -962,6 +1009,56 @@ module lz4_engine_tb;
     end
     $display("readahead: the input stopped for %0d cycles before word %0d of block %0d, its last match ending at byte %0d",
              STOP_CYCLES, stop_word, first + 1, ending);
+  endtask
+
+  // Deep blocks back to back from a sender that sends whenever its copy of in_ready is high. Inside
+  // a block each word must be taken within two cycles a word of the block's first, and a block
+  // takes its words at that rate and at most DEEP_BOUNDARY cycles more up to the next block's first
+  // word, or to its done_valid for the last block.
+  task automatic run_deep_rate();
+    int first;
+    int largest;
+    int late;
+    int span;
+    int words;
+    longint bytes;
+    longint start;
+    first = run_blocks.size();
+    queue_set("deep_rate");
+    finish_blocks();
+    largest = 0;
+    bytes = 0;
+    start = run_blocks[first].first_cycle;
+    for (int i = first; i < run_blocks.size(); i++) begin
+      words = run_blocks[i].word_cycles.size();
+      late = -1;
+      for (int k = 1; k < words; k++) begin
+        if (run_blocks[i].word_cycles[k] - run_blocks[i].word_cycles[0] > 2 * k) begin
+          late = k;
+          break;
+        end
+      end
+      if (late >= 0) begin
+        fail($sformatf("block %0d (%s): word %0d taken %0d cycles after word 0, more than two a word",
+                       i, run_blocks[i].label, late, run_blocks[i].word_cycles[late] - run_blocks[i].word_cycles[0]));
+      end
+      span = block_cycles(i);
+      if (span > 2 * words + DEEP_BOUNDARY) begin
+        fail($sformatf("block %0d (%s): %0d words took %0d cycles, the bound is %0d", i, run_blocks[i].label, words,
+                       span, 2 * words + DEEP_BOUNDARY));
+      end
+      if (span > largest) begin
+        largest = span;
+      end
+      if (i + 1 < run_blocks.size()) begin
+        bytes += run_blocks[i].in_size;
+      end
+      $display("deep_rate: block %0d, %0d words taken in %0d cycles, %0d cycles to the next block",
+               i, words, run_blocks[i].last_cycle - run_blocks[i].first_cycle + 1, span);
+    end
+    $display("deep_rate: %0d bytes per 1000 cycles over the blocks before the last",
+             1000 * bytes / (run_blocks[run_blocks.size() - 1].first_cycle - start));
+    $display("FIGURE deep_block_cycles %0d", largest);
   endtask
 
   // The cycle of every transfer at the ports, counted from the reset's release, against the
@@ -1192,8 +1289,7 @@ module lz4_engine_tb;
       "workload": begin
         queue_set("workload");
         finish_blocks();
-        $display("FIGURE block_cycles %0d", check_block_cycles(1));
-        check_rate();
+        print_block_cycles();
       end
       "smoke": begin
         queue_set("smoke");
@@ -1206,7 +1302,7 @@ module lz4_engine_tb;
       "random": begin
         queue_set("random");
         finish_blocks();
-        $display("random: largest block_cycles %0d", check_block_cycles(1));
+        print_block_cycles();
       end
       "deep": begin
         stall_percent = 2;
@@ -1215,6 +1311,10 @@ module lz4_engine_tb;
         hold_percent = 5;
         queue_set("deep");
         finish_blocks();
+        stall_percent = 0;
+        consume_percent = 100;
+        hold_percent = 0;
+        run_deep_rate();
       end
       "zeros": begin
         queue_set("zeros");
@@ -1244,6 +1344,13 @@ module lz4_engine_tb;
           finish_blocks();
           check_pause_blocks(first);
         end
+
+        // Matches 4,059 to 4,084 bytes back, whose reference words lie 507 to 511 words behind the
+        // newest, each block right behind the one before
+        burst_words = 0;
+        pause_cycles = 0;
+        queue_set("far");
+        finish_blocks();
         run_readahead();
         run_timing();
       end
@@ -1252,7 +1359,7 @@ module lz4_engine_tb;
         // third block that waits for lane 0
         queue_set("lanes");
         finish_blocks();
-        $display("lanes: largest block_cycles %0d", check_block_cycles(1));
+        print_block_cycles();
         $display("lanes: block 2 took %0d words early, its last word at cycle %0d; lane 0 sent block 0's last word at cycle %0d, lane 1 block 1's at cycle %0d",
                  run_blocks[2].early_words, run_blocks[2].last_cycle, run_blocks[0].output_last_cycle,
                  run_blocks[1].output_last_cycle);
@@ -1272,11 +1379,13 @@ module lz4_engine_tb;
         $display("lanes: the ring rule held the next block on the other lane at each of 16 stops");
       end
       "drain_limit": begin
-        // The most sequences closing while a literal run leaves that the engine stores without
-        // holding its input, and one more; only the first must meet the limit
+        // 36 sequences closing while a literal run leaves, the most that the engine stores without
+        // holding its input, and more, behind a run as long as the copies and behind a run of
+        // 2,020 bytes
         queue_set("drain_limit");
+        queue_set("drain_long");
         finish_blocks();
-        void'(check_block_cycles(1));
+        print_block_cycles();
         foreach (run_blocks[i]) begin
           int words;
           words = (run_blocks[i].in_size + 7) / 8;
@@ -1292,8 +1401,12 @@ module lz4_engine_tb;
           fail($sformatf("the block with %0d sequences took %0d cycles, the limit is %0d", DRAIN_LIMIT,
                          block_cycles(0), BLOCK_CYCLES_LIMIT));
         end
-        if (run_blocks[0].last_cycle - run_blocks[0].first_cycle + 1 != (run_blocks[0].in_size + 7) / 8) begin
-          fail($sformatf("the input was held during the block with %0d sequences", DRAIN_LIMIT));
+        foreach (run_blocks[i]) begin
+          if ((drain_sequences(run_blocks[i].expected) <= DRAIN_LIMIT)
+              && (run_blocks[i].last_cycle - run_blocks[i].first_cycle + 1 != (run_blocks[i].in_size + 7) / 8)) begin
+            fail($sformatf("the input was held during block %0d, with %0d sequences", i,
+                           drain_sequences(run_blocks[i].expected)));
+          end
         end
       end
       "stalls": begin
@@ -1312,6 +1425,16 @@ module lz4_engine_tb;
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    // block time of every run
+    begin
+      int largest;
+      largest = largest_block_cycles();
+      if (largest >= 0) begin
+        $display("FIGURE block_cycles %0d", largest);
+      end
+      check_rate();
+    end
     $display("%0d blocks, %0d input words, %0d output words, %0d cycles",
              run_blocks.size(), words_taken, output_words, cycle);
     finish_run();
