@@ -1062,6 +1062,57 @@ module esterhazy_cmp_tb;
       board.error($sformatf("after the protocol error and rst_n, %0d bytes were accepted, expected the 4096 of the block sent again",
                             board.in_bytes));
     end
+
+    core_reset_short();
+  endtask
+
+  // A pulse of rst_n that the core samples low at two clk edges and hclk at none. Both halves of
+  // every crossing must still start again, so the first copy after it counts as a change and the
+  // forced level holds from the first block on, and counter reads return 0 until a copy arrives.
+  task automatic short_core_reset_pulse();
+    @(posedge hclk);
+    #(0.1);
+    rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    protocol_error = 1'b0;
+    board.flush();
+    $display("NOTE rst_n asserted for 1.6 ns at cycle %0d, between two hclk edges", cycle);
+    #(1.6);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_short();
+    int counts[3];
+    int sizes[6] = '{300, 2000, 1024, 700, 1500, 1999};
+    max_cycles = cycle + 30000;
+    wait_drained(4000);
+    set_depth(16'h0000);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0003);
+    wait_round_trip();
+    allow_levels(1'b0, 1'b1, 1'b0);
+    void'(sender.add_block(0, text_data(random, 1000), 1'b1));
+    wait_drained(4000);
+
+    for (int round = 0; round < 2; round++) begin
+      short_core_reset_pulse();
+      wait_for_tready();
+      ahb_expect(ADDRESS_BLOCKS_NORMAL, 32'h0, "when s_axis_tready rises after a short rst_n pulse");
+      if (round == 1) begin
+        wait_cycles(2000);
+      end
+      read_level_counters(counts);
+      for (int i = 0; i < SLOTS; i++) begin
+        void'(sender.add_block(i, text_data(random, sizes[(i + round) % 6]), 1'b1));
+      end
+      wait_drained(6000);
+      expect_level_counts(counts, 0, SLOTS, 0,
+                          $sformatf("blocks %0s a short rst_n pulse, CONTROL forcing normal",
+                                    (round == 0) ? "right after" : "2000 cycles after"));
+      ahb_expect(ADDRESS_CONTROL, 32'h0000_0003, "after a short rst_n pulse");
+    end
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000);
+    set_depth(16'h0100);
+    wait_round_trip();
   endtask
 
   // AHB_RESET: hresetn alone in mid-traffic
@@ -1147,6 +1198,58 @@ module esterhazy_cmp_tb;
 
     ahb_reset_between_lanes();
     ahb_reset_first_edge();
+    ahb_reset_short();
+  endtask
+
+  // A pulse of hresetn that hclk samples low at one edge and clk at none: the hclk edge is picked
+  // at least 0.25 ns from every clk edge, and the pulse covers 0.2 ns on each side of it.
+  task automatic short_bus_reset_pulse();
+    real next_edge;
+    real phase;
+    forever begin
+      @(posedge hclk);
+      next_edge = $realtime + 2.5;
+      phase = next_edge - 0.001 - period_ns / 2.0;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      if ((phase > 0.25) && (phase < period_ns - 0.25)) begin
+        break;
+      end
+    end
+    #(2.3);
+    hresetn = 1'b0;
+    $display("NOTE hresetn asserted for 0.4 ns around one hclk edge at cycle %0d, between two clk edges", cycle);
+    #(0.4);
+    hresetn = 1'b1;
+  endtask
+
+  // The registers return to their reset values and the core follows them, and counter reads give 0
+  // until a copy arrives. The core's counters go on.
+  task automatic ahb_reset_short();
+    logic [31:0] value;
+    int          counts[3];
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    set_depth(16'h0100);
+    wait_round_trip();
+    allow_levels(1'b1, 1'b0, 1'b0);
+    send_text_blocks(1, 1024);
+    wait_drained(4000);
+    ahb_read(ADDRESS_IN_BYTES, value);
+    if (value == 0) begin
+      board.error("IN_BYTES reads 0 before the short hresetn pulse, so the test cannot tell a cleared copy");
+    end
+
+    short_bus_reset_pulse();
+    ahb_expect(ADDRESS_IN_BYTES, 32'h0, "first read after a short hresetn pulse");
+    ahb_expect(ADDRESS_CONTROL, 32'h0, "after a short hresetn pulse");
+    ahb_expect(ADDRESS_DEPTH_FAST, 32'h800, "after a short hresetn pulse");
+    settings.defaults();
+    wait_round_trip();
+    allow_levels(1'b0, 1'b1, 1'b0);
+    read_level_counters(counts);
+    send_text_blocks(1, 1024);
+    wait_drained(4000);
+    expect_level_counts(counts, 0, SLOTS, 0, "blocks after a short hresetn pulse, reset values (normal at depth 0x100)");
+    check_traffic_counters("after a short hresetn pulse");
   endtask
 
   // hresetn while both lanes of engine 0 hold words: a 4 KB literal run drains on one lane while
