@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). Its fixes changed the architecture: match selection no longer waits for extension, the sweep runs between blocks, and binding and credits got new rules. The changed plan was then reviewed again in the same way by a reviewer who had no part in it (rows C1 to C10). Row C2 later led to two output lanes for each engine, and that change was reviewed in the same way (rows L1 to L10). Release 1.1 gives every macro clock pin a clock gate for power, and that change was reviewed in the same way on its first engine layout, E18, with the requirements and the changed plan (rows G1 to G11; cases that showed no fault are kept as rows too). The plan and the specification carry every fix below, and a row without a fix says why. The last column names the bench run or layout run that covers the case. Its result is in the run records.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked cases by hand and reported only faults they could show. A second review of the plan followed (rows S1 to S6). Its fixes changed the architecture: match selection no longer waits for extension, the sweep runs between blocks, and binding and credits got new rules. The changed plan was then reviewed again in the same way by a reviewer who had no part in it (rows C1 to C10). Row C2 later led to two output lanes for each engine, and that change was reviewed in the same way (rows L1 to L10). Release 1.1 gives every macro clock pin a clock gate for power, and that change was reviewed in the same way on its first engine layout, E18, with the requirements and the changed plan (rows G1 to G11; cases that showed no fault are kept as rows too). Faults found later in the RTL of release 1.1 have rows of their own (F1 to F3), each with a test that fails on the RTL before the fix. The plan and the specification carry every fix below, and a row without a fix says why. The last column names the bench run or layout run that covers the case. Its result is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - An incompressible block is one literal run whose length is known only at its end. A small output FIFO deadlocks, and draining after the block halves the rate.
      - History as a 4 KB ring and literal store, descriptors only in the packer, the next block enters while literals drain, ``done_valid`` at the last sequence's close.
-     - engine bench ``random`` (block cycles at most 528)
+     - goal ``bench_max_block_cycles`` (at most 528 cycles, the largest block time over every engine bench run, the run ``random`` among them)
    * - R3
      - high
      - A link registered at both ends with no skid loses every word at the deep level, where ready toggles every other cycle.
@@ -106,17 +106,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Literal readout and match extension can need the same history macro's single read port, and an incompressible block followed by a block of 16-byte matches misses 528 cycles.
      - Words interleaved across the four macros by address, literals prefetched from macros that extension leaves free.
-     - engine bench ``random`` (block cycles at most 528)
+     - goal ``bench_max_block_cycles`` (at most 528 cycles, the largest block time over every engine bench run, the run ``random`` among them)
    * - C1
      - high
      - Adding the 10-cycle sweep to the pipeline and the done report gives 19 cycles against the 16 that 528 leaves, if the next block's first word is taken while the sweep runs.
      - The engine holds ``in_ready`` low through the sweep, so a block's 528 cycles start only when its words can flow. The front takes 8 cycles from the pins to the selection record and the tail at most 9 to the done report.
-     - engine bench ``workload`` and ``random`` (block cycles)
+     - goals ``bench_block_cycles`` (run ``workload``) and ``bench_max_block_cycles`` (every engine bench run, the run ``random`` among them), both at most 528 cycles
    * - C2
      - high
      - LZ4 writes a literal run's length before its literals, so after a long run (an incompressible block, or 2 KB of random bytes before text) the following sequences wait for up to about 500 cycles while the literals leave at 8 bytes a cycle. Without storage for about 400 sequences the engine stalls and the next block misses 528 cycles.
      - None in storage: 400 sequences of 36 bits need about 15 kbit, which as flops would exceed the engine's whole logic, and the macro count is fixed. The packer keeps a 64-entry sequence queue and holds ``in_ready`` low when it fills. The specification states the limit.
-     - engine bench ``workload`` and ``random`` (block cycles measured, a listed miss where above 528)
+     - goal ``bench_max_block_cycles`` (at most 528 cycles over every engine bench run, the runs ``workload``, ``random`` and ``drain_limit`` among them), a listed miss while it fails
    * - C3
      - high
      - A slot's 5-bit block count wraps while an old block of that slot is still leaving (a 4 KB incompressible block on one engine, 32 short blocks on the others), so two blocks in flight carry one ``m_axis_tdest``.
@@ -262,3 +262,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The view charges 1.345 pJ an edge, 3.36 mW a clock pin at full rate. With the workload's enable activity the saving is 43.7 to 66.3 mW an engine, against the plan's "about 60 mW".
      - No fault.
      - sign-off ``power`` on both levels
+   * - F1
+     - medium
+     - At the deep level an engine took four words in nine cycles, not one every two. A lookup round issues only while the next word is at the head of the four-word edge FIFO, and ``in_ready`` rises only while at most one word stays in it. With one word leaving every two cycles the three-cycle link lets the FIFO run empty once every four words, and a 4 KB deep block took 1,147 cycles for its words (3,527 bytes per 1000 cycles over five blocks).
+     - A fifth FIFO entry, used at the deep level alone, with the ready rule of three free entries unchanged.
+     - engine bench ``deep`` (deep blocks back to back from a sender that sends whenever allowed: every word within two cycles a word of its block's first, every block within 1,044 cycles, figure ``deep_block_cycles``)
+   * - F2
+     - low
+     - A match 4,059 to 4,084 bytes back at window code 3 reads a ring word 507 to 511 words behind the newest. The ring still holds it, because a block's own words are never overwritten while it arrives, but the extension tracker's assertions ``reference_current`` and ``start_reference_current`` allowed fewer than 509 and 510 words and stopped the simulation.
+     - Both bounds are the ring's 512 words, which still catch a beat of the next block that overwrites a word the tracker reads.
+     - engine bench ``extension`` (set ``far``: such matches at the normal and the fast level, each block right behind the one before, output equal to the reference model)
+   * - F3
+     - high
+     - A pulse of ``rst_n`` that the core samples low at two ``clk`` edges and ``hclk`` at none resets the core's half of the crossings alone, since the hclk half saw ``rst_n`` only through a synchronizer of the pin. The first copy after it then does not count as a change, the level controller keeps the decisions of the reset values, and with ``CONTROL`` forcing normal the first block of every engine is compressed deep with a 4 KB window. The counter copies keep their old values. An ``hresetn`` pulse between two ``clk`` edges does the same the other way.
+     - Each synchronized reset also raises a request, once per reset and only from an idle handshake, that holds the other domain's half in reset until that half has seen it, and its own half until the answer is back. A reset long enough for the pin synchronizers ends its request inside the reset, so it delays nothing.
+     - top bench ``core_reset`` (1.6 ns ``rst_n`` pulses between two ``hclk`` edges, blocks right after and 2000 cycles after, each at the forced level) and ``ahb_reset`` (a 0.4 ns ``hresetn`` pulse around one ``hclk`` edge between two ``clk`` edges, reset values then in the core and a first counter read of 0). The ``ahb_reset`` case also passes on the RTL before the fix, whose stale counter copy carries the same counts when no traffic runs.

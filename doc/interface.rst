@@ -83,7 +83,7 @@ Top-level ports
      - 8
      - out
      - clk
-     - block tag: input slot in bits 7:5, the slot's block count (mod 32) in bits 4:0
+     - block tag: input slot in bits 7:5, the slot's block count (mod 32, 0 for the slot's first block after ``rst_n``) in bits 4:0
    * - ``m_axis_tlast``
      - 1
      - out
@@ -130,16 +130,16 @@ Input stream
 
 The input carries up to six blocks at once, one on each slot (``s_axis_tid``), interleaved at any beat granularity. Within a slot the bytes form one stream that is cut into a block every 4,096 bytes and at every ``s_axis_tlast``. A beat with ``s_axis_tkeep`` all zero is not allowed. A ``s_axis_tlast`` on the beat that completes 4,096 bytes ends that block and makes no empty block.
 
-The input rate of 40,000 bytes per 1000 cycles holds for 4 KB blocks at the fast and normal levels with all six slots active, since a slot feeds one engine at a time and five engines carry at most 40 bytes a cycle before block overhead.
+The input rate of 40,000 bytes per 1000 cycles holds for 4 KB blocks at the fast and normal levels with all six slots active and ``m_axis_tready`` high, since a slot feeds one engine at a time and five engines carry at most 40 bytes a cycle before block overhead.
 
 Flow control is by credits, one per beat and slot. After ``rst_n`` is released, ``s_axis_tready`` has risen and the first copy of the registers has reached the core, the top pulses every ``s_axis_credit[i]`` three times, on three consecutive cycles. Each later pulse on ``s_axis_credit[i]`` gives one more credit, when a beat of slot ``i`` has left its slot buffer. The sender spends one credit for every beat it presents with ``s_axis_tvalid``, and presents a beat of slot ``i`` only while it holds a credit of slot ``i``. The sender must discard all its credits whenever ``s_axis_tready`` is low, since a low ``s_axis_tready`` means the core is in reset or has been sent more than its credits allow. While ``s_axis_tready`` is low the sender also drops ``s_axis_tvalid``, and after a reset it starts every slot at a block boundary. A beat sent without a credit is a protocol error from which only ``rst_n`` recovers.
 
-``s_axis_tready`` does not depend on the beat that is presented. It is low during reset and for the following cycle, and otherwise falls only when the sender breaks the credit rule.
+``s_axis_tready`` does not depend on the beat that is presented. It is low while the core is in reset and rises at the second ``clk`` edge after the first one at which ``rst_n`` is sampled high. Otherwise it falls only when the sender breaks the credit rule.
 
 Output stream
 -------------
 
-Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks may end in any order, two blocks of one slot on one engine included (see "Engine binding and ordering"), so a receiver sorts them by ``m_axis_tdest``. The dispatcher never binds a block whose slot and count equal those of a block whose last beat has not left, so a tag is unique among the blocks in flight. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tdest`` and ``m_axis_tlast`` keep the values of the last beat (the sideband fields are 0 after a reset), so that an idle output does not toggle.
+Every compressed block leaves as whole 512-bit beats of one engine's output, with ``m_axis_tlast`` on its last beat and ``m_axis_tdest`` on every beat. Beats of different blocks may interleave, at beat granularity, and each block's beats are in order. Blocks may end in any order, two blocks of one slot on one engine included (see "Engine binding and ordering"), so a receiver sorts them by ``m_axis_tdest``. The dispatcher never binds a block whose slot and count equal those of a block whose last beat has not left, so a tag is unique among the blocks in flight. The output follows AXI4-Stream: ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat stays unchanged until it is taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tdest`` and ``m_axis_tlast`` keep the values of the last beat (after a reset the sideband fields are 0, and ``m_axis_tdata`` may change once, at the edge at which the reset acts), so that an idle output does not toggle.
 
 Engine ports
 ------------
@@ -185,22 +185,22 @@ Engine ports
 Links
 -----
 
-Every valid/ready link between the top and an engine is registered at both ends: the block input and each of the two output lanes. The receiver has a four-word FIFO at its edge and drives ready high, from a flop, only while at least three entries are free. The sender holds a registered copy of ready and sends a word in every cycle in which that copy is high and it has a word. A word is taken in the cycle in which the receiver sees valid, whatever ready shows then. The path has exactly three flops: the receiver's ready flop, the sender's copy of ready, and the sender's output register, whose word is written into the receiver's FIFO at the next edge with no register in between. Ready is 0 in reset and rises only after the receiver's own reset has ended. With this rule at most three words are in flight after ready falls, so none is ever lost.
+Every valid/ready link between the top and an engine is registered at both ends: the block input and each of the two output lanes. The receiver has a FIFO at its edge, of four words at the top's lane inputs and five at the engine's block input, and drives ready high, from a flop, only while at least three entries are free. The sender holds a registered copy of ready and sends a word in every cycle in which that copy is high and it has a word. A word is taken in the cycle in which the receiver sees valid, whatever ready shows then. The path has exactly three flops: the receiver's ready flop, the sender's copy of ready, and the sender's output register, whose word is written into the receiver's FIFO at the next edge with no register in between. Ready is 0 in reset and rises only after the receiver's own reset has ended. With this rule at most three words are in flight after ready falls, so none is ever lost.
 
-The engine takes a block's words at one a cycle at the fast and normal levels and one every two cycles at the deep level. Between blocks it holds ``in_ready`` low while it sweeps 10 indices of every dictionary macro, and it lowers ``in_ready`` behind a block's last word and ahead of a block's 512th word, so that the next block's words do not wait inside the engine. A sender must therefore expect ``in_ready`` to fall for about 10 cycles at every block boundary.
+The engine takes a block's words at one a cycle at the fast and normal levels and one every two cycles at the deep level, from any sender that keeps this rule. Between blocks it holds ``in_ready`` low while it sweeps 10 indices of every dictionary macro, and it lowers ``in_ready`` behind a block's last word and ahead of a block's 512th word, so that the next block's words do not wait inside the engine behind a 4 KB block. Behind a shorter block, the words already sent when ``in_ready`` falls wait through the sweep. A sender must therefore expect ``in_ready`` to fall for about 10 cycles at every block boundary.
 
-"Three entries free" counts after the word that leaves the FIFO in the same cycle and the word that arrives in it, so ready is high only while at most one entry stays occupied.
+"Three entries free" counts after the word that leaves the FIFO in the same cycle and the word that arrives in it. The engine's block input uses four of its entries for a block at the fast or normal level, so ready is high only while at most one entry stays occupied, and all five for a deep block, whose beats wait two cycles each for their second lookup. It takes the level from the block's first word.
 
 Each block leaves on one output lane, all of its words and its ``out_last`` included. Lane 0 carries the blocks that the engine has received with an even count since ``rst_n``, lane 1 those with an odd count, so consecutive blocks of an engine use different lanes. The engine moves to the other lane at each block's first word. A lane takes a new block only after it has sent its previous block's last word, and the engine holds ``in_ready`` low at a block's first word until then. The engine reports ``done_valid`` in block order when the last sequence of a block has closed, which may be before the block's last literals have left on its lane. It takes the next block while the last one's literals are still leaving on the other lane.
 
-LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in the lane's queue of 32 entries and the storage in front of it, and while these are full the engine holds ``in_ready`` low. A block whose own literal run of ``L`` bytes is followed within about ``L/8`` cycles by more than 36 sequences can therefore take longer than 528 cycles. The next block does not wait for the previous block's literals, but its input follows their readout once it is 16 words ahead of it, which holds it to the rate at which the previous block's lane drains. The engine also holds ``in_ready`` low for a few cycles when its queue of beat records fills, which dense chains of extended matches can cause.
+LZ4 writes the length of a literal run before its literals, so a run's literals can leave only after the run has ended, at up to 8 bytes a cycle. The sequences that close in the meantime wait in the lane's queue of 32 entries and the storage in front of it, and while these are full the engine holds ``in_ready`` low. More than 36 sequences closing while a run leaves can hold the input. A 4 KB block at the fast or normal level is done within 528 cycles of its first word when it starts on an idle engine or behind a 4 KB block at those levels, its lane has sent the lane's previous block, and at most 32 of its sequences close while one of its literal runs leaves. Other blocks can take longer, as "Esterhazy-CMP implementation plan", section "Budgets", lists with its figures. The next block does not wait for the previous block's literals, but its input follows their readout once it is 16 words ahead of it, which holds it to the rate at which the previous block's lane drains. The engine also holds ``in_ready`` low for a few cycles when its queue of beat records fills, which dense chains of extended matches can cause.
 
 While the input pauses inside a block, the engine holds back the last word it has taken, whose lookups need the first bytes of the next word, and passes the words before it on to match extension and packing. Beyond this it bounds no output latency while the input pauses.
 
 Register map
 ------------
 
-The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, with zero wait states and an OKAY response to every access. Reads of unlisted addresses and of unlisted bits return 0, and writes to them are ignored. Byte and halfword writes write only their lanes.
+The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, with zero wait states and an OKAY response to every access. Reads of unlisted addresses and of unlisted bits return 0, and writes to them are ignored. Byte lanes are little-endian: the byte at address offset ``k`` is on bits ``8k+7:8k``. Byte and halfword writes write only their lanes.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +254,17 @@ The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, 
      - ``BLOCKS_FAST``
      - RO
      - 0
-     - blocks started at the fast level
+     - blocks whose first word has gone to an engine at the fast level
    * - 0x024
      - ``BLOCKS_NORMAL``
      - RO
      - 0
-     - blocks started at the normal level
+     - blocks whose first word has gone to an engine at the normal level
    * - 0x028
      - ``BLOCKS_DEEP``
      - RO
      - 0
-     - blocks started at the deep level
+     - blocks whose first word has gone to an engine at the deep level
    * - 0x02C
      - ``IN_BYTES``
      - RO
@@ -281,7 +281,13 @@ The register slave is AHB-Lite on ``hclk``, 32-bit registers at word addresses, 
      - 0
      - cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low, modulo 2^32
 
-The counters count in the ``clk`` domain and are copied to ``hclk`` continuously. A read returns a copy that is at most one round trip of the crossing old (about 12 ``hclk`` cycles), and the six counters of one copy are from the same ``clk`` cycle. The RW registers are copied to ``clk`` continuously in the same way. A write takes effect in the core within one round trip, and for blocks bound after that.
+The RW registers are copied to ``clk`` and the counters to ``hclk`` continuously. Each copy is a request and acknowledge handshake through two-flop synchronizers, and the next copy starts when the last one has been acknowledged, every 3 ``hclk`` cycles.
+
+- The copy that carries a write starts within 3 ``hclk`` cycles after the end of the write's data phase and reaches the core's copy at the third ``clk`` edge after its start. This bound, 3 ``hclk`` cycles and 3 ``clk`` cycles, is what this document calls one round trip.
+- The level controller's decisions follow a changed copy two ``clk`` cycles after it arrives. A write applies to the blocks bound after that.
+- A counter read returns a copy taken between 3 and 6 ``hclk`` cycles before the end of the read's data phase, except for the first copy after a reset. The six counters of one copy are from the same ``clk`` cycle.
+
+These figures take each synchronizer to pass a change at the second edge after it, as the RTL does.
 
 Level decision
 --------------
@@ -300,7 +306,7 @@ Lazy margin
 
 The margin revision adds the ``MARGIN`` register. At the normal and deep levels the engine defers a match only when the next position's candidate is longer by at least the margin, as "Compression rules of the engine" states, and a margin of 0 counts as 1. The reset value of 1 gives the base design's output. In the base design address 0x01C is unmapped and reads 0, and every block has a margin of 1.
 
-``MARGIN`` is copied to ``clk`` with the other RW registers. The dispatcher takes the core's copy when it binds a block and sends it in ``in_level[5:4]`` of the block's first word, and the engine keeps it for the whole block. A write therefore applies to the blocks bound after the new value has reached the core, within one round trip of the write. A block bound within that round trip gets the old or the new margin. A write while a block is being received or compressed does not change that block. Because the margin travels in the same copy as the thresholds, a write that changes ``MARGIN`` also counts as a change of the thresholds, and the level controller recomputes every engine's decision.
+``MARGIN`` is copied to ``clk`` with the other RW registers. The dispatcher takes the core's copy when it binds a block and sends it in ``in_level[5:4]`` of the block's first word, and the engine keeps it for the whole block. A write therefore applies to the blocks bound after the new value has reached the core, within one round trip of the write. A block bound within that round trip gets the old or the new margin. The decisions follow a changed copy two cycles after it arrives, while the margin is taken from the copy at binding, so a block bound in those two cycles gets the new ``MARGIN`` with the level and window decided before the copy. A write while a block is being received or compressed does not change that block. Because the margin travels in the same copy as the thresholds, a write that changes ``MARGIN`` also counts as a change of the thresholds, and the level controller recomputes every engine's decision.
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +338,13 @@ Resets
    * - reset
      - what it does
    * - ``rst_n`` alone
-     - Every block in flight is lost: slot buffers, engine links, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. Counter reads return 0 from then until the first copy after the reset has arrived. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
+     - Every block in flight is lost: slot buffers, engine links, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. Counter reads return 0 from the third ``hclk`` edge after the reset acts until the first copy taken after the reset has arrived. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
    * - ``hresetn`` alone
-     - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy from the new values arrives, within one round trip after the reset ends. Counter reads give the core's counters, which ``hresetn`` does not clear. Until the first copy after the reset has arrived, within one round trip, counter reads return 0.
+     - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy of the reset values arrives, within 7 ``hclk`` cycles after ``hresetn`` rises. Counter reads give the core's counters, which ``hresetn`` does not clear. Until the first copy taken after the reset has arrived, counter reads return 0.
    * - both
      - Everything returns to its reset state.
 
-While either reset is asserted both halves of each crossing are held in reset, so that the core and the register slave agree within one round trip after the later reset ends. The first credits wait for the first register copy after ``rst_n``, so while ``hresetn`` stays asserted the input gets no credit, even after ``rst_n`` has been released.
+While either reset is asserted both halves of each crossing are held in reset. Each reset pin is synchronized into both domains, and each synchronized reset also raises a request that holds the other domain's half in reset until that half has seen it. So a pulse that spans edges of its own clock and none of the other's also resets the other half, and the first copy after it counts as a change of every register. A reset that lasts about 2 ``hclk`` and 2 ``clk`` cycles or more ends its request inside the reset. The core and the register slave agree within 7 ``hclk`` cycles after the later reset ends. The first credits wait for the first register copy after ``rst_n``, so while ``hresetn`` stays asserted the input gets no credit, even after ``rst_n`` has been released.
 
 Where requests meet
 -------------------
@@ -352,10 +358,10 @@ Register bus
 - A byte or halfword write merges its lanes into the register's current value. A transfer of a word or more writes all four lanes.
 - Only ``ahb_htrans[1]`` is decoded, so NONSEQ and SEQ transfers are taken and IDLE and BUSY ones are not. An address phase is taken only while ``ahb_hready`` is high.
 - An AHB write to a threshold while a copy is crossing: the copy in flight carries either the old or the new value. The next copy, which starts within one round trip, carries the new value.
-- A ``MARGIN`` write and a binding within one round trip of it: the block gets the old or the new margin, and keeps it to its end.
-- Writes to different registers: a copy takes every register at one ``hclk`` edge, so the core sees two writes in the order in which they were made. Between their copies it may hold the first write without the second, and a block bound then uses that mix. Fields of one register, such as ``CONTROL.force`` and ``CONTROL.forced_level``, reach the core together.
+- A ``MARGIN`` write and a binding within one round trip of it: the block gets the old or the new margin, and keeps it to its end. A block bound in the two cycles after the copy with the new margin arrives gets that margin with the level and window decided before the copy. When one copy carries a new ``CONTROL`` and a new ``MARGIN``, such a block therefore gets the new margin with the old level.
+- Writes to different registers: a copy takes every register at one ``hclk`` edge, so the core sees two writes in the order in which they were made. Between their copies it may hold the first write without the second, and a block bound then uses that mix. Fields of one register, such as ``CONTROL.force`` and ``CONTROL.forced_level``, reach the core together. In the margin revision a block can also get a mix that no order of the writes gives, as the ``MARGIN`` case above states.
 - A copy that changes no register leaves every decision as it is. A copy that changes any register, and the first copy after either reset, makes the level controller recompute the decisions of all six engines (see "Levels" below).
-- An AHB read of a counter while a copy is crossing returns the last complete copy. The six counters of one copy are taken in one ``clk`` cycle. A counter includes an event two cycles after it for ``BLOCKS_*`` and ``STALL_CYCLES``, and three cycles after it for ``IN_BYTES`` and ``OUT_BYTES``.
+- An AHB read of a counter while a copy is crossing returns the last complete copy. The six counters of one copy are taken in one ``clk`` cycle. A counter includes an event two cycles after it for ``BLOCKS_*`` and ``STALL_CYCLES``, three cycles after it for ``OUT_BYTES``, and four for ``IN_BYTES``, which counts a beat when it enters its slot buffer, the cycle after the beat is accepted on ``s_axis``.
 - A transfer whose address phase falls in the first cycle after ``hresetn`` is released is taken, although the synchronized reset stays asserted for one more edge: the address phase has no reset, and a write in its data phase takes priority over the reset.
 - A threshold write whose address phase is on the first ``hclk`` edge at which ``hresetn`` is high, and the first copy after that reset: the copy starts only after the write has taken effect, so it carries the written value, and the core never uses the reset value that the write replaces.
 

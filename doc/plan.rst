@@ -59,7 +59,7 @@ The engine takes a block at 8 bytes a cycle and writes the LZ4 block format.
    * - stage
      - work
    * - E0
-     - edge FIFO (four words), accept a word, keep the previous word so every position sees its next 6 bytes
+     - edge FIFO (five words, the fifth used at the deep level alone), accept a word, keep the previous word so every position sees its next 6 bytes
    * - E1
      - hash each of the 8 positions to a bank (3 bits) and an index (7 bits)
    * - E2
@@ -101,7 +101,7 @@ LZ4 writes a literal run's length before its literals, so a run's literals can l
 What it leaves:
 
 - Across blocks no sequence waits for another block's literals. The next block's input waits for the previous block's readout only once it is 16 words ahead of it, so it follows the older lane's drain, 8 bytes a cycle while ``m_axis`` can serve it. Six engines that each drain an incompressible block while their next blocks' output also leaves need more than the 64 bytes a cycle of ``m_axis``, and their input then slows with the drain.
-- Within one block, the sequences that close while one of the block's literal runs leaves are stored in the lane's 32-entry queue, the packer's head and unit registers and the reconciler's spill. A run of ``L`` bytes followed within about ``L/8`` cycles by more than 36 sequences can hold the input until the run has left. The limit is a count and not a rate. In bench runs on variants of the directed cases, 36 sequences never held the input after runs of 292 to 2,020 bytes, and 38 always did. With 37 the input was held in 16 of 17 blocks of 16-byte copies and in neither of two blocks of 8-byte copies, which close one sequence a cycle. The hold grows with the run, from about 10 cycles after 596 bytes to 65 after 1,028 bytes and 190 after 2,020 bytes. A run still leaving when the block's last word arrives also delays ``done_valid``, because the reconciler's wait holds the block's last sequence too. After a run of 2,020 bytes, 34 and 36 sequences took 530 and 532 cycles with the input never held, and 32 took 524.
+- Within one block, the sequences that close while one of the block's literal runs leaves are stored in the lane's 32-entry queue, the packer's head and unit registers and the reconciler's spill. A run of ``L`` bytes followed within about ``L/8`` cycles by more than 36 sequences can hold the input until the run has left. The limit is a count and not a rate. In bench runs on variants of the directed cases, 36 sequences never held the input after runs of 292 to 2,020 bytes, and 38 always did. With 37 the input was held in 16 of 17 blocks of 16-byte copies and in neither of two blocks of 8-byte copies, which close one sequence a cycle. The hold grows with the run, from about 10 cycles after 596 bytes to 65 after 1,028 bytes and 190 after 2,020 bytes. A run still leaving when the block's last word arrives also delays ``done_valid``, because the reconciler's wait holds the block's last sequence too. In the run ``drain_limit``, behind a run of 2,020 bytes, 32 sequences take 524 cycles, 34 and 36 take 530 and 534 with the input never held, and 37 and 38 hold the input for 189 and 192 cycles.
 - The directed bench cases ``drain_limit`` sit at the limit: a literal run of 580 bytes followed by 16-byte copies offset from the beat grid so that each closes one sequence, 36 of them while the run leaves, and a run of 596 bytes with 37, as the reference model counts them. The first takes 524 cycles with the input never held and the second 534 cycles, with the input held for 10.
 - A lane takes no new block until its previous block has left, so after a long block on one lane and a short block on the other, the engine's third block waits for the first.
 
@@ -188,7 +188,12 @@ Budgets
 - Engine links are registered on both sides. Of each 800 ps link path the top gets 550 ps and the engine 250 ps, so the engine's input and output delays are 550 ps. The budget is refined from the placed top.
 - Match selection closes in one cycle. From 800 ps we take 25 ps of uncertainty, 108 ps for an RVT scan flop's clock-to-output with derate and 44 ps of setup, and keep 5% for OCV on the logic, which leaves about 590 ps. The base loop is designed to about 470 ps with SLVT cells, which leaves room for the margin revision.
 - At the fast and normal levels the engine takes a word a cycle, so a 4 KB block takes 512 cycles, and the 16 remaining cycles of the 528 hold the pipeline fill, the 10-cycle sweep between blocks and the done report.
-- The 528 cycles hold for every block that does not put more than 36 of its own sequences behind one of its own literal runs while that run leaves (see "Output lanes"). A block never waits for the previous block's literals, which leave on the other lane. A run of about 2 KB that is still leaving when the block's last word arrives delays the done report: 34 and 36 sequences behind such a run gave 530 and 532 cycles on the bench, without holding the input.
+- The block time on the engine bench runs from a block's first word taken to its ``done_valid`` or to the next block's first word, whichever comes later. Every bench run prints its largest time over the 4 KB blocks at the fast and normal levels that it sends and drains without pauses, and the sign-off goal ``bench_max_block_cycles`` takes the largest over all runs. The 528 cycles hold for a block that starts on an idle engine or behind a 4 KB block at those levels, whose lane has sent its previous block, and in which at most 32 sequences close while one of its literal runs leaves. The bench fails a run on any such block over 528 cycles. In the run ``workload`` every block takes at most 527 cycles.
+- Blocks outside these conditions can miss the 528 cycles, and the miss is listed as pending:
+
+  - A block whose lane still sends the lane's previous block waits at its first word until that block has left. In the run ``lanes`` a 4 KB block behind a 4 KB incompressible block and a 64-byte block takes 1,042 cycles, the largest time over all runs. The top binds a block only to an engine whose next lane is free, so there the wait comes before the block's first word.
+  - A block in which more than 32 sequences close while one of its literal runs leaves (see "Output lanes"). In the run ``drain_limit``, 37 sequences behind a run of 596 bytes take 534 cycles, with the input held for 10. Behind a run of 2,020 bytes, 32 sequences take 524 cycles, 34 and 36 take 530 and 534 with the input never held, and 37 and 38 take 713 and 716 with the input held for 189 and 192.
+  - A block behind a shorter block. The engine closes ``in_ready`` only once the shorter block's last word has arrived, so up to three words of the next block are taken before the sweep, and the block's time counts from the first of them. Such blocks take up to 539 cycles in the runs ``smoke``, ``tags`` and ``zeros``, and 544 behind a 3,072-byte deep block in the run ``margin``.
 - The line rate of 400 Gb/s at 1.25 GHz is 40 bytes a cycle. Six engines take 48 bytes a cycle, which leaves 20% for blocks at the deep level and for binding gaps.
 
 Margin revision
@@ -199,7 +204,7 @@ After the netlist freeze a revision adds the ``MARGIN`` register (0x01C, bits 1:
 What the patch adds:
 
 - Top: the register's two flops on ``hclk``, and one more flop per bit on each side of the threshold crossing (held on ``hclk``, copied on ``clk``), because the field crosses to ``clk`` with the thresholds. That is six new flops where two were planned. The dispatcher's twelve ``in_level[5:4]`` flops are in the frozen netlist already, since synthesis keeps constant registers, and only their data input changes from the constant to ``u_cdc.core_thresholds[68:67]``.
-- Engine: the margin bits travel with the level and window through the four entries of the edge FIFO and the beat hold, and are kept for the block beside its level in ``u_input.block_margin``, where one gate takes 0 as 1. These are twelve new flops, ten of them behind the entry and hold clock gates.
+- Engine: the margin bits travel with the level and window through the five entries of the edge FIFO and the beat hold, and are kept for the block beside its level in ``u_input.block_margin``, where one gate takes 0 as 1. These are fourteen new flops, twelve of them behind the entry and hold clock gates.
 - E5: the threshold is ``(length | 4) + margin``, and any threshold of 7 or more is sent as 7, which no length reaches. A lane without a candidate never selects, so its threshold is free, and forming it as for 4 bytes leaves a small adder on the path into ``u_compare.defer_length``. The E6 loop is unchanged, since it only compares the next lane's length with that registered threshold.
 
 The ECO is a stage of its own on each level's routed base database (``make margin-layout``). A script reads the revision's synthesized netlist and takes the data cones of the new registers, of the changed ones (the engine's ``u_compare.defer_length``, the dispatcher's twelve ``in_level[5:4]`` flops and the crossing's change flag) and of ``ahb_hrdata[1:0]``, back to registers and ports. The stage adds those cells to the base, removes the logic that fed only the replaced inputs, and places the new cells at their neighbours with the base's cells locked. A new flop is the scan twin of its synthesized cell. It takes the clock leaf and scan enable of a base register on the same clock gate and enters that register's chain just ahead of it. Incremental global and detailed routing follow, then repair of setup and hold on the extracted wires, in which only the new cells and their nets may change. A new load on a base net also slows the base paths through that net, and the repair can change neither the net's driver nor its old loads. So where a path still misses after the repair, each base net on it that the ECO tapped gets a new buffer beside its driver, which takes over the loads that the ECO added, and the repair runs again (at most three rounds). On the engine the repair meets timing and no net is isolated; on the top one is (``u_sequencer.lane_busy[3]``, see the run record "Release 1.0: make signoff from a clean checkout"). The revision's partition views can also load a base net more than the base's did: a partition pin that the base left unread, and so unbuffered, now drives new logic inside. After the rounds, each base net that breaks a slew or capacitance limit is released alone to one more design repair, which buffers it without changing its driver or old loads, and the repair of setup and hold runs again. On the margin top these are the nets into ``in_level[4]`` of ``u_engine1`` and ``u_engine4`` (record "Release 1.1: macro clock gates"); on the engine there are none. The level's finish stage, views and GDS then run on the result as on the base. ``scripts/eco/eco_changes.py`` counts the cells added, removed, moved or resized between the two layouts and fails above 2%.
