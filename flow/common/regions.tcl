@@ -7,8 +7,9 @@ proc cell_area {master} {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Region of every standard cell, by name: module_regions maps a module's
-# instance name to its region; registers of other modules go to default_region.
+# Region of every standard cell, by name: module_regions maps a register's
+# name (without its bit index) or its module's instance name to its region;
+# other registers go to default_region.
 # port_regions maps port patterns to the region beside their pins.
 proc label_cells {module_regions default_region {port_regions {}}} {
   set block [ord::get_db_block]
@@ -19,8 +20,17 @@ proc label_cells {module_regions default_region {port_regions {}}} {
     if {[$master isBlock] || ![$master isSequential]} {
       continue
     }
-    set module [lindex [split [$inst getName] .] 0]
-    set region [expr {[dict exists $module_regions $module] ? [dict get $module_regions $module] : $default_region}]
+    set register ""
+    set module ""
+    regexp {^[^$\[]+} [$inst getName] register
+    regexp {^[A-Za-z0-9_]+} [$inst getName] module
+    if {[dict exists $module_regions $register]} {
+      set region [dict get $module_regions $register]
+    } elseif {[dict exists $module_regions $module]} {
+      set region [dict get $module_regions $module]
+    } else {
+      set region $default_region
+    }
     dict set labels [$inst getName] $region
     lappend queue $inst
   }

@@ -42,9 +42,14 @@ set core_margin 1.08
 set macro_halo 2.16
 
 # Each module's cells go to its region; the resets and anything else to the
-# level controller's part of the spine, in the middle.
+# level controller's part of the spine, in the middle. The registers that
+# take the m_axis handshake outside the output slice (the release of a tag
+# and the counters' stall and output byte groups) stand beside it. They share
+# its valid and ready gates, and from the spine the counters' stall register
+# drew those gates 300 um away: m_axis_tready to the output slice missed
+# setup by 159 ps at placement.
 set west_column_modules {u_ingress}
-set east_column_modules {u_output_slice}
+set east_column_modules {u_output_slice release_valid u_counters.stall u_counters.out_groups}
 set spine_modules {u_dispatcher {u_level_ctrl u_counters} u_regs u_cdc u_sequencer}
 set default_region spine_u_level_ctrl
 set port_regions {s_axis_* west_column m_axis_* east_column}
