@@ -72,3 +72,63 @@ proc report_stage {name} {
   report_tns >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# Hold buffers between the given input ports and their registers move to the
+# LVT cell of the same footprint, one at a time from the register back, until
+# the worst register reads target_ps of setup slack. A swap that takes any of
+# those registers below floor_ps of hold slack is taken back. The wires stay.
+proc trim_input_paths {ports target_ps floor_ps} {
+  set swaps 0
+  set paths 0
+  foreach port $ports {
+    set buffers {}
+    set ends {}
+    set nets [list [get_nets -of_objects $port]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^BUF} [get_property $cell ref_name]]} {
+          lappend buffers $cell
+          foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+            lappend nets [get_nets -of_objects $out]
+          }
+        } else {
+          lappend ends $pin
+        }
+      }
+    }
+    if {[llength $ends] == 0 || [worst_pin_slack $ends slack_max] >= $target_ps} {
+      continue
+    }
+    incr paths
+    foreach cell [lreverse $buffers] {
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF\w+_ASAP7_75t)_R$} $master -> stem]} {
+        continue
+      }
+      replace_cell $cell ${stem}_L
+      if {[worst_pin_slack $ends slack_min] < $floor_ps} {
+        replace_cell $cell $master
+        break
+      }
+      incr swaps
+      if {[worst_pin_slack $ends slack_max] >= $target_ps} {
+        break
+      }
+    }
+  }
+  puts "input trim: $swaps hold buffers to LVT on $paths input paths below $target_ps ps"
+}
+
+proc worst_pin_slack {pins property} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

@@ -96,6 +96,14 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set route_hold_margin 5
 set routed_hold_margin 4
 set routed_setup_margin 5
+# Flat timing also reads the inputs' setup later than the top alone: on T37
+# s_axis_tdata[339] read -1.2 ps flat and +8.7 ps here. The finish stage moves
+# hold buffers on input paths below the target to LVT cells of the same
+# footprint (the wires stay), while their hold stays above the floor, which
+# is the routed hold margin with the input allowance below.
+set input_setup_target 15
+set input_hold_floor 16
+set input_trim_ports {s_axis_t* m_axis_tready dma_queue_depth*}
 # Flat timing references the stream, queue and core scan inputs to the mean
 # arrival over the engines' registers as well, which sits later at the fast
 # corner than the top's own mean: on T24 flat hold read -6.1 ps from

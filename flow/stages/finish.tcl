@@ -8,6 +8,11 @@ set_thread_count $::env(THREADS)
 load_stage $out/4_route.odb 1
 source flow/$block_name/setup.tcl
 
+if {[info exists input_setup_target]} {
+  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+  trim_input_paths [get_ports $input_trim_ports] $input_setup_target $input_hold_floor
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
