@@ -23,12 +23,12 @@ Figures come from the release 1.1 run (`make signoff` on a clean clone at commit
 
 | target | limit | engine E20 | engine E20-M | top T31 | top T33-M | run |
 | --- | --- | --- | --- | --- | --- | --- |
-| power on the sustained workload | engine <= 153.7 mW, top <= 946.7 mW | 135.1 mW (E17: 192.1) | 135.2 mW | 841.2 mW (T28: 1,183.4) | 841.7 mW | sign-off |
-| setup slack at SS, routed and extracted | >= 0 | flow +11.2; sign-off +9.4 ps | flow +11.0; sign-off +8.7 ps | flow +10.2; sign-off +15.3 ps | flow +1.8; sign-off +12.9 ps | flow; sign-off |
-| hold slack at FF, routed | >= 0 | flow +5.3; sign-off +5.2 ps | flow +5.2; sign-off +5.1 ps | flow +7.1; sign-off +7.0 ps | flow +7.1; sign-off +7.1 ps | flow; sign-off |
-| flat setup / hold, func and shift | >= 0 | | | +4.5 / +5.3 ps | +1.8 / +5.2 ps | flat |
-| clock insertion to every flop and macro clock pin | <= 650 ps | 258.6 ps from the engine's clock pin (share 380) | | 502.0 ps (clk), 193.0 ps (hclk); engine clock pins 262.0 ps (share 270) | 502.7 ps, 193.5 ps | flat; level reports |
-| clock skew, flat | <= 120 ps | | | 46.1 ps | 45.8 ps | flat |
+| power on the sustained workload (estimate) | engine <= 153.7 mW, top <= 946.7 mW | 135.1 mW (E17: 192.1) | 135.2 mW | 841.2 mW (T28: 1,183.4) | 841.7 mW | sign-off |
+| setup slack at SS, routed and extracted (estimate) | >= 0 | flow +11.2; sign-off +9.4 ps | flow +11.0; sign-off +8.7 ps | flow +10.2; sign-off +15.3 ps | flow +1.8; sign-off +12.9 ps | flow; sign-off |
+| hold slack at FF, routed (estimate) | >= 0 | flow +5.3; sign-off +5.2 ps | flow +5.2; sign-off +5.1 ps | flow +7.1; sign-off +7.0 ps | flow +7.1; sign-off +7.1 ps | flow; sign-off |
+| flat setup / hold, func and shift (estimate) | >= 0 | | | +4.5 / +5.3 ps | +1.8 / +5.2 ps | flat |
+| clock insertion to every flop and macro clock pin (estimate) | <= 650 ps | 258.6 ps from the engine's clock pin (share 380) | | 502.0 ps (clk), 193.0 ps (hclk); engine clock pins 262.0 ps (share 270) | 502.7 ps, 193.5 ps | flat; level reports |
+| clock skew, flat (estimate) | <= 120 ps | | | 46.1 ps | 45.8 ps | flat |
 | block done within, fast and normal | <= 528 cycles | 527 | 527 | | | sign-off bench |
 | input rate | >= 40,000 B/kcycle | | | 47,087 | 47,087 | sign-off bench |
 | cells, synthesized / routed | | 53,068 / 61,642 | 52,943 / 61,847 | 51,414 / 70,683 | 51,380 / 71,248 | sign-off |
@@ -42,12 +42,14 @@ Figures come from the release 1.1 run (`make signoff` on a clean clone at commit
 | SLVT share | <= 32% | 16.4% | 16.4% | 6.9% | 7.1% | `make slvt`, flow |
 | equivalence of the routed netlist | proved | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off and own proof | sign-off and own proof, against the patched RTL | sign-off; `make equivalence`, `make margin-checks` |
 | whole sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks (frozen included) | OPEN: 29 pass, ir (tool: rows) listed | OPEN: 30 pass (frozen included), ir (tool: rows) listed | sign-off |
-| static IR drop | 0.5% / 2.5% | 0.25% | 0.25% | sign-off 3.58% / 3.61% (listed, tool:); spread estimate 0.82% / 0.95%, with the engine 1.08% / 1.20% | sign-off 3.58% / 3.62% (listed, tool:); spread estimate 0.82% / 0.95%, with the engine 1.08% / 1.20% | sign-off; `make ir-spread`, `make ir-spread-margin` |
+| static IR drop (estimate) | 0.5% / 2.5% | 0.25% | 0.25% | sign-off 3.58% / 3.61% (listed, tool:); spread estimate 0.82% / 0.95%, with the engine 1.08% / 1.20% | sign-off 3.58% / 3.62% (listed, tool:); spread estimate 0.82% / 0.95%, with the engine 1.08% / 1.20% | sign-off; `make ir-spread`, `make ir-spread-margin` |
 | engine loop margin, slow corner | >= 0 | +34.8 ps (E17: +54.4) | +34.9 ps | | | `make margin-loop` |
 | engine port budgets at the top | inside the engine's budgets | | | thinnest 6.3 ps (hold side of `u_engine1/out_keep[14]`) | | `make port-budgets` |
 | port traces against the second freeze | equal | equal on RTL and final netlist | equal at margin 1 on RTL and final netlist | | | `make porttraces-compare`, `-margin`, `-netlist`, `-netlist-margin` |
 | mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 | 29 / 20 | 29 / 19 | 29 / 20 | sign-off mutants |
 | coverage, lines / branches | 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.5% / 99.0% | 99.5% / 98.9% | sign-off coverage |
+
+The rows marked (estimate) rest on the register file's typical-only Liberty view (plan, "Memories"), so their figures are estimates.
 
 ## What is closed and what is open
 
