@@ -610,7 +610,97 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 80.3%, 71,248 cells
      - release_1.1.rst
+   * - E22
+     - engine, fourth freeze's first input FIFO (level of every word)
+     - final
+     - 18.9
+     - 0
+     - 5.0
+     - 
+     - 0
+     - 61.8%, 61,340 cells
+     - release_1.2.rst
+   * - E23
+     - engine, fourth freeze: five-entry input FIFO, level of a block's first word
+     - final
+     - 19.6
+     - 0
+     - 6.3
+     - 0 edges
+     - 0
+     - 62.0%, 62,150 cells
+     - release_1.2.rst
+   * - T34
+     - top on E22's views, held resets
+     - clock tree
+     - 3.0
+     - 0
+     - 5.1
+     - 
+     - 
+     - 
+     - release_1.2.rst
+   * - T35
+     - top on E23's views, reset requests
+     - detailed route (stopped)
+     - -122.3 (clock tree)
+     - -64.6
+     - 5.9
+     - 46 edges
+     - 
+     - 
+     - release_1.2.rst
+   * - T36
+     - T35 with the reset trees left out of the region labels
+     - clock tree
+     - -223.8
+     - -120.4
+     - 6.9
+     - 
+     - 
+     - 
+     - release_1.2.rst
+   * - T37
+     - T35 with the m_axis handshake's registers beside the output slice
+     - final
+     - 8.7
+     - 0
+     - 6.7
+     - 3 edges
+     - 0
+     - 80.4%, 73,091 cells
+     - release_1.2.rst
+   * - T38
+     - T37 with hold buffers on input paths moved to LVT in the finish stage
+     - final
+     - 15.4
+     - 0
+     - 6.7
+     - 3 edges
+     - 0
+     - 80.4%, 73,091 cells
+     - release_1.2.rst
+   * - E23-M
+     - engine, margin revision: ECO on E23 (0.48% of cells added or removed)
+     - final
+     - 10.4
+     - 0
+     - 6.3
+     - 
+     - 0
+     - 62.1%, 62,365 cells
+     - release_1.2.rst
+   * - T38-M
+     - top, margin revision: ECO on T38 with E23-M's views (1.05% of cells added or removed)
+     - final
+     - 13.4
+     - 0
+     - 6.7
+     - 
+     - 0
+     - 80.4%, 73,635 cells
+     - release_1.2.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 
-Pictures: lz4_engine.png (E20) and esterhazy_cmp.png (T31), routed, supply nets hidden; esterhazy_cmp_small.png is T31 at 0.6 um a pixel for the README. Runs E18, T29, E19 and T30 kept their stage figures only; their overflow counts were not kept.
+Pictures: lz4_engine.png (E23) and esterhazy_cmp.png (T38), routed, supply nets hidden; esterhazy_cmp_small.png is T38 at 0.6 um a pixel for the README. Runs E18, T29, E19 and T30 kept their stage figures only; their overflow counts were not kept.

@@ -1,9 +1,10 @@
-Latest runs: E20 and T31
+Latest runs: E23 and T38
 ========================
 
-Both levels from the third freeze (RTL at 7dee950, with the macro clock gates),
-through every stage to GDS, with the engine's views written one corner a
-session. The record is release_1.1.rst.
+Both levels from the fourth freeze (RTL at e9e929e, with the reset requests
+and the five-entry input FIFO), through every stage to GDS, with the engine's
+views written one corner a session. T38 is T37 with the finish stage's input
+trim. The record is release_1.2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -12,35 +13,35 @@ session. The record is release_1.1.rst.
      - engine WNS / TNS / hold (ps)
      - top WNS / TNS / hold (ps)
    * - placement
-     - 14.7 / 0 / -4.7
-     - 29.6 / 0 / 3.0
+     - 10.0 / 0 / -0.4
+     - 56.5 / 0 / 3.0
    * - clock tree
-     - 2.0 / 0 / 5.1
-     - 7.4 / 0 / 7.0
+     - 1.6 / 0 / 5.1
+     - 1.8 / 0 / 5.9
    * - global route, repaired (estimate)
-     - -7.6 / -8 / 5.0
-     - -4.9 / -49 / 5.1
+     - 7.0 / 0 / 6.2
+     - -9.3 / -29 / 2.5
    * - detailed route, extracted
-     - 11.3 / 0 / 5.3
-     - 7.5 / 0 / -12.1
-   * - final, after the routed edit
-     - 11.2 / 0 / 5.3
-     - 10.2 / 0 / 7.1
+     - 19.7 / 0 / 6.3
+     - 2.6 / 0 / 5.8
+   * - final, after the input trim at the top
+     - 19.6 / 0 / 6.3
+     - 15.4 / 0 / 6.7
    * - sign-off (whole run)
-     - 9.4 / 0 / 5.2, SIGNOFF PASS
-     - 15.3 / 0 / 7.0, SIGNOFF OPEN on the listed ir rows
+     - 22.3 / 0 / 6.1, SIGNOFF OPEN on the listed goal
+     - 8.6 / 0 / 6.4, SIGNOFF OPEN on the listed ir rows and on the engine level (levels)
 
 TNS is in ps. Engine: die 188.4 x 136.1 um (core 186.2 x 133.9 um, the plan's
-outline), 61.8% after repair, 61,642 cells, 16.4% SLVT, 11,701 scan flops in
-16 chains of 731 or 732, 32 macro clock gates, 19 spare groups besides the
+outline), 62.0% after repair, 62,150 cells, 18.4% SLVT, 11,783 scan flops in
+16 chains of 736 or 737, 32 macro clock gates, 19 spare groups besides the
 cluster of 40. Global routing left no edge short of tracks; detailed routing
 closed with no violation.
 
 Top: die 624.7 x 339.1 um (1.84 to 1), columns 16.0 and 19.9 um, spine
-64.8 um, channels 5.4 um, 70,683 cells, 6.9% SLVT, 26,366 scan flops (1,625
-or 1,626 in each core chain in front of the engines, 352 on chain 16), 38
+64.8 um, channels 5.4 um, 73,091 cells, 7.8% SLVT, 26,380 scan flops (1,626
+or 1,627 in each core chain in front of the engines, 359 on chain 16), 38
 spare groups besides the cluster of 32, one buffer in front of each engine's
-clock pin. Global routing left 2 gcell edges short of tracks; detailed routing
+clock pin. Global routing left 3 gcell edges short of tracks; detailed routing
 closed with no violation.
 
 Flat timing on both final netlists with their parasitics (``make flat``):
@@ -53,41 +54,39 @@ Flat timing on both final netlists with their parasitics (``make flat``):
      - clk insertion / skew (ps)
      - hclk insertion / skew (ps)
    * - func, slow, setup
-     - 4.5
-     - 502.0 / 46.1
-     - 193.0 / 2.7
+     - 5.5
+     - 501.7 / 50.7
+     - 176.6 / 2.1
    * - func, fast, hold
-     - 5.3
-     - 332.1 / 39.5
-     - 132.1 / 2.9
+     - 6.3
+     - 335.2 / 51.1
+     - 111.0 / 2.2
    * - shift, slow, setup
-     - 7,885.1
-     - 502.0 / 46.1
-     - 193.0 / 2.7
+     - 7,871.6
+     - 501.7 / 50.7
+     - 176.6 / 2.1
    * - shift, fast, hold
-     - 5.3
-     - 332.1 / 39.5
-     - 132.1 / 2.9
+     - 6.3
+     - 335.2 / 51.1
+     - 111.0 / 2.2
 
 The limits are 0 ps of slack, 650 ps of insertion to every flop and macro
 clock pin, and 120 ps of skew.
 
-Margin revision: E20-M and T33-M
+Margin revision: E23-M and T38-M
 --------------------------------
 
-The margin revision's layouts are ECOs of E20 and T31 (``make
-margin-layout``). E20-M: setup +11.0 ps, hold +5.2 ps, 61,847 cells, 0.48% of
-the cells changed. T33-M, on E20-M's views, with no tapped base net isolated
-and the two nets into ``in_level[4]`` of ``u_engine1`` and ``u_engine4``
-released to the repair for their transition: setup +1.8 ps, hold +7.1 ps,
-71,248 cells, 1.10% changed. Both routed with no
-violation. Flat timing on both (``make flat-margin``): setup +1.8 ps, hold
-+5.2 ps, clk insertion 502.7 ps and skew 45.8 ps, hclk 193.5 ps and 3.5 ps,
+The margin revision's layouts are ECOs of E23 and T38 (``make
+margin-layout``). E23-M: setup +10.4 ps, hold +6.3 ps, 62,365 cells, 0.48% of
+the cells changed. T38-M, on E23-M's views, with no tapped base net isolated
+and one base net (``_028255_``) released to the repair for its transition:
+setup +13.4 ps, hold +6.7 ps, 73,635 cells, 1.05% changed. Both routed with no
+violation. Flat timing on both (``make flat-margin``): setup +6.6 ps, hold
++6.3 ps, clk insertion 502.2 ps and skew 50.6 ps, hclk 177.2 ps and 2.4 ps,
 FLAT PASS.
 
-Release run
------------
+Release runs
+------------
 
-All four layouts and every check above were made again by ``make signoff`` on
-a clean clone at commit e7093e0, with the same final DEFs for E20, T31 and
-E20-M as the first release run (record release_1.1.rst).
+Release 1.2 has not been run as a clean ``make signoff``; its whole runs and
+checks were made in the working build (record release_1.2.rst).

@@ -1,20 +1,20 @@
 name,figure,value
-esterhazy_cmp,bench_deep_slot_bytes_per_kcycle,3607
-esterhazy_cmp,bench_fast_slots_bytes_per_kcycle,39615
+esterhazy_cmp,bench_deep_slot_bytes_per_kcycle,3971
+esterhazy_cmp,bench_fast_slots_bytes_per_kcycle,39637
 esterhazy_cmp,bench_input_bytes_per_kcycle,47087
-esterhazy_cmp,cell_area_um2,14202
+esterhazy_cmp,cell_area_um2,14432.3
 esterhazy_cmp,core_area_um2,209762
 esterhazy_cmp,die_area_um2,211839
-esterhazy_cmp,excepted_endpoints,27454
+esterhazy_cmp,excepted_endpoints,27484
 esterhazy_cmp,exceptions,8
-esterhazy_cmp,hold_slack_ns,0.00698
+esterhazy_cmp,hold_slack_ns,0.006374
 esterhazy_cmp,max_delays_ns,10.8
 esterhazy_cmp,period_ns,0.8
-esterhazy_cmp,power_mw,841.193
-esterhazy_cmp,setup_slack_ns,0.015259
-esterhazy_cmp,synth_cells,51414
-esterhazy_cmp,timed_endpoints,81876
-esterhazy_cmp,wire_length_um,1.05233e+06
+esterhazy_cmp,power_mw,839.73
+esterhazy_cmp,setup_slack_ns,0.008609
+esterhazy_cmp,synth_cells,51486
+esterhazy_cmp,timed_endpoints,81918
+esterhazy_cmp,wire_length_um,1.06917e+06
 esterhazy_cmp-margin,bench_deep_slot_bytes_per_kcycle,3607
 esterhazy_cmp-margin,bench_fast_slots_bytes_per_kcycle,39615
 esterhazy_cmp-margin,bench_input_bytes_per_kcycle,47087
@@ -33,18 +33,19 @@ esterhazy_cmp-margin,synth_cells,51380
 esterhazy_cmp-margin,timed_endpoints,81918
 esterhazy_cmp-margin,wire_length_um,1.06113e+06
 lz4_engine,bench_block_cycles,527
-lz4_engine,cell_area_um2,9633.95
+lz4_engine,bench_deep_block_cycles,1040
+lz4_engine,cell_area_um2,9686.63
 lz4_engine,core_area_um2,24934.8
 lz4_engine,die_area_um2,25630.9
-lz4_engine,excepted_endpoints,11701
+lz4_engine,excepted_endpoints,11783
 lz4_engine,exceptions,2
-lz4_engine,hold_slack_ns,0.00519
+lz4_engine,hold_slack_ns,0.006131
 lz4_engine,period_ns,0.8
-lz4_engine,power_mw,135.1
-lz4_engine,setup_slack_ns,0.009435
-lz4_engine,synth_cells,53068
-lz4_engine,timed_endpoints,38999
-lz4_engine,wire_length_um,592539
+lz4_engine,power_mw,134.75
+lz4_engine,setup_slack_ns,0.022283
+lz4_engine,synth_cells,53196
+lz4_engine,timed_endpoints,39247
+lz4_engine,wire_length_um,562149
 lz4_engine-margin,bench_block_cycles,527
 lz4_engine-margin,cell_area_um2,9655.97
 lz4_engine-margin,core_area_um2,24934.8
