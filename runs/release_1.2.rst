@@ -198,8 +198,11 @@ per 1000 cycles, deep slot 3,971, mutants 29 of 30 and 17 of 20, coverage
 engine's own run is open on its listed goal. The control mutants left
 standing are 95 (``lz4_reconcile.sv:446``, the tracking comparison), 102
 (``lz4_extend.sv:224``, the final step of a two-beat block end) and 109 (as
-in release 1.1); 95 and 102 are new in the top's draw and have no better test
-yet. Mutant 5 of the full draw is the read gate's reset term, as in release
+in release 1.1). 95 and 102 are new in the top's draw. The engine bench
+catches both: on a copy of the RTL with each applied by hand, ``signoff run
+signoff/lz4_engine.toml --only bench`` failed the run ``extension`` for 95
+(watchdog) and the runs ``workload``, ``tags``, ``random``, ``zeros`` and
+``stalls`` for 102. The top bench has no better test for them yet. Mutant 5 of the full draw is the read gate's reset term, as in release
 1.1, which ``make gate-reset-check`` catches.
 
 Project checks
