@@ -205,6 +205,25 @@ signoff/lz4_engine.toml --only bench`` failed the run ``extension`` for 95
 ``stalls`` for 102. The top bench has no better test for them yet. Mutant 5 of the full draw is the read gate's reset term, as in release
 1.1, which ``make gate-reset-check`` catches.
 
+E23-M, 12:57 to 13:22 UTC::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+    SIGNOFF OPEN lz4_engine-margin (not signed off): 28 passed; open: goals
+
+Setup +22.3 ps, hold +6.1 ps, 134.8 mW, static drop 0.23%, ``frozen``
+passed, ``eco_cells_pct`` 0.41%, mutants 29 of 30 and 20 of 20, coverage
+99.6% and 98.9%, 52,616 cells synthesized; block time 527 on the workload
+and 1,042 at most (the listed goal), 1,040 for a deep 4 KB block.
+
+T38-M had no whole run. Two partial runs on it, beside the whole runs
+(``--only`` with their own output folders): the first, from 12:26 UTC, ran
+every check but ``drc``, ``power`` and ``ir`` and passed all 26 (setup
++9.0 ps, hold +6.4 ps, ``frozen``, ``eco_cells_pct`` 0.89%, mutants 29 of 30
+and 18 of 20, survivors 5, 95 and 102 as at the base, coverage 99.5% and
+98.9%, input rate 47,087); the second, after E23-M's whole run so that the
+top counts the margin engine's power, ran ``power`` and ``ir``: ``power`` passed at 840.2 mW (T33-M: 841.7) and ``ir`` read 3.57% and 3.61%, open only on the two listed tool: rows.
+``drc`` was not run on T38-M.
+
 Project checks
 --------------
 
