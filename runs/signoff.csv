@@ -47,16 +47,17 @@ lz4_engine,synth_cells,53196
 lz4_engine,timed_endpoints,39247
 lz4_engine,wire_length_um,562149
 lz4_engine-margin,bench_block_cycles,527
-lz4_engine-margin,cell_area_um2,9655.97
+lz4_engine-margin,bench_deep_block_cycles,1040
+lz4_engine-margin,cell_area_um2,9710
 lz4_engine-margin,core_area_um2,24934.8
 lz4_engine-margin,die_area_um2,25630.9
-lz4_engine-margin,eco_cells_pct,0.40584
-lz4_engine-margin,excepted_endpoints,11713
+lz4_engine-margin,eco_cells_pct,0.41209
+lz4_engine-margin,excepted_endpoints,11797
 lz4_engine-margin,exceptions,2
-lz4_engine-margin,hold_slack_ns,0.005137
+lz4_engine-margin,hold_slack_ns,0.006131
 lz4_engine-margin,period_ns,0.8
-lz4_engine-margin,power_mw,135.181
-lz4_engine-margin,setup_slack_ns,0.008687
-lz4_engine-margin,synth_cells,52943
-lz4_engine-margin,timed_endpoints,39035
-lz4_engine-margin,wire_length_um,595411
+lz4_engine-margin,power_mw,134.827
+lz4_engine-margin,setup_slack_ns,0.022284
+lz4_engine-margin,synth_cells,52616
+lz4_engine-margin,timed_endpoints,39289
+lz4_engine-margin,wire_length_um,564894
