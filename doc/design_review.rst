@@ -276,4 +276,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - A pulse of ``rst_n`` that the core samples low at two ``clk`` edges and ``hclk`` at none resets the core's half of the crossings alone, since the hclk half saw ``rst_n`` only through a synchronizer of the pin. The first copy after it then does not count as a change, the level controller keeps the decisions of the reset values, and with ``CONTROL`` forcing normal the first block of every engine is compressed deep with a 4 KB window. The counter copies keep their old values. An ``hresetn`` pulse between two ``clk`` edges does the same the other way.
      - Each synchronized reset also raises a request, once per reset and only from an idle handshake, that holds the other domain's half in reset until that half has seen it, and its own half until the answer is back. A reset long enough for the pin synchronizers ends its request inside the reset, so it delays nothing.
-     - top bench ``core_reset`` (1.6 ns ``rst_n`` pulses between two ``hclk`` edges, blocks right after and 2000 cycles after, each at the forced level) and ``ahb_reset`` (a 0.4 ns ``hresetn`` pulse around one ``hclk`` edge between two ``clk`` edges, reset values then in the core and a first counter read of 0). The ``ahb_reset`` case also passes on the RTL before the fix, whose stale counter copy carries the same counts when no traffic runs.
+     - top bench ``core_reset`` (1.6 ns ``rst_n`` pulses between two ``hclk`` edges, blocks right after and 2000 cycles after, each at the forced level) and ``ahb_reset`` (0.4 ns ``hresetn`` pulses around one ``hclk`` edge between two ``clk`` edges: reset values then in the core and a first counter read of 0 with no traffic; then six pulses while ``m_axis`` is stalled, so that ``STALL_CYCLES`` grows in every cycle, each followed by reads until the counter is no longer 0, which must not fall below the bench's count at the pulse). On the RTL before the fix, the stalled pulses fail twice in six: a copy taken before the pulse arrives after it.

@@ -1199,6 +1199,7 @@ module esterhazy_cmp_tb;
     ahb_reset_between_lanes();
     ahb_reset_first_edge();
     ahb_reset_short();
+    ahb_reset_short_stalled();
   endtask
 
   // A pulse of hresetn that hclk samples low at one edge and clk at none: the hclk edge is picked
@@ -1250,6 +1251,48 @@ module esterhazy_cmp_tb;
     wait_drained(4000);
     expect_level_counts(counts, 0, SLOTS, 0, "blocks after a short hresetn pulse, reset values (normal at depth 0x100)");
     check_traffic_counters("after a short hresetn pulse");
+  endtask
+
+  // Short hresetn pulses while m_axis is stalled, so that STALL_CYCLES grows in every cycle and a
+  // copy taken before a pulse reads below the bench's count at the pulse. Counter reads give 0 until
+  // the first copy taken after the reset has arrived, and never a copy taken before it. The pulses
+  // fall at different points of the counter handshake.
+  task automatic ahb_reset_short_stalled();
+    logic [31:0] value;
+    longint      at_pulse;
+    int          reads;
+    allow_levels(1'b0, 1'b1, 1'b0);
+    hold_output = 1'b1;
+    send_text_blocks(2, 1024);
+    while (stall_cycles < 200) begin
+      @(posedge clk);
+    end
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      wait_hclk(5 + pulse);
+      short_bus_reset_pulse();
+      at_pulse = stall_cycles;
+      settings.defaults();
+      reads = 0;
+      value = 0;
+      while (value == 0) begin
+        ahb_read(ADDRESS_STALL_CYCLES, value);
+        reads++;
+        if (reads == 20) begin
+          board.error($sformatf("short hresetn pulse %0d in a stall: STALL_CYCLES still reads 0 after %0d reads",
+                                pulse, reads));
+          break;
+        end
+      end
+      $display("NOTE short hresetn pulse %0d in a stall: %0d stall cycles at the pulse, first non-zero STALL_CYCLES read %0d after %0d reads",
+               pulse, at_pulse, value, reads);
+      if ((value != 0) && (longint'(value) < at_pulse)) begin
+        board.error($sformatf("short hresetn pulse %0d in a stall: STALL_CYCLES reads %0d, below the %0d stall cycles before the pulse, so a copy taken before the reset arrived after it",
+                              pulse, value, at_pulse));
+      end
+    end
+    hold_output = 1'b0;
+    wait_drained(10000);
+    check_traffic_counters("after short hresetn pulses in a stall");
   endtask
 
   // hresetn while both lanes of engine 0 hold words: a 4 KB literal run drains on one lane while
@@ -1583,11 +1626,46 @@ module esterhazy_cmp_tb;
     end
   endtask
 
+  // Runs of one value, 9 to 24 bytes, at each level and window code, and 4 KB runs at the reset
+  // window code, on every slot at once, so that every engine takes each size: a match one byte back
+  // then ends the block in the second beat of the extension's step, and a 4 KB run is one match
+  // whose extension the tracker follows to the block's end
+  task automatic runs_of_one_value();
+    int          sizes[$];
+    byte_queue_t data;
+    for (int level = LEVEL_FAST; level <= LEVEL_DEEP; level++) begin
+      for (int window = 0; window < 4; window++) begin
+        sizes = '{9, 10, 11, 12, 13, 14, 15, 16, 20, 24};
+        if (window == 3) begin
+          sizes.push_back(4096);
+        end
+        ahb_write(ADDRESS_WINDOWS, 32'(window * 'h15));
+        ahb_write(ADDRESS_CONTROL, 32'(1 + 2 * level));
+        wait_round_trip();
+        allow_levels(level == LEVEL_FAST, level == LEVEL_NORMAL, level == LEVEL_DEEP);
+        foreach (sizes[k]) begin
+          for (int i = 0; i < SLOTS; i++) begin
+            data.delete();
+            repeat (sizes[k]) begin
+              data.push_back(8'((i == 0) ? 0 : 41 * i + k));
+            end
+            void'(sender.add_block(i, data, 1'b1));
+          end
+        end
+        wait_drained(8000);
+      end
+    end
+    ahb_write(ADDRESS_WINDOWS, 32'h0000_003C);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000);
+    wait_round_trip();
+    allow_current();
+  endtask
+
   task automatic test_short();
     int sizes[$];
     int waits_before;
     int checks_before;
-    max_cycles = 30000;
+    max_cycles = 60000;
     allow_current();
 
     lanes_one_engine();
@@ -1611,6 +1689,7 @@ module esterhazy_cmp_tb;
     younger_lanes();
     lane_queues_full();
     one_word_after_4k();
+    runs_of_one_value();
 
     // sizes around the beat, the LZ4 end rules and the 4 KB cut, with m_axis stalls
     receiver.mode = READY_RANDOM;
