@@ -8,7 +8,7 @@ LEVELS := lz4_engine esterhazy_cmp
 THREADS := 4
 export THREADS
 
-.PHONY: all synth bench early equivalence slvt signoff signoff-layouts signoff-runs signoff-checks signoff-figures ci FORCE
+.PHONY: all synth bench early equivalence slvt signoff signoff-layouts signoff-runs signoff-checks signoff-figures ci ci-lane FORCE
 all: signoff
 
 # SOURCES
@@ -149,13 +149,20 @@ margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass)
 # as a row in signoff/pending is a known miss, and so is a sign-off run whose
 # failures are all pending rows (open): both are reported and do not fail the run.
 # Mutants joined the bench checks once both benches passed, and coverage after them.
+# The steps run in lanes, each lane one step at a time with THREADS threads: the
+# benches beside the layouts from the start, and once the engine is laid out, its
+# checks beside the top's layout and checks. The bench runs write their own
+# sign-off folders, since the early checks empty the levels' default ones.
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := $(foreach level,$(LEVELS),bench_$(level)) $(foreach level,$(LEVELS),bench_margin_$(level)) \
-  $(foreach level,$(LEVELS),synth_$(level) layout_$(level) slack_$(level) drc_$(level) early_$(level) \
-    floorplan_$(level) equivalence_$(level) slvt_$(level)) bumps positions macro_clocks gate_reset
+CI_LANE_bench := $(foreach level,$(LEVELS),bench_$(level)) $(foreach level,$(LEVELS),bench_margin_$(level)) \
+  positions gate_reset
+CI_LANE_engine := synth_lz4_engine layout_lz4_engine
+CI_LANE_engine_checks := $(foreach step,slack drc early floorplan equivalence slvt,$(step)_lz4_engine) macro_clocks
+CI_LANE_top := $(foreach step,synth layout slack drc early floorplan equivalence slvt,$(step)_esterhazy_cmp) bumps
+CI_STEPS := $(CI_LANE_bench) $(CI_LANE_engine) $(CI_LANE_engine_checks) $(CI_LANE_top)
 
 ci-bench_%:
-	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS)
+	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/ci/signoff/$*
 # The margin revision's patches must apply to the frozen sources, and its benches pass
 ci-bench_margin_%:
 	$(MAKE) margin-rtl
@@ -195,24 +202,41 @@ ci-macro_clocks:
 ci-gate_reset:
 	$(MAKE) gate-reset-check
 
-ci:
-	@mkdir -p build/ci
-	@passed=0; failed=0; known=0; \
-	for step in $(CI_STEPS); do \
+# ci-lane CI_LANE="STEPS": one lane's steps in turn, a line each
+ci-lane:
+	@for step in $(CI_LANE); do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
 	    if grep -qE '^SIGNOFF (OPEN|PARTIAL.*; open: )' build/ci/$$step.log; then \
-	      known=$$((known + 1)); echo "KNOWN $$step ($$((SECONDS - start)) s): open items of signoff/pending"; \
+	      echo "KNOWN $$step ($$((SECONDS - start)) s): open items of signoff/pending"; \
 	    else \
-	      passed=$$((passed + 1)); echo "PASS  $$step ($$((SECONDS - start)) s)"; \
+	      echo "PASS  $$step ($$((SECONDS - start)) s)"; \
 	    fi; \
 	  elif row=$$(awk -v key="$$step" '$$1 == key' signoff/pending) && [ -n "$$row" ]; then \
-	    known=$$((known + 1)); echo "KNOWN $$step ($$((SECONDS - start)) s): $$row"; \
+	    echo "KNOWN $$step ($$((SECONDS - start)) s): $$row"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step ($$((SECONDS - start)) s), build/ci/$$step.log ends:"; \
+	    echo "FAIL  $$step ($$((SECONDS - start)) s), build/ci/$$step.log ends:"; \
 	    tail -15 build/ci/$$step.log | sed 's/^/      /'; \
 	  fi; \
-	done; \
+	done
+
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/lane_*.out
+	@{ $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_bench)" | tee build/ci/lane_bench.out; } & \
+	{ $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_engine)" | tee build/ci/lane_engine.out; \
+	  { $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_engine_checks)" | tee build/ci/lane_engine_checks.out; } & \
+	  { $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_top)" | tee build/ci/lane_top.out; } & \
+	  wait; } & \
+	wait; \
+	results=$$(cat build/ci/lane_*.out); \
+	steps=$$(grep -cE '^(PASS |KNOWN|FAIL )' <<< "$$results" || true); \
+	passed=$$(grep -c '^PASS ' <<< "$$results" || true); \
+	known=$$(grep -c '^KNOWN' <<< "$$results" || true); \
+	failed=$$(grep -c '^FAIL ' <<< "$$results" || true); \
+	if [ "$$steps" -ne $(words $(CI_STEPS)) ]; then \
+	  echo "FAIL  ci: $$steps of $(words $(CI_STEPS)) steps reported"; failed=$$((failed + 1)); \
+	fi; \
 	echo "known misses: $$known"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
