@@ -215,14 +215,25 @@ passed, ``eco_cells_pct`` 0.41%, mutants 29 of 30 and 20 of 20, coverage
 99.6% and 98.9%, 52,616 cells synthesized; block time 527 on the workload
 and 1,042 at most (the listed goal), 1,040 for a deep 4 KB block.
 
-T38-M had no whole run. Two partial runs on it, beside the whole runs
-(``--only`` with their own output folders): the first, from 12:26 UTC, ran
-every check but ``drc``, ``power`` and ``ir`` and passed all 26 (setup
-+9.0 ps, hold +6.4 ps, ``frozen``, ``eco_cells_pct`` 0.89%, mutants 29 of 30
-and 18 of 20, survivors 5, 95 and 102 as at the base, coverage 99.5% and
-98.9%, input rate 47,087); the second, after E23-M's whole run so that the
-top counts the margin engine's power, ran ``power`` and ``ir``: ``power`` passed at 840.2 mW (T33-M: 841.7) and ``ir`` read 3.57% and 3.61%, open only on the two listed tool: rows.
-``drc`` was not run on T38-M.
+T38-M, 15:01 to 16:55 UTC, in a later session on the same build (the
+layouts, views and the margin engine's whole run above unchanged), with the
+top bench of commit f0bec92 (before the additions below)::
+
+    OPEN  ir           0 of 2 items passed, 2697 s
+            fail drop/VDD: 3.5686 % (at most 2.5), 25 mV at u_engine2 (504.144, 67.844) [open: tool: ...]
+            fail drop/VSS: 3.6073 % (at most 2.5), 25.3 mV at u_engine2 (504.144, 67.46) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 6748 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail lz4_engine: build/signoff/lz4_engine-margin/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN esterhazy_cmp-margin (not signed off): 28 passed; open: ir, levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +9.0 ps, hold +6.4 ps, 840.2 mW (each engine at the 134.8 mW of
+E23-M's run), ``frozen`` passed, ``eco_cells_pct`` 0.89%, mutants 29 of 30
+and 18 of 20 (survivors 5, 95 and 102), coverage 99.5% of lines and 98.9% of
+branches, input rate 47,087, deep slot 3,971; ``drc`` passed (the deck on
+429 of 2,142 windows, 112 minutes). The sign-off command (version 1.6d, as
+for the other runs) drew the drop again and read the same figures as the
+partial run. The earlier partial runs on T38-M are superseded by this one.
 
 Project checks
 --------------
@@ -238,4 +249,48 @@ on the hold side of ``u_engine1/out_data[24]``), the spread drop
 (``make ir-spread``: 0.78% and 0.97%, 1.01% and 1.20% with the engine's
 0.23%), the loop margin (E23 +50.9 ps, E23-M +50.0 ps), SLVT shares, the
 floorplan and scan checks, the macro clock, gate reset, ``POSITIONS`` and
-bump checks. All passed. ``make handoff`` was not run.
+bump checks. All passed. ``make handoff`` (``PNR_THREADS=4``, at commit
+946b2e2 with a clean tree, 15:19 to 15:24 UTC) wrote 13 files for each of
+the four level-revision pairs; its engine GDS has the checksum that the T38
+and T38-M sign-off runs read.
+
+Bench additions after the layouts
+---------------------------------
+
+The RTL, the layouts and the views above stay as they are; these change the
+top bench (commit 30fbf74) and the CI runner.
+
+Short ``hresetn`` pulses in traffic. The ``ahb_reset`` run gains six 0.4 ns
+``hresetn`` pulses (one ``hclk`` edge, no ``clk`` edge) while ``m_axis`` is
+held stalled, so that ``STALL_CYCLES`` grows in every cycle; after each
+pulse the bench reads until the counter is no longer 0, and the value must
+not fall below its own count at the pulse. Simulator, seed 1, ``ahb_reset``
+run: on the RTL of release 1.1 (7dee950) two of the six pulses fail (a copy
+taken before the pulse arrives after it, 325 read against 330 counted); on
+the RTL at e9e929e all six read 13 or 14 counts above the bench's count, and
+the run passes, also on the margin revision's RTL with the margin bench
+patch applied. This is the ``hresetn`` half of design review row F3, which
+had passed on the old RTL as well.
+
+Runs of one value on every engine. The ``short`` run gains runs of one value
+of 9 to 24 bytes at every level and window code, and 4 KB runs at the reset
+window code, sent on all six slots at once so that each engine takes each
+size. On copies of the RTL with the top's surviving control mutants applied
+in their drawn instance alone (95 in ``u_engine2``'s reconcile tracking, 102
+in ``u_engine0``'s extension final step), ``short`` fails on both (the engine
+stops and the block never leaves; simulator, seed 1), where the runs
+``short``, ``workload``, ``deepslot`` and ``levels`` had passed on the copy
+with 95. The run takes 18,832 cycles; its watchdog is now 60,000.
+``signoff run signoff/esterhazy_cmp.toml --only lock,design,bench`` on the
+new bench passed 13 of 13.
+
+CI at 946b2e2 (clean clone, empty HOME, 16:20 UTC, beside the T38-M whole
+run's ``drc``): the steps now run in three lanes side by side (the benches;
+the engine's synthesis and layout, then its checks beside the top's layout
+and checks), each bench run in a sign-off folder of its own. The top's
+bench step ran the new bench with coverage and mutants: mutants 29 of 30 and
+19 of 20 (survivors 5 and 109; 95 and 102 caught), coverage 99.5% of lines
+and 99.0% of branches. ``.ci/run`` ended ``24 passed, 0 failed`` in 38 min
+45 s (69 min 11 s at 7deb416 with the steps in turn); the longest lane was
+the engine's layout followed by the top's (top layout 1,208 s, its early
+check 520 s), the bench lane took 1,347 s.
