@@ -290,7 +290,11 @@ the engine's synthesis and layout, then its checks beside the top's layout
 and checks), each bench run in a sign-off folder of its own. The top's
 bench step ran the new bench with coverage and mutants: mutants 29 of 30 and
 19 of 20 (survivors 5 and 109; 95 and 102 caught), coverage 99.5% of lines
-and 99.0% of branches. ``.ci/run`` ended ``24 passed, 0 failed`` in 38 min
+and 99.0% of branches. The margin revision's top on the same bench
+(``signoff run signoff/esterhazy_cmp_margin.toml -j 8 --only
+lock,design,bench,coverage,mutants`` with its own output folder, 17:04 to
+17:15 UTC): 5 of 5 checks passed, mutants 29 of 30 and 20 of 20 (survivor 5),
+coverage 99.5% and 98.9%. ``.ci/run`` ended ``24 passed, 0 failed`` in 38 min
 45 s (69 min 11 s at 7deb416 with the steps in turn); the longest lane was
 the engine's layout followed by the top's (top layout 1,208 s, its early
 check 520 s), the bench lane took 1,347 s.

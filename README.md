@@ -49,7 +49,7 @@ Figures come from the whole sign-off runs and the project's checks of release 1.
 | engine loop margin, slow corner | >= 0 | +50.9 ps (E20: +34.8) | +50.0 ps |  |  | `make margin-loop` |
 | engine port budgets at the top | inside the engine's budgets |  |  | thinnest 0.3 ps (hold side of `u_engine1/out_data[24]`) |  | `make port-budgets` |
 | port traces against the second freeze | equal | equal on RTL and final netlist | equal at margin 1 on RTL and final netlist |  |  | `make porttraces-compare`, `-margin`, `-netlist`, `-netlist-margin` |
-| mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 | 29 / 20 | 29 / 17; 29 / 19 with the bench of 30fbf74 (CI at 946b2e2) | 29 / 18 | sign-off mutants |
+| mutants caught (all / control) | 26 of 30, 14 of 20 | 29 / 20 | 29 / 20 | 29 / 17; 29 / 19 with the bench of 30fbf74 (CI at 946b2e2) | 29 / 18; 29 / 20 with the bench of 30fbf74 | sign-off mutants |
 | coverage, lines / branches | 90% | 99.6% / 98.9% | 99.6% / 98.9% | 99.5% / 99.0% | 99.5% / 98.9% | sign-off coverage |
 
 The rows marked (estimate) rest on the register file's typical-only Liberty view (plan, "Memories"), so their figures are estimates.
@@ -63,7 +63,7 @@ Open:
 - Block time: the engine's whole runs are open on the locked goal `bench_max_block_cycles` (1,042 cycles in the run `lanes`, where a 4 KB block waits at its first word for its lane, which the top never asks of it; 716 in `drain_limit`, where 37 or 38 sequences close while a 2,020-byte literal run leaves; up to 544 behind a shorter block). The sustained workload's blocks take at most 527. `signoff/pending` lists the miss for both revisions and the plan, section "Budgets", states where 528 holds. Meeting 528 for every block needs RTL changes to the engine's sequence storage and block boundary, which this release does not make. The engine is therefore not signed off this time (SIGNOFF OPEN), where release 1.1's was (SIGNOFF PASS).
 - Static IR drop at the top, the 'tool:' rows of both revisions in `signoff/pending`: sign-off draws each engine's current (134.7 mW) in at the middle of each of its 25 M6 supply pin shapes, all on the engine's centre line, and reads 3.57% and 3.61% on T38 (3.58% and 3.61% on T31). The project's own estimate (`make ir-spread`, `scripts/ir_spread/`) runs the same analysis in OpenROAD with the engine's pins cut into 5.4 um pieces, so that the current enters over the engine's area, and passes (0.78% and 0.97%, 1.01% and 1.20% with the engine's own drop; record `runs/top_drop_and_m4.rst` for the method). The tops are therefore not signed off by the sign-off command.
 - Thin margins, all passing: the top's use of the engine's `out_*` hold budget (0.3 ps at `u_engine1/out_data[24]`, 6.3 ps on T31), the engines' clock pins at 268.7 ps against the trunk's 270 ps share, flat setup +5.5 ps and hold +6.3 ps.
-- Mutants left standing: engine 26 (in both revisions), whose only difference is in output bytes that `out_keep` does not mark (argued in the bench notes, not a proof over every port bit); top 95 and 102 in the whole runs on T38 and T38-M, which used the bench before commit 30fbf74 (engine logic; the top bench's `short` run now sends runs of one value to every engine, and the sign-off mutants check in CI at 946b2e2 catches both: 29 of 30 and 19 of 20), and 109 (control draw, in the base only), proved step by step in the top bench's notes; and top 5, which takes the reset term out of a way 1 read gate's enable. No port shows mutant 5, since a macro that is not read gives the same data whether its clock runs or not, and the locked testbench cannot look inside. `make gate-reset-check` (an RTL run of the project's own that holds every register-file clock gate open in reset) fails on it. Two timing-only mutants (engine 23, top 19) are caught only by cycle-exact reference traces (`make bench-timing`, `make top-bench-timing`), which any intended change of port timing must write again.
+- Mutants left standing: engine 26 (in both revisions), whose only difference is in output bytes that `out_keep` does not mark (argued in the bench notes, not a proof over every port bit); top 95 and 102 in the whole runs on T38 and T38-M, which used the bench before commit 30fbf74 (engine logic; the top bench's `short` run now sends runs of one value to every engine, and the sign-off mutants check on the new bench catches both: 29 of 30 and 19 of 20 at the base in CI at 946b2e2, 29 of 30 and 20 of 20 in the margin revision), and 109 (control draw, in the base only), proved step by step in the top bench's notes; and top 5, which takes the reset term out of a way 1 read gate's enable. No port shows mutant 5, since a macro that is not read gives the same data whether its clock runs or not, and the locked testbench cannot look inside. `make gate-reset-check` (an RTL run of the project's own that holds every register-file clock gate open in reset) fails on it. Two timing-only mutants (engine 23, top 19) are caught only by cycle-exact reference traces (`make bench-timing`, `make top-bench-timing`), which any intended change of port timing must write again.
 - The project's own equivalence proof of a layout runs through the synthesized netlist, in two steps: in one step the gated engine's search found no relation between the registers, and why was not found.
 
 ## Using the repository
