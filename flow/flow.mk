@@ -62,7 +62,11 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_DIR)/lef/fakeregfile_128x64.lef
 GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_LEFS_esterhazy_cmp := $(abspath build/lz4_engine/lz4_engine.lef)
+# A partition's abstract by its path in the build (the margin revision maps it to
+# build/margin), given to the reader absolute, since it takes LEF paths from the
+# DEF's folder
+GDS_PARTITION_LEFS_esterhazy_cmp := build/lz4_engine/lz4_engine.lef
+GDS_LEFS_esterhazy_cmp := $(abspath $(GDS_PARTITION_LEFS_esterhazy_cmp))
 GDS_CELLS_esterhazy_cmp := build/lz4_engine/final.gds
 
 build/%/final.gds: build/%/final.def scripts/def_to_gds.py

@@ -47,7 +47,7 @@ build/margin/lz4_engine/lz4_engine_%.lib: build/margin/lz4_engine/5_final.odb fl
 	VIEW_CORNER=$* $(call margin_env,lz4_engine) $(PNR) $(PNR_OPTIONS) flow/stages/views.tcl \
 	  > build/margin/lz4_engine/logs/views_$*.log 2>&1 || { tail -30 build/margin/lz4_engine/logs/views_$*.log; exit 1; }
 build/margin/lz4_engine/lz4_engine.lef: build/margin/lz4_engine/lz4_engine_slow.lib
-MARGIN_ENGINE_VIEWS := $(subst build/,build/margin/,$(ENGINE_VIEWS))
+MARGIN_ENGINE_VIEWS := $(patsubst build/%,build/margin/%,$(ENGINE_VIEWS))
 
 build/margin/esterhazy_cmp/eco_plan.tcl: $(MARGIN_ENGINE_VIEWS)
 # The top's synthesis reads its engine's slow view, so that view comes first
@@ -55,8 +55,8 @@ build/margin/esterhazy_cmp/synth.v: build/margin/lz4_engine/lz4_engine_slow.lib
 
 build/margin/%/final.gds: build/margin/%/final.def scripts/def_to_gds.py
 	klayout -zz -r scripts/def_to_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd def=$< -rd out=$@ \
-	  -rd lefs="$(GDS_LEFS) $(subst build/,build/margin/,$(GDS_LEFS_$*))" \
-	  -rd gds="$(GDS_CELLS) $(subst build/,build/margin/,$(GDS_CELLS_$*))" > build/margin/$*/logs/gds.log 2>&1 || \
+	  -rd lefs="$(GDS_LEFS) $(abspath $(patsubst build/%,build/margin/%,$(GDS_PARTITION_LEFS_$*)))" \
+	  -rd gds="$(GDS_CELLS) $(patsubst build/%,build/margin/%,$(GDS_CELLS_$*))" > build/margin/$*/logs/gds.log 2>&1 || \
 	  { tail -5 build/margin/$*/logs/gds.log; exit 1; }
 build/margin/esterhazy_cmp/final.gds: build/margin/lz4_engine/final.gds
 

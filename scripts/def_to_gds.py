@@ -2,7 +2,35 @@
 # layouts and any partition's GDS merged in by cell name.
 #   klayout -zz -r scripts/def_to_gds.py -rd def=DEF -rd out=GDS -rd lefs="..." -rd gds="..."
 # The register files have no layout of their own (abstract only) and stay empty.
+import os
+import re
+
 import pya
+
+# Every LEF must be there, and every macro that the DEF places must be in one:
+# the reader would otherwise place an empty dummy of no size, and a mirrored
+# instance of it would land a cell height away from its place.
+lef_macros = set()
+for name in lefs.split():
+    if not os.path.isfile(name):
+        raise RuntimeError("LEF not found: " + name)
+    with open(name) as lef:
+        lef_macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+placed = set()
+with open(globals()["def"]) as def_file:
+    in_components = False
+    for line in def_file:
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+            if match:
+                placed.add(match.group(1))
+missing = sorted(placed - lef_macros)
+if missing:
+    raise RuntimeError("placed macros in no LEF: " + " ".join(missing[:10]))
 
 tech = pya.Technology()
 tech.load(lyt)
