@@ -298,3 +298,31 @@ coverage 99.5% and 98.9%. ``.ci/run`` ended ``24 passed, 0 failed`` in 38 min
 45 s (69 min 11 s at 7deb416 with the steps in turn); the longest lane was
 the engine's layout followed by the top's (top layout 1,208 s, its early
 check 520 s), the bench lane took 1,347 s.
+
+Layouts rebuilt from a clean clone
+----------------------------------
+
+``make signoff-layouts PNR_THREADS=8`` in a clean clone of commit 8431d46
+under ``/var/cache/esterhazy/rebuild`` (17:09 to 17:36 UTC, 27 min, beside
+the margin top's function checks) rebuilt both levels and the margin ECOs
+from the committed files. The engine's and the top's final DEF, netlists,
+SPEF and timing views, the margin engine's DEF, netlist and views, the margin
+top's DEF and netlist and both ECO change lists equal the working build's
+byte for byte, and so do the GDS files of E23, T38 and E23-M once the dates
+in their headers are left out (compared by ``scripts/records/gds_same.py``).
+The margin top's GDS did not: its three
+mirrored engines stood 136 um, one cell height, below their places. The
+margin rule made the engine's LEF path by replacing every ``build/`` in the
+absolute path, and the clone's folder ``rebuild/`` holds one, so the reader
+found no LEF for ``lz4_engine``, warned, and placed an empty dummy of no
+size. The working build and CI's clones have ``build/`` once in their paths,
+and the T38-M GDS that sign-off read has the engines in place. Commit c684c5f
+maps the relative path before making it absolute, and the converter now
+stops when a LEF is missing or a placed macro is in no LEF (seen on T38-M's
+DEF: the old path stops it, a list without the engine's LEF stops it, and
+the right list gives the working build's GDS but for the dates).
+In the same clone at c684c5f, ``make build/margin/esterhazy_cmp/final.gds``
+streamed both margin GDS files again (4 min), and
+``scripts/records/gds_same.py`` reads all four GDS files of the clone equal
+to the working build's (``GDS SAME``; it says ``GDS DIFFERENT``, exit 1, for
+E23 against E23-M, and stops with exit 2 on a cut file).
