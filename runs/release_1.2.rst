@@ -215,9 +215,9 @@ passed, ``eco_cells_pct`` 0.41%, mutants 29 of 30 and 20 of 20, coverage
 99.6% and 98.9%, 52,616 cells synthesized; block time 527 on the workload
 and 1,042 at most (the listed goal), 1,040 for a deep 4 KB block.
 
-T38-M, 15:01 to 16:55 UTC, in a later session on the same build (the
-layouts, views and the margin engine's whole run above unchanged), with the
-top bench of commit f0bec92 (before the additions below)::
+T38-M, 15:01 to 16:55 UTC, later on the same build (the layouts, views and
+the margin engine's whole run above unchanged), with the top bench of commit
+f0bec92 (before the additions below)::
 
     OPEN  ir           0 of 2 items passed, 2697 s
             fail drop/VDD: 3.5686 % (at most 2.5), 25 mV at u_engine2 (504.144, 67.844) [open: tool: ...]
@@ -298,6 +298,10 @@ coverage 99.5% and 98.9%. ``.ci/run`` ended ``24 passed, 0 failed`` in 38 min
 45 s (69 min 11 s at 7deb416 with the steps in turn); the longest lane was
 the engine's layout followed by the top's (top layout 1,208 s, its early
 check 520 s), the bench lane took 1,347 s.
+After c684c5f, which changes the GDS converter that the CI layouts run, CI
+again on a clean clone at c684c5f with an empty HOME, with no other run
+beside it (18:05 to 18:38 UTC): ``24 passed, 0 failed`` in 32 min 47 s (top
+layout 966 s, its early check 508 s, the bench lane 1,258 s).
 
 Layouts rebuilt from a clean clone
 ----------------------------------

@@ -14,7 +14,7 @@ Esterhazy-CMP is the adaptive LZ4 compression engine of a 400 GbE SmartNIC, impl
 
 A release is named by the commit at which its `make signoff` from a clean checkout ran. The commits after each release's run change only records, documents and the reasons written in `signoff/pending`; the tags `v1.0` (432e585) and `v1.1` mark the commits that hold each release's records, where a clone carries tags.
 
-**Status of release 1.2.** The RTL was frozen a fourth time at commit e9e929e (the first freeze was ef8dce2, the second e015e0d, the third 7dee950) to mend three faults of release 1.1: a reset pulse of one domain that the other domain's clock never sampled reset only one half of the crossings, so the first copy after it did not count as a change and blocks after a short `rst_n` pulse were compressed deep where `CONTROL` forced normal; an engine took a deep block's words at four in nine cycles, not one every two; and two of the extension tracker's assertions fired on legal matches 4,059 to 4,084 bytes back (design review rows F1 to F3, record "Release 1.2: RTL repairs of the fourth freeze"). Each fault has a bench test that fails on the RTL of release 1.1 (the `hresetn` half of the reset test since commit 30fbf74, with pulses in an `m_axis` stall). The engines' port traces on the sustained workload equal the second freeze's reference cycle for cycle, on the RTL and on the final engine netlists of both revisions. Both levels and both revisions were laid out again from the committed files (E23, T38, and the margin ECOs E23-M and T38-M), and E23, T38, E23-M and T38-M each got a whole sign-off run in the working build (T38-M in a later session on the same build); release 1.2 has not yet been run as a clean `make signoff`. The engine is not signed off this time: its whole runs are open on the new locked goal `bench_max_block_cycles`, the largest 4 KB block time over every engine bench run, which reads 1,042 cycles against 528 (run `lanes`, a block that waits at its first word for its lane; 716 in `drain_limit`; 527 on the sustained workload). `signoff/pending` lists that miss with its causes, and the plan states where the 528 cycles hold. The top's whole run on T38 is open only on the two static IR drop rows, which `signoff/pending` lists as faults of the tool (sign-off draws each engine's current in on the engine's centre line and reads 3.57% and 3.61%; the project's estimate with the current spread stands in and passes at 0.78% and 0.97%, 1.01% and 1.20% with the engine's own drop), and on `levels`, which follows the engine's open goal. The margin top's whole run on T38-M is open on the same three items (28 pass, `drc` included). The tops are therefore not signed off by the sign-off command.
+**Status of release 1.2.** The RTL was frozen a fourth time at commit e9e929e (the first freeze was ef8dce2, the second e015e0d, the third 7dee950) to mend three faults of release 1.1: a reset pulse of one domain that the other domain's clock never sampled reset only one half of the crossings, so the first copy after it did not count as a change and blocks after a short `rst_n` pulse were compressed deep where `CONTROL` forced normal; an engine took a deep block's words at four in nine cycles, not one every two; and two of the extension tracker's assertions fired on legal matches 4,059 to 4,084 bytes back (design review rows F1 to F3, record "Release 1.2: RTL repairs of the fourth freeze"). Each fault has a bench test that fails on the RTL of release 1.1 (the `hresetn` half of the reset test since commit 30fbf74, with pulses in an `m_axis` stall). The engines' port traces on the sustained workload equal the second freeze's reference cycle for cycle, on the RTL and on the final engine netlists of both revisions. Both levels and both revisions were laid out again from the committed files (E23, T38, and the margin ECOs E23-M and T38-M), and E23, T38, E23-M and T38-M each got a whole sign-off run in the working build (T38-M later, on the same build); release 1.2 has not yet been run as a clean `make signoff`. The engine is not signed off this time: its whole runs are open on the new locked goal `bench_max_block_cycles`, the largest 4 KB block time over every engine bench run, which reads 1,042 cycles against 528 (run `lanes`, a block that waits at its first word for its lane; 716 in `drain_limit`; 527 on the sustained workload). `signoff/pending` lists that miss with its causes, and the plan states where the 528 cycles hold. The top's whole run on T38 is open only on the two static IR drop rows, which `signoff/pending` lists as faults of the tool (sign-off draws each engine's current in on the engine's centre line and reads 3.57% and 3.61%; the project's estimate with the current spread stands in and passes at 0.78% and 0.97%, 1.01% and 1.20% with the engine's own drop), and on `levels`, which follows the engine's open goal. The margin top's whole run on T38-M is open on the same three items (28 pass, `drc` included). The tops are therefore not signed off by the sign-off command.
 
 The margin revision is the functional ECO after the freeze: a `MARGIN` register (two bits, reset 1) that the top sends with each block and that sets the engine's lazy threshold. Its RTL and bench changes are patches in `eco/`, and its layouts are scripted ECOs on the routed base databases (`make margin-layout`), which change 0.48% of the engine's cells and 1.05% of the top's by the project's count. No script or patch of an earlier ECO became unneeded: the margin ECO runs again on each new base layout. At margin 1 its engines' port traces equal the reference cycle for cycle, on the RTL and on the final engine netlist, as the base's do.
 
@@ -72,7 +72,7 @@ The test command, which CI calls, is
 
     make ci
 
-It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count, the equivalence proof of the last netlist against the RTL, the `POSITIONS` check (elaboration passes at 8 and stops at 4 to 7), the shared clock pins of the engine's way 0 macros in the routed layout and the gate reset check (every register-file clock gate open in reset). The steps run in three lanes side by side, each one step at a time with four threads: the benches, the engine's synthesis and layout, and then the engine's checks beside the top's synthesis, layout and checks. It ends with a line `N passed, M failed`; on a clean clone at commit 946b2e2 with an empty HOME, beside a sign-off run's `drc`, `.ci/run` gave 24 passed, 0 failed in 38 min 45 s (record `runs/release_1.2.rst`; release 1.1's runs are in `runs/release_1.1.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; `make signoff SIGNOFF_ARGS=--record` also writes the whole runs' figures into `runs/signoff.csv`, which the runs without it compare with. The release 1.1 run at e7093e0 took 3 h 7 min with 8 threads (layouts about 16 min, the four whole runs 2 h 20 min, the project's checks half an hour); release 1.2 has not yet had such a run. Its layout part, `make signoff-layouts PNR_THREADS=8`, rebuilt E23, T38, E23-M and T38-M in a clean clone in 27 min, equal to the working build's byte for byte (GDS but for header dates, `scripts/records/gds_same.py`) once commit c684c5f had mended the margin top's GDS rule, which lost the engine's abstract in a clone whose path holds `build/` twice (record, "Layouts rebuilt from a clean clone"). `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty. On the release 1.2 layouts (E23, T38, E23-M, T38-M) at commit 946b2e2 it wrote 13 files for each of the four level-revision pairs.
+It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count, the equivalence proof of the last netlist against the RTL, the `POSITIONS` check (elaboration passes at 8 and stops at 4 to 7), the shared clock pins of the engine's way 0 macros in the routed layout and the gate reset check (every register-file clock gate open in reset). The steps run in three lanes side by side, each one step at a time with four threads: the benches, the engine's synthesis and layout, and then the engine's checks beside the top's synthesis, layout and checks. It ends with a line `N passed, M failed`; on a clean clone at commit c684c5f with an empty HOME, `.ci/run` gave 24 passed, 0 failed in 32 min 47 s (38 min 45 s at 946b2e2 beside a sign-off run's `drc`) (record `runs/release_1.2.rst`; release 1.1's runs are in `runs/release_1.1.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; `make signoff SIGNOFF_ARGS=--record` also writes the whole runs' figures into `runs/signoff.csv`, which the runs without it compare with. The release 1.1 run at e7093e0 took 3 h 7 min with 8 threads (layouts about 16 min, the four whole runs 2 h 20 min, the project's checks half an hour); release 1.2 has not yet had such a run. Its layout part, `make signoff-layouts PNR_THREADS=8`, rebuilt E23, T38, E23-M and T38-M in a clean clone in 27 min, equal to the working build's byte for byte (GDS but for header dates, `scripts/records/gds_same.py`) once commit c684c5f had mended the margin top's GDS rule, which lost the engine's abstract in a clone whose path holds `build/` twice (record, "Layouts rebuilt from a clean clone"). `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty. On the release 1.2 layouts (E23, T38, E23-M, T38-M) at commit 946b2e2 it wrote 13 files for each of the four level-revision pairs.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 and the ASAP7 kit under `$PDK_ROOT` and `$FLOW_HOME`. Everything specific to those four tools lives in `tools/`.
 
