@@ -150,16 +150,20 @@ margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass)
 # failures are all pending rows (open): both are reported and do not fail the run.
 # Mutants joined the bench checks once both benches passed, and coverage after them.
 # The steps run in lanes, each lane one step at a time with THREADS threads: the
-# benches beside the layouts from the start, and once the engine is laid out, its
-# checks beside the top's layout and checks. The bench runs write their own
+# benches beside the layouts from the start; once the engine is laid out, its
+# checks beside the top's layout; and once the top is placed, its early check
+# beside the rest of its layout and checks. The bench runs write their own
 # sign-off folders, since the early checks empty the levels' default ones.
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_LANE_bench := $(foreach level,$(LEVELS),bench_$(level)) $(foreach level,$(LEVELS),bench_margin_$(level)) \
   positions gate_reset
 CI_LANE_engine := synth_lz4_engine layout_lz4_engine
 CI_LANE_engine_checks := $(foreach step,slack drc early floorplan equivalence slvt,$(step)_lz4_engine) macro_clocks
-CI_LANE_top := $(foreach step,synth layout slack drc early floorplan equivalence slvt,$(step)_esterhazy_cmp) bumps
-CI_STEPS := $(CI_LANE_bench) $(CI_LANE_engine) $(CI_LANE_engine_checks) $(CI_LANE_top)
+CI_LANE_top := synth_esterhazy_cmp place_esterhazy_cmp
+CI_LANE_top_early := early_esterhazy_cmp
+CI_LANE_top_checks := $(foreach step,layout slack drc floorplan equivalence slvt,$(step)_esterhazy_cmp) bumps
+CI_STEPS := $(CI_LANE_bench) $(CI_LANE_engine) $(CI_LANE_engine_checks) $(CI_LANE_top) $(CI_LANE_top_early) \
+  $(CI_LANE_top_checks)
 
 ci-bench_%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/ci/signoff/$*
@@ -171,6 +175,9 @@ ci-synth_%:
 	$(MAKE) build/$*/synth.v
 ci-layout_%:
 	$(MAKE) layout-$*
+# Placement alone, so that the early check can start on the placed layout
+ci-place_%:
+	$(MAKE) $*-place
 # Setup and hold slack of the last stage that the layout reported
 ci-slack_%:
 	@report=$(firstword $(wildcard $(foreach stage,5_final 4_global_route_repaired 3_cts 2_place,build/$*/reports/$(stage).rpt))); \
@@ -226,7 +233,10 @@ ci:
 	@{ $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_bench)" | tee build/ci/lane_bench.out; } & \
 	{ $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_engine)" | tee build/ci/lane_engine.out; \
 	  { $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_engine_checks)" | tee build/ci/lane_engine_checks.out; } & \
-	  { $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_top)" | tee build/ci/lane_top.out; } & \
+	  { $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_top)" | tee build/ci/lane_top.out; \
+	    { $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_top_early)" | tee build/ci/lane_top_early.out; } & \
+	    { $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_top_checks)" | tee build/ci/lane_top_checks.out; } & \
+	    wait; } & \
 	  wait; } & \
 	wait; \
 	results=$$(cat build/ci/lane_*.out); \
