@@ -302,6 +302,12 @@ After c684c5f, which changes the GDS converter that the CI layouts run, CI
 again on a clean clone at c684c5f with an empty HOME, with no other run
 beside it (18:05 to 18:38 UTC): ``24 passed, 0 failed`` in 32 min 47 s (top
 layout 966 s, its early check 508 s, the bench lane 1,258 s).
+At 1101cb5 the top's early check, which reads only the placed layout,
+starts once a new step ``place_esterhazy_cmp`` has placed the top, beside the
+rest of its layout and checks. CI on a clean clone at 1101cb5, empty HOME, no
+other run beside it (18:47 to 19:14 UTC): ``25 passed, 0 failed`` in 27 min
+10 s (top placement 116 s, then its early check 598 s beside the layout's
+947 s).
 
 Layouts rebuilt from a clean clone
 ----------------------------------

@@ -72,7 +72,7 @@ The test command, which CI calls, is
 
     make ci
 
-It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count, the equivalence proof of the last netlist against the RTL, the `POSITIONS` check (elaboration passes at 8 and stops at 4 to 7), the shared clock pins of the engine's way 0 macros in the routed layout and the gate reset check (every register-file clock gate open in reset). The steps run in three lanes side by side, each one step at a time with four threads: the benches, the engine's synthesis and layout, and then the engine's checks beside the top's synthesis, layout and checks. It ends with a line `N passed, M failed`; on a clean clone at commit c684c5f with an empty HOME, `.ci/run` gave 24 passed, 0 failed in 32 min 47 s (38 min 45 s at 946b2e2 beside a sign-off run's `drc`) (record `runs/release_1.2.rst`; release 1.1's runs are in `runs/release_1.1.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; `make signoff SIGNOFF_ARGS=--record` also writes the whole runs' figures into `runs/signoff.csv`, which the runs without it compare with. The release 1.1 run at e7093e0 took 3 h 7 min with 8 threads (layouts about 16 min, the four whole runs 2 h 20 min, the project's checks half an hour); release 1.2 has not yet had such a run. Its layout part, `make signoff-layouts PNR_THREADS=8`, rebuilt E23, T38, E23-M and T38-M in a clean clone in 27 min, equal to the working build's byte for byte (GDS but for header dates, `scripts/records/gds_same.py`) once commit c684c5f had mended the margin top's GDS rule, which lost the engine's abstract in a clone whose path holds `build/` twice (record, "Layouts rebuilt from a clean clone"). `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty. On the release 1.2 layouts (E23, T38, E23-M, T38-M) at commit 946b2e2 it wrote 13 files for each of the four level-revision pairs.
+It runs the sign-off command's function checks (`lock,design,bench`, coverage and the mutants) at both levels, the margin revision's benches, synthesis and the layout flow at full size through detailed routing at both levels, the sign-off command's early constraint check on each placed level, the floorplan and scan check, the SLVT count, the equivalence proof of the last netlist against the RTL, the `POSITIONS` check (elaboration passes at 8 and stops at 4 to 7), the shared clock pins of the engine's way 0 macros in the routed layout and the gate reset check (every register-file clock gate open in reset). The steps run in lanes side by side, each one step at a time with four threads: the benches; the engine's synthesis and layout, then the engine's checks beside the top's synthesis and placement; then the top's early check beside the rest of its layout and checks. It ends with a line `N passed, M failed`; on a clean clone at commit 1101cb5 with an empty HOME, `.ci/run` gave 25 passed, 0 failed in 27 min 10 s (69 min 11 s at 7deb416 with the steps in turn) (record `runs/release_1.2.rst`; release 1.1's runs are in `runs/release_1.1.rst`). `make signoff` rebuilds every level from this checkout to GDS and runs the sign-off command and the project's own checks (four-state simulation, scan shift through every chain, port traces, flat timing, the static drop with the engines' current spread, which stands in for sign-off's ir at the top, and the engine's port budgets as the routed top uses them, `make port-budgets`). It then lays out the margin revision as ECOs on the base layouts (`make margin-layout`, after `make margin-rtl` has applied `eco/margin.patch` and `eco/margin_bench.patch` to copies in `build/margin`), signs it off the same way and runs its checks (`make margin-checks`). `make -n signoff` lists the steps; `make signoff SIGNOFF_ARGS=--record` also writes the whole runs' figures into `runs/signoff.csv`, which the runs without it compare with. The release 1.1 run at e7093e0 took 3 h 7 min with 8 threads (layouts about 16 min, the four whole runs 2 h 20 min, the project's checks half an hour); release 1.2 has not yet had such a run. Its layout part, `make signoff-layouts PNR_THREADS=8`, rebuilt E23, T38, E23-M and T38-M in a clean clone in 27 min, equal to the working build's byte for byte (GDS but for header dates, `scripts/records/gds_same.py`) once commit c684c5f had mended the margin top's GDS rule, which lost the engine's abstract in a clone whose path holds `build/` twice (record, "Layouts rebuilt from a clean clone"). `make handoff` gathers each level's hand-off views of each revision from the routed layouts (GDS, abstract LEF, the final netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode) into `build/handoff/REVISION/LEVEL/` with a `manifest.tsv` of sizes, checksums and the commit. It builds no layout and fails where a view is missing or empty. On the release 1.2 layouts (E23, T38, E23-M, T38-M) at commit 946b2e2 it wrote 13 files for each of the four level-revision pairs.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 and the ASAP7 kit under `$PDK_ROOT` and `$FLOW_HOME`. Everything specific to those four tools lives in `tools/`.
 
