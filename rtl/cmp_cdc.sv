@@ -86,10 +86,14 @@ module cmp_cdc #(
   // RESET REQUESTS
   // A pulse may span edges of its own clock and none of the other, which the pin synchronizer
   // then misses. So each reset also raises a request, once per reset and only from an idle
-  // handshake, which holds the other half in reset until that half has answered, and its own
-  // half until the answer is back. A reset that lasts the round trip ends its request inside
-  // the reset and delays nothing. While both domains are in reset each half is held by its own
-  // reset, and the requests return to idle.
+  // handshake. The request holds the other half in reset until it is withdrawn there, and its
+  // own half until the answer has been withdrawn too: the answer rises only after the other
+  // half's synchronizer has the request, the request falls only after the answer, and the
+  // other half leaves reset only after the request has fallen there, one edge or more after its
+  // flops took their reset. So neither half leaves reset before the other half's flops have
+  // taken theirs, at any ratio of the clocks. A reset that lasts the whole handshake ends it
+  // inside the reset and delays nothing. While both domains are in reset each half is held by
+  // its own reset, and the requests return to idle.
   assign core_reset_due = !core_reset_n && !core_reset_claimed;
   assign core_reset_raise = (core_reset_owed || core_reset_due) && !core_reset_request && !core_reset_seen;
 
@@ -149,9 +153,9 @@ module cmp_cdc #(
   );
 
   assign core_side_reset_n = core_reset_n && bus_reset_in_core_n && !bus_reset_request_core
-                             && !core_reset_owed && !core_reset_request;
+                             && !core_reset_owed && !core_reset_request && !core_reset_seen;
   assign bus_side_reset_n = bus_reset_n && core_reset_in_bus_n && !core_reset_request_bus
-                            && !bus_reset_owed && !bus_reset_request;
+                            && !bus_reset_owed && !bus_reset_request && !bus_reset_seen;
 
   // THRESHOLDS, HCLK SIDE
 
