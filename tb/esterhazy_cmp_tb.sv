@@ -206,7 +206,9 @@ module esterhazy_cmp_tb;
     if (in_reset && (s_axis_tready !== 1'b0)) begin
       board.error($sformatf("cycle %0d: s_axis_tready is %b with rst_n low", cycle, s_axis_tready));
     end
-    if (rst_n && !rst_n_before && started && (s_axis_tready !== 1'b0)) begin
+    // a pulse that the clk sampled low at one edge only resets the flops one edge later, so this
+    // cycle still shows the value from before the reset
+    if (rst_n && !rst_n_before && started && (reset_low_edges >= 2) && (s_axis_tready !== 1'b0)) begin
       board.error($sformatf("cycle %0d: s_axis_tready is %b in the first cycle after rst_n rose", cycle, s_axis_tready));
     end
     if (!core_reset_window && !protocol_error && (s_axis_tready !== 1'b1)) begin
@@ -1064,6 +1066,7 @@ module esterhazy_cmp_tb;
     end
 
     core_reset_short();
+    core_reset_short_copies();
   endtask
 
   // A pulse of rst_n that the core samples low at two clk edges and hclk at none. Both halves of
@@ -1110,6 +1113,86 @@ module esterhazy_cmp_tb;
                                     (round == 0) ? "right after" : "2000 cycles after"));
       ahb_expect(ADDRESS_CONTROL, 32'h0000_0003, "after a short rst_n pulse");
     end
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0000);
+    set_depth(16'h0100);
+    wait_round_trip();
+  endtask
+
+  // A pulse of rst_n that clk samples low at exactly `edges` edges and hclk at none, `skip` or more
+  // clk edges from now. It starts 0.1 ns after a clk edge and ends 0.1 ns after the last edge it
+  // covers, at least 0.05 ns before the next hclk edge. Returns whether a register copy was in
+  // flight from the hclk half when the pulse began (the crossing's request toggle at 1).
+  task automatic core_reset_pulse_edges(input int edges, input int skip, output bit copy_in_flight);
+    real now;
+    real next_hclk;
+    real length;
+    length = edges * period_ns;
+    forever begin
+      @(posedge clk);
+      now = $realtime;
+      // hclk rises at 0.37 ns + k * 2.5 ns
+      next_hclk = 0.37 + 2.5 * ($floor((now - 0.37) / 2.5) + 1.0);
+      if (skip > 0) begin
+        skip--;
+      end else if (next_hclk - now > length + 0.15) begin
+        break;
+      end
+    end
+    #(0.1);
+    rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    protocol_error = 1'b0;
+    board.flush();
+    copy_in_flight = (dut.u_cdc.threshold_request === 1'b1);
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  // Short rst_n pulses of one or two clk edges and no hclk edge, at different points of the register
+  // copy handshake, so that a copy is in flight at about half of them. CONTROL forces fast or normal
+  // at depth 0, and a 300- to 1,200-byte block goes on every slot at the first credits. Neither half
+  // of the crossings may leave reset before the other half's flops have taken theirs, so the first
+  // copy after each pulse counts as a change and every block leaves at the forced level with its
+  // window, not at the reset values' deep level.
+  localparam int COPY_PULSES = 24;
+
+  task automatic core_reset_short_copies();
+    int counts[3];
+    int level;
+    int forced;
+    int in_flight;
+    bit copy_in_flight;
+    max_cycles = cycle + COPY_PULSES * 2000;
+    wait_drained(4000);
+    set_depth(16'h0000);
+    forced = -1;
+    in_flight = 0;
+    for (int pulse = 0; pulse < COPY_PULSES; pulse++) begin
+      level = random.chance(50) ? LEVEL_FAST : LEVEL_NORMAL;
+      if (level != forced) begin
+        ahb_write(ADDRESS_CONTROL, 32'(1 + 2 * level));
+        wait_round_trip();
+        forced = level;
+      end
+      core_reset_pulse_edges(1 + (pulse % 2), random.range(0, 12), copy_in_flight);
+      in_flight += copy_in_flight;
+      allow_levels(level == LEVEL_FAST, level == LEVEL_NORMAL, 1'b0);
+      for (int i = 0; i < SLOTS; i++) begin
+        void'(sender.add_block(i, text_data(random, random.range(300, 1200)), 1'b1));
+      end
+      wait_for_tready();
+      wait_drained(6000);
+      counts = '{0, 0, 0};
+      expect_level_counts(counts, (level == LEVEL_FAST) ? SLOTS : 0, (level == LEVEL_NORMAL) ? SLOTS : 0, 0,
+                          $sformatf("blocks after short rst_n pulse %0d of %0d clk edge(s), copy request %0s at the pulse, CONTROL forcing %s",
+                                    pulse, 1 + (pulse % 2), copy_in_flight ? "high" : "low", level_text(level)));
+    end
+    $display("NOTE %0d short rst_n pulses, %0d of them with a register copy in flight", COPY_PULSES, in_flight);
+    if ((in_flight < COPY_PULSES / 4) || (in_flight > COPY_PULSES * 3 / 4)) begin
+      board.error($sformatf("only %0d of %0d short rst_n pulses came with a register copy in flight, so the test does not cover both cases",
+                            in_flight, COPY_PULSES));
+    end
+    ahb_expect(ADDRESS_CONTROL, 32'(1 + 2 * forced), "after short rst_n pulses");
     ahb_write(ADDRESS_CONTROL, 32'h0000_0000);
     set_depth(16'h0100);
     wait_round_trip();
