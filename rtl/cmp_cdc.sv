@@ -23,6 +23,8 @@ module cmp_cdc #(
   // RESETS OF THE HANDSHAKES
   logic         bus_reset_in_core_n;
   logic         core_reset_in_bus_n;
+  logic         bus_reset_sync_in_core_n;
+  logic         core_reset_sync_in_bus_n;
   logic         core_both_reset;
   logic         bus_both_reset;
   logic         core_reset_due;
@@ -78,6 +80,22 @@ module cmp_cdc #(
     .clk          (hclk),
     .reset_pin_n  (rst_n),
     .reset_sync_n (core_reset_in_bus_n)
+  );
+
+  // Each domain's synchronized reset is also synchronized into the other domain. It holds the
+  // other half in reset until the domain's own flops have left theirs, so that a half that the
+  // other reset's pin synchronizer releases early, or whose request a reset of both domains has
+  // cleared, cannot leave reset before this domain's flops have taken their reset.
+  cmp_reset_sync u_bus_side_reset_in_core (
+    .clk          (clk),
+    .reset_pin_n  (bus_reset_n),
+    .reset_sync_n (bus_reset_sync_in_core_n)
+  );
+
+  cmp_reset_sync u_core_side_reset_in_bus (
+    .clk          (hclk),
+    .reset_pin_n  (core_reset_n),
+    .reset_sync_n (core_reset_sync_in_bus_n)
   );
 
   assign core_both_reset = !core_reset_n && !bus_reset_in_core_n;
@@ -152,10 +170,12 @@ module cmp_cdc #(
     .sync_out (bus_reset_seen)
   );
 
-  assign core_side_reset_n = core_reset_n && bus_reset_in_core_n && !bus_reset_request_core
-                             && !core_reset_owed && !core_reset_request && !core_reset_seen;
-  assign bus_side_reset_n = bus_reset_n && core_reset_in_bus_n && !core_reset_request_bus
-                            && !bus_reset_owed && !bus_reset_request && !bus_reset_seen;
+  assign core_side_reset_n = core_reset_n && bus_reset_in_core_n && bus_reset_sync_in_core_n
+                             && !bus_reset_request_core && !core_reset_owed && !core_reset_request
+                             && !core_reset_seen;
+  assign bus_side_reset_n = bus_reset_n && core_reset_in_bus_n && core_reset_sync_in_bus_n
+                            && !core_reset_request_bus && !bus_reset_owed && !bus_reset_request
+                            && !bus_reset_seen;
 
   // THRESHOLDS, HCLK SIDE
 
