@@ -139,7 +139,7 @@ SIGNOFF_NAMES := lz4_engine esterhazy_cmp lz4_engine-margin esterhazy_cmp-margin
 signoff-figures:
 	python3 scripts/records/signoff_figures.py runs/signoff_runs.csv $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(name)/report.json)
 
-signoff-checks: margin-checks bumps-check macro-clocks-check positions-check gate-reset-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets porttraces-netlist
+signoff-checks: margin-checks bumps-check macro-clocks-check positions-check gate-reset-check cdc-reset-check slvt equivalence $(foreach level,$(LEVELS),floorplan-check-$(level)) xcheck scanshift porttraces-compare flat ir-spread port-budgets porttraces-netlist
 
 .PHONY: margin-checks
 margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass) macro-clocks-check-margin scanshift-margin porttraces-margin margin-loop flat-margin ir-spread-margin porttraces-netlist-margin
@@ -156,7 +156,7 @@ margin-checks: $(foreach level,$(LEVELS),build/margin/$(level)/equivalence.pass)
 # sign-off folders, since the early checks empty the levels' default ones.
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_LANE_bench := $(foreach level,$(LEVELS),bench_$(level)) $(foreach level,$(LEVELS),bench_margin_$(level)) \
-  positions gate_reset
+  positions gate_reset cdc_reset
 CI_LANE_engine := synth_lz4_engine layout_lz4_engine
 CI_LANE_engine_checks := $(foreach step,slack drc early floorplan equivalence slvt,$(step)_lz4_engine) macro_clocks
 CI_LANE_top := synth_esterhazy_cmp place_esterhazy_cmp
@@ -208,6 +208,8 @@ ci-macro_clocks:
 	$(MAKE) macro-clocks-check
 ci-gate_reset:
 	$(MAKE) gate-reset-check
+ci-cdc_reset:
+	$(MAKE) cdc-reset-check
 
 # ci-lane CI_LANE="STEPS": one lane's steps in turn, a line each
 ci-lane:

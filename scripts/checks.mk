@@ -34,7 +34,7 @@ define run_check
 	  if [ $$status -ne 0 ] || ! grep -q '^$(4)' $(2)/run.log; then \
 	    grep -v '^ ' $(2)/run.log | tail -20; echo "$(1): FAIL (exit $$status), see $(2)/run.log"; exit 1; \
 	  fi
-	@grep -E '^(XCHECK|SCANSHIFT|SUMMARY|BENCH|GATE RESET|chain [0-9]+: .*wrong)' $(2)/run.log | tail -4
+	@grep -E '^(XCHECK|SCANSHIFT|SUMMARY|BENCH|GATE RESET|CDC RESET|FIGURES|chain [0-9]+: .*wrong)' $(2)/run.log | tail -7
 endef
 
 # FOUR-STATE CHECK
@@ -274,3 +274,29 @@ gate-reset-check:
 	@rm -rf $(CHECKS_DIR)/gate_reset && mkdir -p $(CHECKS_DIR)/gate_reset
 	$(call run_check,gate reset check of lz4_engine,$(CHECKS_DIR)/gate_reset,$(call check_sim,gate_reset_tb,\
 	  $(abspath scripts/gate_reset/gate_reset_tb.sv $(RTL_lz4_engine) $(MACRO_MODEL)) $(KIT_CLOCK_GATE_MODEL)),GATE RESET PASS)
+
+# RESETS OF THE CROSSINGS
+# Random pulses of rst_n, hresetn or both against the crossings alone: neither half
+# leaves reset before the other half's flops have taken theirs, the first copy
+# after rst_n counts as a change and carries the registers, and a copy arrives
+# after every pulse. At the interface's clocks with four seeds, and at other
+# clock pairs. CDC_RESET_RTL names another crossing to check (a bad one must fail).
+.PHONY: cdc-reset-check
+CDC_RESET_RTL ?= rtl/cmp_cdc.sv
+CDC_RESET_CASES := 0.8_2.5_1 0.8_2.5_2 0.8_2.5_3 0.8_2.5_4 2.5_0.8_1 1.0_1.0_1 0.8_7.9_1 5.0_0.8_1
+CDC_RESET_TRIALS := 2000
+
+cdc-reset-check:
+	$(call require_tool,$(SIM),crossing reset check)
+	$(call require,$(CDC_RESET_RTL) rtl/cmp_reset_sync.sv rtl/cmp_sync.sv,crossing reset check)
+	@set -e; for case in $(CDC_RESET_CASES); do \
+	  set -- $$(echo $$case | tr '_' ' '); \
+	  $(MAKE) --no-print-directory cdc-reset-case CDC_CLK=$$1 CDC_HCLK=$$2 CDC_SEED=$$3; \
+	done
+
+cdc-reset-case:
+	@rm -rf $(CHECKS_DIR)/cdc_reset/$(CDC_CLK)_$(CDC_HCLK)_$(CDC_SEED) && mkdir -p $(CHECKS_DIR)/cdc_reset/$(CDC_CLK)_$(CDC_HCLK)_$(CDC_SEED)
+	$(call run_check,crossing reset check at clk $(CDC_CLK) ns and hclk $(CDC_HCLK) ns with seed $(CDC_SEED),\
+	  $(CHECKS_DIR)/cdc_reset/$(CDC_CLK)_$(CDC_HCLK)_$(CDC_SEED),$(call check_sim,cdc_reset_tb,\
+	  $(abspath scripts/cdc_reset/cdc_reset_tb.sv $(CDC_RESET_RTL) rtl/cmp_reset_sync.sv rtl/cmp_sync.sv) \
+	  +clk_ns=$(CDC_CLK) +hclk_ns=$(CDC_HCLK) +seed=$(CDC_SEED) +trials=$(CDC_RESET_TRIALS)),CDC RESET PASS)
