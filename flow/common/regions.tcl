@@ -128,6 +128,80 @@ proc label_cells {module_regions default_region {port_regions {}}} {
     }
   }
 
+  # A gate that drives a net of more than 32 pins is reached by the walk only from
+  # its input side, and the votes weigh its wide output net no more than its input:
+  # the root of the output slice's select tree (an inverter and the six inverters
+  # under it, 127 to 234 muxes each, all in the east column) stayed in mid-spine,
+  # and m_axis_tready to the slice's data missed setup by 205 ps at placement.
+  # Such a driver joins the region of at least 90% of its labelled loads, and
+  # then each driver whose every load has so moved follows, up its tree.
+  set moved [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set moves [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set name [$inst getName]
+      if {[$master isBlock] || [$master isSequential] || ![dict exists $labels $name]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set loads [dict create]
+        set total 0
+        set all_moved 1
+        foreach other [$net getITerms] {
+          if {![$other isInputSignal]} {
+            continue
+          }
+          set load_name [[$other getInst] getName]
+          if {![dict exists $labels $load_name]} {
+            continue
+          }
+          dict incr loads [dict get $labels $load_name]
+          incr total
+          if {![dict exists $moved $load_name]} {
+            set all_moved 0
+          }
+        }
+        # a port counts as a load in the region beside its pins
+        foreach bterm [$net getBTerms] {
+          foreach {pattern region} $port_regions {
+            if {[string match $pattern [$bterm getName]]} {
+              dict incr loads $region
+              incr total
+              set all_moved 0
+              break
+            }
+          }
+        }
+        if {$total == 0} {
+          continue
+        }
+        set wide [expr {[llength [$net getITerms]] > 32}]
+        dict for {region count} $loads {
+          if {$region ne [dict get $labels $name]
+              && (($wide && $count >= 0.9 * $total) || $count == $total)} {
+            dict set moves $name $region
+          }
+        }
+      }
+    }
+    if {[dict size $moves] == 0} {
+      break
+    }
+    dict for {name region} $moves {
+      dict set labels $name $region
+      dict set moved $name 1
+    }
+    puts "REGIONS drivers that follow their loads, round $round: [dict size $moves]"
+  }
+
   # Cells that reach no register (ties, port-only logic) join the default region
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && ![dict exists $labels [$inst getName]]} {
