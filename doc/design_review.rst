@@ -274,6 +274,6 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - engine bench ``extension`` (set ``far``: such matches at the normal and the fast level, each block right behind the one before, output equal to the reference model)
    * - F3
      - high
-     - A pulse of ``rst_n`` that the core samples low at two ``clk`` edges and ``hclk`` at none resets the core's half of the crossings alone, since the hclk half saw ``rst_n`` only through a synchronizer of the pin. The first copy after it then does not count as a change, the level controller keeps the decisions of the reset values, and with ``CONTROL`` forcing normal the first block of every engine is compressed deep with a 4 KB window. The counter copies keep their old values. An ``hresetn`` pulse between two ``clk`` edges does the same the other way.
-     - Each synchronized reset also raises a request, once per reset and only from an idle handshake, that holds the other domain's half in reset until that half has seen it, and its own half until the answer is back. A reset long enough for the pin synchronizers ends its request inside the reset, so it delays nothing.
-     - top bench ``core_reset`` (1.6 ns ``rst_n`` pulses between two ``hclk`` edges, blocks right after and 2000 cycles after, each at the forced level) and ``ahb_reset`` (0.4 ns ``hresetn`` pulses around one ``hclk`` edge between two ``clk`` edges: reset values then in the core and a first counter read of 0 with no traffic; then six pulses while ``m_axis`` is stalled, so that ``STALL_CYCLES`` grows in every cycle, each followed by reads until the counter is no longer 0, which must not fall below the bench's count at the pulse). On the RTL before the fix, the stalled pulses fail twice in six: a copy taken before the pulse arrives after it.
+     - A pulse of ``rst_n`` that the core samples low at two ``clk`` edges and ``hclk`` at none resets the core's half of the crossings alone, since the hclk half saw ``rst_n`` only through a synchronizer of the pin. The first copy after it then does not count as a change, the level controller keeps the decisions of the reset values, and with ``CONTROL`` forcing normal the first block of every engine is compressed deep with a 4 KB window. The counter copies keep their old values. An ``hresetn`` pulse between two ``clk`` edges does the same the other way. Where the hclk half did take the reset, the clk half could still leave reset before the hclk half's flops had taken theirs and load the copy that was in flight before the pulse, with the same result.
+     - Each synchronized reset also raises a request, once per reset and only from an idle handshake, that holds the other domain's half in reset until the request has been withdrawn there, and its own half until its answer has been withdrawn too. Each domain's synchronized reset is also synchronized into the other domain and holds the other half in reset until two of that half's edges after it has ended, which covers a reset of both domains, where the requests are cleared. So neither half leaves reset before the other half's flops have taken their reset. A reset of 6 ``hclk`` cycles or more ends its request inside the reset, so it delays nothing.
+     - top bench ``core_reset`` (1.6 ns ``rst_n`` pulses between two ``hclk`` edges, blocks right after and 2000 cycles after, each at the forced level; then 24 pulses of one or two ``clk`` edges and no ``hclk`` edge at different points of the register copy handshake, ``CONTROL`` forcing fast or normal at depth 0, a block on every slot at the first credits, every block at the forced level with its window) and ``ahb_reset`` (0.4 ns ``hresetn`` pulses around one ``hclk`` edge between two ``clk`` edges: reset values then in the core and a first counter read of 0 with no traffic; then six pulses while ``m_axis`` is stalled, so that ``STALL_CYCLES`` grows in every cycle, each followed by reads until the counter is no longer 0, which must not fall below the bench's count at the pulse). On the RTL before the fix, the stalled pulses fail twice in six: a copy taken before the pulse arrives after it. ``make cdc-reset-check`` (random pulses of ``rst_n``, ``hresetn`` or both against the crossings alone, at the interface's clocks and at other clock pairs) checks the order of the halves' exits from reset and the first copy after each pulse.

@@ -120,7 +120,7 @@ The flat figures are from ``make flat`` on T38 and E23 (record "Release 1.2: RTL
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are active low and may be asserted asynchronously. Each reaches only a two-flop synchronizer in its own domain and, for the crossings, one in the other domain. Each synchronized reset also raises a request that holds the other domain's half of the crossings in reset until that half has seen it, so a pulse that the other domain's clock never samples still resets both halves. The kit's scan flop has no asynchronous reset, so the synchronizers sample the pins like data. A reset must be held low across at least one rising edge of its running clock, and the domain leaves reset two edges after the pin has been sampled high again. After ``rst_n`` the engines clear their dictionaries for 128 cycles, the top raises ``s_axis_tready`` and, once the first register copy has crossed, issues three credits per slot. While ``hresetn`` stays asserted no copy crosses, so the input gets no credit. What each reset does alone, and what a reset meets, is specified in "Esterhazy-CMP interface", sections "Resets" and "Where requests meet".
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are active low and may be asserted asynchronously. Each reaches only a two-flop synchronizer in its own domain and, for the crossings, one in the other domain. Each synchronized reset is also synchronized into the other domain and raises a request that holds the other domain's half of the crossings in reset until the request has been withdrawn there, so neither half leaves reset before the other half's flops have taken theirs, also after a pulse that the other domain's clock never samples. The kit's scan flop has no asynchronous reset, so the synchronizers sample the pins like data. A reset must be held low across at least one rising edge of its running clock, and the domain leaves reset two edges after the pin has been sampled high again. After ``rst_n`` the engines clear their dictionaries for 128 cycles, the top raises ``s_axis_tready`` and, once the first register copy has crossed, issues three credits per slot. While ``hresetn`` stays asserted no copy crosses, so the input gets no credit. What each reset does alone, and what a reset meets, is specified in "Esterhazy-CMP interface", sections "Resets" and "Where requests meet".
 
 Scan and test modes
 -------------------

@@ -314,9 +314,9 @@ The margin revision adds the ``MARGIN`` register. At the normal and deep levels 
    * - reset
      - effect on ``MARGIN``
    * - ``hresetn`` alone
-     - ``MARGIN`` returns to 1. The core keeps its copy of the old value until the first copy after the reset arrives, within one round trip after the reset ends, so blocks bound until then get the old margin. A write in the first ``hclk`` cycle after the reset ends is taken, and blocks bound from one round trip after the write get the written margin.
+     - ``MARGIN`` returns to 1. The core keeps its copy of the old value until the first copy after the reset arrives, within 8 ``hclk`` cycles after the reset ends, so blocks bound until then get the old margin. A write in the first ``hclk`` cycle after the reset ends is taken, and blocks bound from one round trip after the write, and from 8 ``hclk`` cycles after the reset ends, get the written margin.
    * - ``rst_n`` alone
-     - ``MARGIN`` keeps its value. The core's copy returns to 1, but no block is bound before the first copy after the reset has arrived, so every block after the reset gets the register's value. A write during the reset, or in the first ``hclk`` cycle after it ends, applies from one round trip after the write. A block bound earlier gets the old or the new margin.
+     - ``MARGIN`` keeps its value. The core's copy returns to 1, but no block is bound before the first copy after the reset has arrived, so every block after the reset gets the register's value. A write during the reset, or in the first ``hclk`` cycle after it ends, applies from one round trip after the write, and from 8 ``hclk`` cycles after the reset ends. A block bound earlier gets the old or the new margin.
    * - both
      - ``MARGIN`` returns to 1, and so does every block's margin.
 
@@ -338,13 +338,13 @@ Resets
    * - reset
      - what it does
    * - ``rst_n`` alone
-     - Every block in flight is lost: slot buffers, engine links, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. Counter reads return 0 from the third ``hclk`` edge after the reset acts until the first copy taken after the reset has arrived. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
+     - Every block in flight is lost: slot buffers, engine links, engines and output beats are emptied, ``m_axis_tvalid`` falls, and the counters return to 0. Counter reads return 0 from the third ``hclk`` edge after the reset acts until the first copy taken after the reset has arrived, within 8 ``hclk`` cycles after ``rst_n`` rises. The sender must discard its credits when ``s_axis_tready`` falls and start again with the three credits per slot issued after reset. The registers on ``hclk`` keep their values and are copied into the core again once the reset ends. A register write made during the reset takes effect after it.
    * - ``hresetn`` alone
-     - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy of the reset values arrives, within 7 ``hclk`` cycles after ``hresetn`` rises. Counter reads give the core's counters, which ``hresetn`` does not clear. Until the first copy taken after the reset has arrived, counter reads return 0.
+     - The registers return to their reset values. ``ahb_hreadyout`` is high and the slave takes an access in the first cycle after the reset ends. The core keeps working with the old thresholds until the copy of the reset values arrives, within 8 ``hclk`` cycles after ``hresetn`` rises. Counter reads give the core's counters, which ``hresetn`` does not clear. Until the first copy taken after the reset has arrived, within 9 ``hclk`` cycles after ``hresetn`` rises, counter reads return 0.
    * - both
      - Everything returns to its reset state.
 
-While either reset is asserted both halves of each crossing are held in reset. Each reset pin is synchronized into both domains, and each synchronized reset also raises a request that holds the other domain's half in reset until that half has seen it. So a pulse that spans edges of its own clock and none of the other's also resets the other half, and the first copy after it counts as a change of every register. A reset that lasts about 2 ``hclk`` and 2 ``clk`` cycles or more ends its request inside the reset. The core and the register slave agree within 7 ``hclk`` cycles after the later reset ends. The first credits wait for the first register copy after ``rst_n``, so while ``hresetn`` stays asserted the input gets no credit, even after ``rst_n`` has been released.
+While either reset is asserted both halves of each crossing are held in reset. Each reset pin is synchronized into both domains, and each domain's synchronized reset is synchronized into the other domain too. Each synchronized reset also raises a request, which holds the other domain's half in reset until the request has been withdrawn there. A half leaves reset only after its own request has been answered and withdrawn, and two of its own edges after the other domain's synchronized reset has ended. So neither half leaves reset before the other half's flops have taken their reset, also after a pulse that spans edges of its own clock and none of the other's, and the first copy after any reset counts as a change of every register. A reset that lasts 6 ``hclk`` cycles or more ends its request inside the reset. The core's copy of the registers agrees with the register slave within 9 ``hclk`` cycles after the later reset ends, and counter reads give the core's counters within 10. The first credits wait for the first register copy after ``rst_n``, so while ``hresetn`` stays asserted the input gets no credit, even after ``rst_n`` has been released.
 
 Where requests meet
 -------------------

@@ -105,6 +105,11 @@ from = ["u_cdc.core_reset_request*", "u_cdc.bus_reset_request*", "u_cdc.u_core_r
 reason = "each reset's request, held until the other domain has seen it, and that domain's sighting sent back, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_bus_reset.stage2"]
+reason = "each domain's synchronized reset, into a two-flop reset synchronizer in the other domain that holds the other half of the crossings in reset until two of its edges after the reset has ended"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc.threshold_held*", "u_cdc.counter_held*"]
 reason = "held words, loaded only while no copy is in flight and taken when the synchronized request toggles"
