@@ -96,8 +96,9 @@ reason = "both reset pins are asserted asynchronously and each reaches only two-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.threshold_request*", "u_cdc.threshold_acknowledge*", "u_cdc.counter_request*", "u_cdc.counter_acknowledge*"]
-gated_by = ["u_cdc.core_reset_owed", "u_cdc.core_reset_request", "u_cdc.bus_reset_owed", "u_cdc.bus_reset_request", "u_cdc.u_core_reset_request_sync.stage2", "u_cdc.u_bus_reset_request_sync.stage2"]
-reason = "request and acknowledge toggles of the two handshakes, each into a two-flop synchronizer; the gated_by signals are the reset requests that clear the synchronizers with the reset of their half"
+gated_by = ["u_cdc.core_reset_owed", "u_cdc.core_reset_request", "u_cdc.bus_reset_owed", "u_cdc.bus_reset_request", "u_cdc.u_core_reset_request_sync.stage2", "u_cdc.u_bus_reset_request_sync.stage2",
+            "u_cdc.u_core_reset_seen_sync.stage2", "u_cdc.u_bus_reset_seen_sync.stage2"]
+reason = "request and acknowledge toggles of the two handshakes, each into a two-flop synchronizer; the gated_by signals are the reset requests and their answers, which clear the synchronizers with the reset of their half"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -488,5 +488,31 @@ if {[llength $input_allowance]} {
 legalize_new
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+
+# The repair judged the new logic on wires that this detailed route then
+# changed: on T42-M it read +0.6 ps, short of its margin, and stopped there,
+# since at a positive slack more buffers cost more area than they gained; the
+# routed layout read -3.1 ps at u_dispatcher.in_level[5], 180 um from the new
+# logic. While a path misses setup on the routed wires, the repair runs again on
+# them and the changed nets are routed again, at most twice.
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+  set worst [expr {1e12 * [sta::worst_slack_cmd max]}]
+  if {$worst >= 0} {
+    break
+  }
+  puts [format "eco: routed round %d, worst setup slack %.1f ps" $round $worst]
+  global_route -start_incremental
+  if {[llength $input_allowance]} {
+    set_input_delay {*}[lindex $input_allowance 0] -min [expr {-$routed_input_hold_allowance}] [lindex $input_allowance 1]
+  }
+  repair_new
+  if {[llength $input_allowance]} {
+    set_input_delay {*}[lindex $input_allowance 0] -min 0 [lindex $input_allowance 1]
+  }
+  legalize_new
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+}
 write_db $out/4_route.odb
 write_def $out/4_route.def
