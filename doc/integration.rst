@@ -3,12 +3,12 @@ Esterhazy-CMP integration notes
 
 Esterhazy-CMP compresses the receive stream of a 400 GbE SmartNIC into LZ4 blocks. It is delivered as one hard block, ``esterhazy_cmp``, in ASAP7 at 1.25 GHz. The block takes a 512-bit AXI4-Stream of up to six interleaved slots on its west edge, cuts it into blocks of up to 4 KB, and hands each block to one of six placements of the hardened engine ``lz4_engine``. The compressed blocks leave on a 512-bit AXI4-Stream on the east edge, each beat tagged with its block in ``m_axis_tdest``. A level controller on the north edge reads the DMA queue depth, and an AHB-Lite slave on its own 400 MHz clock holds the thresholds and counters. The ports and their protocols are specified in "Esterhazy-CMP interface", and the targets, floorplan and clocking in "Esterhazy-CMP implementation plan".
 
-These notes describe release 1.2: the two-lane design with a clock gate on every register-file clock pin, frozen a fourth time at RTL commit e9e929e, laid out as run E23 (engine) and run T38 (top, on E23's views), and its margin revision, laid out as ECOs of those runs (E23-M, T38-M). Figures name the run they come from. On the sustained workload the engine's ports behave cycle for cycle as in releases 1.0 and 1.1 (E17, T28; E20, T31), whose figures the run records keep.
+These notes describe release 1.3: the two-lane design with a clock gate on every register-file clock pin, frozen a fifth time at RTL commit a5d093b, laid out as run E23 (engine, unchanged since release 1.2) and run T42 (top, on E23's views), and its margin revision, laid out as ECOs of those runs (E23-M, T42-M). Figures name the run they come from. On the sustained workload the engine's ports behave cycle for cycle as in releases 1.0 and 1.1 (E17, T28; E20, T31), whose figures the run records keep.
 
 Pins and their edges
 --------------------
 
-The die is 624.7 x 339.1 um (T38, as T31 and T28). The pin places are set by rule in the top's floorplan settings and found again in T38's final DEF. Every pin on the west and east edges is on M4 or M6, every pin on the north and south edges on M5 or M7. The budgets are those of the top's functional SDC. Each is counted from the clock's mean arrival at the top's registers, which assumes that the neighbouring blocks' clocks are balanced with this block's insertion delay.
+The die is 624.7 x 339.1 um (T42, as T38, T31 and T28). The pin places are set by rule in the top's floorplan settings and found again in T42's final DEF. Every pin on the west and east edges is on M4 or M6, every pin on the north and south edges on M5 or M7. The budgets are those of the top's functional SDC. Each is counted from the clock's mean arrival at the top's registers, which assumes that the neighbouring blocks' clocks are balanced with this block's insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -95,27 +95,27 @@ The specification allows at most 650 ps of insertion to every flop and macro clo
    :header-rows: 1
 
    * - sinks (slow corner, late arrival)
-     - T38 on E23, each level's report
-     - T38 on E23, flat
+     - T42 on E23, each level's report
+     - T42 on E23, flat
      - limit
    * - engine registers and macros, from the engine's clock pin
      - registers 224.4 to 246.3 ps (E23), macro clock pins up to 242.9 ps
      -
      - 380 ps
    * - engine clock pins at the top
-     - 240.0 to 268.7 ps
+     - 240.0 to 263.4 ps
      -
      - 270 ps
    * - every ``clk`` sink of both levels
      -
-     - at most 501.7 ps, skew 50.7 ps
+     - at most 496.3 ps, skew 51.5 ps
      - 650 ps, skew 120 ps
    * - ``hclk`` registers
-     - 174.5 to 176.6 ps
-     - at most 176.6 ps, skew 2.1 ps
+     - 191.5 to 194.2 ps
+     - at most 194.2 ps, skew 2.7 ps
      - 650 ps
 
-The flat figures are from ``make flat`` on T38 and E23 (record "Release 1.2: RTL repairs of the fourth freeze"), which also reads setup +5.5 ps and hold +6.3 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T38-M on E23-M, ``make flat-margin``) it reads at most 502.2 ps of insertion, 50.6 ps of skew, setup +6.6 ps and hold +6.3 ps. The engine's whole sign-off run on E23 reads its clock latency at 213.8 ps and its skew at 20.0 ps (220.1 ps and 27.7 ps on E20).
+The flat figures are from ``make flat`` on T42 and E23 (record "Release 1.3: crossing resets of the fifth freeze"), which also reads setup +1.5 ps and hold +6.3 ps across both levels in ``func`` and ``shift``. On the margin revision's layouts (T42-M on E23-M, ``make flat-margin``) it reads at most 496.7 ps of insertion, 51.5 ps of skew, setup +0.2 ps and hold +6.3 ps. The engine's whole sign-off run on E23 reads its clock latency at 213.8 ps and its skew at 20.0 ps (220.1 ps and 27.7 ps on E20).
 
 Resets
 ------
@@ -129,7 +129,7 @@ The block has two modes, functional (``scan_en`` low) and shift (``scan_en`` hig
 
 - Flops are swapped to ``SDFH*`` after the floorplan and stitched by location after the first global placement, one clock domain to a chain. ``SDFH`` has only a ``QN`` output, so every flop inverts the shifted bit.
 - The engine has 16 chains on ``clk``. In E23 its 11,783 scan flops make chains of 736 or 737 (11,701 flops in E20, with the four-entry input FIFO).
-- The top has 17 chains. Chain ``c`` of 0 to 15 runs from ``scan_in[c]`` through the top's own ``clk`` flops, then through chain ``c`` of ``u_engine0`` to ``u_engine5`` in turn, to ``scan_out[c]``. In T38 each of these chains holds 1,626 or 1,627 top flops ahead of the engines, so 6,042 to 6,049 flops in all. Chain 16 holds the 359 ``hclk`` flops and touches no engine.
+- The top has 17 chains. Chain ``c`` of 0 to 15 runs from ``scan_in[c]`` through the top's own ``clk`` flops, then through chain ``c`` of ``u_engine0`` to ``u_engine5`` in turn, to ``scan_out[c]``. In T42 each of these chains holds 1,626 or 1,627 top flops ahead of the engines, so 6,042 to 6,049 flops in all. Chain 16 holds the 361 ``hclk`` flops and touches no engine.
 - No chain ends on the first stage of a synchronizer.
 - ``make scanshift`` traces every chain of both routed levels and shifts patterns through them in simulation.
 
@@ -190,8 +190,12 @@ The specification allows a static drop of 3% per rail across the hierarchy, with
      - 2.5%
      - sign-off 3.57% ``VDD``, 3.61% ``VSS`` (listed miss); own estimate 0.78% ``VDD``, 0.97% ``VSS``
      - T38 with E23's power, whole sign-off run and ``make ir-spread``
+   * - top grid, release 1.3
+     - 2.5%
+     - sign-off 3.57% ``VDD``, 3.61% ``VSS`` (listed miss); own estimate 0.75% ``VDD``, 0.93% ``VSS``
+     - T42 with E23's power, whole sign-off run and ``make ir-spread``
 
-Sign-off draws each engine's whole current in at the middle of each of its M6 supply pin shapes, all on the engine's centre line, where the engine's cells draw it over their whole area, so its top-level figure counts the current as if it flowed along that line. The project's estimate (``make ir-spread``) cuts the engine's pins into 5.4 um pieces, and with the pins whole it gives sign-off's figure within 1 mV. Added up, the estimate for T38 and E23 is 0.97% + 0.23% = 1.20% on the worse rail, against 3% (1.20% for T31 and E20, 1.28% for T28 and E17). Both levels' figures rest on the register file's typical-only view and are estimates.
+Sign-off draws each engine's whole current in at the middle of each of its M6 supply pin shapes, all on the engine's centre line, where the engine's cells draw it over their whole area, so its top-level figure counts the current as if it flowed along that line. The project's estimate (``make ir-spread``) cuts the engine's pins into 5.4 um pieces, and with the pins whole it gives sign-off's figure within 1 mV. Added up, the estimate for T42 and E23 is 0.93% + 0.23% = 1.16% on the worse rail, against 3% (1.20% for T38 and E23 and for T31 and E20, 1.28% for T28 and E17). Both levels' figures rest on the register file's typical-only view and are estimates.
 
 Port budgets of the engine
 --------------------------
@@ -203,7 +207,7 @@ Each link between the top and an engine is registered at both ends. Of each 800 
 - The engine's constraints count their budgets from the mean clock arrival at the engine's registers. A session on the engine's own final database measures that latency (slow corner 181.9 ps early and 215.4 ps late, fast corner 108.0 and 126.3 ps on E23). The top's clock arrival at each engine's clock pin plus that latency is the engine's reference, and each budget is counted from it as the engine's SDC counts it.
 - A group passes when the top uses no more than its high budget and its earliest side stays at or after the low one.
 
-Result on T38 at e9e929e with E23's views, worst of the six engines (``build/port_budgets/summary.txt`` lists every engine):
+Result on T42 at a5d093b with E23's views, worst of the six engines (``build/port_budgets/summary.txt`` lists every engine):
 
 .. list-table::
    :header-rows: 1
@@ -218,61 +222,61 @@ Result on T38 at e9e929e with E23's views, worst of the six engines (``build/por
    * - ``in_*``
      - in
      - 0 to 550
-     - 403.7 (``u_engine3/in_level[1]``)
-     - 146.3
-     - 63.3 (``u_engine0/in_data[5]``)
+     - 439.5 (``u_engine5/in_data[50]``)
+     - 110.5
+     - 57.4 (``u_engine3/in_data[25]``)
      - PASS
    * - ``in_ready``
      - out
      - 0 to 550
-     - 187.5 (``u_engine0``)
-     - 362.5
-     - 32.7 (``u_engine3``)
+     - 197.6 (``u_engine0``)
+     - 352.4
+     - 22.2 (``u_engine4``)
      - PASS
    * - ``out_*``
      - out
      - 0 to 550
-     - 454.8 (``u_engine5/out_valid[0]``)
-     - 95.2
-     - 0.3 (``u_engine1/out_data[24]``)
+     - 481.1 (``u_engine5/out_valid[0]``)
+     - 68.9
+     - 6.4 (``u_engine1/out_data[30]``)
      - PASS
    * - ``out_ready``
      - in
      - 0 to 550
-     - 371.3 (``u_engine3/out_ready[0]``)
-     - 178.7
-     - 89.3 (``u_engine4/out_ready[0]``)
+     - 353.3 (``u_engine0/out_ready[1]``)
+     - 196.7
+     - 77.6 (``u_engine4/out_ready[0]``)
      - PASS
    * - ``done_*``
      - out
      - 0 to 550
-     - 373.7 (``u_engine2/done_valid``)
-     - 176.3
-     - 64.3 (``u_engine4/done_size[5]``)
+     - 375.8 (``u_engine5/done_valid``)
+     - 174.2
+     - 23.2 (``u_engine4/done_size[2]``)
      - PASS
    * - ``rst_n``
      - in
      - 0 to 550
-     - 436.1 (``u_engine3``)
-     - 113.9
-     - 153.6 (``u_engine4``)
+     - 366.0 (``u_engine0``)
+     - 184.0
+     - 113.3 (``u_engine4``)
      - PASS
    * - ``scan_in*``
      - in
      - 0 to 550
-     - 419.7 (``u_engine3/scan_in[8]``)
-     - 130.3
-     - 61.7 (``u_engine0/scan_in[1]``)
+     - 441.5 (``u_engine3/scan_in[14]``)
+     - 108.5
+     - 55.3 (``u_engine0/scan_in[0]``)
      - PASS
    * - ``scan_out*``
      - out
      - 0 to 550
-     - 477.3 (``u_engine5/scan_out[10]``)
-     - 72.7
-     - 91.1 (``u_engine5/scan_out[11]``)
+     - 505.5 (``u_engine5/scan_out[12]``)
+     - 44.5
+     - 88.4 (``u_engine5/scan_out[11]``)
      - PASS
 
-The run is ``make port-budgets`` on the build of the release 1.2 layouts (T38's and E23's final databases and SPEF, E23's slow and fast views). The engine's mean register latency is 181.9 ps early and 215.4 ps late at the slow corner, 108.0 and 126.3 ps at the fast one. ``in_level[7:4]``, which no register of the engine reads and whose view therefore has no check, and ``scan_en``, which is constant in function, have no budget. The thinnest margin is the hold side of ``out_*`` (0.3 ps on ``u_engine1/out_data[24]``; 6.3 ps on ``u_engine1/out_keep[14]`` on T31), then the hold side of ``in_ready`` and the setup side of the scan hop from an engine to the top's ``scan_out``. On T30, laid out without the buffers in front of the engines' clock pins, the hold side of ``u_engine1/out_data[57]`` read -2.8 ps, and the check failed. In release 1.0 (T28 on E17) the thinnest margin was 4.9 ps on ``u_engine2/out_data[16]``. The check was seen to fail on bad inputs: with ``in_*`` at 0 to 300 ps five engines fail, with ``out_*`` at 20 to 550 ps four fail on their hold side, and a configuration line it cannot read, a missing top SPEF, a top SPEF without the engines' nets and engine views newer than the top's floorplan each stop it.
+The run is ``make port-budgets`` on the build of the release 1.3 layouts (T42's and E23's final databases and SPEF, E23's slow and fast views). The engine's mean register latency is 181.9 ps early and 215.4 ps late at the slow corner, 108.0 and 126.3 ps at the fast one. ``in_level[7:4]``, which no register of the engine reads and whose view therefore has no check, and ``scan_en``, which is constant in function, have no budget. The thinnest margin is the hold side of ``out_*`` (6.4 ps on ``u_engine1/out_data[30]``; 0.3 ps on ``u_engine1/out_data[24]`` on T38, 6.3 ps on ``u_engine1/out_keep[14]`` on T31), then the hold side of ``in_ready`` and ``done_*`` and the setup side of the scan hop from an engine to the top's ``scan_out``. On T30, laid out without the buffers in front of the engines' clock pins, the hold side of ``u_engine1/out_data[57]`` read -2.8 ps, and the check failed. In release 1.0 (T28 on E17) the thinnest margin was 4.9 ps on ``u_engine2/out_data[16]``. The check was seen to fail on bad inputs: with ``in_*`` at 0 to 300 ps five engines fail, with ``out_*`` at 20 to 550 ps four fail on their hold side, and a configuration line it cannot read, a missing top SPEF, a top SPEF without the engines' nets and engine views newer than the top's floorplan each stop it.
 
 Hand-off views and corners
 --------------------------
@@ -304,16 +308,17 @@ Hand-off views and corners
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``, ``constraints/LEVEL.sdc``
      - the mode files source the shared file and, through it, the sign-off command's SDC helper, which the manifest lists where it is installed
 
-The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M2 after the release 1.0 run, in its build at commit 2044ed9; for release 1.1 it wrote those of E20, T31, E20-M and T33-M in the release run's build at commit e7093e0 (13 files a level and revision). It has not been run on the layouts of release 1.2.
+The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Sign-off times setup and hold at all three corners with 5% OCV, and the register file takes 10% because its view is typical only. The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The engine's timing views leave out the path exceptions that have ``-through`` or ``-to`` (the functional scan hops), which makes them tighter than the engine's own sign-off, not looser. ``make handoff`` wrote both revisions' views from E17, T28, E17-M and T28-M2 after the release 1.0 run, in its build at commit 2044ed9; for release 1.1 it wrote those of E20, T31, E20-M and T33-M in the release run's build at commit e7093e0 (13 files a level and revision). On the release 1.2 layouts (E23, T38, E23-M, T38-M) it wrote 13 files a level and revision at commit 946b2e2, and on those of release 1.3 (E23, T42, E23-M, T42-M) 13 files a level and revision at commit aa49141.
 
 Known limits and listed misses
 ------------------------------
 
-Neither level is signed off in release 1.2. The engine's whole runs (E23, E23-M) are open on the locked goal ``bench_max_block_cycles`` alone, and the top's whole run on T38 on the two drop rows and on ``levels``, which follows the engine's open goal. The margin top's whole run on T38-M is open on the same items, with 28 checks passed, ``drc`` among them. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
+Neither level is signed off in release 1.3. The engine's whole runs (E23 of release 1.2, E23-M) are open on the locked goal ``bench_max_block_cycles`` alone, and the top's whole run on T42 on the two drop rows and on ``levels``, which follows the engine's open goal. The margin top T42-M has no whole run at this commit. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
 
 - The engine takes a 4 KB block at the fast and normal levels within 528 cycles only under the conditions that "Esterhazy-CMP interface", section "Links", states. The largest block time over the engine's bench runs is 1,042 cycles, for a block that waits at its first word for its lane, which the top never asks of it; 716 cycles after a 2,020-byte literal run followed by 38 sequences; 527 on the sustained workload.
-- Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 3.57% and 3.61% on T38, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.78% and 0.97%.
-- The margin engine's ECO hangs new loads on ``in_level[5:4]``, which the base engine leaves unread. An integrator who drives these pins must meet the margin view's transition limit; on T38-M the top's ECO buffers the one base net that missed it (``_028255_``).
-- Thin margins, all passing: the top's use of the engine's ``out_*`` hold budget (0.3 ps at ``u_engine1/out_data[24]``), the engines' clock pins at up to 268.7 ps against the trunk's 270 ps, flat setup +5.5 ps and hold +6.3 ps on T38, +6.6 ps and +6.3 ps on T38-M.
+- Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 3.57% and 3.61% on T42, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.75% and 0.93%.
+- The margin engine's ECO hangs new loads on ``in_level[5:4]``, which the base engine leaves unread. An integrator who drives these pins must meet the margin view's transition limit; on T42-M the top's ECO buffers the three base nets that missed it (``_027926_``, ``net2927``, ``net3104``).
+- Thin margins, all passing: flat setup +1.5 ps on T42 and +0.2 ps on T42-M, the engines' clock pins at up to 263.4 ps against the trunk's 270 ps, and the top's use of the engine's ``out_*`` hold budget (6.4 ps at ``u_engine1/out_data[30]``).
+- After a reset pulse of either domain the core's copy of the registers agrees with the register slave within 9 ``hclk`` cycles after the later reset ends, and counter reads give the core's counters within 10; a reset of 6 ``hclk`` cycles or more delays neither (``make cdc-reset-check``, and "Esterhazy-CMP interface", section "Resets").
 - Every figure that passes through the register file rests on its typical-only view and is an estimate.
-- The margin revision's layouts are ECOs of E23 and T38 (E23-M, T38-M; in release 1.1 of E20 and T31, in release 1.0 of E17 and T28). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.
+- The margin revision's layouts are ECOs of E23 and T42 (E23-M, T42-M; in release 1.2 of E23 and T38, in release 1.1 of E20 and T31, in release 1.0 of E17 and T28). Its record ("Margin revision: RTL, benches, ECO layouts and sign-off") gives its sign-off state.

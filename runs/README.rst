@@ -700,7 +700,67 @@ throwaway netlist or partial RTL to develop the flow; their records say which.
      - 0
      - 80.4%, 73,635 cells
      - release_1.2.rst
+   * - T39
+     - top at 6dbe937 (first form of the fifth freeze's mend) on E23's views
+     - final
+     - 6.3
+     - 0
+     - 6.7
+     - 
+     - 
+     - superseded (RTL changed)
+     - release_1.3.rst
+   * - T40
+     - top at a5d093b (fifth freeze) on E23's views
+     - clock tree
+     - -244.6
+     - -136.8
+     - 5.7
+     - 
+     - 
+     - stopped in routing (-204.7 ps at placement)
+     - release_1.3.rst
+   * - T41
+     - T40 with drivers of wide nets joining their loads' region
+     - final
+     - -15.3
+     - -0.035
+     - 7.1
+     - 
+     - 
+     - superseded
+     - release_1.3.rst
+   * - T42
+     - T41 with every driver whose loads share one other region joining it
+     - final
+     - 6.5
+     - 0
+     - 6.9
+     - 7 edges
+     - 0
+     - 80.3%, 72,003 cells
+     - release_1.3.rst
+   * - E23-M
+     - E23-M rebuilt with the ECO stage's routed repair rounds (none entered): same DEF, netlist and views
+     - final
+     - 10.4
+     - 0
+     - 6.3
+     - 
+     - 0
+     - 62.1%, 62,365 cells
+     - release_1.3.rst
+   * - T42-M
+     - top, margin revision: ECO on T42 with E23-M's views, one routed repair round (1.04% of cells added or removed)
+     - final
+     - 0.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 80.3%, 72,516 cells
+     - release_1.3.rst
 
 The engine's DRC markers of the first whole sign-off are in engine_drc_m4.rst.
 
-Pictures: lz4_engine.png (E23) and esterhazy_cmp.png (T38), routed, supply nets hidden; esterhazy_cmp_small.png is T38 at 0.6 um a pixel for the README. Runs E18, T29, E19 and T30 kept their stage figures only; their overflow counts were not kept.
+Pictures: lz4_engine.png (E23) and esterhazy_cmp.png (T42), routed, supply nets hidden; esterhazy_cmp_small.png is T42 at 0.6 um a pixel for the README. Runs E18, T29, E19 and T30 kept their stage figures only; their overflow counts were not kept.

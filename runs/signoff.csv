@@ -2,19 +2,19 @@ name,figure,value
 esterhazy_cmp,bench_deep_slot_bytes_per_kcycle,3971
 esterhazy_cmp,bench_fast_slots_bytes_per_kcycle,39637
 esterhazy_cmp,bench_input_bytes_per_kcycle,47087
-esterhazy_cmp,cell_area_um2,14432.3
+esterhazy_cmp,cell_area_um2,14278.9
 esterhazy_cmp,core_area_um2,209762
 esterhazy_cmp,die_area_um2,211839
-esterhazy_cmp,excepted_endpoints,27484
+esterhazy_cmp,excepted_endpoints,27504
 esterhazy_cmp,exceptions,8
-esterhazy_cmp,hold_slack_ns,0.006374
+esterhazy_cmp,hold_slack_ns,0.006954
 esterhazy_cmp,max_delays_ns,10.8
 esterhazy_cmp,period_ns,0.8
-esterhazy_cmp,power_mw,839.73
-esterhazy_cmp,setup_slack_ns,0.008609
-esterhazy_cmp,synth_cells,51486
-esterhazy_cmp,timed_endpoints,81918
-esterhazy_cmp,wire_length_um,1.06917e+06
+esterhazy_cmp,power_mw,839.086
+esterhazy_cmp,setup_slack_ns,0.016874
+esterhazy_cmp,synth_cells,51493
+esterhazy_cmp,timed_endpoints,81930
+esterhazy_cmp,wire_length_um,1.09326e+06
 esterhazy_cmp-margin,bench_deep_slot_bytes_per_kcycle,3971
 esterhazy_cmp-margin,bench_fast_slots_bytes_per_kcycle,39637
 esterhazy_cmp-margin,bench_input_bytes_per_kcycle,47087
