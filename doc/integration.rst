@@ -313,7 +313,7 @@ The corners are those of the kit: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V,
 Known limits and listed misses
 ------------------------------
 
-Neither level is signed off in release 1.3. The engine's whole runs (E23 of release 1.2, E23-M) are open on the locked goal ``bench_max_block_cycles`` alone, and the top's whole run on T42 on the two drop rows and on ``levels``, which follows the engine's open goal. The margin top's whole run on T42-M did not finish in the session: every check but ``drc`` and the closing ones had ended, 26 passed and ``ir`` failed on the same two listed rows. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
+Neither level is signed off in release 1.3. The engine's whole runs (E23 of release 1.2, E23-M) are open on the locked goal ``bench_max_block_cycles`` alone, and the top's whole run on T42 on the two drop rows and on ``levels``, which follows the engine's open goal. The margin top's whole run on T42-M is open on the same items, with 28 checks passed, ``drc`` among them. ``signoff/pending`` lists what stands open, each with its figure, and the README repeats it.
 
 - The engine takes a 4 KB block at the fast and normal levels within 528 cycles only under the conditions that "Esterhazy-CMP interface", section "Links", states. The largest block time over the engine's bench runs is 1,042 cycles, for a block that waits at its first word for its lane, which the top never asks of it; 716 cycles after a 2,020-byte literal run followed by 38 sequences; 527 on the sustained workload.
 - Static IR drop at the top (``ir:drop/VDD`` and ``ir:drop/VSS``) is listed as a fault of the tool. Sign-off reads 3.57% and 3.61% on T42, because it draws each engine's current on the engine's centre line. The project's estimate with the current spread reads 0.75% and 0.93%.

@@ -236,23 +236,19 @@ following glue bytes, ``rtl/lz4_packer.sv`` line 477; the margin run's list
 numbers it one higher, and its 26 is a change in ``lz4_extend.sv`` that the
 run ``zeros`` catches).
 
-T42-M, from 00:48 UTC, did not finish before the session had to land (the
-``drc`` check had done 173 of its 429 windows at 02:09 UTC, slowed at first
-by CI, the hand-off views and ``make ir-spread-margin`` beside it; on T42 it
-took 6,300 s). By then every other check but the closing ones (``levels``,
-``goals``, ``record``) had ended: 26 passed (``frozen``, ``bench``, ``equiv``,
-``rtl``, ``slack``, ``power``, ``gatesim``, ``lvs``, ``mutants`` and the rest)
-and ``ir`` failed on the two listed rows::
+T42-M, 00:48 to 02:41 UTC (113 min; ``drc`` 6,828 s, slowed at first by
+CI, the hand-off views and ``make ir-spread-margin`` beside it)::
 
+    SIGNOFF OPEN esterhazy_cmp-margin (not signed off): 28 passed; open: ir, levels; not applicable: antenna, rebuilt, faults, record
     fail drop/VDD: 3.5686 % (at most 2.5), 25 mV at u_engine2 (504.144, 67.844) [open: tool: ...]
     fail drop/VSS: 3.6073 % (at most 2.5), 25.3 mV at u_engine2 (504.144, 67.46) [open: tool: ...]
 
-Its timing reports read setup +16.9 ps (``func``, slow corner) and hold
-+7.3 ps (fast corner); its mutants list has 29 of 30 and 20 of 20 caught
-(survivor 5). The run wrote no report and no verdict, so its power, coverage
-and ECO share figures were not read; ``make ir-spread-margin`` (after
-E23-M's new run) reads 0.75% and 0.93%, 0.98% and 1.16% with the engine's
-0.23%, IR SPREAD PASS.
+Setup +16.9 ps, hold +7.3 ps, 839.6 mW (each engine at the 134.8 mW of
+E23-M's run), ``frozen`` passed, ``eco_cells_pct`` 0.87%, input rate 47,087,
+51,402 cells synthesized, ``drc`` 0 violations, mutants 29 of 30 and 20 of 20
+(survivor 5), coverage 99.6% of lines and 99.2% of branches. ``make
+ir-spread-margin`` (after E23-M's new run) reads 0.75% and 0.93%, 0.98% and
+1.16% with the engine's 0.23%, IR SPREAD PASS.
 
 CI
 --

@@ -18,20 +18,20 @@ esterhazy_cmp,wire_length_um,1.09326e+06
 esterhazy_cmp-margin,bench_deep_slot_bytes_per_kcycle,3971
 esterhazy_cmp-margin,bench_fast_slots_bytes_per_kcycle,39637
 esterhazy_cmp-margin,bench_input_bytes_per_kcycle,47087
-esterhazy_cmp-margin,cell_area_um2,14479.5
+esterhazy_cmp-margin,cell_area_um2,14323.9
 esterhazy_cmp-margin,core_area_um2,209762
 esterhazy_cmp-margin,die_area_um2,211839
-esterhazy_cmp-margin,eco_cells_pct,0.890881
-esterhazy_cmp-margin,excepted_endpoints,27498
+esterhazy_cmp-margin,eco_cells_pct,0.868774
+esterhazy_cmp-margin,excepted_endpoints,27518
 esterhazy_cmp-margin,exceptions,8
-esterhazy_cmp-margin,hold_slack_ns,0.006374
+esterhazy_cmp-margin,hold_slack_ns,0.007288
 esterhazy_cmp-margin,max_delays_ns,10.8
 esterhazy_cmp-margin,period_ns,0.8
-esterhazy_cmp-margin,power_mw,840.22
-esterhazy_cmp-margin,setup_slack_ns,0.008997
-esterhazy_cmp-margin,synth_cells,51480
-esterhazy_cmp-margin,timed_endpoints,81960
-esterhazy_cmp-margin,wire_length_um,1.07738e+06
+esterhazy_cmp-margin,power_mw,839.579
+esterhazy_cmp-margin,setup_slack_ns,0.016899
+esterhazy_cmp-margin,synth_cells,51402
+esterhazy_cmp-margin,timed_endpoints,81972
+esterhazy_cmp-margin,wire_length_um,1.10215e+06
 lz4_engine,bench_block_cycles,527
 lz4_engine,bench_deep_block_cycles,1040
 lz4_engine,cell_area_um2,9686.63
